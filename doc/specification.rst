@@ -157,3 +157,215 @@ Configuration registers live in clk_ring and reach clk_core as static
 signals. They are written only while the engine is stopped, and start
 crosses through a synchronizer after the last write, so every bit is stable
 for longer than its set_max_delay bound before a lane reads it.
+
+3 Data flow and pipeline
+========================
+
+A port word carries 32 sample times of 16 channels. Its path through the
+block is listed below, one step per row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Step
+     - Unit
+     - Action
+   * - 1
+     - u_sched
+     - Issues one request per cycle at most, in lane rotation. A request for
+       lane k needs the tag FIFO not full, room in lane k's buffer for the
+       word and every word still in flight to it, and lane k's previous
+       request at least four cycles old. The lane number is pushed into a
+       64-entry tag FIFO.
+   * - 2
+     - u_port
+     - Registers mem_rd_data and mem_rd_valid at the pins.
+   * - 3
+     - u_sel
+     - Loads the word's four lane channels into lane k's staging register
+       and writes them as four buffer entries over the next four cycles.
+   * - 4
+     - lane
+     - Reads one entry (eight sample times) per cycle, recovers at most two
+       bit times per data line per cycle, frames, checks the CRC and
+       matches.
+   * - 5
+     - u_res
+     - Takes one record every two cycles from the lanes' queues and writes
+       it as two 64-bit FIFO entries.
+   * - 6
+     - u_res
+     - Sends one 64-bit beat per clk_host cycle on res_data.
+
+A lane's write port takes one entry per cycle, so a lane absorbs one port
+word every four cycles, and four lanes keep the port at one word per cycle.
+The tag FIFO covers a controller read latency of 60 cycles at full rate.
+The host side carries 50 M records/s, which is one record per 80 samples in
+each lane when all four lanes run at full rate. Denser records slow the
+lanes by back-pressure and are never lost.
+
+The throughput figure (lane_samples_per_clock, at least 7.8) holds for
+segments of 1,024 port words or more, heads that average no more than 512
+sample times, buses that reach a synchronization point within 2,048 sample
+times of a segment start, and no more than one record per 80 samples per
+lane. A replayed head of h samples costs h/8 cycles of its lane.
+
+4 Segments, handoff and replay
+==============================
+
+Segment j of a run is decoded by lane j mod LANES. The scheduler issues the
+requests of a lane's next segment as soon as the last request of its current
+segment is out, so the port keeps running across segment changes. The
+decoding rules at a boundary are given in the interface document (section
+7), and the unit signals in section 2.3 above. The rules below decide what
+happens when segments finish out of order.
+
+- The first segment of a run has an idle predecessor, and every handoff
+  register is cleared at start.
+- A lane hands over its final context only when the next segment exists and
+  is continued. Otherwise the context is dropped and the handover is
+  complete at once, both for the lane's next segment and for its gate.
+- A lane starts decoding its next segment only after the current segment's
+  keep-or-replay decision, any replay and its handover are complete.
+- A segment with no synchronization point hands over its context only after
+  its own replay.
+- The oldest open segment can always finish, because its predecessor has
+  closed. A lane whose head fills its buffer stops taking credit until it
+  replays, and the scheduler serves the other lanes meanwhile.
+
+5 Memories
+==========
+
+The block holds the seven SRAMs below, all of the kit's bm_bist macros.
+BIST inputs are tied inactive, byte masks to all ones, and A_DLY and B_DLY
+to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Instance
+     - Macro
+     - Use and clocks
+   * - u_sched.u_desc.u_mem
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Descriptor table, clk_core ungated
+   * - g_lane[k].u_lane.u_buf.u_mem
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Sample buffer, both ports on lane k's gate
+   * - u_res.u_fifo_lo.u_mem, u_res.u_fifo_hi.u_mem
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Results FIFO, write on gate res, read on clk_host
+
+The 2P clock-to-DOUT is 6.56 ns at the slow corner (6.89 ns with the 5%
+derate), so read data is registered at the macro pins with no logic between.
+DIN hold is 1.05 ns and ADDR hold 0.85 ns at the slow corner, so each SRAM
+input needs about 0.5 ns of hold buffering there.
+
+6 Clocks, gating and resets
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 16 34
+
+   * - Clock
+     - func (ns)
+     - shift (ns)
+     - Pin side
+     - Relation
+   * - clk_core
+     - 8.0
+     - 40.0
+     - north
+     - synchronous with the memory port
+   * - clk_host
+     - 10.0
+     - 40.0
+     - east
+     - asynchronous
+   * - clk_ring
+     - 40.0
+     - 40.0
+     - west
+     - asynchronous
+
+6.2 Regional gates
+------------------
+
+clk_core has exactly six regional gates at four lanes, listed below. Each
+enable is a scheduler register. Only the scheduler and the port input
+registers are ungated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Open while
+   * - lane k
+     - from the cycle before the selector's first write of a word into the
+       lane's buffer, and while the lane's registered busy status is set or
+       a word for it is pending, and during run_clear
+   * - sel
+     - any request is outstanding or any staging register holds an
+       unwritten entry
+   * - res
+     - any lane offers a record, a record is being written, or a FIFO reset
+       is pending
+
+The enable path runs from a scheduler register clocked at a leaf (about
+2.4 ns) to a gate clock pin (about 1.0 ns) of the next edge, which leaves
+about 5.5 ns. It is timed by the clock-gating setup and hold checks on
+propagated clocks.
+
+6.3 Resets
+----------
+
+Each domain has an active-low reset with asynchronous assertion and
+release through its own sbd_reset_sync. Where a reset must act in another
+running domain, it enters that domain through a synchronizer, so running
+logic sees it only on its own clock edges. The crossings of resets are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - From
+     - Into
+     - Action
+   * - rst_core_n
+     - clk_host
+     - Clears the host side of the results FIFO
+   * - rst_host_n
+     - clk_core
+     - Clears the core side of the results FIFO and holds record writes
+   * - rst_ring_n
+     - clk_core
+     - Blocks every record write and aborts the run
+   * - rst_core_n
+     - clk_ring
+     - Sets core_in_reset, which refuses descriptor writes and start
+
+The Gray pointers of the results FIFO pass through synchronizers one stage
+longer than those of the resets, so a cleared pointer is never seen before
+its reset. Records pass through a delay longer than the ring-reset
+synchronizer before the FIFO write, so no record decoded after the
+configuration starts to clear is written.
+
+7 Modes and scan
+================
+
+The modes are func and shift. In shift, test_mode and scan_en are 1, every
+clock pin runs at 25 MHz, scan_en opens every gate through its test enable,
+and test_mode selects the reset pins in place of the reset synchronizers.
+There are eight scan chains, each within one clock domain. No chain ends on
+the first stage of a synchronizer.

@@ -1,0 +1,161 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : plan review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+======================
+Plan review findings
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. Each finding below is
+a failing case that they worked through, with the fix taken into the
+specification and the bench run or script that covers it. A second set of
+cases, found later by reading the plan, is listed in section 2. Bench runs
+are named by their plusargs (test=NAME).
+
+1 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One staging register for all lanes: lane 1's word overwrote lane 0's
+       at the next edge, and credit alone let the last segment or three lanes
+       overrun a write port
+     - serious
+     - One 128-bit staging register per lane, a lane's request at most once
+       in four cycles, tag FIFO not full in the issue condition, return rule
+       for the controller, sticky port error
+     - test=workload, test=port_error
+   * - R2
+     - Gates closed two edges after the last capture with entries unwritten,
+       and a lane's gate closed with its last frame in bit recovery
+     - serious
+     - sel open while a staging register holds an entry, lane open while its
+       busy status shows work, res open while a reset or flush is pending
+     - every run: all records delivered and equal to the model at every
+       segment change and run end
+   * - R3
+     - A core reset cleared only the write pointer, and the read side sent
+       312 stale records
+     - serious
+     - Either reset clears both pointer pairs, and writes and res_valid wait
+       for both sides
+     - test=reset_core, test=reset_host
+   * - R4
+     - A frame completed while the ring reset crossed was matched against
+       cleared terms and written
+     - serious
+     - The ring reset blocks record writes in clk_core through its own
+       synchronizer, behind a record delay longer than that synchronizer
+     - test=reset_ring
+   * - R5
+     - Descriptor writes and start during a core reset were dropped while
+       the ring reported success
+     - serious
+     - core_in_reset flag in clk_ring refuses them with status 0x02
+     - test=ring, test=reset_core
+   * - R6
+     - A registered-only res_ready dropped a beat or halved the rate
+     - serious
+     - res_ready drives the output register's load enable and a one-entry
+       skid buffer
+     - test=backpressure
+   * - R7
+     - Buses with no synchronization point made lanes work one at a time
+     - serious
+     - Throughput stated only for buses that reach a synchronization point
+       within 2,048 sample times; a full head stalls its lane, records stay
+       correct
+     - test=handoff (segment with no synchronization point), test=workload
+   * - R8
+     - SPI full duplex at a four-sample bit time carries four bits per clock
+     - serious
+     - SPI framer, match and record path take two bits per clock per line
+     - test=spi
+   * - R9
+     - Macro positions scaled with the outline left the die
+     - serious
+     - Macros anchored to edges and keep-out; floorplan check
+     - scripts/check_floorplan.tcl, make check-floorplan-bad
+   * - R10
+     - Each segment change cost a round trip
+     - minor
+     - Next segment's requests issued as soon as the current segment's last
+       request is out
+     - test=workload (lane_samples_per_clock)
+   * - R11
+     - Read latency over 64 cycles misrouted words after the tag FIFO filled
+     - minor
+     - Tag FIFO not full in the issue condition
+     - test=port_error (latency above 64 cycles)
+   * - R12
+     - A continued first segment waited for ever or used a stale context
+     - minor
+     - First segment has an idle predecessor; handoff registers cleared at
+       start
+     - test=handoff (continued first segment, run twice)
+   * - R13
+     - Odd lane counts cannot keep every handoff adjacent
+     - minor
+     - Not taken: LANES is 4, where every hop is between adjacent quadrants
+     - placed timing of the handoff paths (runs/)
+   * - R14
+     - Early SRAM clock and gate spread did not fit the skew plan
+     - minor
+     - Gate pins 0.95 to 1.05 ns, flops 2.2 to 2.6 ns, SRAM pins at most
+       0.15 ns early
+     - clock arrival script on the routed design (not yet run)
+
+2 Second review
+===============
+
+The cases of the second review are listed below. Each was settled in the
+specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lane started its next segment while its head awaited a context,
+       and the late context met the wrong head
+     - serious
+     - A lane starts its next segment only after its keep-or-replay
+       decision, any replay and its handover
+     - test=handoff, Murphi model handoff.m
+   * - S2
+     - A context that no segment needs was kept and used later by the wrong
+       segment, or blocked its lane
+     - serious
+     - A context is sent only to a continued successor, else dropped and the
+       handover is complete
+     - test=handoff, Murphi model handoff.m
+   * - S3
+     - A reset between a record's two FIFO writes misaligned every later
+       record
+     - serious
+     - Visible write pointer advances after both entries; an interrupted
+       record is dropped whole
+     - test=reset_ring, test=reset_host
+   * - S4
+     - Resets asserted asynchronously into running domains could upset the
+       host or half-advance a pointer
+     - serious
+     - Resets enter other domains through synchronizers; pointer
+       synchronizers are one stage longer
+     - test=reset_core, test=reset_host, test=reset_ring; crossings check

@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------------------
+# settings.mk : flow settings for prattle_sbd, by stage
+# ------------------------------------------------------------------------------
+
+# Design
+export DESIGN           := prattle_sbd
+export RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+export FLOW_DIR         ?= build/flow
+export THREADS          := 8
+
+# Platform
+export PLATFORM_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS      := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Synthesis
+export ABC_PERIOD_PS    := 8000
+# Mapping and sizing avoid these. The regional gates are sg13g2_slgcp_1 instances
+# written in the RTL, which dont-use leaves in place.
+export DONT_USE_CELLS   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Floorplan: die from the first synthesis at the target utilization
+export DIE_WIDTH        ?= 2370
+export DIE_HEIGHT       ?= 1580
+export CORE_MARGIN      := 10
+export KEEPOUT_SIZE     := 300
+export TARGET_UTIL      := 52
+export MACRO_HALO       := 10
+
+# Routing
+export MIN_ROUTING_LAYER := Metal1
+export MAX_ROUTING_LAYER := Metal5
+
+# Scan
+export SCAN_CHAINS      := 8
+
+# Placement
+export PLACE_DENSITY    := 0.60
+export GPL_TIMING_DRIVEN ?= 1
