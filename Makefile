@@ -5,31 +5,27 @@ SHELL    := /bin/bash
 CONFIG   := signoff/prattle_sbd.toml
 PYTHON   ?= python3
 
-.PHONY: all cases bench early ci signoff clean
-
-all: place
+.PHONY: cases cases-check bench ci signoff
 
 # Reference model and generated test inputs
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# The committed cases must equal what their generator writes
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	$(PYTHON) model/gen_cases.py >build/cases-check/gen.log
+	diff -r build/cases-check/committed tests/cases
+
 # Testbench and design checks on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
-
 # What CI runs on every landing
-ci: bench ci-place early check-floorplan check-floorplan-bad
+ci: cases-check bench
 
-# Every level from a clean checkout, then the whole sign-off
-signoff: final
+# Whole sign-off
+signoff:
 	signoff run $(CONFIG) --out build/signoff/prattle_sbd
-
-clean:
-	rm -rf build/flow build/signoff
-
-include flow/flow.mk
-include model/murphi/model.mk

@@ -175,7 +175,8 @@ class UartDecoder:
         self.chars = []
         return frame
 
-    def step(self, i, level):
+    def step(self, i, sample):
+        level = sample & 1
         change = level != self.prev
         self.prev = level
         if change:
@@ -413,6 +414,7 @@ class CanDecoder:
         self.plain_bits = []
         self.stuffed_bits = []
         self.fixed_count = 0
+        self.bytes_seen = 0
 
     def _error(self, i, format_error=0, crc_error=0):
         frame = Frame(self.start, i, self.dlc, self.ident, self.data, self.fd,
@@ -528,16 +530,14 @@ class CanDecoder:
         if phase == "data":
             value = self._take(b, 8)
             if value is not None:
+                self.bytes_seen += 1
                 if len(self.data) < 8:
                     self.data.append(value)
-                self.byte_count = getattr(self, "byte_count", 0)
-                if len(self.data) + self._extra_bytes() >= self.nbytes:
+                if self.bytes_seen == self.nbytes:
                     if self.fd:
                         self._end_dynamic()
                     else:
                         self.phase = "crc15"
-                else:
-                    self.extra += 1 if len(self.data) >= 8 and self._counting_extra() else 0
             return None
         if phase == "crc15":
             value = self._take(b, 15)
@@ -600,36 +600,6 @@ class CanDecoder:
             return None
         return None
 
-    # data bytes beyond the eighth are counted but not stored
-    def _extra_bytes(self):
-        return getattr(self, "extra", 0)
-
-    def _counting_extra(self):
-        return True
-
-
-def _can_data_fix(decoder):
-    # Replace the data phase handling with an explicit byte counter.
-    original = decoder._field
-
-    def field(i, b):
-        if decoder.phase == "data":
-            value = decoder._take(b, 8)
-            if value is not None:
-                decoder.bytes_seen = getattr(decoder, "bytes_seen", 0) + 1
-                if len(decoder.data) < 8:
-                    decoder.data.append(value)
-                if decoder.bytes_seen >= decoder.nbytes:
-                    decoder.bytes_seen = 0
-                    if decoder.fd:
-                        decoder._end_dynamic()
-                    else:
-                        decoder.phase = "crc15"
-            return None
-        return original(i, b)
-    decoder._field = field
-    return decoder
-
 
 def make_decoder(cfg):
     if cfg.protocol == UART:
@@ -638,7 +608,7 @@ def make_decoder(cfg):
         return SpiDecoder(cfg)
     if cfg.protocol == I2C:
         return I2cDecoder(cfg)
-    return _can_data_fix(CanDecoder(cfg))
+    return CanDecoder(cfg)
 
 
 # -----------------------------------------------------------------------------
@@ -976,10 +946,8 @@ def can_frame_bits(ident, data, fd=False, brs=False, dlc=None, rtr=False,
         if bad_crc:
             crc ^= 1 << 3
         tail = sc + to_bits(crc, crc_length)
-        fixed = []
         fixed_index = 0
         line = list(stuffed)
-        fixed.append(1 - line[-1])
         line.append(1 - line[-1])
         if bad_fixed == 0:
             line[-1] = line[-2]
@@ -992,13 +960,10 @@ def can_frame_bits(ident, data, fd=False, brs=False, dlc=None, rtr=False,
                 if bad_fixed == fixed_index and error_index is None:
                     line[-1] = b
                     error_index = len(line) - 1
-        brs_index = 16 + sum(1 for _ in [])
-        rates = []
-        # the rate changes after the BRS bit (stuff bits included) and back
-        # after the last CRC bit
-        brs_pos = _stuffed_position(plain, 16) if brs else None
-        for n in range(len(line)):
-            rates.append("d" if brs and n > brs_pos else "n")
+        # the data rate runs from the bit after BRS (stuff bits included)
+        # to the last CRC bit
+        brs_position = _stuffed_position(plain, 16)
+        rates = ["d" if brs and n > brs_position else "n" for n in range(len(line))]
     else:
         crc = crc15(plain)
         if bad_crc:
@@ -1107,27 +1072,25 @@ def random_can_frame(rng, allow_fd=True, max_bytes=8):
 # Segments and memory layout
 # -----------------------------------------------------------------------------
 
-def cut_segments(wave, lengths, rng=None):
+def cut_segments(wave, lengths):
     """Segment lengths in port words near those asked, moved so that no
-    boundary falls where the wave forbids one."""
+    boundary falls where the wave forbids one. The wave is cut after the
+    last segment."""
     wave.pad_to_word()
     total_words = len(wave) // 32
     cuts = []
     position = 0
-    for n, want in enumerate(lengths[:-1]):
+    for want in lengths:
         b = position + want
         for delta in [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 8, -8, 10, -10, 12, -12, 16, -16]:
             c = b + delta
-            if position < c < total_words and wave.allowed_boundary(c * 32):
+            if position < c <= total_words and wave.allowed_boundary(c * 32):
                 b = c
                 break
         else:
             raise ValueError("no allowed boundary near word %d" % b)
         cuts.append(b - position)
         position = b
-    cuts.append(total_words - position)
-    if cuts[-1] <= 0:
-        raise ValueError("wave too short for the segments")
     return cuts
 
 

@@ -85,7 +85,7 @@ type
     region    : array [region_t] of region_r;
     incoming  : context_t;
     outgoing  : context_t;
-    record    : boolean;
+    queued    : boolean;
     busy      : boolean;
   end;
 
@@ -215,12 +215,12 @@ end;
 function closing(k : lane_t) : boolean;
 begin
   return lane[k].active & lane[k].ended & lane[k].handover
-    & lane[k].decision = RESOLVED & !lane[k].record;
+    & lane[k].decision = RESOLVED & !lane[k].queued;
 end;
 
 function has_work(k : lane_t) : boolean;
 begin
-  return lane[k].unread > 0 | lane[k].head > 0 | region_total(k) > 0 | lane[k].record
+  return lane[k].unread > 0 | lane[k].head > 0 | region_total(k) > 0 | lane[k].queued
     | lane[k].incoming.valid | lane[k].outgoing.valid | (k = 0 & hop.valid)
     | (lane[k].active & (lane[k].ended | lane[k].decision != RESOLVED));
 end;
@@ -298,7 +298,7 @@ begin
   lane[k].active := false;
   lane[k].head := 0;
   lane[k].unread := 0;
-  lane[k].record := false;
+  lane[k].queued := false;
   lane[k].busy := false;
   lane[k].write := 0;
   lane[k].read := 0;
@@ -578,7 +578,7 @@ begin
     error "segment closed with a pinned head";
   end;
   closed[s] := true;
-  lane[k].record := true;
+  lane[k].queued := true;
 
   request[k].open := request[k].open - 1;
   if request[k].held then
@@ -619,7 +619,7 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
          (!bit(syncs, k) | (enabled(k) & hunting_read(k) & sync_allowed(k)))
          & (!bit(idles, k) | (enabled(k) & producing(k) & has_successor(k)))
        end)
-    & (drain = 0 | (lane[drain - 1].record & enabled(drain - 1)))
+    & (drain = 0 | (lane[drain - 1].queued & enabled(drain - 1)))
   ==>
   var
     before : array [lane_t] of lane_state_t;
@@ -686,12 +686,12 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
         end;
 
         if before[i].active & before[i].ended & before[i].handover
-           & before[i].decision = RESOLVED & !before[i].record then
+           & before[i].decision = RESOLVED & !before[i].queued then
           close_segment(i);
         end;
 
         if drain = i + 1 then
-          lane[i].record := false;
+          lane[i].queued := false;
         end;
       end;
     end;
@@ -715,18 +715,16 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
     end;
     if hop_before.valid & en[0] & !before[0].incoming.valid then
       lane[0].incoming := hop_before;
-      if !hop.valid | hop.segment = hop_before.segment then
-        clear_context(hop);
-      end;
+      clear_context(hop);
     end;
 
     -- handoff latency
     for i : lane_t do
       if !isundefined(age[i]) then
+        age[i] := age[i] + 1;
         if age[i] = BOUND then
           error "keep-or-replay decision later than four cycles after the final context";
         end;
-        age[i] := age[i] + 1;
       end;
     end;
     for i : lane_t do
@@ -791,7 +789,7 @@ end;
 rule "end run"
   running & tags = 0 & !port.valid & !hop.valid
   & forall s : segment_t do closed[s] end
-  & forall k : lane_t do !lane[k].record end
+  & forall k : lane_t do !lane[k].queued end
 ==>
 begin
   for k : lane_t do

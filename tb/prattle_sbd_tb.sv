@@ -1,0 +1,969 @@
+// -----------------------------------------------------------------------------
+// prattle_sbd_tb.sv : Prattle-SBD self-checking top-level testbench
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module prattle_sbd_tb;
+
+    // -------------------------------------------------------------------------
+    // Pins
+    // -------------------------------------------------------------------------
+
+    logic         clk_core = 1'b0;
+    logic         clk_host = 1'b0;
+    logic         clk_ring = 1'b0;
+    logic         rst_core_n = 1'b0;
+    logic         rst_host_n = 1'b0;
+    logic         rst_ring_n = 1'b0;
+
+    logic [27:0]  mem_req_addr;
+    logic         mem_req_valid;
+    logic         mem_req_ready;
+    logic [511:0] mem_rd_data;
+    logic         mem_rd_valid;
+
+    logic [63:0]  res_data;
+    logic         res_last;
+    logic         res_valid;
+    logic         res_ready = 1'b0;
+
+    logic [7:0]   ring_in_data = 8'h00;
+    logic         ring_in_frame = 1'b0;
+    logic [7:0]   ring_out_data;
+    logic         ring_out_frame;
+
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [7:0]   scan_in = 8'h00;
+    logic [7:0]   scan_out;
+
+    prattle_sbd dut (
+        .clk_core       (clk_core),
+        .rst_core_n     (rst_core_n),
+        .mem_req_addr   (mem_req_addr),
+        .mem_req_valid  (mem_req_valid),
+        .mem_req_ready  (mem_req_ready),
+        .mem_rd_data    (mem_rd_data),
+        .mem_rd_valid   (mem_rd_valid),
+        .clk_host       (clk_host),
+        .rst_host_n     (rst_host_n),
+        .res_data       (res_data),
+        .res_last       (res_last),
+        .res_valid      (res_valid),
+        .res_ready      (res_ready),
+        .clk_ring       (clk_ring),
+        .rst_ring_n     (rst_ring_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_frame  (ring_in_frame),
+        .ring_out_data  (ring_out_data),
+        .ring_out_frame (ring_out_frame),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    sbd_tb_memory u_memory (
+        .clk           (clk_core),
+        .rst_n         (rst_core_n),
+        .mem_req_addr  (mem_req_addr),
+        .mem_req_valid (mem_req_valid),
+        .mem_req_ready (mem_req_ready),
+        .mem_rd_data   (mem_rd_data),
+        .mem_rd_valid  (mem_rd_valid)
+    );
+
+    // -------------------------------------------------------------------------
+    // Clocks
+    // -------------------------------------------------------------------------
+
+    real core_period = 8.0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 8.0;
+        #1.0;
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #1.37;
+        forever #5.0 clk_host = ~clk_host;
+    end
+
+    initial begin
+        #2.91;
+        forever #20.0 clk_ring = ~clk_ring;
+    end
+
+    // -------------------------------------------------------------------------
+    // Errors and finish
+    // -------------------------------------------------------------------------
+
+    string test = "workload";
+    int    errors = 0;
+    int    notes  = 0;
+    real   deadline_ns = 1.0e6;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 60)
+            $display("ERROR %0.1f ns: %s", $realtime, message);
+    endtask
+
+    task automatic finish_bench();
+        errors += u_memory.errors;
+        $display("SUMMARY test=%s errors=%0d memory_errors=%0d records=%0d beats=%0d time_ns=%0.0f",
+                 test, errors, u_memory.errors, rx_records.size(), beat_count, $realtime);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    initial begin : watchdog
+        forever begin
+            #1000;
+            if ($realtime > deadline_ns) begin
+                fail($sformatf("watchdog: test %s still running at %0.0f ns", test, $realtime));
+                finish_bench();
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Case files
+    // -------------------------------------------------------------------------
+
+    logic [31:0]  runs_info  [0:255];
+    logic [47:0]  ring_list  [0:4095];
+    logic [127:0] exp_list   [0:8191];
+    int           run_count;
+
+    function automatic int run_field(input int run, input int field);
+        return int'(runs_info[3 + 8 * run + field]);
+    endfunction
+
+    task automatic load_case();
+        string prefix;
+        prefix = {"tests/cases/", test};
+        $readmemh({prefix, ".runs.hex"}, runs_info);
+        $readmemh({prefix, ".ring.hex"}, ring_list);
+        $readmemh({prefix, ".exp.hex"}, exp_list);
+        run_count = int'(runs_info[0]);
+        if (run_count < 1 || run_count > 30) begin
+            fail($sformatf("case files for %s missing or unreadable", test));
+            finish_bench();
+        end
+        u_memory.load({prefix, ".mem.hex"}, runs_info[1], runs_info[2]);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Host sink
+    // -------------------------------------------------------------------------
+
+    int          ready_mode    = 0;     // 0 steady high, 1 random, 2 held low
+    int          ready_percent = 100;
+    logic [63:0] first_beat;
+    bit          first_held    = 0;
+    int          reset_epoch   = 0;
+    int          first_epoch   = 0;
+    longint      beat_count    = 0;
+    logic [127:0] rx_records[$];
+    int          host_edges_since_reset = 0;
+
+    always @(negedge clk_host) begin
+        case (ready_mode)
+            0:       res_ready = 1'b1;
+            1:       res_ready = ($urandom % 100) < ready_percent;
+            default: res_ready = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk_host or negedge rst_host_n) begin
+        if (!rst_host_n) begin
+            first_held = 0;
+            host_edges_since_reset = 0;
+            if (res_valid && $realtime > 1.0)
+                fail("res_valid high while rst_host_n is low");
+        end else begin
+            // the port leaves reset two cycles after rst_host_n rises
+            if (res_valid && host_edges_since_reset < 2)
+                fail("res_valid high before the host port left reset");
+            host_edges_since_reset++;
+            if (res_valid && res_ready) begin
+                beat_count++;
+                if (!res_last) begin
+                    if (first_held) begin
+                        if (first_epoch != reset_epoch) begin
+                            notes++;
+                            $display("NOTE %0.1f ns: first beat %016h cut by a reset, dropped", $realtime, first_beat);
+                        end else
+                            fail($sformatf("two first beats in a row: %016h then %016h", first_beat, res_data));
+                    end
+                    first_beat  = res_data;
+                    first_held  = 1;
+                    first_epoch = reset_epoch;
+                end else begin
+                    if (!first_held)
+                        fail($sformatf("second beat %016h without a first beat", res_data));
+                    else
+                        rx_records.push_back({first_beat, res_data});
+                    first_held = 0;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Register ring master
+    // -------------------------------------------------------------------------
+
+    localparam logic [7:0] NODE = 8'h50;
+    localparam logic [7:0] DONE = 8'h01;
+    localparam logic [7:0] REFUSED = 8'h02;
+    localparam logic [7:0] UNKNOWN = 8'h03;
+
+    localparam logic [15:0] CTRL     = 16'h0000;
+    localparam logic [15:0] STATUS   = 16'h0001;
+    localparam logic [15:0] RUN      = 16'h0002;
+    localparam logic [15:0] PROTO    = 16'h0003;
+    localparam logic [15:0] CHANNELS = 16'h0004;
+    localparam logic [15:0] BIT_TIME = 16'h0005;
+    localparam logic [15:0] MATCH    = 16'h0006;
+
+    // Sends a packet of any length and returns what came out one cycle later.
+    // Inputs change and outputs are read at the falling edge, away from the
+    // rising edge that the block uses.
+    task automatic ring_raw(input logic [7:0] bytes_in[], output logic [7:0] bytes_out[],
+                            output bit framed_ok);
+        int n;
+        logic [8:0] seen [];
+        n = bytes_in.size();
+        seen = new[n + 2];
+        for (int k = 0; k < n + 2; k++) begin
+            @(negedge clk_ring);
+            seen[k] = {ring_out_frame, ring_out_data};
+            if (k < n) begin
+                ring_in_frame = 1'b1;
+                ring_in_data  = bytes_in[k];
+            end else begin
+                ring_in_frame = 1'b0;
+                ring_in_data  = 8'h00;
+            end
+        end
+        bytes_out = new[n];
+        framed_ok = !seen[0][8] && !seen[n + 1][8];
+        for (int k = 0; k < n; k++) begin
+            bytes_out[k] = seen[k + 1][7:0];
+            if (!seen[k + 1][8])
+                framed_ok = 0;
+        end
+    endtask
+
+    task automatic ring_access(input logic [7:0] node, input logic [7:0] command,
+                               input logic [15:0] address, input logic [31:0] data,
+                               output logic [7:0] status, output logic [31:0] read_data);
+        logic [7:0] packet[];
+        logic [7:0] answer[];
+        bit framed;
+        packet = new[9];
+        packet[0] = node;
+        packet[1] = command;
+        packet[2] = address[15:8];
+        packet[3] = address[7:0];
+        packet[4] = data[31:24];
+        packet[5] = data[23:16];
+        packet[6] = data[15:8];
+        packet[7] = data[7:0];
+        packet[8] = 8'h00;
+        ring_raw(packet, answer, framed);
+        if (!framed)
+            fail($sformatf("ring: frame of packet to %02h address %04h not repeated one cycle later", node, address));
+        for (int k = 0; k < 4; k++)
+            if (answer[k] != packet[k])
+                fail($sformatf("ring: byte %0d changed from %02h to %02h", k, packet[k], answer[k]));
+        if (node != NODE || command != 8'h02)
+            for (int k = 4; k < 8; k++)
+                if (answer[k] != packet[k])
+                    fail($sformatf("ring: data byte %0d changed from %02h to %02h (node %02h command %02h)",
+                                   k, packet[k], answer[k], node, command));
+        if (node != NODE && answer[8] != 8'h00)
+            fail($sformatf("ring: packet for node %02h got status %02h", node, answer[8]));
+        status    = answer[8];
+        read_data = {answer[4], answer[5], answer[6], answer[7]};
+    endtask
+
+    task automatic ring_write(input logic [15:0] address, input logic [31:0] data,
+                              input logic [7:0] expect_status);
+        logic [7:0] status;
+        logic [31:0] unused;
+        ring_access(NODE, 8'h01, address, data, status, unused);
+        if (status != expect_status)
+            fail($sformatf("ring: write %04h <= %08h returned status %02h, expected %02h",
+                           address, data, status, expect_status));
+    endtask
+
+    task automatic ring_read(input logic [15:0] address, input logic [7:0] expect_status,
+                             output logic [31:0] value);
+        logic [7:0] status;
+        ring_access(NODE, 8'h02, address, 32'h0, status, value);
+        if (status != expect_status)
+            fail($sformatf("ring: read %04h returned status %02h, expected %02h", address, status, expect_status));
+    endtask
+
+    task automatic ring_expect(input logic [15:0] address, input logic [31:0] expected);
+        logic [31:0] value;
+        ring_read(address, DONE, value);
+        if (value != expected)
+            fail($sformatf("ring: register %04h reads %08h, expected %08h", address, value, expected));
+    endtask
+
+    function automatic bit same_bytes(input logic [7:0] a[], input logic [7:0] b[]);
+        if (a.size() != b.size())
+            return 0;
+        foreach (a[k])
+            if (a[k] != b[k])
+                return 0;
+        return 1;
+    endfunction
+
+    task automatic read_status(output logic [31:0] value);
+        ring_read(STATUS, DONE, value);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Runs
+    // -------------------------------------------------------------------------
+
+    int run_mark = 0;
+    int current_run = 0;
+
+    task automatic load_run(input int run);
+        int first;
+        int count;
+        first = run_field(run, 0);
+        count = run_field(run, 1);
+        for (int i = 0; i < count; i++)
+            ring_write(ring_list[first + i][47:32], ring_list[first + i][31:0], DONE);
+    endtask
+
+    task automatic start_run(input int run);
+        current_run = run;
+        run_mark = rx_records.size();
+        ring_write(CTRL, 32'h1, DONE);
+    endtask
+
+    task automatic wait_done(input real limit_ns);
+        logic [31:0] value;
+        real give_up;
+        give_up = $realtime + limit_ns;
+        forever begin
+            read_status(value);
+            if (!value[0] && value[1])
+                break;
+            if ($realtime > give_up) begin
+                fail($sformatf("run %0d not done after %0.0f ns (STATUS %08h)", current_run, limit_ns, value));
+                break;
+            end
+        end
+        if (value[2])
+            fail($sformatf("run %0d: STATUS.port_error set with a controller that keeps the rule", current_run));
+    endtask
+
+    // waits for the run's records, then a little longer for extras
+    task automatic wait_records(input int run, input real limit_ns);
+        real give_up;
+        give_up = $realtime + limit_ns;
+        while (rx_records.size() - run_mark < run_field(run, 3) && $realtime < give_up)
+            @(posedge clk_host);
+        repeat (200) @(posedge clk_host);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Record comparison
+    // -------------------------------------------------------------------------
+
+    function automatic string fields(input logic [127:0] r);
+        return $sformatf("proto=%0d match=%h len=%0d flag=%0d rep=%0d str=%0d fe=%0d ce=%0d seg=%0d off=%0d z=%0h id=%04h data=%016h",
+                         r[127:126], r[125:122], r[121:118], r[117], r[116], r[115], r[114], r[113],
+                         r[112:105], r[104:84], r[83:80], r[79:64], r[63:0]);
+    endfunction
+
+    function automatic string differences(input logic [127:0] got, input logic [127:0] want);
+        string s;
+        s = "";
+        if (got[127:126] != want[127:126]) s = {s, $sformatf(" protocol %0d/%0d", got[127:126], want[127:126])};
+        if (got[125:122] != want[125:122]) s = {s, $sformatf(" match %h/%h", got[125:122], want[125:122])};
+        if (got[121:118] != want[121:118]) s = {s, $sformatf(" length %0d/%0d", got[121:118], want[121:118])};
+        if (got[117] != want[117]) s = {s, $sformatf(" flag %0d/%0d", got[117], want[117])};
+        if (got[116] != want[116]) s = {s, $sformatf(" replayed %0d/%0d", got[116], want[116])};
+        if (got[115] != want[115]) s = {s, $sformatf(" straddle %0d/%0d", got[115], want[115])};
+        if (got[114] != want[114]) s = {s, $sformatf(" format_error %0d/%0d", got[114], want[114])};
+        if (got[113] != want[113]) s = {s, $sformatf(" crc_error %0d/%0d", got[113], want[113])};
+        if (got[112:105] != want[112:105]) s = {s, $sformatf(" segment %0d/%0d", got[112:105], want[112:105])};
+        if (got[104:84] != want[104:84]) s = {s, $sformatf(" offset %0d/%0d", got[104:84], want[104:84])};
+        if (got[83:80] != want[83:80]) s = {s, $sformatf(" reserved %h/%h", got[83:80], want[83:80])};
+        if (got[79:64] != want[79:64]) s = {s, $sformatf(" id %04h/%04h", got[79:64], want[79:64])};
+        if (got[63:0] != want[63:0]) s = {s, $sformatf(" data %016h/%016h", got[63:0], want[63:0])};
+        return s;
+    endfunction
+
+    // Records of one segment must leave in frame order. Replayed records are
+    // ordered among themselves, apart from the live ones that can leave first.
+    task automatic compare_run(input int run, input int from, input int upto, input bit complete,
+                               input string label);
+        logic [127:0] queue [0:511][$];
+        logic [127:0] taken [$];
+        logic [127:0] extra [$];
+        int first;
+        int count;
+        int missing;
+        int matched;
+        first = run_field(run, 2);
+        count = run_field(run, 3);
+        for (int i = 0; i < count; i++) begin
+            logic [127:0] e;
+            e = exp_list[first + i];
+            queue[{e[112:105], e[116]}].push_back(e);
+        end
+        matched = 0;
+        for (int n = from; n < upto; n++) begin
+            logic [127:0] r;
+            int key;
+            int found;
+            r = rx_records[n];
+            key = {r[112:105], r[116]};
+            found = -1;
+            foreach (queue[key][k])
+                if (queue[key][k] == r && found < 0)
+                    found = k;
+            if (found == 0) begin
+                void'(queue[key].pop_front());
+                taken.push_back(r);
+                matched++;
+            end else if (found > 0) begin
+                if (complete) begin
+                    fail($sformatf("%s run %0d: record out of order in segment %0d, %0d earlier records still due: %s",
+                                   label, run, r[112:105], found, fields(r)));
+                    queue[key].delete(found);
+                end else begin
+                    // records lost to a reset
+                    repeat (found)
+                        void'(queue[key].pop_front());
+                    void'(queue[key].pop_front());
+                end
+                taken.push_back(r);
+                matched++;
+            end else begin
+                bit duplicate;
+                duplicate = 0;
+                foreach (taken[k])
+                    if (taken[k] == r)
+                        duplicate = 1;
+                if (duplicate)
+                    fail($sformatf("%s run %0d: duplicate record %s", label, run, fields(r)));
+                else begin
+                    fail($sformatf("%s run %0d: extra record %s", label, run, fields(r)));
+                    extra.push_back(r);
+                end
+            end
+        end
+        missing = 0;
+        if (complete) begin
+            for (int key = 0; key < 512; key++)
+                foreach (queue[key][k]) begin
+                    logic [127:0] e;
+                    bit paired;
+                    e = queue[key][k];
+                    missing++;
+                    fail($sformatf("%s run %0d: missing record %s", label, run, fields(e)));
+                    paired = 0;
+                    foreach (extra[x])
+                        if (!paired && extra[x][112:105] == e[112:105] &&
+                            (extra[x][104:84] == e[104:84] || extra[x][79:0] == e[79:0])) begin
+                            $display("    differs from received (received/expected):%s", differences(extra[x], e));
+                            paired = 1;
+                        end
+                end
+        end
+        $display("CHECK %s run %0d: %0d expected, %0d received, %0d matched, %0d missing, %0d extra",
+                 label, run, count, upto - from, matched, missing, extra.size());
+    endtask
+
+    task automatic run_full(input int run, input real limit_ns);
+        load_run(run);
+        start_run(run);
+        wait_done(limit_ns);
+        wait_records(run, 50000.0);
+        compare_run(run, run_mark, rx_records.size(), 1, test);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Reset pins
+    // -------------------------------------------------------------------------
+
+    // core reset: asserted at a time unrelated to any clock edge
+    task automatic pulse_core_reset(input real length_ns);
+        #(0.37 + ($urandom % 700) / 100.0);
+        rst_core_n = 1'b0;
+        reset_epoch++;
+        #0.5;
+        if (mem_req_valid)
+            fail("mem_req_valid did not fall at once with rst_core_n");
+        #(length_ns);
+        rst_core_n = 1'b1;
+    endtask
+
+    always @(posedge clk_core)
+        if (!rst_core_n && mem_req_valid)
+            fail("mem_req_valid high during a core reset");
+
+    always @(posedge clk_ring)
+        if (!rst_ring_n && ring_out_frame)
+            fail("ring_out_frame high during a ring reset");
+
+    task automatic wait_core_released();
+        logic [31:0] value;
+        repeat (40) begin
+            read_status(value);
+            if (!value[3])
+                return;
+        end
+        fail("STATUS.core_in_reset still set long after rst_core_n rose");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Tests
+    // -------------------------------------------------------------------------
+
+    task automatic test_workload();
+        longint unsigned total;
+        longint unsigned word_start, word_end, cycle_start, cycle_end;
+        real time_start, time_end, rate;
+        u_memory.set_latency(20);
+        u_memory.ready_percent = 100;
+        ready_mode = 0;
+        total = run_field(0, 6);
+        load_run(0);
+        start_run(0);
+
+        wait (u_memory.returned_count >= 1024);
+        @(posedge clk_core);
+        word_start  = u_memory.returned_count;
+        cycle_start = u_memory.cycle;
+        time_start  = $realtime;
+        wait (u_memory.returned_count >= total - 1536);
+        @(posedge clk_core);
+        word_end  = u_memory.returned_count;
+        cycle_end = u_memory.cycle;
+        time_end  = $realtime;
+        rate = real'(word_end - word_start) * 32.0 / 4.0 / real'(cycle_end - cycle_start);
+
+        wait_done(400000.0);
+        wait_records(0, 50000.0);
+        compare_run(0, run_mark, rx_records.size(), 1, test);
+
+        $display("FIGURE lane_samples_per_clock %0.3f", rate);
+        $display("FIGURE full_start_ns %0.0f", time_start);
+        $display("FIGURE full_end_ns %0.0f", time_end);
+        if (rate < 7.8)
+            fail($sformatf("lane_samples_per_clock %0.3f below 7.8", rate));
+
+        // all lanes stopped, clocks running
+        #1000;
+        $display("FIGURE idle_start_ns %0.0f", $realtime);
+        #5000;
+        $display("FIGURE idle_end_ns %0.0f", $realtime);
+    endtask
+
+    task automatic test_protocol();
+        for (int run = 0; run < run_count; run++) begin
+            u_memory.set_latency(12 + 7 * run);
+            u_memory.ready_percent = run == 0 ? 100 : 85;
+            u_memory.drift_percent = run == 1 ? 2 : 0;
+            ready_mode = run == 1 ? 1 : 0;
+            ready_percent = 80;
+            run_full(run, 400000.0);
+        end
+    endtask
+
+    task automatic test_handoff();
+        for (int run = 0; run < run_count; run++) begin
+            u_memory.set_latency(run == 4 ? 40 : 18);
+            u_memory.ready_percent = run == 1 ? 70 : 100;
+            ready_mode = 0;
+            run_full(run, 400000.0);
+        end
+    endtask
+
+    task automatic test_backpressure();
+        u_memory.set_latency(24);
+        u_memory.ready_percent = 60;
+        u_memory.drift_percent = 1;
+        ready_mode = 1;
+        ready_percent = 50;
+        load_run(0);
+        start_run(0);
+        #8000;
+
+        // hold res_ready low until the FIFO fills, then one beat every cycle
+        ready_mode = 2;
+        #30000;
+        if (!res_valid)
+            fail("no record waiting after 30 us with res_ready low");
+        ready_mode = 0;
+        repeat (2) @(posedge clk_host);
+        for (int k = 0; k < 128; k++) begin
+            @(negedge clk_host);
+            if (!res_valid)
+                fail($sformatf("beat missing in cycle %0d after res_ready rose with the FIFO full", k));
+        end
+        ready_mode = 1;
+        ready_percent = 35;
+
+        wait_done(400000.0);
+        ready_mode = 0;
+        wait_records(0, 50000.0);
+        compare_run(0, run_mark, rx_records.size(), 1, test);
+    endtask
+
+    task automatic test_reset_core();
+        logic [31:0] value;
+        int mark;
+        u_memory.set_latency(16);
+        u_memory.ready_percent = 100;
+        ready_mode = 1;
+        ready_percent = 20;
+        load_run(0);
+        start_run(0);
+        #9000;
+
+        fork
+            pulse_core_reset(3000.0);
+            begin
+                #600;
+                read_status(value);
+                if (!value[3] || value[0])
+                    fail($sformatf("STATUS %08h during a core reset: core_in_reset must be set and running clear", value));
+                ring_write(16'h1001, 32'h0, REFUSED);
+                ring_write(CTRL, 32'h1, REFUSED);
+                ring_write(MATCH, 32'h0, DONE);
+            end
+        join
+        mark = rx_records.size();
+        compare_run(0, run_mark, mark, 0, "aborted");
+
+        // the core port is served from its third cycle
+        ready_mode = 0;
+        repeat (2) @(posedge clk_core);
+        if (mem_req_valid)
+            fail("memory request after a core reset without a start");
+        wait_core_released();
+        #5000;
+        if (rx_records.size() > mark + 1)
+            fail($sformatf("%0d records arrived after the core reset cleared the FIFO", rx_records.size() - mark));
+        if (rx_records.size() > mark)
+            compare_run(0, mark, rx_records.size(), 0, "after core reset");
+
+        u_memory.set_latency(30);
+        run_full(1, 400000.0);
+        read_status(value);
+        if (value[3:0] != 4'b0010)
+            fail($sformatf("STATUS %08h after the fresh run", value));
+    endtask
+
+    task automatic test_reset_host();
+        int mark;
+        u_memory.set_latency(16);
+        u_memory.ready_percent = 100;
+        ready_mode = 1;
+        ready_percent = 45;
+        load_run(0);
+        start_run(0);
+        for (int n = 0; n < 3; n++) begin
+            #(6000 + 1700 * n);
+            #(($urandom % 1000) / 100.0);
+            ready_mode = 2;
+            rst_host_n = 1'b0;
+            #0.4;
+            if (res_valid)
+                fail("res_valid did not fall at once with rst_host_n");
+            #(120.0 + 40 * n);
+            rst_host_n = 1'b1;
+
+            // an access in the first cycle after release: res_ready high for the third edge
+            @(posedge clk_host);
+            #1;
+            ready_mode = 0;
+            repeat (50) @(posedge clk_host);
+            #1;
+            ready_mode = 1;
+        end
+        wait_done(400000.0);
+        ready_mode = 0;
+        #20000;
+        compare_run(0, run_mark, rx_records.size(), 0, "host reset");
+
+        ready_mode = 1;
+        ready_percent = 90;
+        run_full(1, 400000.0);
+    endtask
+
+    task automatic test_reset_ring();
+        logic [7:0] packet[];
+        logic [7:0] answer[];
+        logic [31:0] value;
+        bit framed;
+        int mark;
+        u_memory.set_latency(16);
+        u_memory.ready_percent = 100;
+        ready_mode = 1;
+        ready_percent = 30;
+        load_run(0);
+        start_run(0);
+        #7000;
+        @(posedge clk_ring);
+        #(3.0 + ($urandom % 3000) / 100.0);
+        rst_ring_n = 1'b0;
+        reset_epoch++;
+        #0.5;
+        if (ring_out_frame)
+            fail("ring_out_frame did not fall at once with rst_ring_n");
+        #600;
+        rst_ring_n = 1'b1;
+
+        // a read in the first ring cycle after the port leaves reset
+        repeat (2) @(posedge clk_ring);
+        packet = new[9];
+        packet = '{NODE, 8'h02, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        ring_raw(packet, answer, framed);
+        if (!framed || answer[8] != DONE)
+            fail($sformatf("ring: first access after a ring reset not served (status %02h)", answer[8]));
+        value = {answer[4], answer[5], answer[6], answer[7]};
+        if (value[0])
+            fail($sformatf("STATUS %08h: the run was not aborted by the ring reset", value));
+        ring_expect(PROTO, 32'h0);
+        ring_expect(MATCH, 32'h0);
+        ring_expect(BIT_TIME, 32'h0);
+        ring_expect(16'h0010, 32'h0);
+
+        ready_mode = 0;
+        #20000;
+        mark = rx_records.size();
+        compare_run(0, run_mark, mark, 0, "ring reset");
+
+        ready_mode = 1;
+        ready_percent = 90;
+        run_full(1, 400000.0);
+    endtask
+
+    task automatic test_ring();
+        logic [7:0] packet[];
+        logic [7:0] answer[];
+        logic [7:0] status;
+        logic [31:0] value;
+        bit framed;
+        logic [15:0] rw_address [0:24];
+        logic [31:0] rw_mask    [0:24];
+        int count;
+
+        read_status(value);
+        if (value[3:0] != 4'h0)
+            fail($sformatf("STATUS %08h after reset", value));
+
+        // every read-write register
+        count = 0;
+        rw_address[count] = RUN;      rw_mask[count++] = 32'h0001FFFF;
+        rw_address[count] = PROTO;    rw_mask[count++] = 32'h0000001F;
+        rw_address[count] = CHANNELS; rw_mask[count++] = 32'h0000FFFF;
+        rw_address[count] = BIT_TIME; rw_mask[count++] = 32'hFFFFFFFF;
+        rw_address[count] = MATCH;    rw_mask[count++] = 32'h0000001F;
+        for (int t = 0; t < 4; t++) begin
+            for (int k = 0; k < 4; k++) begin
+                rw_address[count] = 16'h0010 + 16'(4 * t + k);
+                rw_mask[count++] = 32'hFFFFFFFF;
+            end
+            rw_address[count] = 16'h0020 + 16'(t);
+            rw_mask[count++] = 32'hFFFFFFFF;
+        end
+        for (int n = 0; n < count; n++) begin
+            logic [31:0] pattern;
+            pattern = $urandom;
+            ring_write(rw_address[n], 32'hFFFFFFFF, DONE);
+            ring_expect(rw_address[n], rw_mask[n]);
+            ring_write(rw_address[n], pattern, DONE);
+            ring_expect(rw_address[n], pattern & rw_mask[n]);
+        end
+
+        // unknown commands and addresses, write-only registers
+        ring_read(CTRL, UNKNOWN, value);
+        ring_read(16'h1000, UNKNOWN, value);
+        ring_read(16'h11FF, UNKNOWN, value);
+        ring_read(16'h0007, UNKNOWN, value);
+        ring_read(16'h0030, UNKNOWN, value);
+        ring_read(16'h2000, UNKNOWN, value);
+        ring_write(16'h0FFF, 32'h1, UNKNOWN);
+        ring_write(16'h0024, 32'h1, UNKNOWN);
+        ring_access(NODE, 8'h03, MATCH, 32'h1, status, value);
+        if (status != UNKNOWN)
+            fail($sformatf("ring: command 03 returned status %02h", status));
+        ring_access(NODE, 8'h00, MATCH, 32'h1, status, value);
+        if (status != UNKNOWN)
+            fail($sformatf("ring: command 00 returned status %02h", status));
+        ring_write(MATCH, 32'h5, DONE);
+
+        // packets for other nodes pass unchanged and do nothing
+        ring_access(8'h51, 8'h01, MATCH, 32'h1A, status, value);
+        ring_access(8'h00, 8'h02, MATCH, 32'h0, status, value);
+        ring_access(8'hD0, 8'h01, MATCH, 32'h1B, status, value);
+        ring_expect(MATCH, 32'h5);
+
+        // short packets pass unchanged and do nothing
+        packet = new[8];
+        packet = '{NODE, 8'h01, 8'h00, 8'h06, 8'h00, 8'h00, 8'h00, 8'h1C};
+        ring_raw(packet, answer, framed);
+        if (!framed || !same_bytes(answer, packet))
+            fail("ring: eight-byte packet not forwarded as it came");
+        packet = new[4];
+        packet = '{NODE, 8'h01, 8'h00, 8'h06};
+        ring_raw(packet, answer, framed);
+        if (!framed || !same_bytes(answer, packet))
+            fail("ring: four-byte packet not forwarded as it came");
+        ring_expect(MATCH, 32'h5);
+
+        // a long packet: bytes after the ninth pass unchanged
+        packet = new[12];
+        packet = '{NODE, 8'h01, 8'h00, 8'h06, 8'h00, 8'h00, 8'h00, 8'h03, 8'h00, 8'hA1, 8'hB2, 8'hC3};
+        ring_raw(packet, answer, framed);
+        if (!framed || answer[8] != DONE || answer[9] != 8'hA1 || answer[10] != 8'hB2 || answer[11] != 8'hC3)
+            fail($sformatf("ring: long packet answered %02h %02h %02h %02h", answer[8], answer[9], answer[10], answer[11]));
+        ring_expect(MATCH, 32'h3);
+
+        ring_write(CTRL, 32'h2, DONE);
+        read_status(value);
+        if (value[3:0] != 4'h0)
+            fail($sformatf("STATUS %08h after a stop while stopped", value));
+
+        // while running: configuration writes and start are refused
+        u_memory.set_latency(20);
+        u_memory.ready_percent = 15;
+        load_run(0);
+        start_run(0);
+        read_status(value);
+        if (!value[0])
+            fail($sformatf("STATUS %08h: running not set after start", value));
+        ring_write(RUN, 32'h0, REFUSED);
+        ring_write(PROTO, 32'h1, REFUSED);
+        ring_write(CHANNELS, 32'h0, REFUSED);
+        ring_write(BIT_TIME, 32'h4, REFUSED);
+        ring_write(MATCH, 32'h10, REFUSED);
+        ring_write(16'h0010, 32'h1, REFUSED);
+        ring_write(16'h001F, 32'h1, REFUSED);
+        ring_write(16'h0022, 32'h1, REFUSED);
+        ring_write(CTRL, 32'h1, REFUSED);
+        ring_write(16'h1000 + 2 * 200, 32'h0, DONE);
+        ring_write(16'h1001 + 2 * 200, 32'h0, DONE);
+        ring_expect(PROTO, ring_list[run_field(0, 0)][31:0]);
+        wait_done(400000.0);
+        wait_records(0, 50000.0);
+        compare_run(0, run_mark, rx_records.size(), 1, test);
+
+        // during a core reset: descriptor writes and start refused, the rest kept
+        fork
+            pulse_core_reset(6000.0);
+            begin
+                #500;
+                read_status(value);
+                if (!value[3])
+                    fail($sformatf("STATUS %08h: core_in_reset not set during a core reset", value));
+                ring_write(16'h1001, 32'h0, REFUSED);
+                ring_write(CTRL, 32'h1, REFUSED);
+                ring_write(16'h1000, 32'h0, DONE);
+                ring_expect(PROTO, ring_list[run_field(0, 0)][31:0]);
+            end
+        join
+        wait_core_released();
+
+        // the same run again straight after the release
+        u_memory.ready_percent = 100;
+        run_full(0, 400000.0);
+    endtask
+
+    task automatic test_port_error();
+        logic [31:0] value;
+        bit seen;
+        real give_up;
+
+        // a controller that breaks the return rule
+        u_memory.set_latency(10);
+        u_memory.break_rule = 1;
+        load_run(0);
+        start_run(0);
+        seen = 0;
+        give_up = $realtime + 60000.0;
+        while (!seen && $realtime < give_up) begin
+            read_status(value);
+            seen = value[2];
+        end
+        if (!seen)
+            fail("STATUS.port_error not set by a controller that breaks the return rule");
+        ring_write(CTRL, 32'h2, DONE);
+        pulse_core_reset(500.0);
+        u_memory.break_rule = 0;
+        wait_core_released();
+        #5000;
+        $display("NOTE %0d records of the broken run ignored", rx_records.size() - run_mark);
+
+        // a latency above 64 cycles: slower, never misrouted
+        u_memory.set_latency(80);
+        u_memory.ready_percent = 100;
+        run_full(1, 400000.0);
+        read_status(value);
+        if (value[2])
+            fail("STATUS.port_error set at a latency of 80 cycles");
+        $display("NOTE latency 80: at most %0d requests outstanding", u_memory.outstanding_max);
+        if (u_memory.outstanding_max < 60)
+            fail($sformatf("latency 80 never filled the port (%0d outstanding)", u_memory.outstanding_max));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sequence
+    // -------------------------------------------------------------------------
+
+    initial begin
+        if (!$value$plusargs("test=%s", test))
+            test = "workload";
+        case (test)
+            "workload": deadline_ns = 600000.0;
+            default:    deadline_ns = 1500000.0;
+        endcase
+        load_case();
+        $display("TEST %s: %0d runs, clk_core %0.2f ns", test, run_count, core_period);
+
+        #100.3 rst_ring_n = 1'b1;
+        #31.1  rst_host_n = 1'b1;
+        #47.7  rst_core_n = 1'b1;
+        #300;
+
+        case (test)
+            "workload":     test_workload();
+            "uart":         test_protocol();
+            "spi":          test_protocol();
+            "i2c":          test_protocol();
+            "canfd":        test_protocol();
+            "handoff":      test_handoff();
+            "backpressure": test_backpressure();
+            "reset_core":   test_reset_core();
+            "reset_host":   test_reset_host();
+            "reset_ring":   test_reset_ring();
+            "ring":         test_ring();
+            "port_error":   test_port_error();
+            default:        fail($sformatf("unknown test %s", test));
+        endcase
+        finish_bench();
+    end
+
+endmodule
