@@ -10,8 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,  # noqa: E402
                        cut_segments, to_port_words, channel_fill, descriptor, run_model,
-                       uart_wave, spi_wave, i2c_wave, can_wave, can_stuff, byte_bits,
-                       random_can_frame, Wave, to_bits, describe_record)
+                       uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
+                       byte_bits, random_can_frame, Wave, to_bits, describe_record)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -152,19 +152,6 @@ def varied(wave, rng, average):
     return lengths
 
 
-def idle_wave(idle, words):
-    wave = Wave(idle)
-    wave.put(idle, words * 32)
-    return wave
-
-
-def random_terms(rng, records_hint=None):
-    terms = []
-    for t in range(4):
-        terms.append((rng.getrandbits(64), 0, rng.getrandbits(16), 0))
-    return terms
-
-
 # -----------------------------------------------------------------------------
 # Frame mixes
 # -----------------------------------------------------------------------------
@@ -234,14 +221,8 @@ def can_frame_ending_in_five(rng, fd=True):
         data[-1] = (data[-1] & 0xE0) | 0x00 if rng.random() < 0.5 else (data[-1] & 0xE0) | 0x1F
         head = [0] + to_bits(0x2A5, 11) + [0, 0, 1, 0, 1, 0] + to_bits(FD_LENGTHS.index(length), 4)
         plain = head + byte_bits(data)
-        run = 0
-        last = None
-        for b in can_stuff(plain):
-            run = run + 1 if b == last else 1
-            last = b
-        tail = plain[-5:]
         stuffed = can_stuff(plain)
-        if stuffed[-1] != plain[-1] and len(set(tail)) == 1:
+        if stuffed[-1] != plain[-1] and len(set(plain[-5:])) == 1:
             return {"id": 0x2A5, "fd": True, "brs": True, "data": data}
 
 
@@ -257,10 +238,8 @@ def workload_case():
                                         (0, 0, 0x0100, 0x0700),
                                         (0, 0, 0, 0),
                                         (0x5A, 0xFF, 0x0000, 0x0001)])
-    frames = []
     wave = Wave(1)
     wave.put(1, 20 * 8)
-    from sbd_model import can_put_frame
     segment_words = 1056
     total = 12 * segment_words * 32
     while len(wave) < total:

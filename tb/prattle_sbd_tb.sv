@@ -186,8 +186,6 @@ module prattle_sbd_tb;
         if (!rst_host_n) begin
             first_held = 0;
             host_edges_since_reset = 0;
-            if (res_valid && $realtime > 1.0)
-                fail("res_valid high while rst_host_n is low");
         end else begin
             // the port leaves reset two cycles after rst_host_n rises
             if (res_valid && host_edges_since_reset < 2)
@@ -216,6 +214,10 @@ module prattle_sbd_tb;
             end
         end
     end
+
+    always @(posedge clk_host)
+        if (!rst_host_n && res_valid)
+            fail("res_valid high while rst_host_n is low");
 
     // -------------------------------------------------------------------------
     // Register ring master

@@ -54,14 +54,11 @@ module sbd_tb_memory (
         image_words  = words;
     endtask
 
-    // a new latency takes effect once the port is empty
+    // The return rule holds across runs as well, so a lower latency than
+    // the one already in effect only shows after a core reset.
     task automatic set_latency(input int cycles);
         latency = cycles;
         drift   = 0;
-        if (pending.size() == 0) begin
-            last_due    = 0;
-            last_accept = 0;
-        end
     endtask
 
     function automatic int outstanding();
