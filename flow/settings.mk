@@ -31,8 +31,13 @@ export MACRO_HALO       := 10
 export MIN_ROUTING_LAYER := Metal1
 export MAX_ROUTING_LAYER := Metal5
 
-# Scan
-export SCAN_CHAINS      := 8
+# Scan: the clock of each chain, scan_in[0] first. The mode SDC files name
+# the same split.
+export SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_core clk_core clk_core clk_host clk_ring
+
+# Constraints
+export SDC_FUNC         := sdc/prattle_sbd_func.sdc
+export SDC_SHIFT        := sdc/prattle_sbd_shift.sdc
 
 # Placement
 export PLACE_DENSITY    := 0.60

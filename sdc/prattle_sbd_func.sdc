@@ -19,7 +19,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Inferred gating in a clock path gets the margins of the integrated gates
-set_clock_gating_check -setup 0.10 -hold 0.05 [current_design]
+set_clock_gating_check -setup 0.10 -hold 0.05
 
 # ------------------------------------------------------------------------------
 # Mode
