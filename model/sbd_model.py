@@ -637,14 +637,6 @@ def sync_point(cfg, samples):
     return None
 
 
-def idle_levels(cfg, samples):
-    if cfg.protocol in (UART, CANFD):
-        return all(s & 1 for s in samples)
-    if cfg.protocol == SPI:
-        return all(s & 2 for s in samples)
-    return all(s & 3 == 3 for s in samples)
-
-
 # -----------------------------------------------------------------------------
 # Memory and runs
 # -----------------------------------------------------------------------------
