@@ -45,7 +45,7 @@ Closed:
 
 Open (each stands in signoff/pending):
 
-- The RTL. Only the wrappers (SRAMs, clock gate, synchronizers) are written.
+- The RTL. The wrappers are written, and first versions of the port input, scheduler, selector and results units, not yet compiled or tested.
   The lane, the scheduler, the selector, the results FIFO, the ring node,
   the configuration registers and the top are not.
 - The Murphi models of the handoff and credit protocol (model/murphi) are
