@@ -46,8 +46,8 @@ Closed:
 Open (each stands in signoff/pending):
 
 - The RTL. The wrappers are written, and first versions of the port input, scheduler, selector and results units, not yet compiled or tested.
-  The lane, the scheduler, the selector, the results FIFO, the ring node,
-  the configuration registers and the top are not.
+  The lane, the ring node, the configuration registers and the top are not
+  written.
 - The Murphi models of the handoff and credit protocol (model/murphi) are
   drafts and have not been run to completion. `make model` is not yet wired.
 - The flow (flow/): setup, synthesis, floorplan and power-grid scripts are
