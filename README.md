@@ -46,7 +46,7 @@ Closed:
 Open (each stands in signoff/pending):
 
 - The RTL. The wrappers are written, and first versions of the port input, scheduler, selector and results units, not yet compiled or tested.
-  The lane, the ring node, the configuration registers and the top are not
+  A first ring node exists as well. The lane, the configuration registers and the top are not
   written.
 - The Murphi models of the handoff and credit protocol (model/murphi) are
   drafts and have not been run to completion. `make model` is not yet wired.
