@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// sbd_pkg.sv : shared lane constants, record and context layout
+// sbd_pkg.sv : shared lane constants, decoder state, frame and record layout
 // -----------------------------------------------------------------------------
 
 package sbd_pkg;
@@ -13,18 +13,7 @@ package sbd_pkg;
   localparam logic [1:0] PROTOCOL_CANFD = 2'd3;
 
   // ---------------------------------------------------------------------------
-  // Sample events from bit recovery to the framers
-  // ---------------------------------------------------------------------------
-  localparam logic [2:0] EVENT_NONE    = 3'd0;
-  localparam logic [2:0] EVENT_BIT     = 3'd1;
-  localparam logic [2:0] EVENT_TIMEOUT = 3'd2;
-  localparam logic [2:0] EVENT_CS_FALL = 3'd3;
-  localparam logic [2:0] EVENT_CS_RISE = 3'd4;
-  localparam logic [2:0] EVENT_START   = 3'd5;
-  localparam logic [2:0] EVENT_STOP    = 3'd6;
-
-  // ---------------------------------------------------------------------------
-  // Record fields
+  // Record fields (interface section 3)
   // ---------------------------------------------------------------------------
   localparam int RECORD_WIDTH        = 128;
   localparam int REC_PROTOCOL_LSB    = 126;
@@ -40,26 +29,114 @@ package sbd_pkg;
   localparam int REC_ID_LSB          = 64;
   localparam int REC_DATA_LSB        = 0;
 
-  // ---------------------------------------------------------------------------
-  // Decoder state and lane handoff context
-  // ---------------------------------------------------------------------------
   localparam int OFFSET_WIDTH        = 21;
   localparam int ENTRY_INDEX_WIDTH   = 18;
 
-  // Bit recovery: prev[3:0], phase[15:0], run_left[19:0], run_done, data_phase
-  localparam int RECOVERY_STATE_WIDTH = 42;
-  // Framer state, the union of the four framers
-  localparam int FRAMER_STATE_WIDTH   = 48;
-  // Frame store: data[63:0], id[15:0]
-  localparam int STORE_STATE_WIDTH    = 80;
-  // CRC registers: crc21, crc17, crc15
-  localparam int CRC_STATE_WIDTH      = 53;
+  // ---------------------------------------------------------------------------
+  // Static configuration seen by a lane
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]  protocol;
+    logic        parity;
+    logic        odd;
+    logic        spi_falling;
+    logic [15:0] bit_time;
+    logic [15:0] data_bit_time;
+    logic [19:0] char_time;      // UART: 10 T or 11 T; CAN FD: 11 Tn
+  } lane_cfg_t;
 
-  localparam int CTX_IDLE            = 0;
-  localparam int CTX_RECOVERY_LSB    = 1;
-  localparam int CTX_FRAMER_LSB      = CTX_RECOVERY_LSB + RECOVERY_STATE_WIDTH;
-  localparam int CTX_STORE_LSB       = CTX_FRAMER_LSB + FRAMER_STATE_WIDTH;
-  localparam int CTX_CRC_LSB         = CTX_STORE_LSB + STORE_STATE_WIDTH;
-  localparam int CONTEXT_WIDTH       = CTX_CRC_LSB + CRC_STATE_WIDTH;
+  // ---------------------------------------------------------------------------
+  // Decoder state, the union of the four framers. It is also the context that
+  // a lane hands to its successor. Field use per protocol:
+  //   UART : st (state), field[7:0] byte, count bits, nbytes chars, ce parity
+  //   SPI  : st[0] active, field[7:0] MOSI byte, field[15:8] MISO byte
+  //   I2C  : st[0] active, st[1] pending, st[2] pending level, st[3] address
+  //   CAN  : st phase, every CAN field below
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [3:0]  prev;        // previous sample of the four lane channels
+    logic [4:0]  st;          // framer state or CAN field
+    logic [1:0]  mode;        // CAN: idle, wait, frame
+    logic        straddle;    // frame began in an earlier segment
+    logic [20:0] start_off;   // sample offset of the frame's first sample
+    logic [63:0] data;        // first eight data bytes
+    logic [15:0] id;
+    logic [6:0]  nbytes;      // bytes stored or counted (saturating)
+    logic [4:0]  count;       // bits within the current field
+    logic [20:0] field;       // field shift register
+    logic        fe;
+    logic        ce;
+    logic        flag;
+    logic [15:0] cnt;         // samples to the next bit sample
+    logic        cnt_on;
+    logic [19:0] high_run;    // samples of high level, saturating
+    logic        dphase;      // CAN: data bit time in use
+    logic [14:0] crc15;
+    logic [16:0] crc17;
+    logic [20:0] crc21;
+    logic [2:0]  run;         // CAN: equal bits in a row
+    logic        last;        // CAN: previous bit
+    logic        dynamic;     // CAN: dynamic stuffing applies
+    logic        exp_stuff;
+    logic        exp_fixed;
+    logic [2:0]  dyn;         // CAN: dynamic stuff bits modulo 8
+    logic [4:0]  fixed_count;
+    logic [6:0]  nb;          // CAN: data bytes of the frame
+    logic [6:0]  seen;        // CAN: data bytes received
+    logic        rtr;
+    logic        brs;
+    logic        crc21sel;
+  } dec_state_t;
+
+  localparam int CONTEXT_WIDTH = $bits(dec_state_t);
+
+  // A decoded frame, before segment attribution and matching
+  typedef struct packed {
+    logic [20:0] start_off;
+    logic        straddle;
+    logic [6:0]  length;
+    logic [15:0] id;
+    logic [63:0] data;
+    logic        flag;
+    logic        fe;
+    logic        ce;
+  } frame_t;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  function automatic dec_state_t reset_state();
+    dec_state_t s;
+    s = '0;
+    s.prev = 4'hF;
+    return s;
+  endfunction
+
+  function automatic logic [63:0] put_byte(input logic [63:0] data, input logic [6:0] index,
+                                           input logic [7:0] value);
+    logic [63:0] d;
+    d = data;
+    for (int i = 0; i < 8; i++)
+      if (index == 7'(i))
+        d[8*i +: 8] = value;
+    return d;
+  endfunction
+
+  function automatic logic [6:0] inc_sat(input logic [6:0] v);
+    return (v == 7'h7F) ? v : v + 7'd1;
+  endfunction
+
+  function automatic frame_t make_frame(input dec_state_t s);
+    frame_t f;
+    f.start_off = s.straddle ? 21'd0 : s.start_off;
+    f.straddle  = s.straddle;
+    f.length    = s.nbytes;
+    f.id        = s.id;
+    f.data      = s.data;
+    f.flag      = s.flag;
+    f.fe        = s.fe;
+    f.ce        = s.ce;
+    return f;
+  endfunction
 
 endpackage

@@ -491,12 +491,16 @@ module sbd_results #(
   logic        out_second;
   logic        stream_ok;
   logic        skid_ok;
+  logic        first_out;
 
   assign stream_ready = !skid_valid;
   assign load_out     = res_ready | !res_valid;
   assign out_second   = res_valid & res_last;
-  assign stream_ok    = !flush_pending | (mid_record & stream_entry[64] & !out_second);
-  assign skid_ok      = !flush_pending | (mid_record & skid_entry[64] & !out_second);
+  // A record is open from the edge that takes its first beat, so during a
+  // flush its second beat still leaves, also when it follows straight on.
+  assign first_out    = mid_record | (res_valid & res_ready & !res_last);
+  assign stream_ok    = !flush_pending | (first_out & stream_entry[64] & !out_second);
+  assign skid_ok      = !flush_pending | (first_out & skid_entry[64] & !out_second);
 
   // res_ready drives the load enable here and nowhere else
   always_ff @(posedge clk_host or negedge host_rst_n) begin

@@ -1,0 +1,297 @@
+// -----------------------------------------------------------------------------
+// sbd_canfd_bit.sv : one received CAN FD bit, from stuffing to the frame fields
+// -----------------------------------------------------------------------------
+// Applies one sampled bit to the CAN FD decoder state (interface section 6.5):
+// stuff and fixed stuff bits, the CRC registers and the field sequence. The
+// bit-time switch at BRS and after the last CRC bit is made here by loading
+// the bit-phase counter. An error leaves the frame for the wait state.
+
+module sbd_canfd_bit
+  import sbd_pkg::*;
+(
+  input  lane_cfg_t  cfg,
+  input  dec_state_t state_in,
+  input  logic       bit_in,
+  output dec_state_t state_out,
+  output logic       emit,
+  output frame_t     frame
+);
+
+  // Field sequence
+  localparam logic [4:0] F_SOF    = 5'd0;
+  localparam logic [4:0] F_ID     = 5'd1;
+  localparam logic [4:0] F_RTR    = 5'd2;
+  localparam logic [4:0] F_IDE    = 5'd3;
+  localparam logic [4:0] F_FDF    = 5'd4;
+  localparam logic [4:0] F_RES    = 5'd5;
+  localparam logic [4:0] F_BRS    = 5'd6;
+  localparam logic [4:0] F_ESI    = 5'd7;
+  localparam logic [4:0] F_DLC    = 5'd8;
+  localparam logic [4:0] F_DATA   = 5'd9;
+  localparam logic [4:0] F_CRC15  = 5'd10;
+  localparam logic [4:0] F_SC     = 5'd11;
+  localparam logic [4:0] F_CRC    = 5'd12;
+  localparam logic [4:0] F_CRCDEL = 5'd13;
+  localparam logic [4:0] F_ACK    = 5'd14;
+  localparam logic [4:0] F_ACKDEL = 5'd15;
+  localparam logic [4:0] F_EOF    = 5'd16;
+
+  localparam logic [1:0] M_IDLE  = 2'd0;
+  localparam logic [1:0] M_WAIT  = 2'd1;
+  localparam logic [1:0] M_FRAME = 2'd2;
+
+  logic       is_stuff;
+  logic       is_dynamic;
+  logic       stuff_error;
+  logic       exp_stuff_d;
+  logic       exp_fixed_d;
+  logic [2:0] run_d;
+  logic       last_d;
+  logic [2:0] dyn_d;
+
+  sbd_destuff u_destuff (
+    .bit_in        (bit_in),
+    .exp_stuff     (state_in.exp_stuff),
+    .exp_fixed     (state_in.exp_fixed),
+    .dynamic       (state_in.dynamic),
+    .run_in        (state_in.run),
+    .last_in       (state_in.last),
+    .dyn_in        (state_in.dyn),
+    .is_stuff      (is_stuff),
+    .is_dynamic    (is_dynamic),
+    .stuff_error   (stuff_error),
+    .exp_stuff_out (exp_stuff_d),
+    .exp_fixed_out (exp_fixed_d),
+    .run_out       (run_d),
+    .last_out      (last_d),
+    .dyn_out       (dyn_d)
+  );
+
+  logic [14:0] crc15_d;
+  logic [16:0] crc17_d;
+  logic [20:0] crc21_d;
+
+  // CRC-15 over the plain bits before its own field; CRC-17 and CRC-21 over
+  // the dynamic part with its stuff bits, then the four stuff-count bits.
+  sbd_crc u_crc (
+    .bit_in    (bit_in),
+    .update15  (is_dynamic && state_in.st != F_CRC15),
+    .update17  ((state_in.exp_stuff) || is_dynamic || (!is_stuff && state_in.st == F_SC)),
+    .crc15_in  (state_in.crc15),
+    .crc17_in  (state_in.crc17),
+    .crc21_in  (state_in.crc21),
+    .crc15_out (crc15_d),
+    .crc17_out (crc17_d),
+    .crc21_out (crc21_d)
+  );
+
+  function automatic logic [6:0] fd_length(input logic [3:0] dlc);
+    case (dlc)
+      4'd9:    return 7'd12;
+      4'd10:   return 7'd16;
+      4'd11:   return 7'd20;
+      4'd12:   return 7'd24;
+      4'd13:   return 7'd32;
+      4'd14:   return 7'd48;
+      4'd15:   return 7'd64;
+      default: return {3'd0, dlc};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] gray3(input logic [2:0] v);
+    return v ^ (v >> 1);
+  endfunction
+
+  always_comb begin
+    dec_state_t s;
+    logic       error_fe;
+    logic       error_ce;
+    logic       done;
+    logic       end_dynamic;
+    logic [20:0] value;
+    logic [4:0]  width;
+    logic        taken;
+    logic [15:0] half_n_up;
+    logic [15:0] half_d_up;
+    logic [4:0]  total;
+
+    s           = state_in;
+    s.exp_stuff = exp_stuff_d;
+    s.exp_fixed = exp_fixed_d;
+    s.run       = run_d;
+    s.last      = last_d;
+    s.dyn       = dyn_d;
+    s.crc15     = crc15_d;
+    s.crc17     = crc17_d;
+    s.crc21     = crc21_d;
+    error_fe    = stuff_error;
+    error_ce    = 1'b0;
+    done        = 1'b0;
+    end_dynamic = 1'b0;
+    total       = 5'd0;
+    half_n_up   = (cfg.bit_time + 16'd1) >> 1;
+    half_d_up   = (cfg.data_bit_time + 16'd1) >> 1;
+
+    // field accumulator
+    case (state_in.st)
+      F_ID:    width = 5'd11;
+      F_DLC:   width = 5'd4;
+      F_DATA:  width = 5'd8;
+      F_CRC15: width = 5'd15;
+      F_SC:    width = 5'd4;
+      F_CRC:   width = state_in.crc21sel ? 5'd21 : 5'd17;
+      default: width = 5'd0;
+    endcase
+    value = {state_in.field[19:0], bit_in};
+    taken = (state_in.count + 5'd1) == width;
+
+    if (!is_stuff) begin
+      if (width != 5'd0) begin
+        s.field = taken ? 21'd0 : value;
+        s.count = taken ? 5'd0 : state_in.count + 5'd1;
+      end
+      unique case (state_in.st)
+        F_SOF: begin
+          if (bit_in)
+            s.mode = M_IDLE;
+          else
+            s.st = F_ID;
+        end
+        F_ID: if (taken) begin
+          s.id = {5'd0, value[10:0]};
+          s.st = F_RTR;
+        end
+        F_RTR: begin
+          s.rtr = bit_in;
+          s.st  = F_IDE;
+        end
+        F_IDE: begin
+          if (bit_in)
+            error_fe = 1'b1;
+          else
+            s.st = F_FDF;
+        end
+        F_FDF: begin
+          s.flag = bit_in;
+          s.st   = bit_in ? F_RES : F_DLC;
+        end
+        F_RES: s.st = F_BRS;
+        F_BRS: begin
+          s.brs = bit_in;
+          if (bit_in) begin
+            s.dphase = 1'b1;
+            s.cnt    = half_n_up + (cfg.data_bit_time >> 1);
+          end
+          s.st = F_ESI;
+        end
+        F_ESI: s.st = F_DLC;
+        F_DLC: if (taken) begin
+          s.nbytes = {3'd0, value[3:0]};
+          if (state_in.flag)
+            s.nb = fd_length(value[3:0]);
+          else
+            s.nb = state_in.rtr ? 7'd0 : ((value[3:0] > 4'd8) ? 7'd8 : {3'd0, value[3:0]});
+          if (s.nb != 7'd0)
+            s.st = F_DATA;
+          else if (state_in.flag)
+            end_dynamic = 1'b1;
+          else
+            s.st = F_CRC15;
+        end
+        F_DATA: if (taken) begin
+          if (state_in.seen < 7'd8)
+            s.data = put_byte(state_in.data, state_in.seen, value[7:0]);
+          s.seen = state_in.seen + 7'd1;
+          if (s.seen == state_in.nb) begin
+            if (state_in.flag)
+              end_dynamic = 1'b1;
+            else
+              s.st = F_CRC15;
+          end
+        end
+        F_CRC15: if (taken) begin
+          s.dynamic = 1'b0;
+          if (value[14:0] != state_in.crc15)
+            error_ce = 1'b1;
+          else
+            s.st = F_CRCDEL;
+        end
+        F_SC, F_CRC: begin
+          total         = state_in.crc21sel ? 5'd25 : 5'd21;
+          s.fixed_count = state_in.fixed_count + 5'd1;
+          if (s.fixed_count[1:0] == 2'd0 && s.fixed_count < total)
+            s.exp_fixed = 1'b1;
+          if (state_in.st == F_SC) begin
+            if (taken) begin
+              if (value[3:1] != gray3(state_in.dyn) || (^value[3:0]))
+                error_ce = 1'b1;
+              else
+                s.st = F_CRC;
+            end
+          end else if (taken) begin
+            if (state_in.brs) begin
+              s.dphase = 1'b0;
+              s.cnt    = half_d_up + (cfg.bit_time >> 1);
+            end
+            if (state_in.crc21sel ? (value != state_in.crc21) : (value[16:0] != state_in.crc17))
+              error_ce = 1'b1;
+            else
+              s.st = F_CRCDEL;
+          end
+        end
+        F_CRCDEL: begin
+          if (!bit_in)
+            error_fe = 1'b1;
+          else
+            s.st = F_ACK;
+        end
+        F_ACK: s.st = F_ACKDEL;
+        F_ACKDEL: begin
+          if (!bit_in)
+            error_fe = 1'b1;
+          else begin
+            s.st    = F_EOF;
+            s.count = 5'd0;
+          end
+        end
+        F_EOF: begin
+          if (!bit_in)
+            error_fe = 1'b1;
+          else begin
+            s.count = state_in.count + 5'd1;
+            if (s.count == 5'd7) begin
+              s.mode  = M_IDLE;
+              s.count = 5'd0;
+              done    = 1'b1;
+            end
+          end
+        end
+        default: ;
+      endcase
+      if (end_dynamic) begin
+        s.dynamic   = 1'b0;
+        s.st        = F_SC;
+        s.exp_fixed = 1'b1;
+        s.crc21sel  = s.nb > 7'd16;
+      end
+    end
+
+    emit  = done || error_fe || error_ce;
+    frame = '0;
+    frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
+    frame.straddle  = state_in.straddle;
+    frame.length    = s.nbytes;
+    frame.id        = s.id;
+    frame.data      = s.data;
+    frame.flag      = s.flag;
+    frame.fe        = error_fe;
+    frame.ce        = error_ce && !error_fe;
+    if (error_fe || error_ce) begin
+      s.mode     = M_WAIT;
+      s.high_run = 20'd0;
+      s.dphase   = 1'b0;
+    end
+    state_out = s;
+  end
+
+endmodule

@@ -1,0 +1,280 @@
+// -----------------------------------------------------------------------------
+// sbd_config.sv : configuration and status registers, descriptor staging
+// -----------------------------------------------------------------------------
+// Registers of interface section 4.2 in clk_ring. Configuration reaches
+// clk_core as static signals: it is written only while the engine is stopped
+// and start crosses through a synchronizer after the last write. start, stop
+// and descriptor writes are toggles that the scheduler synchronizes and
+// acknowledges. Refusal rules follow interface section 4.3.
+
+module sbd_config (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Ring node access
+  input  logic [7:0]   access_command,
+  input  logic [15:0]  access_addr,
+  input  logic [31:0]  access_wdata,
+  input  logic         access_strobe,
+  output logic [31:0]  read_data,
+  output logic [7:0]   access_status,
+
+  // Core status, synchronized here
+  input  logic         core_reset_n,      // the core's synchronized reset
+  input  logic         status_running,
+  input  logic         status_done,
+  input  logic         status_port_error,
+  input  logic         start_ack,
+  input  logic         desc_ack,
+
+  // Control toggles and descriptor staging
+  output logic         start_toggle,
+  output logic         stop_toggle,
+  output logic         desc_toggle,
+  output logic [7:0]   desc_index,
+  output logic [63:0]  desc_data,
+
+  // Static configuration
+  output logic [7:0]   cfg_run_first,
+  output logic [8:0]   cfg_run_count,
+  output logic [1:0]   cfg_protocol,
+  output logic         cfg_parity,
+  output logic         cfg_odd,
+  output logic         cfg_spi_falling,
+  output logic [15:0]  cfg_channels,
+  output logic [15:0]  cfg_bit_time,
+  output logic [15:0]  cfg_data_bit_time,
+  output logic [19:0]  cfg_char_time,
+  output logic [3:0]   cfg_match_enable,
+  output logic         cfg_matched_only,
+  output logic [319:0] cfg_term_value,
+  output logic [319:0] cfg_term_mask
+);
+
+  localparam logic [7:0] CmdWrite      = 8'h01;
+  localparam logic [7:0] CmdRead       = 8'h02;
+  localparam logic [7:0] StatusDone    = 8'h01;
+  localparam logic [7:0] StatusRefused = 8'h02;
+  localparam logic [7:0] StatusUnknown = 8'h03;
+
+  // ---------------------------------------------------------------------------
+  // Core status synchronizers
+  // ---------------------------------------------------------------------------
+  logic core_up;
+  logic running_s;
+  logic done_s;
+  logic port_error_s;
+  logic start_ack_s;
+  logic desc_ack_s;
+
+  sbd_sync #(
+    .WIDTH (6)
+  ) u_status_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({core_reset_n, status_running, status_done, status_port_error, start_ack, desc_ack}),
+    .q     ({core_up, running_s, done_s, port_error_s, start_ack_s, desc_ack_s})
+  );
+
+  logic core_in_reset;
+  logic start_pending;
+  logic desc_pending;
+  logic running;
+
+  assign core_in_reset = !core_up;
+  assign start_pending = start_toggle != start_ack_s;
+  assign desc_pending  = desc_toggle != desc_ack_s;
+  assign running       = (running_s || start_pending) && !core_in_reset;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  logic [31:0] value_lo [4];
+  logic [31:0] value_hi [4];
+  logic [31:0] mask_lo  [4];
+  logic [31:0] mask_hi  [4];
+  logic [31:0] id_term  [4];
+  logic [4:0]  proto_q;
+  logic [31:0] bit_time_q;
+  logic [4:0]  match_q;
+  logic [16:0] run_q;
+  logic [31:0] desc_lo_q;
+
+  // Address decode
+  typedef enum logic [3:0] {
+    R_NONE, R_CTRL, R_STATUS, R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH,
+    R_TERM, R_ID, R_DESC_LO, R_DESC_HI
+  } reg_t;
+
+  reg_t       which;
+  logic [1:0] term;
+  logic [1:0] term_word;
+
+  always_comb begin
+    which     = R_NONE;
+    term      = access_addr[3:2];
+    term_word = access_addr[1:0];
+    if (access_addr[15:12] == 4'h1 && access_addr[11:9] == 3'd0)
+      which = access_addr[0] ? R_DESC_HI : R_DESC_LO;
+    else if (access_addr[15:4] == 12'h001)
+      which = R_TERM;
+    else if (access_addr[15:2] == 14'h0008) begin
+      which = R_ID;
+      term  = access_addr[1:0];
+    end else begin
+      unique case (access_addr)
+        16'h0000: which = R_CTRL;
+        16'h0001: which = R_STATUS;
+        16'h0002: which = R_RUN;
+        16'h0003: which = R_PROTO;
+        16'h0004: which = R_CHANNELS;
+        16'h0005: which = R_BIT_TIME;
+        16'h0006: which = R_MATCH;
+        default:  which = R_NONE;
+      endcase
+    end
+  end
+
+  // Read data, sampled by the ring node at byte 4
+  always_comb begin
+    read_data = '0;
+    unique case (which)
+      R_STATUS:   read_data = {28'd0, core_in_reset, port_error_s && !start_pending,
+                               done_s && !start_pending, running};
+      R_RUN:      read_data = {15'd0, run_q};
+      R_PROTO:    read_data = {27'd0, proto_q};
+      R_CHANNELS: read_data = {16'd0, cfg_channels};
+      R_BIT_TIME: read_data = bit_time_q;
+      R_MATCH:    read_data = {27'd0, match_q};
+      R_TERM: begin
+        unique case (term_word)
+          2'd0:    read_data = value_lo[term];
+          2'd1:    read_data = value_hi[term];
+          2'd2:    read_data = mask_lo[term];
+          default: read_data = mask_hi[term];
+        endcase
+      end
+      R_ID:       read_data = id_term[term];
+      default:    read_data = '0;
+    endcase
+  end
+
+  // Status of the access, given in byte 8
+  logic is_write;
+  logic is_read;
+  logic write_ok;
+
+  assign is_write = access_command == CmdWrite;
+  assign is_read  = access_command == CmdRead;
+
+  always_comb begin
+    access_status = StatusUnknown;
+    write_ok      = 1'b0;
+    if (is_read) begin
+      unique case (which)
+        R_STATUS, R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_TERM, R_ID:
+          access_status = StatusDone;
+        default: access_status = StatusUnknown;
+      endcase
+    end else if (is_write) begin
+      unique case (which)
+        R_CTRL: begin
+          if (access_wdata[1] || !access_wdata[0])
+            access_status = StatusDone;                 // stop, or nothing
+          else if (running || core_in_reset)
+            access_status = StatusRefused;              // start
+          else
+            access_status = StatusDone;
+        end
+        R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_TERM, R_ID:
+          access_status = running ? StatusRefused : StatusDone;
+        R_DESC_LO: access_status = StatusDone;
+        R_DESC_HI: access_status = (core_in_reset || desc_pending) ? StatusRefused : StatusDone;
+        default:   access_status = StatusUnknown;
+      endcase
+      write_ok = access_status == StatusDone;
+    end
+  end
+
+  logic do_write;
+  assign do_write = access_strobe && is_write && write_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 4; t++) begin
+        value_lo[t] <= '0;
+        value_hi[t] <= '0;
+        mask_lo[t]  <= '0;
+        mask_hi[t]  <= '0;
+        id_term[t]  <= '0;
+      end
+      proto_q      <= '0;
+      cfg_channels <= '0;
+      bit_time_q   <= '0;
+      match_q      <= '0;
+      run_q        <= '0;
+      desc_lo_q    <= '0;
+      desc_index   <= '0;
+      desc_data    <= '0;
+      start_toggle <= 1'b0;
+      stop_toggle  <= 1'b0;
+      desc_toggle  <= 1'b0;
+    end else if (do_write) begin
+      unique case (which)
+        R_CTRL: begin
+          if (access_wdata[1])
+            stop_toggle <= !stop_toggle;
+          else if (access_wdata[0])
+            start_toggle <= !start_toggle;
+        end
+        R_RUN:      run_q        <= access_wdata[16:0];
+        R_PROTO:    proto_q      <= access_wdata[4:0];
+        R_CHANNELS: cfg_channels <= access_wdata[15:0];
+        R_BIT_TIME: bit_time_q   <= access_wdata;
+        R_MATCH:    match_q      <= access_wdata[4:0];
+        R_TERM: begin
+          unique case (term_word)
+            2'd0:    value_lo[term] <= access_wdata;
+            2'd1:    value_hi[term] <= access_wdata;
+            2'd2:    mask_lo[term]  <= access_wdata;
+            default: mask_hi[term]  <= access_wdata;
+          endcase
+        end
+        R_ID:       id_term[term] <= access_wdata;
+        R_DESC_LO:  desc_lo_q     <= access_wdata;
+        R_DESC_HI: begin
+          desc_index  <= access_addr[8:1];
+          desc_data   <= {access_wdata, desc_lo_q};
+          desc_toggle <= !desc_toggle;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Static configuration outputs
+  // ---------------------------------------------------------------------------
+  assign cfg_run_first     = run_q[7:0];
+  assign cfg_run_count     = run_q[16:8];
+  assign cfg_protocol      = proto_q[1:0];
+  assign cfg_parity        = proto_q[2];
+  assign cfg_odd           = proto_q[3];
+  assign cfg_spi_falling   = proto_q[4];
+  assign cfg_bit_time      = bit_time_q[15:0];
+  assign cfg_data_bit_time = bit_time_q[31:16];
+  assign cfg_match_enable  = match_q[3:0];
+  assign cfg_matched_only  = match_q[4];
+
+  // One character time of high level: 10 T or 11 T for UART, 11 Tn for CAN FD
+  logic [19:0] t20;
+  assign t20 = {4'd0, bit_time_q[15:0]};
+  assign cfg_char_time = (t20 << 3) + (t20 << 1)
+                       + ((proto_q[1:0] == 2'd3 || proto_q[2]) ? t20 : 20'd0);
+
+  for (genvar t = 0; t < 4; t++) begin : g_term
+    assign cfg_term_value[80*t +: 80] = {id_term[t][15:0], value_hi[t], value_lo[t]};
+    assign cfg_term_mask[80*t +: 80]  = {id_term[t][31:16], mask_hi[t], mask_lo[t]};
+  end
+
+endmodule

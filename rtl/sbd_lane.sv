@@ -1,0 +1,702 @@
+// -----------------------------------------------------------------------------
+// sbd_lane.sv : one decode lane (specification sections 2 and 4)
+// -----------------------------------------------------------------------------
+// A lane owns a 512-entry sample buffer, a two-entry segment queue, the decode
+// pipeline, the handoff registers and a record queue. Segments are decoded in
+// order. A continued segment is first decoded while hunting for its
+// synchronization point, with its head pinned in the buffer; when the previous
+// segment's final context arrives the head is kept or replayed from that
+// context. A head that fills the buffer is replayed at once and decoding goes
+// on from the replayed state.
+//
+// Pipeline: issue (read address) -> macro read -> read register (plain, no
+// logic at the macro pins) -> entry FIFO -> decode (framers, resync) -> frame
+// register -> match and record queue.
+
+module sbd_lane
+  import sbd_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     run_clear,
+
+  // Static configuration
+  input  lane_cfg_t                cfg,
+  input  logic [3:0]               match_enable,
+  input  logic                     matched_only,
+  input  logic [319:0]             term_value,
+  input  logic [319:0]             term_mask,
+
+  // Scheduler
+  input  logic                     seg_push,
+  input  logic [7:0]               seg_number,
+  input  logic [16:0]              seg_length,
+  input  logic                     seg_continued,
+  input  logic                     seg_successor_continued,
+  output logic                     seg_room,
+  output logic                     credit_return,
+  output logic                     lane_busy,
+
+  // Selector
+  input  logic                     buf_wr_valid,
+  input  logic [31:0]              buf_wr_data,
+
+  // Handoff to the successor lane
+  output logic                     ctx_out_valid,
+  output dec_state_t               ctx_out_data,
+  input  logic                     ctx_out_ready,
+  input  logic                     succ_clock_on,
+
+  // Handoff from the predecessor lane
+  input  logic                     ctx_in_valid,
+  input  dec_state_t               ctx_in_data,
+  output logic                     ctx_in_ready,
+
+  // Results
+  output logic                     rec_valid,
+  output logic [127:0]             rec_data,
+  input  logic                     rec_ready
+);
+
+  // ---------------------------------------------------------------------------
+  // Control states
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    C_IDLE    = 3'd0,
+    C_RUN     = 3'd1,
+    C_WAITCTX = 3'd2,
+    C_REPLAY  = 3'd3,
+    C_DONE    = 3'd4
+  } ctrl_t;
+
+  ctrl_t ctrl;
+
+  // ---------------------------------------------------------------------------
+  // Segment queue
+  // ---------------------------------------------------------------------------
+  logic [7:0]  q_number    [2];
+  logic [16:0] q_length    [2];
+  logic        q_continued [2];
+  logic        q_successor [2];
+  logic [1:0]  q_count;
+  logic        q_pop;
+
+  assign seg_room = q_count != 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_count <= '0;
+      for (int i = 0; i < 2; i++) begin
+        q_number[i]    <= '0;
+        q_length[i]    <= '0;
+        q_continued[i] <= 1'b0;
+        q_successor[i] <= 1'b0;
+      end
+    end else if (run_clear) begin
+      q_count <= '0;
+    end else begin
+      if (q_pop) begin
+        q_number[0]    <= q_number[1];
+        q_length[0]    <= q_length[1];
+        q_continued[0] <= q_continued[1];
+        q_successor[0] <= q_successor[1];
+      end
+      if (seg_push) begin
+        logic [1:0] at;
+        at = q_count - 2'(q_pop);
+        q_number[at[0]]    <= seg_number;
+        q_length[at[0]]    <= seg_length;
+        q_continued[at[0]] <= seg_continued;
+        q_successor[at[0]] <= seg_successor_continued;
+      end
+      q_count <= q_count + 2'(seg_push) - 2'(q_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample buffer and pointers (entries; bit 9 is the wrap bit)
+  // ---------------------------------------------------------------------------
+  // Positions count entries (16 bits, far beyond any distance in use); the
+  // macro address is the low nine bits. A pinned head occupies positions [head_start, head_end). When the
+  // writer comes round to a head whose synchronization point is known it
+  // skips it, and the reader follows the same skip, so the rest of the buffer
+  // stays in use. A head that begins before a skip still ahead of the reader
+  // spans that skip (the old head's addresses), and its replay follows it.
+  // Credit is returned only for addresses that lie free, in order, ahead of
+  // the writer.
+  logic [15:0] wp;          // next position the selector writes
+  logic [15:0] rp;          // next position of the first pass to read
+  logic [9:0]  avail;       // entries written and not yet read
+  logic [15:0] cons_pos;    // next position the first pass decodes
+  logic [15:0] head_start;
+  logic [15:0] head_end;
+  logic        head_pinned;
+  logic        head_fixed;  // the synchronization point is known
+  logic        skip_valid;
+  logic [15:0] skip_at;
+  logic [15:0] skip_dist;
+  logic [15:0] write_pos;
+  logic [15:0] read_pos;
+  logic        head_frag;
+  logic [15:0] frag_at;
+  logic [15:0] frag_dist;
+  logic [15:0] replay_pos;
+  logic [10:0] granted;     // entries the writer may still write
+
+  logic        issue;
+  logic [8:0]  issue_addr;
+  logic [31:0] read_data;
+
+  sbd_sram_2p_512x32 u_buf (
+    .write_clk  (clk),
+    .write_en   (buf_wr_valid),
+    .write_addr (write_pos[8:0]),
+    .write_data (buf_wr_data),
+    .read_clk   (clk),
+    .read_en    (issue),
+    .read_addr  (issue_addr),
+    .read_data  (read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Current segment
+  // ---------------------------------------------------------------------------
+  logic [7:0]  cur_number;
+  logic [18:0] cur_entries;
+  logic        cur_continued;
+  logic        cur_successor;
+  logic [18:0] e_issue;     // entries of the first pass issued
+  logic [18:0] e_rep;       // entries of the replay issued
+  logic [18:0] rep_end;
+  logic        hunt_mode;   // first pass of a continued segment, before any replay
+  logic        head_done;   // keep or replay is complete
+  logic        ctx_sent;
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline and entry FIFO
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [17:0] index;
+    logic [15:0] pos;
+    logic        replay;
+  } tag_t;
+
+  logic        p1_valid;
+  tag_t        p1_tag;
+  logic        p2_valid;
+  tag_t        p2_tag;
+  logic [31:0] p2_data;
+
+  logic [31:0] fifo_data [4];
+  tag_t        fifo_tag  [4];
+  logic [1:0]  fifo_rd;
+  logic [1:0]  fifo_wr;
+  logic [2:0]  fifo_count;
+  logic        pop;
+  logic        room;
+  logic        drained;
+
+  assign room    = (fifo_count + 3'(p1_valid) + 3'(p2_valid)) < 3'd4;
+  assign drained = !p1_valid && !p2_valid && (fifo_count == 3'd0);
+
+  logic        run_issue;
+  logic        rep_issue;
+  logic        buffer_full;
+
+  // The head fills the buffer: the writer is held at the head and all is read
+  assign buffer_full = head_pinned && (avail == 10'd0)
+                     && (head_fixed ? ((head_end - head_start) > 16'd508)
+                                    : ((wp - head_start) >= 16'd512));
+  assign run_issue   = (ctrl == C_RUN) && room && (avail != 10'd0) && (e_issue != cur_entries);
+  assign rep_issue   = (ctrl == C_REPLAY) && room && (e_rep != rep_end);
+  assign issue       = run_issue || rep_issue;
+  assign issue_addr  = rep_issue ? replay_pos[8:0] : read_pos[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p1_tag   <= '0;
+      p2_valid <= 1'b0;
+      p2_tag   <= '0;
+    end else if (run_clear) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+    end else begin
+      p1_valid <= issue;
+      p1_tag   <= rep_issue ? '{index: e_rep[17:0], pos: replay_pos, replay: 1'b1}
+                            : '{index: e_issue[17:0], pos: read_pos, replay: 1'b0};
+      p2_valid <= p1_valid;
+      p2_tag   <= p1_tag;
+    end
+  end
+
+  // Read data is registered at the macro pins with no logic between
+  always_ff @(posedge clk) begin
+    p2_data <= read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_rd    <= '0;
+      fifo_wr    <= '0;
+      fifo_count <= '0;
+      for (int i = 0; i < 4; i++) begin
+        fifo_data[i] <= '0;
+        fifo_tag[i]  <= '0;
+      end
+    end else if (run_clear) begin
+      fifo_rd    <= '0;
+      fifo_wr    <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (p2_valid) begin
+        fifo_data[fifo_wr] <= p2_data;
+        fifo_tag[fifo_wr]  <= p2_tag;
+        fifo_wr            <= fifo_wr + 2'd1;
+      end
+      if (pop)
+        fifo_rd <= fifo_rd + 2'd1;
+      fifo_count <= fifo_count + 3'(p2_valid) - 3'(pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decode
+  // ---------------------------------------------------------------------------
+  dec_state_t  ds;
+  logic [31:0] entry;
+  tag_t        tag;
+  logic [20:0] offset;
+  logic        frame_ready;
+
+  assign entry  = fifo_data[fifo_rd];
+  assign tag    = fifo_tag[fifo_rd];
+  assign offset = {tag.index, 3'd0};
+  assign pop    = (fifo_count != 3'd0) && frame_ready;
+
+  logic [7:0]  line;
+  for (genvar i = 0; i < 8; i++) begin : g_line
+    assign line[i] = entry[4*i];
+  end
+
+  // Synchronization point
+  logic [7:0]  hold;
+  logic        found_now;
+  logic [20:0] sync_off_now;
+  logic        found;
+  logic [20:0] sync_off;
+  logic [17:0] sync_entry;
+  logic        head_idle;
+  logic        seg_start;
+
+  sbd_resync u_resync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg          (cfg),
+    .clear        (seg_start || run_clear),
+    .step         (pop && !tag.replay),
+    .hunting      (hunt_mode && !tag.replay),
+    .entry        (entry),
+    .entry_index  (tag.index),
+    .hold         (hold),
+    .found_now    (found_now),
+    .sync_off_now (sync_off_now),
+    .found        (found),
+    .sync_off     (sync_off),
+    .sync_entry   (sync_entry),
+    .head_idle    (head_idle)
+  );
+
+  // Framers
+  dec_state_t uart_next, spi_next, i2c_next, can_next;
+  logic       uart_emit, spi_emit, i2c_emit, can_emit;
+  frame_t     uart_frame, spi_frame, i2c_frame, can_frame;
+
+  sbd_framer_uart u_uart (
+    .cfg       (cfg),
+    .state_in  (ds),
+    .line      (line),
+    .hold      (hold),
+    .offset    (offset),
+    .state_out (uart_next),
+    .emit      (uart_emit),
+    .frame     (uart_frame)
+  );
+
+  sbd_framer_spi u_spi (
+    .cfg       (cfg),
+    .state_in  (ds),
+    .entry     (entry),
+    .hold      (hold),
+    .offset    (offset),
+    .state_out (spi_next),
+    .emit      (spi_emit),
+    .frame     (spi_frame)
+  );
+
+  sbd_framer_i2c u_i2c (
+    .state_in  (ds),
+    .entry     (entry),
+    .hold      (hold),
+    .offset    (offset),
+    .state_out (i2c_next),
+    .emit      (i2c_emit),
+    .frame     (i2c_frame)
+  );
+
+  sbd_framer_canfd u_canfd (
+    .cfg       (cfg),
+    .state_in  (ds),
+    .line      (line),
+    .hold      (hold),
+    .offset    (offset),
+    .state_out (can_next),
+    .emit      (can_emit),
+    .frame     (can_frame)
+  );
+
+  dec_state_t ds_next;
+  logic       emit;
+  frame_t     frame;
+
+  always_comb begin
+    unique case (cfg.protocol)
+      PROTOCOL_UART: begin ds_next = uart_next; emit = uart_emit; frame = uart_frame; end
+      PROTOCOL_SPI:  begin ds_next = spi_next;  emit = spi_emit;  frame = spi_frame;  end
+      PROTOCOL_I2C:  begin ds_next = i2c_next;  emit = i2c_emit;  frame = i2c_frame;  end
+      default:       begin ds_next = can_next;  emit = can_emit;  frame = can_frame;  end
+    endcase
+  end
+
+  // A frame is replayed when it straddles, or the segment has no point yet,
+  // or it began before the point (interface section 7). During a replay only
+  // those frames are recorded; the others were recorded in the first pass.
+  logic        eff_found;
+  logic [20:0] eff_off;
+  logic        head_frame;
+  logic        frame_valid;
+  logic        frame_replayed;
+
+  assign eff_found      = tag.replay ? found : found_now;
+  assign eff_off        = tag.replay ? sync_off : sync_off_now;
+  assign head_frame     = frame.straddle || !eff_found || (frame.start_off < eff_off);
+  assign frame_valid    = pop && emit && (!tag.replay || head_frame);
+  assign frame_replayed = cur_continued && head_frame;
+
+  // ---------------------------------------------------------------------------
+  // Context
+  // ---------------------------------------------------------------------------
+  function automatic logic frame_open(input dec_state_t s, input logic [1:0] protocol);
+    unique case (protocol)
+      PROTOCOL_UART: return s.st > 5'd1;
+      PROTOCOL_SPI:  return s.st[0];
+      PROTOCOL_I2C:  return s.st[0];
+      default:       return s.mode == 2'd2;
+    endcase
+  endfunction
+
+  // The receiver holds one context, taken from the predecessor's handoff
+  // register as soon as it is free, so the predecessor can go on.
+  dec_state_t ctx_in_q;
+  logic       ctx_in_full;
+  logic       ctx_take;
+  logic       ctx_send;
+
+  assign ctx_in_ready = !ctx_in_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_in_full <= 1'b0;
+      ctx_in_q    <= '0;
+    end else if (run_clear) begin
+      ctx_in_full <= 1'b0;
+    end else begin
+      if (ctx_in_valid && !ctx_in_full) begin
+        ctx_in_full <= 1'b1;
+        ctx_in_q    <= ctx_in_data;
+      end else if (ctx_take) begin
+        ctx_in_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_out_valid <= 1'b0;
+      ctx_out_data  <= '0;
+    end else if (run_clear) begin
+      ctx_out_valid <= 1'b0;
+    end else begin
+      if (ctx_send) begin
+        ctx_out_valid <= cur_successor;
+        ctx_out_data  <= ds;
+      end else if (ctx_out_valid && ctx_out_ready && succ_clock_on) begin
+        ctx_out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------------------
+  logic all_read;
+  logic keep;
+
+  assign all_read  = e_issue == cur_entries;
+  assign keep      = found && head_idle && !frame_open(ctx_in_q, cfg.protocol);
+  assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0) && !ctx_out_valid;
+  assign q_pop     = seg_start;
+  assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_full;
+
+  always_comb begin
+    ctx_send = 1'b0;
+    if (ctrl == C_RUN && all_read && drained && !ctx_sent && (head_done || found))
+      ctx_send = 1'b1;
+    if (ctrl == C_REPLAY && e_rep == rep_end && drained && all_read && !ctx_sent)
+      ctx_send = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl          <= C_IDLE;
+      cur_number    <= '0;
+      cur_entries   <= '0;
+      cur_continued <= 1'b0;
+      cur_successor <= 1'b0;
+      e_issue       <= '0;
+      e_rep         <= '0;
+      rep_end       <= '0;
+      hunt_mode     <= 1'b0;
+      head_done     <= 1'b1;
+      ctx_sent      <= 1'b0;
+      head_start    <= '0;
+      head_pinned   <= 1'b0;
+      ds            <= reset_state();
+    end else if (run_clear) begin
+      ctrl        <= C_IDLE;
+      head_pinned <= 1'b0;
+      hunt_mode   <= 1'b0;
+      ds          <= reset_state();
+    end else begin
+      if (pop)
+        ds <= ds_next;
+      if (run_issue)
+        e_issue <= e_issue + 19'd1;
+      if (rep_issue)
+        e_rep <= e_rep + 19'd1;
+      if (ctx_send)
+        ctx_sent <= 1'b1;
+
+      unique case (ctrl)
+        C_IDLE: begin
+          if (seg_start) begin
+            cur_number    <= q_number[0];
+            cur_entries   <= (q_length[0] == 17'd0) ? 19'h40000 : {q_length[0], 2'b00};
+            cur_continued <= q_continued[0];
+            cur_successor <= q_successor[0];
+            e_issue       <= '0;
+            hunt_mode     <= q_continued[0];
+            head_done     <= !q_continued[0];
+            ctx_sent      <= 1'b0;
+            head_start    <= read_pos;
+            head_pinned   <= q_continued[0];
+            ds            <= reset_state();
+            ctrl          <= C_RUN;
+          end
+        end
+        C_RUN: begin
+          if (drained && all_read) begin
+            ctrl <= head_done ? C_DONE : C_WAITCTX;
+          end else if (drained && buffer_full) begin
+            ctrl <= C_WAITCTX;
+          end
+        end
+        C_WAITCTX: begin
+          if (ctx_in_full) begin
+            if (keep) begin
+              head_pinned <= 1'b0;
+              head_done   <= 1'b1;
+              hunt_mode   <= 1'b0;
+              ctrl        <= all_read ? C_DONE : C_RUN;
+            end else begin
+              ds          <= ctx_in_q;
+              ds.straddle <= frame_open(ctx_in_q, cfg.protocol);
+              e_rep       <= '0;
+              rep_end     <= (all_read && found) ? {1'b0, sync_entry} + 19'd1 : e_issue;
+              ctrl        <= C_REPLAY;
+            end
+          end
+        end
+        C_REPLAY: begin
+          if (e_rep == rep_end && drained) begin
+            head_pinned <= 1'b0;
+            head_done   <= 1'b1;
+            hunt_mode   <= 1'b0;
+            ctrl        <= all_read ? C_DONE : C_RUN;
+          end
+        end
+        C_DONE: begin
+          head_pinned <= 1'b0;
+          if (!ctx_out_valid)
+            ctrl <= C_IDLE;
+        end
+        default: ctrl <= C_IDLE;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and credit
+  // ---------------------------------------------------------------------------
+  logic              write_skip;
+  logic              in_head;
+  logic [9:0]        head_limit;
+  logic [17:0]       sync_index;
+  logic              release_head;
+  logic signed [11:0] free_ahead;
+
+  // Once the point is known every entry of the head has been written, so the
+  // writer meets the head's first address only when it comes round to it.
+  logic [15:0] head_size;
+  assign head_size  = head_end - head_start;
+  assign write_skip = head_pinned && head_fixed && (wp[8:0] == head_start[8:0]) && (wp != head_start);
+  assign write_pos  = write_skip ? wp + head_size : wp;
+  assign read_pos   = (skip_valid && rp == skip_at) ? rp + skip_dist : rp;
+  assign replay_pos = head_start + {6'd0, e_rep[9:0]}
+                    + ((head_frag && ({6'd0, e_rep[9:0]} >= frag_at - head_start)) ? frag_dist : 16'd0);
+
+  // A decoded entry of the first pass stays pinned while the point is not
+  // found, and up to the end of the word that holds the point.
+  assign sync_index = found ? sync_entry : tag.index;
+  assign head_limit = ({3'd0, sync_index[8:2]} + 10'd1) << 2;
+  assign in_head    = head_pinned && (!found_now || (tag.index < {8'd0, head_limit}));
+
+  // The head is released when its keep or replay is complete
+  assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_full && keep)
+                      || ((ctrl == C_REPLAY) && (e_rep == rep_end) && drained));
+
+  // Free addresses ahead of the writer, up to the oldest entry still needed,
+  // less a head that the writer will skip on the way
+  always_comb begin
+    logic signed [16:0] window;
+    logic [8:0]         to_head;
+    to_head = head_start[8:0] - wp[8:0];
+    if (head_pinned && !head_fixed)
+      window = $signed({1'b0, head_start}) + 17'sd512 - $signed({1'b0, wp});
+    else
+      window = $signed({1'b0, cons_pos}) + 17'sd512 - $signed({1'b0, wp});
+    if (head_pinned && head_fixed && ($signed({8'd0, to_head}) < window))
+      window = window - $signed({1'b0, head_size});
+    // one skip is kept for the reader: with one pending, the writer waits
+    // short of the next
+    if (skip_valid && head_pinned && head_fixed && ($signed({8'd0, to_head}) < window))
+      window = $signed({8'd0, to_head});
+    free_ahead = 12'(window);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wp            <= '0;
+      rp            <= '0;
+      avail         <= '0;
+      cons_pos      <= '0;
+      head_end      <= '0;
+      head_fixed    <= 1'b0;
+      skip_valid    <= 1'b0;
+      skip_at       <= '0;
+      skip_dist     <= '0;
+      head_frag     <= 1'b0;
+      frag_at       <= '0;
+      frag_dist     <= '0;
+      granted       <= 11'd512;
+      credit_return <= 1'b0;
+    end else if (run_clear) begin
+      wp            <= '0;
+      rp            <= '0;
+      avail         <= '0;
+      cons_pos      <= '0;
+      head_fixed    <= 1'b0;
+      skip_valid    <= 1'b0;
+      head_frag     <= 1'b0;
+      granted       <= 11'd512;
+      credit_return <= 1'b0;
+    end else begin
+      logic give;
+      if (buf_wr_valid) begin
+        wp <= write_pos + 16'd1;
+        if (write_skip) begin
+          skip_valid <= 1'b1;
+          skip_at    <= wp;
+          skip_dist  <= head_size;
+        end
+      end
+      if (run_issue) begin
+        rp <= read_pos + 16'd1;
+        if (skip_valid && rp == skip_at)
+          skip_valid <= 1'b0;
+      end
+      avail <= avail + 10'(buf_wr_valid) - 10'(run_issue);
+      if (pop && !tag.replay)
+        cons_pos <= tag.pos + 16'd1;
+
+      if (seg_start) begin
+        head_fixed <= 1'b0;
+        head_frag  <= q_continued[0] && skip_valid && (rp != skip_at);
+        frag_at    <= skip_at;
+        frag_dist  <= skip_dist;
+      end else if (release_head) begin
+        head_fixed <= 1'b0;
+        head_frag  <= 1'b0;
+      end else if (pop && !tag.replay && in_head && found_now && !head_fixed) begin
+        head_fixed <= 1'b1;
+        head_end   <= head_start + {6'd0, head_limit}
+                    + ((head_frag && ({6'd0, head_limit} > frag_at - head_start)) ? frag_dist : 16'd0);
+      end
+
+      // one word of credit per cycle, while the free space covers it
+      give          = (free_ahead - $signed({1'b0, granted})) >= 12'sd4;
+      credit_return <= give;
+      granted       <= granted - 11'(buf_wr_valid) + (give ? 11'd4 : 11'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Records
+  // ---------------------------------------------------------------------------
+  logic rec_busy;
+
+  sbd_record u_record (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (run_clear),
+    .protocol     (cfg.protocol),
+    .match_enable (match_enable),
+    .matched_only (matched_only),
+    .term_value   (term_value),
+    .term_mask    (term_mask),
+    .frame_valid  (frame_valid),
+    .frame_in     (frame),
+    .replayed     (frame_replayed),
+    .segment      (cur_number),
+    .frame_ready  (frame_ready),
+    .rec_valid    (rec_valid),
+    .rec_data     (rec_data),
+    .rec_ready    (rec_ready),
+    .busy         (rec_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Busy status (registered)
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_busy <= 1'b0;
+    end else begin
+      lane_busy <= (ctrl != C_IDLE) || (q_count != 2'd0) || (avail != 10'd0) || !drained
+                 || (granted != 11'd512) || credit_return || head_pinned
+                 || rec_busy || ctx_out_valid || ctx_in_full || ctx_in_valid || seg_push
+                 || buf_wr_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,147 @@
+// -----------------------------------------------------------------------------
+// sbd_record.sv : record assembly, matching and the lane's record queue
+// -----------------------------------------------------------------------------
+// A decoded frame waits in the frame register, is matched, packed into the
+// 128-bit record (interface section 3) and queued. With MATCH[4] set a frame
+// that hits no term is dropped here. The queue offers its oldest record to the
+// results arbiter.
+
+module sbd_record
+  import sbd_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          clear,
+  input  logic [1:0]    protocol,
+  input  logic [3:0]    match_enable,
+  input  logic          matched_only,
+  input  logic [319:0]  term_value,
+  input  logic [319:0]  term_mask,
+  // from the decoder
+  input  logic          frame_valid,
+  input  frame_t        frame_in,
+  input  logic          replayed,
+  input  logic [7:0]    segment,
+  output logic          frame_ready,
+  // to the results arbiter
+  output logic          rec_valid,
+  output logic [127:0]  rec_data,
+  input  logic          rec_ready,
+  output logic          busy
+);
+
+  localparam int Depth = 2;
+
+  // ---------------------------------------------------------------------------
+  // Frame register
+  // ---------------------------------------------------------------------------
+  logic       f_valid;
+  frame_t     f;
+  logic       f_replayed;
+  logic [7:0] f_segment;
+  logic       f_move;
+
+  logic [1:0] count;
+  logic       queue_full;
+
+  assign queue_full  = count == 2'(Depth);
+  assign f_move      = f_valid && !queue_full;
+  assign frame_ready = !f_valid || !queue_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_valid    <= 1'b0;
+      f          <= '0;
+      f_replayed <= 1'b0;
+      f_segment  <= '0;
+    end else if (clear) begin
+      f_valid <= 1'b0;
+    end else if (frame_ready) begin
+      f_valid <= frame_valid;
+      if (frame_valid) begin
+        f          <= frame_in;
+        f_replayed <= replayed;
+        f_segment  <= segment;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Matching and packing
+  // ---------------------------------------------------------------------------
+  logic [3:0]   hit;
+  logic [127:0] record;
+  logic         keep;
+
+  sbd_match u_match (
+    .id         (f.id),
+    .data       (f.data),
+    .enable     (match_enable),
+    .term_value (term_value),
+    .term_mask  (term_mask),
+    .hit        (hit)
+  );
+
+  always_comb begin
+    record = '0;
+    record[127:126] = protocol;
+    record[125:122] = hit;
+    record[121:118] = (f.length > 7'd15) ? 4'd15 : f.length[3:0];
+    record[117]     = f.flag;
+    record[116]     = f_replayed;
+    record[115]     = f.straddle;
+    record[114]     = f.fe;
+    record[113]     = f.ce;
+    record[112:105] = f_segment;
+    record[104:84]  = f.start_off;
+    record[79:64]   = f.id;
+    record[63:0]    = f.data;
+  end
+
+  assign keep = !matched_only || (hit != 4'd0);
+
+  // ---------------------------------------------------------------------------
+  // Record queue
+  // ---------------------------------------------------------------------------
+  logic [127:0] slot [Depth];
+  logic         push;
+  logic         pop;
+
+  assign push      = f_move && keep;
+  assign pop       = rec_valid && rec_ready;
+  assign rec_valid = count != 2'd0;
+  assign rec_data  = slot[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count   <= '0;
+      slot[0] <= '0;
+      slot[1] <= '0;
+    end else if (clear) begin
+      count <= '0;
+    end else begin
+      unique case ({push, pop})
+        2'b10: begin
+          slot[count[0]] <= record;
+          count          <= count + 2'd1;
+        end
+        2'b01: begin
+          slot[0] <= slot[1];
+          count   <= count - 2'd1;
+        end
+        2'b11: begin
+          if (count == 2'd1)
+            slot[0] <= record;
+          else begin
+            slot[0] <= slot[1];
+            slot[1] <= record;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign busy = f_valid || (count != 2'd0);
+
+endmodule

@@ -1,0 +1,133 @@
+// -----------------------------------------------------------------------------
+// sbd_resync.sv : synchronization point of a continued segment (interface 7)
+// -----------------------------------------------------------------------------
+// Looks for the first synchronization point of a segment: the end of one
+// character time of high level (UART), of 11 Tn samples of high level
+// (CAN FD), a change of CS (SPI) or a start or stop condition (I2C). The two
+// sample rules of SPI and I2C need the previous sample, so they apply from the
+// segment's second sample on. While the lane hunts, every sample before the
+// point is held, so the framers stay idle and only follow the line. The unit
+// also records whether all held samples showed idle levels, for the keep
+// decision.
+
+module sbd_resync
+  import sbd_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  lane_cfg_t              cfg,
+  input  logic                   clear,      // a segment starts
+  input  logic                   step,       // an entry of the first pass is decoded
+  input  logic                   hunting,    // hold samples before the point
+  input  logic [31:0]            entry,
+  input  logic [17:0]            entry_index,
+  output logic [7:0]             hold,
+  output logic                   found_now,  // found, up to and including this entry
+  output logic [20:0]            sync_off_now,
+  output logic                   found,
+  output logic [20:0]            sync_off,
+  output logic [17:0]            sync_entry,
+  output logic                   head_idle
+);
+
+  logic [3:0]  prev;
+  logic        prev_valid;
+  logic [19:0] run;
+
+  logic [3:0]  prev_next;
+  logic [19:0] run_next;
+  logic        idle_next;
+
+  // Samples still needed from the entry start for the high run to reach
+  // one character time (UART) or 11 Tn (CAN FD)
+  logic signed [21:0] run_need;
+  assign run_need = $signed({2'b00, cfg.char_time}) - $signed({2'b00, run});
+
+  always_comb begin
+    logic [3:0]  p;
+    logic        pv;
+    logic        f;
+    logic        idle_all;
+    logic        no_low;
+    logic [3:0]  since_low;
+    p            = prev;
+    pv           = prev_valid;
+    f            = found;
+    idle_all     = head_idle;
+    no_low       = 1'b1;
+    since_low    = 4'd0;
+    sync_off_now = sync_off;
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0] smp;
+      logic       at_point;
+      logic       idle_level;
+      smp = entry[4*i +: 4];
+      if (smp[0])
+        since_low = since_low + 4'd1;
+      else begin
+        no_low    = 1'b0;
+        since_low = 4'd0;
+      end
+      unique case (cfg.protocol)
+        PROTOCOL_SPI: begin
+          at_point   = pv && (smp[1] != p[1]);
+          idle_level = smp[1];
+        end
+        PROTOCOL_I2C: begin
+          at_point   = pv && smp[0] && p[0] && (smp[1] != p[1]);
+          idle_level = smp[0] && smp[1];
+        end
+        default: begin
+          at_point   = no_low && (run_need <= $signed(22'(i + 1)));
+          idle_level = smp[0];
+        end
+      endcase
+      if (!f && at_point) begin
+        f            = 1'b1;
+        sync_off_now = {entry_index, 3'(i)};
+      end
+      hold[i] = hunting && !f;
+      if (hold[i] && !idle_level)
+        idle_all = 1'b0;
+      p  = smp;
+      pv = 1'b1;
+    end
+    found_now = f;
+    prev_next = p;
+    if (no_low)
+      run_next = (run > 20'hFFFF7) ? 20'hFFFFF : run + 20'd8;
+    else
+      run_next = {16'd0, since_low};
+    idle_next = idle_all;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev       <= 4'hF;
+      prev_valid <= 1'b0;
+      run        <= '0;
+      found      <= 1'b0;
+      sync_off   <= '0;
+      sync_entry <= '0;
+      head_idle  <= 1'b1;
+    end else if (clear) begin
+      prev       <= 4'hF;
+      prev_valid <= 1'b0;
+      run        <= '0;
+      found      <= 1'b0;
+      sync_off   <= '0;
+      sync_entry <= '0;
+      head_idle  <= 1'b1;
+    end else if (step) begin
+      prev       <= prev_next;
+      prev_valid <= 1'b1;
+      run        <= run_next;
+      found      <= found_now;
+      sync_off   <= sync_off_now;
+      if (found_now && !found)
+        sync_entry <= entry_index;
+      head_idle  <= idle_next;
+    end
+  end
+
+endmodule
