@@ -67,11 +67,11 @@ module sbd_framer_canfd
     return f;
   endfunction
 
-  // Samples lo to hi, stopping after the first bit sample inside a frame when
+  // Samples lo to last (first to last bound the loop), stopping after the first bit sample inside a frame when
   // stop is set.
   function automatic stretch_t follow(input dec_state_t s, input lane_cfg_t c,
                                       input logic [7:0] ln, input logic [7:0] hd,
-                                      input logic [3:0] lo, input logic [3:0] hi,
+                                      input logic [3:0] lo, input int first, input int last,
                                       input logic stop);
     stretch_t           r;
     logic [15:0]        t;
@@ -85,8 +85,8 @@ module sbd_framer_canfd
     t          = s.dphase ? c.data_bit_time : c.bit_time;
     h          = t >> 1;
     need       = $signed({2'b00, c.char_time}) - $signed({2'b00, s.high_run});
-    for (int i = 0; i < 8; i++) begin
-      if (4'(i) >= lo && 4'(i) <= hi && !r.found) begin
+    for (int i = first; i <= last; i++) begin
+      if (4'(i) >= lo && !r.found) begin
         logic change;
         logic hit;
         logic strobe;
@@ -206,7 +206,7 @@ module sbd_framer_canfd
   frame_t     a_frame;
 
   always_comb begin
-    ra = follow(state_in, cfg, line, hold, 4'd0, 4'd3, 1'b1);
+    ra = follow(state_in, cfg, line, hold, 4'd0, 0, 3, 1'b1);
     sa = settle(state_in, ra, cfg, offset);
   end
 
@@ -233,7 +233,8 @@ module sbd_framer_canfd
     logic [3:0] lo;
     sb_in = ra.found ? sa_bit : sa;
     lo    = ra.found ? 4'(ra.pos) + 4'd1 : 4'd4;
-    rb    = follow(sb_in, cfg, line, hold, lo, 4'd7, 1'b1);
+    // a first bit lies at sample time 0 or later, so this stretch starts at 1
+    rb    = follow(sb_in, cfg, line, hold, lo, 1, 7, 1'b1);
     sb    = settle(sb_in, rb, cfg, offset);
   end
 
@@ -255,7 +256,8 @@ module sbd_framer_canfd
     sc_in = rb.found ? sb_bit : sb;
     rc    = '0;
     if (rb.found) begin
-      rc        = follow(sc_in, cfg, line, hold, 4'(rb.pos) + 4'd1, 4'd7, 1'b0);
+      // bit samples lie four or more apart, so a second bit lies at 4 or later
+      rc        = follow(sc_in, cfg, line, hold, 4'(rb.pos) + 4'd1, 5, 7, 1'b0);
       state_out = settle(sc_in, rc, cfg, offset);
     end else begin
       state_out = sc_in;

@@ -395,30 +395,13 @@ module sbd_lane
     endcase
   endfunction
 
-  // The receiver holds one context, taken from the predecessor's handoff
-  // register as soon as it is free, so the predecessor can go on.
-  dec_state_t ctx_in_q;
-  logic       ctx_in_full;
-  logic       ctx_take;
-  logic       ctx_send;
+  // The context stays in the sender's handoff register until this lane takes
+  // it at its keep-or-replay decision. The sender goes on with its next
+  // segment meanwhile, and waits only before it sends its next context.
+  logic ctx_take;
+  logic ctx_send;
 
-  assign ctx_in_ready = !ctx_in_full;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_in_full <= 1'b0;
-      ctx_in_q    <= '0;
-    end else if (run_clear) begin
-      ctx_in_full <= 1'b0;
-    end else begin
-      if (ctx_in_valid && !ctx_in_full) begin
-        ctx_in_full <= 1'b1;
-        ctx_in_q    <= ctx_in_data;
-      end else if (ctx_take) begin
-        ctx_in_full <= 1'b0;
-      end
-    end
-  end
+  assign ctx_in_ready = ctx_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,18 +426,21 @@ module sbd_lane
   logic keep;
 
   assign all_read  = e_issue == cur_entries;
-  assign keep      = found && head_idle && !frame_open(ctx_in_q, cfg.protocol);
-  assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0) && !ctx_out_valid;
+  assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg.protocol);
+  assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
-  assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_full;
+  assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
 
-  always_comb begin
-    ctx_send = 1'b0;
-    if (ctrl == C_RUN && all_read && drained && !ctx_sent && (head_done || found))
-      ctx_send = 1'b1;
-    if (ctrl == C_REPLAY && e_rep == rep_end && drained && all_read && !ctx_sent)
-      ctx_send = 1'b1;
-  end
+  // The final context is due at the end of the first pass once the head
+  // needs no replay or has its point, else at the end of the replay
+  logic run_end;
+  logic replay_end;
+  logic send_due;
+
+  assign run_end    = (ctrl == C_RUN) && all_read && drained;
+  assign replay_end = (ctrl == C_REPLAY) && (e_rep == rep_end) && drained;
+  assign send_due   = !ctx_sent && ((run_end && (head_done || found)) || (replay_end && all_read));
+  assign ctx_send   = send_due && !ctx_out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -505,22 +491,22 @@ module sbd_lane
           end
         end
         C_RUN: begin
-          if (drained && all_read) begin
+          if (run_end && !(send_due && ctx_out_valid)) begin
             ctrl <= head_done ? C_DONE : C_WAITCTX;
           end else if (drained && buffer_full) begin
             ctrl <= C_WAITCTX;
           end
         end
         C_WAITCTX: begin
-          if (ctx_in_full) begin
+          if (ctx_in_valid) begin
             if (keep) begin
               head_pinned <= 1'b0;
               head_done   <= 1'b1;
               hunt_mode   <= 1'b0;
               ctrl        <= all_read ? C_DONE : C_RUN;
             end else begin
-              ds          <= ctx_in_q;
-              ds.straddle <= frame_open(ctx_in_q, cfg.protocol);
+              ds          <= ctx_in_data;
+              ds.straddle <= frame_open(ctx_in_data, cfg.protocol);
               e_rep       <= '0;
               rep_end     <= (all_read && found) ? {1'b0, sync_entry} + 19'd1 : e_issue;
               ctrl        <= C_REPLAY;
@@ -528,7 +514,7 @@ module sbd_lane
           end
         end
         C_REPLAY: begin
-          if (e_rep == rep_end && drained) begin
+          if (replay_end && !(send_due && ctx_out_valid)) begin
             head_pinned <= 1'b0;
             head_done   <= 1'b1;
             hunt_mode   <= 1'b0;
@@ -537,8 +523,7 @@ module sbd_lane
         end
         C_DONE: begin
           head_pinned <= 1'b0;
-          if (!ctx_out_valid)
-            ctrl <= C_IDLE;
+          ctrl        <= C_IDLE;
         end
         default: ctrl <= C_IDLE;
       endcase
@@ -572,8 +557,8 @@ module sbd_lane
   assign in_head    = head_pinned && (!found_now || (tag.index < {8'd0, head_limit}));
 
   // The head is released when its keep or replay is complete
-  assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_full && keep)
-                      || ((ctrl == C_REPLAY) && (e_rep == rep_end) && drained));
+  assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_valid && keep)
+                      || (replay_end && !(send_due && ctx_out_valid)));
 
   // Free addresses ahead of the writer, up to the oldest entry still needed,
   // less a head that the writer will skip on the way
@@ -694,7 +679,7 @@ module sbd_lane
     end else begin
       lane_busy <= (ctrl != C_IDLE) || (q_count != 2'd0) || (avail != 10'd0) || !drained
                  || (granted != 11'd512) || credit_return || head_pinned
-                 || rec_busy || ctx_out_valid || ctx_in_full || ctx_in_valid || seg_push
+                 || rec_busy || ctx_out_valid || ctx_in_valid || seg_push
                  || buf_wr_valid;
     end
   end
