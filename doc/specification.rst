@@ -133,13 +133,15 @@ word is loaded into the lane's staging register.
 ----------------
 
 Lane k hands its final context to lane (k+1) mod LANES with ctx_valid,
-ctx_data and ctx_ready. The receiver holds one context. A context is sent
-only when the sending segment's seg_successor_continued is set; otherwise it
-is dropped and the handover counts as complete. At most four cycles pass
-from the sender's context register to the receiver's keep-or-replay
-decision register. A lane starts decoding its next segment only after the
-current segment's keep-or-replay decision, any replay and its handover are
-complete. Words of the next segment may arrive in the buffer meanwhile.
+ctx_data and ctx_ready. The context stays in the sender's handoff register
+until the receiver takes it at its keep-or-replay decision, which reads the
+register directly. A context is sent only when the sending segment's
+seg_successor_continued is set; otherwise it is dropped and the handover
+counts as complete. A lane starts decoding its next segment only after the
+current segment's keep-or-replay decision and any replay are complete; it
+may start while its own handoff register still holds the last context, and
+then waits, before it sends its next context, until the register is free.
+Words of the next segment may arrive in the buffer meanwhile.
 
 2.4 Lane to results
 -------------------
@@ -227,12 +229,20 @@ happens when segments finish out of order.
   is continued. Otherwise the context is dropped and the handover is
   complete at once, both for the lane's next segment and for its gate.
 - A lane starts decoding its next segment only after the current segment's
-  keep-or-replay decision, any replay and its handover are complete.
+  keep-or-replay decision and any replay are complete, and sends a context
+  only into a free handoff register.
 - A segment with no synchronization point hands over its context only after
   its own replay.
 - The oldest open segment can always finish, because its predecessor has
   closed. A lane whose head fills its buffer stops taking credit until it
   replays, and the scheduler serves the other lanes meanwhile.
+- The head stays where it was written. The writer skips a head whose
+  synchronization point is known when it comes round to it a lap later,
+  and the reader follows the same skip; a head whose point is not yet
+  known stops the writer at its first entry. Credit is returned only for
+  addresses that lie free, in order, ahead of the writer. When a head fills
+  the buffer, the lane waits for the context and replays at once, and then
+  decodes the rest of the segment from the replayed state.
 
 5 Memories
 ==========
@@ -369,3 +379,96 @@ clock pin runs at 25 MHz, scan_en opens every gate through its test enable,
 and test_mode selects the reset pins in place of the reset synchronizers.
 There are eight scan chains, each within one clock domain. No chain ends on
 the first stage of a synchronizer.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is derived from the first complete synthesis (runs record
+synth-01, section 2) and the kit's macro sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard-cell area after synthesis
+     - 1,272,800 um2 (86,185 cells, 10,090 flip-flops)
+   * - Scan flip-flops, about 15 um2 more each
+     - 151,400 um2
+   * - Standard-cell area with scan
+     - 1,424,200 um2
+   * - Free area at 52% utilization
+     - 2,738,800 um2
+   * - Six RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)
+     - 903,900 um2
+   * - One RM_IHPSG13_1P_256x64 (784.48 x 118.78 um)
+     - 93,200 um2
+   * - Macros with their 10 um row halo
+     - 1,027,000 um2
+   * - Keep-out, 300 x 300 um at the north-east corner
+     - 90,000 um2
+   * - Core area needed
+     - 3,855,800 um2
+
+With a 3:2 outline and a 10 um margin, (1.5 H - 20)(H - 20) = 3,855,800
+um2 gives H = 1,621 um. The die is 2,432 x 1,622 um (ratio 1.499), the
+core 2,412 x 1,602 um, and the L-shaped core area outside the keep-out
+3,774,000 um2.
+
+8.2 Placement of the units
+--------------------------
+
+The memory port's 513 read pins run along the south edge, in bit order
+under the port input registers; the request pins follow east of them. The
+four lane buffers stand in two rows: lanes 0 and 3 in the south row,
+flipped so that their pins face north, lanes 1 and 2 along the north edge
+with their pins facing south, so that the lane logic sits in the band
+between them. The two results FIFO macros stand on the east edge below the
+keep-out, next to the host pins, and the descriptor table in the south-east
+corner beside the scheduler's request pins. The ring pins are on the west
+edge, the host pins on the east edge below the keep-out, and clk_core on
+the north edge 30 um west of the keep-out.
+
+9 Clock trunk
+=============
+
+clk_core enters on the north edge beside the keep-out and runs as a trunk
+to tap T at (1,200, 810) um, the centre of the logic band. The six regional
+gates (four lanes, sel, res) stand together at T, so that their clock pins
+see one trunk delay, and the ungated branch for the scheduler and the port
+input registers starts there too. Below each gate a tree of the kit's
+buffers, clustered by eight for the fanout limit, reaches its unit's flops
+and SRAM clock pins. clk_host and clk_ring have trees of their own from
+their pins. The budgets at the slow corner are an insertion delay of at
+most 2.7 ns and a skew of at most 0.6 ns at every flop and SRAM clock pin
+of each domain, and gate clock pins at most 1.2 ns after the pin and within
+0.2 ns of each other.
+
+10 Power
+========
+
+The grid has Metal1 rails under every row and TopMetal1 straps, 4 um wide
+at a 60 um pitch, which are the block's supply pins. Each SRAM's upright
+Metal4 supply pins are crossed by Metal5 straps, 2 um wide at a 20 um
+pitch, which join the TopMetal1 straps above. No Metal5 lies over the
+standard-cell rows. Static IR drop is at most 3% of the supply on each
+rail. With all lanes stopped and clocks running, standard-cell power is at
+most 15% of the full-load power of the sustained workload; the six regional
+gates are what keeps it there.
+
+11 Verification
+===============
+
+The reference model (model/sbd_model.py) turns descriptor tables and sample
+streams into the records the block must produce; model/gen_cases.py writes
+the bench's stimulus and expected records into tests/cases. The
+self-checking bench (tb/) compares every record with the model's in twelve
+runs: the sustained workload, one run per protocol, handoff, back-pressure,
+each domain's reset alone, the ring, and the port's error and latency
+rules. The plan review table (design review document) names the run that
+covers each finding.
+

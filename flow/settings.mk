@@ -20,11 +20,12 @@ export ABC_PERIOD_PS    := 8000
 export DONT_USE_CELLS   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Floorplan: die from the first synthesis at the target utilization
-export DIE_WIDTH        ?= 2370
-export DIE_HEIGHT       ?= 1580
+export DIE_WIDTH        ?= 2432
+export DIE_HEIGHT       ?= 1622
 export CORE_MARGIN      := 10
 export KEEPOUT_SIZE     := 300
 export TARGET_UTIL      := 52
+export UTIL_TOLERANCE   := 3
 export MACRO_HALO       := 10
 
 # Routing
@@ -42,3 +43,11 @@ export SDC_SHIFT        := sdc/prattle_sbd_shift.sdc
 # Placement
 export PLACE_DENSITY    := 0.60
 export GPL_TIMING_DRIVEN ?= 1
+
+# Setup repair after placement; 0 while the decode loop misses the period
+# by tens of nanoseconds (runs record place-01)
+export REPAIR_SETUP     ?= 0
+
+# Clock: tap T of the clk_core trunk, where the six regional gates stand
+export TAP_X            := 1200
+export TAP_Y            := 810

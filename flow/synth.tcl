@@ -22,7 +22,15 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $::env(DESIGN
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
-# Generic synthesis, hierarchy kept for the unit report
+# The units of the top, the synchronizers, the clock gates and the SRAM
+# wrappers keep their hierarchy, for the unit report, the scan stitching and
+# the macro queries; everything inside a unit is flattened into it, so that
+# mapping optimizes across the lane's submodules.
+foreach unit {sbd_port_in sbd_scheduler sbd_selector sbd_lane sbd_results sbd_ring_node
+              sbd_config sbd_clock_gate sbd_sync sbd_reset_sync sbd_sram_1p_256x64 sbd_sram_2p_512x32} {
+    setattr -mod -set keep_hierarchy 1 ${unit}*
+}
+flatten
 synth -top $::env(DESIGN) -run :fine
 synth -top $::env(DESIGN) -run fine:check
 chformal -remove
@@ -39,10 +47,9 @@ dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt
 setundef -zero
 
-# The area script maps for delay against the clock period, and gave faster
-# logic on this kit than the speed script.
-abc -D $::env(ABC_PERIOD_PS) -liberty $stdcell_lib {*}$dont_use \
-    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+# ABC's own script, mapping against the clock period; on one lane it gave
+# 18,900 cells where a map -B script with buffering and sizing gave 27,000.
+abc -D $::env(ABC_PERIOD_PS) -liberty $stdcell_lib {*}$dont_use
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

@@ -6,8 +6,8 @@
 Runs
 ====
 
-The table below lists every run of the flow on the block. No run has been
-made yet, because the RTL of the block is not complete.
+The table below lists every run of the flow on the block, with a record of
+each run that decided something in a file of its own (runs/NAME.rst).
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +20,27 @@ made yet, because the RTL of the block is not complete.
      - Overflow
      - DRC
      - Area (um2)
-   * - none
+   * - synth-01
+     - synthesis
      -
      -
      -
      -
      -
+     - 2,269,918 (86,185 cells)
+   * - place-01
+     - placement
+     - -26.86
+     - -37,722
      -
      -
+     -
+     - 2,740,587
+   * - place-01
+     - clock tree
+     - -27.72
+     - -38,857
+     -
+     -
+     -
+     - 2,886,224

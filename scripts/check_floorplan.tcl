@@ -2,7 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ------------------------------------------------------------------------------
 # Usage: openroad -exit scripts/check_floorplan.tcl, with the flow settings
-# in the environment and check_db naming the database.
+# in the environment and CHECK_DB naming the database.
+set check_db $::env(CHECK_DB)
 read_db $check_db
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -33,7 +34,19 @@ if {abs($width / $height - 1.5) > 0.01} {
     fault "die aspect is [format %.3f [expr {$width / $height}]], not 3:2"
 }
 set side [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
-set keepout [odb::Rect [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+# The keep-out rectangle, answering the same queries as an odb::Rect
+set ::keepout_box [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+proc keepout_rect {query} {
+    lassign $::keepout_box x0 y0 x1 y1
+    switch -- $query {
+        xMin {return $x0}
+        yMin {return $y0}
+        xMax {return $x1}
+        yMax {return $y1}
+        default {error "keepout_rect: no query $query"}
+    }
+}
+set keepout keepout_rect
 
 foreach row [$block getRows] {
     if {[overlap [$row getBBox] $keepout]} {
@@ -48,7 +61,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            if {[overlap [$box getBox] $keepout]} {
+            if {[overlap $box $keepout]} {
                 fault "supply wire of [$net getName] on [[$box getTechLayer] getName] enters the keep-out"
                 break
             }
@@ -61,7 +74,7 @@ foreach net [$block getNets] {
 }
 set blocked 0
 foreach blockage [$block getBlockages] {
-    set box [[$blockage getBBox] getBox]
+    set box [$blockage getBBox]
     if {![$blockage isSoft] && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
         && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
         set blocked 1
@@ -130,16 +143,22 @@ foreach inst $macros {
 # ------------------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------------------
-# Cells and macros over the core less the keep-out
+# Standard cells over the core less the keep-out and the macros with their
+# row halo (specification section 8.1)
 set used 0.0
+set macros 0.0
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE_SPACER"} {
-        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[$master getType] eq "BLOCK"} {
+        set macros [expr {$macros + ([$master getWidth] + 2 * $halo) * double([$master getHeight] + 2 * $halo)}]
+    } elseif {![string match *FILL* [$master getType]] && ![string match sg13g2_fill* [$master getName]]} {
+        set used [expr {$used + $area}]
     }
 }
 set keepout_in_core [expr {max(0, [$core xMax] - [$keepout xMin]) * double(max(0, [$core yMax] - [$keepout yMin]))}]
-set available [expr {[$core dx] * double([$core dy]) - $keepout_in_core}]
+set available [expr {[$core dx] * double([$core dy]) - $keepout_in_core - $macros}]
 set utilization [expr {100.0 * $used / $available}]
 puts [format "utilization %.1f %%" $utilization]
 if {abs($utilization - $::env(TARGET_UTIL)) > $::env(UTIL_TOLERANCE)} {
@@ -157,6 +176,8 @@ set sides {
 }
 foreach port [$block getBTerms] {
     set name [$port getName]
+    # supply pins are the grid's TopMetal1 straps, checked with the grid
+    if {[$port getSigType] in {POWER GROUND}} continue
     set want ""
     dict for {edge patterns} $sides {
         foreach pattern $patterns {
@@ -193,7 +214,7 @@ if {$clock_offset < 10 || $clock_offset > 60} {
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
-set bottom [[$block getMinRoutingLayer] ]
+set bottom [$block getMinRoutingLayer]
 set top [$block getMaxRoutingLayer]
 set bottom_name [[$tech findRoutingLayer $bottom] getName]
 set top_name [[$tech findRoutingLayer $top] getName]

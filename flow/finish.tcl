@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# finish.tcl : ECO on the routed design, final database, netlist and reports
+# ------------------------------------------------------------------------------
+set input_db $::env(FLOW_DIR)/route.odb
+source [file dirname [info script]]/setup.tcl
+set flow_scripts [file dirname [info script]]
+set reports $::env(FLOW_DIR)/reports
+set stage final
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -global_routing
+
+source $flow_scripts/eco.tcl
+
+source $flow_scripts/timing_report.tcl
+file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt
+file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt
+report_design_area > $reports/final_area.txt
+report_clock_skew > $reports/final_skew.txt
+check_antennas -report_file $reports/final_antenna.txt
+
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog $::env(FLOW_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_pg.v

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# flow.mk : the layout flow, stage by stage, each stage saving a database
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: each stage
+# depends on a stamp that holds the hash of its inputs and is rewritten only
+# when that hash changes.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+include flow/settings.mk
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+F        := $(FLOW_DIR)
+RTL      := $(RTL_FILES)
+
+# $(1): input files; $(2): the settings that the stage reads
+define stamp
+	@mkdir -p $(F)
+	@(sha256sum $(1); echo '$(2)') | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS)
+FLOORPLAN_VARS := $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
+PLACE_VARS     := $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
+CTS_VARS       := $(REPAIR_SETUP) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
+ROUTE_VARS     := $(REPAIR_SETUP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
+
+.PHONY: FORCE synth floorplan place cts route final gds flow
+FORCE:
+
+synth: $(F)/synth.v
+floorplan: $(F)/floorplan.odb
+place: $(F)/place.odb
+cts: $(F)/cts.odb
+route: $(F)/route.odb
+final: $(F)/final.odb
+gds: $(F)/final.gds
+flow: gds
+
+$(F)/.synth.sha: FORCE
+	$(call stamp,$(RTL) flow/synth.tcl,$(SYNTH_VARS))
+$(F)/synth.v: $(F)/.synth.sha
+	yosys -c flow/synth.tcl >$(F)/synth.log 2>&1 || (tail -20 $(F)/synth.log; false)
+	cat $(F)/synth_units.txt
+
+$(F)/.floorplan.sha: $(F)/synth.v FORCE
+	$(call stamp,$(F)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(FLOORPLAN_VARS))
+$(F)/floorplan.odb: $(F)/.floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl >$(F)/floorplan.log 2>&1 || (tail -30 $(F)/floorplan.log; false)
+
+$(F)/.place.sha: $(F)/floorplan.odb FORCE
+	$(call stamp,$(F)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/timing_report.tcl $(SDC_FUNC),$(PLACE_VARS))
+$(F)/place.odb: $(F)/.place.sha
+	$(OPENROAD) flow/place.tcl >$(F)/place.log 2>&1 || (tail -30 $(F)/place.log; false)
+
+$(F)/.cts.sha: $(F)/place.odb FORCE
+	$(call stamp,$(F)/place.odb flow/setup.tcl flow/cts.tcl flow/timing_report.tcl $(SDC_FUNC),$(CTS_VARS))
+$(F)/cts.odb: $(F)/.cts.sha
+	$(OPENROAD) flow/cts.tcl >$(F)/cts.log 2>&1 || (tail -30 $(F)/cts.log; false)
+
+$(F)/.route.sha: $(F)/cts.odb FORCE
+	$(call stamp,$(F)/cts.odb flow/setup.tcl flow/route.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
+$(F)/route.odb: $(F)/.route.sha
+	$(OPENROAD) flow/route.tcl >$(F)/route.log 2>&1 || (tail -30 $(F)/route.log; false)
+
+$(F)/.final.sha: $(F)/route.odb FORCE
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
+$(F)/final.odb: $(F)/.final.sha
+	$(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
+
+$(F)/final.gds: $(F)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py >$(F)/stream.log 2>&1 || (tail -20 $(F)/stream.log; false)

@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global route, repair, antennas, detailed route
+# ------------------------------------------------------------------------------
+set input_db $::env(FLOW_DIR)/cts.odb
+source [file dirname [info script]]/setup.tcl
+set flow_scripts [file dirname [info script]]
+set reports $::env(FLOW_DIR)/reports
+set stage route
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 is crowded by cell pins; leave it room
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -guide_file $::env(FLOW_DIR)/route.guide -congestion_iterations 30 \
+    -congestion_report_file $reports/congestion.rpt -verbose
+write_db $::env(FLOW_DIR)/global_route.odb
+
+estimate_parasitics -global_routing
+source $flow_scripts/timing_report.tcl
+file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt
+file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt
+repair_design
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0.02 -max_passes 5
+}
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -guide_file $::env(FLOW_DIR)/route.guide
+repair_antennas -iterations 3
+check_antennas
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 40 -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+write_db $::env(FLOW_DIR)/route.odb
