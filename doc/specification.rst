@@ -386,8 +386,11 @@ the first stage of a synchronizer.
 8.1 Outline
 -----------
 
-The outline is derived from the first complete synthesis (runs record
-synth-01, section 2) and the kit's macro sizes:
+The outline is sized so that the placed standard cells, with scan flops and
+the buffers that placement repair adds, fill 52% of the core area left by
+the keep-out and the macros. The figures below come from the first complete
+synthesis (runs record synth-01) and its first placement (runs record
+place-01).
 
 .. list-table::
    :header-rows: 1
@@ -395,14 +398,16 @@ synth-01, section 2) and the kit's macro sizes:
 
    * - Quantity
      - Value
-   * - Standard-cell area after synthesis
-     - 1,272,800 um2 (86,185 cells, 10,090 flip-flops)
+   * - Standard-cell area after synthesis (86,185 cells, 10,090 flops)
+     - 1,272,800 um2
    * - Scan flip-flops, about 15 um2 more each
      - 151,400 um2
-   * - Standard-cell area with scan
-     - 1,424,200 um2
+   * - Placement repair, 13,400 buffers (26% on top)
+     - 377,000 um2
+   * - Placed standard-cell area
+     - 1,801,200 um2
    * - Free area at 52% utilization
-     - 2,738,800 um2
+     - 3,463,800 um2
    * - Six RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)
      - 903,900 um2
    * - One RM_IHPSG13_1P_256x64 (784.48 x 118.78 um)
@@ -412,12 +417,12 @@ synth-01, section 2) and the kit's macro sizes:
    * - Keep-out, 300 x 300 um at the north-east corner
      - 90,000 um2
    * - Core area needed
-     - 3,855,800 um2
+     - 4,580,800 um2
 
-With a 3:2 outline and a 10 um margin, (1.5 H - 20)(H - 20) = 3,855,800
-um2 gives H = 1,621 um. The die is 2,432 x 1,622 um (ratio 1.499), the
-core 2,412 x 1,602 um, and the L-shaped core area outside the keep-out
-3,774,000 um2.
+With a 3:2 outline and a 10 um margin, (1.5 H - 20)(H - 20) = 4,580,800
+um2 gives H = 1,767 um. The die is 2,652 x 1,768 um, the core 2,632 x
+1,748 um. A first outline of 2,432 x 1,622 um, sized from the synthesized
+area alone, placed at 65.9% and overflowed global routing by 10,176 edges.
 
 8.2 Placement of the units
 --------------------------
@@ -437,7 +442,7 @@ the north edge 30 um west of the keep-out.
 =============
 
 clk_core enters on the north edge beside the keep-out and runs as a trunk
-to tap T at (1,200, 810) um, the centre of the logic band. The six regional
+to tap T at (1,320, 880) um, the centre of the logic band. The six regional
 gates (four lanes, sel, res) stand together at T, so that their clock pins
 see one trunk delay, and the ungated branch for the scheduler and the port
 input registers starts there too. Below each gate a tree of the kit's

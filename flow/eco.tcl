@@ -17,7 +17,7 @@ if {$eco_worst_setup < 0.0 || $eco_worst_hold < 0.0} {
         repair_timing -setup -setup_margin 0.0 -max_passes 5
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -droute_end_iter 20 -verbose 0 \

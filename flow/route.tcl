@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -guide_file $::env(FLOW_DIR)/route.guide -congestion_iterations 30 \
+global_route -guide_file $::env(FLOW_DIR)/route.guide -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose
 write_db $::env(FLOW_DIR)/global_route.odb
 
@@ -34,7 +34,7 @@ if {$::env(REPAIR_SETUP)} {
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -guide_file $::env(FLOW_DIR)/route.guide
+global_route -end_incremental -allow_congestion -guide_file $::env(FLOW_DIR)/route.guide
 repair_antennas -iterations 3
 check_antennas
 

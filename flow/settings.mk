@@ -6,7 +6,7 @@
 export DESIGN           := prattle_sbd
 export RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 export FLOW_DIR         ?= build/flow
-export THREADS          := 8
+export THREADS          ?= 12
 
 # Platform
 export PLATFORM_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -20,8 +20,8 @@ export ABC_PERIOD_PS    := 8000
 export DONT_USE_CELLS   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Floorplan: die from the first synthesis at the target utilization
-export DIE_WIDTH        ?= 2432
-export DIE_HEIGHT       ?= 1622
+export DIE_WIDTH        ?= 2652
+export DIE_HEIGHT       ?= 1768
 export CORE_MARGIN      := 10
 export KEEPOUT_SIZE     := 300
 export TARGET_UTIL      := 52
@@ -49,5 +49,5 @@ export GPL_TIMING_DRIVEN ?= 1
 export REPAIR_SETUP     ?= 0
 
 # Clock: tap T of the clk_core trunk, where the six regional gates stand
-export TAP_X            := 1200
-export TAP_Y            := 810
+export TAP_X            ?= 1320
+export TAP_Y            ?= 880

@@ -84,5 +84,6 @@ Decisions
 - Earlier synthesis of the same units with a mapping script that buffered
   and sized in ABC gave 27,000 to 29,500 cells per lane (138,244 in all);
   flattening each lane and ABC's own script brought that to 18,500.
-- The outline is derived from this run (specification section 8.1): the die
-  is 2,432 x 1,622 um.
+- A first outline of 2,432 x 1,622 um was derived from this run's area
+  alone; the outline in use (specification section 8.1) also counts the
+  buffers that placement repair adds (runs record route-01).

@@ -7,70 +7,90 @@ consecutive segments at once, matches every frame against four value-and-mask
 terms, and delivers 128-bit records on a 64-bit stream in the host clock
 domain. It is configured over the chip's register ring.
 
-**Status: not signed off. There is no layout yet.** The block has not been
-synthesized, so there is no layout picture. The figures below come from
-commit `HEAD` of this branch, and none has been measured.
+![Placed block](doc/img/layout_place.png)
+
+**Status: not signed off.** The RTL is complete and passes all twelve bench
+runs. The block is synthesized (86,185 cells), placed, clock-tree built and
+routed in a first full pass, but clk_core misses its period by about 27 ns
+in the lanes' decode loop, so timing, the clock targets and most layout
+checks are open. Figures below come from commit `FIGURE_COMMIT` unless a
+row names another run.
 
 ## Targets
 
-The targets of the specification are listed below against what has been measured.
-
-| Target | Limit | Measured |
-|---|---|---|
-| Setup and hold, func and shift, slow and fast corners | met | not run (no netlist) |
-| Clock insertion delay at flop and SRAM pins | 2.7 ns or less | not run |
-| Clock skew at flop and SRAM pins | 0.6 ns or less | not run |
-| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | not run |
-| Clock-gating setup and hold, propagated clocks | met | not run |
-| Idle standard-cell power, all lanes stopped | 15% of full load or less | not run |
-| Static IR drop per rail | 3% or less | not run |
-| lane_samples_per_clock, sustained workload | 7.8 or more | not run (no RTL to simulate) |
-| Cells, planned size | about 32,000 (ceiling 64,000) | not synthesized |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | bench, test=workload |
+| Bench runs on the RTL | all pass | 12 of 12 | signoff --only bench |
+| Coverage, lines and branches | 90% | passes | signoff --only coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30 | signoff --only mutants |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 86,185 | runs/synth-01.rst |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -26.9 ns | runs/place-01.rst |
+| Clock insertion delay at flop and SRAM pins | 2.7 ns or less | 4.3 ns (clk_core), 3.0 ns (clk_ring) | scripts/check_clocks.tcl on cts.odb |
+| Clock skew at flop and SRAM pins | 0.6 ns or less | 0.94 ns (clk_ring) | same |
+| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 1.26 to 3.12 ns | same |
+| Utilization, placed | 52% (3 points) | 65.9% | scripts/check_floorplan.tcl on place.odb |
+| Global route overflow | none | 10,176 | runs/route-01.rst |
+| Idle standard-cell power | 15% of full load or less | not run | |
+| Static IR drop per rail | 3% or less | not run | |
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification (doc/interface.rst): ports, record, ring
-  packets, register map, descriptors, protocol decoding rules, boundary
-  rules and the outcome of each domain's reset.
-- The plan review table (doc/design_review.rst), with the second review's
-  cases settled in the specification.
-- The reference model (model/sbd_model.py) and its generated cases
-  (tests/cases, written by model/gen_cases.py; `make cases-check` confirms
-  that the committed files equal the generator's output).
-- The self-checking testbench (tb/) with its twelve runs, written from the
-  specification. It has not run against the RTL, because the RTL is not
-  there.
+- The specification (doc/specification.rst) and the interface
+  (doc/interface.rst), with the outline derived from the first synthesis
+  (section 8.1: die 2,652 x 1,768 um).
+- The RTL in rtl/, whole and at full size with LANES = 4, seven SRAMs and
+  six regional clock gates; runs/synth-01.rst gives the cells per unit and
+  why LANES stays at four.
+- The reference model, its generated cases (`make cases-check`) and the
+  bench: every run passes (`make bench`), with lane_samples_per_clock 8.0.
+- Coverage and the synthesized size pass the sign-off; the bench passes on
+  the synthesized netlist (gatesim, synthesized half).
+- The flow (flow/flow.mk): synthesis, floorplan and power grid, scan
+  insertion and stitching (eight chains), placement, clock tree, routing,
+  ECO, final database and GDS, each stage redone when its inputs' content
+  changes. `signoff run --early` on the placed database passes (lock, sdc,
+  constrained, exceptions).
 
 Open (each stands in signoff/pending):
 
-- The RTL. The wrappers are written, and first versions of the port input, scheduler, selector and results units, not yet compiled or tested.
-  A first ring node exists as well. The lane, the configuration registers and the top are not
-  written.
-- The Murphi models of the handoff and credit protocol (model/murphi) are
-  drafts and have not been run to completion. `make model` is not yet wired.
-- The flow (flow/): setup, synthesis, floorplan and power-grid scripts are
-  drafts that have been run only on a placeholder netlist outside the
-  repository; placement, scan stitching, clock tree, routing and the
-  hand-off views are not written. CI does not yet run the flow through
-  global placement, `signoff run --early`, or the floorplan check.
-- Constraints for both modes (sdc/) are written but have not been read on a
-  netlist.
-- Every layout, timing, power and deck check of the sign-off.
+- Timing. Every failing path runs through a lane's decode loop, which
+  steps eight samples serially in one cycle (285 cells, 39.5 ns at the slow
+  corner). The fix is an RTL change: recover bits and compact sample
+  events in a stage of their own, so that the framers step over at most two
+  events per entry. Setup repair is off in the flow meanwhile
+  (REPAIR_SETUP = 0); hold repair runs.
+- The clock tree misses its insertion, skew and gate-arrival targets, and
+  the trunk to tap T is not built as a trunk (the six gates are placed at
+  T and the tool's tree does the rest).
+- Utilization after placement (65.9%) is above the 52% that the outline was
+  derived for, because repair adds 13,400 buffers; a second outline of
+  2,652 x 1,768 um is under trial (runs/route-01.rst).
+- Routing congestion, and everything after it: detailed routing, antennas,
+  DRC, LVS, parasitics, power, IR, corners and modes.
+- 8 of 30 mutants survive; the bench needs better cases for them.
+- The scan shift simulation, the four-state simulation and the idle power
+  script are not written. The Murphi models are drafts, not run.
+- CI runs the cases check and signoff --only lock,design,bench; the flow
+  through global placement, signoff --early and the floorplan check are
+  make targets (ci-place, early, check-floorplan) that CI does not run yet.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses OpenROAD, Yosys (with
-read_slang), Verilator, KLayout, Python 3 and, for `make model`, Rumur from
-Debian.
+read_slang), Verilator, KLayout and Python 3, with the IHP SG13G2 kit and
+the flow installation's platform files for it.
 
 ## Use
 
-    make ci          # what CI runs: the cases check and signoff --only lock,design,bench
-    make cases       # regenerate tests/cases from the reference model
-    make signoff     # the whole sign-off (needs the layout, not yet built)
+    make ci               # what CI runs: the cases check and signoff --only lock,design,bench
+    make cases            # regenerate tests/cases from the reference model
+    make flow             # synthesis to GDS in build/flow (hours)
+    make ci-place early check-floorplan   # flow to global placement, early sign-off, floorplan check
+    make signoff          # the whole sign-off on build/flow
 
 The test command that CI calls is `make ci`. build/ may be a link to a
 folder outside the checkout; every result is rebuilt from committed files.
