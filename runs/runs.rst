@@ -44,3 +44,19 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      -
      - 2,886,224
+   * - route-01, first outline
+     - global route
+     - -27.72
+     - -38,857
+     -
+     - 10,176
+     -
+     - 2,886,224
+   * - route-01, second outline
+     - global route
+     - -28.80
+     - -42,547
+     - -0.19
+     - 9
+     -
+     - 2,910,932

@@ -29,8 +29,8 @@ row names another run.
 | Clock insertion delay at flop and SRAM pins | 2.7 ns or less | 4.3 ns (clk_core), 3.0 ns (clk_ring) | scripts/check_clocks.tcl on cts.odb |
 | Clock skew at flop and SRAM pins | 0.6 ns or less | 0.94 ns (clk_ring) | same |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 1.26 to 3.12 ns | same |
-| Utilization, placed | 52% (3 points) | 65.9% | scripts/check_floorplan.tcl on place.odb |
-| Global route overflow | none | 10,176 | runs/route-01.rst |
+| Utilization, placed | 52% (3 points) | 51.7% (first outline 65.9%) | scripts/check_floorplan.tcl on place.odb |
+| Global route overflow | none | 9 (first outline 10,176) | runs/route-01.rst |
 | Idle standard-cell power | 15% of full load or less | not run | |
 | Static IR drop per rail | 3% or less | not run | |
 
@@ -48,6 +48,9 @@ Closed:
   bench: every run passes (`make bench`), with lane_samples_per_clock 8.0.
 - Coverage and the synthesized size pass the sign-off; the bench passes on
   the synthesized netlist (gatesim, synthesized half).
+- The outline: sized for the placed area with repair buffers, the block
+  places at 51.7% and the floorplan check (scripts/check_floorplan.tcl)
+  passes.
 - The flow (flow/flow.mk): synthesis, floorplan and power grid, scan
   insertion and stitching (eight chains), placement, clock tree, routing,
   ECO, final database and GDS, each stage redone when its inputs' content
@@ -65,11 +68,9 @@ Open (each stands in signoff/pending):
 - The clock tree misses its insertion, skew and gate-arrival targets, and
   the trunk to tap T is not built as a trunk (the six gates are placed at
   T and the tool's tree does the rest).
-- Utilization after placement (65.9%) is above the 52% that the outline was
-  derived for, because repair adds 13,400 buffers; a second outline of
-  2,652 x 1,768 um is under trial (runs/route-01.rst).
-- Routing congestion, and everything after it: detailed routing, antennas,
-  DRC, LVS, parasitics, power, IR, corners and modes.
+- Global routing leaves 9 overflowed edges on the second outline; detailed
+  routing, antennas, DRC, LVS, parasitics, power, IR, corners and modes
+  follow from there.
 - 8 of 30 mutants survive; the bench needs better cases for them.
 - The scan shift simulation, the four-state simulation and the idle power
   script are not written. The Murphi models are drafts, not run.
