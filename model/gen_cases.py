@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,  # noqa: E402
                        cut_segments, to_port_words, channel_fill, descriptor, run_model,
                        uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
-                       byte_bits, random_can_frame, Wave, to_bits, describe_record)
+                       byte_bits, random_can_frame, Wave, to_bits, describe_record,
+                       can_frame_bits)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -43,8 +44,10 @@ class Case:
         self.image.extend(words)
         return address
 
-    def add_run(self, cfg, segments, first=0, shuffle=True, repeat=1):
+    def add_run(self, cfg, segments, first=None, shuffle=True, repeat=1):
         """segments: list of (lane-channel samples, continued)."""
+        if first is None:
+            first = ((self.base >> 12) + 61 * len(self.runs) + 5) % 256
         order = list(range(len(segments)))
         if shuffle:
             self.rng.shuffle(order)
@@ -58,18 +61,24 @@ class Case:
         for n, (samples, _) in enumerate(segments):
             lengths.append(len(samples) // 32)
 
+        # PROTO stays the first write of a run. The other configuration writes
+        # go between each DESC_LO and its DESC_HI, so that the descriptor index
+        # must come from the DESC_HI address.
         ring_first = len(self.ring)
-        for address, value in cfg.registers():
-            self.ring.append((address, value))
         count = len(segments)
-        self.ring.append((0x0002, (first & 0xFF) | ((count & 0xFF) << 8)))
+        settings = cfg.registers()
+        self.ring.append(settings[0])
+        settings = settings[1:] + [(0x0002, (first & 0xFF) | ((count & 0xFF) << 8))]
         for j, (samples, continued) in enumerate(segments):
             index = (first + j) % 256
             desc = descriptor(addresses[j], lengths[j], 1 if continued else 0,
                               self.rng.getrandbits(19))
             self.table[index] = desc
             self.ring.append((0x1000 + 2 * index, desc & 0xFFFFFFFF))
+            if settings:
+                self.ring.append(settings.pop(0))
             self.ring.append((0x1001 + 2 * index, desc >> 32))
+        self.ring.extend(settings)
         ring_count = len(self.ring) - ring_first
 
         memory = {self.base + n: w for n, w in enumerate(self.image)}
@@ -226,6 +235,131 @@ def can_frame_ending_in_five(rng, fd=True):
             return {"id": 0x2A5, "fd": True, "brs": True, "data": data}
 
 
+def high_run(wave):
+    run = 0
+    for s in reversed(wave.samples):
+        if not s & 1:
+            break
+        run += 1
+    return run
+
+
+def uart_char(wave, T, ch, parity=False, odd=False, stop=1):
+    bits = [0] + [(ch >> k) & 1 for k in range(8)]
+    if parity:
+        bits.append((bin(ch).count("1") % 2) ^ (1 if odd else 0))
+    bits.append(stop)
+    for b in bits:
+        wave.put(b, T)
+
+
+def uart_threshold_wave(rng, cfg, count):
+    """Messages whose gaps hold the line high for one character time, or one
+    sample less, before the next start bit, also after a low stop bit."""
+    T = cfg.bit_time
+    char_time = (11 if cfg.parity else 10) * T
+    wave = Wave(1)
+    wave.put(1, 3 * char_time)
+    for n in range(count):
+        if n % 6 == 0:
+            wave.put(1, rng.randrange(0, 3 * T))
+        start = len(wave)
+        for k in range(rng.randrange(1, 3)):
+            if k:
+                # one sample short of a character time: the message goes on
+                wave.put(1, char_time - 1 - high_run(wave))
+                wave.protect(len(wave) - 3, len(wave) + 3)
+            uart_char(wave, T, rng.randrange(256), cfg.parity, cfg.odd)
+        if n % 3 == 2:
+            uart_char(wave, T, rng.randrange(128), cfg.parity, cfg.odd, stop=0)
+        # exactly a character time, or one sample less after a low stop bit
+        short = n % 3 == 2 and n % 2 == 1
+        wave.put(1, char_time - (1 if short else 0) - high_run(wave))
+        wave.protect(start - 3, start + 3)
+        wave.protect(len(wave) - 3, len(wave) + 3)
+        if short:
+            # the start bit falls while the decoder still waits
+            uart_char(wave, T, rng.randrange(256), cfg.parity, cfg.odd)
+            wave.put(1, 2 * char_time)
+    wave.put(1, 2 * char_time)
+    return wave
+
+
+def can_tail_error_frame(wave, cfg, frame, bad_tail):
+    """A frame whose CRC delimiter (0), ACK delimiter (2) or an EOF bit (3 to 9)
+    is dominant, followed by an error flag."""
+    Tn = cfg.bit_time
+    Td = cfg.data_bit_time
+    line, rates, _ = can_frame_bits(frame["id"], frame.get("data", []), frame.get("fd", False),
+                                    frame.get("brs", False))
+    error_index = len(line) - 10 + bad_tail
+    line[error_index] = 0
+    start = len(wave)
+    for n in range(error_index + 1):
+        T = Td if rates[n] == "d" else Tn
+        bit_start = len(wave)
+        wave.put(line[n], T)
+    error_sample = bit_start + Tn // 2
+    wave.put(0, 6 * Tn)
+    wave.put(1, 20 * Tn)
+    wave.protect(start - 3, start + 3)
+    wave.protect(error_sample - Tn, error_sample + Tn)
+    return start
+
+
+def can_mixed_wave(rng, cfg, count):
+    """FD frames of every CRC length, with and without BRS, frames whose data
+    ends on five equal bits, back-to-back frames and late form errors."""
+    wave = Wave(1)
+    wave.put(1, 12 * cfg.bit_time)
+    for n in range(count):
+        kind = n % 8
+        if kind == 0:
+            f = can_frame_ending_in_five(rng)
+            f["brs"] = n % 16 == 0
+        elif kind == 1:
+            f = {"id": rng.randrange(2048), "fd": True, "brs": rng.random() < 0.5,
+                 "data": [rng.randrange(256) for _ in range(rng.choice([20, 24, 32, 48, 64]))]}
+        elif kind == 2:
+            f = {"id": rng.randrange(2048), "fd": True, "brs": rng.random() < 0.5,
+                 "data": [rng.randrange(256) for _ in range(rng.choice([0, 5, 8, 12, 16]))]}
+        elif kind == 3:
+            f = random_can_frame(rng, False)
+            f["data"] = [rng.choice([0x00, 0xFF, 0x0F, 0xF0, 0x83]) for _ in f["data"]]
+        elif kind == 4:
+            f = random_can_frame(rng, True, 64)
+            f["bad_crc"] = n % 16 == 4
+        else:
+            f = random_can_frame(rng, True, 16)
+        if kind == 5:
+            can_tail_error_frame(wave, cfg, f, rng.choice([0, 2, 3, 6, 9]))
+        elif kind == 6 and not f.get("bad_crc"):
+            can_put_frame(wave, cfg, f, intermission=0)
+            continue
+        else:
+            can_put_frame(wave, cfg, f)
+        wave.put(1, rng.randrange(0, 12) * cfg.bit_time + rng.randrange(cfg.bit_time))
+    return wave
+
+
+def spi_match_frames(cfg, rng, lanes=4):
+    """Keys equal to a term's value with one bit changed, every bit of every
+    term once per lane, so each mask and value bit decides a match."""
+    frames = []
+    for _ in range(lanes):
+        for t, (value, mask, id_value, id_mask) in enumerate(cfg.terms):
+            key = (id_value << 64) | value
+            for b in rng.sample(range(80), 80):
+                k = key ^ (1 << b)
+                mosi = [(k >> (8 * i)) & 0xFF for i in range(8)]
+                ident = (k >> 64) & 0xFFFF
+                miso = [ident & 0xFF, ident >> 8] + [rng.randrange(256) for _ in range(6)]
+                frames.append({"mosi": mosi, "miso": miso})
+            mosi = [(key >> (8 * i)) & 0xFF for i in range(8)]
+            frames.append({"mosi": mosi, "miso": [id_value & 0xFF, id_value >> 8] + [0] * 6})
+    return frames
+
+
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
@@ -276,6 +410,13 @@ def uart_case():
                  terms=[(0, 0, 0, 0), (0x00, 0x01, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0)])
     wave = uart_wave(rng, cfg, uart_messages(rng, 40))
     case.add_run(cfg, chain(wave, varied(wave, rng, 20)))
+
+    # gaps at the one-character-time threshold, in every lane
+    for bit_time, parity in ((4, False), (5, True)):
+        cfg = Config(UART, bit_time=bit_time, parity=parity, odd=bit_time == 5,
+                     channels=(6, 1, 2, 3))
+        wave = uart_threshold_wave(rng, cfg, 200)
+        case.add_run(cfg, chain(wave, varied(wave, rng, 8)))
     return case
 
 
@@ -295,6 +436,29 @@ def spi_case():
                  matched_only=True, terms=[(0, 0x80, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0)])
     wave = spi_wave(rng, cfg, spi_frames(rng, 40, 2, 9), period=6)
     case.add_run(cfg, chain(wave, varied(wave, rng, 20)))
+
+    # short continued segments, most of them starting with CS low
+    cfg = Config(SPI, channels=(9, 10, 11, 12))
+    wave = spi_wave(rng, cfg, spi_frames(rng, 70, 3, 8, 5), period=4)
+    wave.hold(64)
+    case.add_run(cfg, chain(wave, varied(wave, rng, 3)[:-4]))
+
+    # every bit of every match term, once per lane
+    terms = []
+    for t in range(4):
+        terms.append((rng.getrandbits(64), rng.getrandbits(64) | (1 << rng.randrange(64)),
+                      rng.getrandbits(16), rng.getrandbits(16)))
+    cfg = Config(SPI, channels=(0, 15, 7, 8), enables=0b1111, terms=terms)
+    frames = spi_match_frames(cfg, rng)
+    per_lane = len(frames) // 4
+    segments = []
+    for chunk in range(0, per_lane, 9):
+        for lane in range(4):
+            part = frames[lane * per_lane + chunk:lane * per_lane + min(chunk + 9, per_lane)]
+            wave = spi_wave(rng, cfg, part, period=4, lead=8, gap=6)
+            wave.pad_to_word()
+            segments.append((wave.samples, False))
+    case.add_run(cfg, segments)
     return case
 
 
@@ -312,6 +476,17 @@ def i2c_case():
     cfg = Config(I2C, channels=(2, 3, 4, 5))
     wave = i2c_wave(rng, cfg, i2c_transfers(rng, 40), period=4)
     case.add_run(cfg, chain(wave, varied(wave, rng, 10)))
+
+    # odd clock periods move SCL edges over every sample of an entry
+    cfg = Config(I2C, channels=(11, 13, 0, 0), enables=0b1000,
+                 terms=[(0, 0, 0, 0)] * 3 + [(0, 0, 0x0001, 0x0001)])
+    transfers = i2c_transfers(rng, 64)
+    for n, t in enumerate(transfers):
+        t["period"] = (5, 7, 9, 6)[n % 4]
+        t["data"] = t["data"][:4]
+        t.pop("stop_after_bits", None)
+    wave = i2c_wave(rng, cfg, transfers)
+    case.add_run(cfg, chain(wave, varied(wave, rng, 6)))
     return case
 
 
@@ -334,6 +509,12 @@ def canfd_case():
     frames.insert(3, can_frame_ending_in_five(rng))
     wave = can_wave(rng, cfg, frames)
     case.add_run(cfg, chain(wave, varied(wave, rng, 50)))
+
+    # two bit samples in one entry, at every lane
+    for nominal, data in ((8, 4), (10, 5)):
+        cfg = Config(CANFD, bit_time=nominal, data_bit_time=data, channels=(4, 5, 6, 7))
+        wave = can_mixed_wave(rng, cfg, 72)
+        case.add_run(cfg, chain(wave, varied(wave, rng, 14)))
     return case
 
 

@@ -670,11 +670,50 @@ module prattle_sbd_tb;
         if (rx_records.size() > mark)
             compare_run(0, mark, rx_records.size(), 0, "after core reset");
 
+        short_core_resets();
+
         u_memory.set_latency(30);
         run_full(1, 400000.0);
         read_status(value);
         if (value[3:0] != 4'b0010)
             fail($sformatf("STATUS %08h after the fresh run", value));
+    endtask
+
+    // Short core resets while the host side holds records, one of them with
+    // the first beat of a record taken and its second beat still waiting.
+    task automatic short_core_resets();
+        logic [31:0] value;
+        int mark;
+        load_run(0);
+        for (int n = 0; n < 4; n++) begin
+            ready_mode = 2;
+            start_run(0);
+            #(5000 + 900 * n);
+            if (n == 1) begin
+                wait (res_valid && !res_last);
+                @(posedge clk_host);
+                ready_mode = 0;
+                @(posedge clk_host);
+                ready_mode = 2;
+            end
+
+            mark = rx_records.size();
+            pulse_core_reset(12.0 + 45.0 * n);
+            wait_core_released();
+            read_status(value);
+            if (value[0])
+                fail($sformatf("STATUS %08h: run still running after a short core reset", value));
+
+            ready_mode = 1;
+            ready_percent = 60;
+            #3000;
+            ready_mode = 0;
+            #2000;
+            if (rx_records.size() > mark + 1)
+                fail($sformatf("%0d records arrived after a core reset of %0.0f ns", rx_records.size() - mark,
+                               12.0 + 45.0 * n));
+            compare_run(0, mark, rx_records.size(), 0, "after short core reset");
+        end
     endtask
 
     task automatic test_reset_host();

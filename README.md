@@ -23,7 +23,7 @@ row names another run.
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | bench, test=workload |
 | Bench runs on the RTL | all pass | 12 of 12 | signoff --only bench |
 | Coverage, lines and branches | 90% | passes | signoff --only coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30 | signoff --only mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 | signoff --only mutants |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 86,185 | runs/synth-01.rst |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -26.9 ns | runs/place-01.rst |
 | Clock insertion delay at flop and SRAM pins | 2.7 ns or less | 4.3 ns (clk_core), 3.0 ns (clk_ring) | scripts/check_clocks.tcl on cts.odb |
@@ -71,7 +71,9 @@ Open (each stands in signoff/pending):
 - Global routing leaves 9 overflowed edges on the second outline; detailed
   routing, antennas, DRC, LVS, parasitics, power, IR, corners and modes
   follow from there.
-- 8 of 30 mutants survive; the bench needs better cases for them.
+- 6 of 30 mutants survive in the general draw; four of them change no
+  output by reading of the netlist (not proved), and the host hold after a
+  core reset still needs a case.
 - The scan shift simulation, the four-state simulation and the idle power
   script are not written. The Murphi models are drafts, not run.
 - CI runs the cases check and signoff --only lock,design,bench; the flow
