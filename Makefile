@@ -21,7 +21,7 @@ cases-check:
 
 # Testbench and design checks on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The layout flow, stage by stage (flow/flow.mk)
 flow:

@@ -74,9 +74,12 @@ Open (each stands in signoff/pending):
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
+- Once, in a gate-level simulation of the synthesized netlist with a short
+  core reset, mem_req_valid was seen high during the reset; it did not
+  recur after the stimulus changed and has not been explained.
 - The scan shift simulation, the four-state simulation and the idle power
   script are not written. The Murphi models are drafts, not run.
-- CI runs the cases check and signoff --only lock,design,bench; the flow
+- CI runs the cases check and signoff --only lock,design,bench,coverage,mutants; the flow
   through global placement, signoff --early and the floorplan check are
   make targets (ci-place, early, check-floorplan) that CI does not run yet.
 
@@ -89,7 +92,7 @@ the flow installation's platform files for it.
 
 ## Use
 
-    make ci               # what CI runs: the cases check and signoff --only lock,design,bench
+    make ci               # what CI runs: the cases check and signoff --only lock,design,bench,coverage,mutants
     make cases            # regenerate tests/cases from the reference model
     make flow             # synthesis to GDS in build/flow (hours)
     make ci-place early check-floorplan   # flow to global placement, early sign-off, floorplan check
