@@ -20,7 +20,6 @@ if {$eco_worst_setup < 0.0 || $eco_worst_hold < 0.0} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -droute_end_iter 20 -verbose 0 \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    detailed_route -droute_end_iter 20 -verbose 0
     estimate_parasitics -global_routing
 }

@@ -25,13 +25,14 @@ PLACE_VARS     := $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(M
 CTS_VARS       := $(REPAIR_SETUP) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 ROUTE_VARS     := $(REPAIR_SETUP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: FORCE synth floorplan place cts route final gds flow
+.PHONY: FORCE synth floorplan place cts groute route final gds flow
 FORCE:
 
 synth: $(F)/synth.v
 floorplan: $(F)/floorplan.odb
 place: $(F)/place.odb
 cts: $(F)/cts.odb
+groute: $(F)/groute.odb
 route: $(F)/route.odb
 final: $(F)/final.odb
 gds: $(F)/final.gds
@@ -58,10 +59,15 @@ $(F)/.cts.sha: $(F)/place.odb FORCE
 $(F)/cts.odb: $(F)/.cts.sha
 	$(OPENROAD) flow/cts.tcl >$(F)/cts.log 2>&1 || (tail -30 $(F)/cts.log; false)
 
-$(F)/.route.sha: $(F)/cts.odb FORCE
+$(F)/.groute.sha: $(F)/cts.odb FORCE
 	$(call stamp,$(F)/cts.odb flow/setup.tcl flow/route.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
-$(F)/route.odb: $(F)/.route.sha
+$(F)/groute.odb: $(F)/.groute.sha
 	$(OPENROAD) flow/route.tcl >$(F)/route.log 2>&1 || (tail -30 $(F)/route.log; false)
+
+$(F)/.route.sha: $(F)/groute.odb FORCE
+	$(call stamp,$(F)/groute.odb flow/setup.tcl flow/detail_route.tcl,$(ROUTE_VARS))
+$(F)/route.odb: $(F)/.route.sha
+	$(OPENROAD) flow/detail_route.tcl >$(F)/detail_route.log 2>&1 || (tail -30 $(F)/detail_route.log; false)
 
 $(F)/.final.sha: $(F)/route.odb FORCE
 	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))

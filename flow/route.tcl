@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# route.tcl : global route, repair, detailed route
+# route.tcl : global route and repair
 # ------------------------------------------------------------------------------
 set input_db $::env(FLOW_DIR)/cts.odb
 source [file dirname [info script]]/setup.tcl
@@ -35,17 +35,4 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion -guide_file $::env(FLOW_DIR)/route.guide
-write_db $::env(FLOW_DIR)/route_repaired.odb
-
-# Antenna repair reruns the router's first passes on every round, which
-# took over twenty minutes a round at this size; it is left to the final
-# check (check_antennas in finish.tcl) until the timing loop is fixed.
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 20 -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-write_db $::env(FLOW_DIR)/route.odb
+write_db $::env(FLOW_DIR)/groute.odb
