@@ -136,26 +136,29 @@ specification and the reference model.
        and the late context met the wrong head
      - serious
      - A lane starts its next segment only after its keep-or-replay
-       decision, any replay and its handover
-     - test=handoff, Murphi model handoff.m
+       decision and any replay; its last context waits in its handoff
+       register, and the next one is sent only into a free register
+     - test=handoff (the Murphi model handoff.m is a draft, not run)
    * - S2
      - A context that no segment needs was kept and used later by the wrong
        segment, or blocked its lane
      - serious
      - A context is sent only to a continued successor, else dropped and the
        handover is complete
-     - test=handoff, Murphi model handoff.m
+     - test=handoff (the Murphi model handoff.m is a draft, not run)
    * - S3
      - A reset between a record's two FIFO writes misaligned every later
        record
      - serious
      - Visible write pointer advances after both entries; an interrupted
-       record is dropped whole
-     - test=reset_ring, test=reset_host
+       record is dropped whole, and during a flush the second beat of a
+       record whose first beat leaves in the same cycle still leaves
+     - test=reset_ring, test=reset_host, test=reset_core, test=port_error
    * - S4
      - Resets asserted asynchronously into running domains could upset the
        host or half-advance a pointer
      - serious
      - Resets enter other domains through synchronizers; pointer
        synchronizers are one stage longer
-     - test=reset_core, test=reset_host, test=reset_ring; crossings check
+     - test=reset_core, test=reset_host, test=reset_ring; the sign-off's
+       crossings check has not run on a routed design yet
