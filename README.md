@@ -13,8 +13,10 @@ domain. It is configured over the chip's register ring.
 runs. The block is synthesized (86,185 cells), placed, clock-tree built and
 routed in a first full pass, but clk_core misses its period by about 27 ns
 in the lanes' decode loop, so timing, the clock targets and most layout
-checks are open. Figures below come from commit `FIGURE_COMMIT` unless a
-row names another run.
+checks are open. The bench, coverage and mutant figures come from commit
+47245af; synthesis, placement, clock-tree and global-route figures from the
+flow as of commit dae176e (its RTL and netlist are those of commit 2a61b8a),
+recorded in runs/.
 
 ## Targets
 
