@@ -15,7 +15,7 @@ routed in a first full pass, but clk_core misses its period by about 27 ns
 in the lanes' decode loop, so timing, the clock targets and most layout
 checks are open. The bench, coverage and mutant figures come from commit
 47245af; synthesis, placement, clock-tree and global-route figures from the
-flow as of commit dae176e (its RTL and netlist are those of commit 2a61b8a),
+flow as of commit dae176e (the RTL is unchanged since commit c6fb0b3),
 recorded in runs/.
 
 ## Targets
