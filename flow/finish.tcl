@@ -12,9 +12,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
-source $flow_scripts/eco.tcl
+# The ECO's incremental global route stops with EST-0104 on the detailed-
+# routed database; it stays off (ECO_ENABLE) until that is solved.
+if {$::env(ECO_ENABLE)} {
+    source $flow_scripts/eco.tcl
+}
 
 source $flow_scripts/timing_report.tcl
 file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt

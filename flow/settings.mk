@@ -48,6 +48,9 @@ export GPL_TIMING_DRIVEN ?= 1
 # by tens of nanoseconds (runs record place-01)
 export REPAIR_SETUP     ?= 0
 
+# ECO on the routed database in finish.tcl
+export ECO_ENABLE       ?= 0
+
 # Clock: tap T of the clk_core trunk, where the six regional gates stand
 export TAP_X            ?= 1320
 export TAP_Y            ?= 880
