@@ -38,7 +38,11 @@ command = ["klayout", "-zz",
            "-rd", f"tech_file={tech_file}",
            "-rd", "layer_map=",
            "-r", f"{flow_home}/util/def2stream.py"]
+# The SRAM LEFs name bit-cell views that have no layout of their own
+environment = dict(os.environ)
+environment["GDS_ALLOW_EMPTY"] = (r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|"
+                                  r"LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 print(" ".join(command))
-result = subprocess.run(command)
+result = subprocess.run(command, env=environment)
 if result.returncode != 0 or not os.path.exists(f"{flow}/final.gds"):
     sys.exit(f"stream: klayout ended with {result.returncode}")
