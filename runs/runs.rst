@@ -60,3 +60,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 9
      -
      - 2,910,932
+   * - route-02
+     - detailed route, GDS
+     - -27.64
+     - -39,924
+     - 
+     - 0
+     - 42
+     - 2,921,946

@@ -7,13 +7,14 @@ consecutive segments at once, matches every frame against four value-and-mask
 terms, and delivers 128-bit records on a 64-bit stream in the host clock
 domain. It is configured over the chip's register ring.
 
-![Placed block](doc/img/layout_place.png)
+![Routed block](doc/img/layout_final.png)
 
 **Status: not signed off.** The RTL is complete and passes all twelve bench
-runs. The block is synthesized (86,185 cells), placed, clock-tree built and
-routed in a first full pass, but clk_core misses its period by about 27 ns
-in the lanes' decode loop, so timing, the clock targets and most layout
-checks are open. The bench, coverage and mutant figures come from commit
+runs. The block is synthesized (86,185 cells), placed, clock-tree built,
+routed (42 router shorts left) and streamed to GDS in a first full pass on a
+2,652 x 1,768 um die, but clk_core misses its period by about 28 ns in the
+lanes' decode loop, so timing, the clock targets and most layout checks are
+open. The bench, coverage and mutant figures come from commit
 47245af; synthesis, placement, clock-tree and global-route figures from the
 flow as of commit dae176e (the RTL is unchanged since commit c6fb0b3),
 recorded in runs/.
@@ -33,6 +34,7 @@ recorded in runs/.
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 1.26 to 3.12 ns | same |
 | Utilization, placed | 52% (3 points) | 51.7% (first outline 65.9%) | scripts/check_floorplan.tcl on place.odb |
 | Global route overflow | none | 9 (first outline 10,176) | runs/route-01.rst |
+| Detailed-route violations | none | 42 shorts | runs/route-02.rst |
 | Idle standard-cell power | 15% of full load or less | not run | |
 | Static IR drop per rail | 3% or less | not run | |
 
@@ -70,9 +72,11 @@ Open (each stands in signoff/pending):
 - The clock tree misses its insertion, skew and gate-arrival targets, and
   the trunk to tap T is not built as a trunk (the six gates are placed at
   T and the tool's tree does the rest).
-- Global routing leaves 9 overflowed edges on the second outline; detailed
-  routing, antennas, DRC, LVS, parasitics, power, IR, corners and modes
-  follow from there.
+- Routing: 9 overflowed global-route edges and 42 shorts after detailed
+  routing; antenna repair and the ECO stage are off (runs/route-02.rst).
+  The whole sign-off on the routed design (DRC, LVS, antennas, parasitics,
+  slack in both modes and corners, power, IR) was started on this database;
+  its findings are not yet in this README.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
