@@ -64,7 +64,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - detailed route, GDS
      - -27.64
      - -39,924
-     - 
-     - 0
+     -
+     - 9
      - 42
      - 2,921,946
