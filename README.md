@@ -54,7 +54,8 @@ Closed:
   the synthesized netlist (gatesim, synthesized half).
 - The outline: sized for the placed area with repair buffers, the block
   places at 51.7% and the floorplan check (scripts/check_floorplan.tcl)
-  passes.
+  passes on place.odb; `make check-floorplan-selftest` shows it failing on
+  a wrong outline.
 - The flow (flow/flow.mk): synthesis, floorplan and power grid, scan
   insertion and stitching (eight chains), placement, clock tree, routing,
   ECO, final database and GDS, each stage redone when its inputs' content
