@@ -1,0 +1,55 @@
+.. ---------------------------------------------------------------------------
+.. signoff-01.rst : first whole sign-off run on the routed block
+.. ---------------------------------------------------------------------------
+
+=================================================
+signoff-01: first whole sign-off on the routed block
+=================================================
+
+Run: ``signoff run signoff/prattle_sbd.toml`` on the database and GDS of
+route-02 (build/flow), both modes, every corner. The verdict of each check
+as it came in is listed below; items that failed only because the pending
+list still held their row have been taken off the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or cause
+   * - lock, design, size, bench, coverage
+     - pass
+     - 86,178 synthesized cells; twelve bench runs
+   * - gatesim, equiv, rtl
+     - pass
+     - the final netlist runs every bench run and is proved equal
+   * - placement, structure, macros, grid, parasitics, corners
+     - pass
+     -
+   * - sdc, constrained, exceptions
+     - pass
+     -
+   * - power, ir
+     - pass
+     - static drop with the TopMetal1 straps as feed points
+   * - slack
+     - open
+     - setup -34.85 ns (func, slow), -17.65 ns (typical), -7.91 ns (fast);
+       hold -0.69 ns; removal -0.25 ns
+   * - electrical
+     - open
+     - scan_en unbuffered to 10,105 flops; res_data pins without buffers
+   * - clocks
+     - open
+     - 21 clock pins over 150 ps slew
+   * - routing
+     - open
+     - 49 shorts to the supply beside the results FIFO
+   * - crossings
+     - open
+     - no [[crossing]] entries in the configuration yet
+   * - mutants
+     - open
+     - 24 of 30
+
+DRC, LVS and antennas had not finished when this record was written.

@@ -29,14 +29,15 @@ recorded in runs/.
 | Mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 | signoff --only mutants |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 86,185 | runs/synth-01.rst |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -26.9 ns | runs/place-01.rst |
+| Setup and hold, func and shift, every corner (extracted) | met | setup -34.85 ns, hold -0.69 ns | runs/signoff-01.rst |
 | Clock insertion delay at flop and SRAM pins | 2.7 ns or less | 4.3 ns (clk_core), 3.0 ns (clk_ring) | scripts/check_clocks.tcl on cts.odb |
 | Clock skew at flop and SRAM pins | 0.6 ns or less | 0.94 ns (clk_ring) | same |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 1.26 to 3.12 ns | same |
 | Utilization, placed | 52% (3 points) | 51.7% (first outline 65.9%) | scripts/check_floorplan.tcl on place.odb |
 | Global route overflow | none | 9 (first outline 10,176) | runs/route-01.rst |
 | Detailed-route violations | none | 42 shorts | runs/route-02.rst |
-| Idle standard-cell power | 15% of full load or less | not run | |
-| Static IR drop per rail | 3% or less | not run | |
+| Idle standard-cell power | 15% of full load or less | not measured (script not written) | |
+| Static IR drop per rail | 3% or less | passes | runs/signoff-01.rst |
 
 ## What is closed and what is open
 
@@ -75,9 +76,11 @@ Open (each stands in signoff/pending):
   T and the tool's tree does the rest).
 - Routing: 9 overflowed global-route edges and 42 shorts after detailed
   routing; antenna repair and the ECO stage are off (runs/route-02.rst).
-  The whole sign-off on the routed design (DRC, LVS, antennas, parasitics,
-  slack in both modes and corners, power, IR) was started on this database;
-  its findings are not yet in this README.
+  The whole sign-off ran on this database (runs/signoff-01.rst): gatesim,
+  equivalence, placement, grid, parasitics, power, IR and the constraint
+  checks pass; slack, electrical (unbuffered scan_en, res_data pins),
+  clock slew, 49 supply shorts and the crossings list are open; DRC, LVS
+  and antennas had not finished when this README was written.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
