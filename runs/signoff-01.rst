@@ -46,8 +46,11 @@ list still held their row have been taken off the list.
      - open
      - 49 shorts to the supply beside the results FIFO
    * - crossings
-     - open
-     - no [[crossing]] entries in the configuration yet
+     - open, then pass
+     - no [[crossing]] entries at first; with the synchronizer, reset,
+       qualified and static entries now in the configuration, a run of
+       the check alone passes (configuration entries are taken on their
+       reasons where the check says it does not verify them)
    * - mutants
      - open
      - 24 of 30

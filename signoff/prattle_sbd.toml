@@ -38,3 +38,31 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# Clock-domain crossings (specification sections 2.5 and 6.3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.desc_toggle", "u_cfg.start_toggle", "u_cfg.stop_toggle", "u_res.read_gray", "u_res.write_gray", "u_sched.core_hold_n", "u_sched.desc_ack", "u_sched.start_ack", "u_sched.status_done", "u_sched.status_port_error", "u_sched.status_running"]
+reason = "control toggles, their acknowledges, engine status and the results FIFO's Gray pointers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_host_n", "rst_ring_n"]
+reason = "each reset pin asserts asynchronously and is released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_res.u_host_reset_sync.stage2_reg", "u_ring_reset_sync.stage2_reg", "u_sched.u_core_reset_sync.stage2_reg"]
+reason = "a domain's synchronized reset enters the other running domains through synchronizers of theirs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.desc_index", "u_cfg.desc_data"]
+reason = "descriptor staging, held in clk_ring from the DESC_HI write until its acknowledge returns, and taken in clk_core when the synchronized desc_toggle changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg.cfg_channels", "u_cfg.cfg_run_first", "u_cfg.cfg_run_count", "u_cfg.cfg_match_enable", "u_cfg.cfg_matched_only", "u_cfg.cfg_term_mask", "u_cfg.cfg_term_value", "u_cfg.cfg_spi_falling", "u_cfg.cfg_odd", "u_cfg.cfg_bit_time", "u_cfg.cfg_data_bit_time", "u_cfg.cfg_parity", "u_cfg.cfg_protocol"]
+reason = "configuration is written only while the engine is stopped (writes are refused while running) and start crosses through a synchronizer after the last write"

@@ -79,7 +79,8 @@ Open (each stands in signoff/pending):
   The whole sign-off ran on this database (runs/signoff-01.rst): gatesim,
   equivalence, placement, grid, parasitics, power, IR and the constraint
   checks pass; slack, electrical (unbuffered scan_en, res_data pins),
-  clock slew, 49 supply shorts and the crossings list are open; DRC, LVS
+  clock slew and 49 supply shorts are open, and the crossings pass since
+  the crossing list was added; DRC, LVS
   and antennas had not finished when this README was written.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
