@@ -41,3 +41,18 @@ The final database, netlists, DEF and GDS are in build/flow; the GDS was
 streamed with the kit's cell and SRAM layouts. The timing figures come from
 estimated, not extracted, parasitics; the sign-off's own extraction is the
 judge.
+
+Supply shorts
+=============
+
+The sign-off's routing check found the router's shorts to be two nets only,
+u_res/low_hold[17] and a hold buffer's net beside it, running on Metal4
+over the south edge of the results FIFO's low macro and touching its VDD
+and VSS shapes (45 Metal4 and 4 Via4 shorts); LVS fails on the same short.
+One ECO was tried on route.odb, outside the committed flow: the two nets'
+wires were destroyed, Metal4 was blocked 10 um around every short, and the
+nets were routed again incrementally (global_route -start_incremental,
+detailed_route, 10 iterations). It left 50 shorts on the same two nets, so
+the blockage did not move them; the cause (pin access at the macro edge
+against the SRAM's supply shapes) is not yet understood, and the ECO was
+not kept.
