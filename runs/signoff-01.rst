@@ -55,4 +55,8 @@ list still held their row have been taken off the list.
      - open
      - 24 of 30
 
-DRC, LVS and antennas had not finished when this record was written.
+LVS passes 10 of 11 items; its failure is VDD shorted to VSS through the
+two nets that the router left on the FIFO macro's supply shapes (runs
+record route-02). Antennas: 197 nets break a rule (worst ratio 444 against
+200), with antenna repair off in the flow. DRC had not finished when this
+record was written.

@@ -36,6 +36,8 @@ recorded in runs/.
 | Utilization, placed | 52% (3 points) | 51.7% (first outline 65.9%) | scripts/check_floorplan.tcl on place.odb |
 | Global route overflow | none | 9 (first outline 10,176) | runs/route-01.rst |
 | Detailed-route violations | none | 42 shorts | runs/route-02.rst |
+| LVS | clean | 10 of 11 items; VDD-VSS short through the two shorted nets | runs/signoff-01.rst |
+| Antennas | none | 197 nets | runs/signoff-01.rst |
 | Idle standard-cell power | 15% of full load or less | not measured (script not written) | |
 | Static IR drop per rail | 3% or less | passes | runs/signoff-01.rst |
 
@@ -79,9 +81,10 @@ Open (each stands in signoff/pending):
   The whole sign-off ran on this database (runs/signoff-01.rst): gatesim,
   equivalence, placement, grid, parasitics, power, IR and the constraint
   checks pass; slack, electrical (unbuffered scan_en, res_data pins),
-  clock slew and 49 supply shorts are open, and the crossings pass since
-  the crossing list was added; DRC, LVS
-  and antennas had not finished when this README was written.
+  clock slew and 49 supply shorts on two nets (which also fail LVS) are
+  open, 197 nets break an antenna rule, and the crossings pass since the
+  crossing list was added; DRC had not finished when this README was
+  written.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
