@@ -16,7 +16,8 @@ routed (42 router shorts left) and streamed to GDS in a first full pass on a
 lanes' decode loop, so timing, the clock targets and most layout checks are
 open. The bench, coverage and mutant figures come from commit
 47245af; synthesis, placement, clock-tree and global-route figures from the
-flow as of commit dae176e (the RTL is unchanged since commit c6fb0b3),
+flow as of commit dae176e, and routing and sign-off figures from the flow
+as of commit 732391b (the RTL is unchanged since commit c6fb0b3), all
 recorded in runs/.
 
 ## Targets
@@ -53,15 +54,16 @@ Closed:
   why LANES stays at four.
 - The reference model, its generated cases (`make cases-check`) and the
   bench: every run passes (`make bench`), with lane_samples_per_clock 8.0.
-- Coverage and the synthesized size pass the sign-off; the bench passes on
-  the synthesized netlist (gatesim, synthesized half).
+- Coverage and the synthesized size pass the sign-off; every bench run
+  passes on the synthesized and the final netlist (gatesim), and the final
+  netlist is proved equal to the synthesized one and to the RTL.
 - The outline: sized for the placed area with repair buffers, the block
   places at 51.7% and the floorplan check (scripts/check_floorplan.tcl)
   passes on place.odb; `make check-floorplan-selftest` shows it failing on
   a wrong outline.
 - The flow (flow/flow.mk): synthesis, floorplan and power grid, scan
-  insertion and stitching (eight chains), placement, clock tree, routing,
-  ECO, final database and GDS, each stage redone when its inputs' content
+  insertion and stitching (eight chains), placement, clock tree, global and
+  detailed routing, final database and GDS, each stage redone when its inputs' content
   changes. `signoff run --early` on the placed database passes (lock, sdc,
   constrained, exceptions).
 
@@ -77,7 +79,8 @@ Open (each stands in signoff/pending):
   the trunk to tap T is not built as a trunk (the six gates are placed at
   T and the tool's tree does the rest).
 - Routing: 9 overflowed global-route edges and 42 shorts after detailed
-  routing; antenna repair and the ECO stage are off (runs/route-02.rst).
+  routing; antenna repair and the ECO stage (flow/eco.tcl) are off
+  (runs/route-02.rst).
   The whole sign-off ran on this database (runs/signoff-01.rst): gatesim,
   equivalence, placement, grid, parasitics, power, IR and the constraint
   checks pass; slack, electrical (unbuffered scan_en, res_data pins),
