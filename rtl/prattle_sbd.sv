@@ -142,13 +142,8 @@ module prattle_sbd
   );
 
   lane_cfg_t lane_cfg;
-  assign lane_cfg = '{protocol:      cfg_protocol,
-                      parity:        cfg_parity,
-                      odd:           cfg_odd,
-                      spi_falling:   cfg_spi_falling,
-                      bit_time:      cfg_bit_time,
-                      data_bit_time: cfg_data_bit_time,
-                      char_time:     cfg_char_time};
+  assign lane_cfg = {cfg_protocol, cfg_parity, cfg_odd, cfg_spi_falling,
+                     cfg_bit_time, cfg_data_bit_time, cfg_char_time};
 
   // ---------------------------------------------------------------------------
   // Core domain: port input and scheduler (ungated)

@@ -114,9 +114,12 @@ module sbd_config (
     which     = R_NONE;
     term      = access_addr[3:2];
     term_word = access_addr[1:0];
-    if (access_addr[15:12] == 4'h1 && access_addr[11:9] == 3'd0)
-      which = access_addr[0] ? R_DESC_HI : R_DESC_LO;
-    else if (access_addr[15:4] == 12'h001)
+    if (access_addr[15:12] == 4'h1 && access_addr[11:9] == 3'd0) begin
+      if (access_addr[0])
+        which = R_DESC_HI;
+      else
+        which = R_DESC_LO;
+    end else if (access_addr[15:4] == 12'h001)
       which = R_TERM;
     else if (access_addr[15:2] == 14'h0008) begin
       which = R_ID;

@@ -223,8 +223,7 @@ module sbd_lane
       p2_valid <= 1'b0;
     end else begin
       p1_valid <= issue;
-      p1_tag   <= rep_issue ? '{index: e_rep[17:0], pos: replay_pos, replay: 1'b1}
-                            : '{index: e_issue[17:0], pos: read_pos, replay: 1'b0};
+      p1_tag   <= rep_issue ? {e_rep[17:0], replay_pos, 1'b1} : {e_issue[17:0], read_pos, 1'b0};
       p2_valid <= p1_valid;
       p2_tag   <= p1_tag;
     end
@@ -492,7 +491,10 @@ module sbd_lane
         end
         C_RUN: begin
           if (run_end && !(send_due && ctx_out_valid)) begin
-            ctrl <= head_done ? C_DONE : C_WAITCTX;
+            if (head_done)
+              ctrl <= C_DONE;
+            else
+              ctrl <= C_WAITCTX;
           end else if (drained && buffer_full) begin
             ctrl <= C_WAITCTX;
           end
@@ -503,7 +505,10 @@ module sbd_lane
               head_pinned <= 1'b0;
               head_done   <= 1'b1;
               hunt_mode   <= 1'b0;
-              ctrl        <= all_read ? C_DONE : C_RUN;
+              if (all_read)
+                ctrl <= C_DONE;
+              else
+                ctrl <= C_RUN;
             end else begin
               ds          <= ctx_in_data;
               ds.straddle <= frame_open(ctx_in_data, cfg.protocol);
@@ -518,7 +523,10 @@ module sbd_lane
             head_pinned <= 1'b0;
             head_done   <= 1'b1;
             hunt_mode   <= 1'b0;
-            ctrl        <= all_read ? C_DONE : C_RUN;
+            if (all_read)
+              ctrl <= C_DONE;
+            else
+              ctrl <= C_RUN;
           end
         end
         C_DONE: begin

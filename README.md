@@ -54,6 +54,9 @@ Closed:
   why LANES stays at four.
 - The reference model, its generated cases (`make cases-check`) and the
   bench: every run passes (`make bench`), with lane_samples_per_clock 8.0.
+- The four-state simulation (`make four-state`, Icarus): no control output
+  is unknown in 400 cycles after reset, and the same run without a reset
+  fails as it must.
 - Coverage and the synthesized size pass the sign-off; every bench run
   passes on the synthesized and the final netlist (gatesim), and the final
   netlist is proved equal to the synthesized one and to the RTL.
@@ -94,8 +97,7 @@ Open (each stands in signoff/pending):
 - Once, in a gate-level simulation of the synthesized netlist with a short
   core reset, mem_req_valid was seen high during the reset; it did not
   recur after the stimulus changed and has not been explained.
-- The scan shift simulation, the four-state simulation and the idle power
-  script are not written. The Murphi models are drafts, not run.
+- The scan shift simulation and the idle power script are not written. The Murphi models are drafts, not run.
 - CI runs the cases check and signoff --only lock,design,bench,coverage,mutants; the flow
   through global placement, signoff --early and the floorplan check are
   make targets (ci-place, early, check-floorplan) that CI does not run yet.
@@ -111,6 +113,7 @@ the flow installation's platform files for it.
 
     make ci               # what CI runs: the cases check and signoff --only lock,design,bench,coverage,mutants
     make cases            # regenerate tests/cases from the reference model
+    make four-state       # Icarus: no control output unknown after reset
     make flow             # synthesis to GDS in build/flow (hours)
     make ci-place early check-floorplan   # flow to global placement, early sign-off, floorplan check
     make signoff          # the whole sign-off on build/flow
