@@ -17,7 +17,8 @@ lanes' decode loop, so timing, the clock targets and most layout checks are
 open. The bench, coverage and mutant figures come from commit
 47245af; synthesis, placement, clock-tree and global-route figures from the
 flow as of commit dae176e, and routing and sign-off figures from the flow
-as of commit 732391b (the RTL is unchanged since commit c6fb0b3), all
+as of commit 732391b (from the RTL of commit c6fb0b3, which later commits changed
+only in form), all
 recorded in runs/.
 
 ## Targets
