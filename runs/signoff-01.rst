@@ -58,5 +58,7 @@ list still held their row have been taken off the list.
 LVS passes 10 of 11 items; its failure is VDD shorted to VSS through the
 two nets that the router left on the FIFO macro's supply shapes (runs
 record route-02). Antennas: 197 nets break a rule (worst ratio 444 against
-200), with antenna repair off in the flow. DRC had not finished when this
-record was written.
+200), with antenna repair off in the flow. DRC: the back-end deck finds 5 M1.e spacing errors where a Metal1 row rail
+runs 0.21 um from the top edge of lane 0's buffer macro (y 479.8 um); the
+front-end, well and five of six extra decks are clean, and one extra deck
+had not finished when this record was written.

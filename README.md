@@ -90,8 +90,9 @@ Open (each stands in signoff/pending):
   checks pass; slack, electrical (unbuffered scan_en, res_data pins),
   clock slew and 49 supply shorts on two nets (which also fail LVS) are
   open, 197 nets break an antenna rule, and the crossings pass since the
-  crossing list was added; DRC had not finished when this README was
-  written.
+  crossing list was added. DRC: 5 M1.e errors where a row rail runs too
+  close to a lane buffer macro's edge; one extra deck had not finished when
+  this README was written.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
