@@ -40,6 +40,7 @@ recorded in runs/.
 | Detailed-route violations | none | 42 shorts | runs/route-02.rst |
 | LVS | clean | 10 of 11 items; VDD-VSS short through the two shorted nets | runs/signoff-01.rst |
 | Antennas | none | 197 nets | runs/signoff-01.rst |
+| DRC | clean | 5 M1.e (one extra deck unfinished) | runs/signoff-01.rst |
 | Idle standard-cell power | 15% of full load or less | not measured (script not written) | |
 | Static IR drop per rail | 3% or less | passes | runs/signoff-01.rst |
 
