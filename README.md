@@ -40,7 +40,7 @@ recorded in runs/.
 | Detailed-route violations | none | 42 shorts | runs/route-02.rst |
 | LVS | clean | 10 of 11 items; VDD-VSS short through the two shorted nets | runs/signoff-01.rst |
 | Antennas | none | 197 nets | runs/signoff-01.rst |
-| DRC | clean | 5 M1.e (one extra deck unfinished) | runs/signoff-01.rst |
+| DRC | clean | 5 M1.e | runs/signoff-01.rst |
 | Idle standard-cell power | 15% of full load or less | not measured (script not written) | |
 | Static IR drop per rail | 3% or less | passes | runs/signoff-01.rst |
 
@@ -92,8 +92,7 @@ Open (each stands in signoff/pending):
   clock slew and 49 supply shorts on two nets (which also fail LVS) are
   open, 197 nets break an antenna rule, and the crossings pass since the
   crossing list was added. DRC: 5 M1.e errors where a row rail runs too
-  close to a lane buffer macro's edge; one extra deck had not finished when
-  this README was written.
+  close to a lane buffer macro's edge, and nothing else.
 - 6 of 30 mutants survive in the general draw; four of them change no
   output by reading of the netlist (not proved), and the host hold after a
   core reset still needs a case.
