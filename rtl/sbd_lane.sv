@@ -72,6 +72,20 @@ module sbd_lane
   ctrl_t ctrl;
 
   // ---------------------------------------------------------------------------
+  // Configuration, registered in the lane's own clock
+  // ---------------------------------------------------------------------------
+  // The configuration is static while the lane runs; the copy keeps the paths
+  // from the configuration registers out of the decode loop.
+  lane_cfg_t cfg_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_q <= '0;
+    else
+      cfg_q <= cfg;
+  end
+
+  // ---------------------------------------------------------------------------
   // Segment queue
   // ---------------------------------------------------------------------------
   logic [7:0]  q_number    [2];
@@ -291,7 +305,7 @@ module sbd_lane
   sbd_resync u_resync (
     .clk          (clk),
     .rst_n        (rst_n),
-    .cfg          (cfg),
+    .cfg          (cfg_q),
     .clear        (seg_start || run_clear),
     .step         (pop && !tag.replay),
     .hunting      (hunt_mode && !tag.replay),
@@ -312,7 +326,7 @@ module sbd_lane
   frame_t     uart_frame, spi_frame, i2c_frame, can_frame;
 
   sbd_framer_uart u_uart (
-    .cfg       (cfg),
+    .cfg       (cfg_q),
     .state_in  (ds),
     .line      (line),
     .hold      (hold),
@@ -323,7 +337,7 @@ module sbd_lane
   );
 
   sbd_framer_spi u_spi (
-    .cfg       (cfg),
+    .cfg       (cfg_q),
     .state_in  (ds),
     .entry     (entry),
     .hold      (hold),
@@ -344,7 +358,7 @@ module sbd_lane
   );
 
   sbd_framer_canfd u_canfd (
-    .cfg       (cfg),
+    .cfg       (cfg_q),
     .state_in  (ds),
     .line      (line),
     .hold      (hold),
@@ -359,7 +373,7 @@ module sbd_lane
   frame_t     frame;
 
   always_comb begin
-    unique case (cfg.protocol)
+    unique case (cfg_q.protocol)
       PROTOCOL_UART: begin ds_next = uart_next; emit = uart_emit; frame = uart_frame; end
       PROTOCOL_SPI:  begin ds_next = spi_next;  emit = spi_emit;  frame = spi_frame;  end
       PROTOCOL_I2C:  begin ds_next = i2c_next;  emit = i2c_emit;  frame = i2c_frame;  end
@@ -367,20 +381,14 @@ module sbd_lane
     endcase
   end
 
-  // A frame is replayed when it straddles, or the segment has no point yet,
-  // or it began before the point (interface section 7). During a replay only
-  // those frames are recorded; the others were recorded in the first pass.
+  // Head frames are told apart in the record stage, off the decode loop
   logic        eff_found;
   logic [20:0] eff_off;
-  logic        head_frame;
   logic        frame_valid;
-  logic        frame_replayed;
 
-  assign eff_found      = tag.replay ? found : found_now;
-  assign eff_off        = tag.replay ? sync_off : sync_off_now;
-  assign head_frame     = frame.straddle || !eff_found || (frame.start_off < eff_off);
-  assign frame_valid    = pop && emit && (!tag.replay || head_frame);
-  assign frame_replayed = cur_continued && head_frame;
+  assign eff_found   = tag.replay ? found : found_now;
+  assign eff_off     = tag.replay ? sync_off : sync_off_now;
+  assign frame_valid = pop && emit;
 
   // ---------------------------------------------------------------------------
   // Context
@@ -425,7 +433,7 @@ module sbd_lane
   logic keep;
 
   assign all_read  = e_issue == cur_entries;
-  assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg.protocol);
+  assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol);
   assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
   assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
@@ -511,7 +519,7 @@ module sbd_lane
                 ctrl <= C_RUN;
             end else begin
               ds          <= ctx_in_data;
-              ds.straddle <= frame_open(ctx_in_data, cfg.protocol);
+              ds.straddle <= frame_open(ctx_in_data, cfg_q.protocol);
               e_rep       <= '0;
               rep_end     <= (all_read && found) ? {1'b0, sync_entry} + 19'd1 : e_issue;
               ctrl        <= C_REPLAY;
@@ -662,14 +670,17 @@ module sbd_lane
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (run_clear),
-    .protocol     (cfg.protocol),
+    .protocol     (cfg_q.protocol),
     .match_enable (match_enable),
     .matched_only (matched_only),
     .term_value   (term_value),
     .term_mask    (term_mask),
     .frame_valid  (frame_valid),
     .frame_in     (frame),
-    .replayed     (frame_replayed),
+    .replay       (tag.replay),
+    .continued    (cur_continued),
+    .point_found  (eff_found),
+    .point_off    (eff_off),
     .segment      (cur_number),
     .frame_ready  (frame_ready),
     .rec_valid    (rec_valid),

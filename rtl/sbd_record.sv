@@ -20,7 +20,10 @@ module sbd_record
   // from the decoder
   input  logic          frame_valid,
   input  frame_t        frame_in,
-  input  logic          replayed,
+  input  logic          replay,
+  input  logic          continued,
+  input  logic          point_found,
+  input  logic [20:0]   point_off,
   input  logic [7:0]    segment,
   output logic          frame_ready,
   // to the results arbiter
@@ -35,11 +38,14 @@ module sbd_record
   // ---------------------------------------------------------------------------
   // Frame register
   // ---------------------------------------------------------------------------
-  logic       f_valid;
-  frame_t     f;
-  logic       f_replayed;
-  logic [7:0] f_segment;
-  logic       f_move;
+  logic        f_valid;
+  frame_t      f;
+  logic        f_replay;
+  logic        f_continued;
+  logic        f_found;
+  logic [20:0] f_point;
+  logic [7:0]  f_segment;
+  logic        f_move;
 
   logic [1:0] count;
   logic       queue_full;
@@ -51,17 +57,23 @@ module sbd_record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f_valid    <= 1'b0;
-      f          <= '0;
-      f_replayed <= 1'b0;
-      f_segment  <= '0;
+      f           <= '0;
+      f_replay    <= 1'b0;
+      f_continued <= 1'b0;
+      f_found     <= 1'b0;
+      f_point     <= '0;
+      f_segment   <= '0;
     end else if (clear) begin
       f_valid <= 1'b0;
     end else if (frame_ready) begin
       f_valid <= frame_valid;
       if (frame_valid) begin
-        f          <= frame_in;
-        f_replayed <= replayed;
-        f_segment  <= segment;
+        f           <= frame_in;
+        f_replay    <= replay;
+        f_continued <= continued;
+        f_found     <= point_found;
+        f_point     <= point_off;
+        f_segment   <= segment;
       end
     end
   end
@@ -69,6 +81,15 @@ module sbd_record
   // ---------------------------------------------------------------------------
   // Matching and packing
   // ---------------------------------------------------------------------------
+  // A frame is replayed when it straddles, or the segment has no point yet,
+  // or it began before the point (interface section 7). During a replay only
+  // those frames are recorded; the others were recorded in the first pass.
+  logic head_frame;
+  logic f_replayed;
+
+  assign head_frame = f.straddle || !f_found || (f.start_off < f_point);
+  assign f_replayed = f_continued && head_frame;
+
   logic [3:0]   hit;
   logic [127:0] record;
   logic         keep;
@@ -98,7 +119,7 @@ module sbd_record
     record[63:0]    = f.data;
   end
 
-  assign keep = !matched_only || (hit != 4'd0);
+  assign keep = (!matched_only || (hit != 4'd0)) && (!f_replay || head_frame);
 
   // ---------------------------------------------------------------------------
   // Record queue

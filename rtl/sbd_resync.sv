@@ -32,16 +32,18 @@ module sbd_resync
 
   logic [3:0]  prev;
   logic        prev_valid;
-  logic [19:0] run;
+  logic [19:0] need;
 
   logic [3:0]  prev_next;
-  logic [19:0] run_next;
+  logic [19:0] need_next;
   logic        idle_next;
 
-  // Samples still needed from the entry start for the high run to reach
-  // one character time (UART) or 11 Tn (CAN FD)
-  logic signed [21:0] run_need;
-  assign run_need = $signed({2'b00, cfg.char_time}) - $signed({2'b00, run});
+  // The high run is kept as the samples still missing to one character time
+  // (UART) or 11 Tn (CAN FD), so the sample loop only compares small values.
+  logic [7:0] need_met;
+  for (genvar i = 0; i < 8; i++) begin : g_need
+    assign need_met[i] = (need[19:4] == 16'd0) && (need[3:0] <= 4'(i + 1));
+  end
 
   always_comb begin
     logic [3:0]  p;
@@ -78,7 +80,7 @@ module sbd_resync
           idle_level = smp[0] && smp[1];
         end
         default: begin
-          at_point   = no_low && (run_need <= $signed(22'(i + 1)));
+          at_point   = no_low && need_met[i];
           idle_level = smp[0];
         end
       endcase
@@ -95,9 +97,11 @@ module sbd_resync
     found_now = f;
     prev_next = p;
     if (no_low)
-      run_next = (run > 20'hFFFF7) ? 20'hFFFFF : run + 20'd8;
+      need_next = (need < 20'd8) ? 20'd0 : need - 20'd8;
+    else if (cfg.char_time > {16'd0, since_low})
+      need_next = cfg.char_time - {16'd0, since_low};
     else
-      run_next = {16'd0, since_low};
+      need_next = 20'd0;
     idle_next = idle_all;
   end
 
@@ -105,7 +109,7 @@ module sbd_resync
     if (!rst_n) begin
       prev       <= 4'hF;
       prev_valid <= 1'b0;
-      run        <= '0;
+      need       <= '0;
       found      <= 1'b0;
       sync_off   <= '0;
       sync_entry <= '0;
@@ -113,7 +117,7 @@ module sbd_resync
     end else if (clear) begin
       prev       <= 4'hF;
       prev_valid <= 1'b0;
-      run        <= '0;
+      need       <= cfg.char_time;
       found      <= 1'b0;
       sync_off   <= '0;
       sync_entry <= '0;
@@ -121,7 +125,7 @@ module sbd_resync
     end else if (step) begin
       prev       <= prev_next;
       prev_valid <= 1'b1;
-      run        <= run_next;
+      need       <= need_next;
       found      <= found_now;
       sync_off   <= sync_off_now;
       if (found_now && !found)
