@@ -438,6 +438,14 @@ corner beside the scheduler's request pins. The ring pins are on the west
 edge, the host pins on the east edge below the keep-out, and clk_core on
 the north edge 30 um west of the keep-out.
 
+Signal routing does not cross the SRAMs on Metal2 to Metal4. Their views
+block those layers only shape by shape, and wires laid in the gaps short to
+the array supply pins, so the flow obstructs the three layers over each
+macro except a 2 um strip along its pin edge. Metal5 crosses the macros
+between their supply straps. Metal1 is also obstructed within 1 um of each
+macro, because the kit's spacing rule from wide Metal1 to the macro edge
+(M1.e) is not among the router's rules.
+
 9 Clock trunk
 =============
 

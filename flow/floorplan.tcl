@@ -63,6 +63,38 @@ place_macro -macro_name [find_macro $descriptor {desc}] -location [list [expr {$
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # ------------------------------------------------------------------------------
+# Routing over the macros
+# ------------------------------------------------------------------------------
+# The SRAM views obstruct Metal2 to Metal4 only shape by shape, and routes
+# laid in the gaps short to the array supply. Those layers are closed over
+# each macro but for a strip along its pin edge. Metal1 is closed 1 um round
+# each macro, since the kit's wide-metal spacing to the macro edge is not in
+# the router's rules.
+set dbu_macro [$block getDbUnitsPerMicron]
+set pin_strip [expr {round(2.0 * $dbu_macro)}]
+set ring [expr {round(1.0 * $dbu_macro)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {[$inst getOrient] eq "MX"} {
+        set top [expr {$y2 - $pin_strip}]
+        set bottom $y1
+    } else {
+        set top $y2
+        set bottom [expr {$y1 + $pin_strip}]
+    }
+    foreach layer {Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $bottom $x2 $top
+    }
+    odb::dbObstruction_create $block [$tech findLayer Metal1] \
+        [expr {$x1 - $ring}] [expr {$y1 - $ring}] [expr {$x2 + $ring}] [expr {$y2 + $ring}]
+}
+
+# ------------------------------------------------------------------------------
 # Keep-out
 # ------------------------------------------------------------------------------
 # The north-east corner holds the chip PLL. Rows are cut back to its edge,

@@ -8,6 +8,10 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 read_sdc $::env(SDC_FUNC)
+
+# The scan enable stays free in this stage, so that repair builds a tree for
+# its 10,000 loads; the sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
@@ -27,6 +31,7 @@ if {[info exists stop_after_global]} {
 # Repair and legalization
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
