@@ -66,6 +66,13 @@ Closed:
   places at 51.7% and the floorplan check (scripts/check_floorplan.tcl)
   passes on place.odb; `make check-floorplan-selftest` shows it failing on
   a wrong outline.
+- The scan shift simulation (scripts/scan_shift.sh, Icarus with the kit's
+  cell and SRAM models) shifts 2,229 bits through each of the eight chains
+  of the final netlist in shift mode, and every chain returns them after
+  the length that build/flow/scan_chains.txt gives it (1,460 or 1,461
+  flops on clk_core, 397 on clk_host, 930 on clk_ring). It takes about
+  four minutes. A copy with one flop bypassed, one scan input left open or
+  scan_out[5] held low fails as it must.
 - The flow (flow/flow.mk): synthesis, floorplan and power grid, scan
   insertion and stitching (eight chains), placement, clock tree, global and
   detailed routing, final database and GDS, each stage redone when its inputs' content
@@ -99,7 +106,7 @@ Open (each stands in signoff/pending):
 - Once, in a gate-level simulation of the synthesized netlist with a short
   core reset, mem_req_valid was seen high during the reset; it did not
   recur after the stimulus changed and has not been explained.
-- The scan shift simulation and the idle power script are not written. The Murphi models are drafts, not run.
+- The idle power script is not written. The Murphi models are drafts, not run.
 - CI runs the cases check and signoff --only lock,design,bench,coverage,mutants; the flow
   through global placement, signoff --early and the floorplan check are
   make targets (ci-place, early, check-floorplan) that CI does not run yet.
