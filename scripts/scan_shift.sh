@@ -2,11 +2,9 @@
 # ------------------------------------------------------------------------------
 # scan_shift.sh : shift simulation of every scan chain (Icarus)
 # ------------------------------------------------------------------------------
-# Usage: scripts/scan_shift.sh, from the top of the checkout. NETLIST,
-# SCAN_CHAINS and SCAN_SHIFT_DIR override the routed netlist, its chain
-# table and the work folder.
 set -uo pipefail
 
+# Inputs, each open to an override from the environment
 flow_dir=${FLOW_DIR:-build/flow}
 netlist=${NETLIST:-$flow_dir/final.v}
 chains=${SCAN_CHAINS:-$flow_dir/scan_chains.txt}
@@ -23,7 +21,7 @@ fail() {
     exit 1
 }
 
-# Inputs
+# Files and tools
 for file in "$netlist" "$chains" "$testbench" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" $sram_models; do
     [[ -f $file ]] || fail "missing $file"
 done
