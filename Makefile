@@ -5,7 +5,7 @@ SHELL    := /bin/bash
 CONFIG   := signoff/prattle_sbd.toml
 PYTHON   ?= python3
 
-.PHONY: four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
+.PHONY: scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
 
 # Reference model and generated test inputs
 cases:
@@ -32,8 +32,11 @@ CI_FLOW := build/ci
 CHECK_DB ?= $(CI_FLOW)/global_place.odb
 ci-place:
 	$(MAKE) -f flow/flow.mk FLOW_DIR=$(CI_FLOW) floorplan
-	cd . && FLOW_DIR=$(CI_FLOW) $(MAKE) -s -f flow/flow.mk --eval='gp: ; $$(OPENROAD) flow/global_place.tcl >$(CI_FLOW)/global_place.log 2>&1 || (tail -30 $(CI_FLOW)/global_place.log; false)' gp
+	$(MAKE) -s -f flow/flow.mk FLOW_DIR=$(CI_FLOW) \
+	    --eval='gp: ; $$(OPENROAD) flow/global_place.tcl >$(CI_FLOW)/global_place.log 2>&1 || (grep FAIL $(CI_FLOW)/global_place.log; tail -5 $(CI_FLOW)/global_place.log; false)' gp
 	@grep -q "scan chain 7" $(CI_FLOW)/global_place.log || (echo "ci-place: scan chains not stitched"; false)
+	@! grep -E 'WARNING STA-[0-9]+.*not found' $(CI_FLOW)/global_place.log || (echo "ci-place: a constraint matches nothing"; false)
+	@grep "^setup_checks:" $(CI_FLOW)/global_place.log
 
 # The placed design held to the floorplan and scan targets
 check-floorplan:
@@ -61,8 +64,20 @@ four-state:
 	vvp -n build/four_state/sim +no_reset >build/four_state/no_reset.log; ! grep -q "^FOUR_STATE PASS" build/four_state/no_reset.log
 	grep -q "^FOUR_STATE FAIL" build/four_state/no_reset.log
 
+# Scan shift simulation of every chain on the routed netlist, and the same
+# run on a copy with scan_out[5] held low, which must fail on that chain alone
+scan-shift:
+	scripts/scan_shift.sh
+
+scan-shift-selftest:
+	mkdir -p build/scan_shift_selftest
+	sed "/ scan_out_gate_5 /,/;\$$/ s/\.B(scan_en)/.B(1'b0)/" build/flow/final.v >build/scan_shift_selftest/final.v
+	! NETLIST=build/scan_shift_selftest/final.v SCAN_SHIFT_DIR=build/scan_shift_selftest scripts/scan_shift.sh >build/scan_shift_selftest/out.log
+	grep -q '^chain 5 .* FAIL' build/scan_shift_selftest/out.log
+	[ $$(grep -c '^chain [0-7] .* pass$$' build/scan_shift_selftest/out.log) -eq 7 ]
+
 # What CI runs on every landing
-ci: cases-check bench
+ci: cases-check bench ci-place check-floorplan check-floorplan-selftest early
 
 # Whole sign-off
 signoff:
