@@ -71,7 +71,7 @@ scan-shift:
 
 scan-shift-selftest:
 	mkdir -p build/scan_shift_selftest
-	sed "/ scan_out_gate_5 /,/;\$$/ s/\.B(scan_en)/.B(1'b0)/" build/flow/final.v >build/scan_shift_selftest/final.v
+	sed "/ scan_out_gate_5 /,/;\$$/ s/\.B([^)]*)/.B(1'b0)/" build/flow/final.v >build/scan_shift_selftest/final.v
 	! NETLIST=build/scan_shift_selftest/final.v SCAN_SHIFT_DIR=build/scan_shift_selftest scripts/scan_shift.sh >build/scan_shift_selftest/out.log
 	grep -q '^chain 5 .* FAIL' build/scan_shift_selftest/out.log
 	[ $$(grep -c '^chain [0-7] .* pass$$' build/scan_shift_selftest/out.log) -eq 7 ]
