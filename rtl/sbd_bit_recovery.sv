@@ -1,98 +1,184 @@
 // -----------------------------------------------------------------------------
-// sbd_bit_recovery.sv : bit phase and high-level run of one data line over one
-// buffer entry (eight sample times)
+// sbd_bit_recovery.sv : bit strobes and high-level run of one data line
 // -----------------------------------------------------------------------------
 // Every change of the line restarts the bit phase: the line is sampled
 // floor(T/2) samples after the first sample showing the new level and every
 // T samples after that (interface section 6.1). cnt is the number of samples
-// from the last processed sample to the next bit sample. Inside the entry the
-// phase is kept as a reference distance (the incoming cnt, T/2 or T) and the
-// samples counted since that reference, so no wide arithmetic sits in the
-// sample loop; cnt and the high-level run are formed once at the end.
+// from the last sample of the entry to the next bit sample. The strobes are
+// found for all eight samples at once. Before the first change they follow
+// the incoming cnt, after a change they depend on the line alone, so the
+// incoming state reaches them through small compares only. For the same
+// reason the high-level run is kept as the number of high samples still
+// needed to reach long_time, counting down to zero.
 
 module sbd_bit_recovery (
   input  logic [7:0]  line,        // line level at sample times 0 to 7
   input  logic        prev,        // level at the sample before the entry
   input  logic [15:0] cnt_in,
   input  logic        cnt_on_in,
-  input  logic [19:0] high_run_in,
+  input  logic [19:0] high_left_in,
   input  logic [15:0] bit_time,
   input  logic [19:0] long_time,   // high samples that end a message or wait
   output logic [7:0]  change,
-  output logic [7:0]  strobe,
+  output logic [7:0]  strobe_first,    // first bit sample of the incoming count
+  output logic [7:0]  strobe_second,   // one bit time after it
+  output logic [7:0]  strobe_edge,     // bit samples after a change
   output logic [7:0]  long_high,   // the high run has reached long_time
   output logic [15:0] cnt_out,
   output logic        cnt_on_out,
-  output logic [19:0] high_run_out
+  output logic [19:0] high_left_out
 );
 
-  localparam logic [1:0] RefIn   = 2'd0;
-  localparam logic [1:0] RefHalf = 2'd1;
-  localparam logic [1:0] RefFull = 2'd2;
-
-  logic [15:0] half;
-  assign half = {1'b0, bit_time[15:1]};
-
-  // A reference distance can only be met inside the entry when it is small
-  function automatic logic meets(input logic [15:0] ref_value, input logic [3:0] k);
-    return (ref_value[15:4] == 12'd0) && (ref_value[3:0] == k);
+  // Subtracts 0 to 7 with the borrow taken from a precomputed upper part
+  function automatic logic [19:0] minus_small(input logic [19:0] value,
+                                              input logic [16:0] value_upper_less,
+                                              input logic [2:0]  amount);
+    logic [3:0] low;
+    low = {1'b0, value[2:0]} - {1'b0, amount};
+    return {low[3] ? value_upper_less : value[19:3], low[2:0]};
   endfunction
 
-  // Samples still needed from the entry start for the run to reach long_time
-  logic signed [21:0] run_need;
-  assign run_need = $signed({2'b00, long_time}) - $signed({2'b00, high_run_in});
+  // Configuration terms
+  logic [15:0] half;
+  logic [7:1]  edge_distance;
+  logic [7:4]  period_is;
+  logic [16:0] half_upper_less;
+  logic [16:0] bit_time_upper_less;
+  logic [16:0] long_time_upper_less;
+
+  assign half                 = {1'b0, bit_time[15:1]};
+  assign half_upper_less      = {4'd0, half[15:3]} - 17'd1;
+  assign bit_time_upper_less  = {4'd0, bit_time[15:3]} - 17'd1;
+  assign long_time_upper_less = long_time[19:3] - 17'd1;
+
+  // The second strobe after a change falls in the entry only for T of 4 or 5
+  always_comb begin
+    for (int t = 4; t < 8; t++)
+      period_is[t] = bit_time == 16'(t);
+    for (int d = 1; d < 8; d++)
+      edge_distance[d] = half == 16'(d);
+    edge_distance[6] = edge_distance[6] || period_is[4];
+    edge_distance[7] = edge_distance[7] || period_is[5];
+  end
+
+  // Changes
+  logic [7:0] earlier;
+  assign earlier = {line[6:0], prev};
+  assign change = line ^ earlier;
+
+  // Incoming count, small values only
+  logic       cnt_small;
+  logic [8:1] cnt_is;
+
+  assign cnt_small = cnt_in[15:4] == 12'd0;
 
   always_comb begin
-    logic [1:0] ref_sel;
-    logic [3:0] k;
-    logic       on;
-    logic       p;
-    logic       no_low;
-    logic [3:0] since_low;
-    logic       hit;
-    ref_sel   = RefIn;
-    k         = 4'd0;
-    on        = cnt_on_in;
-    p         = prev;
-    no_low    = 1'b1;
-    since_low = 4'd0;
-    for (int s = 0; s < 8; s++) begin
-      change[s] = line[s] != p;
-      p         = line[s];
-      k         = k + 4'd1;
-      strobe[s] = 1'b0;
-      unique case (ref_sel)
-        RefIn:   hit = meets(cnt_in, k);
-        RefHalf: hit = meets(half, k);
-        default: hit = meets(bit_time, k);
-      endcase
-      if (change[s]) begin
-        ref_sel = RefHalf;
-        k       = 4'd0;
-        on      = 1'b1;
-      end else if (on && hit) begin
-        strobe[s] = 1'b1;
-        ref_sel   = RefFull;
-        k         = 4'd0;
+    for (int k = 1; k <= 8; k++)
+      cnt_is[k] = cnt_small && (cnt_in[3:0] == 4'(k));
+  end
+
+  // Strobes
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic quiet;
+      logic hit;
+      quiet = 1'b1;
+      for (int m = 0; m <= p; m++)
+        quiet = quiet && !change[m];
+      hit = 1'b0;
+      for (int t = 4; t <= p; t++)
+        hit = hit || (period_is[t] && cnt_is[p + 1 - t]);
+      strobe_first[p]  = cnt_on_in && quiet && cnt_is[p + 1];
+      strobe_second[p] = cnt_on_in && quiet && hit;
+
+      strobe_edge[p] = 1'b0;
+      for (int c = 0; c < p; c++) begin
+        logic last_change;
+        last_change = change[c];
+        for (int m = c + 1; m <= p; m++)
+          last_change = last_change && !change[m];
+        strobe_edge[p] = strobe_edge[p] || (last_change && edge_distance[p - c]);
       end
-      if (line[s])
-        since_low = since_low + 4'd1;
-      else begin
-        no_low    = 1'b0;
-        since_low = 4'd0;
-      end
-      long_high[s] = no_low && (run_need <= $signed(22'(s + 1)));
     end
-    unique case (ref_sel)
-      RefIn:   cnt_out = cnt_in - 16'(k);
-      RefHalf: cnt_out = half - 16'(k);
-      default: cnt_out = bit_time - 16'(k);
-    endcase
-    cnt_on_out = on;
-    if (no_low)
-      high_run_out = (high_run_in > 20'hFFFF7) ? 20'hFFFFF : high_run_in + 20'd8;
+  end
+
+  // Count to the next strobe, from the last change or strobe of the entry
+  logic [7:0]  strobe_carried;
+  logic [7:0]  event_line;
+  logic [7:0]  event_last;
+  logic [7:0]  carried_last;
+  logic [2:0]  event_at;
+  logic [2:0]  carried_at;
+  logic [19:0] after_change;
+  logic [19:0] after_edge_strobe;
+  logic [19:0] after_carried;
+
+  assign strobe_carried = strobe_first | strobe_second;
+  assign event_line     = change | strobe_edge;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      event_last[i]   = event_line[i];
+      carried_last[i] = strobe_carried[i];
+      for (int m = i + 1; m < 8; m++) begin
+        event_last[i]   = event_last[i] && !event_line[m];
+        carried_last[i] = carried_last[i] && !strobe_carried[m];
+      end
+    end
+    event_at   = '0;
+    carried_at = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (event_last[i])
+        event_at = event_at | 3'(i);
+      if (carried_last[i])
+        carried_at = carried_at | 3'(i);
+    end
+  end
+
+  assign after_change      = minus_small({4'd0, half}, half_upper_less, ~event_at);
+  assign after_edge_strobe = minus_small({4'd0, bit_time}, bit_time_upper_less, ~event_at);
+  assign after_carried     = minus_small({4'd0, bit_time}, bit_time_upper_less, ~carried_at);
+
+  always_comb begin
+    if (change != 8'd0)
+      cnt_out = (change & event_last) != 8'd0 ? after_change[15:0]
+                                                           : after_edge_strobe[15:0];
+    else if (strobe_carried != 8'd0)
+      cnt_out = after_carried[15:0];
     else
-      high_run_out = {16'd0, since_low};
+      cnt_out = {cnt_in[15:3] - 13'd1, cnt_in[2:0]};
+  end
+
+  assign cnt_on_out = cnt_on_in || (change != 8'd0);
+
+  // High-level run
+  logic [8:1] left_within;
+  logic [2:0] since_low;
+
+  always_comb begin
+    for (int k = 1; k <= 8; k++)
+      left_within[k] = (high_left_in[19:4] == 16'd0) && (high_left_in[3:0] <= 4'(k));
+    for (int s = 0; s < 8; s++) begin
+      long_high[s] = left_within[s + 1];
+      for (int m = 0; m <= s; m++)
+        long_high[s] = long_high[s] && line[m];
+    end
+    since_low = '0;
+    for (int i = 0; i < 8; i++) begin
+      logic last_low;
+      last_low = !line[i];
+      for (int m = i + 1; m < 8; m++)
+        last_low = last_low && line[m];
+      if (last_low)
+        since_low = since_low | ~3'(i);
+    end
+  end
+
+  always_comb begin
+    if (line == 8'hFF)
+      high_left_out = left_within[8] ? 20'd0 : {high_left_in[19:3] - 17'd1, high_left_in[2:0]};
+    else
+      high_left_out = minus_small(long_time, long_time_upper_less, since_low);
   end
 
 endmodule

@@ -48,7 +48,8 @@ package sbd_pkg;
   // ---------------------------------------------------------------------------
   // Decoder state, the union of the four framers. It is also the context that
   // a lane hands to its successor. Field use per protocol:
-  //   UART : st (state), field[7:0] byte, count bits, nbytes chars, ce parity
+  //   UART : st (state), field[7:0] byte, count bits, nbytes chars, ce parity,
+  //          high_run high samples still missing to one character time
   //   SPI  : st[0] active, field[7:0] MOSI byte, field[15:8] MISO byte
   //   I2C  : st[0] active, st[1] pending, st[2] pending level, st[3] address
   //   CAN  : st phase, every CAN field below
