@@ -23,6 +23,7 @@ module sbd_bit_recovery (
   output logic [7:0]  strobe_first,    // first bit sample of the incoming count
   output logic [7:0]  strobe_second,   // one bit time after it
   output logic [7:0]  strobe_edge,     // bit samples after a change
+  output logic [7:0]  settled,     // changes whose first bit sample is in the entry
   output logic [7:0]  long_high,   // the high run has reached long_time
   output logic [15:0] cnt_out,
   output logic        cnt_on_out,
@@ -98,6 +99,20 @@ module sbd_bit_recovery (
         for (int m = c + 1; m <= p; m++)
           last_change = last_change && !change[m];
         strobe_edge[p] = strobe_edge[p] || (last_change && edge_distance[p - c]);
+      end
+    end
+  end
+
+  // A change is settled when the line keeps its level up to the first strobe
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      settled[e] = 1'b0;
+      for (int d = 1; e + d < 8; d++) begin
+        logic kept;
+        kept = change[e] && (half == 16'(d));
+        for (int m = e + 1; m <= e + d; m++)
+          kept = kept && !change[m];
+        settled[e] = settled[e] || kept;
       end
     end
   end

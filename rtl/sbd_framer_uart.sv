@@ -5,13 +5,14 @@
 // high level after a low stop bit), between (characters of a message), start,
 // data, parity and stop. The state steps over events, not samples: bit
 // strobes, falling edges and the end of a long high run. Bit times are four
-// samples or more, so an entry holds at most three strobes and the character
+// samples or more, so an entry holds at most three strobes, and the character
 // in progress at its start can finish in it, but a character that begins in
 // it cannot. The entry is therefore taken in two parts. The first finishes
 // the incoming character, or the incoming wait or between state. The second
 // watches the idle line for start bits from the sample where the first part
-// left it. Every possible outcome of the second part depends on the line
-// alone and is formed for each resume point ahead of the state.
+// left it. The outcome of the second part depends on the line alone and is
+// formed for every place where the first part can leave the line, ahead of
+// the state.
 
 module sbd_framer_uart
   import sbd_pkg::*;
@@ -37,21 +38,14 @@ module sbd_framer_uart
   // ---------------------------------------------------------------------------
   // Position vectors, bit i for sample time i
   // ---------------------------------------------------------------------------
-  function automatic logic [7:0] beyond(input logic [7:0] v);
-    logic [7:0] r;
-    for (int i = 0; i < 8; i++)
-      r[i] = (v & ((8'd1 << i) - 8'd1)) != 8'd0;
-    return r;
+  function automatic logic [7:0] below(input int i);
+    return (8'd1 << i) - 8'd1;
   endfunction
 
   function automatic logic [7:0] lowest(input logic [7:0] v);
-    return v & ~beyond(v);
-  endfunction
-
-  function automatic logic [7:0] highest(input logic [7:0] v);
     logic [7:0] r;
     for (int i = 0; i < 8; i++)
-      r[i] = v[i] && ((v >> (i + 1)) == 8'd0);
+      r[i] = v[i] && ((v & below(i)) == 8'd0);
     return r;
   endfunction
 
@@ -60,6 +54,7 @@ module sbd_framer_uart
   logic [7:0]  strobe_first;
   logic [7:0]  strobe_second;
   logic [7:0]  strobe_edge;
+  logic [7:0]  settled;
   logic [7:0]  long_high;
   logic [15:0] cnt_next;
   logic        cnt_on_next;
@@ -77,42 +72,36 @@ module sbd_framer_uart
     .strobe_first   (strobe_first),
     .strobe_second  (strobe_second),
     .strobe_edge    (strobe_edge),
+    .settled        (settled),
     .long_high      (long_high),
     .cnt_out        (cnt_next),
     .cnt_on_out     (cnt_on_next),
     .high_left_out  (high_left_next)
   );
 
-  logic [7:0] fall;
-
-  assign fall = change & ~line;
-
-  // ---------------------------------------------------------------------------
-  // Held samples
-  // ---------------------------------------------------------------------------
-  // The lane holds a prefix of the entry, so the framer is idle from the
-  // sample after the last held one.
+  // Held samples. The lane holds a prefix of the entry, so the framer is
+  // idle from the sample after the last held one.
   logic       held;
   logic [7:0] live;
-  logic [8:0] resume_held;
+  logic [7:0] fall;
 
   assign held = hold != 8'd0;
 
   always_comb begin
-    resume_held[0] = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      live[i]            = (hold >> i) == 8'd0;
-      resume_held[i + 1] = hold[i] && ((hold >> (i + 1)) == 8'd0);
-    end
+    for (int i = 0; i < 8; i++)
+      live[i] = (hold >> i) == 8'd0;
   end
 
+  assign fall = change & ~line & live;
+
   // ---------------------------------------------------------------------------
-  // Start bits on the idle line, for every resume point
+  // Start bits on the idle line
   // ---------------------------------------------------------------------------
-  // A falling edge opens a start bit, and the next strobe confirms it (low)
-  // or drops it (high). Falling edges inside an open start bit are ignored,
-  // so only the first edge after a strobe can begin a frame. From a start
-  // bit confirmed in the entry at most one data bit is sampled in it.
+  // A falling edge opens a start bit, which the first settled change after it
+  // decides: a settled fall confirms it, a settled rise drops it and the next
+  // falling edge opens another. Edges inside an open start bit are ignored.
+  // The outcome is formed for the line from sample 0 and from the sample
+  // after every strobe.
   typedef struct packed {
     logic       begins;
     logic [7:0] begin_at;
@@ -122,66 +111,182 @@ module sbd_framer_uart
     logic       first_level;
   } restart_t;
 
-  logic [7:0] fall_live;
-  logic [7:0] open;
-  logic [7:0] confirm;
-  logic [7:0] edge_first;
-  logic [7:0] closes_low;
-  logic [7:0] last_begin;
-  logic [7:0] strobe_later;
-  logic [7:0] level_later;
-  logic [7:0] tail_fall;
-  restart_t   restart [9];
+  logic [7:0] rise_settled;
+  logic [7:0] fall_settled;
+  logic [7:0] after_settled;   // the previous change is settled
+  logic [7:0] data_later;      // a second strobe follows the position
+  logic [7:0] data_level;
+  restart_t   restart [8];
 
-  assign fall_live = fall & live;
+  assign rise_settled = settled & line;
+  assign fall_settled = settled & fall;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      open[p]       = 1'b0;
-      closes_low[p] = 1'b0;
-      level_later[p] = 1'b0;
-      for (int c = 0; c < p; c++) begin
-        logic unsampled;
-        unsampled = fall_live[c];
-        for (int m = c + 1; m < p; m++)
-          unsampled = unsampled && !strobe_edge[m];
-        open[p] = open[p] || unsampled;
+    for (int f = 0; f < 8; f++) begin
+      after_settled[f] = 1'b0;
+      for (int r = 0; r < f; r++) begin
+        logic previous;
+        previous = rise_settled[r];
+        for (int m = r + 1; m < f; m++)
+          previous = previous && !change[m];
+        after_settled[f] = after_settled[f] || previous;
       end
-      for (int n = p + 1; n < 8; n++) begin
-        logic next_strobe;
-        next_strobe = strobe_edge[n];
-        for (int m = p + 1; m < n; m++)
-          next_strobe = next_strobe && !strobe_edge[m];
-        closes_low[p]  = closes_low[p] || (next_strobe && !line[n]);
-        level_later[p] = level_later[p] || (next_strobe && line[n]);
-      end
-      strobe_later[p] = (strobe_edge >> (p + 1)) != 8'd0;
     end
   end
 
-  assign confirm    = strobe_edge & ~line & open;
-  assign edge_first = fall_live & ~open;
-  assign tail_fall  = fall_live & ~strobe_later;
-
-  // The frame begins at the first start bit that is confirmed or not sampled
   always_comb begin
-    for (int c = 0; c < 8; c++)
-      last_begin[c] = edge_first[c] && (closes_low[c] || ((edge_first >> (c + 1)) == 8'd0));
+    for (int e = 0; e < 8; e++) begin
+      data_later[e] = 1'b0;
+      data_level[e] = 1'b0;
+      for (int p = e + 1; p < 8; p++) begin
+        logic second;
+        second = 1'b0;
+        for (int c = e + 1; c < p; c++) begin
+          logic only;
+          only = strobe_edge[c];
+          for (int m = e + 1; m < p; m++)
+            if (m != c)
+              only = only && !strobe_edge[m];
+          second = second || only;
+        end
+        second        = second && strobe_edge[p];
+        data_later[e] = data_later[e] || second;
+        data_level[e] = data_level[e] || (second && line[p]);
+      end
+    end
+  end
+
+  function automatic restart_t restart_from(input logic [7:0] region);
+    restart_t   r;
+    logic [7:0] falls;
+    logic [7:0] opens;
+    logic [7:0] final_open;
+    logic [7:0] confirm_at;
+    falls = fall & region;
+    for (int f = 0; f < 8; f++) begin
+      logic later_open;
+      logic decided_low;
+      opens[f]   = falls[f] && (after_settled[f] || ((falls & below(f)) == 8'd0));
+      later_open = 1'b0;
+      for (int g = f + 1; g < 8; g++) begin
+        logic next_open;
+        next_open = falls[g] && after_settled[g];
+        for (int m = f + 1; m < g; m++)
+          next_open = next_open && !(falls[m] && after_settled[m]);
+        decided_low = 1'b0;
+        for (int m = f; m < g; m++)
+          decided_low = decided_low || fall_settled[m];
+        later_open = later_open || (next_open && !decided_low);
+      end
+      final_open[f] = opens[f] && !later_open;
+    end
+    confirm_at    = lowest(fall_settled & region);
+    r.begins      = falls != 8'd0;
+    r.begin_at    = lowest(final_open);
+    r.confirmed   = confirm_at != 8'd0;
+    r.pending     = 1'b0;
+    for (int f = 0; f < 8; f++)
+      r.pending = r.pending || (falls[f] && ((settled >> f) == 8'd0));
+    r.pending     = r.pending && !r.confirmed;
+    r.first_bit   = (confirm_at & data_later) != 8'd0;
+    r.first_level = (confirm_at & data_level) != 8'd0;
+    return r;
+  endfunction
+
+  restart_t restart_line;
+
+  assign restart_line = restart_from(8'hFF);
+
+  always_comb begin
+    for (int x = 0; x < 8; x++)
+      restart[x] = restart_from(8'hFE << x);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Strobes in order
+  // ---------------------------------------------------------------------------
+  // The strobes carried from the incoming count come before the first change,
+  // where the line still shows the previous level, so they lead. The strobes
+  // after a change depend on the line alone.
+  logic [7:0] edge_rank [1:3];
+  logic [3:1] edge_found;
+  logic [3:1] edge_level;
+  logic [3:1] edge_long_after;
+  restart_t   edge_restart [1:3];
+  logic [7:0] long_after;      // the high run ends after the position
+
+  always_comb begin
+    logic [7:0] one_before;
+    logic [7:0] two_before;
+    for (int i = 0; i < 8; i++) begin
+      one_before[i] = 1'b0;
+      two_before[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        logic first;
+        first = strobe_edge[j] && ((strobe_edge & below(i) & ~(8'd1 << j)) == 8'd0);
+        one_before[i] = one_before[i] || first;
+        for (int k = j + 1; k < i; k++) begin
+          logic pair;
+          pair = strobe_edge[j] && strobe_edge[k] &&
+                 ((strobe_edge & below(i) & ~(8'd1 << j) & ~(8'd1 << k)) == 8'd0);
+          two_before[i] = two_before[i] || pair;
+        end
+      end
+    end
+    edge_rank[1] = lowest(strobe_edge);
+    edge_rank[2] = strobe_edge & one_before;
+    edge_rank[3] = strobe_edge & two_before;
   end
 
   always_comb begin
-    for (int q = 0; q <= 8; q++) begin
-      logic [7:0] region;
-      logic [7:0] confirm_at;
-      region     = 8'hFF << q;
-      confirm_at = lowest(confirm & region);
+    for (int x = 0; x < 8; x++)
+      long_after[x] = (long_high >> (x + 1)) != 8'd0;
+    for (int k = 1; k <= 3; k++) begin
+      edge_found[k]      = edge_rank[k] != 8'd0;
+      edge_level[k]      = (edge_rank[k] & line) != 8'd0;
+      edge_long_after[k] = (edge_rank[k] & long_after) != 8'd0;
+      edge_restart[k]    = '0;
+      for (int x = 0; x < 8; x++)
+        if (edge_rank[k][x])
+          edge_restart[k] = edge_restart[k] | restart[x];
+    end
+  end
 
-      restart[q].begins      = (fall_live & region) != 8'd0;
-      restart[q].begin_at    = lowest(last_begin & region);
-      restart[q].confirmed   = (confirm & region) != 8'd0;
-      restart[q].pending     = ((confirm & region) == 8'd0) && ((tail_fall & region) != 8'd0);
-      restart[q].first_bit   = (confirm_at & strobe_later) != 8'd0;
-      restart[q].first_level = (confirm_at & level_later) != 8'd0;
+  // Rank k of the entry: a carried strobe, or a strobe after a change
+  logic       carried_one;
+  logic       carried_two;
+  logic [3:1] found;
+  logic [3:1] level;
+  logic [3:1] carried;
+  logic [3:1] long_after_rank;
+  logic [3:1] edge_of [1:3];
+
+  assign carried_one = strobe_first != 8'd0;
+  assign carried_two = strobe_second != 8'd0;
+
+  always_comb begin
+    logic first_long;
+    logic second_long;
+    first_long  = (strobe_first & long_after) != 8'd0;
+    second_long = (strobe_second & long_after) != 8'd0;
+    if (carried_two) begin
+      found           = {edge_found[1], 2'b11};
+      level           = {edge_level[1], {2{state_in.prev[0]}}};
+      carried         = 3'b011;
+      long_after_rank = {edge_long_after[1], second_long, first_long};
+      edge_of         = '{3'b000, 3'b000, 3'b001};
+    end else if (carried_one) begin
+      found           = {edge_found[2:1], 1'b1};
+      level           = {edge_level[2:1], state_in.prev[0]};
+      carried         = 3'b001;
+      long_after_rank = {edge_long_after[2:1], first_long};
+      edge_of         = '{3'b000, 3'b001, 3'b010};
+    end else begin
+      found           = edge_found;
+      level           = edge_level;
+      carried         = 3'b000;
+      long_after_rank = edge_long_after;
+      edge_of         = '{3'b001, 3'b010, 3'b100};
     end
   end
 
@@ -193,81 +298,20 @@ module sbd_framer_uart
   logic       in_char;
   logic [3:0] bit_index;
   logic [3:0] stop_index;
-  logic [7:0] edge_rank [1:3];
-  logic [3:1] edge_found;
-  logic [3:1] edge_level;
-  logic       carried_one;
-  logic       carried_two;
-  logic [7:0] rank [1:3];
-  logic [3:1] found;
-  logic [3:1] level;
   logic [3:1] data_role;
   logic [3:1] parity_role;
   logic [3:1] stop_role;
+  logic [3:1] exit_role;
   logic       false_start;
   logic       stop_seen;
   logic       stop_level;
-  logic [7:0] exit_at;
+  logic       stop_long;
   logic [7:0] shift_char;
   logic       ce_char;
   logic [2:0] st_char;
   logic [3:0] count_char;
 
   assign stop_index = cfg.parity ? 4'd10 : 4'd9;
-
-  // Strobes after a change, in order
-  always_comb begin
-    logic [7:0] none_before;
-    logic [7:0] one_before;
-    logic [7:0] two_before;
-    for (int i = 0; i < 8; i++) begin
-      none_before[i] = (strobe_edge & ((8'd1 << i) - 8'd1)) == 8'd0;
-      one_before[i]  = 1'b0;
-      two_before[i]  = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        logic alone;
-        alone = strobe_edge[j];
-        for (int m = j + 1; m < i; m++)
-          alone = alone && !strobe_edge[m];
-        one_before[i] = one_before[i] || (alone && none_before[j]);
-      end
-      for (int j = 0; j < i; j++) begin
-        logic alone;
-        alone = strobe_edge[j];
-        for (int m = j + 1; m < i; m++)
-          alone = alone && !strobe_edge[m];
-        two_before[i] = two_before[i] || (alone && one_before[j]);
-      end
-    end
-    edge_rank[1] = strobe_edge & none_before;
-    edge_rank[2] = strobe_edge & one_before;
-    edge_rank[3] = strobe_edge & two_before;
-    for (int k = 1; k <= 3; k++) begin
-      edge_found[k] = edge_rank[k] != 8'd0;
-      edge_level[k] = (edge_rank[k] & line) != 8'd0;
-    end
-  end
-
-  // All strobes in order. The carried ones come before the first change, so
-  // they lead, and the line there still shows the previous level.
-  assign carried_one = strobe_first != 8'd0;
-  assign carried_two = strobe_second != 8'd0;
-
-  always_comb begin
-    if (carried_two) begin
-      rank  = '{strobe_first, strobe_second, edge_rank[1]};
-      found = {edge_found[1], 2'b11};
-      level = {edge_level[1], {2{state_in.prev[0]}}};
-    end else if (carried_one) begin
-      rank  = '{strobe_first, edge_rank[1], edge_rank[2]};
-      found = {edge_found[2:1], 1'b1};
-      level = {edge_level[2:1], state_in.prev[0]};
-    end else begin
-      rank  = edge_rank;
-      found = edge_found;
-      level = edge_level;
-    end
-  end
 
   always_comb begin
     in_char = !held;
@@ -295,13 +339,10 @@ module sbd_framer_uart
     if (false_start)
       data_role = '0;
 
+    exit_role  = stop_role | {2'b00, false_start};
     stop_seen  = stop_role != '0;
     stop_level = (stop_role & level) != '0;
-    exit_at    = (false_start || stop_role[1]) ? rank[1] : 8'd0;
-    if (stop_role[2])
-      exit_at = rank[2];
-    if (stop_role[3])
-      exit_at = rank[3];
+    stop_long  = (stop_role & long_after_rank) != '0;
 
     shift_char = state_in.field[7:0];
     for (int k = 1; k <= 3; k++)
@@ -330,89 +371,86 @@ module sbd_framer_uart
   end
 
   // ---------------------------------------------------------------------------
-  // Incoming state and resume point
+  // Incoming state and where the idle line is watched from
   // ---------------------------------------------------------------------------
-  logic [7:0] long_first;
-  logic [7:0] long_after_stop;
-  logic       watch;          // looking for start bits from the resume point
-  logic       watch_idle;     // IDLE while watching, else BETWEEN
-  logic [8:0] resume;
+  // Watching starts at sample 0 when no falling edge can lie before the
+  // point where the first part ends: after held samples (their edges are not
+  // live), after a long high run, or after a carried strobe.
+  logic       watch;
+  logic       watch_idle;      // IDLE while watching, else BETWEEN
+  logic       from_line;       // watch the line from sample 0
+  logic [3:1] from_edge;       // watch from the strobe after a change
   logic       store;
   logic       done;
   logic       done_fe;
   logic       done_after_stop;
 
-  assign long_first      = lowest(long_high);
-  assign long_after_stop = lowest(long_high & beyond(exit_at));
-
   always_comb begin
-    watch           = 1'b0;
+    logic [3:1] exit_edge;
+    exit_edge = '0;
+    for (int k = 1; k <= 3; k++)
+      if (exit_role[k] && !carried[k])
+        exit_edge = exit_edge | edge_of[k];
+
+    watch           = 1'b1;
     watch_idle      = 1'b1;
-    resume          = 9'd1;
+    from_line       = 1'b1;
+    from_edge       = '0;
     store           = 1'b0;
     done            = 1'b0;
     done_fe         = 1'b0;
     done_after_stop = 1'b0;
     if (held) begin
-      watch  = 1'b1;
-      resume = resume_held;
+      from_line = 1'b1;
     end else if (in_char) begin
+      from_line = (exit_role & carried) != '0;
+      from_edge = exit_edge;
       if (false_start) begin
-        watch      = 1'b1;
         watch_idle = state_in.nbytes[3:0] == 4'd0;
-        resume     = {exit_at, 1'b0};
       end else if (stop_seen) begin
-        store = 1'b1;
+        store           = 1'b1;
+        done_after_stop = 1'b1;
         if (!stop_level) begin
-          done            = 1'b1;
-          done_fe         = 1'b1;
-          done_after_stop = 1'b1;
+          watch   = 1'b0;
+          done    = 1'b1;
+          done_fe = 1'b1;
         end else if (state_in.nbytes[3:0] == 4'd7) begin
-          watch           = 1'b1;
-          done            = 1'b1;
-          done_after_stop = 1'b1;
-          resume          = {exit_at, 1'b0};
-        end else if (long_after_stop != 8'd0) begin
-          watch           = 1'b1;
-          done            = 1'b1;
-          done_after_stop = 1'b1;
-          resume          = {long_after_stop, 1'b0};
+          done = 1'b1;
+        end else if (stop_long) begin
+          done      = 1'b1;
+          from_line = 1'b1;
+          from_edge = '0;
         end else begin
-          watch      = 1'b1;
           watch_idle = 1'b0;
-          resume     = {exit_at, 1'b0};
         end
+      end else begin
+        watch = 1'b0;
       end
     end else begin
       unique case (state_in.st[2:0])
         S_WAIT: begin
-          watch  = long_first != 8'd0;
-          resume = {long_first, 1'b0};
+          watch = long_high != 8'd0;
         end
         S_BETWEEN: begin
-          watch = 1'b1;
-          if (long_first != 8'd0) begin
-            done   = 1'b1;
-            resume = {long_first, 1'b0};
-          end else begin
+          if (long_high != 8'd0)
+            done = 1'b1;
+          else
             watch_idle = 1'b0;
-          end
         end
         default: begin
-          watch = 1'b1;
         end
       endcase
     end
   end
 
-  // Outcome at the resume point
+  // Outcome of the watch
   restart_t after;
 
   always_comb begin
-    after = '0;
-    for (int q = 0; q <= 8; q++)
-      if (resume[q])
-        after = after | restart[q];
+    after = from_line ? restart_line : '0;
+    for (int j = 1; j <= 3; j++)
+      if (from_edge[j])
+        after = after | edge_restart[j];
   end
 
   // ---------------------------------------------------------------------------
@@ -433,7 +471,7 @@ module sbd_framer_uart
     count = in_char ? count_char : state_in.count[3:0];
     shift = shift_base;
     if (!watch)
-      st = (done_fe || (state_in.st[2:0] == S_WAIT && !in_char)) ? S_WAIT : st_char;
+      st = (in_char && !done_fe) ? st_char : S_WAIT;
     else if (after.confirmed) begin
       st    = S_DATA;
       count = {3'd0, after.first_bit};
@@ -448,46 +486,75 @@ module sbd_framer_uart
   // ---------------------------------------------------------------------------
   // Record and wide fields, once per entry
   // ---------------------------------------------------------------------------
+  // The data bytes are not cleared when a frame begins. Bytes at and above
+  // the character count are masked in the record instead, which keeps the
+  // late begin decision off the 64 data bits. The frame output is only
+  // valid with emit.
   logic [17:0] offset_upper_more;
+  logic [20:0] offset_at [8];
+  logic [20:0] line_offset;
+  logic [20:0] edge_offset [1:3];
   logic [20:0] begin_offset;
   logic [63:0] data_stored;
+  logic [63:0] data_valid;
 
   assign offset_upper_more = offset[20:3] + 18'd1;
-  assign data_stored       = put_byte(state_in.data, {3'd0, state_in.nbytes[3:0]}, shift_char);
 
   always_comb begin
-    begin_offset = '0;
     for (int i = 0; i < 8; i++) begin
       logic [3:0] low;
-      low = {1'b0, offset[2:0]} + 4'(i);
-      if (after.begin_at[i])
-        begin_offset = begin_offset | {low[3] ? offset_upper_more : offset[20:3], low[2:0]};
+      low          = {1'b0, offset[2:0]} + 4'(i);
+      offset_at[i] = {low[3] ? offset_upper_more : offset[20:3], low[2:0]};
+    end
+  end
+
+  function automatic logic [20:0] offset_of(input logic [7:0] position);
+    logic [20:0] r;
+    r = '0;
+    for (int i = 0; i < 8; i++)
+      if (position[i])
+        r = r | offset_at[i];
+    return r;
+  endfunction
+
+  always_comb begin
+    line_offset = offset_of(restart_line.begin_at);
+    for (int j = 1; j <= 3; j++)
+      edge_offset[j] = offset_of(edge_restart[j].begin_at);
+    begin_offset = from_line ? line_offset : '0;
+    for (int j = 1; j <= 3; j++)
+      if (from_edge[j])
+        begin_offset = begin_offset | edge_offset[j];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic stored_here;
+      stored_here          = store && (state_in.nbytes[3:0] == 4'(i));
+      data_stored[8*i +: 8] = stored_here ? shift_char : state_in.data[8*i +: 8];
+      data_valid[8*i +: 8]  = (state_in.nbytes[3:0] > 4'(i)) || stored_here ? 8'hFF : 8'h00;
     end
   end
 
   always_comb begin
     dec_state_t s;
-    emit  = done;
-    frame = '0;
-    if (done) begin
-      frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
-      frame.straddle  = state_in.straddle;
-      frame.length    = {3'd0, done_after_stop ? nbytes_stored : state_in.nbytes[3:0]};
-      frame.ce        = done_after_stop ? ce_char : state_in.ce;
-      frame.fe        = done_fe;
-      frame.data      = store ? data_stored : state_in.data;
-    end
+    emit            = done;
+    frame           = '0;
+    frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
+    frame.straddle  = state_in.straddle;
+    frame.length    = {3'd0, nbytes_stored};
+    frame.ce        = in_char ? ce_char : state_in.ce;
+    frame.fe        = done_fe;
+    frame.data      = data_stored & data_valid;
 
-    s = state_in;
+    s      = state_in;
+    s.data = data_stored;
     if (begin_seen) begin
       s.start_off = begin_offset;
       s.straddle  = 1'b0;
-      s.data      = '0;
       s.nbytes    = '0;
       s.ce        = 1'b0;
     end else begin
-      if (store)
-        s.data = data_stored;
       s.nbytes = {3'd0, nbytes_stored};
       s.ce     = in_char ? ce_char : state_in.ce;
     end
