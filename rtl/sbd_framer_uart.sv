@@ -100,6 +100,9 @@ module sbd_framer_uart
   // A falling edge opens a start bit, which the first settled change after it
   // decides: a settled fall confirms it, a settled rise drops it and the next
   // falling edge opens another. Edges inside an open start bit are ignored.
+  // The frame begins at the first falling edge that is not dropped. When
+  // every start bit of the entry is dropped, no position is kept, which is
+  // harmless because the frame start is written again before any record.
   // The outcome is formed for the line from sample 0 and from the sample
   // after every strobe.
   typedef struct packed {
@@ -111,26 +114,21 @@ module sbd_framer_uart
     logic       first_level;
   } restart_t;
 
-  logic [7:0] rise_settled;
   logic [7:0] fall_settled;
-  logic [7:0] after_settled;   // the previous change is settled
+  logic [7:0] dropped;         // the next settled change is a rise
+  logic [7:0] undecided;       // no settled change follows
   logic [7:0] data_later;      // a second strobe follows the position
   logic [7:0] data_level;
   restart_t   restart [8];
 
-  assign rise_settled = settled & line;
   assign fall_settled = settled & fall;
 
   always_comb begin
     for (int f = 0; f < 8; f++) begin
-      after_settled[f] = 1'b0;
-      for (int r = 0; r < f; r++) begin
-        logic previous;
-        previous = rise_settled[r];
-        for (int m = r + 1; m < f; m++)
-          previous = previous && !change[m];
-        after_settled[f] = after_settled[f] || previous;
-      end
+      dropped[f]   = 1'b0;
+      undecided[f] = (settled >> f) == 8'd0;
+      for (int e = f; e < 8; e++)
+        dropped[f] = dropped[f] || (settled[e] && line[e] && ((settled & below(e) & ~below(f)) == 8'd0));
     end
   end
 
@@ -159,35 +157,13 @@ module sbd_framer_uart
   function automatic restart_t restart_from(input logic [7:0] region);
     restart_t   r;
     logic [7:0] falls;
-    logic [7:0] opens;
-    logic [7:0] final_open;
     logic [7:0] confirm_at;
-    falls = fall & region;
-    for (int f = 0; f < 8; f++) begin
-      logic later_open;
-      logic decided_low;
-      opens[f]   = falls[f] && (after_settled[f] || ((falls & below(f)) == 8'd0));
-      later_open = 1'b0;
-      for (int g = f + 1; g < 8; g++) begin
-        logic next_open;
-        next_open = falls[g] && after_settled[g];
-        for (int m = f + 1; m < g; m++)
-          next_open = next_open && !(falls[m] && after_settled[m]);
-        decided_low = 1'b0;
-        for (int m = f; m < g; m++)
-          decided_low = decided_low || fall_settled[m];
-        later_open = later_open || (next_open && !decided_low);
-      end
-      final_open[f] = opens[f] && !later_open;
-    end
+    falls         = fall & region;
     confirm_at    = lowest(fall_settled & region);
     r.begins      = falls != 8'd0;
-    r.begin_at    = lowest(final_open);
+    r.begin_at    = lowest(falls & ~dropped);
     r.confirmed   = confirm_at != 8'd0;
-    r.pending     = 1'b0;
-    for (int f = 0; f < 8; f++)
-      r.pending = r.pending || (falls[f] && ((settled >> f) == 8'd0));
-    r.pending     = r.pending && !r.confirmed;
+    r.pending     = !r.confirmed && ((falls & undecided) != 8'd0);
     r.first_bit   = (confirm_at & data_later) != 8'd0;
     r.first_level = (confirm_at & data_level) != 8'd0;
     return r;
