@@ -283,6 +283,7 @@ module sbd_framer_uart
   logic       stop_level;
   logic       stop_long;
   logic [7:0] shift_char;
+  logic [7:0] store_byte;
   logic       ce_char;
   logic [2:0] st_char;
   logic [3:0] count_char;
@@ -324,9 +325,23 @@ module sbd_framer_uart
     for (int k = 1; k <= 3; k++)
       if (data_role[k])
         shift_char = {level[k], shift_char[7:1]};
+    // The strobes ahead of a parity strobe are all data bits
     ce_char = state_in.ce;
-    if ((parity_role != '0) && ((^shift_char ^ ((parity_role & level) != '0)) != cfg.odd))
-      ce_char = 1'b1;
+    for (int k = 1; k <= 3; k++) begin
+      logic sum;
+      sum = ^(state_in.field[7:0] >> (k - 1));
+      for (int m = 1; m <= k; m++)
+        sum = sum ^ level[m];
+      if (parity_role[k] && (sum != cfg.odd))
+        ce_char = 1'b1;
+    end
+
+    // Byte at a stop strobe, after the data bits still missing
+    unique case (bit_index)
+      4'd7:    store_byte = {level[2], level[1], state_in.field[7:2]};
+      4'd8:    store_byte = {level[1], state_in.field[7:1]};
+      default: store_byte = state_in.field[7:0];
+    endcase
   end
 
   // Character still open at the end of the entry
@@ -432,14 +447,12 @@ module sbd_framer_uart
   // ---------------------------------------------------------------------------
   // Next state
   // ---------------------------------------------------------------------------
-  logic       begin_seen;
   logic [7:0] shift_base;
   logic [3:0] nbytes_stored;
   logic [2:0] st;
   logic [3:0] count;
   logic [7:0] shift;
 
-  assign begin_seen    = watch && watch_idle && after.begins;
   assign shift_base    = in_char ? shift_char : state_in.field[7:0];
   assign nbytes_stored = state_in.nbytes[3:0] + 4'(store);
 
@@ -507,7 +520,7 @@ module sbd_framer_uart
     for (int i = 0; i < 8; i++) begin
       logic stored_here;
       stored_here          = store && (state_in.nbytes[3:0] == 4'(i));
-      data_stored[8*i +: 8] = stored_here ? shift_char : state_in.data[8*i +: 8];
+      data_stored[8*i +: 8] = stored_here ? store_byte : state_in.data[8*i +: 8];
       data_valid[8*i +: 8]  = (state_in.nbytes[3:0] > 4'(i)) || stored_here ? 8'hFF : 8'h00;
     end
   end
@@ -523,9 +536,11 @@ module sbd_framer_uart
     frame.fe        = done_fe;
     frame.data      = data_stored & data_valid;
 
+    // Once the idle line is watched, these fields count only if a frame
+    // begins, so they are loaded without waiting for that decision
     s      = state_in;
     s.data = data_stored;
-    if (begin_seen) begin
+    if (watch && watch_idle) begin
       s.start_off = begin_offset;
       s.straddle  = 1'b0;
       s.nbytes    = '0;
