@@ -41,25 +41,23 @@ module sbd_bit_recovery (
 
   // Configuration terms
   logic [15:0] half;
-  logic [7:1]  edge_distance;
+  logic        half_small;
+  logic [2:0]  half_low;
   logic [7:4]  period_is;
   logic [16:0] half_upper_less;
   logic [16:0] bit_time_upper_less;
   logic [16:0] long_time_upper_less;
 
   assign half                 = {1'b0, bit_time[15:1]};
+  assign half_small           = bit_time[15:4] == 12'd0;
+  assign half_low             = bit_time[3:1];
   assign half_upper_less      = {4'd0, half[15:3]} - 17'd1;
   assign bit_time_upper_less  = {4'd0, bit_time[15:3]} - 17'd1;
   assign long_time_upper_less = long_time[19:3] - 17'd1;
 
-  // The second strobe after a change falls in the entry only for T of 4 or 5
   always_comb begin
     for (int t = 4; t < 8; t++)
       period_is[t] = bit_time == 16'(t);
-    for (int d = 1; d < 8; d++)
-      edge_distance[d] = half == 16'(d);
-    edge_distance[6] = edge_distance[6] || period_is[4];
-    edge_distance[7] = edge_distance[7] || period_is[5];
   end
 
   // Changes
@@ -78,43 +76,57 @@ module sbd_bit_recovery (
       cnt_is[k] = cnt_small && (cnt_in[3:0] == 4'(k));
   end
 
-  // Strobes
+  // Samples since the last change, and quiet samples after each change
+  logic [7:0] touched;         // a change at or before the sample
+  logic [2:0] since [8];
+  logic [2:0] quiet_after [8];
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic quiet;
+      touched[p] = 1'b0;
+      since[p]   = '0;
+      for (int c = 0; c <= p; c++) begin
+        logic last;
+        last = change[c];
+        for (int m = c + 1; m <= p; m++)
+          last = last && !change[m];
+        touched[p] = touched[p] || last;
+        if (last)
+          since[p] = since[p] | 3'(p - c);
+      end
+      quiet_after[p] = 3'(7 - p);
+      for (int n = p + 1; n < 8; n++) begin
+        logic next;
+        next = change[n];
+        for (int m = p + 1; m < n; m++)
+          next = next && !change[m];
+        if (next)
+          quiet_after[p] = 3'(n - p - 1);
+      end
+    end
+  end
+
+  // Strobes. The second strobe after a change falls in the entry only for T
+  // of 4 or 5.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
       logic hit;
-      quiet = 1'b1;
-      for (int m = 0; m <= p; m++)
-        quiet = quiet && !change[m];
       hit = 1'b0;
       for (int t = 4; t <= p; t++)
         hit = hit || (period_is[t] && cnt_is[p + 1 - t]);
-      strobe_first[p]  = cnt_on_in && quiet && cnt_is[p + 1];
-      strobe_second[p] = cnt_on_in && quiet && hit;
-
-      strobe_edge[p] = 1'b0;
-      for (int c = 0; c < p; c++) begin
-        logic last_change;
-        last_change = change[c];
-        for (int m = c + 1; m <= p; m++)
-          last_change = last_change && !change[m];
-        strobe_edge[p] = strobe_edge[p] || (last_change && edge_distance[p - c]);
-      end
+      strobe_first[p]  = cnt_on_in && !touched[p] && cnt_is[p + 1];
+      strobe_second[p] = cnt_on_in && !touched[p] && hit;
+      strobe_edge[p]   = touched[p] && !change[p] &&
+                         ((half_small && (since[p] == half_low)) ||
+                          (period_is[4] && (since[p] == 3'd6)) ||
+                          (period_is[5] && (since[p] == 3'd7)));
     end
   end
 
   // A change is settled when the line keeps its level up to the first strobe
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      settled[e] = 1'b0;
-      for (int d = 1; e + d < 8; d++) begin
-        logic kept;
-        kept = change[e] && (half == 16'(d));
-        for (int m = e + 1; m <= e + d; m++)
-          kept = kept && !change[m];
-        settled[e] = settled[e] || kept;
-      end
-    end
+    for (int e = 0; e < 8; e++)
+      settled[e] = change[e] && half_small && (quiet_after[e] >= half_low);
   end
 
   // Count to the next strobe, from the last change or strobe of the entry

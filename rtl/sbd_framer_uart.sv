@@ -183,48 +183,43 @@ module sbd_framer_uart
   // ---------------------------------------------------------------------------
   // The strobes carried from the incoming count come before the first change,
   // where the line still shows the previous level, so they lead. The strobes
-  // after a change depend on the line alone.
-  logic [7:0] edge_rank [1:3];
-  logic [3:1] edge_found;
-  logic [3:1] edge_level;
-  logic [3:1] edge_long_after;
-  restart_t   edge_restart [1:3];
-  logic [7:0] long_after;      // the high run ends after the position
+  // after a change depend on the line alone; the first of them is at sample 2
+  // or later, so at most two fit in the entry.
+  logic [7:0] edge_rank [1:2];
+  logic [2:1] edge_found;
+  logic [2:1] edge_level;
+  logic [2:1] edge_calm;
+  restart_t   edge_restart [1:2];
+  logic [7:0] calm_after;      // no low sample up to the next position
+  logic       long_any;
 
   always_comb begin
     logic [7:0] one_before;
-    logic [7:0] two_before;
     for (int i = 0; i < 8; i++) begin
       one_before[i] = 1'b0;
-      two_before[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        logic first;
-        first = strobe_edge[j] && ((strobe_edge & below(i) & ~(8'd1 << j)) == 8'd0);
-        one_before[i] = one_before[i] || first;
-        for (int k = j + 1; k < i; k++) begin
-          logic pair;
-          pair = strobe_edge[j] && strobe_edge[k] &&
-                 ((strobe_edge & below(i) & ~(8'd1 << j) & ~(8'd1 << k)) == 8'd0);
-          two_before[i] = two_before[i] || pair;
-        end
-      end
+      for (int j = 0; j < i; j++)
+        one_before[i] = one_before[i] ||
+                        (strobe_edge[j] && ((strobe_edge & below(i) & ~(8'd1 << j)) == 8'd0));
     end
     edge_rank[1] = lowest(strobe_edge);
     edge_rank[2] = strobe_edge & one_before;
-    edge_rank[3] = strobe_edge & two_before;
   end
+
+  // A high run that ends after a stop strobe needs every sample up to the
+  // one after the strobe high
+  assign long_any = long_high != 8'd0;
 
   always_comb begin
     for (int x = 0; x < 8; x++)
-      long_after[x] = (long_high >> (x + 1)) != 8'd0;
-    for (int k = 1; k <= 3; k++) begin
-      edge_found[k]      = edge_rank[k] != 8'd0;
-      edge_level[k]      = (edge_rank[k] & line) != 8'd0;
-      edge_long_after[k] = (edge_rank[k] & long_after) != 8'd0;
-      edge_restart[k]    = '0;
+      calm_after[x] = (x < 7) && ((~line & below(x + 2)) == 8'd0);
+    for (int j = 1; j <= 2; j++) begin
+      edge_found[j]   = edge_rank[j] != 8'd0;
+      edge_level[j]   = (edge_rank[j] & line) != 8'd0;
+      edge_calm[j]    = (edge_rank[j] & calm_after) != 8'd0;
+      edge_restart[j] = '0;
       for (int x = 0; x < 8; x++)
-        if (edge_rank[k][x])
-          edge_restart[k] = edge_restart[k] | restart[x];
+        if (edge_rank[j][x])
+          edge_restart[j] = edge_restart[j] | restart[x];
     end
   end
 
@@ -234,35 +229,35 @@ module sbd_framer_uart
   logic [3:1] found;
   logic [3:1] level;
   logic [3:1] carried;
-  logic [3:1] long_after_rank;
-  logic [3:1] edge_of [1:3];
+  logic [3:1] calm;
+  logic [2:1] edge_of [1:3];
 
   assign carried_one = strobe_first != 8'd0;
   assign carried_two = strobe_second != 8'd0;
 
   always_comb begin
-    logic first_long;
-    logic second_long;
-    first_long  = (strobe_first & long_after) != 8'd0;
-    second_long = (strobe_second & long_after) != 8'd0;
+    logic first_calm;
+    logic second_calm;
+    first_calm  = (strobe_first & calm_after) != 8'd0;
+    second_calm = (strobe_second & calm_after) != 8'd0;
     if (carried_two) begin
-      found           = {edge_found[1], 2'b11};
-      level           = {edge_level[1], {2{state_in.prev[0]}}};
-      carried         = 3'b011;
-      long_after_rank = {edge_long_after[1], second_long, first_long};
-      edge_of         = '{3'b000, 3'b000, 3'b001};
+      found   = {edge_found[1], 2'b11};
+      level   = {edge_level[1], {2{state_in.prev[0]}}};
+      carried = 3'b011;
+      calm    = {edge_calm[1], second_calm, first_calm};
+      edge_of = '{2'b00, 2'b00, 2'b01};
     end else if (carried_one) begin
-      found           = {edge_found[2:1], 1'b1};
-      level           = {edge_level[2:1], state_in.prev[0]};
-      carried         = 3'b001;
-      long_after_rank = {edge_long_after[2:1], first_long};
-      edge_of         = '{3'b000, 3'b001, 3'b010};
+      found   = {edge_found, 1'b1};
+      level   = {edge_level, state_in.prev[0]};
+      carried = 3'b001;
+      calm    = {edge_calm, first_calm};
+      edge_of = '{2'b00, 2'b01, 2'b10};
     end else begin
-      found           = edge_found;
-      level           = edge_level;
-      carried         = 3'b000;
-      long_after_rank = edge_long_after;
-      edge_of         = '{3'b001, 3'b010, 3'b100};
+      found   = {1'b0, edge_found};
+      level   = {1'b0, edge_level};
+      carried = 3'b000;
+      calm    = {1'b0, edge_calm};
+      edge_of = '{2'b01, 2'b10, 2'b00};
     end
   end
 
@@ -319,7 +314,7 @@ module sbd_framer_uart
     exit_role  = stop_role | {2'b00, false_start};
     stop_seen  = stop_role != '0;
     stop_level = (stop_role & level) != '0;
-    stop_long  = (stop_role & long_after_rank) != '0;
+    stop_long  = long_any && ((stop_role & calm) != '0);
 
     shift_char = state_in.field[7:0];
     for (int k = 1; k <= 3; k++)
@@ -370,14 +365,14 @@ module sbd_framer_uart
   logic       watch;
   logic       watch_idle;      // IDLE while watching, else BETWEEN
   logic       from_line;       // watch the line from sample 0
-  logic [3:1] from_edge;       // watch from the strobe after a change
+  logic [2:1] from_edge;       // watch from the strobe after a change
   logic       store;
   logic       done;
   logic       done_fe;
   logic       done_after_stop;
 
   always_comb begin
-    logic [3:1] exit_edge;
+    logic [2:1] exit_edge;
     exit_edge = '0;
     for (int k = 1; k <= 3; k++)
       if (exit_role[k] && !carried[k])
@@ -420,10 +415,10 @@ module sbd_framer_uart
     end else begin
       unique case (state_in.st[2:0])
         S_WAIT: begin
-          watch = long_high != 8'd0;
+          watch = long_any;
         end
         S_BETWEEN: begin
-          if (long_high != 8'd0)
+          if (long_any)
             done = 1'b1;
           else
             watch_idle = 1'b0;
@@ -439,7 +434,7 @@ module sbd_framer_uart
 
   always_comb begin
     after = from_line ? restart_line : '0;
-    for (int j = 1; j <= 3; j++)
+    for (int j = 1; j <= 2; j++)
       if (from_edge[j])
         after = after | edge_restart[j];
   end
@@ -482,7 +477,7 @@ module sbd_framer_uart
   logic [17:0] offset_upper_more;
   logic [20:0] offset_at [8];
   logic [20:0] line_offset;
-  logic [20:0] edge_offset [1:3];
+  logic [20:0] edge_offset [1:2];
   logic [20:0] begin_offset;
   logic [63:0] data_stored;
   logic [63:0] data_valid;
@@ -508,10 +503,10 @@ module sbd_framer_uart
 
   always_comb begin
     line_offset = offset_of(restart_line.begin_at);
-    for (int j = 1; j <= 3; j++)
+    for (int j = 1; j <= 2; j++)
       edge_offset[j] = offset_of(edge_restart[j].begin_at);
     begin_offset = from_line ? line_offset : '0;
-    for (int j = 1; j <= 3; j++)
+    for (int j = 1; j <= 2; j++)
       if (from_edge[j])
         begin_offset = begin_offset | edge_offset[j];
   end
