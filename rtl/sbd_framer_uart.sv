@@ -220,6 +220,8 @@ module sbd_framer_uart
       for (int x = 0; x < 8; x++)
         if (edge_rank[j][x])
           edge_restart[j] = edge_restart[j] | restart[x];
+      edge_restart[j].first_bit   = 1'b0;
+      edge_restart[j].first_level = 1'b0;
     end
   end
 
@@ -316,10 +318,15 @@ module sbd_framer_uart
     stop_level = (stop_role & level) != '0;
     stop_long  = long_any && ((stop_role & calm) != '0);
 
-    shift_char = state_in.field[7:0];
-    for (int k = 1; k <= 3; k++)
-      if (data_role[k])
-        shift_char = {level[k], shift_char[7:1]};
+    // Data bits come from ranks 1 to 3, or 2 and 3 after a start bit
+    unique case (data_role)
+      3'b001:  shift_char = {level[1], state_in.field[7:1]};
+      3'b011:  shift_char = {level[2], level[1], state_in.field[7:2]};
+      3'b111:  shift_char = {level[3], level[2], level[1], state_in.field[7:3]};
+      3'b010:  shift_char = {level[2], state_in.field[7:1]};
+      3'b110:  shift_char = {level[3], level[2], state_in.field[7:2]};
+      default: shift_char = state_in.field[7:0];
+    endcase
     // The strobes ahead of a parity strobe are all data bits
     ce_char = state_in.ce;
     for (int k = 1; k <= 3; k++) begin
