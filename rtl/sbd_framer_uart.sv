@@ -3,16 +3,13 @@
 // -----------------------------------------------------------------------------
 // States follow the interface rules: idle, wait (for one character time of
 // high level after a low stop bit), between (characters of a message), start,
-// data, parity and stop. The state steps over events, not samples: bit
-// strobes, falling edges and the end of a long high run. Bit times are four
-// samples or more, so an entry holds at most three strobes, and the character
-// in progress at its start can finish in it, but a character that begins in
-// it cannot. The entry is therefore taken in two parts. The first finishes
-// the incoming character, or the incoming wait or between state. The second
-// watches the idle line for start bits from the sample where the first part
-// left it. The outcome of the second part depends on the line alone and is
-// formed for every place where the first part can leave the line, ahead of
-// the state.
+// data, parity and stop. The state steps over events, not samples. With bit
+// times of four samples or more an entry holds at most three strobes, so the
+// character open at its start can end in it, but one that begins in it
+// cannot. The first part of the entry finishes the incoming character, wait
+// or between state. The second watches the idle line for start bits from
+// where the first part left it; its outcomes depend on the line alone and
+// are formed for every possible resume point ahead of the state.
 
 module sbd_framer_uart
   import sbd_pkg::*;
@@ -97,16 +94,13 @@ module sbd_framer_uart
   // ---------------------------------------------------------------------------
   // Start bits on the idle line
   // ---------------------------------------------------------------------------
-  // A falling edge opens a start bit, which the first settled change after it
-  // decides: a settled fall confirms it, a settled rise drops it and the next
-  // falling edge opens another. Edges inside an open start bit are ignored.
-  // The frame begins at the first falling edge that is not dropped. When
-  // every start bit of the entry is dropped, no position is kept, which is
-  // harmless because the frame start is written again before any record.
-  // The outcome is formed for the line from sample 0 and from the sample
-  // after every strobe.
+  // A falling edge opens a start bit and the first settled change after it
+  // decides it: a fall confirms, a rise drops. The next falling edge opens
+  // another, and edges inside an open start bit are ignored. When every start
+  // bit of the entry is dropped no begin position is found; the frame start
+  // is then loaded with a dummy, which is harmless because it is loaded again
+  // before any record.
   typedef struct packed {
-    logic       begins;
     logic [7:0] begin_at;
     logic       confirmed;
     logic       pending;
@@ -128,7 +122,8 @@ module sbd_framer_uart
       dropped[f]   = 1'b0;
       undecided[f] = (settled >> f) == 8'd0;
       for (int e = f; e < 8; e++)
-        dropped[f] = dropped[f] || (settled[e] && line[e] && ((settled & below(e) & ~below(f)) == 8'd0));
+        dropped[f] = dropped[f] ||
+                     (settled[e] && line[e] && ((settled & below(e) & ~below(f)) == 8'd0));
     end
   end
 
@@ -160,7 +155,6 @@ module sbd_framer_uart
     logic [7:0] confirm_at;
     falls         = fall & region;
     confirm_at    = lowest(fall_settled & region);
-    r.begins      = falls != 8'd0;
     r.begin_at    = lowest(falls & ~dropped);
     r.confirmed   = confirm_at != 8'd0;
     r.pending     = !r.confirmed && ((falls & undecided) != 8'd0);
@@ -376,7 +370,6 @@ module sbd_framer_uart
   logic       store;
   logic       done;
   logic       done_fe;
-  logic       done_after_stop;
 
   always_comb begin
     logic [2:1] exit_edge;
@@ -385,14 +378,13 @@ module sbd_framer_uart
       if (exit_role[k] && !carried[k])
         exit_edge = exit_edge | edge_of[k];
 
-    watch           = 1'b1;
-    watch_idle      = 1'b1;
-    from_line       = 1'b1;
-    from_edge       = '0;
-    store           = 1'b0;
-    done            = 1'b0;
-    done_fe         = 1'b0;
-    done_after_stop = 1'b0;
+    watch      = 1'b1;
+    watch_idle = 1'b1;
+    from_line  = 1'b1;
+    from_edge  = '0;
+    store      = 1'b0;
+    done       = 1'b0;
+    done_fe    = 1'b0;
     if (held) begin
       from_line = 1'b1;
     end else if (in_char) begin
@@ -401,8 +393,7 @@ module sbd_framer_uart
       if (false_start) begin
         watch_idle = state_in.nbytes[3:0] == 4'd0;
       end else if (stop_seen) begin
-        store           = 1'b1;
-        done_after_stop = 1'b1;
+        store = 1'b1;
         if (!stop_level) begin
           watch   = 1'b0;
           done    = 1'b1;
@@ -521,9 +512,9 @@ module sbd_framer_uart
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic stored_here;
-      stored_here          = store && (state_in.nbytes[3:0] == 4'(i));
+      stored_here           = store && (state_in.nbytes[3:0] == 4'(i));
       data_stored[8*i +: 8] = stored_here ? store_byte : state_in.data[8*i +: 8];
-      data_valid[8*i +: 8]  = (state_in.nbytes[3:0] > 4'(i)) || stored_here ? 8'hFF : 8'h00;
+      data_valid[8*i +: 8]  = ((state_in.nbytes[3:0] > 4'(i)) || stored_here) ? 8'hFF : 8'h00;
     end
   end
 
