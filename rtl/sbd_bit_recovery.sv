@@ -24,6 +24,7 @@ module sbd_bit_recovery (
   output logic [7:0]  strobe_second,   // one bit time after it
   output logic [7:0]  strobe_edge,     // bit samples after a change
   output logic [7:0]  settled,     // changes whose first bit sample is in the entry
+  output logic [7:0]  settled_twice,   // and whose second bit sample is too
   output logic [7:0]  long_high,   // the high run has reached long_time
   output logic [15:0] cnt_out,
   output logic        cnt_on_out,
@@ -83,14 +84,13 @@ module sbd_bit_recovery (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      touched[p] = 1'b0;
+      touched[p] = (change & ((8'd2 << p) - 8'd1)) != 8'd0;
       since[p]   = '0;
       for (int c = 0; c <= p; c++) begin
         logic last;
         last = change[c];
         for (int m = c + 1; m <= p; m++)
           last = last && !change[m];
-        touched[p] = touched[p] || last;
         if (last)
           since[p] = since[p] | 3'(p - c);
       end
@@ -126,7 +126,11 @@ module sbd_bit_recovery (
   // A change is settled when the line keeps its level up to the first strobe
   always_comb begin
     for (int e = 0; e < 8; e++)
-      settled[e] = change[e] && half_small && (quiet_after[e] >= half_low);
+    begin
+      settled[e]       = change[e] && half_small && (quiet_after[e] >= half_low);
+      settled_twice[e] = change[e] && ((period_is[4] && (quiet_after[e] >= 3'd6)) ||
+                                       (period_is[5] && (quiet_after[e] == 3'd7)));
+    end
   end
 
   // Count to the next strobe, from the last change or strobe of the entry

@@ -52,6 +52,7 @@ module sbd_framer_uart
   logic [7:0]  strobe_second;
   logic [7:0]  strobe_edge;
   logic [7:0]  settled;
+  logic [7:0]  settled_twice;
   logic [7:0]  long_high;
   logic [15:0] cnt_next;
   logic        cnt_on_next;
@@ -70,6 +71,7 @@ module sbd_framer_uart
     .strobe_second  (strobe_second),
     .strobe_edge    (strobe_edge),
     .settled        (settled),
+    .settled_twice  (settled_twice),
     .long_high      (long_high),
     .cnt_out        (cnt_next),
     .cnt_on_out     (cnt_on_next),
@@ -127,25 +129,15 @@ module sbd_framer_uart
     end
   end
 
+  // The second strobe after a settled change is its own next one when T is
+  // 4 or 5, else the first strobe of the next settled change
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      data_later[e] = 1'b0;
-      data_level[e] = 1'b0;
-      for (int p = e + 1; p < 8; p++) begin
-        logic second;
-        second = 1'b0;
-        for (int c = e + 1; c < p; c++) begin
-          logic only;
-          only = strobe_edge[c];
-          for (int m = e + 1; m < p; m++)
-            if (m != c)
-              only = only && !strobe_edge[m];
-          second = second || only;
-        end
-        second        = second && strobe_edge[p];
-        data_later[e] = data_later[e] || second;
-        data_level[e] = data_level[e] || (second && line[p]);
-      end
+      data_later[e] = settled_twice[e] || ((settled >> (e + 1)) != 8'd0);
+      data_level[e] = settled_twice[e] && line[e];
+      for (int n = e + 1; n < 8; n++)
+        if (settled[n] && ((settled & below(n) & ~below(e + 1)) == 8'd0) && !settled_twice[e])
+          data_level[e] = line[n];
     end
   end
 
