@@ -127,7 +127,9 @@ module sbd_bit_recovery (
   always_comb begin
     for (int e = 0; e < 8; e++)
     begin
-      settled[e]       = change[e] && half_small && (quiet_after[e] >= half_low);
+      settled[e] = change[e] && half_small && (half_low <= 3'(7 - e));
+      for (int m = e + 1; m < 8; m++)
+        settled[e] = settled[e] && (!change[m] || (half_low < 3'(m - e)));
       settled_twice[e] = change[e] && ((period_is[4] && (quiet_after[e] >= 3'd6)) ||
                                        (period_is[5] && (quiet_after[e] == 3'd7)));
     end
