@@ -63,8 +63,9 @@ module sbd_bit_recovery (
 
   // Changes
   logic [7:0] earlier;
+
   assign earlier = {line[6:0], prev};
-  assign change = line ^ earlier;
+  assign change  = line ^ earlier;
 
   // Incoming count, small values only
   logic       cnt_small;
@@ -123,10 +124,9 @@ module sbd_bit_recovery (
     end
   end
 
-  // A change is settled when the line keeps its level up to the first strobe
+  // Settled changes, the line kept up to the first strobe or the second
   always_comb begin
-    for (int e = 0; e < 8; e++)
-    begin
+    for (int e = 0; e < 8; e++) begin
       settled[e] = change[e] && half_small && (half_low <= 3'(7 - e));
       for (int m = e + 1; m < 8; m++)
         settled[e] = settled[e] && (!change[m] || (half_low < 3'(m - e)));
@@ -174,8 +174,7 @@ module sbd_bit_recovery (
 
   always_comb begin
     if (change != 8'd0)
-      cnt_out = (change & event_last) != 8'd0 ? after_change[15:0]
-                                                           : after_edge_strobe[15:0];
+      cnt_out = ((change & event_last) != 8'd0) ? after_change[15:0] : after_edge_strobe[15:0];
     else if (strobe_carried != 8'd0)
       cnt_out = after_carried[15:0];
     else

@@ -155,6 +155,7 @@ module sbd_framer_uart
     return r;
   endfunction
 
+  // Outcomes from sample 0 and from after each sample
   restart_t restart_line;
 
   assign restart_line = restart_from(8'hFF);
