@@ -466,7 +466,6 @@ module sbd_framer_uart
   // late begin decision off the 64 data bits. The frame output is only
   // valid with emit.
   logic [17:0] offset_upper_more;
-  logic [20:0] offset_at [8];
   logic [20:0] line_offset;
   logic [20:0] edge_offset [1:2];
   logic [20:0] begin_offset;
@@ -475,21 +474,15 @@ module sbd_framer_uart
 
   assign offset_upper_more = offset[20:3] + 18'd1;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      logic [3:0] low;
-      low          = {1'b0, offset[2:0]} + 4'(i);
-      offset_at[i] = {low[3] ? offset_upper_more : offset[20:3], low[2:0]};
-    end
-  end
-
+  // Offset of a begin position: the upper part stepped by the carry out of
+  // the low three bits
   function automatic logic [20:0] offset_of(input logic [7:0] position);
-    logic [20:0] r;
-    r = '0;
+    logic [3:0] low;
+    low = '0;
     for (int i = 0; i < 8; i++)
       if (position[i])
-        r = r | offset_at[i];
-    return r;
+        low = low | ({1'b0, offset[2:0]} + 4'(i));
+    return {low[3] ? offset_upper_more : offset[20:3], low[2:0]};
   endfunction
 
   always_comb begin
