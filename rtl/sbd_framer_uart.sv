@@ -155,13 +155,16 @@ module sbd_framer_uart
     return r;
   endfunction
 
-  // Outcomes from sample 0 and from after each sample
+  // Outcomes from sample 0 and from after each strobe, which is at sample 2
+  // or later
   restart_t restart_line;
 
   assign restart_line = restart_from(8'hFF);
 
   always_comb begin
-    for (int x = 0; x < 8; x++)
+    restart[0] = '0;
+    restart[1] = '0;
+    for (int x = 2; x < 8; x++)
       restart[x] = restart_from(8'hFE << x);
   end
 
@@ -180,17 +183,8 @@ module sbd_framer_uart
   logic [7:0] calm_after;      // no low sample up to the next position
   logic       long_any;
 
-  always_comb begin
-    logic [7:0] one_before;
-    for (int i = 0; i < 8; i++) begin
-      one_before[i] = 1'b0;
-      for (int j = 0; j < i; j++)
-        one_before[i] = one_before[i] ||
-                        (strobe_edge[j] && ((strobe_edge & below(i) & ~(8'd1 << j)) == 8'd0));
-    end
-    edge_rank[1] = lowest(strobe_edge);
-    edge_rank[2] = strobe_edge & one_before;
-  end
+  assign edge_rank[1] = lowest(strobe_edge);
+  assign edge_rank[2] = strobe_edge & ~edge_rank[1];
 
   // A high run that ends after a stop strobe needs every sample up to the
   // one after the strobe high
