@@ -12,20 +12,20 @@
 // needed to reach long_time, counting down to zero.
 
 module sbd_bit_recovery (
-  input  logic [7:0]  line,        // line level at sample times 0 to 7
-  input  logic        prev,        // level at the sample before the entry
+  input  logic [7:0]  line,            // line level at sample times 0 to 7
+  input  logic        prev,            // level at the sample before the entry
   input  logic [15:0] cnt_in,
   input  logic        cnt_on_in,
   input  logic [19:0] high_left_in,
   input  logic [15:0] bit_time,
-  input  logic [19:0] long_time,   // high samples that end a message or wait
+  input  logic [19:0] long_time,       // high samples that end a message or wait
   output logic [7:0]  change,
   output logic [7:0]  strobe_first,    // first bit sample of the incoming count
   output logic [7:0]  strobe_second,   // one bit time after it
   output logic [7:0]  strobe_edge,     // bit samples after a change
-  output logic [7:0]  settled,     // changes whose first bit sample is in the entry
+  output logic [7:0]  settled,         // changes whose first bit sample is in the entry
   output logic [7:0]  settled_twice,   // and whose second bit sample is too
-  output logic [7:0]  long_high,   // the high run has reached long_time
+  output logic [7:0]  long_high,       // the high run has reached long_time
   output logic [15:0] cnt_out,
   output logic        cnt_on_out,
   output logic [19:0] high_left_out
