@@ -22,7 +22,7 @@ module sbd_bit_recovery (
   output logic [7:0]  change,
   output logic [7:0]  strobe_first,    // first bit sample of the incoming count
   output logic [7:0]  strobe_second,   // one bit time after it
-  output logic [7:0]  strobe_edge,     // bit samples after a change
+  output logic [7:0]  strobe_edge,     // bit samples after a change, valid with settled
   output logic [7:0]  settled,         // changes whose first bit sample is in the entry
   output logic [7:0]  settled_twice,   // and whose second bit sample is too
   output logic [7:0]  long_high,       // the high run has reached long_time
@@ -45,6 +45,7 @@ module sbd_bit_recovery (
   logic        half_small;
   logic [2:0]  half_low;
   logic [7:4]  period_is;
+  logic [5:4]  period_low;
   logic [16:0] half_upper_less;
   logic [16:0] bit_time_upper_less;
   logic [16:0] long_time_upper_less;
@@ -59,6 +60,8 @@ module sbd_bit_recovery (
   always_comb begin
     for (int t = 4; t < 8; t++)
       period_is[t] = bit_time == 16'(t);
+    for (int t = 4; t < 6; t++)
+      period_low[t] = bit_time[3:0] == 4'(t);
   end
 
   // Changes
@@ -108,7 +111,9 @@ module sbd_bit_recovery (
   end
 
   // Strobes. The second strobe after a change falls in the entry only for T
-  // of 4 or 5.
+  // of 4 or 5. The strobes after a change are formed as if T were below 16,
+  // which keeps the wide test of T off them; they are used only where a
+  // settled change exists, and none does for a longer T.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic hit;
@@ -118,9 +123,9 @@ module sbd_bit_recovery (
       strobe_first[p]  = cnt_on_in && !touched[p] && cnt_is[p + 1];
       strobe_second[p] = cnt_on_in && !touched[p] && hit;
       strobe_edge[p]   = touched[p] && !change[p] &&
-                         ((half_small && (since[p] == half_low)) ||
-                          (period_is[4] && (since[p] == 3'd6)) ||
-                          (period_is[5] && (since[p] == 3'd7)));
+                         ((since[p] == half_low) ||
+                          (period_low[4] && (since[p] == 3'd6)) ||
+                          (period_low[5] && (since[p] == 3'd7)));
     end
   end
 
@@ -147,7 +152,7 @@ module sbd_bit_recovery (
   logic [19:0] after_carried;
 
   assign strobe_carried = strobe_first | strobe_second;
-  assign event_line     = change | strobe_edge;
+  assign event_line     = change | (half_small ? strobe_edge : 8'd0);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin

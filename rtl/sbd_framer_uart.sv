@@ -194,7 +194,7 @@ module sbd_framer_uart
     for (int x = 0; x < 8; x++)
       calm_after[x] = (x < 7) && ((~line & below(x + 2)) == 8'd0);
     for (int j = 1; j <= 2; j++) begin
-      edge_found[j]   = edge_rank[j] != 8'd0;
+      edge_found[j]   = (settled != 8'd0) && (edge_rank[j] != 8'd0);
       edge_level[j]   = (edge_rank[j] & line) != 8'd0;
       edge_calm[j]    = (edge_rank[j] & calm_after) != 8'd0;
       edge_restart[j] = '0;
