@@ -120,7 +120,7 @@ module sbd_bit_recovery (
       hit = 1'b0;
       for (int t = 4; t <= p; t++)
         hit = hit || (period_is[t] && cnt_is[p + 1 - t]);
-      strobe_first[p]  = cnt_on_in && !touched[p] && cnt_is[p + 1];
+      strobe_first[p]  = cnt_is[p + 1] && cnt_on_in && !touched[p];
       strobe_second[p] = cnt_on_in && !touched[p] && hit;
       strobe_edge[p]   = touched[p] && !change[p] &&
                          ((since[p] == half_low) ||
