@@ -1,18 +1,18 @@
 // -----------------------------------------------------------------------------
-// sbd_canfd_bit.sv : one received CAN FD bit, from stuffing to the frame fields
+// sbd_canfd_bit.sv : one received CAN FD bit applied to the frame
 // -----------------------------------------------------------------------------
-// Applies one sampled bit to the CAN FD decoder state (interface section 6.5):
-// stuff and fixed stuff bits, the CRC registers and the field sequence. The
-// bit-time switch at BRS and after the last CRC bit is made here by loading
-// the bit-phase counter. An error leaves the frame for the wait state.
 
 module sbd_canfd_bit
   import sbd_pkg::*;
 (
-  input  lane_cfg_t  cfg,
   input  dec_state_t state_in,
   input  logic       bit_in,
+  input  logic       field_end,    // a field bit here completes its field
+  input  logic       last_byte,    // the data byte in progress is the last one
   output dec_state_t state_out,
+  output logic       stuffed,
+  output logic       to_data,      // BRS sample: the data bit time starts
+  output logic       to_nominal,   // last CRC bit after BRS: nominal bit time again
   output logic       emit,
   output frame_t     frame
 );
@@ -38,8 +38,8 @@ module sbd_canfd_bit
 
   localparam logic [1:0] M_IDLE  = 2'd0;
   localparam logic [1:0] M_WAIT  = 2'd1;
-  localparam logic [1:0] M_FRAME = 2'd2;
 
+  // Stuff bits
   logic       is_stuff;
   logic       is_dynamic;
   logic       stuff_error;
@@ -67,6 +67,7 @@ module sbd_canfd_bit
     .dyn_out       (dyn_d)
   );
 
+  // CRC registers
   logic [14:0] crc15_d;
   logic [16:0] crc17_d;
   logic [20:0] crc21_d;
@@ -76,7 +77,9 @@ module sbd_canfd_bit
   sbd_crc u_crc (
     .bit_in    (bit_in),
     .update15  (is_dynamic && state_in.st != F_CRC15),
-    .update17  ((state_in.exp_stuff) || is_dynamic || (!is_stuff && state_in.st == F_SC)),
+    .update17  (state_in.exp_stuff || is_dynamic || (!is_stuff && state_in.st == F_SC)),
+    .shift15   (!is_stuff && state_in.st == F_CRC15),
+    .shift17   (!is_stuff && state_in.st == F_CRC),
     .crc15_in  (state_in.crc15),
     .crc17_in  (state_in.crc17),
     .crc21_in  (state_in.crc21),
@@ -103,17 +106,14 @@ module sbd_canfd_bit
   endfunction
 
   always_comb begin
-    dec_state_t s;
-    logic       error_fe;
-    logic       error_ce;
-    logic       done;
-    logic       end_dynamic;
+    dec_state_t  s;
+    logic        error_fe;
+    logic        error_ce;
+    logic        done;
+    logic        end_dynamic;
+    logic        collect;
+    logic        mismatch;
     logic [20:0] value;
-    logic [4:0]  width;
-    logic        taken;
-    logic [15:0] half_n_up;
-    logic [15:0] half_d_up;
-    logic [4:0]  total;
 
     s           = state_in;
     s.exp_stuff = exp_stuff_d;
@@ -128,27 +128,21 @@ module sbd_canfd_bit
     error_ce    = 1'b0;
     done        = 1'b0;
     end_dynamic = 1'b0;
-    total       = 5'd0;
-    half_n_up   = (cfg.bit_time + 16'd1) >> 1;
-    half_d_up   = (cfg.data_bit_time + 16'd1) >> 1;
+    to_data     = 1'b0;
+    to_nominal  = 1'b0;
 
     // field accumulator
-    case (state_in.st)
-      F_ID:    width = 5'd11;
-      F_DLC:   width = 5'd4;
-      F_DATA:  width = 5'd8;
-      F_CRC15: width = 5'd15;
-      F_SC:    width = 5'd4;
-      F_CRC:   width = state_in.crc21sel ? 5'd21 : 5'd17;
-      default: width = 5'd0;
-    endcase
-    value = {state_in.field[19:0], bit_in};
-    taken = (state_in.count + 5'd1) == width;
+    collect = state_in.st inside {F_ID, F_DLC, F_DATA, F_CRC15, F_SC, F_CRC};
+    value   = {state_in.field[19:0], bit_in};
+    if (state_in.st == F_CRC15)
+      mismatch = bit_in ^ state_in.crc15[14];
+    else
+      mismatch = bit_in ^ (state_in.crc21sel ? state_in.crc21[20] : state_in.crc17[16]);
 
     if (!is_stuff) begin
-      if (width != 5'd0) begin
-        s.field = taken ? 21'd0 : value;
-        s.count = taken ? 5'd0 : state_in.count + 5'd1;
+      if (collect) begin
+        s.field = field_end ? 21'd0 : value;
+        s.count = field_end ? 5'd0 : state_in.count + 5'd1;
       end
       unique case (state_in.st)
         F_SOF: begin
@@ -157,7 +151,7 @@ module sbd_canfd_bit
           else
             s.st = F_ID;
         end
-        F_ID: if (taken) begin
+        F_ID: if (field_end) begin
           s.id = {5'd0, value[10:0]};
           s.st = F_RTR;
         end
@@ -180,63 +174,70 @@ module sbd_canfd_bit
           s.brs = bit_in;
           if (bit_in) begin
             s.dphase = 1'b1;
-            s.cnt    = half_n_up + (cfg.data_bit_time >> 1);
+            to_data  = 1'b1;
           end
           s.st = F_ESI;
         end
         F_ESI: s.st = F_DLC;
-        F_DLC: if (taken) begin
-          s.nbytes = {3'd0, value[3:0]};
+        F_DLC: if (field_end) begin
+          s.nbytes   = {3'd0, value[3:0]};
+          s.crc21sel = state_in.flag && value[3:0] > 4'd10;
           if (state_in.flag)
             s.nb = fd_length(value[3:0]);
           else
             s.nb = state_in.rtr ? 7'd0 : ((value[3:0] > 4'd8) ? 7'd8 : {3'd0, value[3:0]});
-          if (s.nb != 7'd0)
+          if (value[3:0] != 4'd0 && (state_in.flag || !state_in.rtr))
             s.st = F_DATA;
           else if (state_in.flag)
             end_dynamic = 1'b1;
           else
             s.st = F_CRC15;
         end
-        F_DATA: if (taken) begin
+        F_DATA: if (field_end) begin
           if (state_in.seen < 7'd8)
             s.data = put_byte(state_in.data, state_in.seen, value[7:0]);
           s.seen = state_in.seen + 7'd1;
-          if (s.seen == state_in.nb) begin
+          s.nb   = state_in.nb - 7'd1;
+          if (last_byte) begin
             if (state_in.flag)
               end_dynamic = 1'b1;
             else
               s.st = F_CRC15;
           end
         end
-        F_CRC15: if (taken) begin
-          s.dynamic = 1'b0;
-          if (value[14:0] != state_in.crc15)
-            error_ce = 1'b1;
-          else
-            s.st = F_CRCDEL;
+        F_CRC15: begin
+          if (field_end) begin
+            s.dynamic = 1'b0;
+            if (state_in.can_miss || mismatch)
+              error_ce = 1'b1;
+            else
+              s.st = F_CRCDEL;
+          end else begin
+            s.can_miss = state_in.can_miss || mismatch;
+          end
         end
         F_SC, F_CRC: begin
-          total         = state_in.crc21sel ? 5'd25 : 5'd21;
           s.fixed_count = state_in.fixed_count + 5'd1;
-          if (s.fixed_count[1:0] == 2'd0 && s.fixed_count < total)
+          if (s.fixed_count[1:0] == 2'd0)
             s.exp_fixed = 1'b1;
           if (state_in.st == F_SC) begin
-            if (taken) begin
+            if (field_end) begin
               if (value[3:1] != gray3(state_in.dyn) || (^value[3:0]))
                 error_ce = 1'b1;
               else
                 s.st = F_CRC;
             end
-          end else if (taken) begin
+          end else if (field_end) begin
             if (state_in.brs) begin
-              s.dphase = 1'b0;
-              s.cnt    = half_d_up + (cfg.bit_time >> 1);
+              s.dphase   = 1'b0;
+              to_nominal = 1'b1;
             end
-            if (state_in.crc21sel ? (value != state_in.crc21) : (value[16:0] != state_in.crc17))
+            if (state_in.can_miss || mismatch)
               error_ce = 1'b1;
             else
               s.st = F_CRCDEL;
+          end else begin
+            s.can_miss = state_in.can_miss || mismatch;
           end
         end
         F_CRCDEL: begin
@@ -257,13 +258,12 @@ module sbd_canfd_bit
         F_EOF: begin
           if (!bit_in)
             error_fe = 1'b1;
-          else begin
+          else if (field_end) begin
+            s.mode  = M_IDLE;
+            s.count = 5'd0;
+            done    = 1'b1;
+          end else begin
             s.count = state_in.count + 5'd1;
-            if (s.count == 5'd7) begin
-              s.mode  = M_IDLE;
-              s.count = 5'd0;
-              done    = 1'b1;
-            end
           end
         end
         default: ;
@@ -272,12 +272,12 @@ module sbd_canfd_bit
         s.dynamic   = 1'b0;
         s.st        = F_SC;
         s.exp_fixed = 1'b1;
-        s.crc21sel  = s.nb > 7'd16;
       end
     end
 
-    emit  = done || error_fe || error_ce;
-    frame = '0;
+    stuffed = is_stuff;
+    emit    = done || error_fe || error_ce;
+    frame   = '0;
     frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
     frame.straddle  = state_in.straddle;
     frame.length    = s.nbytes;
@@ -287,9 +287,8 @@ module sbd_canfd_bit
     frame.fe        = error_fe;
     frame.ce        = error_ce && !error_fe;
     if (error_fe || error_ce) begin
-      s.mode     = M_WAIT;
-      s.high_run = 20'd0;
-      s.dphase   = 1'b0;
+      s.mode   = M_WAIT;
+      s.dphase = 1'b0;
     end
     state_out = s;
   end

@@ -1,13 +1,13 @@
 // -----------------------------------------------------------------------------
-// sbd_crc.sv : one-bit update of the CAN FD CRC-15, CRC-17 and CRC-21 registers
+// sbd_crc.sv : one-bit step of the CAN FD CRC registers
 // -----------------------------------------------------------------------------
-// Each register shifts left; when the bit differs from the register's top bit
-// the polynomial is added (interface section 6.5).
 
 module sbd_crc (
   input  logic        bit_in,
   input  logic        update15,
   input  logic        update17,     // updates CRC-17 and CRC-21 together
+  input  logic        shift15,
+  input  logic        shift17,      // shifts CRC-17 and CRC-21 together
   input  logic [14:0] crc15_in,
   input  logic [16:0] crc17_in,
   input  logic [20:0] crc21_in,
@@ -20,6 +20,7 @@ module sbd_crc (
   localparam logic [16:0] Poly17 = 17'h1685B;
   localparam logic [20:0] Poly21 = 21'h102899;
 
+  // Polynomial division
   logic [14:0] next15;
   logic [16:0] next17;
   logic [20:0] next21;
@@ -28,8 +29,25 @@ module sbd_crc (
   assign next17 = {crc17_in[15:0], 1'b0} ^ ((bit_in ^ crc17_in[16]) ? Poly17 : 17'd0);
   assign next21 = {crc21_in[19:0], 1'b0} ^ ((bit_in ^ crc21_in[20]) ? Poly21 : 21'd0);
 
-  assign crc15_out = update15 ? next15 : crc15_in;
-  assign crc17_out = update17 ? next17 : crc17_in;
-  assign crc21_out = update17 ? next21 : crc21_in;
+  // The received CRC field shifts the register out, so that each of its bits
+  // is checked against the top bit alone.
+  always_comb begin
+    if (update15)
+      crc15_out = next15;
+    else if (shift15)
+      crc15_out = {crc15_in[13:0], 1'b0};
+    else
+      crc15_out = crc15_in;
+    if (update17) begin
+      crc17_out = next17;
+      crc21_out = next21;
+    end else if (shift17) begin
+      crc17_out = {crc17_in[15:0], 1'b0};
+      crc21_out = {crc21_in[19:0], 1'b0};
+    end else begin
+      crc17_out = crc17_in;
+      crc21_out = crc21_in;
+    end
+  end
 
 endmodule

@@ -51,7 +51,9 @@ package sbd_pkg;
   //   UART : st (state), field[7:0] byte, count bits, nbytes chars, ce parity
   //   SPI  : st[0] active, field[7:0] MOSI byte, field[15:8] MISO byte
   //   I2C  : st[0] active, st[1] pending, st[2] pending level, st[3] address
-  //   CAN  : st phase, every CAN field below
+  //   CAN  : st phase, every CAN field below; cnt is the distance of the next
+  //          bit sample from the phase reference, high_run the samples of
+  //          high level still needed in the wait, nb the data bytes to come
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic [3:0]  prev;        // previous sample of the four lane channels
@@ -86,6 +88,8 @@ package sbd_pkg;
     logic        rtr;
     logic        brs;
     logic        crc21sel;
+    logic [2:0]  can_skew;    // samples from the phase or wait reference to the entry end
+    logic        can_miss;    // a received CRC bit differed
   } dec_state_t;
 
   localparam int CONTEXT_WIDTH = $bits(dec_state_t);
