@@ -11,10 +11,16 @@ module sbd_canfd_bit
   input  logic       last_byte,    // the data byte in progress is the last one
   output dec_state_t state_out,
   output logic       stuffed,
+  output logic       update15,
+  output logic       update17,
+  output logic       shift15,
+  output logic       shift17,
   output logic       to_data,      // BRS sample: the data bit time starts
   output logic       to_nominal,   // last CRC bit after BRS: nominal bit time again
   output logic       emit,
-  output frame_t     frame
+  output logic       ends,         // the frame ends without error
+  output logic       format_error,
+  output logic       crc_error
 );
 
   // Field sequence
@@ -74,12 +80,17 @@ module sbd_canfd_bit
 
   // CRC-15 over the plain bits before its own field; CRC-17 and CRC-21 over
   // the dynamic part with its stuff bits, then the four stuff-count bits.
+  assign update15 = is_dynamic && state_in.st != F_CRC15;
+  assign update17 = state_in.exp_stuff || is_dynamic || (!is_stuff && state_in.st == F_SC);
+  assign shift15  = !is_stuff && state_in.st == F_CRC15;
+  assign shift17  = !is_stuff && state_in.st == F_CRC;
+
   sbd_crc u_crc (
     .bit_in    (bit_in),
-    .update15  (is_dynamic && state_in.st != F_CRC15),
-    .update17  (state_in.exp_stuff || is_dynamic || (!is_stuff && state_in.st == F_SC)),
-    .shift15   (!is_stuff && state_in.st == F_CRC15),
-    .shift17   (!is_stuff && state_in.st == F_CRC),
+    .update15  (update15),
+    .update17  (update17),
+    .shift15   (shift15),
+    .shift17   (shift17),
     .crc15_in  (state_in.crc15),
     .crc17_in  (state_in.crc17),
     .crc21_in  (state_in.crc21),
@@ -111,7 +122,6 @@ module sbd_canfd_bit
     logic        error_ce;
     logic        done;
     logic        end_dynamic;
-    logic        collect;
     logic        mismatch;
     logic [20:0] value;
 
@@ -131,19 +141,17 @@ module sbd_canfd_bit
     to_data     = 1'b0;
     to_nominal  = 1'b0;
 
-    // field accumulator
-    collect = state_in.st inside {F_ID, F_DLC, F_DATA, F_CRC15, F_SC, F_CRC};
-    value   = {state_in.field[19:0], bit_in};
+    // the field register keeps the last plain bits, so a field's value is its low bits
+    value = {state_in.field[19:0], bit_in};
     if (state_in.st == F_CRC15)
       mismatch = bit_in ^ state_in.crc15[14];
     else
       mismatch = bit_in ^ (state_in.crc21sel ? state_in.crc21[20] : state_in.crc17[16]);
 
     if (!is_stuff) begin
-      if (collect) begin
-        s.field = field_end ? 21'd0 : value;
+      s.field = value;
+      if (state_in.st inside {F_ID, F_DLC, F_DATA, F_CRC15, F_SC, F_CRC})
         s.count = field_end ? 5'd0 : state_in.count + 5'd1;
-      end
       unique case (state_in.st)
         F_SOF: begin
           if (bit_in)
@@ -151,10 +159,7 @@ module sbd_canfd_bit
           else
             s.st = F_ID;
         end
-        F_ID: if (field_end) begin
-          s.id = {5'd0, value[10:0]};
-          s.st = F_RTR;
-        end
+        F_ID: if (field_end) s.st = F_RTR;
         F_RTR: begin
           s.rtr = bit_in;
           s.st  = F_IDE;
@@ -180,7 +185,6 @@ module sbd_canfd_bit
         end
         F_ESI: s.st = F_DLC;
         F_DLC: if (field_end) begin
-          s.nbytes   = {3'd0, value[3:0]};
           s.crc21sel = state_in.flag && value[3:0] > 4'd10;
           if (state_in.flag)
             s.nb = fd_length(value[3:0]);
@@ -194,8 +198,6 @@ module sbd_canfd_bit
             s.st = F_CRC15;
         end
         F_DATA: if (field_end) begin
-          if (state_in.seen < 7'd8)
-            s.data = put_byte(state_in.data, state_in.seen, value[7:0]);
           s.seen = state_in.seen + 7'd1;
           s.nb   = state_in.nb - 7'd1;
           if (last_byte) begin
@@ -275,17 +277,11 @@ module sbd_canfd_bit
       end
     end
 
-    stuffed = is_stuff;
-    emit    = done || error_fe || error_ce;
-    frame   = '0;
-    frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
-    frame.straddle  = state_in.straddle;
-    frame.length    = s.nbytes;
-    frame.id        = s.id;
-    frame.data      = s.data;
-    frame.flag      = s.flag;
-    frame.fe        = error_fe;
-    frame.ce        = error_ce && !error_fe;
+    stuffed      = is_stuff;
+    ends         = done || (!is_stuff && state_in.st == F_SOF && bit_in);
+    emit         = done || error_fe || error_ce;
+    format_error = error_fe;
+    crc_error    = error_ce && !error_fe;
     if (error_fe || error_ce) begin
       s.mode   = M_WAIT;
       s.dphase = 1'b0;

@@ -90,6 +90,12 @@ package sbd_pkg;
     logic        crc21sel;
     logic [2:0]  can_skew;    // samples from the phase or wait reference to the entry end
     logic        can_miss;    // a received CRC bit differed
+    logic [2:0]  can_crc_reset;     // CRC steps of the last entry, made in the next one
+    logic [2:0]  can_crc_update15;
+    logic [2:0]  can_crc_update17;
+    logic [2:0]  can_crc_shift15;
+    logic [2:0]  can_crc_shift17;
+    logic [2:0]  can_crc_bits;
   } dec_state_t;
 
   localparam int CONTEXT_WIDTH = $bits(dec_state_t);
