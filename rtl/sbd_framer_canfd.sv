@@ -19,8 +19,11 @@ module sbd_framer_canfd
   localparam logic [1:0] M_WAIT  = 2'd1;
   localparam logic [1:0] M_FRAME = 2'd2;
 
+  localparam logic [4:0] F_SOF   = 5'd0;
   localparam logic [4:0] F_ID    = 5'd1;
   localparam logic [4:0] F_FDF   = 5'd4;
+  localparam logic [4:0] F_RES   = 5'd5;
+  localparam logic [4:0] F_BRS   = 5'd6;
   localparam logic [4:0] F_DLC   = 5'd8;
   localparam logic [4:0] F_DATA  = 5'd9;
   localparam logic [4:0] F_CRC15 = 5'd10;
@@ -208,8 +211,7 @@ module sbd_framer_canfd
     if (hold[0])
       s0.mode = M_IDLE;
     start_frame = s0.mode == M_FRAME;
-    wait_over   = (state_in.high_run[19:4] == 16'd0)
-               && (state_in.high_run[3:0] <= 4'd8 + 4'(state_in.can_skew));
+    wait_over   = state_in.high_run <= 20'd8;
     wait_left   = s0.mode == M_WAIT && line == 8'hFF && wait_over;
 
     // bit sample from the registered phase
@@ -221,11 +223,12 @@ module sbd_framer_canfd
     end
     start_strobe = first_one(reference | (state_in.dphase ? strobe_d : strobe_n));
 
-    // frame start from idle, or from the wait once the high run is long enough
+    // frame start from idle, or from the wait once the high run is long enough.
+    // The skew of the wait count is folded into it in the first all-high
+    // entry, long before the count can run out, so it is left out here.
     for (int i = 0; i < 8; i++)
       allow[i] = (s0.mode == M_IDLE)
-              || (s0.mode == M_WAIT && !low_before[i] && (state_in.high_run[19:4] == 16'd0)
-                  && (state_in.high_run[3:0] <= 4'(i) + 4'(state_in.can_skew)));
+              || (s0.mode == M_WAIT && !low_before[i] && state_in.high_run <= 20'(i));
     start_begin = first_one(fall & ~hold & allow);
 
     // last bit of the field for the first three field bits of the entry
@@ -303,6 +306,95 @@ module sbd_framer_canfd
   logic       bit_fe     [3];
   logic       bit_ce     [3];
 
+  // ---------------------------------------------------------------------------
+  // Look-ahead of the first two bits
+  // ---------------------------------------------------------------------------
+  // Where the next bit sample lies depends only on whether a bit ends the
+  // frame, switches the bit time, or is a stuff bit. For the first two bits
+  // of the entry these follow from the registered state and the bit values,
+  // so the search for the next sample does not wait for the full bit stage.
+  logic ahead_stuffed    [2];
+  logic ahead_ends       [2];
+  logic ahead_to_data    [2];
+  logic ahead_to_nominal [2];
+  logic ahead_dphase     [2];
+
+  always_comb begin
+    logic stuffed_first;
+    logic stuffed_second;
+    logic fixed_next;
+    logic end_dynamic;
+    logic to_data_first;
+    logic to_nominal_first;
+    logic ends_first;
+    logic dphase_first;
+    logic second_brs;
+    logic second_crc_end;
+    logic second_eof_end;
+    logic to_data_second;
+    logic to_nominal_second;
+    logic [3:0] dlc;
+
+    // first bit of a frame in progress
+    stuffed_first    = state_in.exp_stuff || state_in.exp_fixed;
+    to_data_first    = !stuffed_first && state_in.st == F_BRS && bits_in[0];
+    to_nominal_first = !stuffed_first && state_in.st == F_CRC && end_flags[0] && state_in.brs;
+    ends_first       = !stuffed_first && bits_in[0]
+                    && ((state_in.st == F_EOF && end_flags[0]) || state_in.st == F_SOF);
+    dphase_first     = to_nominal_first ? 1'b0 : (to_data_first || state_in.dphase);
+
+    // stuff bit after the first one
+    dlc         = {state_in.field[2:0], bits_in[0]};
+    fixed_next  = state_in.st inside {F_SC, F_CRC} && state_in.fixed_count[1:0] == 2'd3;
+    end_dynamic = state_in.flag
+               && ((state_in.st == F_DLC && end_flags[0] && dlc == 4'd0)
+                || (state_in.st == F_DATA && end_flags[0] && last_byte));
+    if (state_in.exp_stuff)
+      stuffed_second = state_in.exp_fixed;
+    else if (state_in.exp_fixed)
+      stuffed_second = 1'b0;
+    else
+      stuffed_second = (state_in.dynamic && bits_in[0] == state_in.last && state_in.run == 3'd4)
+                    || fixed_next || end_dynamic;
+
+    // second bit of the same frame
+    second_brs        = stuffed_first ? state_in.st == F_BRS : state_in.st == F_RES;
+    second_crc_end    = state_in.st == F_CRC && (stuffed_first ? end_flags[0] : end_flags[1]);
+    second_eof_end    = state_in.st == F_EOF && end_flags[1];
+    to_data_second    = !stuffed_second && second_brs && bits_in[1];
+    to_nominal_second = !stuffed_second && second_crc_end && state_in.brs;
+
+    if (go_idle[0]) begin
+      ahead_stuffed[0]    = 1'b0;
+      ahead_ends[0]       = bits_in[0];
+      ahead_to_data[0]    = 1'b0;
+      ahead_to_nominal[0] = 1'b0;
+      ahead_dphase[0]     = 1'b0;
+    end else begin
+      ahead_stuffed[0]    = stuffed_first;
+      ahead_ends[0]       = ends_first;
+      ahead_to_data[0]    = to_data_first;
+      ahead_to_nominal[0] = to_nominal_first;
+      ahead_dphase[0]     = dphase_first;
+    end
+
+    // the second bit is the SOF of a frame that began after the first, or the
+    // first identifier bit of a frame that began before it
+    if (go_idle[1] || go_idle[0]) begin
+      ahead_stuffed[1]    = 1'b0;
+      ahead_ends[1]       = go_idle[1] && bits_in[1];
+      ahead_to_data[1]    = 1'b0;
+      ahead_to_nominal[1] = 1'b0;
+      ahead_dphase[1]     = 1'b0;
+    end else begin
+      ahead_stuffed[1]    = stuffed_second;
+      ahead_ends[1]       = !stuffed_second && second_eof_end && bits_in[1];
+      ahead_to_data[1]    = to_data_second;
+      ahead_to_nominal[1] = to_nominal_second;
+      ahead_dphase[1]     = to_nominal_second ? 1'b0 : (to_data_second || dphase_first);
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_bit
     if (k == 0) begin : g_first
       always_comb begin
@@ -319,18 +411,18 @@ module sbd_framer_canfd
     end else begin : g_next
       always_comb begin
         base[k]      = applied[k-1];
-        go_frame[k]  = strobe[k-1] && !ends[k-1];
-        go_idle[k]   = strobe[k-1] && ends[k-1];
+        go_frame[k]  = strobe[k-1] && !ahead_ends[k-1];
+        go_idle[k]   = strobe[k-1] && ahead_ends[k-1];
         frame_at[k]  = '0;
         begin_vec[k] = '0;
         idle_at[k]   = '0;
         for (int p = 0; p < 8; p++) begin
           if (at[k-1][p]) begin
-            if (to_data[k-1])
+            if (ahead_to_data[k-1])
               frame_at[k] = frame_at[k] | next_data[p];
-            else if (to_nominal[k-1])
+            else if (ahead_to_nominal[k-1])
               frame_at[k] = frame_at[k] | next_nominal[p];
-            else if (applied[k-1].dphase)
+            else if (ahead_dphase[k-1])
               frame_at[k] = frame_at[k] | next_d[p];
             else
               frame_at[k] = frame_at[k] | next_n[p];
@@ -338,8 +430,8 @@ module sbd_framer_canfd
             idle_at[k]   = idle_at[k] | begin_strobe[p];
           end
         end
-        fresh[k] = fresh[k-1] && !starts[k-1] && (stuffed[k-1] || (collect && !field_end[k-1]));
-        bits[k]  = bits[k-1] + {1'b0, !stuffed[k-1]};
+        fresh[k] = fresh[k-1] && !starts[k-1] && (ahead_stuffed[k-1] || (collect && !field_end[k-1]));
+        bits[k]  = bits[k-1] + {1'b0, !ahead_stuffed[k-1]};
         live[k]  = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
       end
     end
@@ -511,8 +603,8 @@ module sbd_framer_canfd
         state_out.high_run = cfg.char_time;
         state_out.can_skew = since[2:0];
       end else begin
-        state_out.high_run = state_in.high_run - 20'd8;
-        state_out.can_skew = state_in.can_skew;
+        state_out.high_run = state_in.high_run - 20'd8 - 20'(state_in.can_skew);
+        state_out.can_skew = 3'd0;
       end
     end
 
@@ -521,59 +613,49 @@ module sbd_framer_canfd
   // ---------------------------------------------------------------------------
   // Record fields, once per entry
   // ---------------------------------------------------------------------------
+  // At most one field ends in an entry, so the identifier, length and data
+  // byte take a single write, selected from the three stage values.
   always_comb begin
-    logic [20:0] value;
+    logic [20:0] value      [3];
     logic [20:0] field;
-    logic [15:0] id;
-    logic [6:0]  length;
-    logic        flag;
-    logic [63:0] data;
-    logic [15:0] frame_id;
-    logic [6:0]  frame_length;
-    logic        frame_flag;
-    logic [63:0] frame_data;
+    logic        plain      [3];
+    logic        field_done [3];
+    logic [20:0] end_value;
+    logic        end_any;
+    logic        end_live;
+    logic [7:0]  byte_lane;
     logic [7:0]  data_valid;
     logic        begun_any;
     logic [7:0]  begun_last;
+    dec_state_t  last_state;
 
-    // plain bits of the entry into the field register; the record of a frame
-    // that ends here takes only the bits up to its end
-    field        = state_in.field;
-    id           = state_in.id;
-    length       = state_in.nbytes;
-    flag         = state_in.flag;
-    data         = state_in.data;
-    frame_id     = state_in.id;
-    frame_length = state_in.nbytes;
-    frame_flag   = state_in.flag;
-    frame_data   = state_in.data;
-    for (int i = 0; i < 8; i++)
-      data_valid[i] = state_in.seen > 7'(i);
+    plain[0] = strobe[0] && !ahead_stuffed[0];
+    plain[1] = strobe[1] && !ahead_stuffed[1];
+    plain[2] = strobe[2] && !stuffed[2];
+
+    // plain bits of the entry into the field register
+    field = state_in.field;
     for (int k = 0; k < 3; k++) begin
-      value = {field[19:0], bits_in[k]};
-      if (strobe[k] && !stuffed[k]) begin
-        if (field_end[k] && state_in.st == F_ID)
-          id = {5'd0, value[10:0]};
-        if (field_end[k] && state_in.st == F_DLC)
-          length = {3'd0, value[3:0]};
-        if (field_end[k] && state_in.st == F_DATA && state_in.seen < 7'd8)
-          data = put_byte(data, state_in.seen, value[7:0]);
-        if (pre[k].st == F_FDF)
-          flag = bits_in[k];
-        field = value;
+      value[k]      = {field[19:0], bits_in[k]};
+      field_done[k] = plain[k] && field_end[k];
+      if (plain[k])
+        field = value[k];
+    end
+    end_value = '0;
+    end_any   = 1'b0;
+    end_live  = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (field_done[k]) begin
+        end_value = value[k];
+        end_any   = 1'b1;
+        end_live  = live[k];
       end
-      if (active[k] && !stuffed[k]) begin
-        if (field_end[k] && state_in.st == F_ID)
-          frame_id = id;
-        if (field_end[k] && state_in.st == F_DLC)
-          frame_length = length;
-        if (field_end[k] && state_in.st == F_DATA && state_in.seen < 7'd8) begin
-          frame_data                     = data;
-          data_valid[state_in.seen[2:0]] = 1'b1;
-        end
-        if (pre[k].st == F_FDF)
-          frame_flag = flag;
-      end
+    end
+
+    // data byte lane of this frame
+    for (int i = 0; i < 8; i++) begin
+      byte_lane[i]  = end_any && state_in.st == F_DATA && state_in.seen == 7'(i);
+      data_valid[i] = state_in.seen > 7'(i) || (byte_lane[i] && end_live);
     end
 
     // frame that ends in this entry
@@ -581,16 +663,27 @@ module sbd_framer_canfd
     frame = '0;
     frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
     frame.straddle  = state_in.straddle;
-    frame.length    = frame_length;
-    frame.id        = frame_id;
-    frame.flag      = frame_flag;
-    for (int i = 0; i < 8; i++)
-      frame.data[8*i +: 8] = data_valid[i] ? frame_data[8*i +: 8] : 8'd0;
+    frame.length    = state_in.nbytes;
+    frame.id        = state_in.id;
+    frame.flag      = state_in.flag;
+    if (end_any && end_live && state_in.st == F_DLC)
+      frame.length = {3'd0, end_value[3:0]};
+    if (end_any && end_live && state_in.st == F_ID)
+      frame.id = {5'd0, end_value[10:0]};
+    for (int i = 0; i < 8; i++) begin
+      if (!data_valid[i])
+        frame.data[8*i +: 8] = 8'd0;
+      else if (byte_lane[i])
+        frame.data[8*i +: 8] = end_value[7:0];
+      else
+        frame.data[8*i +: 8] = state_in.data[8*i +: 8];
+    end
     for (int k = 2; k >= 0; k--) begin
       if (strobe[k] && bit_emit[k]) begin
-        emit     = 1'b1;
-        frame.fe = bit_fe[k];
-        frame.ce = bit_ce[k];
+        emit       = 1'b1;
+        frame.fe   = bit_fe[k];
+        frame.ce   = bit_ce[k];
+        frame.flag = applied[k].flag;
       end
     end
 
@@ -604,28 +697,48 @@ module sbd_framer_canfd
       end
     end
 
-    // decoder state after the last bit or frame start
-    state_out_wide = s0;
-    if (wait_left)
-      state_out_wide.mode = M_IDLE;
+    // control state after the last bit or frame start
+    last_state = s0;
     for (int k = 0; k < 3; k++) begin
       if (strobe[k])
-        state_out_wide = applied[k];
+        last_state = applied[k];
       else if (starts[k])
-        state_out_wide = pre[k];
+        last_state = pre[k];
     end
+    state_out_wide             = state_in;
+    state_out_wide.mode        = last_state.mode;
+    state_out_wide.st          = last_state.st;
+    state_out_wide.count       = last_state.count;
+    state_out_wide.flag        = last_state.flag;
+    state_out_wide.dphase      = last_state.dphase;
+    state_out_wide.run         = last_state.run;
+    state_out_wide.last        = last_state.last;
+    state_out_wide.dynamic     = last_state.dynamic;
+    state_out_wide.exp_stuff   = last_state.exp_stuff;
+    state_out_wide.exp_fixed   = last_state.exp_fixed;
+    state_out_wide.dyn         = last_state.dyn;
+    state_out_wide.fixed_count = last_state.fixed_count;
+    state_out_wide.nb          = last_state.nb;
+    state_out_wide.seen        = last_state.seen;
+    state_out_wide.rtr         = last_state.rtr;
+    state_out_wide.brs         = last_state.brs;
+    state_out_wide.crc21sel    = last_state.crc21sel;
+    state_out_wide.can_miss    = last_state.can_miss;
+    if (wait_left)
+      state_out_wide.mode = M_IDLE;
     state_out_wide.field = field;
-    state_out_wide.data  = data;
+    for (int i = 0; i < 8; i++)
+      state_out_wide.data[8*i +: 8] = byte_lane[i] ? end_value[7:0] : state_in.data[8*i +: 8];
     if (begun_any) begin
       state_out_wide.start_off = offset + 21'(index(begun_last));
       state_out_wide.straddle  = 1'b0;
       state_out_wide.id        = '0;
       state_out_wide.nbytes    = '0;
     end else begin
-      state_out_wide.start_off = state_in.start_off;
-      state_out_wide.straddle  = state_in.straddle;
-      state_out_wide.id        = id;
-      state_out_wide.nbytes    = length;
+      if (end_any && state_in.st == F_ID)
+        state_out_wide.id = {5'd0, end_value[10:0]};
+      if (end_any && state_in.st == F_DLC)
+        state_out_wide.nbytes = {3'd0, end_value[3:0]};
     end
   end
 
