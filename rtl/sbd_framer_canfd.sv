@@ -199,6 +199,7 @@ module sbd_framer_canfd
   always_comb begin
     logic [7:0] allow;
     logic [7:0] reference;
+    logic [3:0] remaining;
     logic       quiet;
     logic       wait_over;
     logic [4:0] width;
@@ -215,11 +216,11 @@ module sbd_framer_canfd
     wait_left   = s0.mode == M_WAIT && line == 8'hFF && wait_over;
 
     // bit sample from the registered phase
-    quiet = 1'b1;
+    remaining = state_in.cnt[3:0] - 4'(state_in.can_skew);
+    quiet     = 1'b1;
     for (int i = 0; i < 8; i++) begin
       quiet        = quiet && !change[i];
-      reference[i] = quiet && (state_in.cnt[15:4] == 12'd0)
-                  && (state_in.cnt[3:0] == 4'(i + 1) + 4'(state_in.can_skew));
+      reference[i] = quiet && (state_in.cnt[15:4] == 12'd0) && (remaining == 4'(i + 1));
     end
     start_strobe = first_one(reference | (state_in.dphase ? strobe_d : strobe_n));
 
