@@ -146,7 +146,7 @@ module sbd_framer_canfd
       next_data[p]    = next_strobe(change, strobe_d, switch_data, p);
       next_nominal[p] = next_strobe(change, strobe_n, switch_nominal, p);
       begin_at[p]     = first_one(fall & ~hold & after(8'(1 << p)));
-      begin_strobe[p] = first_one(strobe_n & after(begin_at[p]));
+      begin_strobe[p] = first_one(strobe_n & after(fall & ~hold & after(8'(1 << p))));
     end
   end
 
@@ -192,6 +192,7 @@ module sbd_framer_canfd
   logic       wait_left;
   logic [7:0] start_strobe;
   logic [7:0] start_begin;
+  logic [7:0] start_allow;
   logic       end_flags [3];
   logic       collect;
   logic       last_byte;
@@ -230,6 +231,7 @@ module sbd_framer_canfd
     for (int i = 0; i < 8; i++)
       allow[i] = (s0.mode == M_IDLE)
               || (s0.mode == M_WAIT && !low_before[i] && state_in.high_run <= 20'(i));
+    start_allow = allow;
     start_begin = first_one(fall & ~hold & allow);
 
     // last bit of the field for the first three field bits of the entry
@@ -404,7 +406,7 @@ module sbd_framer_canfd
         go_idle[k]   = !start_frame;
         frame_at[k]  = start_strobe;
         begin_vec[k] = start_begin;
-        idle_at[k]   = first_one(strobe_n & after(start_begin));
+        idle_at[k]   = first_one(strobe_n & after(fall & ~hold & start_allow));
         fresh[k]     = 1'b1;
         bits[k]      = 2'd0;
         live[k]      = 1'b1;
