@@ -18,7 +18,6 @@ module sbd_canfd_bit
   output logic       to_data,      // BRS sample: the data bit time starts
   output logic       to_nominal,   // last CRC bit after BRS: nominal bit time again
   output logic       emit,
-  output logic       ends,         // the frame ends without error
   output logic       format_error,
   output logic       crc_error
 );
@@ -278,7 +277,6 @@ module sbd_canfd_bit
     end
 
     stuffed      = is_stuff;
-    ends         = done || (!is_stuff && state_in.st == F_SOF && bit_in);
     emit         = done || error_fe || error_ce;
     format_error = error_fe;
     crc_error    = error_ce && !error_fe;

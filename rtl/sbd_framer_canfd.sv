@@ -131,7 +131,7 @@ module sbd_framer_canfd
       since = line[i] ? since + 4'd1 : 4'd0;
   end
 
-  // Next bit sample and next frame start after a bit sample at each time
+  // Next bit sample and next frame start after a bit sample at each time p
   logic [7:0] next_n       [8];
   logic [7:0] next_d       [8];
   logic [7:0] next_data    [8];
@@ -187,14 +187,14 @@ module sbd_framer_canfd
   // ---------------------------------------------------------------------------
   // Entry start
   // ---------------------------------------------------------------------------
-  dec_state_t s0;
+  dec_state_t start_state;
   logic       start_frame;
   logic       wait_left;
   logic [7:0] start_strobe;
   logic [7:0] start_begin;
   logic [7:0] start_allow;
-  logic       end_flags [3];
-  logic       collect;
+  logic       field_last [3];
+  logic       multi_bit;
   logic       last_byte;
 
   always_comb begin
@@ -205,16 +205,17 @@ module sbd_framer_canfd
     logic       wait_over;
     logic [4:0] width;
 
-    // a held sample keeps the decoder idle; hold only covers the entry's first samples
-    s0       = state_in;
-    s0.crc15 = crc15_now;
-    s0.crc17 = crc17_now;
-    s0.crc21 = crc21_now;
+    // Held samples keep the decoder idle. The hunt holds only a leading run of
+    // samples, and only from the idle state, so the first sample decides.
+    start_state       = state_in;
+    start_state.crc15 = crc15_now;
+    start_state.crc17 = crc17_now;
+    start_state.crc21 = crc21_now;
     if (hold[0])
-      s0.mode = M_IDLE;
-    start_frame = s0.mode == M_FRAME;
+      start_state.mode = M_IDLE;
+    start_frame = start_state.mode == M_FRAME;
     wait_over   = state_in.high_run <= 20'd8;
-    wait_left   = s0.mode == M_WAIT && line == 8'hFF && wait_over;
+    wait_left   = start_state.mode == M_WAIT && line == 8'hFF && wait_over;
 
     // bit sample from the registered phase
     remaining = state_in.cnt[3:0] - 4'(state_in.can_skew);
@@ -229,8 +230,8 @@ module sbd_framer_canfd
     // The skew of the wait count is folded into it in the first all-high
     // entry, long before the count can run out, so it is left out here.
     for (int i = 0; i < 8; i++)
-      allow[i] = (s0.mode == M_IDLE)
-              || (s0.mode == M_WAIT && !low_before[i] && state_in.high_run <= 20'(i));
+      allow[i] = (start_state.mode == M_IDLE)
+              || (start_state.mode == M_WAIT && !low_before[i] && state_in.high_run <= 20'(i));
     start_allow = allow;
     start_begin = first_one(fall & ~hold & allow);
 
@@ -245,9 +246,9 @@ module sbd_framer_canfd
       F_EOF:   width = 5'd7;
       default: width = 5'd0;
     endcase
-    collect = width != 5'd0;
+    multi_bit = width != 5'd0;
     for (int j = 0; j < 3; j++)
-      end_flags[j] = (state_in.count + 5'(j + 1)) == width;
+      field_last[j] = (state_in.count + 5'(j + 1)) == width;
     last_byte = state_in.nb == 7'd1;
   end
 
@@ -278,7 +279,7 @@ module sbd_framer_canfd
     return s;
   endfunction
 
-  dec_state_t state_out_wide;
+  dec_state_t next_state;
   dec_state_t base       [3];
   dec_state_t pre        [3];
   dec_state_t applied    [3];
@@ -286,19 +287,16 @@ module sbd_framer_canfd
   logic       go_idle    [3];
   logic [7:0] frame_at   [3];
   logic [7:0] idle_at    [3];
-  logic [7:0] begin_vec  [3];
-  logic [7:0] at         [3];
-  logic       starts     [3];
-  logic       begun      [3];
+  logic [7:0] start_at  [3];
+  logic [7:0] strobe_at         [3];
+  logic       begins     [3];
   logic       strobe     [3];
-  logic       ends       [3];
   logic       live       [3];
-  logic       active     [3];
   logic       fresh      [3];
-  logic [1:0] bits       [3];
+  logic [1:0] plain_count       [3];
   logic       field_end  [3];
   logic       stuffed    [3];
-  logic       bits_in    [3];
+  logic       bit_value    [3];
   logic       update15   [3];
   logic       update17   [3];
   logic       shift15    [3];
@@ -340,36 +338,36 @@ module sbd_framer_canfd
 
     // first bit of a frame in progress
     stuffed_first    = state_in.exp_stuff || state_in.exp_fixed;
-    to_data_first    = !stuffed_first && state_in.st == F_BRS && bits_in[0];
-    to_nominal_first = !stuffed_first && state_in.st == F_CRC && end_flags[0] && state_in.brs;
-    ends_first       = !stuffed_first && bits_in[0]
-                    && ((state_in.st == F_EOF && end_flags[0]) || state_in.st == F_SOF);
+    to_data_first    = !stuffed_first && state_in.st == F_BRS && bit_value[0];
+    to_nominal_first = !stuffed_first && state_in.st == F_CRC && field_last[0] && state_in.brs;
+    ends_first       = !stuffed_first && bit_value[0]
+                    && ((state_in.st == F_EOF && field_last[0]) || state_in.st == F_SOF);
     dphase_first     = to_nominal_first ? 1'b0 : (to_data_first || state_in.dphase);
 
     // stuff bit after the first one
-    dlc         = {state_in.field[2:0], bits_in[0]};
+    dlc         = {state_in.field[2:0], bit_value[0]};
     fixed_next  = state_in.st inside {F_SC, F_CRC} && state_in.fixed_count[1:0] == 2'd3;
     end_dynamic = state_in.flag
-               && ((state_in.st == F_DLC && end_flags[0] && dlc == 4'd0)
-                || (state_in.st == F_DATA && end_flags[0] && last_byte));
+               && ((state_in.st == F_DLC && field_last[0] && dlc == 4'd0)
+                || (state_in.st == F_DATA && field_last[0] && last_byte));
     if (state_in.exp_stuff)
       stuffed_second = state_in.exp_fixed;
     else if (state_in.exp_fixed)
       stuffed_second = 1'b0;
     else
-      stuffed_second = (state_in.dynamic && bits_in[0] == state_in.last && state_in.run == 3'd4)
+      stuffed_second = (state_in.dynamic && bit_value[0] == state_in.last && state_in.run == 3'd4)
                     || fixed_next || end_dynamic;
 
     // second bit of the same frame
     second_brs        = stuffed_first ? state_in.st == F_BRS : state_in.st == F_RES;
-    second_crc_end    = state_in.st == F_CRC && (stuffed_first ? end_flags[0] : end_flags[1]);
-    second_eof_end    = state_in.st == F_EOF && end_flags[1];
-    to_data_second    = !stuffed_second && second_brs && bits_in[1];
+    second_crc_end    = state_in.st == F_CRC && (stuffed_first ? field_last[0] : field_last[1]);
+    second_eof_end    = state_in.st == F_EOF && field_last[1];
+    to_data_second    = !stuffed_second && second_brs && bit_value[1];
     to_nominal_second = !stuffed_second && second_crc_end && state_in.brs;
 
     if (go_idle[0]) begin
       ahead_stuffed[0]    = 1'b0;
-      ahead_ends[0]       = bits_in[0];
+      ahead_ends[0]       = bit_value[0];
       ahead_to_data[0]    = 1'b0;
       ahead_to_nominal[0] = 1'b0;
       ahead_dphase[0]     = 1'b0;
@@ -385,13 +383,13 @@ module sbd_framer_canfd
     // first identifier bit of a frame that began before it
     if (go_idle[1] || go_idle[0]) begin
       ahead_stuffed[1]    = 1'b0;
-      ahead_ends[1]       = go_idle[1] && bits_in[1];
+      ahead_ends[1]       = go_idle[1] && bit_value[1];
       ahead_to_data[1]    = 1'b0;
       ahead_to_nominal[1] = 1'b0;
       ahead_dphase[1]     = 1'b0;
     end else begin
       ahead_stuffed[1]    = stuffed_second;
-      ahead_ends[1]       = !stuffed_second && second_eof_end && bits_in[1];
+      ahead_ends[1]       = !stuffed_second && second_eof_end && bit_value[1];
       ahead_to_data[1]    = to_data_second;
       ahead_to_nominal[1] = to_nominal_second;
       ahead_dphase[1]     = to_nominal_second ? 1'b0 : (to_data_second || dphase_first);
@@ -401,14 +399,14 @@ module sbd_framer_canfd
   for (genvar k = 0; k < 3; k++) begin : g_bit
     if (k == 0) begin : g_first
       always_comb begin
-        base[k]      = s0;
+        base[k]      = start_state;
         go_frame[k]  = start_frame;
         go_idle[k]   = !start_frame;
         frame_at[k]  = start_strobe;
-        begin_vec[k] = start_begin;
+        start_at[k] = start_begin;
         idle_at[k]   = first_one(strobe_n & after(fall & ~hold & start_allow));
         fresh[k]     = 1'b1;
-        bits[k]      = 2'd0;
+        plain_count[k]      = 2'd0;
         live[k]      = 1'b1;
       end
     end else begin : g_next
@@ -417,10 +415,10 @@ module sbd_framer_canfd
         go_frame[k]  = strobe[k-1] && !ahead_ends[k-1];
         go_idle[k]   = strobe[k-1] && ahead_ends[k-1];
         frame_at[k]  = '0;
-        begin_vec[k] = '0;
+        start_at[k] = '0;
         idle_at[k]   = '0;
         for (int p = 0; p < 8; p++) begin
-          if (at[k-1][p]) begin
+          if (strobe_at[k-1][p]) begin
             if (ahead_to_data[k-1])
               frame_at[k] = frame_at[k] | next_data[p];
             else if (ahead_to_nominal[k-1])
@@ -429,24 +427,22 @@ module sbd_framer_canfd
               frame_at[k] = frame_at[k] | next_d[p];
             else
               frame_at[k] = frame_at[k] | next_n[p];
-            begin_vec[k] = begin_vec[k] | begin_at[p];
+            start_at[k] = start_at[k] | begin_at[p];
             idle_at[k]   = idle_at[k] | begin_strobe[p];
           end
         end
-        fresh[k] = fresh[k-1] && !starts[k-1] && (ahead_stuffed[k-1] || (collect && !field_end[k-1]));
-        bits[k]  = bits[k-1] + {1'b0, !ahead_stuffed[k-1]};
+        fresh[k] = fresh[k-1] && !begins[k-1] && (ahead_stuffed[k-1] || (multi_bit && !field_end[k-1]));
+        plain_count[k]  = plain_count[k-1] + {1'b0, !ahead_stuffed[k-1]};
         live[k]  = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
       end
     end
 
     always_comb begin
-      starts[k]    = go_idle[k] && (begin_vec[k] != 8'd0);
-      begun[k]     = starts[k] && live[k];
-      at[k]        = go_frame[k] ? frame_at[k] : (go_idle[k] ? idle_at[k] : 8'd0);
-      strobe[k]    = at[k] != 8'd0;
-      active[k]    = strobe[k] && live[k];
-      field_end[k] = fresh[k] && !starts[k] && end_flags[bits[k]];
-      bits_in[k]   = (line & at[k]) != 8'd0;
+      begins[k]    = go_idle[k] && (start_at[k] != 8'd0);
+      strobe_at[k]        = go_frame[k] ? frame_at[k] : (go_idle[k] ? idle_at[k] : 8'd0);
+      strobe[k]    = strobe_at[k] != 8'd0;
+      field_end[k] = fresh[k] && !begins[k] && field_last[plain_count[k]];
+      bit_value[k]   = (line & strobe_at[k]) != 8'd0;
       pre[k]       = go_idle[k] ? begin_frame(base[k]) : base[k];
     end
 
@@ -462,13 +458,12 @@ module sbd_framer_canfd
     logic       step_to_data;
     logic       step_to_nominal;
     logic       step_emit;
-    logic       step_ends;
     logic       step_fe;
     logic       step_ce;
 
     sbd_canfd_bit u_bit (
       .state_in     (base[k]),
-      .bit_in       (bits_in[k]),
+      .bit_in       (bit_value[k]),
       .field_end    (field_end[k]),
       .last_byte    (last_byte),
       .state_out    (stepped),
@@ -480,7 +475,6 @@ module sbd_framer_canfd
       .to_data      (step_to_data),
       .to_nominal   (step_to_nominal),
       .emit         (step_emit),
-      .ends         (step_ends),
       .format_error (step_fe),
       .crc_error    (step_ce)
     );
@@ -488,10 +482,10 @@ module sbd_framer_canfd
     always_comb begin
       if (go_idle[k]) begin
         applied[k]       = pre[k];
-        applied[k].last  = bits_in[k];
+        applied[k].last  = bit_value[k];
         applied[k].run   = 3'd1;
-        applied[k].field = {pre[k].field[19:0], bits_in[k]};
-        if (bits_in[k])
+        applied[k].field = {pre[k].field[19:0], bit_value[k]};
+        if (bit_value[k])
           applied[k].mode = M_IDLE;
         else
           applied[k].st = F_ID;
@@ -503,7 +497,6 @@ module sbd_framer_canfd
         to_data[k]    = 1'b0;
         to_nominal[k] = 1'b0;
         bit_emit[k]   = 1'b0;
-        ends[k]       = bits_in[k];
         bit_fe[k]     = 1'b0;
         bit_ce[k]     = 1'b0;
       end else begin
@@ -516,7 +509,6 @@ module sbd_framer_canfd
         to_data[k]    = step_to_data;
         to_nominal[k] = step_to_nominal;
         bit_emit[k]   = step_emit;
-        ends[k]       = step_ends;
         bit_fe[k]     = step_fe;
         bit_ce[k]     = step_ce;
       end
@@ -536,28 +528,28 @@ module sbd_framer_canfd
     logic [2:0]  trail;
 
     if (strobe[2]) begin
-      last_at   = at[2];
+      last_at   = strobe_at[2];
       last_data = applied[2].dphase;
       last_dist = to_data[2] ? switch_data : (to_nominal[2] ? switch_nominal : 16'd0);
     end else if (strobe[1]) begin
-      last_at   = at[1];
+      last_at   = strobe_at[1];
       last_data = applied[1].dphase;
       last_dist = to_data[1] ? switch_data : (to_nominal[1] ? switch_nominal : 16'd0);
     end else begin
-      last_at   = at[0];
+      last_at   = strobe_at[0];
       last_data = applied[0].dphase;
       last_dist = to_data[0] ? switch_data : (to_nominal[0] ? switch_nominal : 16'd0);
     end
     if (last_dist == 16'd0)
       last_dist = last_data ? cfg.data_bit_time : cfg.bit_time;
 
-    // Stages after an error find their bits as if the frame went on, so only
-    // the first error counts and every field but the wait count is left as is.
+    // Stages after an error still find bits as if the frame went on. Only the
+    // first error counts, and in the wait only the mode and wait count matter.
     error_at  = '0;
     error_any = 1'b0;
     for (int k = 2; k >= 0; k--) begin
       if (strobe[k] && (bit_fe[k] || bit_ce[k])) begin
-        error_at  = at[k];
+        error_at  = strobe_at[k];
         error_any = 1'b1;
       end
     end
@@ -566,7 +558,7 @@ module sbd_framer_canfd
       if (change[i])
         last_change = 8'(1 << i);
 
-    state_out         = state_out_wide;
+    state_out         = next_state;
     state_out.prev[0] = line[7];
     if (error_any) begin
       state_out.mode   = M_WAIT;
@@ -576,17 +568,17 @@ module sbd_framer_canfd
     state_out.crc17   = crc17_now;
     state_out.crc21   = crc21_now;
     for (int k = 0; k < 3; k++) begin
-      state_out.can_crc_reset[k]    = starts[k];
+      state_out.can_crc_reset[k]    = begins[k];
       state_out.can_crc_update15[k] = strobe[k] && update15[k];
       state_out.can_crc_update17[k] = strobe[k] && update17[k];
       state_out.can_crc_shift15[k]  = strobe[k] && shift15[k];
       state_out.can_crc_shift17[k]  = strobe[k] && shift17[k];
-      state_out.can_crc_bits[k]     = bits_in[k];
+      state_out.can_crc_bits[k]     = bit_value[k];
     end
 
     // phase
     if ((last_at == 8'd0) ? (change != 8'd0) : ((change & after(last_at)) != 8'd0)) begin
-      state_out.cnt      = state_out_wide.dphase ? half_d : half_n;
+      state_out.cnt      = next_state.dphase ? half_d : half_n;
       state_out.can_skew = 3'd7 - index(last_change);
     end else if (last_at != 8'd0) begin
       state_out.cnt      = last_dist;
@@ -596,19 +588,20 @@ module sbd_framer_canfd
       state_out.can_skew = state_in.can_skew;
     end
 
-    // high samples still needed in the wait, counted from the error or the last low sample
+    // Wait count from the error or the last low sample. The count is used in
+    // the wait only, so it is loaded unless an all-high entry continues a wait.
     trail = ((~line & after(error_at)) != 8'd0) ? since[2:0] : 3'd7 - index(error_at);
+    if (start_state.mode == M_WAIT && line == 8'hFF)
+      state_out.high_run = state_in.high_run - 20'd8 - 20'(state_in.can_skew);
+    else
+      state_out.high_run = cfg.char_time;
     if (state_out.mode == M_WAIT) begin
-      if (error_any) begin
-        state_out.high_run = cfg.char_time;
+      if (error_any)
         state_out.can_skew = trail;
-      end else if (line != 8'hFF) begin
-        state_out.high_run = cfg.char_time;
+      else if (line != 8'hFF)
         state_out.can_skew = since[2:0];
-      end else begin
-        state_out.high_run = state_in.high_run - 20'd8 - 20'(state_in.can_skew);
+      else
         state_out.can_skew = 3'd0;
-      end
     end
 
   end
@@ -639,7 +632,7 @@ module sbd_framer_canfd
     // plain bits of the entry into the field register
     field = state_in.field;
     for (int k = 0; k < 3; k++) begin
-      value[k]      = {field[19:0], bits_in[k]};
+      value[k]      = {field[19:0], bit_value[k]};
       field_done[k] = plain[k] && field_end[k];
       if (plain[k])
         field = value[k];
@@ -694,54 +687,54 @@ module sbd_framer_canfd
     begun_any  = 1'b0;
     begun_last = '0;
     for (int k = 0; k < 3; k++) begin
-      if (starts[k]) begin
+      if (begins[k]) begin
         begun_any  = 1'b1;
-        begun_last = begin_vec[k];
+        begun_last = start_at[k];
       end
     end
 
     // control state after the last bit or frame start
-    last_state = s0;
+    last_state = start_state;
     for (int k = 0; k < 3; k++) begin
       if (strobe[k])
         last_state = applied[k];
-      else if (starts[k])
+      else if (begins[k])
         last_state = pre[k];
     end
-    state_out_wide             = state_in;
-    state_out_wide.mode        = last_state.mode;
-    state_out_wide.st          = last_state.st;
-    state_out_wide.count       = last_state.count;
-    state_out_wide.flag        = last_state.flag;
-    state_out_wide.dphase      = last_state.dphase;
-    state_out_wide.run         = last_state.run;
-    state_out_wide.last        = last_state.last;
-    state_out_wide.dynamic     = last_state.dynamic;
-    state_out_wide.exp_stuff   = last_state.exp_stuff;
-    state_out_wide.exp_fixed   = last_state.exp_fixed;
-    state_out_wide.dyn         = last_state.dyn;
-    state_out_wide.fixed_count = last_state.fixed_count;
-    state_out_wide.nb          = last_state.nb;
-    state_out_wide.seen        = last_state.seen;
-    state_out_wide.rtr         = last_state.rtr;
-    state_out_wide.brs         = last_state.brs;
-    state_out_wide.crc21sel    = last_state.crc21sel;
-    state_out_wide.can_miss    = last_state.can_miss;
+    next_state             = state_in;
+    next_state.mode        = last_state.mode;
+    next_state.st          = last_state.st;
+    next_state.count       = last_state.count;
+    next_state.flag        = last_state.flag;
+    next_state.dphase      = last_state.dphase;
+    next_state.run         = last_state.run;
+    next_state.last        = last_state.last;
+    next_state.dynamic     = last_state.dynamic;
+    next_state.exp_stuff   = last_state.exp_stuff;
+    next_state.exp_fixed   = last_state.exp_fixed;
+    next_state.dyn         = last_state.dyn;
+    next_state.fixed_count = last_state.fixed_count;
+    next_state.nb          = last_state.nb;
+    next_state.seen        = last_state.seen;
+    next_state.rtr         = last_state.rtr;
+    next_state.brs         = last_state.brs;
+    next_state.crc21sel    = last_state.crc21sel;
+    next_state.can_miss    = last_state.can_miss;
     if (wait_left)
-      state_out_wide.mode = M_IDLE;
-    state_out_wide.field = field;
+      next_state.mode = M_IDLE;
+    next_state.field = field;
     for (int i = 0; i < 8; i++)
-      state_out_wide.data[8*i +: 8] = byte_lane[i] ? end_value[7:0] : state_in.data[8*i +: 8];
+      next_state.data[8*i +: 8] = byte_lane[i] ? end_value[7:0] : state_in.data[8*i +: 8];
     if (begun_any) begin
-      state_out_wide.start_off = offset + 21'(index(begun_last));
-      state_out_wide.straddle  = 1'b0;
-      state_out_wide.id        = '0;
-      state_out_wide.nbytes    = '0;
+      next_state.start_off = offset + 21'(index(begun_last));
+      next_state.straddle  = 1'b0;
+      next_state.id        = '0;
+      next_state.nbytes    = '0;
     end else begin
       if (end_any && state_in.st == F_ID)
-        state_out_wide.id = {5'd0, end_value[10:0]};
+        next_state.id = {5'd0, end_value[10:0]};
       if (end_any && state_in.st == F_DLC)
-        state_out_wide.nbytes = {3'd0, end_value[3:0]};
+        next_state.nbytes = {3'd0, end_value[3:0]};
     end
   end
 
