@@ -280,32 +280,32 @@ module sbd_framer_canfd
   endfunction
 
   dec_state_t next_state;
-  dec_state_t base       [3];
-  dec_state_t pre        [3];
-  dec_state_t applied    [3];
-  logic       go_frame   [3];
-  logic       go_idle    [3];
-  logic [7:0] frame_at   [3];
-  logic [7:0] idle_at    [3];
-  logic [7:0] start_at  [3];
-  logic [7:0] strobe_at         [3];
-  logic       begins     [3];
-  logic       strobe     [3];
-  logic       live       [3];
-  logic       fresh      [3];
-  logic [1:0] plain_count       [3];
-  logic       field_end  [3];
-  logic       stuffed    [3];
+  dec_state_t base         [3];
+  dec_state_t pre          [3];
+  dec_state_t applied      [3];
+  logic       go_frame     [3];
+  logic       go_idle      [3];
+  logic [7:0] frame_at     [3];
+  logic [7:0] idle_at      [3];
+  logic [7:0] start_at     [3];
+  logic [7:0] strobe_at    [3];
+  logic       begins       [3];
+  logic       strobe       [3];
+  logic       live         [3];
+  logic       fresh        [3];
+  logic [1:0] plain_count  [3];
+  logic       field_end    [3];
+  logic       stuffed      [3];
   logic       bit_value    [3];
-  logic       update15   [3];
-  logic       update17   [3];
-  logic       shift15    [3];
-  logic       shift17    [3];
-  logic       to_data    [3];
-  logic       to_nominal [3];
-  logic       bit_emit   [3];
-  logic       bit_fe     [3];
-  logic       bit_ce     [3];
+  logic       update15     [3];
+  logic       update17     [3];
+  logic       shift15      [3];
+  logic       shift17      [3];
+  logic       to_data      [3];
+  logic       to_nominal   [3];
+  logic       bit_emit     [3];
+  logic       bit_fe       [3];
+  logic       bit_ce       [3];
 
   // ---------------------------------------------------------------------------
   // Look-ahead of the first two bits
@@ -399,24 +399,24 @@ module sbd_framer_canfd
   for (genvar k = 0; k < 3; k++) begin : g_bit
     if (k == 0) begin : g_first
       always_comb begin
-        base[k]      = start_state;
-        go_frame[k]  = start_frame;
-        go_idle[k]   = !start_frame;
-        frame_at[k]  = start_strobe;
-        start_at[k] = start_begin;
-        idle_at[k]   = first_one(strobe_n & after(fall & ~hold & start_allow));
-        fresh[k]     = 1'b1;
-        plain_count[k]      = 2'd0;
-        live[k]      = 1'b1;
+        base[k]        = start_state;
+        go_frame[k]    = start_frame;
+        go_idle[k]     = !start_frame;
+        frame_at[k]    = start_strobe;
+        start_at[k]    = start_begin;
+        idle_at[k]     = first_one(strobe_n & after(fall & ~hold & start_allow));
+        fresh[k]       = 1'b1;
+        plain_count[k] = 2'd0;
+        live[k]        = 1'b1;
       end
     end else begin : g_next
       always_comb begin
-        base[k]      = applied[k-1];
-        go_frame[k]  = strobe[k-1] && !ahead_ends[k-1];
-        go_idle[k]   = strobe[k-1] && ahead_ends[k-1];
-        frame_at[k]  = '0;
+        base[k]     = applied[k-1];
+        go_frame[k] = strobe[k-1] && !ahead_ends[k-1];
+        go_idle[k]  = strobe[k-1] && ahead_ends[k-1];
+        frame_at[k] = '0;
         start_at[k] = '0;
-        idle_at[k]   = '0;
+        idle_at[k]  = '0;
         for (int p = 0; p < 8; p++) begin
           if (strobe_at[k-1][p]) begin
             if (ahead_to_data[k-1])
@@ -428,21 +428,22 @@ module sbd_framer_canfd
             else
               frame_at[k] = frame_at[k] | next_n[p];
             start_at[k] = start_at[k] | begin_at[p];
-            idle_at[k]   = idle_at[k] | begin_strobe[p];
+            idle_at[k]  = idle_at[k] | begin_strobe[p];
           end
         end
-        fresh[k] = fresh[k-1] && !begins[k-1] && (ahead_stuffed[k-1] || (multi_bit && !field_end[k-1]));
-        plain_count[k]  = plain_count[k-1] + {1'b0, !ahead_stuffed[k-1]};
-        live[k]  = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
+        fresh[k]       = fresh[k-1] && !begins[k-1]
+                      && (ahead_stuffed[k-1] || (multi_bit && !field_end[k-1]));
+        plain_count[k] = plain_count[k-1] + {1'b0, !ahead_stuffed[k-1]};
+        live[k]        = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
       end
     end
 
     always_comb begin
       begins[k]    = go_idle[k] && (start_at[k] != 8'd0);
-      strobe_at[k]        = go_frame[k] ? frame_at[k] : (go_idle[k] ? idle_at[k] : 8'd0);
+      strobe_at[k] = go_frame[k] ? frame_at[k] : (go_idle[k] ? idle_at[k] : 8'd0);
       strobe[k]    = strobe_at[k] != 8'd0;
       field_end[k] = fresh[k] && !begins[k] && field_last[plain_count[k]];
-      bit_value[k]   = (line & strobe_at[k]) != 8'd0;
+      bit_value[k] = (line & strobe_at[k]) != 8'd0;
       pre[k]       = go_idle[k] ? begin_frame(base[k]) : base[k];
     end
 
