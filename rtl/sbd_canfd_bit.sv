@@ -140,8 +140,10 @@ module sbd_canfd_bit
     to_data     = 1'b0;
     to_nominal  = 1'b0;
 
-    // the field register keeps the last plain bits, so a field's value is its low bits
+    // The field register shifts in every plain bit, so a field's value is its low bits.
     value = {state_in.field[19:0], bit_in};
+
+    // received CRC bit against the top of the shifted register
     if (state_in.st == F_CRC15)
       mismatch = bit_in ^ state_in.crc15[14];
     else
@@ -158,7 +160,10 @@ module sbd_canfd_bit
           else
             s.st = F_ID;
         end
-        F_ID: if (field_end) s.st = F_RTR;
+        F_ID: begin
+          if (field_end)
+            s.st = F_RTR;
+        end
         F_RTR: begin
           s.rtr = bit_in;
           s.st  = F_IDE;

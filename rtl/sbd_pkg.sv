@@ -51,9 +51,12 @@ package sbd_pkg;
   //   UART : st (state), field[7:0] byte, count bits, nbytes chars, ce parity
   //   SPI  : st[0] active, field[7:0] MOSI byte, field[15:8] MISO byte
   //   I2C  : st[0] active, st[1] pending, st[2] pending level, st[3] address
-  //   CAN  : st phase, every CAN field below; cnt is the distance of the next
-  //          bit sample from the phase reference, high_run the samples of
-  //          high level still needed in the wait, nb the data bytes to come
+  //   CAN  : st phase, every CAN field below. cnt is the distance of the next
+  //          bit sample from the phase reference, which lies can_skew samples
+  //          before the entry end. In the wait, high_run less can_skew is the
+  //          count of high samples still needed. nb counts the data bytes to
+  //          come, data bytes from seen on are stale, and the CRC registers
+  //          take the steps held in can_crc_* at the next entry.
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic [3:0]  prev;        // previous sample of the four lane channels
@@ -88,9 +91,9 @@ package sbd_pkg;
     logic        rtr;
     logic        brs;
     logic        crc21sel;
-    logic [2:0]  can_skew;    // samples from the phase or wait reference to the entry end
+    logic [2:0]  can_skew;
     logic        can_miss;    // a received CRC bit differed
-    logic [2:0]  can_crc_reset;     // CRC steps of the last entry, made in the next one
+    logic [2:0]  can_crc_reset;     // CRC steps of the last entry
     logic [2:0]  can_crc_update15;
     logic [2:0]  can_crc_update17;
     logic [2:0]  can_crc_shift15;
