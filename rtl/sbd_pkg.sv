@@ -52,7 +52,12 @@ package sbd_pkg;
   //          high_run high samples still missing to one character time
   //   SPI  : st[0] active, field[7:0] MOSI byte, field[15:8] MISO byte
   //   I2C  : st[0] active, st[1] pending, st[2] pending level, st[3] address
-  //   CAN  : st phase, every CAN field below
+  //   CAN  : st phase, every CAN field below. cnt is the distance of the next
+  //          bit sample from the phase reference, which lies can_skew samples
+  //          before the entry end. In the wait, high_run less can_skew is the
+  //          count of high samples still needed. nb counts the data bytes to
+  //          come, data bytes from seen on are stale, and the CRC registers
+  //          take the steps held in can_crc_* at the next entry.
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic [3:0]  prev;        // previous sample of the four lane channels
@@ -87,6 +92,14 @@ package sbd_pkg;
     logic        rtr;
     logic        brs;
     logic        crc21sel;
+    logic [2:0]  can_skew;
+    logic        can_miss;    // a received CRC bit differed
+    logic [2:0]  can_crc_reset;     // CRC steps of the last entry
+    logic [2:0]  can_crc_update15;
+    logic [2:0]  can_crc_update17;
+    logic [2:0]  can_crc_shift15;
+    logic [2:0]  can_crc_shift17;
+    logic [2:0]  can_crc_bits;
   } dec_state_t;
 
   localparam int CONTEXT_WIDTH = $bits(dec_state_t);
