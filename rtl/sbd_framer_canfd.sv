@@ -12,7 +12,8 @@ module sbd_framer_canfd
   input  logic [20:0] offset,
   output dec_state_t  state_out,
   output logic        emit,
-  output frame_t      frame
+  output frame_t      frame,
+  output logic        again
 );
 
   localparam logic [1:0] M_IDLE  = 2'd0;
@@ -738,5 +739,7 @@ module sbd_framer_canfd
         next_state.nbytes = {3'd0, end_value[3:0]};
     end
   end
+
+  assign again = 1'b0;
 
 endmodule

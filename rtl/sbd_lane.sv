@@ -285,7 +285,12 @@ module sbd_lane
   assign entry  = fifo_data[fifo_rd];
   assign tag    = fifo_tag[fifo_rd];
   assign offset = {tag.index, 3'd0};
-  assign pop    = (fifo_count != 3'd0) && frame_ready;
+  // A CAN FD entry with a third bit sample is decoded over two cycles: the
+  // framer asks for it again and the entry stays at the head of the FIFO.
+  logic decode;
+  logic again;
+  assign decode = (fifo_count != 3'd0) && frame_ready;
+  assign pop    = decode && !again;
 
   logic [7:0]  line;
   for (genvar i = 0; i < 8; i++) begin : g_line
@@ -323,6 +328,7 @@ module sbd_lane
   // Framers
   dec_state_t uart_next, spi_next, i2c_next, can_next;
   logic       uart_emit, spi_emit, i2c_emit, can_emit;
+  logic       can_again;
   frame_t     uart_frame, spi_frame, i2c_frame, can_frame;
 
   sbd_framer_uart u_uart (
@@ -365,7 +371,8 @@ module sbd_lane
     .offset    (offset),
     .state_out (can_next),
     .emit      (can_emit),
-    .frame     (can_frame)
+    .frame     (can_frame),
+    .again     (can_again)
   );
 
   dec_state_t ds_next;
@@ -379,6 +386,7 @@ module sbd_lane
       PROTOCOL_I2C:  begin ds_next = i2c_next;  emit = i2c_emit;  frame = i2c_frame;  end
       default:       begin ds_next = can_next;  emit = can_emit;  frame = can_frame;  end
     endcase
+    again = (cfg_q.protocol == PROTOCOL_CANFD) && can_again;
   end
 
   // Head frames are told apart in the record stage, off the decode loop
@@ -388,7 +396,7 @@ module sbd_lane
 
   assign eff_found   = tag.replay ? found : found_now;
   assign eff_off     = tag.replay ? sync_off : sync_off_now;
-  assign frame_valid = pop && emit;
+  assign frame_valid = decode && emit;
 
   // ---------------------------------------------------------------------------
   // Context
@@ -471,7 +479,7 @@ module sbd_lane
       hunt_mode   <= 1'b0;
       ds          <= reset_state();
     end else begin
-      if (pop)
+      if (decode)
         ds <= ds_next;
       if (run_issue)
         e_issue <= e_issue + 19'd1;
