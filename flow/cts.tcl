@@ -39,70 +39,181 @@ proc move_pins {pins net} {
     }
 }
 
-# A straight line of sg13g2_buf_16 from (x0, y0) to (x1, y1), one at each
-# end and the rest evenly between; returns the net of the last one
-proc buffer_line {name source x0 y0 x1 y1} {
+# A straight line of cells from (x0, y0) to (x1, y1), one at each end and
+# the rest evenly between, about line_spacing apart; returns the net of the
+# last one. A line of inverters gets an even count.
+proc buffer_line {name master source x0 y0 x1 y1} {
     global line_spacing
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set segments [expr {max(1, int(ceil(double($length) / $line_spacing)))}]
+    if {[string match *inv* $master] && $segments % 2 == 0} {
+        incr segments
+    }
     set net $source
     for {set k 0} {$k <= $segments} {incr k} {
         set x [expr {$x0 + ($x1 - $x0) * $k / double($segments)}]
         set y [expr {$y0 + ($y1 - $y0) * $k / double($segments)}]
-        set inst [clock_cell ${name}_buffer_$k sg13g2_buf_16 $x $y]
+        set inst [clock_cell ${name}_$k $master $x $y]
         [$inst findITerm A] connect $net
         set net [clock_net ${name}_$k]
-        [$inst findITerm X] connect $net
+        [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] connect $net
     }
     return $net
 }
 
-# A delay cell between a driver and its loads, placed at the driver
-proc delay_after {driver master} {
+# The root buffer of a branch, fed from source and driving net
+proc branch_root {name source net x y} {
+    set inst [clock_cell $name sg13g2_buf_16 $x $y]
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+# A delay cell in front of an input pin, placed at its cell
+proc delay_before {pin master} {
     global delay_count
     set name clock_delay_[incr delay_count]
-    set net [$driver getNet]
-    set origin [[$driver getInst] getLocation]
-    set inst [clock_cell $name $master {*}$origin]
-    set head [clock_net $name]
-    $driver disconnect
-    $driver connect $head
-    [$inst findITerm A] connect $head
-    [$inst findITerm X] connect $net
+    set net [$pin getNet]
+    set inst [clock_cell $name $master {*}[[$pin getInst] getLocation]]
+    set tail [clock_net $name]
+    [$inst findITerm A] connect $net
+    $pin disconnect
+    $pin connect $tail
+    [$inst findITerm X] connect $tail
 }
 set delay_count 0
 
-# The largest delay cell that does not overshoot a shortfall, in ns at the
-# slow corner with a buffer load
+# The largest delay cell that does not overshoot a shortfall by more than
+# 20 ps, with its delay at the slow corner into a buffer input
 proc delay_cell {shortfall} {
-    foreach {master delay} {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.29 sg13g2_buf_2 0.14} {
-        if {$delay <= $shortfall + 0.04} {
+    foreach {master delay} {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.14} {
+        if {$delay <= $shortfall + 0.02} {
             return $master
         }
     }
     return ""
 }
 
-# Latest and earliest late-corner arrival over a set of clock pins. The
-# early figures of the same corner follow from the 5% derates.
+# Earliest and latest rising arrival, late corner, over a set of clock pins
 proc arrival_window {pins} {
     set early 1e9
     set late 0.0
     foreach pin $pins {
-        set rise [get_property $pin arrival_max_rise]
-        set fall [get_property $pin arrival_max_fall]
-        set early [expr {min($early, $rise, $fall)}]
-        set late [expr {max($late, $rise, $fall)}]
+        set arrival [get_property $pin arrival_max_rise]
+        set early [expr {min($early, $arrival)}]
+        set late [expr {max($late, $arrival)}]
     }
     return [list $early $late]
+}
+
+# Delays the early branches of one clock at their roots until the latest
+# sinks of every branch arrive together
+proc balance {names} {
+    global roots sinks
+    for {set round 0} {$round < 8} {incr round} {
+        set latest 0.0
+        foreach name $names {
+            set late($name) [lindex [arrival_window [dict get $sinks $name]] 1]
+            set latest [expr {max($latest, $late($name))}]
+        }
+        set added 0
+        foreach name $names {
+            set master [delay_cell [expr {$latest - $late($name)}]]
+            if {$master ne ""} {
+                delay_before [[dict get $roots $name] findITerm A] $master
+                incr added
+            }
+        }
+        puts [format "balance round %d: latest %.3f ns, %d delay cells" $round $latest $added]
+        if {!$added} break
+        estimate_parasitics -placement
+    }
+}
+
+# Delays the early sinks of the branches until every one arrives within
+# window of the latest. A leaf buffer that drives only sinks (and the
+# tree builder's dummy loads) gets one delay cell in front of it, never
+# past the latest arrival; a sink on a net that also feeds the tree gets
+# its own.
+proc pad_leaves {names window} {
+    global sinks
+    set pins [concat {*}[lmap name $names {dict get $sinks $name}]]
+    set latest [lindex [arrival_window $pins] 1]
+    set floor [expr {$latest - $window}]
+    for {set round 0} {$round < 3} {incr round} {
+        set leaves {}
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set sink [sta::sta_to_db_pin $pin]
+            set driver [[$sink getNet] getFirstOutput]
+            if {![dict exists $leaves $driver]} {
+                dict set leaves $driver [list {} $arrival $arrival]
+            }
+            lassign [dict get $leaves $driver] early_sinks early late
+            if {$arrival < $floor - 0.12} {
+                lappend early_sinks [list $sink $arrival]
+            }
+            dict set leaves $driver [list $early_sinks [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+        }
+        set added 0
+        dict for {driver leaf} $leaves {
+            lassign $leaf early_sinks early late
+            if {![llength $early_sinks]} continue
+            if {[feeds_tree [$driver getNet]]} {
+                foreach item $early_sinks {
+                    lassign $item sink arrival
+                    set master [delay_cell [expr {$floor - $arrival}]]
+                    if {$master ne ""} {
+                        delay_before $sink $master
+                        incr added
+                    }
+                }
+                continue
+            }
+            set master [delay_cell [expr {min($floor - $early, $latest - $late - 0.02)}]]
+            if {$master ne ""} {
+                delay_before [[$driver getInst] findITerm A] $master
+                incr added
+            }
+        }
+        puts [format "leaf round %d: floor %.3f ns, %d delay cells" $round $floor $added]
+        if {!$added} break
+        estimate_parasitics -placement
+    }
+}
+
+# Whether a clock net drives a cell other than a flop whose output is used
+proc feeds_tree {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || [[$pin getMTerm] getName] eq "CLK"} continue
+        foreach other [[$pin getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The first pin box of a port, pulled inside the core
+proc port_point {port} {
+    global core dbu
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {min(max([$box xMin], [$core xMin] + 5 * $dbu), [$core xMax] - 20 * $dbu)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + 5 * $dbu), [$core yMax] - 10 * $dbu)}]
+    return [list $x $y]
+}
+
 set core [$block getCoreArea]
 set line_spacing [expr {400 * $dbu}]
+set roots {}
+set sinks {}
+set sram_pins {}
+set sram_sources {}
 
 # ------------------------------------------------------------------------------
 # Regional gates at tap T
@@ -118,34 +229,24 @@ foreach inst [$block getInsts] {
 if {[llength $gates] != 6} {
     error "expected six regional clock gates, found [llength $gates]"
 }
-set step 0
-foreach gate $gates {
-    $gate setLocation [expr {$tap_x + ($step - 3) * 10 * $dbu}] $tap_y
-    $gate setPlacementStatus PLACED
-    incr step
-}
 
 # ------------------------------------------------------------------------------
 # clk_core trunk
 # ------------------------------------------------------------------------------
-# The trunk runs straight from the pin to tap T, so its length is the
-# Manhattan distance and its buffers stand about 400 um apart. The last
-# one drives only the six gate clock pins and the ungated root.
-set port [$block findBTerm clk_core]
-set port_net [$port getNet]
-set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set pin_x [expr {min(max([$port_box xMin], [$core xMin] + 5 * $dbu), [$core xMax] - 20 * $dbu)}]
-set pin_y [expr {min(max([$port_box yMin], [$core yMin] + 5 * $dbu), [$core yMax] - 10 * $dbu)}]
+# The trunk is a straight line of sg13g2_inv_16 pairs from the pin to tap T,
+# about 400 um apart: inverters there are 0.3 ns faster over the 1.9 mm than
+# buffers. The last one drives only the six gate clock pins and the root of
+# the ungated branch.
+set port_net [[$block findBTerm clk_core] getNet]
 set core_loads [$port_net getITerms]
 foreach pin $core_loads {
     $pin disconnect
 }
-set tap_net [buffer_line clk_core_trunk $port_net $pin_x $pin_y $tap_x [expr {$tap_y + 8 * $dbu}]]
+set tap_net [buffer_line clk_core_trunk sg13g2_inv_16 $port_net \
+    {*}[port_point [$block findBTerm clk_core]] $tap_x [expr {$tap_y + 12 * $dbu}]]
 
-set free_root [clock_cell clk_core_free_root sg13g2_buf_16 $tap_x [expr {$tap_y - 8 * $dbu}]]
-[$free_root findITerm A] connect $tap_net
 set free_net [clock_net clk_core_free]
-[$free_root findITerm X] connect $free_net
+dict set roots clk_core_free [branch_root clk_core_free_root $tap_net $free_net $tap_x [expr {$tap_y - 12 * $dbu}]]
 foreach pin $core_loads {
     if {[[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
         $pin connect $tap_net
@@ -154,54 +255,110 @@ foreach pin $core_loads {
     }
 }
 
-# ------------------------------------------------------------------------------
-# Branches
-# ------------------------------------------------------------------------------
-# Each branch of clk_core is named by the net that its driver feeds: a gate
-# output or the ungated root. SRAM clock pins leave their branch here and
-# get a line of their own after the trees, so that they can be timed at
-# the early end of the window.
-set branches [dict create [$free_net getName] [$free_root findITerm X]]
+# Each gate drives only the root buffer of its branch, beside it, since
+# sg13g2_slgcp_1 is too weak for the wire to a tree
+set step 0
 foreach gate $gates {
+    set x [expr {$tap_x + ($step - 3) * 20 * $dbu}]
+    $gate setLocation $x $tap_y
+    $gate setPlacementStatus PLACED
     set output [$gate findITerm GCLK]
-    dict set branches [[$output getNet] getName] $output
+    set net [$output getNet]
+    set name [$net getName]
+    set stub [clock_net [string map {\\ {} \[ _ \] {}} $name]_gate]
+    $output disconnect
+    $output connect $stub
+    dict set roots $name [branch_root [string map {\\ {} \[ _ \] {}} $name]_root $stub $net \
+        [expr {$x + 10 * $dbu}] $tap_y]
+    incr step
 }
-set sinks {}
-set sram_pins {}
-foreach {name driver} $branches {
-    set net [$driver getNet]
-    dict set sram_pins $name {}
+
+# ------------------------------------------------------------------------------
+# clk_ring trunk
+# ------------------------------------------------------------------------------
+# Most clk_ring flops lie in the south-east, across the die from the pin on
+# the west edge, and a few near the pin. The far ones get a trunk to their
+# median point and the near ones a branch from the pin, balanced after.
+set ring_port [$block findBTerm clk_ring]
+set ring_net [$ring_port getNet]
+set ring_loads [$ring_net getITerms]
+set xs {}
+set ys {}
+foreach pin $ring_loads {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set far_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set far_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+lassign [port_point $ring_port] ring_x ring_y
+foreach pin $ring_loads {
+    $pin disconnect
+}
+set far_end [buffer_line clk_ring_trunk sg13g2_inv_16 $ring_net $ring_x $ring_y $far_x $far_y]
+set far_net [clock_net clk_ring_far]
+dict set roots clk_ring_far [branch_root clk_ring_far_root $far_end $far_net $far_x [expr {$far_y - 12 * $dbu}]]
+set near_loads {}
+foreach pin $ring_loads {
+    lassign [[$pin getInst] getLocation] x y
+    set to_pin [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
+    set to_far [expr {abs($x - $far_x) + abs($y - $far_y)}]
+    if {$to_pin < $to_far} {
+        lappend near_loads $pin
+    } else {
+        $pin connect $far_net
+    }
+}
+if {[llength $near_loads]} {
+    set near_net [clock_net clk_ring_near]
+    dict set roots clk_ring_near [branch_root clk_ring_near_root $ring_net $near_net $ring_x [expr {$ring_y - 12 * $dbu}]]
+    foreach pin $near_loads {
+        $pin connect $near_net
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Branch sinks
+# ------------------------------------------------------------------------------
+# SRAM clock pins leave their branch here and get a line of their own
+# after the trees, so that they can be timed at the early end of the window.
+dict for {name root} $roots {
+    set net [[$root findITerm X] getNet]
+    dict set sinks $name {}
     foreach pin [$net getITerms] {
-        if {$pin eq $driver} continue
+        if {[$pin isOutputSignal]} continue
         if {[[[$pin getInst] getMaster] isBlock]} {
             dict lappend sram_pins $name $pin
+            dict set sram_sources $name $root
             $pin disconnect
         } else {
-            dict lappend sinks $name [sta_pin $pin]
+            dict lappend sinks $name $pin
         }
     }
 }
 
-detailed_placement
-foreach inst [concat $gates [list $free_root]] {
-    $inst setPlacementStatus FIRM
+dict for {name pins} $sinks {
+    dict set sinks $name [lmap pin $pins {sta_pin $pin}]
 }
+
+detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_core_trunk_* [$inst getName]]} {
+    if {[string match *_trunk_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         $inst setPlacementStatus FIRM
     }
+}
+dict for {name root} $roots {
+    $root setPlacementStatus FIRM
 }
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# Listing the nets keeps the trunk as built; each branch and the two other
-# clocks get a tree of their own. The kit's fanout limit of 8 binds the
-# leaves, and buffers 400 um apart halve the depth of the long branches.
-set tree_nets [dict keys $branches]
-foreach clock {clk_host clk_ring} {
-    lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
-}
+# Listing the nets keeps the trunks as built; each branch and clk_host get a
+# tree of their own. The kit's fanout limit of 8 binds the leaves, and
+# buffers 400 um apart halve the depth of the long branches.
+set tree_nets [lmap name [dict keys $roots] {[[[dict get $roots $name] findITerm X] getNet] getName}]
+lappend tree_nets [[[$block findBTerm clk_host] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -214,46 +371,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Branch balance
-# ------------------------------------------------------------------------------
-# The branches differ in reach and in the gate's delay, so the early ones
-# get delay cells between their driver and their tree until the latest
-# sinks of every branch arrive together.
-for {set round 0} {$round < 8} {incr round} {
-    set latest 0.0
-    foreach name [dict keys $branches] {
-        lassign [arrival_window [dict get $sinks $name]] early late
-        dict set windows $name [list $early $late]
-        set latest [expr {max($latest, $late)}]
-    }
-    set added 0
-    foreach name [dict keys $branches] {
-        set late [lindex [dict get $windows $name] 1]
-        set master [delay_cell [expr {$latest - $late}]]
-        if {$master ne ""} {
-            delay_after [dict get $branches $name] $master
-            incr added
-        }
-    }
-    puts [format "balance round %d: latest %.3f ns, %d delay cells" $round $latest $added]
-    if {!$added} break
-    estimate_parasitics -placement
-}
-
-# ------------------------------------------------------------------------------
 # SRAM clock lines
 # ------------------------------------------------------------------------------
-# Each branch's SRAM clock pins hang on a buffer line from the branch
-# driver, ahead of the branch's delay cells, and are then delayed to the
-# earliest flop arrival of clk_core. An early SRAM clock gives its read
-# data (6.56 ns clock to DOUT) the most time and helps hold at its inputs.
-set earliest 1e9
-foreach name [dict keys $branches] {
-    set earliest [expr {min($earliest, [lindex [arrival_window [dict get $sinks $name]] 0])}]
-}
+# Each branch's SRAM clock pins hang on a buffer line from the output of
+# the branch root, which leaves the gate driving the root alone. Its first
+# cell is an sg13g2_buf_4, a light load beside the root.
 set sram_lines {}
-foreach {name driver} $branches {
-    set pins [dict get $sram_pins $name]
+dict for {name pins} $sram_pins {
     if {![llength $pins]} continue
     set x 0
     set y 0
@@ -262,21 +386,48 @@ foreach {name driver} $branches {
         set x [expr {$x + $pin_x / double([llength $pins])}]
         set y [expr {$y + $pin_y / double([llength $pins])}]
     }
-    set origin [[$driver getInst] getLocation]
+    set source [[[dict get $sram_sources $name] findITerm X] getNet]
+    set origin [[[dict get $sram_sources $name] findITerm X] getAvgXY]
     set label [string map {\\ {} \[ _ \] {}} $name]_sram
-    set net [buffer_line $label [$driver getNet] {*}$origin $x [expr {$y + ($y > $tap_y ? -12 : 8) * $dbu}]]
+    set net [buffer_line $label sg13g2_buf_16 $source {*}[lrange $origin 1 2] \
+        $x [expr {$y + ($y > $tap_y ? -12 : 8) * $dbu}]]
     move_pins $pins $net
-    dict set sram_lines $label [list [[$block findInst ${label}_buffer_0] findITerm X] [lmap pin $pins {sta_pin $pin}]]
+    set first [$block findInst ${label}_0]
+    $first swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    dict set sram_lines $label [list [$first findITerm A] [lmap pin $pins {sta_pin $pin}]]
 }
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+set core_branches [lsearch -all -inline -not [dict keys $roots] clk_ring_*]
+set ring_branches [lsearch -all -inline [dict keys $roots] clk_ring_*]
+balance $core_branches
+balance $ring_branches
+
+# The trees themselves spread their sinks over up to 0.55 ns. Early leaves
+# get a delay cell in front, which keeps the sinks within 0.22 ns in late
+# arrivals; the 5% derates between the early and late figures take most of
+# the rest of the 0.6 ns skew budget.
+pad_leaves $core_branches 0.22
+pad_leaves $ring_branches 0.22
+
+# The SRAM clocks are then delayed to the earliest flop arrival of clk_core.
+# An early SRAM clock gives the read data (6.56 ns clock to DOUT) the most
+# time and helps hold at the SRAM inputs.
+set earliest 1e9
+foreach name $core_branches {
+    set earliest [expr {min($earliest, [lindex [arrival_window [dict get $sinks $name]] 0])}]
+}
 for {set round 0} {$round < 8} {incr round} {
     set added 0
-    foreach {label line} $sram_lines {
-        lassign $line driver pins
+    dict for {label line} $sram_lines {
+        lassign $line input pins
         set early [lindex [arrival_window $pins] 0]
         set master [delay_cell [expr {$earliest - $early + 0.08}]]
         if {$master ne ""} {
-            delay_after $driver $master
+            delay_before $input $master
             incr added
         }
     }
@@ -289,17 +440,17 @@ estimate_parasitics -placement
 # Arrivals by branch
 set table [open $reports/cts_branches.txt w]
 puts $table [format "%-24s %6s %10s %10s" branch sinks early_ns late_ns]
-foreach name [dict keys $branches] {
-    lassign [arrival_window [dict get $sinks $name]] early late
-    puts $table [format "%-24s %6d %10.3f %10.3f" $name [llength [dict get $sinks $name]] $early $late]
+dict for {name pins} $sinks {
+    lassign [arrival_window $pins] early late
+    puts $table [format "%-24s %6d %10.3f %10.3f" $name [llength $pins] $early $late]
 }
-foreach {label line} $sram_lines {
+dict for {label line} $sram_lines {
     lassign [arrival_window [lindex $line 1]] early late
     puts $table [format "%-24s %6d %10.3f %10.3f" $label [llength [lindex $line 1]] $early $late]
 }
 foreach gate $gates {
     set pin [sta_pin [$gate findITerm CLK]]
-    lassign [arrival_window [list $pin]] early late
+    lassign [arrival_window $pin] early late
     puts $table [format "%-24s %6d %10.3f %10.3f" [get_full_name $pin] 1 $early $late]
 }
 close $table
