@@ -199,12 +199,13 @@ delays at the slow corner into a buffer input are listed below.
 
 First, each branch whose latest sink arrives early gets delay cells ahead
 of its root until the latest sinks of all branches agree within about
-0.1 ns. Then every leaf buffer whose sinks arrive more than 0.22 ns before
-the latest clk_core sink gets one delay cell in front of it, as long as it
+0.1 ns. Then every leaf buffer whose earliest sink arrives more than
+0.34 ns before the latest clk_core sink gets one delay cell in front of it,
+sized to bring that sink to 0.22 ns before the latest, as long as the leaf
 drives only sinks. A sink on a net that also feeds the tree gets its own
-delay cell. The window of 0.22 ns is set by the skew budget, since the
-clock check reads skew as the latest late arrival less the earliest early
-arrival, and the 5% derates add about 0.23 ns between the two at 2.4 ns.
+delay cell. The window is set by the skew budget, since the clock check
+reads skew as the latest late arrival less the earliest early arrival, and
+the 5% derates add about 0.23 ns between the two at 2.4 ns.
 The same two steps are applied to the two branches of clk_ring.
 
 6 SRAM clocks

@@ -233,10 +233,10 @@ if {[llength $gates] != 6} {
 # ------------------------------------------------------------------------------
 # clk_core trunk
 # ------------------------------------------------------------------------------
-# The trunk is a straight line of sg13g2_inv_16 pairs from the pin to tap T,
-# about 400 um apart: inverters there are 0.3 ns faster over the 1.9 mm than
-# buffers. The last one drives only the six gate clock pins and the root of
-# the ungated branch.
+# The trunk is a straight line of an even number of sg13g2_inv_16 from the
+# pin to tap T, about 400 um apart, which reaches the gates 0.25 ns sooner
+# than buffers do over the 1.9 mm. The last one drives only the six gate
+# clock pins and the root of the ungated branch.
 set port_net [[$block findBTerm clk_core] getNet]
 set core_loads [$port_net getITerms]
 foreach pin $core_loads {
@@ -406,10 +406,10 @@ set ring_branches [lsearch -all -inline [dict keys $roots] clk_ring_*]
 balance $core_branches
 balance $ring_branches
 
-# The trees themselves spread their sinks over up to 0.55 ns. Early leaves
-# get a delay cell in front, which keeps the sinks within 0.22 ns in late
-# arrivals; the 5% derates between the early and late figures take most of
-# the rest of the 0.6 ns skew budget.
+# The trees themselves spread their sinks over up to 0.55 ns. Leaves more
+# than 0.34 ns early get a delay cell in front that brings them to 0.22 ns
+# below the latest sink. The 5% derates between the early and late figures
+# take the rest of the 0.6 ns skew budget.
 pad_leaves $core_branches 0.22
 pad_leaves $ring_branches 0.22
 
