@@ -41,8 +41,8 @@ below.
      - In a row at T, 20 um apart, fixed
    * - Branch roots
      - 7 sg13g2_buf_16
-     - One beside each gate (clk_lane_k_root, clk_sel_root, clk_res_root)
-       and clk_core_free_root at T, each the only load of its driver
+     - One beside each gate as its only load (clk_lane_k_root, clk_sel_root,
+       clk_res_root), and clk_core_free_root at T
    * - Branch trees
      - sg13g2_buf_4, _8, _16
      - Built by clock_tree_synthesis -clk_nets, one tree per branch net
@@ -59,7 +59,7 @@ clocks as on data.
 2 clk_core trunk
 ================
 
-The trunk cells are listed below, with their places in the final run. The
+The trunk cells are listed below, with their origins in the final run. The
 line runs straight from the pin to T, so its length is the Manhattan
 distance of 1,890 um. Inverters are used, in an even number, because an
 sg13g2_inv_16 stage is about 0.05 ns faster than an sg13g2_buf_16 stage
@@ -72,7 +72,7 @@ over the same 370 um. That took the gate clock pins from 1.00 ns to
 
    * - Cell
      - Type
-     - Place (um)
+     - Origin (um)
      - Output edge (ns)
    * - clk_core_trunk_0
      - sg13g2_inv_16
@@ -119,7 +119,7 @@ and the gate clock pins see one trunk delay.
    :widths: 32 34 34
 
    * - Gate
-     - Clock pin place (um)
+     - Origin (um)
      - Root buffer
    * - u_cg_lane[0]
      - 1,260.0, 880.7
@@ -240,7 +240,7 @@ SRAM inputs. The lines are listed below.
 
 The clk_ring pin is on the west edge, and 917 of its 930 flops lie in the
 south-east, so a tree grown over all of them from the pin reached 3.1 ns.
-The stage splits the flops by distance: those nearer the pin than their
+The stage splits the flops by distance. Those nearer the pin than to their
 median point (13 flops) form clk_ring_near, whose root stands at the pin,
 and the rest form clk_ring_far. A line of 8 sg13g2_inv_16 runs from the pin
 (14.9, 786.2) to the median point (2,106.7, 347.8), where
@@ -365,8 +365,14 @@ cells, and the tree builder and its repair added 1,954 buffers.
 Clock slew was estimated only, at the typical corner on the same wire
 estimate. Six flop clock pins are above 150 ps (worst 263 ps, at
 g_lane[2].u_lane/rec_data[111]), all driven straight from branch buffers
-of the tree with 650 um of wire. The trees' inner nets have more such
-wires. This must be judged again on the routed and extracted block.
+of the tree with 650 um of wire. The inputs of tree buffers fare worse, up
+to 0.57 ns at clkbuf_leaf_10_clk_sel, where one net of the selector's tree
+joins its north and south groups 1,400 um apart. Buffering such wires more
+often was tried: buffers every 300 um raised the latest clk_core sink from
+2.69 ns to 2.76 ns, over the insertion limit. On this wire estimate, which
+is close to Metal2's resistance, the slew and insertion limits cannot both
+be met at this spread of the lanes, so the slew must be judged again on
+the routed and extracted block.
 
 Insertion is within 0.01 ns of the 2.7 ns limit, set by the far sinks of
 lane 0 and lane 1, which the placement spreads from the west edge to the
