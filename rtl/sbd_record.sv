@@ -50,9 +50,14 @@ module sbd_record
   logic [1:0] count;
   logic       queue_full;
 
+  logic       r_valid;
+  logic       r_keep;
+  logic       r_ready;
+
   assign queue_full  = count == 2'(Depth);
-  assign f_move      = f_valid && !queue_full;
-  assign frame_ready = !f_valid || !queue_full;
+  assign r_ready     = !r_valid || !r_keep || !queue_full;
+  assign f_move      = f_valid && r_ready;
+  assign frame_ready = !f_valid || r_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,13 +127,36 @@ module sbd_record
   assign keep = (!matched_only || (hit != 4'd0)) && (!f_replay || head_frame);
 
   // ---------------------------------------------------------------------------
+  // Record register
+  // ---------------------------------------------------------------------------
+  // The match terms come from the ring clock's configuration registers, so
+  // the match result is registered before it steers the queue.
+  logic [127:0] r_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_keep  <= 1'b0;
+      r_data  <= '0;
+    end else if (clear) begin
+      r_valid <= 1'b0;
+    end else if (r_ready) begin
+      r_valid <= f_move;
+      if (f_move) begin
+        r_keep <= keep;
+        r_data <= record;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Record queue
   // ---------------------------------------------------------------------------
   logic [127:0] slot [Depth];
   logic         push;
   logic         pop;
 
-  assign push      = f_move && keep;
+  assign push      = r_valid && r_keep && !queue_full;
   assign pop       = rec_valid && rec_ready;
   assign rec_valid = count != 2'd0;
   assign rec_data  = slot[0];
@@ -143,7 +171,7 @@ module sbd_record
     end else begin
       unique case ({push, pop})
         2'b10: begin
-          slot[count[0]] <= record;
+          slot[count[0]] <= r_data;
           count          <= count + 2'd1;
         end
         2'b01: begin
@@ -152,10 +180,10 @@ module sbd_record
         end
         2'b11: begin
           if (count == 2'd1)
-            slot[0] <= record;
+            slot[0] <= r_data;
           else begin
             slot[0] <= slot[1];
-            slot[1] <= record;
+            slot[1] <= r_data;
           end
         end
         default: ;
@@ -163,6 +191,6 @@ module sbd_record
     end
   end
 
-  assign busy = f_valid || (count != 2'd0);
+  assign busy = f_valid || r_valid || (count != 2'd0);
 
 endmodule
