@@ -12,7 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+
+# Parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
+}
 
 # The ECO's incremental global route stops with EST-0104 on the detailed-
 # routed database; it stays off (ECO_ENABLE) until that is solved.
