@@ -94,14 +94,24 @@ proc delay_cell {shortfall} {
     return ""
 }
 
-# Earliest and latest rising arrival, late corner, over a set of clock pins
+# The earlier and later of the rising and falling arrival at a clock pin,
+# late corner. The delay cells fall more slowly than they rise, so a tree
+# balanced on the rising edge alone ends late on the falling one.
+proc pin_arrivals {pin} {
+    set clock [lindex [get_property $pin clocks] 0]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [expr {[get_property $pin arrival_max_fall] - [get_property $clock period] / 2.0}]
+    return [list [expr {min($rise, $fall)}] [expr {max($rise, $fall)}]]
+}
+
+# Earliest and latest arrival over a set of clock pins
 proc arrival_window {pins} {
     set early 1e9
     set late 0.0
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        set early [expr {min($early, $arrival)}]
-        set late [expr {max($late, $arrival)}]
+        lassign [pin_arrivals $pin] first last
+        set early [expr {min($early, $first)}]
+        set late [expr {max($late, $last)}]
     }
     return [list $early $late]
 }
@@ -143,17 +153,17 @@ proc pad_leaves {names window} {
     for {set round 0} {$round < 3} {incr round} {
         set leaves {}
         foreach pin $pins {
-            set arrival [get_property $pin arrival_max_rise]
+            lassign [pin_arrivals $pin] arrival last
             set sink [sta::sta_to_db_pin $pin]
             set driver [[$sink getNet] getFirstOutput]
             if {![dict exists $leaves $driver]} {
-                dict set leaves $driver [list {} $arrival $arrival]
+                dict set leaves $driver [list {} $arrival $last]
             }
             lassign [dict get $leaves $driver] early_sinks early late
             if {$arrival < $floor - 0.12} {
                 lappend early_sinks [list $sink $arrival]
             }
-            dict set leaves $driver [list $early_sinks [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+            dict set leaves $driver [list $early_sinks [expr {min($early, $arrival)}] [expr {max($late, $last)}]]
         }
         set added 0
         dict for {driver leaf} $leaves {
@@ -182,6 +192,46 @@ proc pad_leaves {names window} {
     }
 }
 
+# Steps down the leaf delay cells above the sinks that arrive after cap,
+# one size per round, and takes out a buffer that is already the smallest
+proc trim_pads {pins cap} {
+    set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+    set db [ord::get_db]
+    for {set round 0} {$round < 3} {incr round} {
+        set pads {}
+        foreach pin $pins {
+            if {[lindex [pin_arrivals $pin] 1] <= $cap} continue
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
+                set inst [$driver getInst]
+                if {[string match clock_delay_* [$inst getName]]} {
+                    dict set pads [$inst getName] $inst
+                    break
+                }
+                set input [$inst findITerm A]
+                if {$input eq "NULL"} break
+                set driver [[$input getNet] getFirstOutput]
+            }
+        }
+        if {![dict size $pads]} break
+        dict for {name inst} $pads {
+            set master [[$inst getMaster] getName]
+            if {[dict exists $smaller $master]} {
+                $inst swapMaster [$db findMaster [dict get $smaller $master]]
+                continue
+            }
+            set source [[$inst findITerm A] getNet]
+            set tail [[$inst findITerm X] getNet]
+            set loads [lsearch -all -inline -not -exact [$tail getITerms] [$inst findITerm X]]
+            odb::dbInst_destroy $inst
+            move_pins $loads $source
+            odb::dbNet_destroy $tail
+        }
+        puts [format "trim round %d: %d delay cells above %.3f ns" $round [dict size $pads] $cap]
+        estimate_parasitics -placement
+    }
+}
+
 # Whether a clock net drives a cell other than a flop whose output is used
 proc feeds_tree {net} {
     foreach pin [$net getITerms] {
@@ -195,8 +245,73 @@ proc feeds_tree {net} {
     return 0
 }
 
+# Splits the tree nets whose farthest load arrives more than limit after
+# the driver's output: a copy of the driver beside it takes the loads on
+# one side of the net's long axis, so that each half carries half the wire
+proc split_slow_nets {names limit} {
+    global roots
+    set block [ord::get_db_block]
+    set nets [lmap name $names {[[dict get $roots $name] findITerm X] getNet}]
+    set count 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver [$net getFirstOutput]
+        set start [get_property [sta_pin $driver] arrival_max_rise]
+        set loads {}
+        set slowest 0.0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set output [$inst findITerm X]
+            if {[[$pin getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                set slowest [expr {max($slowest, [get_property [sta_pin $pin] arrival_max_rise] - $start)}]
+            }
+            lappend loads $pin
+        }
+        if {$slowest <= $limit || [llength $loads] < 2} continue
+        set xs [lmap pin $loads {lindex [$pin getAvgXY] 1}]
+        set ys [lmap pin $loads {lindex [$pin getAvgXY] 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set ordered [lsort -integer -index 1 [lmap pin $loads {list $pin [lindex [$pin getAvgXY] $axis]}]]
+        set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+        set source [[[$driver getInst] findITerm A] getNet]
+        set name clock_split_[incr count]
+        set copy [clock_cell $name [[[$driver getInst] getMaster] getName] {*}[[$driver getInst] getLocation]]
+        set copy_net [clock_net $name]
+        [$copy findITerm A] connect $source
+        [$copy findITerm X] connect $copy_net
+        move_pins [lmap item $half {lindex $item 0}] $copy_net
+    }
+    puts "split $count slow clock nets"
+    return $count
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Arrivals by branch, SRAM line and regional gate
+proc write_branches {path} {
+    global sinks sram_lines gates
+    set table [open $path w]
+    puts $table [format "%-24s %6s %10s %10s" branch sinks early_ns late_ns]
+    dict for {name pins} $sinks {
+        lassign [arrival_window $pins] early late
+        puts $table [format "%-24s %6d %10.3f %10.3f" $name [llength $pins] $early $late]
+    }
+    dict for {label line} $sram_lines {
+        lassign [arrival_window [lindex $line 1]] early late
+        puts $table [format "%-24s %6d %10.3f %10.3f" $label [llength [lindex $line 1]] $early $late]
+    }
+    foreach gate $gates {
+        set pin [sta_pin [$gate findITerm CLK]]
+        lassign [arrival_window $pin] early late
+        puts $table [format "%-24s %6d %10.3f %10.3f" [get_full_name $pin] 1 $early $late]
+    }
+    close $table
 }
 
 # The first pin box of a port, pulled inside the core
@@ -370,6 +485,17 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# The tree builder feeds some leaf buffers over 500 to 900 um of wire from
+# a driver with several such loads, and those leaves set the latest
+# arrival of clk_core. Nets whose farthest load lags the driver by more
+# than 0.12 ns are split.
+set core_branches [lsearch -all -inline -not [dict keys $roots] clk_ring_*]
+set ring_branches [lsearch -all -inline [dict keys $roots] clk_ring_*]
+if {[split_slow_nets $core_branches 0.12]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # ------------------------------------------------------------------------------
 # SRAM clock lines
 # ------------------------------------------------------------------------------
@@ -401,16 +527,17 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
-set core_branches [lsearch -all -inline -not [dict keys $roots] clk_ring_*]
-set ring_branches [lsearch -all -inline [dict keys $roots] clk_ring_*]
 balance $core_branches
 balance $ring_branches
+set core_pins [concat {*}[lmap name $core_branches {dict get $sinks $name}]]
+set core_latest [lindex [arrival_window $core_pins] 1]
 
-# The trees themselves spread their sinks over up to 0.55 ns. Leaves more
-# than 0.34 ns early get a delay cell in front that brings them to 0.22 ns
-# below the latest sink. The 5% derates between the early and late figures
-# take the rest of the 0.6 ns skew budget.
-pad_leaves $core_branches 0.22
+# The trees themselves spread their sinks over up to 0.55 ns. Skew is read
+# as the latest late arrival less the earliest early one, and the 5%
+# derates put the early figure about 0.22 ns below the late one at 2.3 ns.
+# Leaves of clk_core more than 0.22 ns early therefore get a delay cell in
+# front that brings them to within 0.1 ns of the latest sink.
+pad_leaves $core_branches 0.10
 pad_leaves $ring_branches 0.22
 
 # The SRAM clocks are then delayed to the earliest flop arrival of clk_core.
@@ -437,24 +564,21 @@ for {set round 0} {$round < 8} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Arrivals by branch
-set table [open $reports/cts_branches.txt w]
-puts $table [format "%-24s %6s %10s %10s" branch sinks early_ns late_ns]
-dict for {name pins} $sinks {
-    lassign [arrival_window $pins] early late
-    puts $table [format "%-24s %6d %10.3f %10.3f" $name [llength $pins] $early $late]
-}
-dict for {label line} $sram_lines {
-    lassign [arrival_window [lindex $line 1]] early late
-    puts $table [format "%-24s %6d %10.3f %10.3f" $label [llength [lindex $line 1]] $early $late]
-}
-foreach gate $gates {
-    set pin [sta_pin [$gate findITerm CLK]]
-    lassign [arrival_window $pin] early late
-    puts $table [format "%-24s %6d %10.3f %10.3f" [get_full_name $pin] 1 $early $late]
-}
-close $table
+# A delay cell slows the leaf behind it by more than its table delay when
+# it drives a large buffer, and legalization moves the cells; leaves that
+# end past the balanced latest arrival get their delay cells trimmed.
+trim_pads $core_pins [expr {$core_latest + 0.01}]
+
+write_branches $reports/cts_branches.txt
 puts [exec cat $reports/cts_branches.txt]
+
+# Hold repair and its legalization would otherwise move clock cells
+# between the balance above and the stage's end
+foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|clkload|clock_delay_|clock_split_)|_sram_\d+$} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -472,6 +596,7 @@ global_connect
 
 estimate_parasitics -placement
 source $flow_scripts/timing_report.tcl
+write_branches $reports/cts_branches_repaired.txt
 report_clock_skew > $reports/cts_skew.txt
 report_design_area > $reports/cts_area.txt
 write_db $::env(FLOW_DIR)/cts.odb
