@@ -177,6 +177,12 @@ settings are listed below.
 The SRAM clock pins are taken off their branch before the trees are built
 and joined again by the SRAM lines of section 6.
 
+The tree builder feeds some leaf buffers over 500 um to 900 um of wire from
+a driver that has several such loads, and those leaves arrive last. Every
+clk_core tree net whose farthest buffer load lags its driver by more than
+0.12 ns is therefore split: a copy of the driver beside it takes the loads
+on one side of the net's long axis.
+
 5 Balance
 =========
 
@@ -197,16 +203,24 @@ delays at the slow corner into a buffer input are listed below.
    * - sg13g2_dlygate4sd3_1
      - 0.60
 
-First, each branch whose latest sink arrives early gets delay cells ahead
-of its root until the latest sinks of all branches agree within about
-0.1 ns. Then every leaf buffer whose earliest sink arrives more than
-0.34 ns before the latest clk_core sink gets one delay cell in front of it,
-sized to bring that sink to 0.22 ns before the latest, as long as the leaf
-drives only sinks. A sink on a net that also feeds the tree gets its own
-delay cell. The window is set by the skew budget, since the clock check
-reads skew as the latest late arrival less the earliest early arrival, and
-the 5% derates add about 0.23 ns between the two at 2.4 ns.
-The same two steps are applied to the two branches of clk_ring.
+All arrivals in this step are the later (or, for early sinks, the
+earlier) of the rising and the falling edge, since a leaf behind a delay
+cell falls later than it rises. First, each branch whose latest sink
+arrives early gets delay cells ahead of its root until the latest sinks of
+all branches agree within about 0.1 ns. Then every leaf buffer whose
+earliest sink arrives more than 0.22 ns before the latest clk_core sink
+gets a delay cell in front of it, sized to bring that sink to within
+0.1 ns of the latest, as long as the leaf drives only sinks. A sink on a
+net that also feeds the tree gets its own delay cell. The window is set by
+the skew budget, since the clock check reads skew as the latest late
+arrival less the earliest early arrival, and the 5% derates put the early
+figure about 0.23 ns below the late one at 2.4 ns. After legalization,
+the delay cells above any sink that ends more than 0.01 ns past the
+balanced latest arrival are stepped down one size, or taken out. All clock
+cells are then fixed, so that the legalization after hold repair cannot
+move them.
+The first two steps, with a 0.22 ns window, are applied to the two
+branches of clk_ring.
 
 6 SRAM clocks
 =============
@@ -253,8 +267,8 @@ results FIFO, and its tree is built from the pin.
 8 Measured arrivals
 ===================
 
-The figures below are from run cts-01, which is flow/cts.tcl on the placed
-database of the current layout, followed by scripts/check_clocks.tcl on its
+The figures below are from run cts2-02, which is flow/cts.tcl on the placed
+database of the current netlist, followed by scripts/check_clocks.tcl on its
 cts.odb. They are at the slow corner, with propagated clocks, placement
 wire estimates and the 5% derates, and they pass every limit of that check.
 
@@ -264,46 +278,52 @@ wire estimates and the 5% derates, and they pass every limit of that check.
 
    * - Figure
      - Before
-     - cts-01
+     - cts2-02
      - Limit
-   * - clk_core insertion, rising (ns)
-     - 3.34 to 5.30
-     - 2.12 to 2.69
+   * - clk_core insertion, rising / falling (ns)
+     - 2.08 to 2.74 / 2.03 to 2.70
+     - 2.22 to 2.68 / 2.19 to 2.68
      - 2.7
    * - clk_core skew, rising / falling (ns)
-     - 1.96 / 2.18
-     - 0.57 / 0.59
+     - 0.66 / 0.67
+     - 0.46 / 0.48
      - 0.6
    * - clk_ring insertion, rising (ns)
-     - 2.04 to 3.14
-     - 1.45 to 1.89
+     - 1.46 to 1.78
+     - 1.46 to 1.78
      - 2.7
-   * - clk_ring skew (ns)
-     - 1.10
-     - 0.44
+   * - clk_ring skew, rising / falling (ns)
+     - 0.33 / 0.36
+     - 0.33 / 0.36
      - 0.6
    * - clk_host insertion, rising (ns)
-     - 0.73 to 0.85
+     - 0.64 to 0.82
      - 0.64 to 0.82
      - 2.7
-   * - clk_host skew (ns)
-     - 0.12
-     - 0.18
+   * - clk_host skew, rising / falling (ns)
+     - 0.18 / 0.15
+     - 0.18 / 0.15
      - 0.6
    * - Gate clock pins (ns)
-     - 1.18 to 2.87
+     - 0.74
      - 0.74
      - 1.2
    * - Gate clock pin spread (ns)
-     - 1.69
+     - 0.00
      - 0.00
      - 0.2
 
-The "Before" column is the previous stage, in which the tree builder was run
-once over all clocks with the gates at T.
+The "Before" column is the previous version of the stage on the same
+netlist. Its early figures are the sinks of lane 3 that arrive at 2.30 ns
+on the late corner, read through the early derate, and its latest sinks
+moved by 0.07 ns when the legalization after hold repair shifted tree
+buffers.
 
-The late arrivals by branch, from reports/cts_branches.txt of the same run,
-are listed below.
+The stage split 33 tree nets, added about 1,150 leaf delay cells, and
+stepped delay cells down 87 times after legalization. The arrivals by
+branch, from reports/cts_branches.txt of the same run, are listed below,
+as the earlier and later of the two edges. The figures written after
+repair (reports/cts_branches_repaired.txt) are the same.
 
 .. list-table::
    :header-rows: 1
@@ -315,55 +335,51 @@ are listed below.
      - Latest (ns)
    * - clk_core_free
      - 1,307
-     - 2.36
-     - 2.60
+     - 2.463
+     - 2.675
    * - clk_lane[0]
-     - 1,677
-     - 2.35
-     - 2.68
+     - 1,801
+     - 2.452
+     - 2.673
    * - clk_lane[1]
-     - 1,677
-     - 2.35
-     - 2.68
+     - 1,801
+     - 2.473
+     - 2.677
    * - clk_lane[2]
-     - 1,677
-     - 2.34
-     - 2.63
+     - 1,801
+     - 2.458
+     - 2.677
    * - clk_lane[3]
-     - 1,677
-     - 2.35
-     - 2.66
+     - 1,801
+     - 2.453
+     - 2.630
    * - clk_res
      - 220
-     - 2.38
-     - 2.61
+     - 2.442
+     - 2.653
    * - clk_sel
      - 528
-     - 2.35
-     - 2.64
+     - 2.456
+     - 2.664
    * - SRAM clock pins, clk_core
-     - 13
-     - 2.37
-     - 2.46
+     - 11
+     - 2.425
+     - 2.608
    * - clk_ring_far
-     - 917
-     - 1.61
-     - 1.89
+     - 927
+     - 1.611
+     - 1.785
    * - clk_ring_near
-     - 13
-     - 1.82
-     - 1.83
-
-The clock-gating checks on propagated clocks have at least 2.47 ns of setup
-slack and 1.29 ns of hold slack at the six gate enables. The stage added 6
-and 8 trunk inverters, 9 root buffers, 27 SRAM line buffers and 245 delay
-cells, and the tree builder and its repair added 1,954 buffers.
+     - 3
+     - 1.755
+     - 1.814
 
 9 Open points
 =============
 
-Clock slew was estimated only, at the typical corner on the same wire
-estimate. Six flop clock pins are above 150 ps (worst 263 ps, at
+Clock slew was estimated only, in run cts-01 on the previous netlist, at
+the typical corner on the same wire estimate, and has not been measured
+again. Six flop clock pins are above 150 ps (worst 263 ps, at
 g_lane[2].u_lane/rec_data[111]), all driven straight from branch buffers
 of the tree with 650 um of wire. The inputs of tree buffers fare worse, up
 to 0.57 ns at clkbuf_leaf_10_clk_sel, where one net of the selector's tree
@@ -374,7 +390,8 @@ is close to Metal2's resistance, the slew and insertion limits cannot both
 be met at this spread of the lanes, so the slew must be judged again on
 the routed and extracted block.
 
-Insertion is within 0.01 ns of the 2.7 ns limit, set by the far sinks of
-lane 0 and lane 1, which the placement spreads from the west edge to the
-results FIFO. A new netlist with a tighter lane placement will give margin.
+Insertion is 0.02 ns inside the 2.7 ns limit. It is set by the natural
+latest leaves of lanes 0, 1 and 2 and of the ungated branch, which the
+tree builder feeds over 500 um or more of wire and which no delay cell can
+bring earlier.
 The figures come from placement estimates, not from extracted parasitics.
