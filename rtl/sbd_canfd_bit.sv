@@ -10,13 +10,10 @@ module sbd_canfd_bit
   input  logic       field_end,    // a field bit here completes its field
   input  logic       last_byte,    // the data byte in progress is the last one
   output dec_state_t state_out,
-  output logic       stuffed,
   output logic       update15,
   output logic       update17,
   output logic       shift15,
   output logic       shift17,
-  output logic       to_data,      // BRS sample: the data bit time starts
-  output logic       to_nominal,   // last CRC bit after BRS: nominal bit time again
   output logic       emit,
   output logic       format_error,
   output logic       crc_error
@@ -137,8 +134,6 @@ module sbd_canfd_bit
     error_ce    = 1'b0;
     done        = 1'b0;
     end_dynamic = 1'b0;
-    to_data     = 1'b0;
-    to_nominal  = 1'b0;
 
     // The field register shifts in every plain bit, so a field's value is its low bits.
     value = {state_in.field[19:0], bit_in};
@@ -181,10 +176,8 @@ module sbd_canfd_bit
         F_RES: s.st = F_BRS;
         F_BRS: begin
           s.brs = bit_in;
-          if (bit_in) begin
+          if (bit_in)
             s.dphase = 1'b1;
-            to_data  = 1'b1;
-          end
           s.st = F_ESI;
         end
         F_ESI: s.st = F_DLC;
@@ -234,10 +227,8 @@ module sbd_canfd_bit
                 s.st = F_CRC;
             end
           end else if (field_end) begin
-            if (state_in.brs) begin
-              s.dphase   = 1'b0;
-              to_nominal = 1'b1;
-            end
+            if (state_in.brs)
+              s.dphase = 1'b0;
             if (state_in.can_miss || mismatch)
               error_ce = 1'b1;
             else
@@ -281,7 +272,6 @@ module sbd_canfd_bit
       end
     end
 
-    stuffed      = is_stuff;
     emit         = done || error_fe || error_ce;
     format_error = error_fe;
     crc_error    = error_ce && !error_fe;

@@ -84,16 +84,40 @@ module sbd_framer_canfd
   // First bit sample after one at sample time p. Changes before p do not
   // count, as the half bit time may have switched at p.
   function automatic logic [7:0] next_strobe(input logic [7:0] change, input logic [7:0] half,
-                                             input logic [15:0] distance, input int p);
+                                             input logic [7:0] distance_is, input int p);
     logic [7:0] r;
     logic       quiet;
     r     = '0;
     quiet = 1'b1;
     for (int i = p + 1; i < 8; i++) begin
       quiet = quiet && !change[i];
-      r[i]  = quiet ? (distance == 16'(i - p)) : half[i];
+      r[i]  = quiet ? distance_is[i-p] : half[i];
     end
     return first_one(r);
+  endfunction
+
+  // Distances 0 to 7 that a bit time or a switch load equals. The switch
+  // loads are decoded from their two halves to keep an adder out of the
+  // bit sample search.
+  function automatic logic [15:0] value_is(input logic [15:0] v);
+    logic [15:0] r;
+    for (int i = 0; i < 16; i++)
+      r[i] = v == 16'(i);
+    return r;
+  endfunction
+
+  function automatic logic [7:0] switch_is(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] first_is;
+    logic [15:0] second_is;
+    logic [7:0]  r;
+    first_is  = value_is(first);
+    second_is = value_is(second);
+    r         = '0;
+    for (int i = 0; i < 8; i++)
+      for (int a = 0; a <= i; a++)
+        r[i] = r[i] || ((a > 0 && first_is[2*a-1]) || first_is[2*a])
+                    && (second_is[2*(i-a)] || second_is[2*(i-a)+1]);
+    return r;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -108,6 +132,21 @@ module sbd_framer_canfd
   assign half_d         = cfg.data_bit_time >> 1;
   assign switch_data    = ((cfg.bit_time + 16'd1) >> 1) + half_d;
   assign switch_nominal = ((cfg.data_bit_time + 16'd1) >> 1) + half_n;
+
+  logic [7:0] nominal_is;
+  logic [7:0] data_is;
+  logic [7:0] switch_data_is;
+  logic [7:0] switch_nominal_is;
+
+  logic [15:0] bit_time_is;
+  logic [15:0] data_bit_time_is;
+
+  assign bit_time_is       = value_is(cfg.bit_time);
+  assign data_bit_time_is  = value_is(cfg.data_bit_time);
+  assign nominal_is        = bit_time_is[7:0];
+  assign data_is           = data_bit_time_is[7:0];
+  assign switch_data_is    = switch_is(cfg.bit_time, cfg.data_bit_time);
+  assign switch_nominal_is = switch_is(cfg.data_bit_time, cfg.bit_time);
 
   // ---------------------------------------------------------------------------
   // Line events of the entry
@@ -142,21 +181,21 @@ module sbd_framer_canfd
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      next_n[p]       = next_strobe(change, strobe_n, cfg.bit_time, p);
-      next_d[p]       = next_strobe(change, strobe_d, cfg.data_bit_time, p);
-      next_data[p]    = next_strobe(change, strobe_d, switch_data, p);
-      next_nominal[p] = next_strobe(change, strobe_n, switch_nominal, p);
+      next_n[p]       = next_strobe(change, strobe_n, nominal_is, p);
+      next_d[p]       = next_strobe(change, strobe_d, data_is, p);
+      next_data[p]    = next_strobe(change, strobe_d, switch_data_is, p);
+      next_nominal[p] = next_strobe(change, strobe_n, switch_nominal_is, p);
       begin_at[p]     = first_one(fall & ~hold & after(8'(1 << p)));
       begin_strobe[p] = first_one(strobe_n & after(fall & ~hold & after(8'(1 << p))));
     end
   end
 
   // ---------------------------------------------------------------------------
-  // CRC steps left from the last entry
+  // CRC steps left from the last pass
   // ---------------------------------------------------------------------------
-  logic [14:0] crc15_step [4];
-  logic [16:0] crc17_step [4];
-  logic [20:0] crc21_step [4];
+  logic [14:0] crc15_step [3];
+  logic [16:0] crc17_step [3];
+  logic [20:0] crc21_step [3];
   logic [14:0] crc15_now;
   logic [16:0] crc17_now;
   logic [20:0] crc21_now;
@@ -165,7 +204,7 @@ module sbd_framer_canfd
   assign crc17_step[0] = state_in.crc17;
   assign crc21_step[0] = state_in.crc21;
 
-  for (genvar k = 0; k < 3; k++) begin : g_crc
+  for (genvar k = 0; k < 2; k++) begin : g_crc
     sbd_crc u_crc (
       .bit_in    (state_in.can_crc_bits[k]),
       .update15  (state_in.can_crc_update15[k]),
@@ -181,20 +220,21 @@ module sbd_framer_canfd
     );
   end
 
-  assign crc15_now = crc15_step[3];
-  assign crc17_now = crc17_step[3];
-  assign crc21_now = crc21_step[3];
+  assign crc15_now = state_in.can_crc_clear ? 15'd0 : crc15_step[2];
+  assign crc17_now = state_in.can_crc_clear ? 17'h10000 : crc17_step[2];
+  assign crc21_now = state_in.can_crc_clear ? 21'h100000 : crc21_step[2];
 
   // ---------------------------------------------------------------------------
   // Entry start
   // ---------------------------------------------------------------------------
+  logic       second_pass;
   dec_state_t start_state;
   logic       start_frame;
   logic       wait_left;
   logic [7:0] start_strobe;
   logic [7:0] start_begin;
   logic [7:0] start_allow;
-  logic       field_last [3];
+  logic       field_last [2];
   logic       multi_bit;
   logic       last_byte;
 
@@ -208,11 +248,12 @@ module sbd_framer_canfd
 
     // Held samples keep the decoder idle. The hunt holds only a leading run of
     // samples, and only from the idle state, so the first sample decides.
+    second_pass       = state_in.can_again;
     start_state       = state_in;
     start_state.crc15 = crc15_now;
     start_state.crc17 = crc17_now;
     start_state.crc21 = crc21_now;
-    if (hold[0])
+    if (hold[0] && !second_pass)
       start_state.mode = M_IDLE;
     start_frame = start_state.mode == M_FRAME;
     wait_over   = state_in.high_run <= 20'd8;
@@ -236,7 +277,7 @@ module sbd_framer_canfd
     start_allow = allow;
     start_begin = first_one(fall & ~hold & allow);
 
-    // last bit of the field for the first three field bits of the entry
+    // last bit of the field for the first two field bits of the pass
     unique case (state_in.st)
       F_ID:    width = 5'd11;
       F_DLC:   width = 5'd4;
@@ -248,13 +289,13 @@ module sbd_framer_canfd
       default: width = 5'd0;
     endcase
     multi_bit = width != 5'd0;
-    for (int j = 0; j < 3; j++)
+    for (int j = 0; j < 2; j++)
       field_last[j] = (state_in.count + 5'(j + 1)) == width;
     last_byte = state_in.nb == 7'd1;
   end
 
   // ---------------------------------------------------------------------------
-  // Up to three bits, each found from the bit sample or frame start before it
+  // Two bits a pass, each found from the bit sample or frame start before it
   // ---------------------------------------------------------------------------
   function automatic dec_state_t begin_frame(input dec_state_t s_in);
     dec_state_t s;
@@ -281,39 +322,36 @@ module sbd_framer_canfd
   endfunction
 
   dec_state_t next_state;
-  dec_state_t base         [3];
-  dec_state_t pre          [3];
-  dec_state_t applied      [3];
-  logic       go_frame     [3];
-  logic       go_idle      [3];
-  logic [7:0] frame_at     [3];
-  logic [7:0] idle_at      [3];
-  logic [7:0] start_at     [3];
-  logic [7:0] strobe_at    [3];
-  logic       begins       [3];
-  logic       strobe       [3];
-  logic       live         [3];
-  logic       fresh        [3];
-  logic [1:0] plain_count  [3];
-  logic       field_end    [3];
-  logic       stuffed      [3];
-  logic       bit_value    [3];
-  logic       update15     [3];
-  logic       update17     [3];
-  logic       shift15      [3];
-  logic       shift17      [3];
-  logic       to_data      [3];
-  logic       to_nominal   [3];
-  logic       bit_emit     [3];
-  logic       bit_fe       [3];
-  logic       bit_ce       [3];
+  dec_state_t base         [2];
+  dec_state_t pre          [2];
+  dec_state_t applied      [2];
+  logic       go_idle      [2];
+  logic [7:0] start_at     [2];
+  logic [7:0] strobe_at    [2];
+  logic       begins       [2];
+  logic       strobe       [2];
+  logic       live         [2];
+  logic       fresh        [2];
+  logic       plain_before [2];
+  logic       field_end    [2];
+  logic       bit_value    [2];
+  logic       update15     [2];
+  logic       update17     [2];
+  logic       shift15      [2];
+  logic       shift17      [2];
+  logic       bit_emit     [2];
+  logic       bit_fe       [2];
+  logic       bit_ce       [2];
+  logic [7:0] third_at;
+  logic [7:0] third_start;
+  logic       third_begins;
 
   // ---------------------------------------------------------------------------
   // Look-ahead of the first two bits
   // ---------------------------------------------------------------------------
   // Where the next bit sample lies depends only on whether a bit ends the
   // frame, switches the bit time, or is a stuff bit. For the first two bits
-  // of the entry these follow from the registered state and the bit values,
+  // of the pass these follow from the registered state and the bit values,
   // so the search for the next sample does not wait for the full bit stage.
   logic ahead_stuffed    [2];
   logic ahead_ends       [2];
@@ -321,129 +359,177 @@ module sbd_framer_canfd
   logic ahead_to_nominal [2];
   logic ahead_dphase     [2];
 
+  // First bit for either value, so that the second sample can be chosen
+  // per sample time from the line alone
+  logic       first_ends       [2];
+  logic       first_to_data    [2];
+  logic       first_to_nominal [2];
+  logic       first_dphase     [2];
+  logic       first_stuffed;
+  logic [7:0] second_from      [8];
+  logic [7:0] second_begin     [8];
+  logic [7:0] second_found;
+  logic [7:0] second_begins;
+
   always_comb begin
-    logic stuffed_first;
-    logic stuffed_second;
-    logic fixed_next;
-    logic end_dynamic;
-    logic to_data_first;
-    logic to_nominal_first;
-    logic ends_first;
-    logic dphase_first;
-    logic second_brs;
-    logic second_crc_end;
-    logic second_eof_end;
-    logic to_data_second;
-    logic to_nominal_second;
-    logic [3:0] dlc;
-
-    // first bit of a frame in progress
-    stuffed_first    = state_in.exp_stuff || state_in.exp_fixed;
-    to_data_first    = !stuffed_first && state_in.st == F_BRS && bit_value[0];
-    to_nominal_first = !stuffed_first && state_in.st == F_CRC && field_last[0] && state_in.brs;
-    ends_first       = !stuffed_first && bit_value[0]
-                    && ((state_in.st == F_EOF && field_last[0]) || state_in.st == F_SOF);
-    dphase_first     = to_nominal_first ? 1'b0 : (to_data_first || state_in.dphase);
-
-    // stuff bit after the first one
-    dlc         = {state_in.field[2:0], bit_value[0]};
-    fixed_next  = state_in.st inside {F_SC, F_CRC} && state_in.fixed_count[1:0] == 2'd3;
-    end_dynamic = state_in.flag
-               && ((state_in.st == F_DLC && field_last[0] && dlc == 4'd0)
-                || (state_in.st == F_DATA && field_last[0] && last_byte));
-    if (state_in.exp_stuff)
-      stuffed_second = state_in.exp_fixed;
-    else if (state_in.exp_fixed)
-      stuffed_second = 1'b0;
-    else
-      stuffed_second = (state_in.dynamic && bit_value[0] == state_in.last && state_in.run == 3'd4)
-                    || fixed_next || end_dynamic;
-
-    // second bit of the same frame
-    second_brs        = stuffed_first ? state_in.st == F_BRS : state_in.st == F_RES;
-    second_crc_end    = state_in.st == F_CRC && (stuffed_first ? field_last[0] : field_last[1]);
-    second_eof_end    = state_in.st == F_EOF && field_last[1];
-    to_data_second    = !stuffed_second && second_brs && bit_value[1];
-    to_nominal_second = !stuffed_second && second_crc_end && state_in.brs;
-
-    if (go_idle[0]) begin
-      ahead_stuffed[0]    = 1'b0;
-      ahead_ends[0]       = bit_value[0];
-      ahead_to_data[0]    = 1'b0;
-      ahead_to_nominal[0] = 1'b0;
-      ahead_dphase[0]     = 1'b0;
-    end else begin
-      ahead_stuffed[0]    = stuffed_first;
-      ahead_ends[0]       = ends_first;
-      ahead_to_data[0]    = to_data_first;
-      ahead_to_nominal[0] = to_nominal_first;
-      ahead_dphase[0]     = dphase_first;
+    first_stuffed = state_in.exp_stuff || state_in.exp_fixed;
+    for (int b = 0; b < 2; b++) begin
+      if (go_idle[0]) begin
+        first_ends[b]       = b == 1;
+        first_to_data[b]    = 1'b0;
+        first_to_nominal[b] = 1'b0;
+        first_dphase[b]     = 1'b0;
+      end else begin
+        first_to_data[b]    = !first_stuffed && state_in.st == F_BRS && b == 1;
+        first_to_nominal[b] = !first_stuffed && state_in.st == F_CRC && field_last[0] && state_in.brs;
+        first_ends[b]       = !first_stuffed && b == 1
+                           && ((state_in.st == F_EOF && field_last[0]) || state_in.st == F_SOF);
+        first_dphase[b]     = first_to_nominal[b] ? 1'b0 : (first_to_data[b] || state_in.dphase);
+      end
     end
 
-    // the second bit is the SOF of a frame that began after the first, or the
-    // first identifier bit of a frame that began before it
-    if (go_idle[1] || go_idle[0]) begin
-      ahead_stuffed[1]    = 1'b0;
-      ahead_ends[1]       = go_idle[1] && bit_value[1];
-      ahead_to_data[1]    = 1'b0;
-      ahead_to_nominal[1] = 1'b0;
-      ahead_dphase[1]     = 1'b0;
-    end else begin
-      ahead_stuffed[1]    = stuffed_second;
-      ahead_ends[1]       = !stuffed_second && second_eof_end && bit_value[1];
-      ahead_to_data[1]    = to_data_second;
-      ahead_to_nominal[1] = to_nominal_second;
-      ahead_dphase[1]     = to_nominal_second ? 1'b0 : (to_data_second || dphase_first);
+    // second sample and frame start after a first sample at p
+    for (int p = 0; p < 8; p++) begin
+      int b;
+      b = line[p] ? 1 : 0;
+      if (second_pass) begin
+        second_from[p]  = '0;
+        second_begin[p] = '0;
+      end else if (first_ends[b]) begin
+        second_from[p]  = begin_strobe[p];
+        second_begin[p] = begin_at[p];
+      end else begin
+        second_begin[p] = '0;
+        if (first_to_data[b])
+          second_from[p] = next_data[p];
+        else if (first_to_nominal[b])
+          second_from[p] = next_nominal[p];
+        else if (first_dphase[b])
+          second_from[p] = next_d[p];
+        else
+          second_from[p] = next_n[p];
+      end
+      second_found[p]  = second_from[p] != 8'd0;
+      second_begins[p] = second_begin[p] != 8'd0;
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_bit
+  // Second bit for each value of the first two bits
+  logic second_stuffed    [2];
+  logic second_ends       [2][2];
+  logic second_to_data    [2][2];
+  logic second_to_nominal [2][2];
+  logic second_dphase     [2][2];
+
+  always_comb begin
+    logic       fixed_next;
+    logic       end_dynamic;
+    logic       second_brs;
+    logic       second_crc_end;
+    logic       second_eof_end;
+    logic [3:0] dlc;
+
+    fixed_next     = state_in.st inside {F_SC, F_CRC} && state_in.fixed_count[1:0] == 2'd3;
+    second_brs     = first_stuffed ? state_in.st == F_BRS : state_in.st == F_RES;
+    second_crc_end = state_in.st == F_CRC && (first_stuffed ? field_last[0] : field_last[1]);
+    second_eof_end = state_in.st == F_EOF && field_last[1];
+
+    for (int b0 = 0; b0 < 2; b0++) begin
+      // stuff bit after the first one
+      dlc         = {state_in.field[2:0], b0 == 1};
+      end_dynamic = state_in.flag
+                 && ((state_in.st == F_DLC && field_last[0] && dlc == 4'd0)
+                  || (state_in.st == F_DATA && field_last[0] && last_byte));
+      if (state_in.exp_stuff)
+        second_stuffed[b0] = state_in.exp_fixed;
+      else if (state_in.exp_fixed)
+        second_stuffed[b0] = 1'b0;
+      else
+        second_stuffed[b0] = (state_in.dynamic && (b0 == 1) == state_in.last && state_in.run == 3'd4)
+                          || fixed_next || end_dynamic;
+
+      // The second bit is the SOF of a frame that began after the first, or
+      // the first identifier bit of a frame that began before it.
+      for (int b1 = 0; b1 < 2; b1++) begin
+        if (first_ends[b0] || go_idle[0]) begin
+          second_ends[b0][b1]       = first_ends[b0] && b1 == 1;
+          second_to_data[b0][b1]    = 1'b0;
+          second_to_nominal[b0][b1] = 1'b0;
+          second_dphase[b0][b1]     = 1'b0;
+        end else begin
+          second_ends[b0][b1]       = !second_stuffed[b0] && second_eof_end && b1 == 1;
+          second_to_data[b0][b1]    = !second_stuffed[b0] && second_brs && b1 == 1;
+          second_to_nominal[b0][b1] = !second_stuffed[b0] && second_crc_end && state_in.brs;
+          second_dphase[b0][b1]     = second_to_nominal[b0][b1] ? 1'b0
+                                    : (second_to_data[b0][b1] || first_dphase[b0]);
+        end
+      end
+    end
+  end
+
+  // look-ahead of the bits taken
+  always_comb begin
+    int b0;
+    int b1;
+
+    b0 = bit_value[0] ? 1 : 0;
+    b1 = bit_value[1] ? 1 : 0;
+    ahead_stuffed[0]    = first_stuffed && !go_idle[0];
+    ahead_ends[0]       = first_ends[b0];
+    ahead_to_data[0]    = first_to_data[b0];
+    ahead_to_nominal[0] = first_to_nominal[b0];
+    ahead_dphase[0]     = first_dphase[b0];
+    ahead_stuffed[1]    = second_stuffed[b0] && !first_ends[b0] && !go_idle[0];
+    ahead_ends[1]       = second_ends[b0][b1];
+    ahead_to_data[1]    = second_to_data[b0][b1];
+    ahead_to_nominal[1] = second_to_nominal[b0][b1];
+    ahead_dphase[1]     = second_dphase[b0][b1];
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_bit
     if (k == 0) begin : g_first
       always_comb begin
         base[k]        = start_state;
-        go_frame[k]    = start_frame;
-        go_idle[k]     = !start_frame;
-        frame_at[k]    = start_strobe;
-        start_at[k]    = start_begin;
-        idle_at[k]     = first_one(strobe_n & after(fall & ~hold & start_allow));
-        fresh[k]       = 1'b1;
-        plain_count[k] = 2'd0;
-        live[k]        = 1'b1;
+        go_idle[k]     = !start_frame && !second_pass;
+        start_at[k]    = go_idle[k] ? start_begin : 8'd0;
+        if (start_frame)
+          strobe_at[k] = second_pass ? state_in.can_third : start_strobe;
+        else if (go_idle[k])
+          strobe_at[k] = first_one(strobe_n & after(fall & ~hold & start_allow));
+        else
+          strobe_at[k] = '0;
+        fresh[k]        = 1'b1;
+        plain_before[k] = 1'b0;
+        live[k]         = 1'b1;
       end
     end else begin : g_next
       always_comb begin
-        base[k]     = applied[k-1];
-        go_frame[k] = strobe[k-1] && !ahead_ends[k-1];
-        go_idle[k]  = strobe[k-1] && ahead_ends[k-1];
-        frame_at[k] = '0;
-        start_at[k] = '0;
-        idle_at[k]  = '0;
+        base[k]      = applied[k-1];
+        go_idle[k]   = strobe[k-1] && ahead_ends[k-1] && !second_pass;
+        strobe_at[k] = '0;
+        start_at[k]  = '0;
         for (int p = 0; p < 8; p++) begin
           if (strobe_at[k-1][p]) begin
-            if (ahead_to_data[k-1])
-              frame_at[k] = frame_at[k] | next_data[p];
-            else if (ahead_to_nominal[k-1])
-              frame_at[k] = frame_at[k] | next_nominal[p];
-            else if (ahead_dphase[k-1])
-              frame_at[k] = frame_at[k] | next_d[p];
-            else
-              frame_at[k] = frame_at[k] | next_n[p];
-            start_at[k] = start_at[k] | begin_at[p];
-            idle_at[k]  = idle_at[k] | begin_strobe[p];
+            strobe_at[k] = strobe_at[k] | second_from[p];
+            start_at[k]  = start_at[k] | second_begin[p];
           end
         end
-        fresh[k]       = fresh[k-1] && !begins[k-1]
-                      && (ahead_stuffed[k-1] || (multi_bit && !field_end[k-1]));
-        plain_count[k] = plain_count[k-1] + {1'b0, !ahead_stuffed[k-1]};
-        live[k]        = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
+        fresh[k]        = fresh[k-1] && !begins[k-1]
+                       && (ahead_stuffed[k-1] || (multi_bit && !field_end[k-1]));
+        plain_before[k] = plain_before[k-1] || !ahead_stuffed[k-1];
+        live[k]         = live[k-1] && !(strobe[k-1] && (bit_fe[k-1] || bit_ce[k-1]));
       end
     end
 
     always_comb begin
-      begins[k]    = go_idle[k] && (start_at[k] != 8'd0);
-      strobe_at[k] = go_frame[k] ? frame_at[k] : (go_idle[k] ? idle_at[k] : 8'd0);
-      strobe[k]    = strobe_at[k] != 8'd0;
-      field_end[k] = fresh[k] && !begins[k] && field_last[plain_count[k]];
+      if (k == 0) begin
+        begins[k] = start_at[k] != 8'd0;
+        strobe[k] = strobe_at[k] != 8'd0;
+      end else begin
+        begins[k] = (strobe_at[k-1] & second_begins) != 8'd0;
+        strobe[k] = (strobe_at[k-1] & second_found) != 8'd0;
+      end
+      field_end[k] = fresh[k] && !begins[k] && field_last[plain_before[k]];
       bit_value[k] = (line & strobe_at[k]) != 8'd0;
       pre[k]       = go_idle[k] ? begin_frame(base[k]) : base[k];
     end
@@ -452,13 +538,10 @@ module sbd_framer_canfd
     // its SOF, which needs no stuffing or field logic, so the start selects
     // between the two results instead of clearing the state ahead of the bit.
     dec_state_t stepped;
-    logic       step_stuffed;
     logic       step_update15;
     logic       step_update17;
     logic       step_shift15;
     logic       step_shift17;
-    logic       step_to_data;
-    logic       step_to_nominal;
     logic       step_emit;
     logic       step_fe;
     logic       step_ce;
@@ -469,13 +552,10 @@ module sbd_framer_canfd
       .field_end    (field_end[k]),
       .last_byte    (last_byte),
       .state_out    (stepped),
-      .stuffed      (step_stuffed),
       .update15     (step_update15),
       .update17     (step_update17),
       .shift15      (step_shift15),
       .shift17      (step_shift17),
-      .to_data      (step_to_data),
-      .to_nominal   (step_to_nominal),
       .emit         (step_emit),
       .format_error (step_fe),
       .crc_error    (step_ce)
@@ -491,25 +571,19 @@ module sbd_framer_canfd
           applied[k].mode = M_IDLE;
         else
           applied[k].st = F_ID;
-        stuffed[k]    = 1'b0;
         update15[k]   = 1'b1;
         update17[k]   = 1'b1;
         shift15[k]    = 1'b0;
         shift17[k]    = 1'b0;
-        to_data[k]    = 1'b0;
-        to_nominal[k] = 1'b0;
         bit_emit[k]   = 1'b0;
         bit_fe[k]     = 1'b0;
         bit_ce[k]     = 1'b0;
       end else begin
         applied[k]    = stepped;
-        stuffed[k]    = step_stuffed;
         update15[k]   = step_update15;
         update17[k]   = step_update17;
         shift15[k]    = step_shift15;
         shift17[k]    = step_shift17;
-        to_data[k]    = step_to_data;
-        to_nominal[k] = step_to_nominal;
         bit_emit[k]   = step_emit;
         bit_fe[k]     = step_fe;
         bit_ce[k]     = step_ce;
@@ -518,38 +592,93 @@ module sbd_framer_canfd
   end
 
   // ---------------------------------------------------------------------------
+  // Third bit sample, left to a second pass
+  // ---------------------------------------------------------------------------
+  // Only a line that changes within a bit time of a bit sample gives a third
+  // sample. The entry is then taken again, and the second pass decodes just
+  // that sample, so one pass never steps more than two bits. A frame start
+  // after the second bit is taken in this pass, as it needs no bit.
+  logic [7:0] third_from   [2][8];
+  logic [7:0] third_begin  [2][8];
+  logic [7:0] third_found  [2];
+  logic [7:0] third_starts [2];
+
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      for (int q = 0; q < 8; q++) begin
+        int b1;
+        b1 = line[q] ? 1 : 0;
+        if (second_ends[b0][b1]) begin
+          third_from[b0][q]  = begin_strobe[q];
+          third_begin[b0][q] = begin_at[q];
+        end else begin
+          third_begin[b0][q] = '0;
+          if (second_to_data[b0][b1])
+            third_from[b0][q] = next_data[q];
+          else if (second_to_nominal[b0][b1])
+            third_from[b0][q] = next_nominal[q];
+          else if (second_dphase[b0][b1])
+            third_from[b0][q] = next_d[q];
+          else
+            third_from[b0][q] = next_n[q];
+        end
+        third_found[b0][q]  = third_from[b0][q] != 8'd0;
+        third_starts[b0][q] = third_begin[b0][q] != 8'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    int b0;
+
+    b0          = bit_value[0] ? 1 : 0;
+    third_at    = '0;
+    third_start = '0;
+    for (int q = 0; q < 8; q++) begin
+      if (strobe_at[1][q]) begin
+        third_at    = third_at | third_from[b0][q];
+        third_start = third_start | third_begin[b0][q];
+      end
+    end
+    third_begins = (strobe_at[1] & third_starts[b0]) != 8'd0;
+    again        = (strobe_at[1] & third_found[b0]) != 8'd0;
+  end
+
+  // ---------------------------------------------------------------------------
   // Phase reference and wait count at the entry end
   // ---------------------------------------------------------------------------
+  // The phase is needed only outside the wait, so the bit time of the last
+  // bit is taken from the look-ahead, which ignores errors.
   always_comb begin
     logic [7:0]  last_at;
-    logic [15:0] last_dist;
+    logic        last_to_data;
+    logic        last_to_nominal;
     logic        last_data;
+    logic        half_data;
+    logic        moved;
     logic [7:0]  error_at;
     logic        error_any;
     logic [7:0]  last_change;
+    logic [7:0]  from_change;
     logic [2:0]  trail;
 
-    if (strobe[2]) begin
-      last_at   = strobe_at[2];
-      last_data = applied[2].dphase;
-      last_dist = to_data[2] ? switch_data : (to_nominal[2] ? switch_nominal : 16'd0);
-    end else if (strobe[1]) begin
-      last_at   = strobe_at[1];
-      last_data = applied[1].dphase;
-      last_dist = to_data[1] ? switch_data : (to_nominal[1] ? switch_nominal : 16'd0);
+    if (strobe[1]) begin
+      last_at         = strobe_at[1];
+      last_to_data    = ahead_to_data[1];
+      last_to_nominal = ahead_to_nominal[1];
+      last_data       = ahead_dphase[1];
     end else begin
-      last_at   = strobe_at[0];
-      last_data = applied[0].dphase;
-      last_dist = to_data[0] ? switch_data : (to_nominal[0] ? switch_nominal : 16'd0);
+      last_at         = strobe_at[0];
+      last_to_data    = ahead_to_data[0];
+      last_to_nominal = ahead_to_nominal[0];
+      last_data       = ahead_dphase[0];
     end
-    if (last_dist == 16'd0)
-      last_dist = last_data ? cfg.data_bit_time : cfg.bit_time;
 
     // Stages after an error still find bits as if the frame went on. Only the
     // first error counts, and in the wait only the mode and wait count matter.
     error_at  = '0;
     error_any = 1'b0;
-    for (int k = 2; k >= 0; k--) begin
+    for (int k = 1; k >= 0; k--) begin
       if (strobe[k] && (bit_fe[k] || bit_ce[k])) begin
         error_at  = strobe_at[k];
         error_any = 1'b1;
@@ -559,9 +688,21 @@ module sbd_framer_canfd
     for (int i = 0; i < 8; i++)
       if (change[i])
         last_change = 8'(1 << i);
+    from_change = last_change | after(last_change);
+
+    // a change after the last bit sample restarts the phase
+    moved = (change != 8'd0) && (((strobe_at[0] | strobe_at[1]) & from_change) == 8'd0);
+    if (third_begins || (!strobe[1] && begins[1]))
+      half_data = 1'b0;
+    else if (strobe[1] || strobe[0])
+      half_data = last_data;
+    else if (begins[0])
+      half_data = 1'b0;
+    else
+      half_data = start_state.dphase;
 
     state_out         = next_state;
-    state_out.prev[0] = line[7];
+    state_out.prev[0] = again ? state_in.prev[0] : line[7];
     if (error_any) begin
       state_out.mode   = M_WAIT;
       state_out.dphase = 1'b0;
@@ -569,7 +710,10 @@ module sbd_framer_canfd
     state_out.crc15   = crc15_now;
     state_out.crc17   = crc17_now;
     state_out.crc21   = crc21_now;
-    for (int k = 0; k < 3; k++) begin
+    state_out.can_crc_clear = third_begins;
+    state_out.can_again     = again;
+    state_out.can_third     = third_at;
+    for (int k = 0; k < 2; k++) begin
       state_out.can_crc_reset[k]    = begins[k];
       state_out.can_crc_update15[k] = strobe[k] && update15[k];
       state_out.can_crc_update17[k] = strobe[k] && update17[k];
@@ -579,11 +723,18 @@ module sbd_framer_canfd
     end
 
     // phase
-    if ((last_at == 8'd0) ? (change != 8'd0) : ((change & after(last_at)) != 8'd0)) begin
-      state_out.cnt      = next_state.dphase ? half_d : half_n;
+    if (moved) begin
+      state_out.cnt      = half_data ? half_d : half_n;
       state_out.can_skew = 3'd7 - index(last_change);
     end else if (last_at != 8'd0) begin
-      state_out.cnt      = last_dist;
+      if (last_to_data)
+        state_out.cnt = switch_data;
+      else if (last_to_nominal)
+        state_out.cnt = switch_nominal;
+      else if (last_data)
+        state_out.cnt = cfg.data_bit_time;
+      else
+        state_out.cnt = cfg.bit_time;
       state_out.can_skew = 3'd7 - index(last_at);
     end else begin
       state_out.cnt      = state_in.cnt - 16'd8;
@@ -606,18 +757,33 @@ module sbd_framer_canfd
         state_out.can_skew = 3'd0;
     end
 
+    // A second pass in the wait keeps what the first pass found.
+    if (second_pass && state_in.mode == M_WAIT) begin
+      state_out.mode     = M_WAIT;
+      state_out.high_run = state_in.high_run;
+      state_out.can_skew = state_in.can_skew;
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Record fields, once per entry
+  // Record fields, once per pass
   // ---------------------------------------------------------------------------
-  // At most one field ends in an entry, so the identifier, length and data
+  // The frame start is found late in the entry, so only its low offset bits
+  // are written then. The carry into the upper bits is held in
+  // can_start_carry and added in the next pass, long before the frame ends.
+  logic [20:0] start_off_now;
+
+  assign start_off_now = state_in.can_start_carry
+                       ? {state_in.start_off[20:3] + 18'd1, state_in.start_off[2:0]}
+                       : state_in.start_off;
+
+  // At most one field ends in a pass, so the identifier, length and data
   // byte take a single write, selected from the three stage values.
   always_comb begin
-    logic [20:0] value      [3];
+    logic [20:0] value      [2];
     logic [20:0] field;
-    logic        plain      [3];
-    logic        field_done [3];
+    logic        plain      [2];
+    logic        field_done [2];
     logic [20:0] end_value;
     logic        end_any;
     logic        end_live;
@@ -625,15 +791,15 @@ module sbd_framer_canfd
     logic [7:0]  data_valid;
     logic        begun_any;
     logic [7:0]  begun_last;
+    logic [3:0]  begun_low;
     dec_state_t  last_state;
 
     plain[0] = strobe[0] && !ahead_stuffed[0];
     plain[1] = strobe[1] && !ahead_stuffed[1];
-    plain[2] = strobe[2] && !stuffed[2];
 
-    // plain bits of the entry into the field register
+    // plain bits of the pass into the field register
     field = state_in.field;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       value[k]      = {field[19:0], bit_value[k]};
       field_done[k] = plain[k] && field_end[k];
       if (plain[k])
@@ -642,7 +808,7 @@ module sbd_framer_canfd
     end_value = '0;
     end_any   = 1'b0;
     end_live  = 1'b0;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       if (field_done[k]) begin
         end_value = value[k];
         end_any   = 1'b1;
@@ -659,7 +825,7 @@ module sbd_framer_canfd
     // frame that ends in this entry
     emit  = 1'b0;
     frame = '0;
-    frame.start_off = state_in.straddle ? 21'd0 : state_in.start_off;
+    frame.start_off = state_in.straddle ? 21'd0 : start_off_now;
     frame.straddle  = state_in.straddle;
     frame.length    = state_in.nbytes;
     frame.id        = state_in.id;
@@ -676,7 +842,7 @@ module sbd_framer_canfd
       else
         frame.data[8*i +: 8] = state_in.data[8*i +: 8];
     end
-    for (int k = 2; k >= 0; k--) begin
+    for (int k = 1; k >= 0; k--) begin
       if (strobe[k] && bit_emit[k]) begin
         emit       = 1'b1;
         frame.fe   = bit_fe[k];
@@ -688,21 +854,32 @@ module sbd_framer_canfd
     // frame start
     begun_any  = 1'b0;
     begun_last = '0;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       if (begins[k]) begin
         begun_any  = 1'b1;
         begun_last = start_at[k];
       end
     end
+    if (third_begins) begin
+      begun_any  = 1'b1;
+      begun_last = third_start;
+    end
+
+    begun_low = '0;
+    for (int i = 0; i < 8; i++)
+      if (begun_last[i])
+        begun_low = begun_low | ({1'b0, offset[2:0]} + 4'(i));
 
     // control state after the last bit or frame start
     last_state = start_state;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       if (strobe[k])
         last_state = applied[k];
       else if (begins[k])
         last_state = pre[k];
     end
+    if (third_begins)
+      last_state = begin_frame(last_state);
     next_state             = state_in;
     next_state.mode        = last_state.mode;
     next_state.st          = last_state.st;
@@ -724,14 +901,17 @@ module sbd_framer_canfd
     next_state.can_miss    = last_state.can_miss;
     if (wait_left)
       next_state.mode = M_IDLE;
-    next_state.field = field;
+    next_state.field           = field;
+    next_state.start_off       = start_off_now;
+    next_state.can_start_carry = 1'b0;
     for (int i = 0; i < 8; i++)
       next_state.data[8*i +: 8] = byte_lane[i] ? end_value[7:0] : state_in.data[8*i +: 8];
     if (begun_any) begin
-      next_state.start_off = offset + 21'(index(begun_last));
-      next_state.straddle  = 1'b0;
-      next_state.id        = '0;
-      next_state.nbytes    = '0;
+      next_state.start_off       = {offset[20:3], begun_low[2:0]};
+      next_state.can_start_carry = begun_low[3];
+      next_state.straddle        = 1'b0;
+      next_state.id              = '0;
+      next_state.nbytes          = '0;
     end else begin
       if (end_any && state_in.st == F_ID)
         next_state.id = {5'd0, end_value[10:0]};
@@ -739,7 +919,5 @@ module sbd_framer_canfd
         next_state.nbytes = {3'd0, end_value[3:0]};
     end
   end
-
-  assign again = 1'b0;
 
 endmodule

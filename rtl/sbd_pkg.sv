@@ -57,7 +57,9 @@ package sbd_pkg;
   //          before the entry end. In the wait, high_run less can_skew is the
   //          count of high samples still needed. nb counts the data bytes to
   //          come, data bytes from seen on are stale, and the CRC registers
-  //          take the steps held in can_crc_* at the next entry.
+  //          take the steps held in can_crc_* at the next entry. An entry
+  //          with a third bit sample is taken twice, and can_third holds the
+  //          sample that the second pass decodes.
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic [3:0]  prev;        // previous sample of the four lane channels
@@ -94,12 +96,16 @@ package sbd_pkg;
     logic        crc21sel;
     logic [2:0]  can_skew;
     logic        can_miss;    // a received CRC bit differed
-    logic [2:0]  can_crc_reset;     // CRC steps of the last entry
-    logic [2:0]  can_crc_update15;
-    logic [2:0]  can_crc_update17;
-    logic [2:0]  can_crc_shift15;
-    logic [2:0]  can_crc_shift17;
-    logic [2:0]  can_crc_bits;
+    logic [1:0]  can_crc_reset;     // CRC steps of the last pass
+    logic [1:0]  can_crc_update15;
+    logic [1:0]  can_crc_update17;
+    logic [1:0]  can_crc_shift15;
+    logic [1:0]  can_crc_shift17;
+    logic [1:0]  can_crc_bits;
+    logic        can_crc_clear;     // frame start after the last step
+    logic        can_again;         // second pass over the same entry
+    logic [7:0]  can_third;         // bit sample left for the second pass
+    logic        can_start_carry;   // start_off[20:3] still to be incremented
   } dec_state_t;
 
   localparam int CONTEXT_WIDTH = $bits(dec_state_t);
