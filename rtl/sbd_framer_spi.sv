@@ -81,27 +81,24 @@ module sbd_framer_spi
   logic [7:0] cs_rise;
   logic [7:0] sampling;
   logic [7:0] closing;
-  logic [7:0] change;
 
   assign cs_fall  = ~hold & ~cs & cs_before;
   assign cs_rise  = ~hold & cs & ~cs_before;
   assign sampling = cfg.spi_falling ? (sck_before & ~sck) : (~sck_before & sck);
   assign closing  = hold | cs_rise;
-  assign change   = hold | (cs ^ cs_before);
 
-  // No change from the entry start through each sample
-  logic [7:0] unchanged;
+  // CS low and no hold from the entry start through each sample
+  logic [7:0] low_run;
 
   always_comb begin
-    unchanged[0] = !change[0];
+    low_run[0] = !hold[0] && !cs[0];
     for (int i = 1; i < 8; i++)
-      unchanged[i] = unchanged[i-1] && !change[i];
+      low_run[i] = low_run[i-1] && !hold[i] && !cs[i];
   end
 
   // Frame activity and shifts
   logic [7:0] active_after;
   logic [7:0] active_before;
-  logic [7:0] incoming_open;
   logic [7:0] shifting;
   logic [7:0] incoming_shifting;
   logic [7:0] shifted_since_begin;
@@ -115,12 +112,12 @@ module sbd_framer_spi
         active_after[i] = active_after[i] || (cs_fall[j] && quiet);
         quiet           = quiet && !closing[j];
       end
-      active_after[i]  = active_after[i] || (state_in.st[0] && quiet);
-      incoming_open[i] = state_in.st[0] && unchanged[i];
+      active_after[i] = active_after[i] || (state_in.st[0] && quiet);
     end
     active_before     = {active_after[6:0], state_in.st[0]};
     shifting          = active_after & ~cs & sampling;
-    incoming_shifting = incoming_open & ~cs & sampling;
+    // The incoming frame has CS low from the entry start
+    incoming_shifting = {8{state_in.st[0] && !state_in.prev[1]}} & low_run & sampling;
   end
 
   // Shifts since the latest begin, up to each sample
@@ -151,13 +148,13 @@ module sbd_framer_spi
       for (int j = 0; j < i; j++)
         first_end[i] = first_end[i] && !ending[j];
       if (i == 0)
-        incoming_end = cs_rise[0];
+        incoming_end = !hold[0] && cs[0];
       else
-        incoming_end = incoming_end || (cs_rise[i] && unchanged[i-1]);
+        incoming_end = incoming_end || (!hold[i] && cs[i] && low_run[i-1]);
       if (i > 0)
         new_end_error = new_end_error || (first_end[i] && shifted_since_begin[i-1]);
     end
-    incoming_end = incoming_end && state_in.st[0];
+    incoming_end = incoming_end && state_in.st[0] && !state_in.prev[1];
     emit         = |ending;
   end
 
