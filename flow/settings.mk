@@ -44,9 +44,8 @@ export SDC_SHIFT        := sdc/prattle_sbd_shift.sdc
 export PLACE_DENSITY    := 0.60
 export GPL_TIMING_DRIVEN ?= 1
 
-# Setup repair after placement; 0 while the decode loop misses the period
-# by tens of nanoseconds (runs record place-01)
-export REPAIR_SETUP     ?= 0
+# Setup repair after the clock tree and at global route
+export REPAIR_SETUP     ?= 1
 
 # ECO on the routed database in finish.tcl
 export ECO_ENABLE       ?= 0
