@@ -189,9 +189,9 @@ block is listed below, one step per row.
        and writes them as four buffer entries over the next four cycles.
    * - 4
      - lane
-     - Reads one entry (eight sample times) per cycle, recovers at most two
-       bit times per data line per cycle, frames, checks the CRC and
-       matches.
+     - Reads one entry (eight sample times) per cycle, finds its bit
+       samples and events, frames, checks the CRC and matches (section
+       3.1).
    * - 5
      - u_res
      - Takes one record every two cycles from the lanes' queues and writes
@@ -212,6 +212,34 @@ segments of 1,024 port words or more, heads that average no more than 512
 sample times, buses that reach a synchronization point within 2,048 sample
 times of a segment start, and no more than one record per 80 samples per
 lane. A replayed head of h samples costs h/8 cycles of its lane.
+
+3.1 Decode loop
+---------------
+
+A lane's decoder state (the context that is also handed to the next lane)
+is updated once per buffer entry, so the logic from that register back to
+itself must settle in one clk_core cycle. The framers therefore never step
+through the eight samples one by one. Each finds the entry's events in
+parallel from the registered state and the entry: line changes, bit samples
+(a change restarts the phase at floor(T/2), a bit sample reloads T),
+clock edges and start or stop conditions. Only the few events that can fall
+in one entry then step the control state. Values that depend on the
+configuration alone (T/2, the CAN FD switch loads ceil(Tn/2) + floor(Td/2)
+and ceil(Td/2) + floor(Tn/2), character times) come from a copy of the
+configuration registered in the lane's clock. The high-level run is kept as
+the samples still missing to the idle time, so the loop compares only small
+values. Record fields (data bytes, identifier, start offset) are written
+once per entry after the control decisions.
+
+Bit times of 4 samples or more allow at most two bit samples per entry on a
+clean line, and three when the line changes less than a bit time after a
+sample. The CAN FD framer steps at most two bits per cycle; an entry with a
+third bit sample is decoded over two cycles, the entry staying at the head
+of the lane's entry FIFO, so a clean bus keeps eight samples per clock. It
+applies each entry's CRC steps at the start of the next entry. The choice
+between a first-pass frame and a head frame (section 4) and the match
+against the four terms are made in the record stage, one and two cycles
+after decode.
 
 4 Segments, handoff and replay
 ==============================
