@@ -68,3 +68,27 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 9
      - 42
      - 2,921,946
+   * - place-02
+     - placement
+     - -9.57
+     - -10,808
+     -
+     -
+     -
+     - 2,722,598 (82,045 cells)
+   * - place-02
+     - clock tree
+     - -10.04
+     - -11,637
+     -
+     -
+     -
+     - 2,849,936
+   * - place-02
+     - global route
+     - -9.89
+     - -12,031
+     - -0.07
+     - 0
+     -
+     -
