@@ -5,7 +5,7 @@ SHELL    := /bin/bash
 CONFIG   := signoff/prattle_sbd.toml
 PYTHON   ?= python3
 
-.PHONY: scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
+.PHONY: check-clocks scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
 
 # Reference model and generated test inputs
 cases:
@@ -79,6 +79,12 @@ scan-shift-selftest:
 # What CI runs on every landing
 ci: cases-check bench ci-place check-floorplan check-floorplan-selftest early
 
-# Whole sign-off
-signoff:
+# Clock targets on the routed block with its extracted parasitics
+check-clocks:
+	$(MAKE) -s -f flow/flow.mk --eval='cc: ; CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef openroad -no_init -no_splash -exit scripts/check_clocks.tcl >build/flow/check_clocks.log 2>&1; grep -v "^\[" build/flow/check_clocks.log | tail -22; grep -q "^check_clocks: pass" build/flow/check_clocks.log' cc
+
+# Every stage to GDS, the project's own checks, then the whole sign-off
+signoff: flow
+	$(MAKE) four-state scan-shift check-clocks
+	$(MAKE) check-floorplan CHECK_DB=build/flow/place.odb CI_FLOW=build/flow
 	signoff run $(CONFIG) --out build/signoff/prattle_sbd
