@@ -14,7 +14,7 @@ module sbd_tb_memory (
     output logic         mem_rd_valid
 );
 
-    localparam int WORDS = 16384;
+    localparam int WORDS = 32768;
 
     logic [511:0] image [0:WORDS-1];
 
