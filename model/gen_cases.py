@@ -553,6 +553,64 @@ def can_edge_waves(rng, cfg, per_wave=5):
     return waves
 
 
+# UART --------------------------------------------------------------------------
+
+def uart_edge_char(out, cfg, ch, gap):
+    """One character whose start edge follows the previous sample after gap
+    samples."""
+    bits = [(ch >> k) & 1 for k in range(8)]
+    if cfg.parity:
+        bits.append((bin(ch).count("1") % 2) ^ (1 if cfg.odd else 0))
+    out.edge(len(out.samples) + gap)
+    out.bit(0)
+    for b in bits:
+        out.bit(b)
+    return out.bit(1)
+
+
+def uart_edge_waves(rng, cfg, per_wave=6):
+    """Messages on a line whose edges sit close to the bit samples. Each
+    group puts one event at one of the eight positions of a buffer entry:
+    the stop sample of an eighth character, after which the next message
+    starts within a bit time, or the fall of a start bit too short to be
+    sampled low, after which a true start bit follows at once."""
+    T = cfg.bit_time
+    char_time = (11 if cfg.parity else 10) * T
+    groups = []
+    for position in range(8):
+        groups += [("eighth", position, delay) for delay in range(T)]
+        groups += [("false", position, delay) for delay in range(T)]
+    rng.shuffle(groups)
+
+    waves = []
+    for n in range(0, len(groups), per_wave):
+        wave = Wave(1)
+        wave.put(1, char_time + 2)
+        for kind, position, delay in groups[n:n + per_wave]:
+            out = EdgeLine(rng, T)
+            if kind == "eighth":
+                chars = [rng.randrange(256) for _ in range(7)]
+                # a low last bit before the stop bit gives an edge there
+                while True:
+                    last = rng.randrange(256)
+                    top = (bin(last).count("1") % 2) ^ (1 if cfg.odd else 0) if cfg.parity else last >> 7
+                    if top == 0:
+                        break
+                for k, ch in enumerate(chars + [last]):
+                    mark = uart_edge_char(out, cfg, ch, 0 if k == 0 else rng.randrange(T // 2))
+            else:
+                out.edge(0)
+                out.edge(rng.randrange(1, T // 2 + 1))
+                mark = 0
+                out.bit(1)
+            for k in range(rng.randrange(1, 4)):
+                uart_edge_char(out, cfg, rng.randrange(256), delay if k == 0 else rng.randrange(T))
+            out.hold_to(len(out.samples) + char_time + rng.randrange(T))
+            place_aligned(wave, out.samples, char_time + 1, mark, position, 1)
+        waves.append(wave)
+    return waves
+
+
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
@@ -610,6 +668,12 @@ def uart_case():
                      channels=(6, 1, 2, 3))
         wave = uart_threshold_wave(rng, cfg, 200)
         case.add_run(cfg, chain(wave, varied(wave, rng, 8)))
+
+    # edges close to the bit samples, every event at every entry position
+    for bit_time, parity in ((4, False), (5, True)):
+        cfg = Config(UART, bit_time=bit_time, parity=parity, odd=parity, channels=(10, 4, 5, 6))
+        waves = [uart_edge_waves(rng, cfg) for _ in range(4)]
+        case.add_run(cfg, lane_segments(waves, 1))
     return case
 
 
