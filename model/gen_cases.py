@@ -611,6 +611,54 @@ def uart_edge_waves(rng, cfg, per_wave=6):
     return waves
 
 
+# SPI and I2C -------------------------------------------------------------------
+
+def spi_edge_waves(rng, cfg, period, rounds=3, per_wave=8):
+    """Short frames whose CS fall lies at each position of a buffer entry,
+    with the first sampling edge 0 to 3 samples later, and gaps of a few
+    samples. Sampling edges stay a clock period apart, also across frames.
+    No entry holds two CS falls or two CS rises: the framer gives at most
+    one record per entry, and the first of two frames that begin in one
+    entry would get the start offset of the second."""
+    idle_sck = 1 if cfg.spi_falling else 0
+    half = period // 2
+
+    def level(sck, cs, mosi=0, miso=0):
+        return sck | (cs << 1) | (mosi << 2) | (miso << 3)
+
+    groups = [(position, first) for position in range(8) for first in range(4)] * rounds
+    rng.shuffle(groups)
+    waves = []
+    for n in range(0, len(groups), per_wave):
+        wave = Wave(level(idle_sck, 1))
+        wave.put(level(idle_sck, 1), 16)
+        last_edge = -period
+        last_fall = -8
+        last_rise = -8
+        for position, first in groups[n:n + per_wave]:
+            frame = []
+            edges = []
+            for k in range(rng.choice([1, 2, 3, 7, 8, 9, 16, 20])):
+                mosi = rng.randrange(2)
+                miso = rng.randrange(2)
+                idle_part = first if k == 0 else period - half
+                frame += [level(idle_sck, 0, mosi, miso)] * idle_part
+                edges.append(len(frame))
+                frame += [level(1 - idle_sck, 0, mosi, miso)] * half
+            frame += [level(idle_sck, 0)] * rng.randrange(3)
+            frame.append(level(idle_sck, 1))
+            least = max(1, last_edge + period - first - len(wave))
+            if rng.random() < 0.5:
+                least += rng.randrange(8)
+            last_fall = place_aligned(wave, frame, least, 0, position, level(idle_sck, 1),
+                                      max((last_fall // 8 + 1) * 8, (last_rise // 8 + 1) * 8 - len(frame) + 1))
+            last_rise = last_fall + len(frame) - 1
+            last_edge = last_fall + edges[-1]
+        wave.put(level(idle_sck, 1), 16)
+        waves.append(wave)
+    return waves
+
+
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
@@ -716,6 +764,12 @@ def spi_case():
             wave.pad_to_word()
             segments.append((wave.samples, False))
     case.add_run(cfg, segments)
+
+    # CS falls at every entry position, first sampling edge 0 to 3 samples on
+    for falling, period in ((False, 4), (True, 5)):
+        cfg = Config(SPI, spi_falling=falling, channels=(5, 6, 7, 8))
+        waves = [spi_edge_waves(rng, cfg, period) for _ in range(4)]
+        case.add_run(cfg, lane_segments(waves, (1 if falling else 0) | 2))
     return case
 
 
