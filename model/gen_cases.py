@@ -12,7 +12,7 @@ from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,
                        cut_segments, to_port_words, channel_fill, descriptor, run_model,
                        uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
                        byte_bits, random_can_frame, Wave, to_bits, describe_record,
-                       can_frame_bits)
+                       can_frame_bits, i2c_transfer)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -659,6 +659,37 @@ def spi_edge_waves(rng, cfg, period, rounds=3, per_wave=8):
     return waves
 
 
+def i2c_edge_waves(rng, cfg, rounds=2, per_wave=8):
+    """Transfers whose start condition lies at each position of a buffer
+    entry. Half are one clock pulse between start and stop, the shortest
+    frame that holds a bit, which fits in one entry when it starts at its
+    first sample. The rest carry a byte or two at an SCL period of 4 or 5."""
+    def level(scl, sda):
+        return scl | (sda << 1)
+
+    groups = [(position, kind) for position in range(8) for kind in ("pulse", "bytes")] * rounds
+    rng.shuffle(groups)
+    waves = []
+    for n in range(0, len(groups), per_wave):
+        wave = Wave(3)
+        wave.put(3, 16)
+        for position, kind in groups[n:n + per_wave]:
+            if kind == "pulse":
+                b = rng.randrange(2)
+                frame = [level(1, 0), level(0, b), level(1, b), level(1, b), level(1, b),
+                         level(0, 0), level(1, 0), level(1, 1)]
+            else:
+                part = Wave(3)
+                i2c_transfer(part, rng, rng.choice([4, 5]), rng.randrange(256),
+                             [rng.randrange(256) for _ in range(rng.randrange(1, 3))],
+                             repeated_start=False)
+                frame = part.samples
+            place_aligned(wave, frame, 2 + rng.randrange(6), 0, position, 3)
+        wave.put(3, 16)
+        waves.append(wave)
+    return waves
+
+
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
@@ -798,6 +829,11 @@ def i2c_case():
         t.pop("stop_after_bits", None)
     wave = i2c_wave(rng, cfg, transfers)
     case.add_run(cfg, chain(wave, varied(wave, rng, 6)))
+
+    # start conditions at every entry position, one-pulse frames among them
+    cfg = Config(I2C, channels=(3, 12, 0, 0))
+    waves = [i2c_edge_waves(rng, cfg) for _ in range(4)]
+    case.add_run(cfg, lane_segments(waves, 3))
     return case
 
 
