@@ -671,6 +671,7 @@ module prattle_sbd_tb;
             compare_run(0, mark, rx_records.size(), 0, "after core reset");
 
         short_core_resets();
+        start_after_core_reset();
 
         u_memory.set_latency(30);
         run_full(1, 400000.0);
@@ -714,6 +715,29 @@ module prattle_sbd_tb;
                                12.0 + 45.0 * n));
             compare_run(0, mark, rx_records.size(), 0, "after short core reset");
         end
+    endtask
+
+    // The run is started at the first start that the ring takes after a core
+    // reset, with res_ready high from the release, so its first records are
+    // read as soon as the host side lets them through.
+    task automatic start_after_core_reset();
+        logic [7:0] status;
+        logic [31:0] unused;
+        int tries;
+        ring_write(CTRL, 32'h2, DONE);
+        load_run(0);
+        ready_mode = 0;
+        pulse_core_reset(60.0);
+        current_run = 0;
+        run_mark = rx_records.size();
+        status = REFUSED;
+        for (tries = 0; tries < 20 && status == REFUSED; tries++)
+            ring_access(NODE, 8'h01, CTRL, 32'h1, status, unused);
+        if (status != DONE)
+            fail($sformatf("start after a core reset returned status %02h after %0d tries", status, tries));
+        wait_done(400000.0);
+        wait_records(0, 50000.0);
+        compare_run(0, run_mark, rx_records.size(), 1, "started after core reset");
     endtask
 
     task automatic test_reset_host();
