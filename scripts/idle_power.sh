@@ -6,11 +6,13 @@ set -euo pipefail
 
 limit=0.15
 corner=slow_1p08V_125C
+spef=
 while [[ $# -gt 0 ]]; do
     case $1 in
         --limit)  limit=${2:?}; shift 2 ;;
         --corner) corner=${2:?}; shift 2 ;;
-        *) echo "usage: $0 [--limit RATIO] [--corner CORNER]"; exit 2 ;;
+        --spef)   spef=${2:?}; shift 2 ;;
+        *) echo "usage: $0 [--limit RATIO] [--corner CORNER] [--spef FILE]"; exit 2 ;;
     esac
 done
 
@@ -43,46 +45,43 @@ models=(
     "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-bench=(tb/sbd_tb_memory.sv tb/prattle_sbd_tb.sv tb/idle_power_probe.sv)
+bench=(tb/sbd_tb_memory.sv tb/prattle_sbd_tb.sv)
+counter=(scripts/idle_power_nets.py tb/idle_power_count.cpp)
 database=$flow_dir/final.odb
 netlist=$flow_dir/final.v
-spef=$signoff_dir/parasitics/$corner.spef
 sdc=sdc/prattle_sbd_func.sdc
 
-for file in "${models[@]}" "${bench[@]}" "$database" "$netlist" "$spef" "$sdc"; do
+for file in "${models[@]}" "${bench[@]}" "${counter[@]}" "$database" "$netlist" "$sdc"; do
     [[ -r $file ]] || fail "cannot read $file"
 done
+
+# The sign-off's extraction matches the layout only while it is not older than
+# the database. After a newer layout the flow's own extraction is used.
+if [[ -z $spef ]]; then
+    for candidate in "$signoff_dir/parasitics/$corner.spef" "$flow_dir/final.spef"; do
+        if [[ -r $candidate && ! $candidate -ot $database ]]; then
+            spef=$candidate
+            break
+        fi
+    done
+    [[ -n $spef ]] || fail "no SPEF as recent as $database"
+fi
+[[ -r $spef ]] || fail "cannot read $spef"
+echo "idle_power: $database, $netlist, $spef"
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
 # Netlist simulation
 # ------------------------------------------------------------------------------
-# Filler instances have no ports and are left out of the simulated copy
 stale=0
-for file in "$netlist" "${models[0]}" "${bench[@]}"; do
+for file in "$netlist" "${models[0]}" "${bench[@]}" "${counter[@]}"; do
     [[ -x $work/obj/bench && ! $file -nt $work/obj/bench ]] || stale=1
 done
 if [[ $stale == 1 ]]; then
+    # Filler instances have no ports and are left out of the simulated copy
     grep -v '^ sg13g2_fill_[0-9] [A-Za-z0-9_]* ();$' "$netlist" >"$work/final_cells.v"
-
-    # Every port bit and wire of the flat netlist, in one vector to the counter
-    awk '$1 == "input" || $1 == "output" {
-             sub(/;$/, "")
-             if ($2 ~ /^\[/) {
-                 split(substr($2, 2, length($2) - 2), range, ":")
-                 for (i = range[2]; i <= range[1]; i++) print $3 "[" i "]"
-             } else {
-                 print $2
-             }
-         }
-         $1 == "wire" { sub(/^ *wire /, ""); sub(/;$/, ""); print }' "$work/final_cells.v" >"$work/nets.txt"
-    count=$(wc -l <"$work/nets.txt")
-    (( count > 0 )) || fail "no nets in $netlist"
-    {
-        echo "bind prattle_sbd idle_power_nets #(.COUNT($count)) u_idle_power_nets (.nets({"
-        tac "$work/nets.txt" | sed '$! s/$/,/'
-        echo "}));"
-    } >"$work/net_counter.sv"
+    python3 scripts/idle_power_nets.py "$work/final_cells.v" "$work/nets.txt" "$work/idle_power_nets.sv" \
+        || fail "cannot pack the nets of $netlist"
 
     rm -rf "$work/obj"
     echo "idle_power: building the netlist simulation"
@@ -90,8 +89,8 @@ if [[ $stale == 1 ]]; then
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP -Wno-TIMESCALEMOD \
         --x-initial unique --x-assign unique \
         --top-module prattle_sbd_tb --Mdir "$work/obj" -o bench \
-        --build-jobs $threads -j $threads -CFLAGS -O1 \
-        "${models[@]}" "$work/final_cells.v" "${bench[@]}" "$work/net_counter.sv" \
+        --build-jobs "$threads" -j "$threads" -CFLAGS -O1 \
+        "${models[@]}" "$work/final_cells.v" "${bench[@]}" "$work/idle_power_nets.sv" tb/idle_power_count.cpp \
         >"$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "netlist simulation build failed"; }
 fi
 
@@ -102,40 +101,49 @@ workload=(+test=workload +period_ns=8)
 "$work/obj/bench" "${workload[@]}" >"$work/workload.log" 2>&1 || true
 grep -q '^BENCH PASS' "$work/workload.log" || { tail -20 "$work/workload.log"; fail "workload run on the netlist did not pass"; }
 
-figure() {
-    local value
-    value=$(awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/workload.log")
-    [[ -n $value ]] || fail "workload run printed no $1"
-    echo "$value"
+declare -A windows checked
+figures() {
+    local -n table=$2
+    local name value
+    for name in full_start_ns full_end_ns idle_start_ns idle_end_ns; do
+        value=$(awk -v name=$name '$1 == "FIGURE" && $2 == name { print $3 }' "$1")
+        [[ $value =~ ^[0-9]+(\.[0-9]*)?$ ]] || fail "$1 has no number for $name"
+        table[$name]=$value
+    done
 }
-full_from=$(figure full_start_ns)
-full_to=$(figure full_end_ns)
-idle_from=$(figure idle_start_ns)
-idle_to=$(figure idle_end_ns)
+figures "$work/workload.log" windows
 
 # ------------------------------------------------------------------------------
 # Activity
 # ------------------------------------------------------------------------------
-"$work/obj/bench" "${workload[@]}" \
-    +full_from_ns="$full_from" +full_to_ns="$full_to" +idle_from_ns="$idle_from" +idle_to_ns="$idle_to" \
+rm -f "$work/counts.txt"
+"$work/obj/bench" "${workload[@]}" +activity_file="$work/counts.txt" \
+    +full_from_ns=${windows[full_start_ns]} +full_to_ns=${windows[full_end_ns]} \
+    +idle_from_ns=${windows[idle_start_ns]} +idle_to_ns=${windows[idle_end_ns]} \
     >"$work/activity.log" 2>&1 || true
-grep -q '^BENCH PASS' "$work/activity.log" || fail "activity run on the netlist did not pass"
-grep '^ACTIVITY ' "$work/activity.log" >"$work/activity.txt" || fail "activity run printed no pin activity"
+grep -q '^BENCH PASS' "$work/activity.log" || { tail -20 "$work/activity.log"; fail "activity run on the netlist did not pass"; }
+[[ -s $work/counts.txt ]] || fail "activity run wrote no $work/counts.txt"
+
+# The windows were taken from the first run, so the second must repeat it.
+figures "$work/activity.log" checked
+for name in "${!windows[@]}"; do
+    [[ ${windows[$name]} == "${checked[$name]}" ]] || fail "$name differs between the workload and activity runs"
+done
 
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 status=0
-POWER_CORNER=$corner POWER_ACTIVITY=$work/activity.txt POWER_NETS=$work/nets.txt POWER_LIMIT=$limit \
+POWER_CORNER=$corner POWER_LIMIT=$limit POWER_WORK=$work \
 POWER_DATABASE=$database POWER_SPEF=$spef POWER_SDC=$root/$sdc \
-POWER_FULL_FROM=$full_from POWER_FULL_TO=$full_to \
-POWER_IDLE_FROM=$idle_from POWER_IDLE_TO=$idle_to \
-    openroad -no_splash -no_init -threads $threads -exit scripts/idle_power.tcl \
+POWER_NETS=$work/nets.txt POWER_COUNTS=$work/counts.txt \
+POWER_FULL_FROM=${windows[full_start_ns]} POWER_FULL_TO=${windows[full_end_ns]} \
+POWER_IDLE_FROM=${windows[idle_start_ns]} POWER_IDLE_TO=${windows[idle_end_ns]} \
+    openroad -no_splash -no_init -threads "$threads" -exit scripts/idle_power.tcl \
     >"$work/power.log" 2>&1 || status=$?
-grep -E '^(idle_power|IDLE_POWER|\[ERROR)' "$work/power.log" || true
+grep -E '^(idle_power|IDLE_POWER|\[ERROR|Error)' "$work/power.log" || true
 echo "idle_power: $((SECONDS - started)) s"
-if ! grep -q '^IDLE_POWER PASS' "$work/power.log"; then
+if [[ $status != 0 ]] || ! grep -q '^IDLE_POWER PASS' "$work/power.log"; then
     grep -q '^IDLE_POWER FAIL' "$work/power.log" || echo "IDLE_POWER FAIL"
     exit 1
 fi
-exit $status
