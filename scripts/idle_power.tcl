@@ -2,15 +2,16 @@
 # idle_power.tcl : idle and full-load standard-cell power
 # ------------------------------------------------------------------------------
 
-set corner    $::env(POWER_CORNER)
-set limit     $::env(POWER_LIMIT)
-set library   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
 proc fail {message} {
     puts "idle_power: $message"
     puts "IDLE_POWER FAIL"
     exit 1
 }
+
+set corner  $::env(POWER_CORNER)
+set limit   $::env(POWER_LIMIT)
+set work    $::env(POWER_WORK)
+set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # ------------------------------------------------------------------------------
 # Design
@@ -20,7 +21,7 @@ set sram_libs [list \
     $library/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner.lib \
     $library/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$corner.lib]
 foreach file [list $stdcell_lib {*}$sram_libs $::env(POWER_DATABASE) $::env(POWER_SPEF) $::env(POWER_SDC) \
-                  $::env(POWER_ACTIVITY)] {
+                  $::env(POWER_NETS) $::env(POWER_COUNTS)] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
@@ -37,11 +38,52 @@ read_db $::env(POWER_DATABASE)
 # already hold '/'. Read it with its own divider to keep those names whole.
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(POWER_SPEF)] 1]
 sta::set_path_divider $divider
-read_spef $::env(POWER_SPEF)
+if {[catch {read_spef $::env(POWER_SPEF)} message]} {
+    fail "read_spef: $message"
+}
 sta::set_path_divider /
 
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
+# Only drivers without loads may lack parasitics. A loaded one means the SPEF
+# was extracted from another layout.
+report_parasitic_annotation -report_unannotated >$work/parasitics.rpt
+set block [ord::get_db_block]
+set unannotated 0
+set file [open $work/parasitics.rpt r]
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Found \d+ } $line]} {
+        continue
+    }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 $slash-1]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $line $slash+1 end]]] eq "NULL"} {
+        fail "unparsed line '$line' in $work/parasitics.rpt"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail "loaded driver $line has no parasitics in $::env(POWER_SPEF)"
+    }
+    incr unannotated
+}
+close $file
+puts "idle_power: $unannotated unloaded drivers without parasitics"
+
+# Only the port drivers, loads and case analysis of the functional constraints
+# are read. With clocks defined, OpenSTA gives every pin of a clock network its
+# clock's full rate and ignores the pin's own activity, which would count the
+# stopped lane clocks as running.
+set file [open $::env(POWER_SDC) r]
+set constraints 0
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^(set_driving_cell|set_load|set_case_analysis) } $line]} {
+        eval $line
+        incr constraints
+    }
+}
+close $file
+if {$constraints == 0} {
+    fail "no port drivers, loads or case analysis in $::env(POWER_SDC)"
+}
 
 # ------------------------------------------------------------------------------
 # Standard cells
@@ -51,10 +93,11 @@ read_sdc $::env(POWER_SDC)
 set stdcells {}
 set macros 0
 foreach inst [sta::network_leaf_instances] {
-    if {[$inst liberty_cell] eq "NULL"} {
-        continue
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} {
+        fail "[get_full_name $inst] has no Liberty cell"
     }
-    if {[string match sg13g2_* [get_property $inst ref_name]]} {
+    if {[string match sg13g2_* [get_name $cell]]} {
         lappend stdcells $inst
     } else {
         incr macros
@@ -62,45 +105,88 @@ foreach inst [sta::network_leaf_instances] {
 }
 puts "idle_power: [llength $stdcells] standard cells, $macros SRAM macros left out"
 
-proc stdcell_power {instances} {
-    set sum {0 0 0 0}
-    foreach inst $instances {
-        set power [sta::instance_power $inst [sta::cmd_scene]]
-        set sum [lmap total $sum part $power {expr {$total + $part}}]
-    }
-    return $sum
-}
-
 # ------------------------------------------------------------------------------
-# Net activity
+# Counts
 # ------------------------------------------------------------------------------
-# The netlist escapes names that hold brackets, and the database escapes them
-# in its own way. Both sides are keyed without escapes and with '.' for every
-# divider.
+# The netlist writes escaped names and the database escapes brackets its own
+# way, so both sides are keyed with every backslash and space removed.
 proc net_key {name} {
-    string map {\\ {} { } {} / .} $name
+    string map {\\ {} { } {}} $name
 }
 
-set names [split [string trimright [read [open $::env(POWER_NETS) r]] "\n"] "\n"]
-set activity [open $::env(POWER_ACTIVITY) r]
-while {[gets $activity line] >= 0} {
-    lassign $line -> index full_toggles full_high idle_toggles idle_high
-    set key [net_key [lindex $names $index]]
-    set toggles(full,$key) $full_toggles
-    set high(full,$key) $full_high
-    set toggles(idle,$key) $idle_toggles
-    set high(idle,$key) $idle_high
+set file [open $::env(POWER_NETS) r]
+set names [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set index [dict create]
+set i 0
+foreach name $names {
+    dict set index [net_key $name] $i
+    incr i
 }
-close $activity
 
-set pins {}
-foreach inst $stdcells {
-    foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
-            continue
-        }
-        lappend pins $pin [net_key [get_full_name [$pin net]]]
+set file [open $::env(POWER_COUNTS) r]
+set header [gets $file]
+set rows [split [string trimright [read $file] "\n"] "\n"]
+close $file
+if {![regexp {^end_ps (\d+) words (\d+) unsampled (\d+)$} $header -> end_ps words unsampled]} {
+    fail "unparsed counts header '$header'"
+}
+if {$unsampled > 0} {
+    fail "$unsampled net words were never sampled"
+}
+if {[llength $rows] != $words * 64 || [llength $rows] < [llength $names]} {
+    fail "[llength $rows] count rows for [llength $names] nets"
+}
+foreach row [lrange $rows 0 [llength $names]-1] {
+    if {[scan $row "%d %d %d %d%s" full_toggle full_high idle_toggle idle_high extra] != 4} {
+        fail "unparsed count row '$row'"
     }
+    lappend toggles(full) $full_toggle
+    lappend high(full) $full_high
+    lappend toggles(idle) $idle_toggle
+    lappend high(idle) $idle_high
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set pins {}
+set unmatched {}
+foreach net [get_nets *] {
+    set net_pins [get_pins -quiet -of_objects $net]
+    if {$net_pins eq {}} {
+        continue
+    }
+    set key [net_key [get_full_name $net]]
+    if {![dict exists $index $key]} {
+        lappend unmatched [get_full_name $net]
+        continue
+    }
+    set i [dict get $index $key]
+    foreach pin $net_pins {
+        lappend pins $pin $i
+    }
+}
+puts "idle_power: [expr {[llength $pins] / 2}] pins on counted nets, [llength $unmatched] nets without counts"
+if {[llength $unmatched] > 0} {
+    fail "no count for net [lindex $unmatched 0] and [expr {[llength $unmatched] - 1}] more"
+}
+
+# Power of each unit, keyed by the first part of the instance name. Cells
+# the flow added at the top, such as the clock tree, go under (top).
+proc stdcell_power {instances scene} {
+    set units [dict create]
+    foreach inst $instances {
+        set power [sta::instance_power $inst $scene]
+        if {![regexp {^([^/]+)/} [get_full_name $inst] -> unit]} {
+            set unit (top)
+        }
+        if {![dict exists $units $unit]} {
+            dict set units $unit {0 0 0 0}
+        }
+        dict set units $unit [lmap total [dict get $units $unit] part $power {expr {$total + $part}}]
+    }
+    return $units
 }
 
 # ------------------------------------------------------------------------------
@@ -110,36 +196,41 @@ set results {}
 foreach window {full idle} {
     set from_ns $::env(POWER_[string toupper $window]_FROM)
     set to_ns $::env(POWER_[string toupper $window]_TO)
-    if {$to_ns <= $from_ns} {
+    if {!($to_ns > $from_ns)} {
         fail "$window window $from_ns to $to_ns ns is empty"
+    }
+    if {$to_ns * 1000.0 > $end_ps} {
+        fail "$window window ends at $to_ns ns, after the run's end at [expr {$end_ps / 1000.0}] ns"
     }
     set length_ps [expr {($to_ns - $from_ns) * 1000.0}]
 
-    set annotated 0
-    set total_toggles 0
-    foreach {pin key} $pins {
-        if {![info exists toggles($window,$key)]} {
-            continue
-        }
-        set density [expr {$toggles($window,$key) / ($length_ps * 1e-12)}]
-        set duty [expr {min(1.0, $high($window,$key) / $length_ps)}]
-        sta::set_power_pin_activity $pin $density $duty
-        incr annotated
-        incr total_toggles $toggles($window,$key)
+    set window_toggles 0
+    foreach count $toggles($window) {
+        incr window_toggles $count
     }
-    set count [expr {[llength $pins] / 2}]
-    puts [format "idle_power: %s window %.0f to %.0f ns, %d toggles, %d of %d pins annotated" \
-              $window $from_ns $to_ns $total_toggles $annotated $count]
-    if {$annotated < 0.95 * $count} {
-        fail "only $annotated of $count standard-cell pins have $window activity"
-    }
-    if {$total_toggles == 0} {
-        fail "no toggle in the $window window"
+    if {$window_toggles == 0} {
+        fail "no net toggles in the $window window"
     }
 
-    set power [stdcell_power $stdcells]
-    puts [format "idle_power: %s internal %.3f mW, switching %.3f mW, leakage %.3f mW" \
-              $window {*}[lmap part [lrange $power 0 2] {expr {$part * 1e3}}]]
+    foreach {pin i} $pins {
+        set density [expr {[lindex $toggles($window) $i] / ($length_ps * 1e-12)}]
+        set duty [expr {min(1.0, [lindex $high($window) $i] / $length_ps)}]
+        sta::set_power_pin_activity $pin $density $duty
+    }
+    report_power >$work/power_$window.rpt
+
+    set units [stdcell_power $stdcells [sta::cmd_scene]]
+    set power {0 0 0 0}
+    set file [open $work/power_${window}_units.rpt w]
+    foreach {unit parts} [lsort -stride 2 -index {1 3} -real -decreasing $units] {
+        puts $file [format "%-32s %10.4f mW" $unit [expr {[lindex $parts 3] * 1e3}]]
+        set power [lmap total $power part $parts {expr {$total + $part}}]
+    }
+    close $file
+
+    puts [format "idle_power: %s window %.0f to %.0f ns, %d net toggles" $window $from_ns $to_ns $window_toggles]
+    puts [format "idle_power: %s internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
+              $window {*}[lmap part $power {expr {$part * 1e3}}]]
     dict set results $window [lindex $power 3]
 }
 
@@ -148,13 +239,13 @@ foreach window {full idle} {
 # ------------------------------------------------------------------------------
 set full [dict get $results full]
 set idle [dict get $results idle]
-if {$full <= 0} {
+if {!($full > 0)} {
     fail "full-load power is zero"
 }
 set ratio [expr {$idle / $full}]
-puts [format "IDLE_POWER corner %s" $corner]
-puts [format "IDLE_POWER idle_mw %.3f" [expr {$idle * 1e3}]]
+puts "IDLE_POWER corner $corner"
 puts [format "IDLE_POWER full_mw %.3f" [expr {$full * 1e3}]]
+puts [format "IDLE_POWER idle_mw %.3f" [expr {$idle * 1e3}]]
 puts [format "IDLE_POWER ratio %.4f limit %.4f" $ratio $limit]
 if {$ratio > $limit} {
     puts "IDLE_POWER FAIL"
