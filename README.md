@@ -41,7 +41,7 @@ recorded in runs/.
 | LVS | clean | 10 of 11 items; VDD-VSS short through the two shorted nets | runs/signoff-01.rst |
 | Antennas | none | 197 nets | runs/signoff-01.rst |
 | DRC | clean | 5 M1.e | runs/signoff-01.rst |
-| Idle standard-cell power | 15% of full load or less | not measured (script not written) | |
+| Idle standard-cell power | 15% of full load or less | 15.8% (18.3 of 115.7 mW, slow corner) | runs/power-01.rst |
 | Static IR drop per rail | 3% or less | passes | runs/signoff-01.rst |
 
 ## What is closed and what is open
@@ -99,7 +99,10 @@ Open (each stands in signoff/pending):
 - Once, in a gate-level simulation of the synthesized netlist with a short
   core reset, mem_req_valid was seen high during the reset; it did not
   recur after the stimulus changed and has not been explained.
-- The scan shift simulation and the idle power script are not written. The Murphi models are drafts, not run.
+- Idle standard-cell power is 15.8% of full load against 15%
+  (runs/power-01.rst). The stopped lanes draw almost nothing, and the rest
+  is the ungated clock tree, the scheduler, the port and the results path.
+- The scan shift simulation is not written. The Murphi models are drafts, not run.
 - CI runs the cases check and signoff --only lock,design,bench,coverage,mutants; the flow
   through global placement, signoff --early and the floorplan check are
   make targets (ci-place, early, check-floorplan) that CI does not run yet.
