@@ -5,7 +5,7 @@ SHELL    := /bin/bash
 CONFIG   := signoff/prattle_sbd.toml
 PYTHON   ?= python3
 
-.PHONY: check-clocks scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
+.PHONY: idle-power idle-power-selftest check-clocks scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
 
 # Reference model and generated test inputs
 cases:
@@ -83,8 +83,19 @@ ci: cases-check bench ci-place check-floorplan check-floorplan-selftest early
 check-clocks:
 	$(MAKE) -s -f flow/flow.mk --eval='cc: ; CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef openroad -no_init -no_splash -exit scripts/check_clocks.tcl >build/flow/check_clocks.log 2>&1; grep -v "^\[" build/flow/check_clocks.log | tail -22; grep -q "^check_clocks: pass" build/flow/check_clocks.log' cc
 
-# Every stage to GDS, the project's own checks, then the whole sign-off
+# Idle standard-cell power against full load on the routed block, and the
+# same check with a limit below the measured ratio, which must fail
+idle-power:
+	scripts/idle_power.sh
+
+idle-power-selftest:
+	! scripts/idle_power.sh --limit 0.01
+
+# Every stage to GDS, the project's own checks, then the whole sign-off.
+# The sign-off runs even when an own check fails; the target fails if any did.
 signoff: flow
-	$(MAKE) four-state scan-shift check-clocks
-	$(MAKE) check-floorplan CHECK_DB=build/flow/place.odb CI_FLOW=build/flow
-	signoff run $(CONFIG) --out build/signoff/prattle_sbd
+	status=0; \
+	$(MAKE) -k four-state scan-shift check-clocks idle-power || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=build/flow/place.odb CI_FLOW=build/flow || status=1; \
+	signoff run $(CONFIG) --out build/signoff/prattle_sbd || status=1; \
+	exit $$status
