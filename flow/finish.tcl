@@ -13,6 +13,20 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Instance names
+# The clock stage names some of its cells after the nets they drive. A
+# Verilog netlist and a SPEF need the two apart, so those cells are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "finish: $renamed cells renamed apart from their nets"
+
 # Parasitics from the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
