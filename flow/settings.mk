@@ -20,8 +20,8 @@ export ABC_PERIOD_PS    := 8000
 export DONT_USE_CELLS   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Floorplan: die from the first synthesis at the target utilization
-export DIE_WIDTH        ?= 2652
-export DIE_HEIGHT       ?= 1768
+export DIE_WIDTH        ?= 2584
+export DIE_HEIGHT       ?= 1723
 export CORE_MARGIN      := 10
 export KEEPOUT_SIZE     := 300
 export TARGET_UTIL      := 52
@@ -51,5 +51,5 @@ export REPAIR_SETUP     ?= 1
 export ECO_ENABLE       ?= 0
 
 # Clock: tap T of the clk_core trunk, where the six regional gates stand
-export TAP_X            ?= 1320
-export TAP_Y            ?= 880
+export TAP_X            ?= 1292
+export TAP_Y            ?= 861
