@@ -448,9 +448,36 @@ place-01).
      - 4,580,800 um2
 
 With a 3:2 outline and a 10 um margin, (1.5 H - 20)(H - 20) = 4,580,800
-um2 gives H = 1,767 um. The die is 2,652 x 1,768 um, the core 2,632 x
-1,748 um. A first outline of 2,432 x 1,622 um, sized from the synthesized
-area alone, placed at 65.9% and overflowed global routing by 10,176 edges.
+um2 gives H = 1,767 um, a die of 2,652 x 1,768 um. A first outline of
+2,432 x 1,622 um, sized from the synthesized area alone, placed at 65.9%
+and overflowed global routing by 10,176 edges.
+
+The restructured decode loop (section 3.1) shrank the block to 75,330
+cells, and its placement on the 2,652 x 1,768 um die filled 48.5% of the
+free area (runs record route-03). The outline is re-derived from that
+placement in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Free area of the 2,632 x 1,748 um core
+     - 3,483,700 um2
+   * - Placed standard-cell area at 48.5%, with scan flops and repair
+     - 1,689,600 um2
+   * - Free area at 52% utilization
+     - 3,249,200 um2
+   * - Macros with their halo, and the keep-out
+     - 1,117,000 um2
+   * - Core area needed
+     - 4,366,200 um2
+
+(1.5 H - 20)(H - 20) = 4,366,200 um2 gives H = 1,723 um. The die is
+2,584 x 1,723 um, the core 2,564 x 1,703 um, and tap T lies at its centre
+(1,292 um, 861 um). The routed block of runs record route-03 still has the
+previous outline.
 
 8.2 Placement of the units
 --------------------------
