@@ -505,8 +505,8 @@ macro, because the kit's spacing rule from wide Metal1 to the macro edge
 =============
 
 clk_core enters on the north edge beside the keep-out and runs as a trunk
-to tap T at (1,320, 880) um, the centre of the logic band. The six regional
-gates (four lanes, sel, res) stand together at T, so that their clock pins
+to tap T at the centre of the core (1,292, 861) um, in the logic band.
+The six regional gates (four lanes, sel, res) stand together at T, so that their clock pins
 see one trunk delay, and the ungated branch for the scheduler and the port
 input registers starts there too. Below each gate a tree of the kit's
 buffers, clustered by eight for the fanout limit, reaches its unit's flops

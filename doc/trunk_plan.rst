@@ -7,7 +7,9 @@ Prattle-SBD clock trunk
 ==========================
 
 clk_core enters on the north edge, 30 um west of the keep-out, and is
-carried to tap T at (1,320, 880) um by a trunk of placed inverters. At T the
+carried to tap T (TAP_X, TAP_Y in the flow settings) by a trunk of placed
+inverters. The figures below are from the 2,652 x 1,768 um outline, with T
+at (1,320, 880) um. At T the
 trunk drives the clock pins of the six regional gates and the root of the
 ungated branch, and nothing else. Each gate drives one root buffer beside
 it, and below each root a tree is built by the tree builder for that branch
