@@ -92,3 +92,35 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      -
      -
+   * - route-03
+     - placement
+     - -5.37
+     - -6,749
+     -
+     -
+     -
+     - 2,640,724 (75,330 cells)
+   * - route-03
+     - clock tree
+     - -5.30
+     - -5,829
+     -
+     -
+     -
+     - 2,782,841
+   * - route-03
+     - global route
+     - -5.92
+     - -5,053
+     - -0.80
+     - 0
+     -
+     -
+   * - route-03
+     - detailed route, GDS
+     - -5.36
+     - -5,143
+     -
+     - 0
+     - 155
+     - 2,804,273
