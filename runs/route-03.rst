@@ -57,7 +57,7 @@ refused, and 3bd97e2 renames them.
 
 The worst setup paths start at a lane's entry FIFO read pointer (fifo_rd)
 and end in the decoder state (ds) or the record stage's frame register.
-Two causes remain. The CAN FD framer's two-bit step is still about 12 ns
+Two causes remain. The CAN FD framer's two-bit step still takes about 13 ns
 long after placement. Its `again` output also gates the FIFO pop, so the
 pointer, the resync unit and the buffer release wait for the whole framer;
 holding the entry in a register of its own for the second pass, with the
