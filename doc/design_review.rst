@@ -86,7 +86,7 @@ The findings of the first review are listed below.
      - Macro positions scaled with the outline left the die
      - serious
      - Macros anchored to edges and keep-out; floorplan check
-     - scripts/check_floorplan.tcl, make check-floorplan-bad
+     - scripts/check_floorplan.tcl, make check-floorplan-selftest
    * - R10
      - Each segment change cost a round trip
      - minor
@@ -114,7 +114,8 @@ The findings of the first review are listed below.
      - minor
      - Gate pins 0.95 to 1.05 ns, flops 2.2 to 2.6 ns, SRAM pins at most
        0.15 ns early
-     - clock arrival script on the routed design (not yet run)
+     - scripts/check_clocks.tcl (make check-clocks): passes at the clock
+       stage of runs record route-03, misses on its routed block
 
 2 Second review
 ===============
@@ -161,4 +162,4 @@ specification and the reference model.
      - Resets enter other domains through synchronizers; pointer
        synchronizers are one stage longer
      - test=reset_core, test=reset_host, test=reset_ring; the sign-off's
-       crossings check has not run on a routed design yet
+       crossings check on the routed block of runs record route-03
