@@ -27,18 +27,25 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $renamed cells renamed apart from their nets"
 
+# The ECO's incremental global route stops with EST-0104 on the detailed-
+# routed database; it stays off (ECO_ENABLE) until that is solved.
+if {$::env(ECO_ENABLE)} {
+    source $flow_scripts/eco.tcl
+}
+
+# Final database
+# It is written before extraction, which drops the router's min-area patches.
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog $::env(FLOW_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_pg.v
+
 # Parasitics from the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
-
-# The ECO's incremental global route stops with EST-0104 on the detailed-
-# routed database; it stays off (ECO_ENABLE) until that is solved.
-if {$::env(ECO_ENABLE)} {
-    source $flow_scripts/eco.tcl
 }
 
 source $flow_scripts/timing_report.tcl
@@ -49,7 +56,3 @@ report_clock_skew > $reports/final_skew.txt
 # Antennas are judged by the sign-off: check_antennas ran for over ten
 # minutes here without finishing
 
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_pg.v
