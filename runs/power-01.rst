@@ -102,3 +102,17 @@ The activity comes from a zero-delay simulation, so glitches are not
 counted, and the routed block still misses setup by up to 34.85 ns
 (signoff-01), which the simulation does not see. SRAM power is left out, as
 the target asks.
+
+Route-03
+========
+
+The same script on the routed block of runs record route-03 (the
+restructured framers, the trunk and branch trees of flow/cts.tcl), with
+the sign-off's extraction at slow_1p08V_125C, meets the limit::
+
+    IDLE_POWER full_mw 118.046
+    IDLE_POWER idle_mw 16.504
+    IDLE_POWER ratio 0.1398 limit 0.1500
+    IDLE_POWER PASS
+
+It took 607 s from a clean work folder.
