@@ -39,12 +39,12 @@ is not yet laid out. Bench, coverage and mutant figures come from commit
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.74 ns, spread 0 (clock stage); 0.53 ns routed | same |
 | Utilization, placed | 52% (3 points) | 48.5%; outline re-derived, not laid out | make check-floorplan |
 | Global route overflow | none | 0 | runs/route-03.rst |
-| Detailed-route violations | none | 155 (151 shorts) | runs/route-03.rst |
-| LVS | clean | LVS_RESULT | runs/signoff-02.rst |
+| Detailed-route violations | none | 155 (151 shorts); the sign-off finds 19 supply shorts | runs/route-03.rst |
+| LVS | clean | 10 of 11 items; VDD-VSS short through the u_res shorts | runs/signoff-02.rst |
 | Antennas | none | 217 nets | runs/signoff-02.rst |
-| DRC | clean | DRC_RESULT | runs/signoff-02.rst |
-| Idle standard-cell power | 15% of full load or less | IDLE_RESULT | make idle-power |
-| Static IR drop per rail | 3% or less | IR_RESULT | runs/signoff-02.rst |
+| DRC | clean | not finished when this README was written | runs/signoff-02.rst |
+| Idle standard-cell power | 15% of full load or less | 14.0% (16.5 of 118.0 mW, slow corner) | runs/power-01.rst |
+| Static IR drop per rail | 3% or less | 0.10% (VDD), 0.17% (VSS), passes | runs/signoff-02.rst |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift |
 
 ## What is closed and what is open
@@ -65,6 +65,9 @@ Closed:
   and the cases now place frame starts, edges and glitches at every entry
   position, which brings the mutants to 27 of 30.
 - The four-state simulation (`make four-state`, Icarus).
+- Idle standard-cell power (`make idle-power`): 16.5 mW with all lanes
+  stopped against 118.0 mW at full load (14.0%, slow corner, route-03);
+  `make idle-power-selftest` must fail with a limit of 1%.
 - The scan shift simulation (`make scan-shift`, Icarus with the kit's cell
   and SRAM models): all eight chains of the routed netlist return 2,402
   bits (1,633 or 1,634 flops on clk_core, 397 on clk_host, 930 on
@@ -85,7 +88,7 @@ Closed:
   its self-test.
 - In the whole sign-off: lock, design, size, bench, coverage, mutants,
   gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
-  parasitics, corners, power, constrained, exceptions and sdc pass.
+  parasitics, corners, power, ir, constrained, exceptions and sdc pass.
 
 Open (each stands in signoff/pending):
 
