@@ -18,9 +18,11 @@ to GDS on a 2,652 x 1,768 um die, and the whole sign-off ran on it
 corner in the CAN FD framer, down from 34.9 ns in the first pass; 155
 router shorts remain over the results FIFO, and the clock tree meets its
 targets at the clock stage but not on the routed block. Layout and sign-off
-figures come from commit 3bd97e2 (runs/route-03.rst); the outline was
-re-derived after that run to 2,584 x 1,723 um (specification 8.1), which
-is not yet laid out. Bench, coverage and mutant figures come from commit
+figures come from the flow at commit 39ad607, run with the previous
+outline (DIE_WIDTH=2652 DIE_HEIGHT=1768 TAP_X=1320 TAP_Y=880, the settings
+before commit 97f62aa), on RTL unchanged since commit 1f9e46b
+(runs/route-03.rst). The outline was re-derived after that run to 2,584 x
+1,723 um (specification 8.1), which is not yet laid out. Bench, coverage and mutant figures come from commit
 8a5d184.
 
 ## Targets
