@@ -12,9 +12,11 @@ the CAN FD framer's two-pass entries, the match result registered), and the
 flow that of commit 3bd97e2: the SRAM obstructions, the scan enable tree
 and port buffers, the trunk and branch trees of flow/cts.tcl, setup repair
 on after the tree and at global route, and final timing from OpenRCX
-extraction. The final stage was run twice: the first netlist named 1,333
-clock cells after the nets they drive, which the sign-off's netlist reader
-refused, and 3bd97e2 renames them.
+extraction. The final stage was run three times: the first netlist named
+1,333 clock cells after the nets they drive, which the sign-off's netlist
+reader refused (3bd97e2 renames them), and the second database had lost
+the router's min-area patches to the extraction (39ad607 writes it first).
+The figures below are from the last.
 
 .. list-table::
    :header-rows: 1
