@@ -55,7 +55,8 @@ min-area errors). Both causes are fixed in flow/finish.tcl.
        nets over the lower FIFO macro, 19 of them to the supply
    * - drc
      - not finished
-     - the decks were still running when this record was written
+     - front-end, wells and five extra decks found nothing; the back-end
+       deck was still running when this record was written
    * - lvs
      - open
      - 10 of 11 items; VDD shorted to VSS through u_res/net69819

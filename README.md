@@ -44,7 +44,7 @@ before commit 97f62aa), on RTL unchanged since commit 1f9e46b
 | Detailed-route violations | none | 155 (151 shorts); the sign-off finds 19 supply shorts | runs/route-03.rst |
 | LVS | clean | 10 of 11 items; VDD-VSS short through the u_res shorts | runs/signoff-02.rst |
 | Antennas | none | 217 nets | runs/signoff-02.rst |
-| DRC | clean | not finished when this README was written | runs/signoff-02.rst |
+| DRC | clean | front-end, wells and five extra decks clean; back-end deck not finished when this landed | runs/signoff-02.rst |
 | Idle standard-cell power | 15% of full load or less | 14.0% (16.5 of 118.0 mW, slow corner) | runs/power-01.rst |
 | Static IR drop per rail | 3% or less | 0.10% (VDD), 0.17% (VSS), passes | runs/signoff-02.rst |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift |
