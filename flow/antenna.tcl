@@ -37,9 +37,7 @@ write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+read_corner_spefs $::env(FLOW_DIR)/final.spef
 source $flow_scripts/timing_report.tcl
 file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt
 file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt

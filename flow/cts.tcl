@@ -12,7 +12,24 @@ set dbu [$block getDbUnitsPerMicron]
 
 read_sdc $::env(SDC_FUNC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -signal -layer Metal3
+# Signal wires estimated as one routing layer, at each corner with that
+# corner's scaling (set_wire_rc -layer without -corner would not see the
+# per-corner layer figures set in setup.tcl)
+proc set_signal_wire_layer {layer} {
+    foreach call $::rc_calls {
+        set words [lrange $call 1 end]
+        if {[lindex $call 0] ne "set_layer_rc" || [lsearch -exact $words -layer] < 0} continue
+        set opts [dict create {*}$words]
+        if {[dict get $opts -layer] ne $layer} continue
+        foreach {corner factor} $::rc_scale {
+            set_wire_rc -signal -resistance [dict get $opts -resistance] \
+                -capacitance [expr {[dict get $opts -capacitance] * $factor}] -corner $corner
+        }
+        return
+    }
+    error "set_signal_wire_layer: no figures for $layer"
+}
+set_signal_wire_layer Metal3
 
 # ------------------------------------------------------------------------------
 # Clock cells and nets

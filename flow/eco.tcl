@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
 # eco.tcl : last electrical and hold fixes on the routed database
 # ------------------------------------------------------------------------------
-# Reads the final database with its extracted parasitics, repairs slew,
-# load and hold misses in place, moves only new and resized cells, routes
-# the nets whose pins changed or moved again, and writes the final views
-# anew. The database is written before extraction, which drops the
+# Reads the final database with its extracted parasitics, repairs setup,
+# slew and load (size_eco.tcl) and hold in place, moves only new and
+# resized cells, routes the nets whose pins changed or moved again, and
+# writes the final views anew. The database is written before extraction, which drops the
 # router's min-area patches.
 set input_db $::env(FLOW_DIR)/final.odb
 source [file dirname [info script]]/setup.tcl
@@ -17,9 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+read_corner_spefs $::env(FLOW_DIR)/final.spef
 
 # Hold repair also covers scan shift, whose minimum input delay on the
 # memory port is 0.0 ns against 0.5 ns in func
@@ -47,8 +45,19 @@ foreach inst [$eco_block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+# Setup: upsizing and driver buffers judged with the extracted parasitics
+source $flow_scripts/size_eco.tcl
+
+# Hold repair also covers scan shift: scan_en is left free, which opens the
+# scan data inputs and the gated scan outputs, and the scan outputs get the
+# shift mode's minimum output delay of 0.0 ns against their chain's clock.
+# Route-06's sign-off missed hold at scan_out[7] in shift by 0.07 ns.
+unset_case_analysis [get_ports scan_en]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports scan_en]
 
 # Hold endpoints that repair leaves get a delay cell ahead of the pin, where
 # the setup slack through the pin covers the slow-corner delay of the cell
@@ -120,9 +129,7 @@ write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+read_corner_spefs $::env(FLOW_DIR)/final.spef
 puts "eco: after, worst hold [format %.3f [sta::worst_slack_cmd min]] ns"
 source $flow_scripts/timing_report.tcl
 file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt

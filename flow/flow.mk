@@ -23,7 +23,7 @@ SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS) $(ABC_SCRIPT
 FLOORPLAN_VARS := $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
 PLACE_VARS     := $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_VARS       := $(REPAIR_SETUP) $(REPAIR_SETUP_PASSES) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-ROUTE_VARS     := $(REPAIR_SETUP_GROUTE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_ITERATIONS)
+ROUTE_VARS     := $(REPAIR_SETUP_GROUTE) $(REPAIR_SETUP_GROUTE_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_ITERATIONS)
 
 .PHONY: FORCE synth floorplan place cts groute route final gds flow
 FORCE:
@@ -70,7 +70,7 @@ $(F)/route.odb: $(F)/.route.sha
 	$(OPENROAD) flow/detail_route.tcl >$(F)/detail_route.log 2>&1 || (tail -30 $(F)/detail_route.log; false)
 
 $(F)/.final.sha: $(F)/route.odb FORCE
-	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ANTENNA_ECO))
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO))
 $(F)/final.odb: $(F)/.final.sha
 	$(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
 	if [ "$(ECO_ENABLE)" = 1 ]; then $(OPENROAD) flow/eco.tcl >$(F)/eco.log 2>&1 || (tail -30 $(F)/eco.log; false); fi

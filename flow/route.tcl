@@ -34,7 +34,8 @@ file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt
 # takes round the macro rows
 repair_design -slew_margin 20 -cap_margin 20
 if {$::env(REPAIR_SETUP_GROUTE)} {
-    repair_timing -setup -setup_margin 0.02 -max_passes 5
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes $::env(REPAIR_SETUP_GROUTE_PASSES) \
+        -skip_last_gasp
 }
 source $flow_scripts/unchain.tcl
 

@@ -52,14 +52,20 @@ export GPL_TIMING_DRIVEN ?= 1
 export REPAIR_SETUP        ?= 1
 export REPAIR_SETUP_PASSES ?= 3000
 export REPAIR_SETUP_GROUTE ?= 0
+export REPAIR_SETUP_GROUTE_PASSES ?= 1000
 
 # Antenna repair rounds on the global routes (0: none). One round on the
 # 2,697 x 1,798 um layout inserted 418 diodes, and its incremental global
 # route had not ended 40 minutes later.
 export ANTENNA_ITERATIONS ?= 0
 
-# ECO on the routed database (flow/eco.tcl, after finish.tcl)
+# ECO on the routed database (flow/eco.tcl, after finish.tcl). Its sizing
+# against the extracted parasitics (flow/size_eco.tcl) is bounded in passes
+# and minutes; on route-07's layout the gain per pass fell below 0.01 ns of
+# worst slack after the fifth pass.
 export ECO_ENABLE       ?= 1
+export ECO_SIZE_PASSES  ?= 8
+export ECO_SIZE_MINUTES ?= 15
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.

@@ -30,15 +30,90 @@ if {[info exists input_db]} {
 }
 
 # Parasitics
+# The sign-off times the slow corner with the maximum RC and the fast corner
+# with the minimum: the extracted capacitance 12% above and below nominal
+# (its SPEF capacitance units are 1.12 and 0.88 pF), the resistance as
+# extracted, 20 ohm a cut on Via1 to Via4, 4.0 on TopVia1 and 2.2 on TopVia2
+# as the technology LEF gives them. The estimates for placement, the clock
+# tree and global routing take the same scaling per corner. The platform's
+# figures are read from its setRC.tcl and replayed per corner; its via
+# figure of 2 ohm a cut is replaced by the technology LEF's.
+# On route-06 the flow's nominal SPEF read -1.83 ns where the sign-off's
+# slow-corner SPEF read -2.63 ns with the same timer and constraints.
+set rc_scale {slow 1.12 fast 0.88}
+if {[info exists ::env(RC_SCALE)] && !$::env(RC_SCALE)} { set rc_scale {slow 1.0 fast 1.0} }
+set rc_calls {}
+rename set_layer_rc prattle_set_layer_rc
+rename set_wire_rc prattle_set_wire_rc
+proc set_layer_rc {args} { lappend ::rc_calls [concat set_layer_rc $args] }
+proc set_wire_rc {args} { lappend ::rc_calls [concat set_wire_rc $args] }
 source $platform/setRC.tcl
-# Clock wires are estimated at 0.65 ohm and 0.145 fF per um. These are the
-# platform's Metal4 and Metal5 figures, where the router keeps the clock
-# nets, weighted 45 to 55 as route-03's clock wire split between vertical
-# and horizontal, with the capacitance raised by the 19% that extraction
-# found above that estimate on route-03. The platform's clock figure of
-# 2.49 ohm per um is near Metal2 and put the gate clock pins of route-03
-# 0.21 ns later than extracted.
+# Clock wires are estimated at 0.65 ohm and 0.145 fF per um (nominal). These
+# are the platform's Metal4 and Metal5 figures, where the router keeps the
+# clock nets, weighted 45 to 55 as route-03's clock wire split between
+# vertical and horizontal, with the capacitance raised by the 19% that
+# extraction found above that estimate on route-03. The platform's clock
+# figure of 2.49 ohm per um is near Metal2 and put the gate clock pins of
+# route-03 0.21 ns later than extracted.
 set_wire_rc -clock -resistance 0.65E-03 -capacitance 1.45E-04
+rename set_layer_rc {}
+rename set_wire_rc {}
+rename prattle_set_layer_rc set_layer_rc
+rename prattle_set_wire_rc set_wire_rc
+set rc_tech [ord::get_db_tech]
+foreach {rc_corner rc_factor} $rc_scale {
+    foreach call $rc_calls {
+        set cmd [lindex $call 0]
+        set flags {}
+        set rest {}
+        foreach word [lrange $call 1 end] {
+            if {$word in {-clock -signal -data}} {
+                lappend flags $word
+            } else {
+                lappend rest $word
+            }
+        }
+        set opts [dict create {*}$rest]
+        if {[dict exists $opts -via]} {
+            set cut [$rc_tech findLayer [dict get $opts -via]]
+            if {$cut eq "NULL" || [$cut getResistance] <= 0} {
+                error "setup.tcl: no LEF cut resistance for [dict get $opts -via]"
+            }
+            # LEF ohm per cut; set_layer_rc takes kilo-ohm
+            dict set opts -resistance [expr {[$cut getResistance] / 1000.0}]
+        }
+        if {[dict exists $opts -capacitance]} {
+            dict set opts -capacitance [expr {[dict get $opts -capacitance] * $rc_factor}]
+        }
+        $cmd {*}$flags {*}$opts -corner $rc_corner
+    }
+}
+
+# Writes the nominal SPEF of the routed block once per corner with the
+# capacitance unit of that corner, and reads each into its corner.
+proc read_corner_spefs {spef} {
+    foreach {corner factor} $::rc_scale {
+        set copy [file rootname $spef]_$corner.spef
+        set in [open $spef r]
+        set out [open $copy w]
+        set found 0
+        while {[gets $in line] >= 0} {
+            if {[string match {\*C_UNIT 1 PF*} $line]} {
+                puts $out "*C_UNIT $factor PF"
+                set found 1
+                break
+            }
+            puts $out $line
+        }
+        if {!$found} {
+            error "read_corner_spefs: no '*C_UNIT 1 PF' line in $spef"
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        read_spef -corner $corner $copy
+    }
+}
 
 # Dont-use
 set_dont_use $::env(DONT_USE_CELLS)
