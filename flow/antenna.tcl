@@ -17,16 +17,24 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Repair on the global routes took over 40 minutes for one round, so the
 # diodes go in here, against the routed wires, and only the touched nets
 # are routed again.
+# A second round takes the nets that the first leaves (route-07: 14 nets
+# after one round).
 check_antennas -report_file $reports/antenna_before.rpt
-remove_fillers
-global_route -start_incremental
-repair_antennas -iterations 1 -ratio_margin 10
-check_placement -verbose
-global_route -end_incremental -allow_congestion
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $reports/antenna_drc.rpt -droute_end_iter 20 -verbose 1
-check_antennas -report_file $reports/antenna_after.rpt
+set antenna_left [ant::antenna_violation_count]
+for {set round 1} {$round <= 2} {incr round} {
+    if {$antenna_left == 0} break
+    remove_fillers
+    global_route -start_incremental
+    repair_antennas -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $reports/antenna_drc_$round.rpt -droute_end_iter 20 -verbose 1
+    check_antennas -report_file $reports/antenna_after.rpt
+    set antenna_left [ant::antenna_violation_count]
+    puts "antenna: round $round leaves $antenna_left"
+}
 
 # Final views
 write_db $::env(FLOW_DIR)/final.odb
