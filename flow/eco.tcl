@@ -11,6 +11,9 @@ source [file dirname [info script]]/setup.tcl
 set flow_scripts [file dirname [info script]]
 set reports $::env(FLOW_DIR)/reports
 set stage eco
+if {[info exists ::env(ECO_ROUND)]} {
+    set stage eco_$::env(ECO_ROUND)
+}
 file mkdir $reports
 
 set ::clock_tree_built 1

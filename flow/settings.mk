@@ -65,6 +65,10 @@ export ANTENNA_ITERATIONS ?= 0
 # worst slack after the fifth pass.
 export ECO_ENABLE       ?= 1
 export ECO_SIZE_PASSES  ?= 8
+# Rounds of the ECO stage, each judged on the previous round's extraction.
+# On route-07's layout the first round took the scaled-SPEF slack from
+# -3.60 to -1.58 ns (TNS -1,769 to -354 ns).
+export ECO_ROUNDS       ?= 2
 export ECO_SIZE_MINUTES ?= 15
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
