@@ -33,7 +33,7 @@ CHECK_DB ?= $(CI_FLOW)/global_place.odb
 ci-place:
 	$(MAKE) -f flow/flow.mk FLOW_DIR=$(CI_FLOW) floorplan
 	$(MAKE) -s -f flow/flow.mk FLOW_DIR=$(CI_FLOW) \
-	    --eval='gp: ; $$(OPENROAD) flow/global_place.tcl >$(CI_FLOW)/global_place.log 2>&1 || (grep FAIL $(CI_FLOW)/global_place.log; tail -5 $(CI_FLOW)/global_place.log; false)' gp
+	    --eval='gp: ; RC_MODE=$$(RC_EARLY) $$(OPENROAD) flow/global_place.tcl >$(CI_FLOW)/global_place.log 2>&1 || (grep FAIL $(CI_FLOW)/global_place.log; tail -5 $(CI_FLOW)/global_place.log; false)' gp
 	@grep -q "scan chain 7" $(CI_FLOW)/global_place.log || (echo "ci-place: scan chains not stitched"; false)
 	@! grep -E 'WARNING STA-[0-9]+.*not found' $(CI_FLOW)/global_place.log || (echo "ci-place: a constraint matches nothing"; false)
 	@grep "^setup_checks:" $(CI_FLOW)/global_place.log

@@ -29,7 +29,11 @@ proc set_signal_wire_layer {layer} {
     }
     error "set_signal_wire_layer: no figures for $layer"
 }
-set_signal_wire_layer Metal3
+if {$rc_mode eq "nominal"} {
+    set_wire_rc -signal -layer Metal3
+} else {
+    set_signal_wire_layer Metal3
+}
 
 # ------------------------------------------------------------------------------
 # Clock cells and nets

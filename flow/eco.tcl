@@ -48,6 +48,47 @@ foreach inst [$eco_block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Input ports that meet logic with no buffer or delay cell get a buffer
+# beside the pin.
+# Placement's buffer_ports skips inputs under case analysis, which left the
+# eight scan_in ports (held at 0 in func) straight on their first scan
+# flops in route-07.
+set eco_block [ord::get_db_block]
+set eco_dbu [$eco_block getDbUnitsPerMicron]
+set eco_port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk_core clk_host clk_ring}} continue
+    set db_net [[$eco_block findBTerm $name] getNet]
+    if {$db_net eq "NULL"} continue
+    set net [get_nets -quiet [$db_net getName]]
+    if {$net eq ""} {
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} [$db_net getName]]]
+    }
+    if {$net eq ""} {
+        error "eco: no timing net for port $name"
+    }
+    set bare 0
+    set logic_loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[catch {get_cells -of_objects $load} cell] || $cell eq ""} continue
+        set master [get_name [get_lib_cells -of_objects $cell]]
+        if {$master eq "sg13g2_antennanp"} continue
+        lappend logic_loads $load
+        if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [[$eco_block findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $eco_dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $logic_loads -location [list $x $y] \
+        -buffer_name eco_input_$eco_port_buffers -net_name eco_input_net_$eco_port_buffers
+    incr eco_port_buffers
+}
+puts "eco: $eco_port_buffers input buffers"
+
 # Setup: upsizing and driver buffers judged with the extracted parasitics
 source $flow_scripts/size_eco.tcl
 

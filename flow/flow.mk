@@ -20,10 +20,10 @@ define stamp
 endef
 
 SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS) $(ABC_SCRIPT)
-FLOORPLAN_VARS := $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
-PLACE_VARS     := $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-CTS_VARS       := $(REPAIR_SETUP) $(REPAIR_SETUP_PASSES) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-ROUTE_VARS     := $(REPAIR_SETUP_GROUTE) $(REPAIR_SETUP_GROUTE_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_ITERATIONS)
+FLOORPLAN_VARS := $(RC_EARLY) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
+PLACE_VARS     := $(RC_EARLY) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+CTS_VARS       := $(RC_EARLY) $(REPAIR_SETUP) $(REPAIR_SETUP_PASSES) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+ROUTE_VARS     := $(RC_EARLY) $(REPAIR_SETUP_GROUTE) $(REPAIR_SETUP_GROUTE_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_ITERATIONS)
 
 .PHONY: FORCE synth floorplan place cts groute route final gds flow
 FORCE:
@@ -47,34 +47,34 @@ $(F)/synth.v: $(F)/.synth.sha
 $(F)/.floorplan.sha: $(F)/synth.v FORCE
 	$(call stamp,$(F)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(FLOORPLAN_VARS))
 $(F)/floorplan.odb: $(F)/.floorplan.sha
-	$(OPENROAD) flow/floorplan.tcl >$(F)/floorplan.log 2>&1 || (tail -30 $(F)/floorplan.log; false)
+	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/floorplan.tcl >$(F)/floorplan.log 2>&1 || (tail -30 $(F)/floorplan.log; false)
 
 $(F)/.place.sha: $(F)/floorplan.odb FORCE
 	$(call stamp,$(F)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/timing_report.tcl $(SDC_FUNC),$(PLACE_VARS))
 $(F)/place.odb: $(F)/.place.sha
-	$(OPENROAD) flow/place.tcl >$(F)/place.log 2>&1 || (tail -30 $(F)/place.log; false)
+	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/place.tcl >$(F)/place.log 2>&1 || (tail -30 $(F)/place.log; false)
 
 $(F)/.cts.sha: $(F)/place.odb FORCE
 	$(call stamp,$(F)/place.odb flow/setup.tcl flow/cts.tcl flow/unchain.tcl flow/timing_report.tcl $(SDC_FUNC),$(CTS_VARS))
 $(F)/cts.odb: $(F)/.cts.sha
-	$(OPENROAD) flow/cts.tcl >$(F)/cts.log 2>&1 || (tail -30 $(F)/cts.log; false)
+	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/cts.tcl >$(F)/cts.log 2>&1 || (tail -30 $(F)/cts.log; false)
 
 $(F)/.groute.sha: $(F)/cts.odb FORCE
 	$(call stamp,$(F)/cts.odb flow/setup.tcl flow/route.tcl flow/unchain.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
 $(F)/groute.odb: $(F)/.groute.sha
-	$(OPENROAD) flow/route.tcl >$(F)/route.log 2>&1 || (tail -30 $(F)/route.log; false)
+	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/route.tcl >$(F)/route.log 2>&1 || (tail -30 $(F)/route.log; false)
 
 $(F)/.route.sha: $(F)/groute.odb FORCE
 	$(call stamp,$(F)/groute.odb flow/setup.tcl flow/detail_route.tcl,$(ROUTE_VARS))
 $(F)/route.odb: $(F)/.route.sha
-	$(OPENROAD) flow/detail_route.tcl >$(F)/detail_route.log 2>&1 || (tail -30 $(F)/detail_route.log; false)
+	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/detail_route.tcl >$(F)/detail_route.log 2>&1 || (tail -30 $(F)/detail_route.log; false)
 
 $(F)/.final.sha: $(F)/route.odb FORCE
 	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO))
 $(F)/final.odb: $(F)/.final.sha
-	$(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
-	if [ "$(ECO_ENABLE)" = 1 ]; then for r in $$(seq 1 $(ECO_ROUNDS)); do ECO_ROUND=$$r $(OPENROAD) flow/eco.tcl >$(F)/eco_$$r.log 2>&1 || { tail -30 $(F)/eco_$$r.log; exit 1; }; done; fi
-	if [ "$(ANTENNA_ECO)" = 1 ]; then $(OPENROAD) flow/antenna.tcl >$(F)/antenna.log 2>&1 || (tail -30 $(F)/antenna.log; false); fi
+	RC_MODE=corners $(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
+	if [ "$(ECO_ENABLE)" = 1 ]; then for r in $$(seq 1 $(ECO_ROUNDS)); do RC_MODE=corners ECO_ROUND=$$r $(OPENROAD) flow/eco.tcl >$(F)/eco_$$r.log 2>&1 || { tail -30 $(F)/eco_$$r.log; exit 1; }; done; fi
+	if [ "$(ANTENNA_ECO)" = 1 ]; then RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna.log 2>&1 || (tail -30 $(F)/antenna.log; false); fi
 
 $(F)/final.gds: $(F)/final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py >$(F)/stream.log 2>&1 || (tail -20 $(F)/stream.log; false)

@@ -41,6 +41,14 @@ export SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_core clk_core clk_cor
 export SDC_FUNC         := sdc/prattle_sbd_func.sdc
 export SDC_SHIFT        := sdc/prattle_sbd_shift.sdc
 
+# Wire estimates up to detailed routing: "nominal" (the platform's figures
+# at both corners) or "corners" (the sign-off's RC corners, as the final
+# stages always read the SPEF). route-07 was placed, clock-tree built and
+# routed with nominal estimates and read -1.99 ns after the tree when timed
+# at the corners; route-08, built at the corners throughout, read -2.80 ns
+# there (runs/route-08.rst). The signed layout route-09 is route-07's.
+export RC_EARLY         ?= nominal
+
 # Placement
 export PLACE_DENSITY    := 0.60
 export GPL_TIMING_DRIVEN ?= 1
@@ -67,8 +75,8 @@ export ECO_ENABLE       ?= 1
 export ECO_SIZE_PASSES  ?= 8
 # Rounds of the ECO stage, each judged on the previous round's extraction.
 # On route-07's layout the first round took the scaled-SPEF slack from
-# -3.60 to -1.58 ns (TNS -1,769 to -354 ns).
-export ECO_ROUNDS       ?= 2
+# -3.60 to -1.58 ns (TNS -1,769 to -354 ns), the second to -1.48 ns.
+export ECO_ROUNDS       ?= 3
 export ECO_SIZE_MINUTES ?= 15
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).

@@ -40,8 +40,15 @@ if {[info exists input_db]} {
 # figure of 2 ohm a cut is replaced by the technology LEF's.
 # On route-06 the flow's nominal SPEF read -1.83 ns where the sign-off's
 # slow-corner SPEF read -2.63 ns with the same timer and constraints.
+#
+# RC_MODE=nominal gives the estimates the platform's figures as they stand,
+# at both corners, as up to route-07 (flow/settings.mk, RC_EARLY). SPEFs
+# are read at the sign-off's corners in either mode.
 set rc_scale {slow 1.12 fast 0.88}
-if {[info exists ::env(RC_SCALE)] && !$::env(RC_SCALE)} { set rc_scale {slow 1.0 fast 1.0} }
+set rc_mode [expr {[info exists ::env(RC_MODE)] ? $::env(RC_MODE) : "corners"}]
+if {$rc_mode ni {corners nominal}} {
+    error "setup.tcl: RC_MODE is corners or nominal, not $rc_mode"
+}
 set rc_calls {}
 rename set_layer_rc prattle_set_layer_rc
 rename set_wire_rc prattle_set_wire_rc
@@ -61,7 +68,12 @@ rename set_wire_rc {}
 rename prattle_set_layer_rc set_layer_rc
 rename prattle_set_wire_rc set_wire_rc
 set rc_tech [ord::get_db_tech]
-foreach {rc_corner rc_factor} $rc_scale {
+if {$rc_mode eq "nominal"} {
+    foreach call $rc_calls {
+        {*}$call
+    }
+}
+foreach {rc_corner rc_factor} [expr {$rc_mode eq "corners" ? $rc_scale : {}}] {
     foreach call $rc_calls {
         set cmd [lindex $call 0]
         set flags {}

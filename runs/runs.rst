@@ -348,3 +348,59 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 0
      -
+   * - route-07 (cts-04, route-06's flow otherwise; nominal SPEF)
+     - clock tree
+     - -1.76
+     - -1,148
+     -
+     -
+     -
+     - 2,926,953
+   * - route-07
+     - final, ECO, antenna diodes, GDS (nominal SPEF)
+     - -2.52
+     - -1,139
+     -
+     - 0
+     - 0
+     - 2,933,875
+   * - route-07, sign-off's corners
+     - same layout, slow corner at 1.12 x nominal capacitance
+     - -3.52
+     - -1,740
+     -
+     -
+     -
+     -
+   * - route-08 (whole flow at the sign-off's corners)
+     - clock tree
+     - -2.80
+     - -2,050
+     -
+     -
+     -
+     - 2,949,815
+   * - route-08
+     - global route, before repair
+     - -3.21
+     - -2,903
+     -
+     - 0
+     - stopped
+     -
+   * - route-09 (route-07 routed, final stages of 4ef469d)
+     - routed, extracted
+     - -3.60
+     - -1,769
+     -
+     -
+     - 0
+     - 2,930,702
+   * - route-09
+     - ECO rounds 1 and 2, antenna diodes, GDS
+     - -1.49
+     - -308
+     -
+     -
+     - 0
+     - 2,968,320

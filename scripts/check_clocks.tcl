@@ -14,11 +14,10 @@ source [file dirname [info script]]/../flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-# Extracted parasitics of the routed block when given (CHECK_SPEF)
+# Extracted parasitics of the routed block when given (CHECK_SPEF, the
+# nominal SPEF), scaled to each corner as the flow and the sign-off read them
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(CHECK_SPEF)
-    }
+    read_corner_spefs $::env(CHECK_SPEF)
 } elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
 }
