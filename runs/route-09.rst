@@ -53,7 +53,20 @@ times nominal, fast 0.88, 20 ohm a via), from the flow's extraction.
      - -308
      - 749
      - 308 nets to 15 after the first round and 0 after the second
-       (the flow's checker); 2,968,320 um2
+       (the flow's checker); 2,968,320 um2; signed off as signoff-05
+   * - ECO round 3 (commit ed95e89), in ``build/r10y``
+     - -1.56
+     - -312
+     - 718
+     - 9 input buffers at ports that reached logic directly (the eight
+       scan_in and one more); 1 pin over slew buffered; 183 cells new or
+       sized; 448 nets routed again, 0 violations
+   * - antenna diodes
+     - -1.56
+     - -309
+     - 717
+     - 12 nets to 0 in one round; 2,970,011 um2; GDS; signed off as
+       signoff-06
 
 The first round's sizing was judged by the timer on the extracted
 parasitics of the nets it did not split; it took the scaled-SPEF slack
@@ -67,3 +80,15 @@ dominant stage: lane 3's cfg_q[56] to ds[342], about forty cells of 0.1 to
 lower FIFO, lane 0's record stage) are off the top of the list. What is
 left is logic depth, which the RTL must take (the framer's bit search
 split over two cycles).
+
+The third round was run for the sign-off's electrical findings on the
+layout after two rounds (signoff-05): the eight scan_in ports met their
+first scan flops with no buffer, since placement's buffer_ports skips
+inputs under case analysis, and one SRAM data input of lane 3 was over
+its slew limit. Its rerouting cost 0.07 ns of worst slack on another
+endpoint of the same lane-3 loop while TNS stayed within 4 ns and 32
+fewer endpoints failed. The layout of the third round is the one handed
+on (``build/flow`` points to it); the thread counts of its stages were 6
+(finish, round 1), 12 (round 2, first antenna stage) and 10 (round 3,
+second antenna stage), so a rebuild at the flow's pinned 12 threads
+repeats the recipe, not necessarily every wire.

@@ -404,3 +404,19 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 0
      - 2,968,320
+   * - signoff-05 (route-09, two ECO rounds)
+     - whole sign-off
+     - -1.49
+     - -307.6
+     - +0.020
+     -
+     - 0
+     -
+   * - route-09, ECO round 3
+     - ECO, antenna diodes, GDS
+     - -1.56
+     - -309
+     -
+     -
+     - 0
+     - 2,970,011
