@@ -420,3 +420,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 0
      - 2,970,011
+   * - signoff-06 (route-09, three ECO rounds)
+     - whole sign-off
+     - -1.56
+     - -309.4
+     - met
+     -
+     - 0
+     -

@@ -12,7 +12,7 @@ database and GDS of route-09 after its third ECO round and antenna stage
 (``build/r10y``, which ``build/flow`` points to), both modes, every
 corner. The project's own checks ran on the same layout.
 
-Verdict: VERDICT_LINE
+Verdict: SIGNOFF OPEN: 27 checks pass (drc 4,763 s, 0 violations, density not checked); slack, electrical and record fail only on pending rows.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,10 @@ Verdict: VERDICT_LINE
      - signoff-06 (three ECO rounds)
    * - setup, slow corner, func
      - -1.49 ns, 749 endpoints, 307.6 ns
-     - SETUP_ROW
+     - -1.56 ns at the slow corner in func (717 of 26,445 endpoints, 309.4 ns in all); typical +2.06 ns, fast +2.84 ns, shift met
    * - hold, both modes
      - +0.020 ns
-     - HOLD_ROW
+     - met, +0.032 ns worst
    * - clocks
      - pass (stale pending row)
      - pass, 22 of 22 items
@@ -46,10 +46,10 @@ Verdict: VERDICT_LINE
      - pass
    * - drc
      - pass, 0 violations (density not checked)
-     - DRC_ROW
+     - pass, 0 violations (density not checked)
    * - ir
      - 0.097%
-     - IR_ROW
+     - pass, 0.097%
    * - record
      - runs/signoff.csv not written
      - same

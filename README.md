@@ -12,19 +12,21 @@ domain. It is configured over the chip's register ring.
 **Status: not signed off. RTL freeze is declared** at the RTL of commit
 d1339c2 (commit 14053b1 changed comments only): from here on an RTL change
 needs a reason from a report, a review or a failing test, and the setup
-miss below is the first such reason.
+miss below, now in the lanes' decode loop alone, is the first such reason.
 
 The block is synthesized (81,177 cells, LANES = 4), placed, clock-tree
 built, routed and streamed to GDS on a 2,697 x 1,798 um die by the
 project's flow, and the whole sign-off has run on it in both modes and at
-every corner. Layout figures come from route-06 (runs/route-06.rst: flow of
-commit bbb6052 on the RTL of d1339c2), and sign-off figures from its whole
-sign-off at commit e61f47c (runs/signoff-04.rst). Routing, DRC and LVS pass
-with 23 other checks; setup, hold, clock slew, the electrical rules and
-antennas stay open and stand in signoff/pending. Bench, coverage and mutant
-figures come from the same sign-off. The clock stage merged after route-06
-(runs/cts-04.rst) and the full global route after repair (e61f47c) have not
-yet been routed to GDS.
+every corner. Layout figures come from route-09 (runs/route-09.rst:
+route-07's routed block, flow of e61f47c on the RTL of d1339c2, taken
+through the final stages of the current flow: three ECO rounds that size
+against the extracted parasitics, antenna diodes after the second and the
+third), and
+sign-off figures from its whole sign-off (runs/signoff-06.rst, at commit
+ed95e89; verdict SIGNOFF OPEN: 27 checks pass, slack, electrical and record fail on pending rows). Since commit 543492f the flow times and repairs at the
+sign-off's RC corners (slow corner at 1.12 times the nominal extracted
+capacitance, fast at 0.88, 20 ohm a via); figures of earlier runs read the
+nominal extraction and are not comparable with later ones.
 
 ## Targets
 
@@ -34,26 +36,26 @@ measurement.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | bench, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-04 |
-| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-04 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-04 |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 81,177 | route-06 |
-| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.43 ns (clk_host, clk_ring met) | route-06 |
-| Setup, func and shift, every corner, extracted | met | -2.63 ns (slow), met (typical) | signoff-04 |
-| Hold, func and shift, every corner | met | -0.05 ns (one endpoint); -0.07 ns at scan_out[7] | signoff-04 |
-| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.64 ns routed (2.45 ns at global route with cts-04); clk_host 0.76, clk_ring 1.65 | make check-clocks, route-06 |
-| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 1.79 ns routed (0.58 / 0.64 ns at global route with cts-04); clk_host 0.14, clk_ring 0.49 | same |
-| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.53 ns, spread 0.00 ns | same |
-| Clock slew, typical corner | 150 ps or less | 1,326 ps on 6 selector pins | signoff-04 |
-| Utilization at placement | 52% (3 points) | 49.9% | make check-floorplan, route-06 |
-| Detailed-route violations | none | 0 | route-06 |
-| DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-04 |
-| Antennas | none | 17 nets | signoff-04 |
-| Slew, capacitance, fanout | none over | 129, 110, 6 pins over (slow corner) | signoff-04 |
-| Idle standard-cell power | 15% of full load or less | 12.0% (16.1 of 134.3 mW, slow corner) | make idle-power, route-06 |
-| Static IR drop per rail | 3% or less | 0.08% (VDD), 0.11% (VSS) | signoff-04 |
-| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-06 |
-| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-06 |
+| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-06 |
+| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-06 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-06 |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 81,177 | route-09 |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.43 ns on nominal RC (route-06, route-07); -3.83 ns at the sign-off's corners (route-08); clk_host, clk_ring met | runs/route-08.rst |
+| Setup, func and shift, every corner, extracted | met | -1.56 ns at the slow corner in func (717 of 26,445 endpoints, 309.4 ns in all); typical +2.06 ns, fast +2.84 ns, shift met | signoff-06 |
+| Hold, func and shift, every corner | met | met, +0.032 ns worst (fast corner) | signoff-06 |
+| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.86 ns rising, 2.77 ns falling (route-06: 3.64 ns, nominal SPEF); clk_host 0.78, clk_ring 1.69 | make check-clocks, route-09 |
+| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.78 ns rising, 0.75 ns falling (route-06: 1.79 ns); clk_host 0.13, clk_ring 0.52 | same |
+| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.58 ns, spread 0.00 ns | same |
+| Clock slew, typical corner | 150 ps or less | 53.6 ps (sign-off clocks pass) | signoff-06 |
+| Utilization at placement | 52% (3 points) | 49.9% | make check-floorplan, route-09 (placement of route-07) |
+| Detailed-route violations | none | 0 | route-09 |
+| DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-06 |
+| Antennas | none | none | signoff-06 |
+| Slew, capacitance, fanout | none over | 5 slew pins, 1 capacitance pin (func), 5 (shift); fanout met | signoff-06 |
+| Idle standard-cell power | 15% of full load or less | 12.3% (16.4 of 133.4 mW, slow corner) | make idle-power, route-09 |
+| Static IR drop per rail | 3% or less | 0.097% worst | signoff-06 |
+| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-09 |
+| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-09 |
 
 ## What is closed and what is open
 
@@ -71,18 +73,22 @@ Closed:
   inputs' content changes: one tie cell per constant pin, scan chains per
   clock, the clk_core trunk to tap T with pocket trees behind the macro
   rows (doc/trunk_plan.rst), bounded setup repair after the tree, hold
-  repair that also covers shift, an ECO stage on the routed database
-  (flow/eco.tcl) and antenna diodes on the routed wires (flow/antenna.tcl).
-- In the whole sign-off of route-06: lock, design, size, bench, coverage,
-  mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
-  grid, parasitics, corners, power, ir, constrained, exceptions, sdc,
-  goals, routing, lvs and drc pass (SIGNOFF OPEN: every failing check is on the pending list).
-- The project's own checks on route-06: the four-state simulation of the
+  repair that also covers shift, estimates and SPEF reads at the
+  sign-off's RC corners, three rounds of an ECO on the routed database
+  that sizes and buffers against the extracted parasitics
+  (flow/eco.tcl, flow/size_eco.tcl) and adds input buffers where
+  placement left none, and up to two rounds of antenna diodes on the
+  routed wires (flow/antenna.tcl).
+- In the whole sign-off of route-09 (runs/signoff-06.rst): 27 checks pass, among them routing, drc, lvs, antenna, clocks, ir and hold within slack.
+- Hold at every corner in both modes, the clock checks of the sign-off
+  (clock slew at the typical corner, port-path arrivals) and antennas,
+  all open on route-06.
+- The project's own checks on route-09: the four-state simulation of the
   routed netlist (`make four-state`; Icarus cannot compile the RTL's
   arrays of packed structs, so it runs on the netlist, and the same run
   without a reset must fail), the scan shift of all eight chains
-  (`make scan-shift`), idle power (`make idle-power`, 12.0%) and the
-  floorplan check (`make check-floorplan`, 49.9%).
+  (`make scan-shift`), idle power (`make idle-power`) and the floorplan
+  check (`make check-floorplan`, 49.9%).
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
@@ -90,35 +96,31 @@ Closed:
 
 Open (each stands in signoff/pending):
 
-- Setup: -2.63 ns at the slow corner (1,743 endpoints), met at the typical
-  corner. The worst path now runs from a lane's record stage into the
-  results unit through smallest-size placement buffers that drive routed
-  wires round the macros; the ECO stage's repair works from wire load
-  models on the routed block and does not see those loads, so sizing
-  against the extracted parasitics is the next step. The decode loop's own
-  paths follow (about -2.4 ns at placement, runs/place-04.rst). Four RTL
-  attempts (place-01 to place-04) have each shortened the loop; the rest
-  needs the framer's bit search split over two cycles.
-- Hold misses of 0.05 ns on one endpoint and 0.07 ns at scan_out[7] in
-  shift.
-- The clock tree of route-06 meets its targets at the clock stage but not
-  on the routed block (3.64 ns, skew 1.79 ns), because lane tree nets
-  cross macro rows from their drivers. The clock stage merged after it
-  (runs/cts-04.rst) removes every crossing and reads 2.45 ns with 0.58 ns
-  rising and 0.64 ns falling skew at global route; it is not yet routed.
-  Clock slew at the typical corner is 1,326 ps against 150 ps on six
-  selector registers in the gap between the south macros, which cts-04
-  also takes into a pocket. Six pocket root buffers drive 32 loads
-  against a fanout limit of 8, which cts-04 splits.
-- Electrical rules: 129 pins over slew and 110 over capacitance at the
-  slow corner, on routed nets round the macro rows that the ECO stage does
-  not see, and lane 0's SRAM data inputs over the typical and fast
-  corners' slew limit.
-- Antennas: 17 nets after one round of diodes on the routed block.
+- Setup: -1.56 ns at the slow corner in func (717 of 26,445 endpoints, 309.4 ns in all); typical +2.06 ns, fast +2.84 ns, shift met. After the ECO rounds the worst paths are the lanes'
+  decode loop with no dominant stage (lane 3's cfg_q[56] to ds[342],
+  about forty cells of 0.1 to 0.4 ns): logic depth, which the RTL must
+  shorten by splitting the framer's bit search over two cycles. The
+  placed target of -0.4 ns is missed after four RTL attempts (place-01 to
+  place-04) and three flow changes (setup repair after the tree, the
+  clock stage cts-04, sizing against extracted parasitics); at the
+  sign-off's corners placement reads -3.83 ns before repair (route-08).
+- check_clocks: clk_core's latest flop or SRAM clock pin is 2.86 ns
+  against 2.7 ns and its skew 0.78 ns against 0.6 ns (route-06: 3.64 and
+  1.79 ns). The sign-off's own clock checks pass.
+- Electrical rules after the third ECO round: the ECO's input buffers
+  (sg13g2_buf_2 at the ports) drive up to 686 fF of routed wire to the
+  first scan flops, over the shift mode's 600 fF limit on four scan_in
+  nets, and the one on test_mode drives the reset synchronizers' bypass
+  selects at 2.73 ns slew against 2.51 ns; one lane 3 buffer drives
+  301.1 fF against 300 fF. The ECO's slew and load pass reads the func
+  constraints only, where these nets are constant. The round before
+  (signoff-05) had instead the eight scan_in ports unbuffered and one SRAM
+  data input over its slew limit.
 - An SPI or I2C entry that holds two chip-select falls or two rises (frames
   shorter than eight samples) gives one record where section 6.3 of the
   interface asks for two, or the first record takes the second frame's
   start offset. The committed cases leave that case out.
+- runs/signoff.csv is not written before a whole run passes.
 - Four mutants of the general draw and two of the control draw survive,
   above both bars. Each is argued, not proved, to change nothing at the
   ports, in the testbench's run notes.
@@ -128,6 +130,11 @@ Open (each stands in signoff/pending):
 - The Murphi models are drafts, not run.
 - The cell count (81,177) is 2.5 times the plan's estimate of about 32,000
   and within the size check's 96,000.
+- route-09's layout was built by running the current flow's final stages
+  on route-07's routed database; a clean `make flow` builds the whole
+  flow at the sign-off's corners (route-08), whose placement read 0.8 ns
+  worse than route-07's after the tree and which has not been routed to
+  the end.
 
 ## Tools
 
@@ -141,7 +148,8 @@ the flow installation's platform files for it.
     make ci               # what CI runs (see above)
     make cases            # regenerate tests/cases from the reference model
     make four-state       # Icarus on the routed netlist: no control output unknown after reset
-    make flow             # synthesis to GDS in build/flow (hours)
+    make flow             # synthesis to GDS in build/flow (hours), route-09's recipe
+    make flow RC_EARLY=corners   # the same with corner estimates from placement on (route-08)
     make ci-place early check-floorplan   # flow to global placement, early sign-off, floorplan check
     make signoff          # every stage to GDS, the own checks, then the whole sign-off
     make scan-shift idle-power check-clocks   # the own checks on build/flow
