@@ -49,7 +49,10 @@ remove_fillers
 global_route -start_incremental
 
 # Input ports that meet logic with no buffer or delay cell get a buffer
-# beside the pin.
+# beside the pin, of eight times the smallest drive: the buffer drives the
+# routed wire to loads that can lie across the die, and in route-09 the
+# sg13g2_buf_2 of this step drove up to 686 fF (limit 600 fF) at scan_in
+# and a 2.73 ns slew at the reset synchronizers' bypass selects in shift.
 # Placement's buffer_ports skips inputs under case analysis, which left the
 # eight scan_in ports (held at 0 in func) straight on their first scan
 # flops in route-07.
@@ -83,7 +86,7 @@ foreach port [get_ports -filter "direction == input"] {
     set box [[$eco_block findBTerm $name] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $eco_dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $logic_loads -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $logic_loads -location [list $x $y] \
         -buffer_name eco_input_$eco_port_buffers -net_name eco_input_net_$eco_port_buffers
     incr eco_port_buffers
 }

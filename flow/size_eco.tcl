@@ -82,16 +82,29 @@ set eco_skipped_clock 0
 # wire load models, split high-fanout nets with the smallest buffers and
 # left them driving routed wires of up to 0.45 pF (2 ns a stage).
 # ------------------------------------------------------------------------------
+# Both modes are read: in func the scan inputs, scan_en and test_mode are
+# constant and their nets go unchecked, while shift drives them (route-09's
+# third round left scan_in and test_mode nets over their limits in shift).
 set eco_drv_file $::env(FLOW_DIR)/reports/eco_drv_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $eco_drv_file
+set eco_drv_shift_file $::env(FLOW_DIR)/reports/eco_drv_before_shift.rpt
+unset_case_analysis [get_ports {scan_in[*]}]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -violators > $eco_drv_shift_file
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set eco_drv_pins {}
-set fh [open $eco_drv_file r]
-while {[gets $fh line] >= 0} {
-    if {[string match "*(VIOLATED)*" $line]} {
-        lappend eco_drv_pins [lindex $line 0]
+foreach eco_file [list $eco_drv_file $eco_drv_shift_file] {
+    set fh [open $eco_file r]
+    while {[gets $fh line] >= 0} {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend eco_drv_pins [lindex $line 0]
+        }
     }
+    close $fh
 }
-close $fh
 set eco_drv_drivers [dict create]
 set eco_drv_missing 0
 foreach name [lsort -unique $eco_drv_pins] {
