@@ -19,7 +19,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS) $(ABC_SCRIPT)
+SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS) $(ABC_SCRIPT) $(ABC_LANE_SCRIPT)
 FLOORPLAN_VARS := $(RC_EARLY) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
 PLACE_VARS     := $(RC_EARLY) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_VARS       := $(RC_EARLY) $(REPAIR_SETUP) $(REPAIR_SETUP_PASSES) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
@@ -39,7 +39,7 @@ gds: $(F)/final.gds
 flow: gds
 
 $(F)/.synth.sha: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl $(ABC_SCRIPT),$(SYNTH_VARS))
+	$(call stamp,$(RTL) flow/synth.tcl $(ABC_SCRIPT) $(ABC_LANE_SCRIPT),$(SYNTH_VARS))
 $(F)/synth.v: $(F)/.synth.sha
 	yosys -c flow/synth.tcl >$(F)/synth.log 2>&1 || (tail -20 $(F)/synth.log; false)
 	cat $(F)/synth_units.txt

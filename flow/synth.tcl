@@ -47,10 +47,14 @@ dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt
 setundef -zero
 
-# ABC's default script, mapping against the clock period. The delay script
-# flow/abc_delay.script (ABC_SCRIPT) gave the placed block 0.7 ns but
-# 103,300 cells without buffers, over the 96,000 that the size limit allows;
-# this one gives about 76,000.
+# The lanes are mapped first with a delay-led script without buffer trees
+# (flow/abc_lane.script), the rest with ABC's default script. The delay-led
+# script on the whole block gave 102,752 cells, over the 96,000 that the
+# size check allows; on the lanes alone it gives 95,790 (synth-02). The
+# period given as the delay target does not change this design's netlist.
+if {[info exists ::env(ABC_LANE_SCRIPT)] && $::env(ABC_LANE_SCRIPT) ne ""} {
+    abc -D $::env(ABC_PERIOD_PS) -script $::env(ABC_LANE_SCRIPT) -liberty $stdcell_lib {*}$dont_use sbd_lane*
+}
 if {$::env(ABC_SCRIPT) ne ""} {
     abc -D $::env(ABC_PERIOD_PS) -script $::env(ABC_SCRIPT) -liberty $stdcell_lib {*}$dont_use
 } else {
