@@ -16,7 +16,7 @@ export SRAM_MACROS      := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_
 # Synthesis
 export ABC_PERIOD_PS    := 8000
 export ABC_SCRIPT       ?=
-export ABC_LANE_SCRIPT  ?= flow/abc_lane.script
+export ABC_LANE_SCRIPT  ?=
 # Mapping and sizing avoid these. The regional gates are sg13g2_slgcp_1 instances
 # written in the RTL, which dont-use leaves in place.
 export DONT_USE_CELLS   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

@@ -47,11 +47,12 @@ dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt
 setundef -zero
 
-# The lanes are mapped first with a delay-led script without buffer trees
-# (flow/abc_lane.script), the rest with ABC's default script. The delay-led
-# script on the whole block gave 102,752 cells, over the 96,000 that the
-# size check allows; on the lanes alone it gives 95,790 (synth-02). The
-# period given as the delay target does not change this design's netlist.
+# ABC's default script maps the block. With ABC_LANE_SCRIPT set, the lanes
+# are first mapped alone by that script (flow/abc_lane.script, delay-led,
+# without buffer trees), which gave 95,790 cells against the 96,000 that
+# the size check allows, where the same script on the whole block gave
+# 102,752 (synth-02). The period given as the delay target does not change
+# this design's netlist.
 if {[info exists ::env(ABC_LANE_SCRIPT)] && $::env(ABC_LANE_SCRIPT) ne ""} {
     abc -D $::env(ABC_PERIOD_PS) -script $::env(ABC_LANE_SCRIPT) -liberty $stdcell_lib {*}$dont_use sbd_lane*
 }
