@@ -80,6 +80,14 @@ export ECO_SIZE_PASSES  ?= 8
 export ECO_ROUNDS       ?= 3
 export ECO_SIZE_MINUTES ?= 15
 
+# A closing ECO round after the antenna stage, whose slew and load pass reads
+# the slow corner's capacitance 5% high (ECO_DRV_MARGIN), then the antenna
+# stage again for the nets it routed anew. On route-10 the sign-off's own
+# extraction put one buffer at 307.8 fF against 300 fF that the flow's read
+# under the limit, and the antenna stage had left one net at a ratio of 223.
+export ECO_CLOSE        ?= 1
+export ECO_CLOSE_DRV_MARGIN ?= 1.05
+
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
 export ANTENNA_ECO      ?= 1

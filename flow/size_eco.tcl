@@ -85,6 +85,33 @@ set eco_skipped_clock 0
 # Both modes are read: in func the scan inputs, scan_en and test_mode are
 # constant and their nets go unchecked, while shift drives them (route-09's
 # third round left scan_in and test_mode nets over their limits in shift).
+# ECO_DRV_MARGIN above 1 scales the slow corner's extracted capacitance for
+# this pass, so that drivers just under a limit in the flow's extraction are
+# taken too: on route-10 one buffer read under 300 fF here and 307.8 fF in
+# the sign-off's own extraction.
+set eco_drv_margin [expr {[info exists ::env(ECO_DRV_MARGIN)] ? $::env(ECO_DRV_MARGIN) : 1.0}]
+if {$eco_drv_margin != 1.0} {
+    set eco_spef $::env(FLOW_DIR)/final.spef
+    set eco_margin_spef [file rootname $eco_spef]_drv.spef
+    set in [open $eco_spef r]
+    set out [open $eco_margin_spef w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*C_UNIT 1 PF*} $line]} {
+            puts $out "*C_UNIT [expr {[dict get $rc_scale slow] * $eco_drv_margin}] PF"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {!$found} {
+        error "size_eco: no '*C_UNIT 1 PF' line in $eco_spef"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner slow $eco_margin_spef
+}
 set eco_drv_file $::env(FLOW_DIR)/reports/eco_drv_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $eco_drv_file
 set eco_drv_shift_file $::env(FLOW_DIR)/reports/eco_drv_before_shift.rpt
@@ -95,6 +122,9 @@ report_check_types -max_slew -max_capacitance -violators > $eco_drv_shift_file
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+if {$eco_drv_margin != 1.0} {
+    read_spef -corner slow [file rootname $eco_spef]_slow.spef
+}
 set eco_drv_pins {}
 foreach eco_file [list $eco_drv_file $eco_drv_shift_file] {
     set fh [open $eco_file r]
