@@ -11,8 +11,12 @@ Run: ``make -f flow/flow.mk FLOW_DIR=build/flow THREADS=8 route``, then
 synthesis, floorplan, placement, the clock stage, global and detailed
 routing with nominal RC estimates (RC_EARLY), then the final stages at the
 sign-off's RC corners (finish, three ECO rounds, antenna diodes, GDS).
-Every stage up to the extraction after routing gave route-07's figures,
-so a clean build now repeats the signed layout's recipe.
+Every stage up to the extraction after routing gave route-07's figures.
+The closing ECO round and the second antenna stage of commit 7fd6524 then
+ran on a copy of that folder (``build/r10b``) with the recipe's own
+commands, so ``make flow`` at 7fd6524 or later gives the whole sequence.
+Synthesis to the end of detailed routing took 87 minutes, the final
+stages about 75, and the closing round with its antenna stage 36.
 
 The ECO of this commit differs from route-09's in two ways. Input ports
 that meet logic with no buffer (the eight scan_in and test_mode, which
@@ -83,3 +87,36 @@ extraction on the sign-off's corners.
      - 714
      - 1 pin over slew or load; 115 cells upsized; 303 nets routed
        again; 2,966,829 um2
+   * - antenna diodes, two rounds
+     - -1.57
+     - -298
+     - 714
+     - 308 nets to 15, then 1 (the flow's checker); signed off in
+       part as signoff-07, which found one buffer at 307.8 fF against
+       300 fF and that net at a ratio of 222.7 against 200
+   * - closing ECO round (capacitance read 5% high)
+     - -1.56
+     - -296
+     - 701
+     - 15 pins over slew or load with the margin, 8 drivers sized up,
+       2 buffered; 115 cells upsized, 3 driver buffers; 302 nets routed
+       again, 0 violations
+   * - antenna diodes again
+     - -1.56
+     - -297
+     - 702
+     - 1 net to 0 in one round; 480 diodes in all; 2,970,477 um2; GDS;
+       signed off as signoff-08
+
+The route-09 electrical misses are gone. With sg13g2_buf_8 at the nine
+bare inputs, the scan_in nets and the test_mode net to the reset
+synchronizers' bypass selects meet their limits in shift, and reading
+shift in the ECO's slew and load pass found nothing more. The one pin
+that signoff-07 still found (a lane 3 sg13g2_buf_1 driving 307.8 fF) had
+read under 300 fF in the flow's extraction, which the closing round's 5%
+margin covers.
+
+Setup stays where route-09 left it: the worst path is lane 3's cfg_q[56]
+(the protocol's upper bit) to ds[342], about forty cells in the decode
+loop, and the sizing passes of the closing round no longer moved the
+worst slack (-1.572 ns through six passes).

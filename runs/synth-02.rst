@@ -57,3 +57,10 @@ from about 17,220 to about 20,880 cells, and the block to 95,790 cells
 (2,380,179 um2), 210 under the bar. Since the lanes' decode loop holds
 every failing path of route-07, this mapping was taken on to layout as
 route-11.
+
+A fourth run mapped only the four framers (sbd_framer_*) with that script,
+kept as modules of their own through mapping so that the script could
+reach them alone. It gave 102,004 cells (2,508,828 um2): each lane grew by
+about 5,100 cells, more than with the whole lane mapped, since the framer
+boundaries stop the optimization across them. It is over the bar and was
+stopped at placement; the option is not in the flow.
