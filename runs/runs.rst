@@ -428,3 +428,99 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 0
      -
+   * - synth-02, lanes delay-led
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,380,179 (95,790 cells)
+   * - route-10 (make flow from committed files)
+     - placement
+     - -2.43
+     - -1,261
+     -
+     -
+     -
+     - 2,764,931
+   * - route-10
+     - clock tree
+     - -1.76
+     - -1,148
+     -
+     -
+     -
+     - 2,926,953
+   * - route-10
+     - global route, before repair
+     - -2.18
+     - -1,537
+     -
+     - 0
+     -
+     -
+   * - route-10
+     - routed, extracted
+     - -3.60
+     - -1,769
+     -
+     -
+     - 0
+     - 2,930,702
+   * - route-10
+     - ECO rounds 1 to 3, antenna diodes, GDS
+     - -1.57
+     - -298
+     -
+     -
+     - 0
+     - 2,969,436
+   * - signoff-07 (route-10 before its closing round)
+     - whole sign-off, stopped in DRC
+     - -1.57
+     - -298.3
+     - met
+     -
+     - not run
+     -
+   * - route-10
+     - closing ECO round, antenna diodes, GDS
+     - -1.56
+     - -297
+     -
+     -
+     - 0
+     - 2,970,477
+   * - signoff-08 (route-10)
+     - whole sign-off
+     - -1.56
+     - -296.5
+     - +0.032
+     -
+     - 0
+     -
+   * - route-11 (lanes delay-led)
+     - placement
+     - -2.62
+     - -1,146
+     -
+     -
+     -
+     - 2,821,272
+   * - route-11
+     - clock tree
+     - -0.93
+     - -599
+     -
+     -
+     -
+     - 2,987,641
+   * - route-11
+     - global route, before repair
+     - -9.66
+     - -3,042
+     -
+     - 286
+     - stopped
+     -

@@ -12,21 +12,21 @@ domain. It is configured over the chip's register ring.
 **Status: not signed off. RTL freeze is declared** at the RTL of commit
 d1339c2 (commit 14053b1 changed comments only): from here on an RTL change
 needs a reason from a report, a review or a failing test, and the setup
-miss below, now in the lanes' decode loop alone, is the first such reason.
+miss below, in the lanes' decode loop alone, is the first such reason.
 
 The block is synthesized (81,177 cells, LANES = 4), placed, clock-tree
 built, routed and streamed to GDS on a 2,697 x 1,798 um die by the
 project's flow, and the whole sign-off has run on it in both modes and at
-every corner. Layout figures come from route-09 (runs/route-09.rst:
-route-07's routed block, flow of e61f47c on the RTL of d1339c2, taken
-through the final stages of the current flow: three ECO rounds that size
-against the extracted parasitics, antenna diodes after the second and the
-third), and
-sign-off figures from its whole sign-off (runs/signoff-06.rst, at commit
-ed95e89; verdict SIGNOFF OPEN: 27 checks pass, slack, electrical and record fail on pending rows). Since commit 543492f the flow times and repairs at the
-sign-off's RC corners (slow corner at 1.12 times the nominal extracted
-capacitance, fast at 0.88, 20 ohm a via); figures of earlier runs read the
-nominal extraction and are not comparable with later ones.
+every corner. Layout figures come from route-10 (runs/route-10.rst), the
+whole flow run from committed files in an empty build folder (`make flow`
+at 8 threads: stages to detailed routing, three ECO rounds against the
+extracted parasitics, antenna diodes, a closing ECO round and the antenna
+stage again). Sign-off figures come from its whole sign-off
+(runs/signoff-08.rst, at commit f95c0e3; verdict SIGNOFF OPEN: 28 checks pass, slack and record fail on pending rows).
+The flow times and repairs at the sign-off's RC corners from the
+extraction on (slow corner at 1.12 times the nominal extracted
+capacitance, fast at 0.88, 20 ohm a via); figures of runs before route-06
+read the nominal extraction and are not comparable with later ones.
 
 ## Targets
 
@@ -36,26 +36,26 @@ measurement.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | bench, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-06 |
-| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-06 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-06 |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 81,177 | route-09 |
-| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.43 ns on nominal RC (route-06, route-07); -3.83 ns at the sign-off's corners (route-08); clk_host, clk_ring met | runs/route-08.rst |
-| Setup, func and shift, every corner, extracted | met | -1.56 ns at the slow corner in func (717 of 26,445 endpoints, 309.4 ns in all); typical +2.06 ns, fast +2.84 ns, shift met | signoff-06 |
-| Hold, func and shift, every corner | met | met, +0.032 ns worst (fast corner) | signoff-06 |
-| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.86 ns rising, 2.77 ns falling (route-06: 3.64 ns, nominal SPEF); clk_host 0.78, clk_ring 1.69 | make check-clocks, route-09 |
-| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.78 ns rising, 0.75 ns falling (route-06: 1.79 ns); clk_host 0.13, clk_ring 0.52 | same |
+| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-08 |
+| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-08 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-08 |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 81,177 | route-10 |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.43 ns on nominal RC (route-10, as route-06 and route-07); clk_host, clk_ring met | runs/route-10.rst |
+| Setup, func and shift, every corner, extracted | met | -1.56 ns at the slow corner in func (702 of 26,445 endpoints, 296.5 ns in all); typical +2.08 ns, fast +2.84 ns, shift met | signoff-08 |
+| Hold, func and shift, every corner | met | met, +0.032 ns worst (fast corner) | signoff-08 |
+| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.85 ns rising, 2.77 ns falling (with the 5% derate); clk_host 0.78, clk_ring 1.69 | make check-clocks, route-10 before its closing round |
+| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.78 ns rising, 0.76 ns falling (with the derate; 0.57 ns without); clk_host 0.13, clk_ring 0.52 | same |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.58 ns, spread 0.00 ns | same |
-| Clock slew, typical corner | 150 ps or less | 53.6 ps (sign-off clocks pass) | signoff-06 |
-| Utilization at placement | 52% (3 points) | 49.9% | make check-floorplan, route-09 (placement of route-07) |
-| Detailed-route violations | none | 0 | route-09 |
-| DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-06 |
-| Antennas | none | none | signoff-06 |
-| Slew, capacitance, fanout | none over | 5 slew pins, 1 capacitance pin (func), 5 (shift); fanout met | signoff-06 |
-| Idle standard-cell power | 15% of full load or less | 12.3% (16.4 of 133.4 mW, slow corner) | make idle-power, route-09 |
-| Static IR drop per rail | 3% or less | 0.097% worst | signoff-06 |
-| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-09 |
-| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-09 |
+| Clock slew, typical corner | 150 ps or less | 53.6 ps (sign-off clocks pass) | signoff-08 |
+| Utilization at placement | 52% (3 points) | 49.9% | make check-floorplan, route-10 |
+| Detailed-route violations | none | 0 | route-10 |
+| DRC, LVS | clean | clean DRC (862 rules, density not checked), clean LVS | signoff-08 |
+| Antennas | none | none | signoff-08 |
+| Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-08 |
+| Idle standard-cell power | 15% of full load or less | 12.3% (16.4 of 133.3 mW, slow corner) | make idle-power, route-10 before its closing round |
+| Static IR drop per rail | 3% or less | 0.098% worst (VDD) | signoff-08 |
+| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-10 before its closing round |
+| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-10 before its closing round |
 
 ## What is closed and what is open
 
@@ -73,49 +73,50 @@ Closed:
   inputs' content changes: one tie cell per constant pin, scan chains per
   clock, the clk_core trunk to tap T with pocket trees behind the macro
   rows (doc/trunk_plan.rst), bounded setup repair after the tree, hold
-  repair that also covers shift, estimates and SPEF reads at the
-  sign-off's RC corners, three rounds of an ECO on the routed database
-  that sizes and buffers against the extracted parasitics
-  (flow/eco.tcl, flow/size_eco.tcl) and adds input buffers where
-  placement left none, and up to two rounds of antenna diodes on the
-  routed wires (flow/antenna.tcl).
-- In the whole sign-off of route-09 (runs/signoff-06.rst): 27 checks pass, among them routing, drc, lvs, antenna, clocks, ir and hold within slack.
-- Hold at every corner in both modes, the clock checks of the sign-off
-  (clock slew at the typical corner, port-path arrivals) and antennas,
-  all open on route-06.
-- The project's own checks on route-09: the four-state simulation of the
-  routed netlist (`make four-state`; Icarus cannot compile the RTL's
-  arrays of packed structs, so it runs on the netlist, and the same run
-  without a reset must fail), the scan shift of all eight chains
-  (`make scan-shift`), idle power (`make idle-power`) and the floorplan
-  check (`make check-floorplan`, 49.9%).
+  repair that also covers shift, SPEF reads at the sign-off's RC corners,
+  three rounds of an ECO on the routed database that sizes and buffers
+  against the extracted parasitics in both modes (flow/eco.tcl,
+  flow/size_eco.tcl) and buffers inputs that placement left bare, up to
+  two rounds of antenna diodes on the routed wires (flow/antenna.tcl), and
+  a closing ECO round with a 5% capacitance margin followed by the
+  antenna stage again. A clean `make flow` rebuilt route-07's stages
+  exactly and gave route-10.
+- In the whole sign-off of route-10 (runs/signoff-08.rst): 28 checks
+  pass, among them electrical and antenna, closed this session with
+  larger input buffers, a slew and load pass over both modes and the
+  closing ECO round, and routing, drc, lvs, clocks, ir and hold.
+- The project's own checks on route-10 before its closing round: the
+  four-state simulation of the routed netlist (`make four-state`; Icarus
+  cannot compile the RTL's arrays of packed structs, so it runs on the
+  netlist, and the same run without a reset must fail), the scan shift of
+  all eight chains (`make scan-shift`), idle power (`make idle-power`) and
+  the floorplan check (`make check-floorplan`).
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
-  with its self-test.
+  with its self-test. It passed (rc 0) at commit f95c0e3 in 1,479 s at 6 threads, with an empty HOME and a bare environment.
 
-Open (each stands in signoff/pending):
+Open (each stands in signoff/pending unless said otherwise):
 
-- Setup: -1.56 ns at the slow corner in func (717 of 26,445 endpoints, 309.4 ns in all); typical +2.06 ns, fast +2.84 ns, shift met. After the ECO rounds the worst paths are the lanes'
-  decode loop with no dominant stage (lane 3's cfg_q[56] to ds[342],
-  about forty cells of 0.1 to 0.4 ns): logic depth, which the RTL must
-  shorten by splitting the framer's bit search over two cycles. The
-  placed target of -0.4 ns is missed after four RTL attempts (place-01 to
-  place-04) and three flow changes (setup repair after the tree, the
-  clock stage cts-04, sizing against extracted parasitics); at the
-  sign-off's corners placement reads -3.83 ns before repair (route-08).
-- check_clocks: clk_core's latest flop or SRAM clock pin is 2.86 ns
-  against 2.7 ns and its skew 0.78 ns against 0.6 ns (route-06: 3.64 and
-  1.79 ns). The sign-off's own clock checks pass.
-- Electrical rules after the third ECO round: the ECO's input buffers
-  (sg13g2_buf_2 at the ports) drive up to 686 fF of routed wire to the
-  first scan flops, over the shift mode's 600 fF limit on four scan_in
-  nets, and the one on test_mode drives the reset synchronizers' bypass
-  selects at 2.73 ns slew against 2.51 ns; one lane 3 buffer drives
-  301.1 fF against 300 fF. The ECO's slew and load pass reads the func
-  constraints only, where these nets are constant. The round before
-  (signoff-05) had instead the eight scan_in ports unbuffered and one SRAM
-  data input over its slew limit.
+- Setup: -1.56 ns at the slow corner in func (702 of 26,445 endpoints,
+  296.5 ns in all); typical +2.08 ns, fast +2.84 ns, shift met. The worst paths are the lanes'
+  decode loop with no dominant stage (lane 3's cfg_q[56], the protocol's
+  upper bit, to ds[342], about forty cells of 0.1 to 0.4 ns): logic
+  depth, which the RTL must shorten by splitting the framer's bit search
+  over two cycles. The closing ECO round's sizing passes no longer moved
+  the worst slack. The placed target of -0.4 ns is missed after four RTL
+  attempts (place-01 to place-04) and four flow and synthesis changes
+  (setup repair after the tree, the clock stage cts-04, sizing against
+  extracted parasitics, the delay-led lane mapping of route-11, which
+  improved the clock stage's slack by 0.83 ns but overflowed at global
+  route).
+- check_clocks: clk_core's latest flop or SRAM clock pin is 2.85 ns
+  against 2.7 ns and its skew 0.78 ns against 0.6 ns, both read with the
+  5% derate. The latest pins are 67 record-stage flops behind the clock
+  stage's balancing delay cells and the descriptor SRAM; the clock stage
+  balanced the tree with nominal estimates to 2.26 ns, and the extracted
+  slow corner reads it about 0.5 ns later. The sign-off's own clock
+  checks pass.
 - An SPI or I2C entry that holds two chip-select falls or two rises (frames
   shorter than eight samples) gives one record where section 6.3 of the
   interface asks for two, or the first record takes the second frame's
@@ -123,18 +124,18 @@ Open (each stands in signoff/pending):
 - runs/signoff.csv is not written before a whole run passes.
 - Four mutants of the general draw and two of the control draw survive,
   above both bars. Each is argued, not proved, to change nothing at the
-  ports, in the testbench's run notes.
+  ports, in the testbench's run notes (not a pending row).
 - Once, in a gate-level simulation of the synthesized netlist with a short
   core reset, mem_req_valid was seen high during the reset; it did not
-  recur after the stimulus changed and has not been explained.
-- The Murphi models are drafts, not run.
+  recur after the stimulus changed and has not been explained (not a
+  pending row).
+- The Murphi models are drafts, not run (not a pending row).
 - The cell count (81,177) is 2.5 times the plan's estimate of about 32,000
   and within the size check's 96,000.
-- route-09's layout was built by running the current flow's final stages
-  on route-07's routed database; a clean `make flow` builds the whole
-  flow at the sign-off's corners (route-08), whose placement read 0.8 ns
-  worse than route-07's after the tree and which has not been routed to
-  the end.
+- A delay-led mapping of the lanes (ABC_LANE_SCRIPT, synth-02) gave 95,790
+  cells and -0.93 ns after the clock stage against -1.76 ns, but overflowed
+  at global route in the results unit's corner (route-11); it is an
+  option, not the default.
 
 ## Tools
 
@@ -148,8 +149,9 @@ the flow installation's platform files for it.
     make ci               # what CI runs (see above)
     make cases            # regenerate tests/cases from the reference model
     make four-state       # Icarus on the routed netlist: no control output unknown after reset
-    make flow             # synthesis to GDS in build/flow (hours), route-09's recipe
+    make flow             # synthesis to GDS in build/flow (about 3.5 hours at 8 threads), route-10
     make flow RC_EARLY=corners   # the same with corner estimates from placement on (route-08)
+    make flow ABC_LANE_SCRIPT=flow/abc_lane.script   # delay-led lane mapping (route-11)
     make ci-place early check-floorplan   # flow to global placement, early sign-off, floorplan check
     make signoff          # every stage to GDS, the own checks, then the whole sign-off
     make scan-shift idle-power check-clocks   # the own checks on build/flow
