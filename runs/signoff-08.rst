@@ -70,3 +70,11 @@ changed 121 cells and 302 nets):
   0.65 to 0.78 ns, clk_ring 1.17 to 1.69 ns; gates 0.58 ns, spread 0.00.
 * ``make idle-power``: pass, 12.3% (16.4 of 133.3 mW, slow corner).
 * ``make check-floorplan``: pass, 49.9%.
+
+The record was then written by the sign-off on the same layout and commit
+440bfb6 with ``--only size,bench,placement,routing,power,slack,clocks,electrical
+--record``, which wrote the 14 main figures to runs/signoff.csv (setup
+slack -1.560 ns, hold 0.032 ns, 81,170 synthesized cells as the sign-off
+counts them, 206.6 mW, 8.48 m of wire). That run passed its other checks
+but slack, which stays open. No whole run has compared against the file
+yet.
