@@ -249,9 +249,16 @@ moves on after an entry's first pass, and the second pass decodes a held
 copy of the entry's line events, tag and hold mask, so the FIFO pop depends
 on registers only. The second pass decodes the sample held in the decoder
 state and reads no table after a bit sample, so those tables are taken
-from the head without a select. The resynchronization unit registers, with
-its missing high run, whether the run ends at each sample of the next
-entry. It applies each entry's CRC steps at the start of the next entry. The choice
+from the head without a select. The resynchronization unit works on each
+entry as it loads into the head register, one cycle ahead of its decode,
+and registers the entry's hold mask, found flag and point offset with the
+head, so the decode loop starts from the hold mask's flops; a second pass
+takes the flag and offset held with its entry. This is exact because
+first-pass entries load in order, each is popped before the next loads,
+and the hunt flag changes only at a segment start and at the
+keep-or-replay decision, when the lane's pipeline is drained. The unit
+also registers, with its missing high run, whether the run ends at each
+sample of the next entry. It applies each entry's CRC steps at the start of the next entry. The choice
 between a first-pass frame and a head frame (section 4) and the match
 against the four terms are made in the record stage, one and two cycles
 after decode.

@@ -376,11 +376,18 @@ module sbd_lane
     end
   end
 
+  logic        held_found;
+  logic [20:0] held_off;
+  logic        found_now;
+  logic [20:0] sync_off_now;
+
   always_ff @(posedge clk) begin
     if (pop) begin
       held_tag    <= tag;
       held_hold   <= hold;
       held_events <= head_events;
+      held_found  <= found_now;
+      held_off    <= sync_off_now;
     end
   end
 
@@ -389,9 +396,11 @@ module sbd_lane
     assign line[i] = entry[4*i];
   end
 
-  // Synchronization point
-  logic        found_now;
-  logic [20:0] sync_off_now;
+  // Synchronization point. The unit takes each entry as it loads into the
+  // head register and registers the entry's hold mask, found flag and point
+  // offset with it (hunt_mode is steady while entries are in flight: it
+  // changes only at a segment start and at the keep-or-replay decision, when
+  // the pipeline is drained).
   logic        found;
   logic [20:0] sync_off;
   logic [17:0] sync_entry;
@@ -403,10 +412,11 @@ module sbd_lane
     .rst_n        (rst_n),
     .cfg          (cfg_q),
     .clear        (seg_start || run_clear),
-    .step         (pop && !tag.replay),
-    .hunting      (hunt_mode && !tag.replay),
-    .entry        (entry),
-    .entry_index  (tag.index),
+    .load         (head_load),
+    .replay       (fifo_tag[fifo_rd].replay),
+    .hunting      (hunt_mode),
+    .entry        (fifo_head),
+    .entry_index  (fifo_tag[fifo_rd].index),
     .hold         (hold),
     .found_now    (found_now),
     .sync_off_now (sync_off_now),
@@ -484,9 +494,10 @@ module sbd_lane
   logic [20:0] eff_off;
   logic        frame_valid;
 
-  // A second pass comes after the resync unit has stepped the entry
-  assign eff_found   = (pass_tag.replay || second) ? found : found_now;
-  assign eff_off     = (pass_tag.replay || second) ? sync_off : sync_off_now;
+  // A second pass takes the found flag and offset held with its entry; a
+  // replayed entry carries the state's, which the unit registers with it
+  assign eff_found   = second ? held_found : found_now;
+  assign eff_off     = second ? held_off : sync_off_now;
   assign frame_valid = decode && emit;
 
   // ---------------------------------------------------------------------------

@@ -9,7 +9,15 @@
 // point is held, so the framers stay idle and only follow the line. The unit
 // also records whether all held samples showed idle levels, for the keep
 // decision.
-
+//
+// The unit works on an entry as it moves from the lane's entry FIFO into the
+// head register, one cycle ahead of its decode, and registers the entry's
+// hold mask, found flag and point offset with the head. The decode loop then
+// starts from the hold mask's flops. Entries of the first pass reach the
+// head in order and each is decoded before the next one enters, so the
+// state after the head entry is the state the lane asks for at its pop.
+// Replayed entries step nothing; their found flag and offset are the
+// state's, which no first-pass entry changes during a replay.
 module sbd_resync
   import sbd_pkg::*;
 (
@@ -17,13 +25,16 @@ module sbd_resync
   input  logic                   rst_n,
   input  lane_cfg_t              cfg,
   input  logic                   clear,      // a segment starts
-  input  logic                   step,       // an entry of the first pass is decoded
+  input  logic                   load,       // an entry moves into the head register
+  input  logic                   replay,     // the entry is replayed
   input  logic                   hunting,    // hold samples before the point
   input  logic [31:0]            entry,
   input  logic [17:0]            entry_index,
+  // registered with the head entry
   output logic [7:0]             hold,
-  output logic                   found_now,  // found, up to and including this entry
+  output logic                   found_now,  // found, up to and including the head entry
   output logic [20:0]            sync_off_now,
+  // state after the first-pass entries loaded so far
   output logic                   found,
   output logic [20:0]            sync_off,
   output logic [17:0]            sync_entry,
@@ -37,6 +48,12 @@ module sbd_resync
   logic [3:0]  prev_next;
   logic [19:0] need_next;
   logic        idle_next;
+  logic [7:0]  hold_next;
+  logic        found_next;
+  logic [20:0] off_next;
+  logic        step;
+
+  assign step = load && !replay;
 
   // The high run is kept as the samples still missing to one character time
   // (UART) or 11 Tn (CAN FD). Whether it ends at each sample of the next
@@ -63,7 +80,7 @@ module sbd_resync
     idle_all     = head_idle;
     no_low       = 1'b1;
     since_low    = 4'd0;
-    sync_off_now = sync_off;
+    off_next     = sync_off;
     for (int i = 0; i < 8; i++) begin
       logic [3:0] smp;
       logic       at_point;
@@ -91,15 +108,15 @@ module sbd_resync
       endcase
       if (!f && at_point) begin
         f            = 1'b1;
-        sync_off_now = {entry_index, 3'(i)};
+        off_next     = {entry_index, 3'(i)};
       end
-      hold[i] = hunting && !f;
-      if (hold[i] && !idle_level)
+      hold_next[i] = hunting && !replay && !f;
+      if (hold_next[i] && !idle_level)
         idle_all = 1'b0;
       p  = smp;
       pv = 1'b1;
     end
-    found_now = f;
+    found_next = f;
     prev_next = p;
     if (no_low)
       need_next = (need < 20'd8) ? 20'd0 : need - 20'd8;
@@ -134,11 +151,25 @@ module sbd_resync
       prev_valid <= 1'b1;
       need       <= need_next;
       need_met   <= met(need_next);
-      found      <= found_now;
-      sync_off   <= sync_off_now;
-      if (found_now && !found)
+      found      <= found_next;
+      sync_off   <= off_next;
+      if (found_next && !found)
         sync_entry <= entry_index;
       head_idle  <= idle_next;
+    end
+  end
+
+  // Head-stage outputs. A replayed entry holds nothing and carries the
+  // state's found flag and offset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold         <= '0;
+      found_now    <= 1'b0;
+      sync_off_now <= '0;
+    end else if (load) begin
+      hold         <= hold_next;
+      found_now    <= replay ? found : found_next;
+      sync_off_now <= replay ? sync_off : off_next;
     end
   end
 
