@@ -16,11 +16,11 @@ set_propagated_clock [all_clocks]
 # wire estimate in setup.tcl is for these two layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 is crowded by cell pins; leave it room
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 is crowded by cell pins; leave it room. The reductions per layer
+# come from GRT_ADJUST (flow/settings.mk).
+foreach {layer adjustment} $::env(GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -guide_file $::env(FLOW_DIR)/route.guide -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose

@@ -63,6 +63,11 @@ export REPAIR_SETUP_PASSES ?= 3000
 export REPAIR_SETUP_GROUTE ?= 0
 export REPAIR_SETUP_GROUTE_PASSES ?= 1000
 
+# Global-route capacity reductions per layer. Metal2 is crowded by cell
+# pins; the larger reductions on Metal2 and Metal3 took detailed routing
+# to under half the time of a flat 0.2.
+export GRT_ADJUST ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+
 # Antenna repair rounds on the global routes (0: none). One round on the
 # 2,697 x 1,798 um layout inserted 418 diodes, and its incremental global
 # route had not ended 40 minutes later.

@@ -524,3 +524,67 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 286
      - stopped
      -
+   * - route-12 (RTL 7109072)
+     - placement
+     - -2.37
+     - -599
+     -
+     -
+     -
+     - 2,776,759
+   * - route-12
+     - clock tree
+     - -1.33
+     - -360
+     -
+     -
+     -
+     - 2,949,378
+   * - route-12
+     - global route
+     - -2.43
+     - -741
+     -
+     - 0
+     -
+     -
+   * - route-12
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - route-12
+     - finish, extracted
+     - -4.91
+     - -1,503
+     -
+     -
+     -
+     -
+   * - route-12
+     - ECO round 2 (run not ended)
+     - -0.94
+     - -85.1
+     -
+     -
+     -
+     -
+   * - route-13 (lanes: dch, map)
+     - clock tree
+     - -0.96
+     - -112
+     -
+     -
+     -
+     -
+   * - route-13
+     - global route, Metal3 0.35
+     - -4.77
+     - -1,820
+     -
+     - 19
+     - stopped
+     -

@@ -14,6 +14,20 @@ d1339c2 (commit 14053b1 changed comments only): from here on an RTL change
 needs a reason from a report, a review or a failing test, and the setup
 miss below, in the lanes' decode loop alone, is the first such reason.
 
+**RTL changed after the signed-off layout.** Commit 7109072 moves the
+lane's resynchronization unit one stage ahead of the decode loop (its hold
+mask, found flag and point offset are registered with the head entry), for
+the setup miss below. The bench, coverage and mutants pass on it (17 of
+17, 3 of 3, 2 of 2). Its layout, route-12 (runs/route-12.rst), was in its
+third ECO round at -0.94 ns (TNS -85 ns, 252 endpoints, extracted slow
+corner) when this was written, against route-10's -1.59 ns at the same
+stage; it has no sign-off yet. Every sign-off figure below is still
+route-10's, on the RTL of d1339c2, and the netlist that `make flow` builds
+from this commit is route-12's, not the one signed off. A lighter
+delay-led lane mapping (flow/abc_lane_map.script, runs/route-13.rst) gave
+-0.96 ns after the clock tree but 19 overflowed global-route edges beside
+the lower results FIFO, and was stopped there.
+
 The block is synthesized (81,177 cells, LANES = 4), placed, clock-tree
 built, routed and streamed to GDS on a 2,697 x 1,798 um die by the
 project's flow, and the whole sign-off has run on it in both modes and at
@@ -40,7 +54,7 @@ measurement.
 | Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-08 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-08 |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 81,177 | route-10 |
-| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.43 ns on nominal RC (route-10, as route-06 and route-07); clk_host, clk_ring met | runs/route-10.rst |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.37 ns on nominal RC (route-12, RTL of 7109072; route-10: -2.43 ns); clk_host, clk_ring met | runs/route-12.rst |
 | Setup, func and shift, every corner, extracted | met | -1.56 ns at the slow corner in func (702 of 26,445 endpoints, 296.5 ns in all); typical +2.08 ns, fast +2.84 ns, shift met | signoff-08 |
 | Hold, func and shift, every corner | met | met, +0.032 ns worst (fast corner) | signoff-08 |
 | Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.85 ns rising, 2.77 ns falling (with the 5% derate); clk_host 0.78, clk_ring 1.69 | make check-clocks, route-10 before its closing round |
@@ -114,7 +128,12 @@ Open (each stands in signoff/pending unless said otherwise):
   (setup repair after the tree, the clock stage cts-04, sizing against
   extracted parasitics, the delay-led lane mapping of route-11, which
   improved the clock stage's slack by 0.83 ns but overflowed at global
-  route).
+  route). A fifth RTL attempt (7109072, route-12) registers the
+  resynchronization unit's hold mask with the head entry: placed -2.37 ns
+  (TNS -599 ns against -1,261), -1.33 ns after the tree, -0.94 ns after
+  two ECO rounds against route-10's -1.59 ns; the worst placed paths are
+  now the CAN FD framer's state to its bit-timing count and the
+  second-pass flag to the frame register. Not signed off.
 - check_clocks: clk_core's latest flop or SRAM clock pin is 2.85 ns
   against 2.7 ns and its skew 0.78 ns against 0.6 ns, both read with the
   5% derate. The latest pins are 67 record-stage flops behind the clock
