@@ -65,7 +65,11 @@ of 1 to 2 ns, which the ECO rounds mend. After extraction the worst
 endpoints before the ECO are slew misses on long routes (a record-queue
 slot bit at 0.58 pF on an a22oi_1), as in route-10.
 
-The run was still in its third ECO round when this record was written; its
-later stages (third round, antenna diodes, closing round, GDS) and a
-sign-off of its layout have not been run to the end, so no sign-off figure
-exists for this RTL yet.
+Later stages (flow's own reports, extracted slow corner): ECO round 3
+-0.96 ns (TNS -84.1 ns, 246 endpoints); antenna stage -0.97 ns with no
+antenna violation left after its detailed route; closing ECO round -0.94 ns
+(TNS -85.1 ns, 248 endpoints); antenna stage again, 0 net and 0 pin
+violations; GDS streamed with no orphan cell. Picture: doc/img/layout_route12.png.
+
+Its partial sign-off is runs/signoff-09.rst. The whole sign-off (DRC, LVS,
+IR, power, gate-level simulation and the rest) has not run on this layout.

@@ -565,10 +565,18 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      -
    * - route-12
-     - ECO round 2 (run not ended)
+     - closing ECO round, antenna, GDS
      - -0.94
      - -85.1
      -
+     -
+     -
+     -
+   * - signoff-09 (route-12), partial
+     - size, placement, routing, slack, clocks, electrical, antenna
+     - -0.939
+     - -85.1
+     - +0.033
      -
      -
      -

@@ -18,10 +18,14 @@ miss below, in the lanes' decode loop alone, is the first such reason.
 lane's resynchronization unit one stage ahead of the decode loop (its hold
 mask, found flag and point offset are registered with the head entry), for
 the setup miss below. The bench, coverage and mutants pass on it (17 of
-17, 3 of 3, 2 of 2). Its layout, route-12 (runs/route-12.rst), was in its
-third ECO round at -0.94 ns (TNS -85 ns, 252 endpoints, extracted slow
-corner) when this was written, against route-10's -1.59 ns at the same
-stage; it has no sign-off yet. Every sign-off figure below is still
+17, 3 of 3, 2 of 2). Its layout, route-12 (runs/route-12.rst, picture
+doc/img/layout_route12.png), ran the whole flow to GDS, and a partial
+sign-off of it (runs/signoff-09.rst, at 35d7880: size, placement, routing,
+slack, clocks, electrical, antenna) reads setup -0.939 ns at the slow
+corner in func (248 of 26,849 endpoints, 85.1 ns in all; route-10: -1.56
+ns, 702, 296.5 ns), typical +2.05 ns, fast +2.80 ns, shift met, hold
++0.033 ns; the other six groups pass. DRC, LVS, IR, power and the rest of
+the sign-off have not run on it. Every sign-off figure below is still
 route-10's, on the RTL of d1339c2, and the netlist that `make flow` builds
 from this commit is route-12's, not the one signed off. A lighter
 delay-led lane mapping (flow/abc_lane_map.script, runs/route-13.rst) gave
