@@ -37,3 +37,9 @@ exceptions, rebuilt, levels, goals, faults, record.
 
 Against signoff-08 (route-10): setup at the slow corner -1.560 to -0.939 ns,
 failing endpoints 702 to 248, total 296.5 to 85.1 ns.
+
+A second partial run on the same layout, ``signoff run
+signoff/prattle_sbd.toml --only lvs,ir,power --out build/signoff/r12_lvs``
+at commit c7f41e8, passed all three: LVS 11 of 11, IR 2 of 2 (0.098%
+worst, 1.18 mV), power 5 of 5 (210.0 mW). DRC, gate-level simulation,
+equivalence, crossings and the remaining checks have not run on route-12.

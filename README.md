@@ -24,8 +24,9 @@ sign-off of it (runs/signoff-09.rst, at 35d7880: size, placement, routing,
 slack, clocks, electrical, antenna) reads setup -0.939 ns at the slow
 corner in func (248 of 26,849 endpoints, 85.1 ns in all; route-10: -1.56
 ns, 702, 296.5 ns), typical +2.05 ns, fast +2.80 ns, shift met, hold
-+0.033 ns; the other six groups pass. DRC, LVS, IR, power and the rest of
-the sign-off have not run on it. make check-clocks on it still fails:
++0.033 ns; the other six groups pass; a second partial run passes LVS, IR (0.098%)
+and power (210.0 mW). DRC, gate-level simulation and the rest of the
+sign-off have not run on it. make check-clocks on it still fails:
 clk_core insertion up to 2.89 ns and skew 0.90 ns, with the derate. Every sign-off figure below is still
 route-10's, on the RTL of d1339c2, and the netlist that `make flow` builds
 from this commit is route-12's, not the one signed off. A lighter
