@@ -18,8 +18,46 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Global placement
 # ------------------------------------------------------------------------------
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+source $flow_scripts/lane_regions.tcl
+set initial_place {}
+switch -- $::env(LANE_PLACEMENT) {
+    region  { lane_regions_create $::env(LANE_REGIONS) }
+    seed    { lane_regions_create ""; lane_seed $::env(LANE_REGIONS); set initial_place -skip_initial_place }
+    none    { lane_regions_create "" }
+    default { error "LANE_PLACEMENT must be region, seed or none" }
+}
+# With regions, the placer's own repair stops on the core reset
+# synchronizer's output, whose loads lie in every region (RSZ-2008, wire
+# step options empty). The nets with more than 1,000 loads are kept from it
+# for the placement; repair_design below buffers them. The buffers that it
+# keeps join no region and made the placement diverge (GPL-0307), so it
+# only weighs the nets here.
+set gpl_untouched {}
+if {$timing_driven ne "" && [llength $::lane_region_names] > 0} {
+    lappend timing_driven -keep_resize_below_overflow 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > 1000 && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend gpl_untouched $net
+        }
+    }
+    puts "lane_regions: [llength $gpl_untouched] nets kept from the placer's repair:"
+    foreach net $gpl_untouched { puts "  [$net getName] ([$net getITermCount] pins)" }
+}
+# Partial blockages for global placement only
+set place_blockages {}
+foreach entry [split $::env(PLACE_BLOCKAGES) ";"] {
+    if {[string trim $entry] eq ""} continue
+    lassign $entry x0 y0 x1 y1 density
+    lappend place_blockages [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
+    puts "place_blockage: $x0 $y0 $x1 $y1 at $density%"
+}
+
 global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$timing_driven \
-    -pad_left 1 -pad_right 1
+    -pad_left 1 -pad_right 1 {*}$initial_place {*}$::env(GPL_EXTRA_ARGS)
+lane_regions_remove
+foreach blockage $place_blockages { odb::dbBlockage_destroy $blockage }
+foreach net $gpl_untouched { $net setDoNotTouch 0 }
 
 source $flow_scripts/scan.tcl
 write_db $::env(FLOW_DIR)/global_place.odb

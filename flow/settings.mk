@@ -52,7 +52,20 @@ export RC_EARLY         ?= nominal
 
 # Placement
 export PLACE_DENSITY    := 0.60
+# Global-placement regions, one a lane (flow/lane_regions.tcl says why),
+# in microns: 'LANE: x0 y0 x1 y1 ...' entries separated by ';'. Each lane
+# takes a quarter of the band between the buffer SRAM rows and the strip on
+# the far side of its own SRAM; the east column, the south edge row and the
+# corners outside them stay for the scheduler, selector, results and
+# configuration units.
+export LANE_PLACEMENT   ?= none
+export LANE_REGIONS     ?= 0: 10 490 996 960 10 60 716 250; 3: 996 490 1982 960 790 60 1496 250; 1: 10 960 996 1548 716 1548 790 1788; 2: 996 960 1982 1548 1496 1548 1982 1788
 export GPL_TIMING_DRIVEN ?= 1
+# Partial blockages held during global placement only, in microns and
+# percent: 'x0 y0 x1 y1 max_density' entries separated by ';'
+export PLACE_BLOCKAGES  ?=
+# Further global_placement options (none by default)
+export GPL_EXTRA_ARGS   ?=
 
 # Setup repair after the clock tree, bounded in passes. On the placed
 # block of route-05, 3,000 passes took 11 minutes and brought the worst
