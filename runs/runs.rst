@@ -596,3 +596,27 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 19
      - stopped
      -
+   * - place-05 (lane regions, six attempts)
+     - global placement, stopped (RSZ-2008, GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place-05 (seeded lanes)
+     - placement
+     - -3.33
+     - -2,138
+     -
+     -
+     -
+     -
+   * - signoff-10 (route-12), whole
+     - sign-off, 28 checks pass, slack open
+     - -0.939
+     - -85.1
+     - +0.033
+     - 0
+     - 0
+     - 1,980,700
