@@ -64,5 +64,11 @@ framer state, 42 cells in all, 13 of them buffers from placement and
 repair (about 2.4 ns of the 8.3 ns). The same loop leads the placed and
 routed reports of route-12.
 
-The record check was then settled by a partial run with --record
-(runs/signoff.csv, see the README), which wrote this layout's figures.
+A partial run on the same layout then wrote the record: ``signoff run
+signoff/prattle_sbd.toml --only
+size,bench,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions
+--record --out build/signoff/r12_record``. Verdict SIGNOFF PARTIAL: 10
+checks pass, slack open with the same figures, and 18 figures written to
+runs/signoff.csv (setup -0.93863 ns, hold +0.033116 ns, 82,338 cells,
+210.04 mW, 8.59 m of wire, 77,609 timed endpoints, 25 exceptions over
+28,594 endpoints).
