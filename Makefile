@@ -5,7 +5,7 @@ SHELL    := /bin/bash
 CONFIG   := signoff/prattle_sbd.toml
 PYTHON   ?= python3
 
-.PHONY: idle-power idle-power-selftest check-clocks scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early
+.PHONY: idle-power idle-power-selftest check-clocks scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
 
 # Reference model and generated test inputs
 cases:
@@ -49,6 +49,11 @@ check-floorplan-selftest:
 # Constraints and taps on the placed design
 early:
 	signoff run $(CONFIG) --early $(CI_FLOW)/global_place.odb --out build/signoff/early
+
+# Murphi models of the segment handoff and the lane pipeline, run outside
+# CI; each verifier must finish its exploration with no error in 300 s
+model:
+	scripts/run_models.sh
 
 # Four-state simulation of the routed netlist: no control output unknown
 # after reset, and the same run without a reset must fail

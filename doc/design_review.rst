@@ -139,14 +139,14 @@ specification and the reference model.
      - A lane starts its next segment only after its keep-or-replay
        decision and any replay; its last context waits in its handoff
        register, and the next one is sent only into a free register
-     - test=handoff (the Murphi model handoff.m is a draft, not run)
+     - test=handoff; make model (handoff.m, doc/model_check.rst)
    * - S2
      - A context that no segment needs was kept and used later by the wrong
        segment, or blocked its lane
      - serious
      - A context is sent only to a continued successor, else dropped and the
        handover is complete
-     - test=handoff (the Murphi model handoff.m is a draft, not run)
+     - test=handoff; make model (handoff.m, doc/model_check.rst)
    * - S3
      - A reset between a record's two FIFO writes misaligned every later
        record

@@ -201,8 +201,11 @@ The record format is given below.
      - data
      - First eight data bytes, byte i in bits 8i+7:8i, zero beyond the length
 
-Records of one segment leave in the order of their frames. Records of
-different segments may interleave in any order. The sample offset of a
+Records of one segment leave in the order of their frames among those with
+the same replayed bit. The records of a segment's first pass, from its
+synchronization point on, can leave before the records of its replayed
+head, which then follow in their own order. Records of different segments
+may interleave in any order. The sample offset of a
 frame is the index, counted from the segment's first sample time, of the
 sample that starts it (UART start edge, SPI chip-select fall, I2C start
 condition, CAN start-of-frame edge).

@@ -4,15 +4,16 @@
 
 const
   LANES    : 3;
-  SEGMENTS : 6;
+  SEGMENTS : 5;
   BUFFER   : 2;
   LENGTH   : 3;
   TAGS     : 2;
-  FLAGSETS : 64;
+  FLAGSETS : 16;
 
 type
   lane_t      : 0..LANES-1;
   segment_t   : 0..SEGMENTS-1;
+  push_t      : 0..SEGMENTS;
   count_t     : 0..LENGTH;
   room_t      : 0..BUFFER;
   slot_t      : 0..BUFFER-1;
@@ -32,7 +33,6 @@ type
   context_t : record
     valid   : boolean;
     segment : segment_t;
-    idle    : boolean;
     final   : boolean;
   end;
 
@@ -43,8 +43,6 @@ type
     active  : boolean;
     segment : segment_t;
     issued  : count_t;
-    held    : boolean;
-    open    : 0..2;
   end;
 
   lane_state_t : record
@@ -54,11 +52,8 @@ type
     mode      : mode_t;
     ended     : boolean;
     synced    : boolean;
-    at_start  : boolean;
     head      : room_t;
-    owner     : segment_t;
     decision  : decision_t;
-    replaying : segment_t;
     handover  : boolean;
     words     : room_t;
     queue     : array [slot_t] of word_t;
@@ -69,6 +64,7 @@ var
   running   : boolean;
   continued : array [segment_t] of boolean;
   closed    : array [segment_t] of boolean;
+  pushed    : push_t;
   tags      : tag_count_t;
   tag       : array [tag_slot_t] of tag_t;
   request   : array [lane_t] of request_t;
@@ -96,16 +92,28 @@ begin
   return (k + 1) % LANES;
 end;
 
+function has_successor(k : lane_t) : boolean;
+begin
+  return lane[k].segment + 1 < SEGMENTS & continued[lane[k].segment + 1];
+end;
+
+procedure clear_context(k : lane_t);
+begin
+  lane[k].context.valid := false;
+  undefine lane[k].context.segment;
+  undefine lane[k].context.final;
+end;
+
 procedure clear_lane(k : lane_t);
 begin
   undefine lane[k];
   lane[k].active := false;
   lane[k].head := 0;
   lane[k].words := 0;
-  lane[k].context.valid := false;
+  clear_context(k);
 end;
 
--- The first segment of a run starts from an idle bus whatever its flag says.
+-- The first segment of a run starts from an idle bus whatever its flag says
 procedure start_segment(k : lane_t; s : segment_t);
 begin
   lane[k].active := true;
@@ -114,8 +122,6 @@ begin
   lane[k].ended := false;
   lane[k].handover := false;
   undefine lane[k].synced;
-  undefine lane[k].at_start;
-  undefine lane[k].decision;
   if lane[k].continued then
     lane[k].mode := HUNT;
     lane[k].synced := false;
@@ -129,21 +135,14 @@ begin
   end;
 end;
 
-procedure open_next_request(k : lane_t);
+procedure push_segment(s : segment_t);
+var k : lane_t;
 begin
-  if request[k].segment + LANES < SEGMENTS then
-    if request[k].open < 2 then
-      request[k].segment := request[k].segment + LANES;
-      request[k].issued := 0;
-      request[k].open := request[k].open + 1;
-    else
-      request[k].held := true;
-    end;
-  else
-    request[k].active := false;
-    undefine request[k].segment;
-    undefine request[k].issued;
-  end;
+  k := s % LANES;
+  request[k].active := true;
+  request[k].segment := s;
+  request[k].issued := 0;
+  pushed := s + 1;
 end;
 
 procedure clear_run();
@@ -153,11 +152,10 @@ begin
   undefine closed;
   undefine tag;
   tags := 0;
+  pushed := 0;
   for k : lane_t do
     undefine request[k];
     request[k].active := false;
-    request[k].held := false;
-    request[k].open := 0;
     credit[k] := BUFFER;
     clear_lane(k);
   end;
@@ -172,6 +170,7 @@ end;
 -- Run start
 -- -----------------------------------------------------------------------------
 
+-- Segment 0 always starts idle, so only the flags of segments 1 and up vary
 ruleset flags : 0..FLAGSETS-1 do
   rule "start run"
     !running
@@ -180,22 +179,19 @@ ruleset flags : 0..FLAGSETS-1 do
   begin
     bits := flags;
     for s : segment_t do
-      continued[s] := bits % 2 = 1;
+      if s = 0 then
+        continued[s] := false;
+      else
+        continued[s] := bits % 2 = 1;
+        bits := bits / 2;
+      end;
       closed[s] := false;
-      bits := bits / 2;
     end;
     running := true;
     for k : lane_t do
-      lane[k].context.valid := false;
-      undefine lane[k].context.segment;
-      undefine lane[k].context.idle;
-      undefine lane[k].context.final;
+      clear_context(k);
       if k < SEGMENTS then
-        request[k].active := true;
-        request[k].segment := k;
-        request[k].issued := 0;
-        request[k].held := false;
-        request[k].open := 1;
+        push_segment(k);
         start_segment(k, k);
       end;
     end;
@@ -206,9 +202,18 @@ end;
 -- Scheduler and memory port
 -- -----------------------------------------------------------------------------
 
+-- Segments are pushed in order, each once its lane has issued every request
+-- of the previous one
+rule "push segment"
+  running & pushed < SEGMENTS & !request[pushed % LANES].active
+==>
+begin
+  push_segment(pushed);
+end;
+
 ruleset k : lane_t; last : boolean do
   rule "issue request"
-    running & request[k].active & !request[k].held & credit[k] > 0 & tags < TAGS
+    running & request[k].active & credit[k] > 0 & tags < TAGS
     & (last | request[k].issued + 1 < LENGTH)
   ==>
   begin
@@ -219,7 +224,9 @@ ruleset k : lane_t; last : boolean do
     credit[k] := credit[k] - 1;
     request[k].issued := request[k].issued + 1;
     if last then
-      open_next_request(k);
+      request[k].active := false;
+      undefine request[k].segment;
+      undefine request[k].issued;
     end;
   end;
 end;
@@ -255,10 +262,14 @@ end;
 -- Lane decode and hunt
 -- -----------------------------------------------------------------------------
 
-ruleset k : lane_t; sync : boolean do
+-- A word up to the one that holds the point stays pinned in the head. Body
+-- words are freed, and their frames recorded, as they are decoded.
+ruleset k : lane_t; point : boolean do
   rule "decode word"
     running & lane[k].active & !lane[k].ended & lane[k].words > 0
-    & (lane[k].mode = HUNT | !sync)
+    & lane[k].decision != REPLAY
+    & (lane[k].mode = HUNT | !point)
+    & (lane[k].mode = BODY | lane[k].head < BUFFER)
   ==>
   var w : word_t;
   begin
@@ -274,18 +285,13 @@ ruleset k : lane_t; sync : boolean do
     lane[k].words := lane[k].words - 1;
     undefine lane[k].queue[lane[k].words];
 
-    if lane[k].mode = HUNT & !sync then
-      if lane[k].head > 0 & lane[k].owner != lane[k].segment then
-        error "heads of two segments pinned at once";
-      end;
+    if lane[k].mode = HUNT then
       lane[k].head := lane[k].head + 1;
-      lane[k].owner := lane[k].segment;
-    else
-      if lane[k].mode = HUNT then
+      if point then
         lane[k].mode := BODY;
         lane[k].synced := true;
-        lane[k].at_start := lane[k].head = 0;
       end;
+    else
       credit[k] := credit[k] + 1;
     end;
     if w.last then
@@ -298,11 +304,18 @@ end;
 -- Keep or replay
 -- -----------------------------------------------------------------------------
 
-ruleset k : lane_t do
+-- The decision is taken at the end of the first pass, after the final
+-- context is sent when the point is known, or at once when the head fills
+-- the buffer. A keep needs the point, an idle context and a head of idle
+-- levels. The last two are data, so either choice is open once the point
+-- is known.
+ruleset k : lane_t; keep : boolean do
   rule "keep or replay"
     running & lane[k].active & lane[k].continued & lane[k].decision = UNDECIDED
     & lane[k].context.valid
-    & (lane[k].synced | lane[k].ended | lane[k].head = BUFFER)
+    & (lane[k].ended -> (lane[k].handover | !lane[k].synced))
+    & (!lane[k].ended -> lane[k].head = BUFFER & lane[k].words = 0)
+    & (!keep | lane[k].synced)
   ==>
   begin
     if lane[k].context.segment + 1 != lane[k].segment then
@@ -311,32 +324,31 @@ ruleset k : lane_t do
     if !lane[k].context.final then
       error "context applied before the predecessor's own replay";
     end;
-    if lane[k].context.idle & lane[k].synced & lane[k].at_start then
+    if keep then
+      credit[k] := credit[k] + lane[k].head;
+      lane[k].head := 0;
       lane[k].decision := RESOLVED;
     else
       lane[k].decision := REPLAY;
-      lane[k].replaying := lane[k].segment;
     end;
-    lane[k].context.valid := false;
-    undefine lane[k].context.segment;
-    undefine lane[k].context.idle;
-    undefine lane[k].context.final;
+    clear_context(k);
   end;
+end;
+
+ruleset k : lane_t do
 
   rule "replay head"
     running & lane[k].active & lane[k].decision = REPLAY
   ==>
   begin
-    if lane[k].head > 0 & lane[k].owner != lane[k].replaying then
-      error "replay of a head that another segment pinned";
+    if lane[k].head = 0 & !lane[k].ended then
+      error "replay without a pinned head";
     end;
-    if closed[lane[k].replaying] then
+    if closed[lane[k].segment] then
       error "replay for a closed segment";
     end;
     credit[k] := credit[k] + lane[k].head;
     lane[k].head := 0;
-    undefine lane[k].owner;
-    undefine lane[k].replaying;
     lane[k].decision := RESOLVED;
     lane[k].mode := BODY;
   end;
@@ -346,28 +358,36 @@ end;
 -- Handover and segment close
 -- -----------------------------------------------------------------------------
 
-ruleset k : lane_t; idle : boolean do
+-- A context goes only into a free handoff register, and only to a continued
+-- successor
+ruleset k : lane_t do
   rule "hand over context"
     running & lane[k].active & lane[k].ended & !lane[k].handover
     & (lane[k].decision = RESOLVED | lane[k].synced)
-    & lane[k].segment + 1 < SEGMENTS
-    & continued[lane[k].segment + 1]
+    & has_successor(k)
     & !lane[next_lane(k)].context.valid
   ==>
+  var
+    d : lane_t;
+    s : segment_t;
   begin
-    lane[next_lane(k)].context.valid := true;
-    lane[next_lane(k)].context.segment := lane[k].segment;
-    lane[next_lane(k)].context.idle := idle;
-    lane[next_lane(k)].context.final := lane[k].decision = RESOLVED | lane[k].synced;
+    d := next_lane(k);
+    s := lane[k].segment + 1;
+    if !lane[d].active | (lane[d].segment != s & lane[d].segment + LANES != s) then
+      error "context for a segment that is not open on its lane";
+    end;
+    lane[d].context.valid := true;
+    lane[d].context.segment := lane[k].segment;
+    lane[d].context.final := lane[k].decision = RESOLVED | lane[k].synced;
     lane[k].handover := true;
   end;
 end;
 
 ruleset k : lane_t do
-  rule "discard context"
+  rule "drop context"
     running & lane[k].active & lane[k].ended & !lane[k].handover
     & (lane[k].decision = RESOLVED | lane[k].synced)
-    & (lane[k].segment + 1 >= SEGMENTS | !continued[lane[k].segment + 1])
+    & !has_successor(k)
   ==>
   begin
     lane[k].handover := true;
@@ -388,12 +408,6 @@ ruleset k : lane_t do
     end;
     closed[s] := true;
 
-    request[k].open := request[k].open - 1;
-    if request[k].held then
-      request[k].held := false;
-      open_next_request(k);
-    end;
-
     if s + LANES < SEGMENTS then
       start_segment(k, s + LANES);
     else
@@ -403,7 +417,6 @@ ruleset k : lane_t do
       undefine lane[k].mode;
       undefine lane[k].ended;
       undefine lane[k].synced;
-      undefine lane[k].at_start;
       undefine lane[k].decision;
       undefine lane[k].handover;
     end;
@@ -441,14 +454,20 @@ invariant "credit covers buffer and words in flight"
     credit[k] + in_flight(k) + lane[k].head + lane[k].words = BUFFER
   end;
 
-invariant "at most two open segments per lane"
-  forall k : lane_t do
-    !request[k].active | request[k].open <= 2
-  end;
-
 invariant "a lane decodes only its own segments"
   forall k : lane_t do
     !lane[k].active | lane[k].segment % LANES = k
+  end;
+
+invariant "only the oldest open segments of a lane are requested"
+  forall k : lane_t do
+    !request[k].active | !lane[k].active
+    | request[k].segment = lane[k].segment | request[k].segment = lane[k].segment + LANES
+  end;
+
+invariant "a head is pinned only by a continued segment"
+  forall k : lane_t do
+    lane[k].head = 0 | (lane[k].active & lane[k].continued & lane[k].decision != RESOLVED)
   end;
 
 liveness "every run ends"

@@ -11,7 +11,7 @@ const
   REGIONS  : 2;
   BOUND    : 4;
   LANESETS : 4;
-  FLAGSETS : 16;
+  FLAGSETS : 8;
 
 type
   lane_t      : 0..LANES-1;
@@ -38,7 +38,6 @@ type
   context_t : record
     valid   : boolean;
     segment : segment_t;
-    idle    : boolean;
     final   : boolean;
   end;
 
@@ -69,7 +68,6 @@ type
     mode      : mode_t;
     ended     : boolean;
     synced    : boolean;
-    at_start  : boolean;
     stopped   : boolean;
     head      : room_t;
     head_ptr  : slot_t;
@@ -83,7 +81,6 @@ type
     unread    : room_t;
     entry     : array [slot_t] of word_t;
     region    : array [region_t] of region_r;
-    incoming  : context_t;
     outgoing  : context_t;
     queued    : boolean;
     busy      : boolean;
@@ -99,7 +96,6 @@ var
   request   : array [lane_t] of request_t;
   credit    : array [lane_t] of room_t;
   lane      : array [lane_t] of lane_state_t;
-  hop       : context_t;
   age       : array [lane_t] of age_t;
 
 -- -----------------------------------------------------------------------------
@@ -121,6 +117,11 @@ end;
 function next_lane(k : lane_t) : lane_t;
 begin
   return (k + 1) % LANES;
+end;
+
+function prev_lane(k : lane_t) : lane_t;
+begin
+  return (k + LANES - 1) % LANES;
 end;
 
 function wrap(p : 0..2*BUFFER) : slot_t;
@@ -199,11 +200,17 @@ begin
        | (lane[k].unread > 0 & marked_at(k, lane[k].read)));
 end;
 
-function deciding(k : lane_t) : boolean;
+-- The decision waits for the end of the first pass, and for the lane's own
+-- final context to be sent when the point is known, or for a stop
+function waiting(k : lane_t) : boolean;
 begin
   return lane[k].active & lane[k].continued & lane[k].decision = UNDECIDED
-    & lane[k].incoming.valid
-    & (lane[k].synced | lane[k].ended | lane[k].stopped);
+    & ((lane[k].ended & (lane[k].handover | !lane[k].synced)) | lane[k].stopped);
+end;
+
+function deciding(k : lane_t) : boolean;
+begin
+  return waiting(k) & lane[prev_lane(k)].outgoing.valid;
 end;
 
 function producing(k : lane_t) : boolean;
@@ -221,7 +228,7 @@ end;
 function has_work(k : lane_t) : boolean;
 begin
   return lane[k].unread > 0 | lane[k].head > 0 | region_total(k) > 0 | lane[k].queued
-    | lane[k].incoming.valid | lane[k].outgoing.valid | (k = 0 & hop.valid)
+    | lane[k].outgoing.valid
     | (lane[k].active & (lane[k].ended | lane[k].decision != RESOLVED));
 end;
 
@@ -232,10 +239,7 @@ end;
 
 function ready_for(d : lane_t; s : segment_t) : boolean;
 begin
-  return lane[d].active & lane[d].segment = s & lane[d].continued
-    & lane[d].decision = UNDECIDED
-    & (lane[d].synced | lane[d].ended | lane[d].stopped)
-    & !lane[d].incoming.valid & (d != 0 | !hop.valid);
+  return lane[d].segment = s & waiting(d);
 end;
 
 -- -----------------------------------------------------------------------------
@@ -246,7 +250,6 @@ procedure clear_context(var c : context_t);
 begin
   c.valid := false;
   undefine c.segment;
-  undefine c.idle;
   undefine c.final;
 end;
 
@@ -260,7 +263,6 @@ begin
   lane[k].handover := false;
   lane[k].stopped := false;
   undefine lane[k].synced;
-  undefine lane[k].at_start;
   undefine lane[k].own;
   if lane[k].continued then
     lane[k].mode := HUNT;
@@ -269,7 +271,7 @@ begin
   else
     lane[k].mode := BODY;
     lane[k].decision := RESOLVED;
-    if lane[k].incoming.valid & lane[k].incoming.segment + 1 = s then
+    if lane[prev_lane(k)].outgoing.valid & lane[prev_lane(k)].outgoing.segment + 1 = s then
       error "context delivered to a segment that starts idle";
     end;
   end;
@@ -302,7 +304,6 @@ begin
   lane[k].busy := false;
   lane[k].write := 0;
   lane[k].read := 0;
-  clear_context(lane[k].incoming);
   clear_context(lane[k].outgoing);
   for r : region_t do
     lane[k].region[r].state := FREE;
@@ -318,7 +319,6 @@ begin
   tags := 0;
   undefine port;
   port.valid := false;
-  clear_context(hop);
   for k : lane_t do
     undefine request[k];
     request[k].active := false;
@@ -355,6 +355,7 @@ ruleset flags : 0..FLAGSETS-1 do
       request[k].held := false;
       request[k].open := 1;
       start_segment(k, k);
+      lane[k].busy := true;
     end;
   end;
 end;
@@ -457,7 +458,6 @@ begin
       lane[k].region[r].marked := false;
       lane[k].own := r;
     end;
-    lane[k].at_start := lane[k].head = 0;
     lane[k].head := 0;
     undefine lane[k].head_ptr;
     lane[k].mode := BODY;
@@ -477,10 +477,35 @@ begin
   end;
 end;
 
-procedure replay_step(k : lane_t; var freed : room_t);
+procedure release_own(k : lane_t; var freed : room_t);
 var
   r : region_t;
   p : slot_t;
+begin
+  if !isundefined(lane[k].own) then
+    r := lane[k].own;
+    p := lane[k].region[r].start;
+    for i : room_t do
+      if i < lane[k].region[r].length then
+        undefine lane[k].entry[p];
+        p := wrap(p + 1);
+      end;
+    end;
+    if lane[k].region[r].marked then
+      lane[k].region[r].state := DEAD;
+    else
+      freed := freed + lane[k].region[r].length;
+      lane[k].region[r].state := FREE;
+      undefine lane[k].region[r].start;
+      undefine lane[k].region[r].length;
+      undefine lane[k].region[r].marked;
+    end;
+    undefine lane[k].own;
+  end;
+end;
+
+procedure replay_step(k : lane_t; var freed : room_t);
+var p : slot_t;
 begin
   if lane[k].left > 0 then
     check_entry(k, lane[k].replay, true);
@@ -489,36 +514,21 @@ begin
   end;
   if lane[k].left = 0 then
     if lane[k].mode = HUNT then
-      p := lane[k].head_ptr;
-      for i : room_t do
-        if i < lane[k].head then
-          undefine lane[k].entry[p];
-          p := wrap(p + 1);
+      if lane[k].head > 0 then
+        p := lane[k].head_ptr;
+        for i : room_t do
+          if i < lane[k].head then
+            undefine lane[k].entry[p];
+            p := wrap(p + 1);
+          end;
         end;
       end;
       freed := freed + lane[k].head;
       lane[k].head := 0;
       undefine lane[k].head_ptr;
       lane[k].mode := BODY;
-    elsif !isundefined(lane[k].own) then
-      r := lane[k].own;
-      p := lane[k].region[r].start;
-      for i : room_t do
-        if i < lane[k].region[r].length then
-          undefine lane[k].entry[p];
-          p := wrap(p + 1);
-        end;
-      end;
-      if lane[k].region[r].marked then
-        lane[k].region[r].state := DEAD;
-      else
-        freed := freed + lane[k].region[r].length;
-        lane[k].region[r].state := FREE;
-        undefine lane[k].region[r].start;
-        undefine lane[k].region[r].length;
-        undefine lane[k].region[r].marked;
-      end;
-      undefine lane[k].own;
+    else
+      release_own(k, freed);
     end;
     undefine lane[k].replay;
     undefine lane[k].left;
@@ -526,15 +536,18 @@ begin
   end;
 end;
 
-procedure decide(k : lane_t);
+-- A keep needs the point, an idle context and a head of idle levels. The
+-- last two are data, so both outcomes are open once the point is known.
+procedure decide(k : lane_t; c : context_t; keep : boolean; var freed : room_t);
 begin
-  if lane[k].incoming.segment + 1 != lane[k].segment then
+  if c.segment + 1 != lane[k].segment then
     error "context applied is not the predecessor's";
   end;
-  if !lane[k].incoming.final then
+  if !c.final then
     error "context applied before the predecessor's own replay";
   end;
-  if lane[k].incoming.idle & lane[k].synced & lane[k].at_start then
+  if keep then
+    release_own(k, freed);
     lane[k].decision := RESOLVED;
   else
     lane[k].decision := REPLAY;
@@ -550,21 +563,18 @@ begin
       lane[k].left := 0;
     end;
   end;
-  clear_context(lane[k].incoming);
 end;
 
-procedure produce(k : lane_t; idle : boolean);
-var d : lane_t;
+-- The context stays in the lane's own handoff register until the successor
+-- takes it, and the lane may go on with its next segment meanwhile
+procedure produce(k : lane_t);
 begin
   if has_successor(k) then
-    d := next_lane(k);
     lane[k].outgoing.valid := true;
     lane[k].outgoing.segment := lane[k].segment;
-    lane[k].outgoing.idle := idle;
     lane[k].outgoing.final := lane[k].decision = RESOLVED | lane[k].synced;
-  else
-    lane[k].handover := true;
   end;
+  lane[k].handover := true;
 end;
 
 procedure close_segment(k : lane_t);
@@ -595,7 +605,6 @@ begin
     undefine lane[k].mode;
     undefine lane[k].ended;
     undefine lane[k].synced;
-    undefine lane[k].at_start;
     undefine lane[k].stopped;
     undefine lane[k].decision;
     undefine lane[k].handover;
@@ -607,7 +616,7 @@ end;
 -- -----------------------------------------------------------------------------
 
 ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
-        idles : 0..LANESETS-1; drain : 0..LANES do
+        keeps : 0..LANESETS-1; drain : 0..LANES do
   rule "cycle"
     running
     & (issue = 0
@@ -617,23 +626,20 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
     & (!returned | tags > 0)
     & (forall k : lane_t do
          (!bit(syncs, k) | (enabled(k) & hunting_read(k) & sync_allowed(k)))
-         & (!bit(idles, k) | (enabled(k) & producing(k) & has_successor(k)))
+         & (!bit(keeps, k) | (enabled(k) & deciding(k) & lane[k].synced))
        end)
     & (drain = 0 | (lane[drain - 1].queued & enabled(drain - 1)))
   ==>
   var
     before : array [lane_t] of lane_state_t;
-    hop_before : context_t;
     port_before : port_t;
     en     : array [lane_t] of boolean;
     act    : array [lane_t] of boolean;
     freed  : array [lane_t] of room_t;
     timing : array [lane_t] of boolean;
     k      : lane_t;
-    d      : lane_t;
   begin
     before := lane;
-    hop_before := hop;
     port_before := port;
     for i : lane_t do
       en[i] := enabled(i);
@@ -669,20 +675,22 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
           lane[i].stopped := true;
         end;
 
+        -- the decision reads the predecessor's register directly
         if before[i].active & before[i].continued & before[i].decision = UNDECIDED
-           & before[i].incoming.valid
-           & (before[i].synced | before[i].ended | before[i].stopped) then
+           & ((before[i].ended & (before[i].handover | !before[i].synced)) | before[i].stopped)
+           & before[prev_lane(i)].outgoing.valid then
           if !isundefined(age[i]) then
             undefine age[i];
           end;
-          decide(i);
+          decide(i, before[prev_lane(i)].outgoing, bit(keeps, i), freed[i]);
+          clear_context(lane[prev_lane(i)].outgoing);
         end;
 
         if before[i].active & before[i].ended & !before[i].handover
            & !before[i].outgoing.valid
            & (before[i].decision = RESOLVED | before[i].synced) then
           timing[i] := has_successor(i) & ready_for(next_lane(i), before[i].segment + 1);
-          produce(i, bit(idles, i));
+          produce(i);
         end;
 
         if before[i].active & before[i].ended & before[i].handover
@@ -694,28 +702,6 @@ ruleset issue : 0..2*LANES; returned : boolean; syncs : 0..LANESETS-1;
           lane[i].queued := false;
         end;
       end;
-    end;
-
-    -- context transport, no bypass around a full register
-    for i : lane_t do
-      d := next_lane(i);
-      if before[i].outgoing.valid & en[i] & en[d] then
-        if d = 0 then
-          if !hop_before.valid then
-            hop := before[i].outgoing;
-            clear_context(lane[i].outgoing);
-            lane[i].handover := true;
-          end;
-        elsif !before[d].incoming.valid then
-          lane[d].incoming := before[i].outgoing;
-          clear_context(lane[i].outgoing);
-          lane[i].handover := true;
-        end;
-      end;
-    end;
-    if hop_before.valid & en[0] & !before[0].incoming.valid then
-      lane[0].incoming := hop_before;
-      clear_context(hop);
     end;
 
     -- handoff latency
@@ -787,7 +773,7 @@ end;
 -- -----------------------------------------------------------------------------
 
 rule "end run"
-  running & tags = 0 & !port.valid & !hop.valid
+  running & tags = 0 & !port.valid
   & forall s : segment_t do closed[s] end
   & forall k : lane_t do !lane[k].queued end
 ==>
@@ -796,7 +782,7 @@ begin
     if credit[k] != BUFFER then
       error "credit not returned at run end";
     end;
-    if lane[k].incoming.valid | lane[k].outgoing.valid then
+    if lane[k].outgoing.valid then
       error "context left in a register at run end";
     end;
     if lane[k].active | lane[k].unread != 0 | lane[k].head != 0 | region_total(k) != 0 then

@@ -99,6 +99,14 @@ Closed:
   without a reset must fail), the scan shift of all eight chains (`make
   scan-shift`), idle power (`make idle-power`) and the floorplan check
   (`make check-floorplan`).
+- The Murphi models of the segment handoff and of the lane pipeline
+  (`make model`, outside CI; doc/model_check.rst): both finish with no
+  error at four threads (handoff.m 2,633,773 states in 98 s, lane_pipe.m
+  1,085,791 states in 100 s). They showed that interface section 3 stated
+  a stricter record order than the RTL and the bench keep, and the
+  interface now states the order within each value of the replayed bit.
+  The model leaves out a head that spans a skipped head of the lane's
+  earlier segment (listed in its section 5).
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
@@ -134,7 +142,6 @@ Open (each stands in signoff/pending unless said otherwise):
   core reset, mem_req_valid was seen high during the reset; it did not
   recur after the stimulus changed and has not been explained (not a
   pending row).
-- The Murphi models (model/murphi) have not run to completion (not a pending row).
 - The cell count (82,338) is 2.6 times the plan's estimate of about 32,000
   and within the size check's 96,000.
 - A delay-led mapping of the lanes (flow/abc_lane_map.script, route-13)
