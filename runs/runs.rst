@@ -620,3 +620,27 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0
      - 1,980,700
+   * - route-14 (route-13 with a blockage)
+     - placement
+     - -3.26
+     - -1,052
+     -
+     -
+     -
+     - 2,816,211
+   * - route-14
+     - clock tree
+     - -2.20
+     - -473
+     -
+     -
+     -
+     -
+   * - route-14
+     - global route, stopped in detailed routing
+     -
+     -
+     -
+     - 0
+     - stopped
+     -

@@ -124,8 +124,8 @@ Open (each stands in signoff/pending unless said otherwise):
   too, at -2.37 ns (route-12), after five RTL changes (place-01 to
   place-04, commit 7109072) and six flow, synthesis or placement changes
   (setup repair after the tree, the clock stage cts-04, sizing against
-  extracted parasitics, the delay-led lane mappings of route-11 and
-  route-13, and the lane placement regions of place-05). Not signed off.
+  extracted parasitics, the delay-led lane mappings of route-11,
+  route-13 and route-14, and the lane placement regions of place-05). Not signed off.
 - check_clocks: clk_core's latest flop or SRAM clock pin is 2.89 ns
   against 2.7 ns and its skew 0.90 ns against 0.6 ns on route-12, both
   read with the 5% derate. The clock stage balances the tree with nominal
@@ -137,7 +137,8 @@ Open (each stands in signoff/pending unless said otherwise):
   start offset. The committed cases leave that case out.
 - Four mutants of the general draw and two of the control draw survive,
   above both bars. Each is argued, not proved, to change nothing at the
-  ports, in the testbench's run notes (not a pending row).
+  ports, in the testbench's run notes (tb/README_runs.txt; not a pending
+  row).
 - Once, in a gate-level simulation of the synthesized netlist with a short
   core reset, mem_req_valid was seen high during the reset; it did not
   recur after the stimulus changed and has not been explained (not a
@@ -146,7 +147,9 @@ Open (each stands in signoff/pending unless said otherwise):
   and within the size check's 96,000.
 - A delay-led mapping of the lanes (flow/abc_lane_map.script, route-13)
   gave -0.96 ns after the clock stage against route-12's -1.33 ns, but
-  overflowed at global route beside the lower results FIFO; it is an
+  overflowed at global route beside the lower results FIFO. With a
+  placement blockage there (route-14) it routed globally with no overflow
+  but read -2.20 ns after the clock stage, and was stopped. It is an
   option, not the default.
 
 ## Tools
