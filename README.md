@@ -63,7 +63,7 @@ measurement.
 
 ## What is closed and what is open
 
-Figures below come from commit 88cb0bf and the runs it names.
+Figures below come from the runs they name, recorded in runs/ at commit a90ad18.
 
 Closed:
 
@@ -85,7 +85,9 @@ Closed:
   flow/size_eco.tcl) and buffers inputs that placement left bare, up to
   two rounds of antenna diodes on the routed wires (flow/antenna.tcl), and
   a closing ECO round with a 5% capacitance margin followed by the
-  antenna stage again.
+  antenna stage again. With the flow of commit a90ad18, synthesis,
+  floorplan and placement in a fresh folder at 7 threads gave route-12's
+  placed DEF exactly.
 - In the whole sign-off of route-12 (runs/signoff-10.rst): 28 checks
   pass, among them drc, lvs, antenna, electrical, clocks, ir, power,
   gatesim, equiv, crossings, coverage, mutants and hold in both modes.
@@ -110,7 +112,7 @@ Closed:
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
-  with its self-test. It last passed (rc 0) at commit f95c0e3 in 1,479 s at 6 threads, with an empty HOME and a bare environment; it has not yet run on this commit.
+  with its self-test. It passed (rc 0) at commit 4ec22b4 in 1,092 s, from a fresh clone with an empty HOME and only PATH and PDK_ROOT set; the later commits change documents only.
 
 Open (each stands in signoff/pending unless said otherwise):
 
