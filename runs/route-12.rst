@@ -71,5 +71,6 @@ antenna violation left after its detailed route; closing ECO round -0.94 ns
 (TNS -85.1 ns, 248 endpoints); antenna stage again, 0 net and 0 pin
 violations; GDS streamed with no orphan cell. Picture: doc/img/layout_route12.png.
 
-Its partial sign-off is runs/signoff-09.rst. The whole sign-off (DRC, LVS,
-IR, power, gate-level simulation and the rest) has not run on this layout.
+Its partial sign-off is runs/signoff-09.rst, and its whole sign-off
+runs/signoff-10.rst (28 checks pass, setup at the slow corner in func open
+at -0.939 ns).
