@@ -62,7 +62,10 @@ The worst path runs from the CAN FD framer's bit-timing count through the
 bit sample search, the first two bit decisions and the field logic to the
 framer state, 42 cells in all, 13 of them buffers from placement and
 repair (about 2.4 ns of the 8.3 ns). The same loop leads the placed and
-routed reports of route-12.
+routed reports of route-12. Of the 248 failing endpoints, 116 start at
+the second-pass flag (worst -0.908 ns) and 89 at the decoder state (worst
+-0.939 ns); the rest start at the record stage, the replay counter, the
+I2C address flag and the port.
 
 A partial run on the same layout then wrote the record: ``signoff run
 signoff/prattle_sbd.toml --only

@@ -121,8 +121,11 @@ Open (each stands in signoff/pending unless said otherwise):
   The worst paths are the CAN FD framer's decode loop in each lane (lane
   3's ds[198], the bit-timing count, through the bit sample search and
   the first two bit decisions to ds[342], the field state): 42 cells, 13
-  of them buffers from placement and repair. The ECO rounds' sizing no
-  longer moves the worst slack. The placed target of -0.4 ns is missed
+  of them buffers from placement and repair. Of the 248 failing
+  endpoints, 116 start at the CAN FD second-pass flag (worst -0.908 ns,
+  mostly through its select of the held entry into the framer) and 89 at
+  the decoder state. The ECO rounds' sizing no longer moves the worst
+  slack. The placed target of -0.4 ns is missed
   too, at -2.37 ns (route-12), after five RTL changes (place-01 to
   place-04, commit 7109072) and six flow, synthesis or placement changes
   (setup repair after the tree, the clock stage cts-04, sizing against
