@@ -64,8 +64,9 @@ framer state, 42 cells in all, 13 of them buffers from placement and
 repair (about 2.4 ns of the 8.3 ns). The same loop leads the placed and
 routed reports of route-12. Of the 248 failing endpoints, 116 start at
 the second-pass flag (worst -0.908 ns) and 89 at the decoder state (worst
--0.939 ns); the rest start at the record stage, the replay counter, the
-I2C address flag and the port.
+-0.939 ns); the other 43 start at the I2C address flag (19), the buffer
+SRAM read data, the replay counter and the core clear (5 each), the record
+stage (4), the port (3) and the head entry and tag (2).
 
 A partial run on the same layout then wrote the record: ``signoff run
 signoff/prattle_sbd.toml --only
