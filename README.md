@@ -133,8 +133,12 @@ Open (each stands in signoff/pending unless said otherwise):
   route-13 and route-14, and the lane placement regions of place-05). Not signed off.
 - check_clocks: clk_core's latest flop or SRAM clock pin is 2.89 ns
   against 2.7 ns and its skew 0.90 ns against 0.6 ns on route-12, both
-  read with the 5% derate. The clock stage balances the tree with nominal
-  estimates, and the extracted slow corner reads it about 0.5 ns later.
+  read with the 5% derate. The 632 pins over 2.7 ns are mostly scheduler
+  registers on the ungated branch (338, up to 2.89 ns, behind that
+  branch's 0.67 ns balancing delay cell), then lanes 3 and 1 and the
+  results unit's clk_core side; the earliest flops are at 2.21 ns. The
+  clock stage balances the tree with nominal estimates, and the extracted
+  slow corner reads it about 0.5 ns later.
   The sign-off's own clock checks pass.
 - An SPI or I2C entry that holds two chip-select falls or two rises (frames
   shorter than eight samples) gives one record where section 6.3 of the
