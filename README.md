@@ -136,7 +136,8 @@ Open (each stands in signoff/pending unless said otherwise):
   read with the 5% derate. The 632 pins over 2.7 ns are mostly scheduler
   registers on the ungated branch (338, up to 2.89 ns, behind that
   branch's 0.67 ns balancing delay cell), then lanes 3 and 1 and the
-  results unit's clk_core side; the earliest flops are at 2.21 ns. The
+  results unit's clk_core side; the earliest flop's late arrival is 2.21
+  ns (2.00 ns early). The
   clock stage balances the tree with nominal estimates, and the extracted
   slow corner reads it about 0.5 ns later.
   The sign-off's own clock checks pass.
