@@ -28,7 +28,7 @@ set_input_delay {*}$core_outside -min 0.0 $memory_inputs
 
 set eco_block [ord::get_db_block]
 set eco_worst_hold [sta::worst_slack_cmd min]
-puts "eco: before, worst hold [format %.3f $eco_worst_hold] ns"
+puts "eco: before, worst hold [format %.3f [expr {$eco_worst_hold * 1e9}]] ns"
 
 # Pins of every net and master of every cell before the repair
 set eco_before [dict create]
@@ -92,7 +92,19 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "eco: $eco_port_buffers input buffers"
 
-# Setup: upsizing and driver buffers judged with the extracted parasitics
+# Setup: the resizer's own moves first (ECO_REPAIR_SEQUENCE), then the
+# upsizing and driver buffers of size_eco.tcl, all judged with the extracted
+# parasitics. Of the resizer's moves, gate sizing, pin swaps and cloning
+# keep the routed nets and work from the SPEF; its buffer insertion and
+# buffer removal rebuild trees from global routes and stop on this routed
+# block with RSZ-0074, and with no SPEF read the command crashed (signal 11).
+# On route-12's final database, sizing, swaps and cloning took the slow
+# corner's worst slack from -0.939 to -0.650 ns in 81 s (runs/route-16.rst).
+if {$::env(ECO_REPAIR_SEQUENCE) ne ""} {
+    repair_timing -setup -setup_margin 0.02 -max_passes $::env(ECO_REPAIR_PASSES) \
+        -sequence $::env(ECO_REPAIR_SEQUENCE)
+    puts "eco: after repair_timing, worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+}
 source $flow_scripts/size_eco.tcl
 
 # Hold repair also covers scan shift: scan_en is left free, which opens the
@@ -177,7 +189,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_corner_spefs $::env(FLOW_DIR)/final.spef
-puts "eco: after, worst hold [format %.3f [sta::worst_slack_cmd min]] ns"
+puts "eco: after, worst hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 source $flow_scripts/timing_report.tcl
 file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt
 file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt

@@ -97,6 +97,10 @@ export ECO_SIZE_PASSES  ?= 8
 # -3.60 to -1.58 ns (TNS -1,769 to -354 ns), the second to -1.48 ns.
 export ECO_ROUNDS       ?= 3
 export ECO_SIZE_MINUTES ?= 15
+# The resizer's setup repair ahead of that sizing in each round: its move
+# sequence (empty for none) and passes
+export ECO_REPAIR_SEQUENCE ?= sizeup,swap,clone
+export ECO_REPAIR_PASSES   ?= 2000
 
 # A closing ECO round after the antenna stage, whose slew and load pass reads
 # the slow corner's capacitance 5% high (ECO_DRV_MARGIN), then the antenna
