@@ -71,6 +71,15 @@ if {[info exists stop_after_global]} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+# Setup repair at placement (PLACE_REPAIR_SETUP), bounded in passes. On
+# route-12's placed database it took the slow-corner worst slack from
+# -2.37 to -0.96 ns in 18 minutes at 6 threads. Chained rebuffer cells
+# that it leaves are taken out again.
+if {$::env(PLACE_REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(PLACE_REPAIR_PASSES) \
+        -skip_last_gasp
+    source $flow_scripts/unchain.tcl
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -67,6 +67,11 @@ export PLACE_BLOCKAGES  ?=
 # Further global_placement options (none by default)
 export GPL_EXTRA_ARGS   ?=
 
+# Setup repair at placement, after repair_design and ahead of legalization,
+# bounded in passes (flow/place.tcl)
+export PLACE_REPAIR_SETUP  ?= 0
+export PLACE_REPAIR_PASSES ?= 3000
+
 # Setup repair after the clock tree, bounded in passes. On the placed
 # block of route-05, 3,000 passes took 11 minutes and brought the worst
 # slack from -4.92 to -3.32 ns. Repair at global route rebuilds routes for
