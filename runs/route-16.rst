@@ -81,3 +81,10 @@ The worst path after round 3 runs from lane 1's second-pass flag to its
 record stage (u_record.f[0]), through the framer's look-ahead; the record
 stage's flops have over 6 ns of slack on the paths that they start
 (measured on route-12), while the decoder state's own loop has none.
+
+Own checks on route-16: four-state, scan shift (8 of 8 chains) and idle
+power (12.0%, 16.3 of 136.1 mW) pass; check-clocks misses as on route-12
+(clk_core insertion up to 2.87 ns, skew 0.87 ns, with the derate). Its
+whole sign-off is runs/signoff-11.rst (29 checks pass, setup at the slow
+corner in func open at -0.840 ns). Picture: doc/img/layout_route16.png
+(flow/layout_image.py on build/flow/final.def).

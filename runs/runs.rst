@@ -644,3 +644,35 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - stopped
      -
+   * - route-16 (route-12 to detailed route, ECO with the resizer's repair)
+     - closing ECO round, antenna, GDS
+     - -0.84
+     - -72.5
+     - +0.033
+     -
+     - 0
+     - 2,975,449
+   * - place-06 / route-17 (repair at placement)
+     - placement
+     - -0.94
+     - -221
+     -
+     -
+     -
+     - 2,781,293
+   * - route-17
+     - clock tree
+     - -1.08
+     - -231
+     -
+     -
+     -
+     - 2,950,336
+   * - signoff-11 (route-16), whole
+     - sign-off, 29 checks pass, slack open
+     - -0.840
+     - -72.5
+     - +0.0325
+     - 0
+     - 0
+     - 1,978,367
