@@ -58,5 +58,8 @@ read data, 5 at the head entry and 1 at the lane's configuration copy.
 A partial run on the same layout then wrote the record: ``signoff run
 signoff/prattle_sbd.toml --only
 size,bench,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions
---record --out build/signoff/r16_record`` (its verdict is added to the
-README when it ends).
+--record --out build/signoff/r16_record``. Verdict SIGNOFF PARTIAL: 10
+checks pass, slack open with the same figures, and 18 figures written to
+runs/signoff.csv (setup -0.83972 ns, hold +0.032522 ns, 82,338 cells,
+210.04 mW, 8.60 m of wire, 77,609 timed endpoints, 25 exceptions over
+28,594 endpoints).

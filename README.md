@@ -99,7 +99,7 @@ Closed:
 - runs/signoff.csv, the figures that the record check compares, written
   by the sign-off itself (`signoff run --only
   size,bench,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions
-  --record` on route-12), 18 figures.
+  --record` on route-16), 18 figures (setup -0.83972 ns, hold +0.032522 ns).
 - The project's own checks on route-16: the four-state simulation of the
   routed netlist (`make four-state`; Icarus cannot compile the RTL's
   arrays of packed structs, so it runs on the netlist, and the same run
