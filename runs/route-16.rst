@@ -88,3 +88,12 @@ power (12.0%, 16.3 of 136.1 mW) pass; check-clocks misses as on route-12
 whole sign-off is runs/signoff-11.rst (29 checks pass, setup at the slow
 corner in func open at -0.840 ns). Picture: doc/img/layout_route16.png
 (flow/layout_image.py on build/flow/final.def).
+
+Room for clock skew, read on route-16's final database with its corner
+SPEFs in the flow's timer (a script outside the flow, one query per
+failing endpoint): of the 220 failing endpoints, 89 could be mended by
+a later clock at their own flop, since the paths that the flop starts
+have more slack than the endpoint misses by; 131 could not (119 of
+them decoder-state registers, whose own paths miss by up to 0.74 ns),
+and the worst of them is -0.84 ns. Useful skew alone would leave the
+worst slack where it is.

@@ -130,9 +130,10 @@ Open (each stands in signoff/pending unless said otherwise):
   second-pass flag. The resizer's repair in the ECO rounds took 0.10 ns
   and 12.6 ns of TNS off route-12's figures (runs/route-16.rst); in each
   round the timer read 0.2 to 0.3 ns better than the extraction that
-  followed the routing of the changed nets. Measured on route-16, 131 of
-  the 220 failing endpoints are decoder-state registers whose own paths
-  miss too (down to -0.83 ns), so clock skew cannot mend them; shorter
+  followed the routing of the changed nets. Measured on route-16 (flow
+  timer with the extracted parasitics), 131 of the 220 failing
+  endpoints, 119 of them decoder-state registers, have too little slack
+  on the paths that they start themselves for a later clock to mend them; shorter
   logic in the decode loop is needed. The placed target of -0.4 ns is
   missed too: -0.94 ns with setup repair at placement (route-17,
   runs/place-06.rst), -2.37 ns without (route-12), after five RTL changes
