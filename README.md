@@ -117,7 +117,7 @@ Closed:
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
-  with its self-test. It passed (rc 0) at commit bbe1c08 in 1,098 s, from a fresh clone with an empty HOME and only PATH and PDK_ROOT set (the floorplan check's self-test prints its expected FAIL line); later commits change documents only.
+  with its self-test. It passed (rc 0) at commit 28fb267 in 1,098 s, from a fresh clone with an empty HOME and only PATH and PDK_ROOT set (the floorplan check's self-test prints its expected FAIL line); later commits change documents only.
 
 Open (each stands in signoff/pending unless said otherwise):
 
