@@ -42,5 +42,15 @@ copied with its stamp), then ``gds``.
 The placed figure is the best of any run, but still 0.54 ns short of the
 specification's placed target of -0.4 ns. It is reached by repair at
 placement, not by shorter logic: the target's intent, long paths fixed
-in the RTL, is still unmet (the decode loop of the CAN FD framer). The
-later stages of route-17 are recorded in the runs table as they finish.
+in the RTL, is still unmet (the decode loop of the CAN FD framer). 
+
+Later stages of route-17 (flow's own reports, extracted slow corner in
+func; route-16 in brackets): global route -2.65 ns, TNS -675 ns, no
+overflow (route-12 -2.43 ns); detailed route 0 violations; finish -4.05
+ns, TNS -667 ns (-4.91 ns, TNS -1,503 ns); ECO rounds -0.94, -0.86 and
+-0.85 ns (-0.97, -0.81, -0.86 ns); closing round and antenna stage -0.99
+ns, TNS -66.4 ns, 237 endpoints (-0.84 ns, TNS -72.5 ns, 220 endpoints);
+0 antenna violations. Repair at placement lowered the total negative
+slack at every stage but not the worst slack after the ECO rounds, which
+stays set by the decode loop; route-16 stays the layout, and the setting
+stays off by default. route-17 had no sign-off run.

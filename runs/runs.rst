@@ -676,3 +676,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0
      - 1,978,367
+   * - route-17
+     - closing ECO round, antenna (flow's reading)
+     - -0.99
+     - -66.4
+     -
+     - 0
+     - 0
+     -

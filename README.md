@@ -146,8 +146,10 @@ Open (each stands in signoff/pending unless said otherwise):
 - route-17 (setup repair at placement, PLACE_REPAIR_SETUP=1) read -1.08
   ns after the clock stage against route-12's -1.33 ns, -2.65 ns at
   global route (-2.43 ns) with no overflow, 0 detailed-route violations
-  and -4.05 ns after extraction (TNS -667 ns against -1,503 ns); its ECO
-  rounds and sign-off had not run when these figures were written.
+  and -4.05 ns after extraction (TNS -667 ns against -1,503 ns), but
+  -0.99 ns (TNS -66.4 ns, 237 endpoints) after its closing ECO round
+  against route-16's -0.84 ns (TNS -72.5 ns), in the flow's reading; it
+  had no sign-off run, and route-16 stays the layout (runs/place-06.rst).
 - check_clocks: clk_core's latest flop or SRAM clock pin is 2.87 ns
   against 2.7 ns and its skew 0.87 ns against 0.6 ns on route-16
   (route-12's tree: 2.89 and 0.90 ns), both read with the 5% derate. On
