@@ -249,7 +249,15 @@ moves on after an entry's first pass, and the second pass decodes a held
 copy of the entry's line events, tag and hold mask, so the FIFO pop depends
 on registers only. The second pass decodes the sample held in the decoder
 state and reads no table after a bit sample, so those tables are taken
-from the head without a select. The resynchronization unit works on each
+from the head without a select. The line and change events that a pass
+reads, the head's or the held copy's, are selected one cycle ahead, from
+the value that the second-pass flag takes at the clock edge, into
+registers of their own, so the pass select is off the decode loop as well;
+a simulation assertion in the lane holds them to the select at every
+decode. The framer forms the step of an entry's first bit for both of its
+values, and that of its second bit for all four values of the two bits,
+from state known at the start of the entry; the two bit samples, found
+late from the bit-timing count, only select among the steps. The resynchronization unit works on each
 entry as it loads into the head register, one cycle ahead of its decode,
 and registers the entry's hold mask, found flag and point offset with the
 head, so the decode loop starts from the hold mask's flops; a second pass

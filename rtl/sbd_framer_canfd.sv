@@ -259,8 +259,6 @@ module sbd_framer_canfd
   endfunction
 
   dec_state_t next_state;
-  dec_state_t base         [2];
-  dec_state_t pre          [2];
   dec_state_t applied      [2];
   logic       go_idle      [2];
   logic [7:0] start_at     [2];
@@ -426,7 +424,6 @@ module sbd_framer_canfd
   for (genvar k = 0; k < 2; k++) begin : g_bit
     if (k == 0) begin : g_first
       always_comb begin
-        base[k]        = start_state;
         go_idle[k]     = !start_frame && !second_pass;
         start_at[k]    = go_idle[k] ? start_begin : 8'd0;
         if (start_frame)
@@ -440,7 +437,6 @@ module sbd_framer_canfd
       end
     end else begin : g_next
       always_comb begin
-        base[k]      = applied[k-1];
         go_idle[k]   = strobe[k-1] && ahead_ends[k-1] && !second_pass;
         strobe_at[k] = '0;
         start_at[k]  = '0;
@@ -466,63 +462,141 @@ module sbd_framer_canfd
       end
       field_end[k] = fresh[k] && !begins[k] && field_last[plain_before[k]];
       bit_value[k] = (line & strobe_at[k]) != 8'd0;
-      pre[k]       = go_idle[k] ? begin_frame(base[k]) : base[k];
     end
+  end
 
-    // The frame in progress takes the bit here. A bit after a frame start is
-    // its SOF, which needs no stuffing or field logic, so the start selects
-    // between the two results instead of clearing the state ahead of the bit.
-    dec_state_t stepped;
-    logic       step_update15;
-    logic       step_update17;
-    logic       step_shift15;
-    logic       step_shift17;
-    logic       step_emit;
-    logic       step_fe;
-    logic       step_ce;
+  // ---------------------------------------------------------------------------
+  // Bit steps for each value of the two bits
+  // ---------------------------------------------------------------------------
+  // The bit samples are found late in the pass, from the bit-timing count.
+  // The step of the first bit is therefore formed for both of its values,
+  // and that of the second bit for all four values of the two bits, from
+  // state known early; the bit values only select among them. A second bit
+  // counts only when the first bit was sampled (lead_at is empty otherwise),
+  // so its steps take the first bit as sampled. Its field end leaves out the
+  // frame start term: a frame that begins after the first bit makes the
+  // second bit its SOF (go_idle), where the step is not used.
+  dec_state_t v_applied  [2][2][2];  // [k][first bit][second bit]
+  logic       v_update15 [2][2][2];
+  logic       v_update17 [2][2][2];
+  logic       v_shift15  [2][2][2];
+  logic       v_shift17  [2][2][2];
+  logic       v_emit     [2][2][2];
+  logic       v_fe       [2][2][2];
+  logic       v_ce       [2][2][2];
+  logic       v_go_idle  [2][2];     // [k][first bit]
+  dec_state_t v_base     [2][2];
+  logic       v_field_end [2];
 
-    sbd_canfd_bit u_bit (
-      .state_in     (base[k]),
-      .bit_in       (bit_value[k]),
-      .field_end    (field_end[k]),
-      .last_byte    (last_byte),
-      .state_out    (stepped),
-      .update15     (step_update15),
-      .update17     (step_update17),
-      .shift15      (step_shift15),
-      .shift17      (step_shift17),
-      .emit         (step_emit),
-      .format_error (step_fe),
-      .crc_error    (step_ce)
-    );
+  always_comb begin
+    for (int b0 = 0; b0 < 2; b0++) begin
+      v_base[0][b0]    = start_state;
+      v_go_idle[0][b0] = go_idle[0];
+      // the first bit of the pass for value b0, as the second bit's base
+      v_base[1][b0]    = v_applied[0][b0][0];
+      v_go_idle[1][b0] = first_ends[b0] && !second_pass;
+    end
+    v_field_end[0] = field_end[0];
+    v_field_end[1] = fresh[1] && field_last[plain_before[1]];
+  end
 
-    always_comb begin
-      if (go_idle[k]) begin
-        applied[k]       = pre[k];
-        applied[k].last  = bit_value[k];
-        applied[k].run   = 3'd1;
-        applied[k].field = {pre[k].field[19:0], bit_value[k]};
-        if (bit_value[k])
-          applied[k].mode = M_IDLE;
-        else
-          applied[k].st = F_ID;
-        update15[k]   = 1'b1;
-        update17[k]   = 1'b1;
-        shift15[k]    = 1'b0;
-        shift17[k]    = 1'b0;
-        bit_emit[k]   = 1'b0;
-        bit_fe[k]     = 1'b0;
-        bit_ce[k]     = 1'b0;
-      end else begin
-        applied[k]    = stepped;
-        update15[k]   = step_update15;
-        update17[k]   = step_update17;
-        shift15[k]    = step_shift15;
-        shift17[k]    = step_shift17;
-        bit_emit[k]   = step_emit;
-        bit_fe[k]     = step_fe;
-        bit_ce[k]     = step_ce;
+  for (genvar k = 0; k < 2; k++) begin : g_step
+    for (genvar b0 = 0; b0 < 2; b0++) begin : g_b0
+      // the first bit's step does not depend on the second bit
+      localparam int B1N = (k == 0) ? 1 : 2;
+      for (genvar b1 = 0; b1 < B1N; b1++) begin : g_b1
+        localparam logic BIT = (k == 0) ? 1'(b0) : 1'(b1);
+        dec_state_t pre_v;
+        dec_state_t stepped;
+        logic       step_update15;
+        logic       step_update17;
+        logic       step_shift15;
+        logic       step_shift17;
+        logic       step_emit;
+        logic       step_fe;
+        logic       step_ce;
+
+        sbd_canfd_bit u_bit (
+          .state_in     (v_base[k][b0]),
+          .bit_in       (BIT),
+          .field_end    (v_field_end[k]),
+          .last_byte    (last_byte),
+          .state_out    (stepped),
+          .update15     (step_update15),
+          .update17     (step_update17),
+          .shift15      (step_shift15),
+          .shift17      (step_shift17),
+          .emit         (step_emit),
+          .format_error (step_fe),
+          .crc_error    (step_ce)
+        );
+
+        // The frame in progress takes the bit here. A bit after a frame
+        // start is its SOF, which needs no stuffing or field logic, so the
+        // start selects between the two results instead of clearing the
+        // state ahead of the bit.
+        always_comb begin
+          pre_v = v_go_idle[k][b0] ? begin_frame(v_base[k][b0]) : v_base[k][b0];
+          if (v_go_idle[k][b0]) begin
+            v_applied[k][b0][b1]       = pre_v;
+            v_applied[k][b0][b1].last  = BIT;
+            v_applied[k][b0][b1].run   = 3'd1;
+            v_applied[k][b0][b1].field = {pre_v.field[19:0], BIT};
+            if (BIT)
+              v_applied[k][b0][b1].mode = M_IDLE;
+            else
+              v_applied[k][b0][b1].st = F_ID;
+            v_update15[k][b0][b1] = 1'b1;
+            v_update17[k][b0][b1] = 1'b1;
+            v_shift15[k][b0][b1]  = 1'b0;
+            v_shift17[k][b0][b1]  = 1'b0;
+            v_emit[k][b0][b1]     = 1'b0;
+            v_fe[k][b0][b1]       = 1'b0;
+            v_ce[k][b0][b1]       = 1'b0;
+          end else begin
+            v_applied[k][b0][b1]  = stepped;
+            v_update15[k][b0][b1] = step_update15;
+            v_update17[k][b0][b1] = step_update17;
+            v_shift15[k][b0][b1]  = step_shift15;
+            v_shift17[k][b0][b1]  = step_shift17;
+            v_emit[k][b0][b1]     = step_emit;
+            v_fe[k][b0][b1]       = step_fe;
+            v_ce[k][b0][b1]       = step_ce;
+          end
+        end
       end
+      if (k == 0) begin : g_same
+        // the first bit's step for either second bit
+        assign v_applied[0][b0][1]  = v_applied[0][b0][0];
+        assign v_update15[0][b0][1] = v_update15[0][b0][0];
+        assign v_update17[0][b0][1] = v_update17[0][b0][0];
+        assign v_shift15[0][b0][1]  = v_shift15[0][b0][0];
+        assign v_shift17[0][b0][1]  = v_shift17[0][b0][0];
+        assign v_emit[0][b0][1]     = v_emit[0][b0][0];
+        assign v_fe[0][b0][1]       = v_fe[0][b0][0];
+        assign v_ce[0][b0][1]       = v_ce[0][b0][0];
+      end
+    end
+  end
+
+  // the bit values select the steps
+  always_comb begin
+    int b0;
+    int b1;
+
+    b0 = bit_value[0] ? 1 : 0;
+    b1 = bit_value[1] ? 1 : 0;
+    for (int k = 0; k < 2; k++) begin
+      int s1;
+      s1 = (k == 0) ? 0 : b1;
+      applied[k]  = v_applied[k][b0][s1];
+      update15[k] = v_update15[k][b0][s1];
+      update17[k] = v_update17[k][b0][s1];
+      shift15[k]  = v_shift15[k][b0][s1];
+      shift17[k]  = v_shift17[k][b0][s1];
+      bit_emit[k] = v_emit[k][b0][s1];
+      bit_fe[k]   = v_fe[k][b0][s1];
+      bit_ce[k]   = v_ce[k][b0][s1];
     end
   end
 

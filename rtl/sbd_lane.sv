@@ -361,19 +361,22 @@ module sbd_lane
   // A second pass decodes the bit sample held in the decoder state, so it
   // reads only the line and change events of the held copy. The tables after
   // a bit sample come from the head unselected, which keeps the pass select
-  // off 384 bits at the start of the decode loop.
+  // off 384 bits at the start of the decode loop. The line and change events
+  // of the pass, the head's or the held copy's, are selected a cycle ahead
+  // into registers of their own (pass_sel, below), so the pass select is off
+  // the decode loop too.
+  can_events_t pass_sel;
+
   always_comb begin
-    pass_events = head_events;
-    if (second) begin
-      pass_events.line       = held_events.line;
-      pass_events.change     = held_events.change;
-      pass_events.strobe_n   = held_events.strobe_n;
-      pass_events.strobe_d   = held_events.strobe_d;
-      pass_events.first_n    = held_events.first_n;
-      pass_events.first_d    = held_events.first_d;
-      pass_events.low_before = held_events.low_before;
-      pass_events.since      = held_events.since;
-    end
+    pass_events            = head_events;
+    pass_events.line       = pass_sel.line;
+    pass_events.change     = pass_sel.change;
+    pass_events.strobe_n   = pass_sel.strobe_n;
+    pass_events.strobe_d   = pass_sel.strobe_d;
+    pass_events.first_n    = pass_sel.first_n;
+    pass_events.first_d    = pass_sel.first_d;
+    pass_events.low_before = pass_sel.low_before;
+    pass_events.since      = pass_sel.since;
   end
 
   logic        held_found;
@@ -655,6 +658,39 @@ module sbd_lane
       endcase
     end
   end
+
+  // Pass events a cycle ahead: pass_sel holds at every cycle what
+  // "second ? held_events : head_events" gives, since second_d is what the
+  // second-pass flag (ds.can_again) takes at the clock edge, and the two
+  // copies take their own next values.
+  logic        second_d;
+  can_events_t head_events_d;
+  can_events_t held_events_d;
+
+  always_comb begin
+    second_d = decode ? ds_next.can_again : ds.can_again;
+    if (ctrl == C_IDLE && seg_start)
+      second_d = 1'b0;                   // ds <= reset_state()
+    if (ctrl == C_WAITCTX && ctx_in_valid && !keep)
+      second_d = ctx_in_data.can_again;  // ds <= ctx_in_data
+    if (run_clear)
+      second_d = 1'b0;                   // ds <= reset_state()
+    head_events_d = head_load ? fifo_events : head_events;
+    held_events_d = pop ? head_events : held_events;
+  end
+
+  always_ff @(posedge clk) begin
+    pass_sel <= second_d ? held_events_d : head_events_d;
+  end
+
+  // Checked in simulation: at every pass, pass_sel holds the selected events.
+  function automatic logic [58:0] pass_fields(input can_events_t e);
+    return {e.line, e.change, e.strobe_n, e.strobe_d, e.first_n, e.first_d,
+            e.low_before, e.since};
+  endfunction
+
+  a_pass_sel: assert property (@(posedge clk) disable iff (!rst_n)
+    decode |-> pass_fields(pass_sel) == pass_fields(second ? held_events : head_events));
 
   // ---------------------------------------------------------------------------
   // Pointers and credit
