@@ -92,6 +92,14 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "eco: $eco_port_buffers input buffers"
 
+# Repeaters on long wires, in the repeat round only. They go in ahead of
+# the repair, which reads a resized driver's wire from its global route and
+# then takes such a wire for short (route-18's third round: -0.28 ns in the
+# repair against -1.19 ns once the nets were routed and extracted).
+if {[info exists ::env(ECO_REPEAT)] && $::env(ECO_REPEAT)} {
+    source $flow_scripts/repeat.tcl
+}
+
 # Setup: the resizer's own moves first (ECO_REPAIR_SEQUENCE), then the
 # upsizing and driver buffers of size_eco.tcl, all judged with the extracted
 # parasitics. Of the resizer's moves, gate sizing, pin swaps and cloning

@@ -115,6 +115,12 @@ export ECO_REPAIR_PASSES   ?= 2000
 export ECO_CLOSE        ?= 1
 export ECO_CLOSE_DRV_MARGIN ?= 1.05
 
+# A last ECO round that puts a buffer halfway along each wire of a failing
+# setup path whose wire delay exceeds ECO_REPEAT_NS (0 for none), then the
+# antenna stage again (flow/repeat.tcl). On route-18 the worst paths after
+# the closing round each crossed one wire of about 1.3 ns.
+export ECO_REPEAT_NS    ?= 0.4
+
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
 export ANTENNA_ECO      ?= 1
