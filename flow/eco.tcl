@@ -48,97 +48,104 @@ foreach inst [$eco_block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Input ports that meet logic with no buffer or delay cell get a buffer
-# beside the pin, of eight times the smallest drive: the buffer drives the
-# routed wire to loads that can lie across the die, and in route-09 the
-# sg13g2_buf_2 of this step drove up to 686 fF (limit 600 fF) at scan_in
-# and a 2.73 ns slew at the reset synchronizers' bypass selects in shift.
-# Placement's buffer_ports skips inputs under case analysis, which left the
-# eight scan_in ports (held at 0 in func) straight on their first scan
-# flops in route-07.
-set eco_block [ord::get_db_block]
-set eco_dbu [$eco_block getDbUnitsPerMicron]
-set eco_port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name in {clk_core clk_host clk_ring}} continue
-    set db_net [[$eco_block findBTerm $name] getNet]
-    if {$db_net eq "NULL"} continue
-    set net [get_nets -quiet [$db_net getName]]
-    if {$net eq ""} {
-        set net [get_nets -quiet [string map {[ \\[ ] \\]} [$db_net getName]]]
-    }
-    if {$net eq ""} {
-        error "eco: no timing net for port $name"
-    }
-    set bare 0
-    set logic_loads {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[catch {get_cells -of_objects $load} cell] || $cell eq ""} continue
-        set master [get_name [get_lib_cells -of_objects $cell]]
-        if {$master eq "sg13g2_antennanp"} continue
-        lappend logic_loads $load
-        if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} {
-            set bare 1
+# The clock round (ECO_CLOCK) only buffers clock pins of slow slew
+set eco_clock_round [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
+if {$eco_clock_round} {
+    source $flow_scripts/clock_slew.tcl
+} else {
+
+    # Input ports that meet logic with no buffer or delay cell get a buffer
+    # beside the pin, of eight times the smallest drive: the buffer drives the
+    # routed wire to loads that can lie across the die, and in route-09 the
+    # sg13g2_buf_2 of this step drove up to 686 fF (limit 600 fF) at scan_in
+    # and a 2.73 ns slew at the reset synchronizers' bypass selects in shift.
+    # Placement's buffer_ports skips inputs under case analysis, which left the
+    # eight scan_in ports (held at 0 in func) straight on their first scan
+    # flops in route-07.
+    set eco_block [ord::get_db_block]
+    set eco_dbu [$eco_block getDbUnitsPerMicron]
+    set eco_port_buffers 0
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {clk_core clk_host clk_ring}} continue
+        set db_net [[$eco_block findBTerm $name] getNet]
+        if {$db_net eq "NULL"} continue
+        set net [get_nets -quiet [$db_net getName]]
+        if {$net eq ""} {
+            set net [get_nets -quiet [string map {[ \\[ ] \\]} [$db_net getName]]]
         }
+        if {$net eq ""} {
+            error "eco: no timing net for port $name"
+        }
+        set bare 0
+        set logic_loads {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[catch {get_cells -of_objects $load} cell] || $cell eq ""} continue
+            set master [get_name [get_lib_cells -of_objects $cell]]
+            if {$master eq "sg13g2_antennanp"} continue
+            lappend logic_loads $load
+            if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set box [[$eco_block findBTerm $name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $eco_dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $logic_loads -location [list $x $y] \
+            -buffer_name eco_input_$eco_port_buffers -net_name eco_input_net_$eco_port_buffers
+        incr eco_port_buffers
     }
-    if {!$bare} continue
-    set box [[$eco_block findBTerm $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $eco_dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $logic_loads -location [list $x $y] \
-        -buffer_name eco_input_$eco_port_buffers -net_name eco_input_net_$eco_port_buffers
-    incr eco_port_buffers
-}
-puts "eco: $eco_port_buffers input buffers"
+    puts "eco: $eco_port_buffers input buffers"
 
-# Repeaters on long wires, in the repeat round only. They go in ahead of
-# the repair, which reads a resized driver's wire from its global route and
-# then takes such a wire for short (route-18's third round: -0.28 ns in the
-# repair against -1.19 ns once the nets were routed and extracted).
-if {[info exists ::env(ECO_REPEAT)] && $::env(ECO_REPEAT)} {
-    source $flow_scripts/repeat.tcl
-}
+    # Repeaters on long wires, in the repeat round only. They go in ahead of
+    # the repair, which reads a resized driver's wire from its global route and
+    # then takes such a wire for short (route-18's third round: -0.28 ns in the
+    # repair against -1.19 ns once the nets were routed and extracted).
+    if {[info exists ::env(ECO_REPEAT)] && $::env(ECO_REPEAT)} {
+        source $flow_scripts/repeat.tcl
+    }
 
-# Setup: the resizer's own moves first (ECO_REPAIR_SEQUENCE), then the
-# upsizing and driver buffers of size_eco.tcl, all judged with the extracted
-# parasitics. Of the resizer's moves, gate sizing, pin swaps and cloning
-# keep the routed nets and work from the SPEF; its buffer insertion and
-# buffer removal rebuild trees from global routes and stop on this routed
-# block with RSZ-0074, and with no SPEF read the command crashed (signal 11).
-# On route-12's final database, sizing, swaps and cloning took the slow
-# corner's worst slack from -0.939 to -0.650 ns in 81 s (runs/route-16.rst).
-if {$::env(ECO_REPAIR_SEQUENCE) ne ""} {
-    repair_timing -setup -setup_margin 0.02 -max_passes $::env(ECO_REPAIR_PASSES) \
-        -sequence $::env(ECO_REPAIR_SEQUENCE)
-    puts "eco: after repair_timing, worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
-}
-source $flow_scripts/size_eco.tcl
+    # Setup: the resizer's own moves first (ECO_REPAIR_SEQUENCE), then the
+    # upsizing and driver buffers of size_eco.tcl, all judged with the extracted
+    # parasitics. Of the resizer's moves, gate sizing, pin swaps and cloning
+    # keep the routed nets and work from the SPEF; its buffer insertion and
+    # buffer removal rebuild trees from global routes and stop on this routed
+    # block with RSZ-0074, and with no SPEF read the command crashed (signal 11).
+    # On route-12's final database, sizing, swaps and cloning took the slow
+    # corner's worst slack from -0.939 to -0.650 ns in 81 s (runs/route-16.rst).
+    if {$::env(ECO_REPAIR_SEQUENCE) ne ""} {
+        repair_timing -setup -setup_margin 0.02 -max_passes $::env(ECO_REPAIR_PASSES) \
+            -sequence $::env(ECO_REPAIR_SEQUENCE)
+        puts "eco: after repair_timing, worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+    }
+    source $flow_scripts/size_eco.tcl
 
-# Hold repair also covers scan shift: scan_en is left free, which opens the
-# scan data inputs and the gated scan outputs, and the scan outputs get the
-# shift mode's minimum output delay of 0.0 ns against their chain's clock.
-# Route-06's sign-off missed hold at scan_out[7] in shift by 0.07 ns.
-unset_case_analysis [get_ports scan_en]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[6]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
-repair_timing -hold -hold_margin 0.03
-set_case_analysis 0 [get_ports scan_en]
+    # Hold repair also covers scan shift: scan_en is left free, which opens the
+    # scan data inputs and the gated scan outputs, and the scan outputs get the
+    # shift mode's minimum output delay of 0.0 ns against their chain's clock.
+    # Route-06's sign-off missed hold at scan_out[7] in shift by 0.07 ns.
+    unset_case_analysis [get_ports scan_en]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+    set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[6]}]
+    set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
+    repair_timing -hold -hold_margin 0.03
+    set_case_analysis 0 [get_ports scan_en]
 
-# Hold endpoints that repair leaves get a delay cell ahead of the pin, where
-# the setup slack through the pin covers the slow-corner delay of the cell
-set eco_pads 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set setup_paths [find_timing_paths -to $pin -path_delay max]
-    if {[llength $setup_paths] == 0 || [get_property [lindex $setup_paths 0] slack] < 1.5} continue
-    set cell [expr {[get_property $path slack] < -0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold_$eco_pads -net_name eco_hold_net_$eco_pads
-    incr eco_pads
+    # Hold endpoints that repair leaves get a delay cell ahead of the pin, where
+    # the setup slack through the pin covers the slow-corner delay of the cell
+    set eco_pads 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set setup_paths [find_timing_paths -to $pin -path_delay max]
+        if {[llength $setup_paths] == 0 || [get_property [lindex $setup_paths 0] slack] < 1.5} continue
+        set cell [expr {[get_property $path slack] < -0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold_$eco_pads -net_name eco_hold_net_$eco_pads
+        incr eco_pads
+    }
+    puts "eco: $eco_pads delay cells at hold endpoints left by repair"
 }
-puts "eco: $eco_pads delay cells at hold endpoints left by repair"
 
 # New and resized cells are legalized around the others, which stay put
 set eco_moved [dict create]

@@ -121,6 +121,13 @@ export ECO_CLOSE_DRV_MARGIN ?= 1.05
 # the closing round each crossed one wire of about 1.3 ns.
 export ECO_REPEAT_NS    ?= 0.4
 
+# A clock round last: a buffer halfway along the wire to each clock pin
+# whose slow-corner slew exceeds ECO_CLOCK_SLEW_NS (0 for none), the antenna
+# stage again (flow/clock_slew.tcl). On route-18 one register 490 um from
+# its leaf net's other loads saw 0.229 ns, 176 ps at the typical corner
+# against the specification's 150 ps.
+export ECO_CLOCK_SLEW_NS ?= 0.15
+
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
 export ANTENNA_ECO      ?= 1

@@ -684,3 +684,83 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0
      -
+   * - synth-03 (RTL 57ef61f)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,422,556 (86,538 cells)
+   * - place-07 s18r (bit steps only, repair at placement)
+     - placement
+     - -0.81
+     - -189
+     -
+     -
+     -
+     -
+   * - route-18 (RTL 57ef61f)
+     - placement
+     - -2.24
+     - -780
+     -
+     -
+     -
+     - 2,843,914
+   * - route-18
+     - clock tree
+     - -1.03
+     - -465
+     -
+     -
+     -
+     - 3,016,289
+   * - route-18
+     - global route, detailed route
+     -
+     -
+     -
+     - 47
+     - 0
+     -
+   * - route-18
+     - closing ECO round, antenna (flow's reading)
+     - -1.05
+     - -61.5
+     -
+     - 0
+     - 0
+     -
+   * - route-18
+     - repeater round, antenna (flow's reading)
+     - -0.73
+     - -63.2
+     - +0.031
+     - 0
+     - 0
+     - 3,059,290
+   * - route-19 (RTL 57ef61f, repair at placement)
+     - placement
+     - -0.87
+     - -194
+     -
+     -
+     -
+     -
+   * - route-19
+     - clock tree
+     - -1.08
+     - -260
+     -
+     -
+     -
+     - 3,019,172
+   * - route-19
+     - global route, detailed route, ECO round 1; stopped
+     - -1.19
+     - -136
+     -
+     - 79
+     - 0
+     -
