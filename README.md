@@ -53,19 +53,19 @@ measurement.
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.87 ns with setup repair at placement (route-19, PLACE_REPAIR_SETUP=1); -2.24 ns without (route-18, the layout); clk_host, clk_ring met | place-07 |
 | Setup, func and shift, every corner, extracted | met | -0.729 ns at the slow corner in func (310 of 27,569 endpoints, 63.2 ns in all); met at the other corners and in shift | signoff-12, partial |
 | Hold, func and shift, every corner | met | met, +0.0311 ns worst | signoff-12, partial |
-| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.87 ns rising, 2.84 ns falling (with the 5% derate); clk_host 0.78, clk_ring 1.69 | make check-clocks, route-16 |
-| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.87 ns rising, 0.86 ns falling (with the derate); clk_host 0.14, clk_ring 0.52 | same |
-| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.57 ns, spread 0.00 ns | same |
+| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.16 ns rising, 3.04 ns falling (with the 5% derate); clk_host 0.75, clk_ring 1.74 | make check-clocks, route-18 |
+| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 1.09 ns rising, 1.04 ns falling (with the derate); clk_host 0.23, clk_ring 0.55 | same |
+| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.58 ns, spread 0.00 ns | same |
 | Clock slew, typical corner | 150 ps or less | 59.3 ps (sign-off clocks pass) | signoff-11 |
 | Utilization at placement | 52% (3 points) | 50.2% | make check-floorplan, route-12 |
-| Detailed-route violations | none | 0 | route-16 |
+| Detailed-route violations | none | 0 | route-18 |
 | DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-11 |
 | Antennas | none | none | signoff-11 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-11 |
-| Idle standard-cell power | 15% of full load or less | 12.0% (16.3 of 136.1 mW, slow corner) | make idle-power, route-16 |
+| Idle standard-cell power | 15% of full load or less | 11.6% (16.2 of 140.3 mW, slow corner) | make idle-power, route-18 |
 | Static IR drop per rail | 3% or less | 0.099% worst (VDD) | signoff-11 |
-| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-16 |
-| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-16 |
+| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-18 |
+| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-18 |
 
 ## What is closed and what is open
 
@@ -151,9 +151,9 @@ Open (each stands in signoff/pending unless said otherwise):
 - route-19 (setup repair at placement) was stopped in its ECO rounds,
   after the flow's ECO script was edited while it ran (runs/route-18.rst);
   it read -1.19 ns after its first round against route-18's -1.49 ns.
-- check_clocks: on route-18 before its clock round, clk_core's latest
-  flop or SRAM clock pin is 3.16 ns against 2.7 ns and its skew 1.09 ns
-  against 0.6 ns, both with the 5% derate (route-16: 2.87 and 0.87 ns). The clock stage balances the tree with
+- check_clocks: on route-18, clk_core's latest flop or SRAM clock pin is
+  3.16 ns against 2.7 ns and its skew 1.09 ns against 0.6 ns, both with
+  the 5% derate (route-16: 2.87 and 0.87 ns). The clock stage balances the tree with
   nominal estimates, and the extracted slow corner reads it about 0.5 ns
   later; on route-12 the latest pins were scheduler registers on the
   ungated branch (behind that branch's 0.67 ns balancing delay cell),
