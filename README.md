@@ -118,11 +118,10 @@ Closed:
 - CI (`make ci`) runs the cases check, signoff --only
   lock,design,bench,coverage,mutants, the flow through global placement
   with its setup checks, `signoff run --early` and the floorplan check
-  with its self-test. It passed at commit c37872f (the RTL of 57ef61f) in
-  1,489 s, from a fresh clone with an empty HOME and only PATH and
-  PDK_ROOT set, with two layout runs sharing the machine (the floorplan
-  check's self-test prints its expected FAIL line); later commits change
-  the flow's final stage and documents only.
+  with its self-test. It passed (rc 0) at commit 39135ce in 1,128 s,
+  from a fresh clone with an empty HOME and only PATH and PDK_ROOT set,
+  beside the whole sign-off run (the floorplan check's self-test prints
+  its expected FAIL line); later commits change documents only.
 
 Open (each stands in signoff/pending unless said otherwise):
 
