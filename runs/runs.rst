@@ -764,3 +764,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 79
      - 0
      -
+   * - signoff-12 (route-18), whole
+     - sign-off, 29 checks pass, slack open
+     - -0.729
+     - -63.2
+     - +0.0299
+     - 0
+     - 0
+     - 2,062,200

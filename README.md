@@ -11,14 +11,14 @@ domain. It is configured over the chip's register ring.
 
 **Status: not signed off.** The layout is route-18 (runs/route-18.rst),
 built by `make flow` from the RTL of commit 57ef61f and the flow of
-commit 86f3584. A partial sign-off of it before its
-clock round (`--only size,bench,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions --record`)
-passed all but two checks: setup misses by 0.729 ns at the slow corner
-in func (310 of 27,569 endpoints, 63.2 ns in all; route-16 missed by
-0.840 ns), and one clock pin saw 176 ps of slew against 150 ps, which the
-clock round then buffered. Hold meets (+0.031 ns). The whole sign-off of
-the final layout (signoff-12) had not finished at this commit. The
-project's own clock check (make check-clocks) also misses.
+commit 75bc9d9. Its whole sign-off
+(runs/signoff-12.rst, signoff 1.6d) ends SIGNOFF OPEN: 29 checks pass,
+DRC, LVS, antennas, IR drop, clocks, gate-level simulation, equivalence,
+crossings, hold and the record among them. Setup is the one open
+sign-off item: it misses by 0.729 ns at the slow corner in func (310 of
+27,569 endpoints, 63.2 ns in all; route-16 missed by 0.840 ns) and meets
+at the typical and fast corners and in shift. The project's own clock
+check (make check-clocks) also misses.
 
 The block is synthesized (86,538 cells, LANES = 4), placed, clock-tree
 built, routed and streamed to GDS on a 2,697 x 1,798 um die by the
@@ -45,31 +45,31 @@ measurement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-11, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-11 |
-| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-11 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-11 |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 86,531 | signoff-12, partial |
+| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-12, test=workload |
+| Bench runs on the RTL | all pass | 12 of 12 (17 checks) | signoff-12 |
+| Coverage, lines and branches | 90% | 99.2%, 98.6% | signoff-12 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff-12 |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 86,531 | signoff-12 |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.87 ns with setup repair at placement (route-19, PLACE_REPAIR_SETUP=1); -2.24 ns without (route-18, the layout); clk_host, clk_ring met | place-07 |
-| Setup, func and shift, every corner, extracted | met | -0.729 ns at the slow corner in func (310 of 27,569 endpoints, 63.2 ns in all); met at the other corners and in shift | signoff-12, partial |
-| Hold, func and shift, every corner | met | met, +0.0311 ns worst | signoff-12, partial |
+| Setup, func and shift, every corner, extracted | met | -0.729 ns at the slow corner in func (310 of 27,569 endpoints, 63.2 ns in all); typical +2.16 ns, fast +2.88 ns, shift +9.17 ns | signoff-12 |
+| Hold, func and shift, every corner | met | met, +0.0299 ns worst (fast corner) | signoff-12 |
 | Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.16 ns rising, 3.04 ns falling (with the 5% derate); clk_host 0.75, clk_ring 1.74 | make check-clocks, route-18 |
 | Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 1.09 ns rising, 1.04 ns falling (with the derate); clk_host 0.23, clk_ring 0.55 | same |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | 0.58 ns, spread 0.00 ns | same |
-| Clock slew, typical corner | 150 ps or less | 59.3 ps (sign-off clocks pass) | signoff-11 |
+| Clock slew, typical corner | 150 ps or less | 57.1 ps (sign-off clocks pass) | signoff-12 |
 | Utilization at placement | 52% (3 points) | 50.2% | make check-floorplan, route-12 |
 | Detailed-route violations | none | 0 | route-18 |
-| DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-11 |
-| Antennas | none | none | signoff-11 |
-| Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-11 |
+| DRC, LVS | clean | clean DRC (density not checked), clean LVS | signoff-12 |
+| Antennas | none | none | signoff-12 |
+| Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-12 |
 | Idle standard-cell power | 15% of full load or less | 11.6% (16.2 of 140.3 mW, slow corner) | make idle-power, route-18 |
-| Static IR drop per rail | 3% or less | 0.099% worst (VDD) | signoff-11 |
+| Static IR drop per rail | 3% or less | 0.083% worst (VSS) | signoff-12 |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-18 |
 | Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-18 |
 
 ## What is closed and what is open
 
-Figures below come from the runs they name, recorded in runs/; the layout figures are route-18's, from the partial sign-off run named above.
+Figures below come from the runs they name, recorded in runs/; the layout figures are route-18's (signoff-12), written at the commit that adds runs/signoff-12.rst.
 
 Closed:
 
@@ -96,6 +96,10 @@ Closed:
   buffers long wires of failing paths halfway (flow/repeat.tcl), and a
   clock round that buffers clock pins of slow slew (flow/clock_slew.tcl),
   each followed by the antenna stage again.
+- In the whole sign-off of route-18 (runs/signoff-12.rst): 29 checks
+  pass, among them drc, lvs, antenna, electrical, clocks, ir, power,
+  gatesim, equiv, crossings, coverage, mutants, record and hold in both
+  modes.
 - runs/signoff.csv, the figures that the record check compares, written
   by the sign-off itself (`signoff run --only
   size,bench,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions
