@@ -80,5 +80,6 @@ route-18's clock tree, the worst path carries a select of the bit steps
 through five buffers of fanout 8 (1.4 ns), and its launch clock arrives
 0.26 ns after its capture clock.
 
-The placed target of -0.4 ns is still missed (-0.81 ns at best). Both
-route-18 and route-19 went on to GDS (runs/route-18.rst).
+The placed target of -0.4 ns is still missed (-0.81 ns at best).
+route-18 went on to GDS, and route-19 was stopped in its ECO rounds
+(runs/route-18.rst).
