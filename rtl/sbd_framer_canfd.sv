@@ -9,6 +9,7 @@ module sbd_framer_canfd
   input  dec_state_t  state_in,
   input  can_events_t events,
   input  logic [7:0]  hold,
+  input  logic        hold_lead,   // hold[0] of a first pass, from a register
   input  logic [20:0] offset,
   output dec_state_t  state_out,
   output logic        emit,
@@ -181,16 +182,17 @@ module sbd_framer_canfd
     logic [3:0] remaining;
     logic       quiet;
     logic       wait_over;
-    logic [4:0] width;
 
     // Held samples keep the decoder idle. The hunt holds only a leading run of
     // samples, and only from the idle state, so the first sample decides.
+    // The lane registers "hold[0] of a first pass" a cycle ahead (hold_lead),
+    // so the mode of the start state is formed from flops.
     second_pass       = state_in.can_again;
     start_state       = state_in;
     start_state.crc15 = crc15_now;
     start_state.crc17 = crc17_now;
     start_state.crc21 = crc21_now;
-    if (hold[0] && !second_pass)
+    if (hold_lead)
       start_state.mode = M_IDLE;
     start_frame = start_state.mode == M_FRAME;
     wait_over   = !state_in.can_long[8];
@@ -214,20 +216,12 @@ module sbd_framer_canfd
     start_allow = allow;
     start_begin = first_one(fall & ~hold & allow);
 
-    // last bit of the field for the first two field bits of the pass
-    unique case (state_in.st)
-      F_ID:    width = 5'd11;
-      F_DLC:   width = 5'd4;
-      F_DATA:  width = 5'd8;
-      F_CRC15: width = 5'd15;
-      F_SC:    width = 5'd4;
-      F_CRC:   width = state_in.crc21sel ? 5'd21 : 5'd17;
-      F_EOF:   width = 5'd7;
-      default: width = 5'd0;
-    endcase
-    multi_bit = width != 5'd0;
+    // Last bit of the field for the first two field bits of the pass. The
+    // state carries it (can_last), formed with the field and count that it
+    // describes, so the compare of count and field width is off the loop.
+    multi_bit = can_width(state_in.st, state_in.crc21sel) != 5'd0;
     for (int j = 0; j < 2; j++)
-      field_last[j] = (state_in.count + 5'(j + 1)) == width;
+      field_last[j] = state_in.can_last[j];
     last_byte = state_in.nb == 7'd1;
   end
 
@@ -255,6 +249,7 @@ module sbd_framer_canfd
     s.fixed_count = 5'd0;
     s.crc21sel    = 1'b0;
     s.can_miss    = 1'b0;
+    s.can_last    = 2'b00;   // SOF: a single-bit state
     return s;
   endfunction
 
@@ -563,6 +558,10 @@ module sbd_framer_canfd
             v_fe[k][b0][b1]       = step_fe;
             v_ce[k][b0][b1]       = step_ce;
           end
+          // field end flags of the state after this bit, beside the step
+          v_applied[k][b0][b1].can_last = can_field_last(v_applied[k][b0][b1].count,
+                                                         v_applied[k][b0][b1].st,
+                                                         v_applied[k][b0][b1].crc21sel);
         end
       end
       if (k == 0) begin : g_same
@@ -959,6 +958,7 @@ module sbd_framer_canfd
     next_state.rtr         = last_state.rtr;
     next_state.brs         = last_state.brs;
     next_state.crc21sel    = last_state.crc21sel;
+    next_state.can_last    = last_state.can_last;
     next_state.can_miss    = last_state.can_miss;
     if (wait_left)
       next_state.mode = M_IDLE;

@@ -405,6 +405,7 @@ module sbd_lane
   // changes only at a segment start and at the keep-or-replay decision, when
   // the pipeline is drained).
   logic        found;
+  logic [7:0]  hold_d;
   logic [20:0] sync_off;
   logic [17:0] sync_entry;
   logic        head_idle;
@@ -421,6 +422,7 @@ module sbd_lane
     .entry        (fifo_head),
     .entry_index  (fifo_tag[fifo_rd].index),
     .hold         (hold),
+    .hold_d       (hold_d),
     .found_now    (found_now),
     .sync_off_now (sync_off_now),
     .found        (found),
@@ -430,6 +432,7 @@ module sbd_lane
   );
 
   // Framers
+  logic       hold_lead;
   dec_state_t uart_next, spi_next, i2c_next, can_next;
   logic       uart_emit, spi_emit, i2c_emit, can_emit;
   logic       can_again;
@@ -472,6 +475,7 @@ module sbd_lane
     .state_in  (ds),
     .events    (pass_events),
     .hold      (pass_hold),
+    .hold_lead (hold_lead),
     .offset    (offset),
     .state_out (can_next),
     .emit      (can_emit),
@@ -691,6 +695,28 @@ module sbd_lane
 
   a_pass_sel: assert property (@(posedge clk) disable iff (!rst_n)
     decode |-> pass_fields(pass_sel) == pass_fields(second ? held_events : head_events));
+
+  // The CAN FD framer forces the idle state when a first pass holds its
+  // first sample. hold_lead registers that term a cycle ahead, from the
+  // head's next hold mask and the next second-pass flag, so the start
+  // state's mode is formed from flops. The head's hold mask resets to zero
+  // with the lane, as does hold_lead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_lead <= 1'b0;
+    else
+      hold_lead <= hold_d[0] && !second_d;
+  end
+
+  // Checked in simulation: at every pass, hold_lead is the pass's term.
+  a_hold_lead: assert property (@(posedge clk) disable iff (!rst_n)
+    decode |-> hold_lead == (pass_hold[0] && !second));
+
+  // Checked in simulation: in a CAN FD run the decoder state's field end
+  // flags agree with its field and count at every pass.
+  a_can_last: assert property (@(posedge clk) disable iff (!rst_n)
+    (decode && cfg_q.protocol == PROTOCOL_CANFD)
+      |-> ds.can_last == can_field_last(ds.count, ds.st, ds.crc21sel));
 
   // ---------------------------------------------------------------------------
   // Pointers and credit

@@ -97,6 +97,7 @@ package sbd_pkg;
     logic        brs;
     logic        crc21sel;
     logic [2:0]  can_skew;
+    logic [1:0]  can_last;    // CAN: field ends after one (bit 0) or two (bit 1) more bits
     logic [8:0]  can_long;    // bit i: high_run greater than i
     logic        can_miss;    // a received CRC bit differed
     logic [1:0]  can_crc_reset;     // CRC steps of the last pass
@@ -160,6 +161,33 @@ package sbd_pkg;
     s = '0;
     s.prev = 4'hF;
     return s;
+  endfunction
+
+  // CAN FD: bits of the multi-bit field in st, zero for a single-bit state.
+  // F_ID 1, F_DLC 8, F_DATA 9, F_CRC15 10, F_SC 11, F_CRC 12, F_EOF 16.
+  function automatic logic [4:0] can_width(input logic [4:0] st, input logic crc21sel);
+    logic [4:0] w;
+    case (st)
+      5'd1:    w = 5'd11;
+      5'd8:    w = 5'd4;
+      5'd9:    w = 5'd8;
+      5'd10:   w = 5'd15;
+      5'd11:   w = 5'd4;
+      5'd12:   w = crc21sel ? 5'd21 : 5'd17;
+      5'd16:   w = 5'd7;
+      default: w = 5'd0;
+    endcase
+    return w;
+  endfunction
+
+  // CAN FD: whether the field in st ends after one (bit 0) or two (bit 1)
+  // more field bits. The decoder state carries it in can_last, formed with
+  // the state that it describes, so the decode loop reads it from flops.
+  function automatic logic [1:0] can_field_last(input logic [4:0] count, input logic [4:0] st,
+                                                input logic crc21sel);
+    logic [4:0] width;
+    width = can_width(st, crc21sel);
+    return {(count + 5'd2) == width, (count + 5'd1) == width};
   endfunction
 
   function automatic logic [63:0] put_byte(input logic [63:0] data, input logic [6:0] index,

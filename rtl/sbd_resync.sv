@@ -32,6 +32,7 @@ module sbd_resync
   input  logic [17:0]            entry_index,
   // registered with the head entry
   output logic [7:0]             hold,
+  output logic [7:0]             hold_d,     // what hold takes at the clock edge
   output logic                   found_now,  // found, up to and including the head entry
   output logic [20:0]            sync_off_now,
   // state after the first-pass entries loaded so far
@@ -158,6 +159,8 @@ module sbd_resync
       head_idle  <= idle_next;
     end
   end
+
+  assign hold_d = load ? hold_next : hold;
 
   // Head-stage outputs. A replayed entry holds nothing and carries the
   // state's found flag and offset.
