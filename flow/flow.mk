@@ -21,7 +21,7 @@ endef
 
 SYNTH_VARS     := $(ABC_PERIOD_PS) $(DONT_USE_CELLS) $(SRAM_MACROS) $(ABC_SCRIPT) $(ABC_LANE_SCRIPT)
 FLOORPLAN_VARS := $(RC_EARLY) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DONT_USE_CELLS)
-PLACE_VARS     := $(RC_EARLY) $(PLACE_REPAIR_SETUP) $(PLACE_REPAIR_PASSES) $(PLACE_DENSITY) $(LANE_PLACEMENT) $(LANE_REGIONS) $(GPL_TIMING_DRIVEN) $(GPL_EXTRA_ARGS) $(PLACE_BLOCKAGES) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+PLACE_VARS     := $(RC_EARLY) $(PLACE_REPAIR_SETUP) $(PLACE_REPAIR_PASSES) $(PLACE_REPAIR_FINAL_PASSES) $(PLACE_DENSITY) $(LANE_PLACEMENT) $(LANE_REGIONS) $(GPL_TIMING_DRIVEN) $(GPL_EXTRA_ARGS) $(PLACE_BLOCKAGES) $(SCAN_CHAIN_CLOCKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_VARS       := $(RC_EARLY) $(REPAIR_SETUP) $(REPAIR_SETUP_PASSES) $(TAP_X) $(TAP_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 ROUTE_VARS     := $(GRT_ADJUST) $(RC_EARLY) $(REPAIR_SETUP_GROUTE) $(REPAIR_SETUP_GROUTE_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_ITERATIONS)
 
@@ -50,7 +50,7 @@ $(F)/floorplan.odb: $(F)/.floorplan.sha
 	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/floorplan.tcl >$(F)/floorplan.log 2>&1 || (tail -30 $(F)/floorplan.log; false)
 
 $(F)/.place.sha: $(F)/floorplan.odb FORCE
-	$(call stamp,$(F)/floorplan.odb flow/setup.tcl flow/place.tcl flow/lane_regions.tcl flow/scan.tcl flow/timing_report.tcl $(SDC_FUNC),$(PLACE_VARS))
+	$(call stamp,$(F)/floorplan.odb flow/setup.tcl flow/place.tcl flow/unchain.tcl flow/lane_regions.tcl flow/scan.tcl flow/timing_report.tcl $(SDC_FUNC),$(PLACE_VARS))
 $(F)/place.odb: $(F)/.place.sha
 	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/place.tcl >$(F)/place.log 2>&1 || (tail -30 $(F)/place.log; false)
 

@@ -83,6 +83,18 @@ if {$::env(PLACE_REPAIR_SETUP)} {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+# A second, shorter setup repair on the legalized placement. On route-19,
+# legalization and the removal of buffer strings took the worst slack
+# from -0.68 ns (end of repair) to -0.87 ns; this pass reads the cells
+# where they now stand, and legalization follows again.
+if {$::env(PLACE_REPAIR_SETUP) && $::env(PLACE_REPAIR_FINAL_PASSES) > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
+        -max_passes $::env(PLACE_REPAIR_FINAL_PASSES) -skip_last_gasp
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+}
 check_placement -verbose
 global_connect
 

@@ -69,8 +69,10 @@ export GPL_EXTRA_ARGS   ?=
 
 # Setup repair at placement, after repair_design and ahead of legalization,
 # bounded in passes (flow/place.tcl)
-export PLACE_REPAIR_SETUP  ?= 0
+export PLACE_REPAIR_SETUP  ?= 1
 export PLACE_REPAIR_PASSES ?= 3000
+# and a second, shorter one on the legalized placement
+export PLACE_REPAIR_FINAL_PASSES ?= 1000
 
 # Setup repair after the clock tree, bounded in passes. On the placed
 # block of route-05, 3,000 passes took 11 minutes and brought the worst
