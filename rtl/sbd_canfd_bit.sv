@@ -9,6 +9,13 @@ module sbd_canfd_bit
   input  logic       bit_in,
   input  logic       field_end,    // a field bit here completes its field
   input  logic       last_byte,    // the data byte in progress is the last one
+  // Field end flags: bit j is "count + j + 1 equals the field width" for
+  // the state in and the state out. The state carries bits 0 and 1
+  // (can_last); bits 2 and 3 of the input come from the framer. A count
+  // moves only by one or back to zero, and every field is four bits or
+  // more, so the flags out are a shift or a copy of the flags in, or zero.
+  input  logic [3:0] left_in,
+  output logic [2:0] left_out,
   output dec_state_t state_out,
   output logic       update15,
   output logic       update17,
@@ -135,6 +142,9 @@ module sbd_canfd_bit
     done        = 1'b0;
     end_dynamic = 1'b0;
 
+    // count unchanged: flags unchanged. The state out carries them too.
+    left_out = left_in[2:0];
+
     // The field register shifts in every plain bit, so a field's value is its low bits.
     value = {state_in.field[19:0], bit_in};
 
@@ -146,8 +156,10 @@ module sbd_canfd_bit
 
     if (!is_stuff) begin
       s.field = value;
-      if (state_in.st inside {F_ID, F_DLC, F_DATA, F_CRC15, F_SC, F_CRC})
-        s.count = field_end ? 5'd0 : state_in.count + 5'd1;
+      if (state_in.st inside {F_ID, F_DLC, F_DATA, F_CRC15, F_SC, F_CRC}) begin
+        s.count  = field_end ? 5'd0 : state_in.count + 5'd1;
+        left_out = field_end ? 3'd0 : left_in[3:1];
+      end
       unique case (state_in.st)
         F_SOF: begin
           if (bit_in)
@@ -248,19 +260,22 @@ module sbd_canfd_bit
           if (!bit_in)
             error_fe = 1'b1;
           else begin
-            s.st    = F_EOF;
-            s.count = 5'd0;
+            s.st     = F_EOF;
+            s.count  = 5'd0;
+            left_out = 3'd0;
           end
         end
         F_EOF: begin
           if (!bit_in)
             error_fe = 1'b1;
           else if (field_end) begin
-            s.mode  = M_IDLE;
-            s.count = 5'd0;
-            done    = 1'b1;
+            s.mode   = M_IDLE;
+            s.count  = 5'd0;
+            left_out = 3'd0;
+            done     = 1'b1;
           end else begin
-            s.count = state_in.count + 5'd1;
+            s.count  = state_in.count + 5'd1;
+            left_out = left_in[3:1];
           end
         end
         default: ;
@@ -279,7 +294,8 @@ module sbd_canfd_bit
       s.mode   = M_WAIT;
       s.dphase = 1'b0;
     end
-    state_out = s;
+    s.can_last = left_out[1:0];
+    state_out  = s;
   end
 
 endmodule

@@ -173,6 +173,7 @@ module sbd_framer_canfd
   logic [7:0] start_begin;
   logic [7:0] start_allow;
   logic       field_last [2];
+  logic [3:0] left_now;    // count + j + 1 == field width, for j = 0 to 3
   logic       multi_bit;
   logic       last_byte;
 
@@ -217,11 +218,16 @@ module sbd_framer_canfd
     start_begin = first_one(fall & ~hold & allow);
 
     // Last bit of the field for the first two field bits of the pass. The
-    // state carries it (can_last), formed with the field and count that it
-    // describes, so the compare of count and field width is off the loop.
+    // state carries it (can_last), and each bit step forms it for the state
+    // after the bit by a shift, a copy or a clear (sbd_canfd_bit), so the
+    // compare of count and field width is off the loop.
     multi_bit = can_width(state_in.st, state_in.crc21sel) != 5'd0;
     for (int j = 0; j < 2; j++)
       field_last[j] = state_in.can_last[j];
+    // two more flags for the bit steps, from the registered count and field
+    left_now = {(state_in.count + 5'd4) == can_width(state_in.st, state_in.crc21sel),
+                (state_in.count + 5'd3) == can_width(state_in.st, state_in.crc21sel),
+                state_in.can_last};
     last_byte = state_in.nb == 7'd1;
   end
 
@@ -481,14 +487,18 @@ module sbd_framer_canfd
   logic       v_ce       [2][2][2];
   logic       v_go_idle  [2][2];     // [k][first bit]
   dec_state_t v_base     [2][2];
+  logic [3:0] v_left_in  [2][2];     // field end flags of the base
+  logic       v_left3    [2][2][2];  // third flag of the state after the bit
   logic       v_field_end [2];
 
   always_comb begin
     for (int b0 = 0; b0 < 2; b0++) begin
       v_base[0][b0]    = start_state;
+      v_left_in[0][b0] = left_now;
       v_go_idle[0][b0] = go_idle[0];
       // the first bit of the pass for value b0, as the second bit's base
       v_base[1][b0]    = v_applied[0][b0][0];
+      v_left_in[1][b0] = {1'b0, v_left3[0][b0][0], v_applied[0][b0][0].can_last};
       v_go_idle[1][b0] = first_ends[b0] && !second_pass;
     end
     v_field_end[0] = field_end[0];
@@ -510,12 +520,15 @@ module sbd_framer_canfd
         logic       step_emit;
         logic       step_fe;
         logic       step_ce;
+        logic [2:0] step_left;
 
         sbd_canfd_bit u_bit (
           .state_in     (v_base[k][b0]),
           .bit_in       (BIT),
           .field_end    (v_field_end[k]),
           .last_byte    (last_byte),
+          .left_in      (v_left_in[k][b0]),
+          .left_out     (step_left),
           .state_out    (stepped),
           .update15     (step_update15),
           .update17     (step_update17),
@@ -537,6 +550,7 @@ module sbd_framer_canfd
             v_applied[k][b0][b1].last  = BIT;
             v_applied[k][b0][b1].run   = 3'd1;
             v_applied[k][b0][b1].field = {pre_v.field[19:0], BIT};
+            v_left3[k][b0][b1]         = 1'b0;   // count 0 in SOF or ID
             if (BIT)
               v_applied[k][b0][b1].mode = M_IDLE;
             else
@@ -550,6 +564,7 @@ module sbd_framer_canfd
             v_ce[k][b0][b1]       = 1'b0;
           end else begin
             v_applied[k][b0][b1]  = stepped;
+            v_left3[k][b0][b1]    = step_left[2];
             v_update15[k][b0][b1] = step_update15;
             v_update17[k][b0][b1] = step_update17;
             v_shift15[k][b0][b1]  = step_shift15;
@@ -558,15 +573,12 @@ module sbd_framer_canfd
             v_fe[k][b0][b1]       = step_fe;
             v_ce[k][b0][b1]       = step_ce;
           end
-          // field end flags of the state after this bit, beside the step
-          v_applied[k][b0][b1].can_last = can_field_last(v_applied[k][b0][b1].count,
-                                                         v_applied[k][b0][b1].st,
-                                                         v_applied[k][b0][b1].crc21sel);
         end
       end
       if (k == 0) begin : g_same
         // the first bit's step for either second bit
         assign v_applied[0][b0][1]  = v_applied[0][b0][0];
+        assign v_left3[0][b0][1]    = v_left3[0][b0][0];
         assign v_update15[0][b0][1] = v_update15[0][b0][0];
         assign v_update17[0][b0][1] = v_update17[0][b0][0];
         assign v_shift15[0][b0][1]  = v_shift15[0][b0][0];
