@@ -266,10 +266,13 @@ first-pass entries load in order, each is popped before the next loads,
 and the hunt flag changes only at a segment start and at the
 keep-or-replay decision, when the lane's pipeline is drained. The unit
 also registers, with its missing high run, whether the run ends at each
-sample of the next entry. It applies each entry's CRC steps at the start of the next entry. The choice
-between a first-pass frame and a head frame (section 4) and the match
-against the four terms are made in the record stage, one and two cycles
-after decode.
+sample of the next entry. It applies each entry's CRC steps at the start of the next entry. The decoded
+frame is taken into a capture register beside the framer, so that the
+decode loop ends there, and moves on to the frame register of the record
+stage, whose match logic is drawn towards the configuration registers that
+hold the terms. The choice between a first-pass frame and a head frame
+(section 4) and the match against the four terms are made in the record
+stage, two and three cycles after decode.
 
 4 Segments, handoff and replay
 ==============================

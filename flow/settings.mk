@@ -72,7 +72,7 @@ export GPL_EXTRA_ARGS   ?=
 export PLACE_REPAIR_SETUP  ?= 1
 export PLACE_REPAIR_PASSES ?= 3000
 # and a second, shorter one on the legalized placement
-export PLACE_REPAIR_FINAL_PASSES ?= 1000
+export PLACE_REPAIR_FINAL_PASSES ?= 300
 
 # Setup repair after the clock tree, bounded in passes. On the placed
 # block of route-05, 3,000 passes took 11 minutes and brought the worst

@@ -1,8 +1,9 @@
 // -----------------------------------------------------------------------------
 // sbd_record.sv : record assembly, matching and the lane's record queue
 // -----------------------------------------------------------------------------
-// A decoded frame waits in the frame register, is matched, packed into the
-// 128-bit record (interface section 3) and queued. With MATCH[4] set a frame
+// A decoded frame is taken into the capture register beside the decoder,
+// moves to the frame register, is matched, packed into the 128-bit record
+// (interface section 3) and queued. With MATCH[4] set a frame
 // that hits no term is dropped here. The queue offers its oldest record to the
 // results arbiter.
 
@@ -36,8 +37,22 @@ module sbd_record
   localparam int Depth = 2;
 
   // ---------------------------------------------------------------------------
-  // Frame register
+  // Capture and frame registers
   // ---------------------------------------------------------------------------
+  // The capture register takes the decoder's frame, so that the decode loop
+  // ends in registers that can stand beside the framer. The frame register
+  // after it feeds the match terms, whose values come from the
+  // configuration registers and draw the match logic away from the lane;
+  // the wire between the two carries no logic.
+  logic        c_valid;
+  frame_t      c;
+  logic        c_replay;
+  logic        c_continued;
+  logic        c_found;
+  logic [20:0] c_point;
+  logic [7:0]  c_segment;
+  logic        f_ready;
+
   logic        f_valid;
   frame_t      f;
   logic        f_replay;
@@ -57,7 +72,32 @@ module sbd_record
   assign queue_full  = count == 2'(Depth);
   assign r_ready     = !r_valid || !r_keep || !queue_full;
   assign f_move      = f_valid && r_ready;
-  assign frame_ready = !f_valid || r_ready;
+  assign f_ready     = !f_valid || r_ready;
+  assign frame_ready = !c_valid || f_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid     <= 1'b0;
+      c           <= '0;
+      c_replay    <= 1'b0;
+      c_continued <= 1'b0;
+      c_found     <= 1'b0;
+      c_point     <= '0;
+      c_segment   <= '0;
+    end else if (clear) begin
+      c_valid <= 1'b0;
+    end else if (frame_ready) begin
+      // The capture loads on every decode, valid or not, to keep the late
+      // emit decision off the load enable; only c_valid carries it.
+      c_valid     <= frame_valid;
+      c           <= frame_in;
+      c_replay    <= replay;
+      c_continued <= continued;
+      c_found     <= point_found;
+      c_point     <= point_off;
+      c_segment   <= segment;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,16 +110,14 @@ module sbd_record
       f_segment   <= '0;
     end else if (clear) begin
       f_valid <= 1'b0;
-    end else if (frame_ready) begin
-      // The frame loads on every decode, valid or not, to keep the late
-      // emit decision off the load enable; only f_valid carries it.
-      f_valid     <= frame_valid;
-      f           <= frame_in;
-      f_replay    <= replay;
-      f_continued <= continued;
-      f_found     <= point_found;
-      f_point     <= point_off;
-      f_segment   <= segment;
+    end else if (f_ready) begin
+      f_valid     <= c_valid;
+      f           <= c;
+      f_replay    <= c_replay;
+      f_continued <= c_continued;
+      f_found     <= c_found;
+      f_point     <= c_point;
+      f_segment   <= c_segment;
     end
   end
 
@@ -191,6 +229,6 @@ module sbd_record
     end
   end
 
-  assign busy = f_valid || r_valid || (count != 2'd0);
+  assign busy = c_valid || f_valid || r_valid || (count != 2'd0);
 
 endmodule
