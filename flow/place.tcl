@@ -78,6 +78,7 @@ repair_design
 if {$::env(PLACE_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(PLACE_REPAIR_PASSES) \
         -skip_last_gasp
+    write_db $::env(FLOW_DIR)/place_repaired.odb
     source $flow_scripts/unchain.tcl
 }
 set_placement_padding -global -left 1 -right 1

@@ -4,10 +4,15 @@
 # Setup repair strings single-fanout rebuffer cells one after another on
 # paths that it then fails to fix; one routed path held 80 of them (8 ns).
 # A rebuffer cell whose output drives another rebuffer cell alone is taken
-# out by joining its output net's sink to its input net, and repair_design
-# then restores slew and load. remove_buffers is not used, since with no
-# instance matched it strips every buffer of the block.
-set unchained 0
+# out, and repair_design then restores slew and load.
+#
+# The cells are removed by the resizer itself (rsz::remove_buffers_cmd), so
+# that its own records of the cells it inserted stay true. An earlier
+# version joined the nets in the database directly; on s21's placement the
+# repair_design after it then crashed (signal 11 in RepairDesign::repairDriver).
+# remove_buffers strips every buffer of the block when given no instance,
+# so the call is made only when the timer finds exactly the chosen cells.
+set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} continue
     set input [$inst findITerm A]
@@ -23,14 +28,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     if {[llength $loads] != 1 || ![string match *rebuffer* [[[lindex $loads 0] getInst] getName]]} continue
-    set load [lindex $loads 0]
-    $load disconnect
-    $input disconnect
-    $output disconnect
-    $load connect $source
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr unchained
+    lappend chained [$inst getName]
+}
+set unchained 0
+if {[llength $chained] > 0} {
+    set cells {}
+    foreach name $chained {
+        set cell [sta::find_instance $name]
+        if {$cell eq "" || $cell eq "NULL"} {
+            error "unchain: the timer does not find $name"
+        }
+        lappend cells $cell
+    }
+    if {[llength $cells] != [llength $chained]} {
+        error "unchain: the timer finds [llength $cells] of [llength $chained] chained rebuffer cells"
+    }
+    rsz::remove_buffers_cmd $cells
+    set unchained [llength $chained]
 }
 puts "unchain: $unchained chained rebuffer cells removed"
 if {$unchained > 0} {
