@@ -772,3 +772,19 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0
      - 2,062,200
+   * - s20 (RTL e536be1), stopped
+     - placement, after legalization
+     - -2.05
+     - -419
+     -
+     -
+     -
+     -
+   * - route-20 (RTL ba66d84, flow 410cad1)
+     - placement
+     - -0.162
+     - -2.24
+     -
+     -
+     -
+     - 2,894,358
