@@ -70,7 +70,7 @@ $(F)/route.odb: $(F)/.route.sha
 	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/detail_route.tcl >$(F)/detail_route.log 2>&1 || (tail -30 $(F)/detail_route.log; false)
 
 $(F)/.final.sha: $(F)/route.odb FORCE
-	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO) $(ECO_CLOSE) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS))
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO) $(ECO_CLOSE) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_LAST))
 $(F)/final.odb: $(F)/.final.sha
 	RC_MODE=corners $(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
 	if [ "$(ECO_ENABLE)" = 1 ]; then for r in $$(seq 1 $(ECO_ROUNDS)); do RC_MODE=corners ECO_ROUND=$$r $(OPENROAD) flow/eco.tcl >$(F)/eco_$$r.log 2>&1 || { tail -30 $(F)/eco_$$r.log; exit 1; }; done; fi
@@ -86,6 +86,10 @@ $(F)/final.odb: $(F)/.final.sha
 	if [ "$(ECO_CLOCK_SLEW_NS)" != 0 ]; then \
 	    RC_MODE=corners ECO_ROUND=clock ECO_CLOCK=1 $(OPENROAD) flow/eco.tcl >$(F)/eco_clock.log 2>&1 || { tail -30 $(F)/eco_clock.log; exit 1; }; \
 	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_clock.log 2>&1 || { tail -30 $(F)/antenna_clock.log; exit 1; }; \
+	fi
+	if [ "$(ECO_LAST)" = 1 ]; then \
+	    RC_MODE=corners ECO_ROUND=last ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_last.log 2>&1 || { tail -30 $(F)/eco_last.log; exit 1; }; \
+	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_last.log 2>&1 || { tail -30 $(F)/antenna_last.log; exit 1; }; \
 	fi
 
 $(F)/final.gds: $(F)/final.odb flow/stream.py

@@ -129,6 +129,12 @@ export ECO_REPEAT_NS    ?= 0.4
 # its leaf net's other loads saw 0.229 ns, 176 ps at the typical corner
 # against the specification's 150 ps.
 export ECO_CLOCK_SLEW_NS ?= 0.15
+# A last full ECO round (sizing and load repair with the closing round's
+# margin, hold repair), then the antenna stage once more. The antenna stage
+# after the clock round of route-20 put a diode on the net of an SRAM
+# output (u_res/u_fifo_hi B_DOUT[8]) that took it to 66.2 fF against the
+# pin's 64 fF, and no load repair followed it.
+export ECO_LAST         ?= 1
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
