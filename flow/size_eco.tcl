@@ -176,7 +176,29 @@ set eco_drv_index 0
 dict for {inst_name item} $eco_drv_drivers {
     lassign $item inst net
     set db_inst [sta::sta_to_db_inst $inst]
-    if {[[$db_inst getMaster] isBlock]} continue
+    if {[[$db_inst getMaster] isBlock]} {
+        # A macro output over its load limit gets a buffer at the pin, which
+        # then drives the net (route-20: an antenna diode took an SRAM output
+        # to 66.2 fF against 64 fF, and the macro cannot be sized)
+        set db_net [sta::sta_to_db_net $net]
+        set pin_box ""
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm getInst] eq $db_inst && [$iterm isOutputSignal]} {
+                set pin_box [$iterm getBBox]
+            }
+        }
+        if {$pin_box eq ""} {
+            error "size_eco: no output pin of [$db_inst getName] on [$db_net getName]"
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list $x $y] \
+            -buffer_name eco_drv_$eco_drv_index -net_name eco_drv_net_$eco_drv_index
+        incr eco_drv_index
+        incr eco_drv_buffered
+        continue
+    }
     set master [[$db_inst getMaster] getName]
     if {[string match "*slgcp*" $master]} continue
     # Clock nets stay as the clock stage built them
