@@ -788,3 +788,52 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      -
      - 2,894,358
+   * - route-20
+     - clock tree
+     - -0.418
+     - -9.26
+     -
+     -
+     -
+     - 3,062,545
+   * - route-20
+     - global route
+     - -3.27 (estimate from the routes)
+     - -297
+     -
+     - 0
+     -
+     -
+   * - route-20
+     - detailed route, finish (extracted)
+     - -3.09
+     - -923
+     -
+     -
+     - 0
+     - 3,066,784
+   * - route-20
+     - three ECO rounds, antenna, closing round, antenna, repeater round,
+       antenna, clock round, antenna (flow's reading)
+     - -0.284
+     - -2.28
+     - +0.028
+     - 0
+     - 0
+     - 3,080,452
+   * - route-20
+     - last ECO round, antenna (flow's reading)
+     - -0.322
+     - -1.85
+     - +0.033
+     - 0
+     - 0
+     - 3,080,709
+   * - route-20
+     - last ECO round again (sizing of b16ce22), antenna (flow's reading)
+     - -0.350
+     - -2.21
+     - +0.033
+     - 0
+     - 0
+     - 3,080,749
