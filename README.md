@@ -64,7 +64,7 @@ measurement.
 | Clock slew, typical corner | 150 ps or less | 93.9 ps (sign-off clocks pass) | signoff-13 |
 | Utilization at placement | 52% (3 points) | 53.1% | make check-floorplan in CI, RTL of ba66d84 |
 | Detailed-route violations | none | 0 | route-20 |
-| DRC, LVS | clean | route-18: clean DRC (density not checked), clean LVS (signoff-12); route-20: not finished at this commit | signoff-12, signoff-13 |
+| DRC, LVS | clean | route-18: clean DRC (density not checked), clean LVS (signoff-12); route-20: clean LVS (11 of 11), DRC not finished at this commit | signoff-12, signoff-13 |
 | Antennas | none | none in the flow's check (route-20); the sign-off's antenna check passes (signoff-13, whole run) | route-20, signoff-13 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-13 |
 | Idle standard-cell power | 15% of full load or less | 11.6% (16.4 of 142.2 mW, slow corner) | make idle-power, route-20 |
@@ -110,7 +110,7 @@ Closed:
   load limit, each followed by the antenna stage again.
 - In the partial sign-off of route-20 with --record (runs/signoff-13.rst):
   size, bench, placement, routing, power, clocks, electrical, sdc,
-  constrained and exceptions pass, with hold in both modes; the whole run had also passed lock, design, structure, grid, coverage, antenna, crossings, equiv, macros, parasitics, corners, gatesim, mutants and ir (0.14% static drop) when this was written.
+  constrained and exceptions pass, with hold in both modes; the whole run had also passed lock, design, structure, grid, coverage, antenna, crossings, equiv, macros, parasitics, corners, gatesim, mutants, ir (0.14% static drop), lvs and rtl when this was written; drc, levels, goals, faults and record were still running.
 - runs/signoff.csv, the figures that the record check compares, written
   by the sign-off itself in that run on route-20, 18 figures (setup
   -0.349874 ns, hold +0.033294 ns).
@@ -140,6 +140,10 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
+- The whole sign-off run of route-20 (runs/signoff-13.rst) had not
+  finished when this was written: drc, levels, goals, faults and record
+  were still running, so route-20's DRC is not known here (route-18's was
+  clean). Not a pending row.
 - Setup at sign-off: route-20 misses by 0.350 ns at the slow corner in
   func (27 of 28,769 endpoints, 2.21 ns in all) and meets at the typical
   and fast corners and in shift; route-18 (RTL 57ef61f) missed by 0.729 ns
