@@ -135,8 +135,8 @@ Closed:
   from a fresh clone with an empty HOME and only PATH and PDK_ROOT set,
   beside the whole sign-off run (the floorplan check's self-test prints
   its expected FAIL line). It passed again at commit 410cad1 in 1,153 s
-  (utilization 53.1% at global placement); later commits change the
-  flow's final stage and documents only.
+  (utilization 53.1% at global placement) and at a9a8d26 in 1,164 s;
+  later commits change documents only.
 
 Open (each stands in signoff/pending unless said otherwise):
 
