@@ -120,8 +120,14 @@ shift every pin has 20 ns either way at 25 MHz.
 ----------
 
 clk_core must be synchronous with the memory port, and clk_host and
-clk_ring are asynchronous to it and to each other. In scan shift all
-three pins run at 25 MHz. The regional clock gates need no control from
+clk_ring are asynchronous to it and to each other. clk_core runs at
+125 MHz or less, clk_host from 21 to 100 MHz and clk_ring at 25 MHz or
+less. clk_host must not be slower than a sixth of clk_core, because the
+core hold of 12 clk_core cycles must cover two clk_host periods.
+clk_host and clk_ring may stop between transfers, but both must run
+while rst_core_n is low, because a core reset reaches the host side and
+core_in_reset only through their edges. In scan shift all three pins run
+at 25 MHz. The regional clock gates need no control from
 the chip: the scheduler opens and closes them, and scan_en opens them
 all.
 

@@ -134,8 +134,10 @@ the block relies on.
 - A core reset also resets the controller's read queue. Words for requests
   made before a core reset must not be returned after it.
 
-A word that breaks the first rule sets the sticky port error bit of STATUS
-and the word is dropped.
+A word that arrives less than four clk_core cycles after the previous word
+for the same lane, or with no request outstanding, sets the sticky port
+error bit of STATUS and is dropped. Other words that break the first rule
+are taken.
 
 2.3 Port word format
 --------------------
@@ -151,6 +153,9 @@ res_last low, and beat 1 carries bits 63:0 with res_last high. res_valid may
 be low between records and between the two beats of one record. While
 res_ready stays high and records are waiting, one beat leaves per clk_host
 cycle. A beat is never lost or repeated under any pattern of res_ready.
+res_valid, once high, stays high with the same res_data and res_last until
+the beat is taken, except that a host reset clears it and a core reset
+withdraws a first beat not yet taken. The results FIFO holds 255 records.
 
 The record format is given below.
 
@@ -208,7 +213,8 @@ head, which then follow in their own order. Records of different segments
 may interleave in any order. The sample offset of a
 frame is the index, counted from the segment's first sample time, of the
 sample that starts it (UART start edge, SPI chip-select fall, I2C start
-condition, CAN start-of-frame edge).
+condition, CAN start-of-frame edge). Of a start edge that bounces (a rise
+that no bit sample sees), it is the first fall.
 
 4 Register ring
 ===============
@@ -246,8 +252,8 @@ packets. The bytes are given below.
 ring_out repeats ring_in one clk_ring cycle later. In a packet addressed to
 this block, bytes 4 to 7 of a read are replaced by the register value, and
 byte 8 is replaced by the status below. Other packets pass unchanged. A
-packet whose frame falls before byte 8 is forwarded as it came and has no
-effect. Bytes after the ninth of a longer packet are forwarded unchanged.
+packet whose frame falls before byte 8 has no effect, and bytes 4 to 7 of
+a read may already carry the register value. Bytes after the ninth of a longer packet are forwarded unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +266,9 @@ effect. Bytes after the ninth of a longer packet are forwarded unchanged.
    * - 0x02
      - Refused: see the refusal rules in section 4.3. Nothing changes
    * - 0x03
-     - Unknown command, unknown address, or a read of a write-only register
+     - Unknown command, unknown address, a read of a write-only register, or
+       a write of a read-only register. A read answered 0x03 returns 0 in
+       bytes 4 to 7
 
 4.2 Registers
 -------------
@@ -304,6 +312,10 @@ on write. All configuration registers reset to 0 on a ring reset.
      - MATCH
      - RW
      - [3:0] term enables, [4] record matched frames only
+   * - 0x0007
+     - SAMPLE_POINT
+     - RW
+     - [15:0] CAN FD nominal sample point, [31:16] data sample point, in samples from the start of a bit (1 to the bit time; 0 is taken as the bit time)
    * - 0x0010 + 4t
      - VALUE_LO t
      - RW
@@ -327,7 +339,8 @@ on write. All configuration registers reset to 0 on a ring reset.
    * - 0x1000 + 2i
      - DESC_LO i
      - W
-     - Descriptor i bits 31:0, held until DESC_HI i is written
+     - Descriptor bits 31:0. DESC_LO of any i loads one holding register,
+       which the next DESC_HI writes into its own descriptor
    * - 0x1001 + 2i
      - DESC_HI i
      - W
@@ -341,20 +354,28 @@ set, frames that hit no term produce no record.
 STATUS.running is set by start and cleared when the run ends, by stop, or
 by a core or ring reset. STATUS.done is set when the last segment of a run
 has been decoded and all its records have been written to the results FIFO.
-done and port_error are cleared by start. STATUS.core_in_reset follows
-rst_core_n through a synchronizer in clk_ring.
+done and port_error are cleared by start. A core reset clears done and
+port_error, and a ring reset leaves them. A stop that meets the end of a
+run may leave done set or clear. After a stop, running clears once every
+word already requested has returned, and until then configuration writes
+and start are refused. STATUS.core_in_reset follows rst_core_n through a
+synchronizer in clk_ring.
 
 4.3 Refusal and ordering rules
 ------------------------------
 
 A request that is refused returns status 0x02 and changes nothing.
 
-- A write of RUN, PROTO, CHANNELS, BIT_TIME, MATCH or a term register is
-  refused while STATUS.running is set.
+- A write of RUN, PROTO, CHANNELS, BIT_TIME, SAMPLE_POINT, MATCH or a term
+  register is refused while STATUS.running is set.
 - start is refused while running, and while core_in_reset is set.
 - A DESC_HI write is refused while core_in_reset is set, and while the
-  previous descriptor write has not reached the table.
+  previous descriptor write has not reached the table. A DESC_HI answered
+  done is written to the table even when a core reset follows, once the
+  reset is released.
 - stop is always done; it has no effect while the engine is stopped.
+  After a stop, running clears once every word already requested has
+  returned, and until then configuration writes and start are refused.
 - Reads are never refused.
 
 A descriptor write and a scheduler read can meet on the table's single
@@ -389,6 +410,8 @@ A descriptor is 64 bits, in the format below.
      - timestamp
      - Kept for software; the block does not read it
 
+Addresses wrap from 0xFFFFFFF to 0.
+
 A run decodes segments 0 to count-1, using descriptor (first + j) mod 256
 for segment j. Segment j is decoded by lane j mod 4. Segment 0 and every
 segment whose continued bit is clear start from an idle bus. A continued
@@ -411,9 +434,10 @@ bit.
 
 Every change of the data line restarts the bit phase. The line is sampled
 floor(T/2) samples after the first sample that shows the new level, and
-every T samples after that until the next change. At segment start from an
-idle bus the previous level is taken as high, so a low first sample is a
-change.
+every T samples after that until the next change. A change at a scheduled
+sample restarts the phase, and no bit is taken there. At a segment start
+from an idle bus the previous level of every lane channel is taken as high,
+so a low first sample is a change.
 
 6.2 UART
 --------
@@ -423,10 +447,12 @@ data bits least significant first, an optional parity bit (PROTO[2], even or
 odd by PROTO[3]) and a high stop bit. A start bit that is sampled high is
 ignored. A frame is a message of characters: it ends when the line has been
 high for one character time (10 T, or 11 T with parity) after a stop bit,
+counted from its last rise,
 when its eighth character ends, or at a character with a low stop bit.
 The record's id is 0, length is the number of characters, and data holds
 them in order. A parity error sets crc_error, and a low stop bit sets
-format_error; after a low stop bit the decoder waits for the line to be
+format_error. The character with the low stop bit is counted and stored.
+After a low stop bit the decoder waits for the line to be
 high for one character time before it looks for a start bit.
 
 6.3 SPI
@@ -439,7 +465,8 @@ while CS is low, most significant bit first, eight bits a byte. The record's
 data holds the first eight MOSI bytes, its id the first two MISO bytes (byte
 0 in bits 7:0), and its length the number of whole MOSI bytes. Every CS low
 period gives a record, at the sample where CS rises. A frame that ends with a
-partial byte sets format_error.
+partial byte sets format_error. Bits of a partial byte are stored in
+neither data nor id.
 
 6.4 I2C
 -------
@@ -447,12 +474,15 @@ partial byte sets format_error.
 Lane channels 0 and 1 are SCL and SDA. A start condition is SDA falling
 while SCL is high in this and the previous sample, a stop condition SDA
 rising under the same rule. SDA is read at the sample where SCL first shows
-high. A frame runs from a start condition to the next stop or start
+high. The bit counts when SCL falls again, and a start or stop condition
+before that withdraws it. A frame runs from a start condition to the next stop or start
 condition, and its record leaves there. The first byte (address and R/W bit)
 goes in id[7:0], and the bytes after it in data. Every ninth bit is the
 acknowledge and is not stored. flag is set when the address byte is not
 acknowledged (SDA high). length counts the data bytes. A stop or start
-condition in the middle of a byte sets format_error.
+condition in the middle of a byte sets format_error. A byte counts once
+its eighth bit is read, and a condition before its acknowledge bit still
+sets format_error.
 
 6.5 CAN FD
 ----------
@@ -467,13 +497,23 @@ Lane channel 0 is the bus, with dominant low. Frames use the base format
   DLC[3:0], data (0 to 8, 12, 16, 20, 24, 32, 48 or 64 bytes), the stuff
   count, the CRC (CRC-17 up to 16 bytes, CRC-21 above), CRC delimiter, ACK
   slot, ACK delimiter and seven EOF bits.
-- With BRS set, bits from ESI to the last CRC bit last the data bit time. The
-  first of them is sampled ceil(Tn/2) + floor(Td/2) samples after the BRS
-  sample, and the CRC delimiter ceil(Td/2) + floor(Tn/2) samples after the
-  last CRC bit's sample, unless a change of the line comes first.
+- With BRS set, the data bit rate starts at the sample point of BRS and
+  ends at the sample point of the CRC delimiter (SPn and SPd from
+  SAMPLE_POINT). Bits from ESI to the last CRC bit last Td samples, BRS
+  lasts SPn + Td - SPd and the CRC delimiter Ld = SPd + Tn - SPn. BRS is
+  sampled as a nominal bit. ESI is sampled SPn - floor(Tn/2) + Td - SPd +
+  floor(Td/2) samples after the BRS sample, the CRC delimiter ceil(Td/2) +
+  floor(Ld/2) samples after the last CRC bit's sample, and the ACK slot
+  ceil(Ld/2) + floor(Tn/2) samples after the delimiter's sample. A change
+  of the line restarts the phase as in 6.1, with the length of the bit
+  that it starts.
 - After five equal bits from SOF to the end of the data field (classical: to
   the end of the CRC), a stuff bit of the other level follows and is
   removed. A sixth equal bit there is a stuff error.
+- In an FD frame the dynamic stuffing ends with the data field, or with
+  the DLC when there is no data. Where the last five bits there are equal,
+  the fixed stuff bit before the stuff count takes the place of the dynamic
+  stuff bit that they call for, and the stuff count does not count one.
 - In an FD frame a fixed stuff bit, the complement of the bit before it,
   precedes the stuff count and follows every fourth bit of the stuff count
   and CRC together (six fixed stuff bits with CRC-17, seven with CRC-21).
@@ -487,10 +527,18 @@ Lane channel 0 is the bus, with dominant low. Frames use the base format
 - The record leaves after the last EOF bit, or at the bit where an error is
   found. id[10:0] holds the identifier, length the DLC, flag the FDF bit.
   A wrong CRC or stuff count sets crc_error. A stuff error, a wrong fixed
-  stuff bit, a dominant CRC delimiter, ACK delimiter or EOF bit, or IDE set
-  sets format_error. After an error the decoder waits for eleven recessive
-  nominal bit times (11 Tn samples of high level) before it looks for SOF.
-- The ACK slot is not checked. After EOF, the first dominant level is SOF.
+  stuff bit, a dominant CRC delimiter or ACK delimiter, a dominant bit in
+  the first six EOF bits, or IDE set sets format_error. A wrong stuff count is found at its parity bit and a
+  wrong CRC at its last bit, and every other error at the bit that breaks
+  the rule. Fields not complete when an error ends the frame are free. The
+  res bit is not checked. After an error the decoder waits for eleven
+  recessive nominal bit times (11 Tn samples of high level), counted from
+  the bit where the error is found, before it looks for SOF.
+- The ACK slot is not checked. A dominant seventh EOF bit is not an error:
+  the frame ends there as valid, and the decoder then waits for 11 Tn
+  samples of high level before it looks for SOF, so the overload or error
+  flag that follows gives no record. After a recessive seventh EOF bit,
+  the first dominant level is SOF.
 
 7 Segment boundaries
 ====================
@@ -498,8 +546,9 @@ Lane channel 0 is the bus, with dominant low. Frames use the base format
 A lane that starts a continued segment does not know the bus state, so it
 hunts for a synchronization point: the end of 11 Tn samples of high level
 (CAN FD), the end of one character time of high level (UART), a start or
-stop condition (I2C), or a change of CS (SPI). Frames after that point are
-final and their records leave at once. The samples before it are the head.
+stop condition (I2C), or a change of CS (SPI). A synchronization point
+also ends, for the first pass, a wait after an error. Frames after that
+point are final and their records leave at once. The samples before it are the head.
 When the previous segment's final decoder state arrives, the lane decodes
 the head again from that state, which completes the frame that straddles the
 boundary and every frame in the head. Those records have replayed set, and
@@ -541,6 +590,9 @@ rises, and a transfer in the cycle after that is served.
        at once and mem_rd_valid is ignored. STATUS.running falls, and
        core_in_reset is set in clk_ring, where descriptor writes and start
        are refused until it clears. Configuration and descriptors are kept.
+       A record whose first beat has been taken still leaves whole. A start
+       in the two clk_ring cycles before core_in_reset is set may be
+       answered done, and the reset then aborts the run.
    * - rst_host_n
      - Clears the results FIFO with the records in it. res_valid falls at
        once. The lanes keep decoding, and their records wait until both
@@ -550,7 +602,7 @@ rises, and a transfer in the cycle after that is served.
      - Clears the configuration and the ring node, and aborts the run.
        ring_out_frame falls at once. No record decoded after the
        configuration starts to clear reaches the results stream. Records
-       already in the FIFO are kept.
+       already in the FIFO are kept. The descriptor table is kept.
 
 10 Modes
 ========
