@@ -12,7 +12,8 @@ checker=tests/cases/mutants/lane_invariants.sv
 for tool in sby yosys yosys-abc python3 patch timeout; do
   command -v $tool >/dev/null || { echo "lane_invariants: $tool not found"; exit 1; }
 done
-source /var/cache/prattle_build/tools/env.sh || exit 1
+[ -n "${PDK_ROOT:-}" ] || { echo "$(basename $0): PDK_ROOT not set"; exit 1; }
+SRAM_DIR=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 lib=$SRAM_DIR/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 [ -f "$lib" ] || { echo "lane_invariants: $lib not found"; exit 1; }
 

@@ -13,7 +13,8 @@ cases=tests/cases/mutants
 for tool in yosys yosys-abc python3 patch timeout; do
   command -v $tool >/dev/null || { echo "mutant_proofs: $tool not found"; exit 1; }
 done
-source /var/cache/prattle_build/tools/env.sh || exit 1
+[ -n "${PDK_ROOT:-}" ] || { echo "$(basename $0): PDK_ROOT not set"; exit 1; }
+SRAM_DIR=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 sram_libs=""
 for macro in $SRAM_MACROS; do
   lib=$SRAM_DIR/lib/${macro}_typ_1p20V_25C.lib
