@@ -100,50 +100,59 @@ module prattle_sbd
   logic [15:0]  cfg_bit_time;
   logic [15:0]  cfg_data_bit_time;
   logic [19:0]  cfg_char_time;
+  logic [15:0]  cfg_switch_data;
+  logic [15:0]  cfg_switch_delimiter;
+  logic [15:0]  cfg_switch_ack;
+  logic [15:0]  cfg_half_delimiter;
   logic [3:0]   cfg_match_enable;
   logic         cfg_matched_only;
   logic [319:0] cfg_term_value;
   logic [319:0] cfg_term_mask;
 
   sbd_config u_cfg (
-    .clk               (clk_ring),
-    .rst_n             (rst_ring_sync_n),
-    .access_command    (access_command),
-    .access_addr       (access_addr),
-    .access_wdata      (access_wdata),
-    .access_strobe     (access_strobe),
-    .read_data         (access_read_data),
-    .access_status     (access_status),
-    .core_reset_n      (rst_core_sync_n),
-    .status_running    (status_running),
-    .status_done       (status_done),
-    .status_port_error (status_port_error),
-    .start_ack         (start_ack),
-    .desc_ack          (desc_ack),
-    .start_toggle      (start_toggle),
-    .stop_toggle       (stop_toggle),
-    .desc_toggle       (desc_toggle),
-    .desc_index        (desc_index),
-    .desc_data         (desc_data),
-    .cfg_run_first     (cfg_run_first),
-    .cfg_run_count     (cfg_run_count),
-    .cfg_protocol      (cfg_protocol),
-    .cfg_parity        (cfg_parity),
-    .cfg_odd           (cfg_odd),
-    .cfg_spi_falling   (cfg_spi_falling),
-    .cfg_channels      (cfg_channels),
-    .cfg_bit_time      (cfg_bit_time),
-    .cfg_data_bit_time (cfg_data_bit_time),
-    .cfg_char_time     (cfg_char_time),
-    .cfg_match_enable  (cfg_match_enable),
-    .cfg_matched_only  (cfg_matched_only),
-    .cfg_term_value    (cfg_term_value),
-    .cfg_term_mask     (cfg_term_mask)
+    .clk                  (clk_ring),
+    .rst_n                (rst_ring_sync_n),
+    .access_command       (access_command),
+    .access_addr          (access_addr),
+    .access_wdata         (access_wdata),
+    .access_strobe        (access_strobe),
+    .read_data            (access_read_data),
+    .access_status        (access_status),
+    .core_reset_n         (rst_core_sync_n),
+    .status_running       (status_running),
+    .status_done          (status_done),
+    .status_port_error    (status_port_error),
+    .start_ack            (start_ack),
+    .desc_ack             (desc_ack),
+    .start_toggle         (start_toggle),
+    .stop_toggle          (stop_toggle),
+    .desc_toggle          (desc_toggle),
+    .desc_index           (desc_index),
+    .desc_data            (desc_data),
+    .cfg_run_first        (cfg_run_first),
+    .cfg_run_count        (cfg_run_count),
+    .cfg_protocol         (cfg_protocol),
+    .cfg_parity           (cfg_parity),
+    .cfg_odd              (cfg_odd),
+    .cfg_spi_falling      (cfg_spi_falling),
+    .cfg_channels         (cfg_channels),
+    .cfg_bit_time         (cfg_bit_time),
+    .cfg_data_bit_time    (cfg_data_bit_time),
+    .cfg_char_time        (cfg_char_time),
+    .cfg_switch_data      (cfg_switch_data),
+    .cfg_switch_delimiter (cfg_switch_delimiter),
+    .cfg_switch_ack       (cfg_switch_ack),
+    .cfg_half_delimiter   (cfg_half_delimiter),
+    .cfg_match_enable     (cfg_match_enable),
+    .cfg_matched_only     (cfg_matched_only),
+    .cfg_term_value       (cfg_term_value),
+    .cfg_term_mask        (cfg_term_mask)
   );
 
   lane_cfg_t lane_cfg;
   assign lane_cfg = {cfg_protocol, cfg_parity, cfg_odd, cfg_spi_falling,
-                     cfg_bit_time, cfg_data_bit_time, cfg_char_time};
+                     cfg_bit_time, cfg_data_bit_time, cfg_char_time,
+                     cfg_switch_data, cfg_switch_delimiter, cfg_switch_ack, cfg_half_delimiter};
 
   // ---------------------------------------------------------------------------
   // Core domain: port input and scheduler (ungated)

@@ -23,7 +23,8 @@ module sbd_canfd_bit
   output logic       shift17,
   output logic       emit,
   output logic       format_error,
-  output logic       crc_error
+  output logic       crc_error,
+  output logic       to_wait       // the frame ends into the wait for 11 Tn of high level
 );
 
   // Field sequence
@@ -51,6 +52,7 @@ module sbd_canfd_bit
   // Stuff bits
   logic       is_stuff;
   logic       is_dynamic;
+  logic       dynamic_stuff;
   logic       stuff_error;
   logic       exp_stuff_d;
   logic       exp_fixed_d;
@@ -68,6 +70,7 @@ module sbd_canfd_bit
     .dyn_in        (state_in.dyn),
     .is_stuff      (is_stuff),
     .is_dynamic    (is_dynamic),
+    .dynamic_stuff (dynamic_stuff),
     .stuff_error   (stuff_error),
     .exp_stuff_out (exp_stuff_d),
     .exp_fixed_out (exp_fixed_d),
@@ -84,7 +87,7 @@ module sbd_canfd_bit
   // CRC-15 over the plain bits before its own field; CRC-17 and CRC-21 over
   // the dynamic part with its stuff bits, then the four stuff-count bits.
   assign update15 = is_dynamic && state_in.st != F_CRC15;
-  assign update17 = state_in.exp_stuff || is_dynamic || (!is_stuff && state_in.st == F_SC);
+  assign update17 = dynamic_stuff || is_dynamic || (!is_stuff && state_in.st == F_SC);
   assign shift15  = !is_stuff && state_in.st == F_CRC15;
   assign shift17  = !is_stuff && state_in.st == F_CRC;
 
@@ -124,6 +127,7 @@ module sbd_canfd_bit
     logic        error_fe;
     logic        error_ce;
     logic        done;
+    logic        overload;
     logic        end_dynamic;
     logic        mismatch;
     logic [20:0] value;
@@ -140,6 +144,7 @@ module sbd_canfd_bit
     error_fe    = stuff_error;
     error_ce    = 1'b0;
     done        = 1'b0;
+    overload    = 1'b0;
     end_dynamic = 1'b0;
 
     // count unchanged: flags unchanged. The state out carries them too.
@@ -239,8 +244,10 @@ module sbd_canfd_bit
                 s.st = F_CRC;
             end
           end else if (field_end) begin
-            if (state_in.brs)
-              s.dphase = 1'b0;
+            if (state_in.brs) begin
+              s.dphase    = 1'b0;
+              s.delimiter = 1'b1;
+            end
             if (state_in.can_miss || mismatch)
               error_ce = 1'b1;
             else
@@ -250,6 +257,7 @@ module sbd_canfd_bit
           end
         end
         F_CRCDEL: begin
+          s.delimiter = 1'b0;
           if (!bit_in)
             error_fe = 1'b1;
           else
@@ -266,13 +274,17 @@ module sbd_canfd_bit
           end
         end
         F_EOF: begin
-          if (!bit_in)
-            error_fe = 1'b1;
-          else if (field_end) begin
+          // A dominant last bit ends the frame without error and starts an
+          // overload flag, so the decoder waits for 11 Tn of high level as
+          // after an error.
+          if (field_end) begin
             s.mode   = M_IDLE;
             s.count  = 5'd0;
             left_out = 3'd0;
             done     = 1'b1;
+            overload = !bit_in;
+          end else if (!bit_in) begin
+            error_fe = 1'b1;
           end else begin
             s.count  = state_in.count + 5'd1;
             left_out = left_in[3:1];
@@ -290,9 +302,11 @@ module sbd_canfd_bit
     emit         = done || error_fe || error_ce;
     format_error = error_fe;
     crc_error    = error_ce && !error_fe;
-    if (error_fe || error_ce) begin
-      s.mode   = M_WAIT;
-      s.dphase = 1'b0;
+    to_wait      = error_fe || error_ce || overload;
+    if (to_wait) begin
+      s.mode      = M_WAIT;
+      s.dphase    = 1'b0;
+      s.delimiter = 1'b0;
     end
     s.can_last = left_out[1:0];
     state_out  = s;

@@ -45,6 +45,10 @@ module sbd_config (
   output logic [15:0]  cfg_bit_time,
   output logic [15:0]  cfg_data_bit_time,
   output logic [19:0]  cfg_char_time,
+  output logic [15:0]  cfg_switch_data,
+  output logic [15:0]  cfg_switch_delimiter,
+  output logic [15:0]  cfg_switch_ack,
+  output logic [15:0]  cfg_half_delimiter,
   output logic [3:0]   cfg_match_enable,
   output logic         cfg_matched_only,
   output logic [319:0] cfg_term_value,
@@ -96,6 +100,7 @@ module sbd_config (
   logic [31:0] id_term  [4];
   logic [4:0]  proto_q;
   logic [31:0] bit_time_q;
+  logic [31:0] sample_point_q;
   logic [4:0]  match_q;
   logic [16:0] run_q;
   logic [31:0] desc_lo_q;
@@ -103,7 +108,7 @@ module sbd_config (
   // Address decode
   typedef enum logic [3:0] {
     R_NONE, R_CTRL, R_STATUS, R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH,
-    R_TERM, R_ID, R_DESC_LO, R_DESC_HI
+    R_SAMPLE_POINT, R_TERM, R_ID, R_DESC_LO, R_DESC_HI
   } reg_t;
 
   reg_t       which;
@@ -133,6 +138,7 @@ module sbd_config (
         16'h0004: which = R_CHANNELS;
         16'h0005: which = R_BIT_TIME;
         16'h0006: which = R_MATCH;
+        16'h0007: which = R_SAMPLE_POINT;
         default:  which = R_NONE;
       endcase
     end
@@ -142,13 +148,14 @@ module sbd_config (
   always_comb begin
     read_data = '0;
     unique case (which)
-      R_STATUS:   read_data = {28'd0, core_in_reset, port_error_s && !start_pending,
-                               done_s && !start_pending, running};
-      R_RUN:      read_data = {15'd0, run_q};
-      R_PROTO:    read_data = {27'd0, proto_q};
-      R_CHANNELS: read_data = {16'd0, cfg_channels};
-      R_BIT_TIME: read_data = bit_time_q;
-      R_MATCH:    read_data = {27'd0, match_q};
+      R_STATUS:       read_data = {28'd0, core_in_reset, port_error_s && !start_pending,
+                                   done_s && !start_pending, running};
+      R_RUN:          read_data = {15'd0, run_q};
+      R_PROTO:        read_data = {27'd0, proto_q};
+      R_CHANNELS:     read_data = {16'd0, cfg_channels};
+      R_BIT_TIME:     read_data = bit_time_q;
+      R_MATCH:        read_data = {27'd0, match_q};
+      R_SAMPLE_POINT: read_data = sample_point_q;
       R_TERM: begin
         unique case (term_word)
           2'd0:    read_data = value_lo[term];
@@ -157,8 +164,8 @@ module sbd_config (
           default: read_data = mask_hi[term];
         endcase
       end
-      R_ID:       read_data = id_term[term];
-      default:    read_data = '0;
+      R_ID:           read_data = id_term[term];
+      default:        read_data = '0;
     endcase
   end
 
@@ -175,7 +182,7 @@ module sbd_config (
     write_ok      = 1'b0;
     if (is_read) begin
       unique case (which)
-        R_STATUS, R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_TERM, R_ID:
+        R_STATUS, R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_SAMPLE_POINT, R_TERM, R_ID:
           access_status = StatusDone;
         default: access_status = StatusUnknown;
       endcase
@@ -189,7 +196,7 @@ module sbd_config (
           else
             access_status = StatusDone;
         end
-        R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_TERM, R_ID:
+        R_RUN, R_PROTO, R_CHANNELS, R_BIT_TIME, R_MATCH, R_SAMPLE_POINT, R_TERM, R_ID:
           access_status = running ? StatusRefused : StatusDone;
         R_DESC_LO: access_status = StatusDone;
         R_DESC_HI: access_status = (core_in_reset || desc_pending) ? StatusRefused : StatusDone;
@@ -211,17 +218,18 @@ module sbd_config (
         mask_hi[t]  <= '0;
         id_term[t]  <= '0;
       end
-      proto_q      <= '0;
-      cfg_channels <= '0;
-      bit_time_q   <= '0;
-      match_q      <= '0;
-      run_q        <= '0;
-      desc_lo_q    <= '0;
-      desc_index   <= '0;
-      desc_data    <= '0;
-      start_toggle <= 1'b0;
-      stop_toggle  <= 1'b0;
-      desc_toggle  <= 1'b0;
+      proto_q        <= '0;
+      cfg_channels   <= '0;
+      bit_time_q     <= '0;
+      match_q        <= '0;
+      sample_point_q <= '0;
+      run_q          <= '0;
+      desc_lo_q      <= '0;
+      desc_index     <= '0;
+      desc_data      <= '0;
+      start_toggle   <= 1'b0;
+      stop_toggle    <= 1'b0;
+      desc_toggle    <= 1'b0;
     end else if (do_write) begin
       unique case (which)
         R_CTRL: begin
@@ -230,11 +238,12 @@ module sbd_config (
           else if (access_wdata[0])
             start_toggle <= !start_toggle;
         end
-        R_RUN:      run_q        <= access_wdata[16:0];
-        R_PROTO:    proto_q      <= access_wdata[4:0];
-        R_CHANNELS: cfg_channels <= access_wdata[15:0];
-        R_BIT_TIME: bit_time_q   <= access_wdata;
-        R_MATCH:    match_q      <= access_wdata[4:0];
+        R_RUN:          run_q          <= access_wdata[16:0];
+        R_PROTO:        proto_q        <= access_wdata[4:0];
+        R_CHANNELS:     cfg_channels   <= access_wdata[15:0];
+        R_BIT_TIME:     bit_time_q     <= access_wdata;
+        R_MATCH:        match_q        <= access_wdata[4:0];
+        R_SAMPLE_POINT: sample_point_q <= access_wdata;
         R_TERM: begin
           unique case (term_word)
             2'd0:    value_lo[term] <= access_wdata;
@@ -274,6 +283,53 @@ module sbd_config (
   assign t20 = {4'd0, bit_time_q[15:0]};
   assign cfg_char_time = (t20 << 3) + (t20 << 1)
                        + ((proto_q[1:0] == 2'd3 || proto_q[2]) ? t20 : 20'd0);
+
+  // ---------------------------------------------------------------------------
+  // CAN FD bit-rate switch counts
+  // ---------------------------------------------------------------------------
+  // The data bit rate runs from the BRS sample point to the CRC delimiter
+  // sample point, so BRS lasts SPn + Td - SPd samples and the delimiter
+  // SPd + Tn - SPn. A sample point of 0 is taken as the bit time. The counts
+  // are formed here, where the configuration is static, so the framers only
+  // load them. Sample points outside the bit time are clamped to a count of
+  // at least 1 and at most 0xFFFF.
+  logic signed [18:0] nominal_time;
+  logic signed [18:0] data_time;
+  logic signed [18:0] nominal_point;
+  logic signed [18:0] data_point;
+  logic signed [18:0] delimiter_length;
+  logic signed [18:0] brs_to_esi;
+  logic signed [18:0] crc_to_delimiter;
+  logic signed [18:0] delimiter_to_ack;
+
+  function automatic logic [15:0] clamp_count(input logic signed [18:0] v);
+    if (v < 19'sd1)
+      return 16'd1;
+    else if (v > 19'sd65535)
+      return 16'hFFFF;
+    else
+      return v[15:0];
+  endfunction
+
+  always_comb begin
+    nominal_time  = 19'(bit_time_q[15:0]);
+    data_time     = 19'(bit_time_q[31:16]);
+    nominal_point = (sample_point_q[15:0] == 16'd0) ? nominal_time : 19'(sample_point_q[15:0]);
+    data_point    = (sample_point_q[31:16] == 16'd0) ? data_time : 19'(sample_point_q[31:16]);
+
+    delimiter_length = data_point + nominal_time - nominal_point;
+    if (delimiter_length < 19'sd0)
+      delimiter_length = 19'sd0;
+
+    brs_to_esi       = nominal_point - (nominal_time >>> 1) + data_time - data_point + (data_time >>> 1);
+    crc_to_delimiter = data_time - (data_time >>> 1) + (delimiter_length >>> 1);
+    delimiter_to_ack = delimiter_length - (delimiter_length >>> 1) + (nominal_time >>> 1);
+  end
+
+  assign cfg_switch_data      = clamp_count(brs_to_esi);
+  assign cfg_switch_delimiter = clamp_count(crc_to_delimiter);
+  assign cfg_switch_ack       = clamp_count(delimiter_to_ack);
+  assign cfg_half_delimiter   = delimiter_length[16:1];
 
   for (genvar t = 0; t < 4; t++) begin : g_term
     assign cfg_term_value[80*t +: 80] = {id_term[t][15:0], value_hi[t], value_lo[t]};

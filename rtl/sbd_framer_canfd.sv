@@ -69,13 +69,9 @@ module sbd_framer_canfd
   // ---------------------------------------------------------------------------
   logic [15:0] half_n;
   logic [15:0] half_d;
-  logic [15:0] switch_data;
-  logic [15:0] switch_nominal;
 
-  assign half_n         = cfg.bit_time >> 1;
-  assign half_d         = cfg.data_bit_time >> 1;
-  assign switch_data    = ((cfg.bit_time + 16'd1) >> 1) + half_d;
-  assign switch_nominal = ((cfg.data_bit_time + 16'd1) >> 1) + half_n;
+  assign half_n = cfg.bit_time >> 1;
+  assign half_d = cfg.data_bit_time >> 1;
 
   // ---------------------------------------------------------------------------
   // Line events of the entry
@@ -85,39 +81,43 @@ module sbd_framer_canfd
   logic [7:0] fall;
   logic [7:0] strobe_n;
   logic [7:0] strobe_d;
+  logic [7:0] strobe_delimiter;
   logic [7:0] low_before;
   logic [3:0] since;
   logic [7:0] hold_begin;
   logic [7:0] hold_strobe;
 
   always_comb begin
-    line       = events.line;
-    change     = {events.change, line[0] ^ state_in.prev[0]};
-    fall       = change & ~line;
-    strobe_n   = events.strobe_n | (change[0] ? events.first_n : 8'd0);
-    strobe_d   = events.strobe_d | (change[0] ? events.first_d : 8'd0);
-    low_before = events.low_before;
-    since      = events.since;
+    line             = events.line;
+    change           = {events.change, line[0] ^ state_in.prev[0]};
+    fall             = change & ~line;
+    strobe_n         = events.strobe_n | (change[0] ? events.first_n : 8'd0);
+    strobe_d         = events.strobe_d | (change[0] ? events.first_d : 8'd0);
+    strobe_delimiter = events.strobe_delimiter | (change[0] ? events.first_delimiter : 8'd0);
+    low_before       = events.low_before;
+    since            = events.since;
   end
 
   // Next bit sample and next frame start after a bit sample at each time p.
   // Held samples form a leading run, so a sample inside it takes the first
   // frame start after the run.
-  logic [7:0] next_n       [8];
-  logic [7:0] next_d       [8];
-  logic [7:0] next_data    [8];
-  logic [7:0] next_nominal [8];
-  logic [7:0] begin_at     [8];
-  logic [7:0] begin_strobe [8];
+  logic [7:0] next_n         [8];
+  logic [7:0] next_d         [8];
+  logic [7:0] next_data      [8];
+  logic [7:0] next_delimiter [8];
+  logic [7:0] next_ack       [8];
+  logic [7:0] begin_at       [8];
+  logic [7:0] begin_strobe   [8];
 
   always_comb begin
     hold_begin  = first_one(fall & ~hold);
     hold_strobe = first_one(events.strobe_n & after(fall & ~hold));
     for (int p = 0; p < 8; p++) begin
-      next_n[p]       = events.next_n[p];
-      next_d[p]       = events.next_d[p];
-      next_data[p]    = events.next_data[p];
-      next_nominal[p] = events.next_nominal[p];
+      next_n[p]         = events.next_n[p];
+      next_d[p]         = events.next_d[p];
+      next_data[p]      = events.next_data[p];
+      next_delimiter[p] = events.next_delimiter[p];
+      next_ack[p]       = events.next_ack[p];
       if (p < 7 && hold[(p + 1) % 8]) begin
         begin_at[p]     = hold_begin;
         begin_strobe[p] = hold_strobe;
@@ -180,6 +180,7 @@ module sbd_framer_canfd
   always_comb begin
     logic [7:0] allow;
     logic [7:0] reference;
+    logic [7:0] phase_strobe;
     logic [3:0] remaining;
     logic       quiet;
     logic       wait_over;
@@ -206,7 +207,11 @@ module sbd_framer_canfd
       quiet        = quiet && !change[i];
       reference[i] = quiet && (state_in.cnt[15:4] == 12'd0) && (remaining == 4'(i + 1));
     end
-    start_strobe = first_one(reference | (state_in.dphase ? strobe_d : strobe_n));
+    // The two phase flags are never set together.
+    phase_strobe = (state_in.dphase ? strobe_d : 8'd0)
+                 | (state_in.delimiter ? strobe_delimiter : 8'd0)
+                 | ((state_in.dphase || state_in.delimiter) ? 8'd0 : strobe_n);
+    start_strobe = first_one(reference | phase_strobe);
 
     // frame start from idle, or from the wait once the high run is long enough.
     // The skew of the wait count is folded into it in the first all-high
@@ -240,6 +245,7 @@ module sbd_framer_canfd
     s.mode        = M_FRAME;
     s.st          = 5'd0;
     s.dphase      = 1'b0;
+    s.delimiter   = 1'b0;
     s.count       = 5'd0;
     s.flag        = 1'b0;
     s.brs         = 1'b0;
@@ -277,6 +283,7 @@ module sbd_framer_canfd
   logic       bit_emit     [2];
   logic       bit_fe       [2];
   logic       bit_ce       [2];
+  logic       bit_wait     [2];
   logic [7:0] third_at;
   logic [7:0] third_start;
   logic       third_begins;
@@ -288,18 +295,22 @@ module sbd_framer_canfd
   // frame, switches the bit time, or is a stuff bit. For the first two bits
   // of the pass these follow from the registered state and the bit values,
   // so the search for the next sample does not wait for the full bit stage.
-  logic ahead_stuffed    [2];
-  logic ahead_ends       [2];
-  logic ahead_to_data    [2];
-  logic ahead_to_nominal [2];
-  logic ahead_dphase     [2];
+  // The switch back to the nominal bit time spans two bits: the last CRC bit
+  // (to_delimiter) and the CRC delimiter (to_ack).
+  logic ahead_stuffed      [2];
+  logic ahead_ends         [2];
+  logic ahead_to_data      [2];
+  logic ahead_to_delimiter [2];
+  logic ahead_to_ack       [2];
+  logic ahead_dphase       [2];
 
   // First bit for either value, so that the second sample can be chosen
   // per sample time from the line alone
-  logic       first_ends       [2];
-  logic       first_to_data    [2];
-  logic       first_to_nominal [2];
-  logic       first_dphase     [2];
+  logic       first_ends         [2];
+  logic       first_to_data      [2];
+  logic       first_to_delimiter [2];
+  logic       first_to_ack       [2];
+  logic       first_dphase       [2];
   logic       first_stuffed;
   logic [7:0] second_from      [8];
   logic [7:0] second_begin     [8];
@@ -314,16 +325,18 @@ module sbd_framer_canfd
     first_stuffed = state_in.exp_stuff || state_in.exp_fixed;
     for (int b = 0; b < 2; b++) begin
       if (go_idle[0]) begin
-        first_ends[b]       = b == 1;
-        first_to_data[b]    = 1'b0;
-        first_to_nominal[b] = 1'b0;
-        first_dphase[b]     = 1'b0;
+        first_ends[b]         = b == 1;
+        first_to_data[b]      = 1'b0;
+        first_to_delimiter[b] = 1'b0;
+        first_to_ack[b]       = 1'b0;
+        first_dphase[b]       = 1'b0;
       end else begin
-        first_to_data[b]    = !first_stuffed && state_in.st == F_BRS && b == 1;
-        first_to_nominal[b] = !first_stuffed && state_in.st == F_CRC && field_last[0] && state_in.brs;
-        first_ends[b]       = !first_stuffed && b == 1
-                           && ((state_in.st == F_EOF && field_last[0]) || state_in.st == F_SOF);
-        first_dphase[b]     = first_to_nominal[b] ? 1'b0 : (first_to_data[b] || state_in.dphase);
+        first_to_data[b]      = !first_stuffed && state_in.st == F_BRS && b == 1;
+        first_to_delimiter[b] = !first_stuffed && state_in.st == F_CRC && field_last[0] && state_in.brs;
+        first_to_ack[b]       = state_in.delimiter;
+        first_ends[b]         = !first_stuffed && b == 1
+                             && ((state_in.st == F_EOF && field_last[0]) || state_in.st == F_SOF);
+        first_dphase[b]       = first_to_delimiter[b] ? 1'b0 : (first_to_data[b] || state_in.dphase);
       end
     end
 
@@ -338,8 +351,10 @@ module sbd_framer_canfd
         second_begin[p] = '0;
         if (first_to_data[b])
           second_from[p] = next_data[p];
-        else if (first_to_nominal[b])
-          second_from[p] = next_nominal[p];
+        else if (first_to_delimiter[b])
+          second_from[p] = next_delimiter[p];
+        else if (first_to_ack[b])
+          second_from[p] = next_ack[p];
         else if (first_dphase[b])
           second_from[p] = next_d[p];
         else
@@ -351,11 +366,12 @@ module sbd_framer_canfd
   end
 
   // Second bit for each value of the first two bits
-  logic second_stuffed    [2];
-  logic second_ends       [2][2];
-  logic second_to_data    [2][2];
-  logic second_to_nominal [2][2];
-  logic second_dphase     [2][2];
+  logic second_stuffed      [2];
+  logic second_ends         [2][2];
+  logic second_to_data      [2][2];
+  logic second_to_delimiter [2][2];
+  logic second_to_ack       [2][2];
+  logic second_dphase       [2][2];
 
   always_comb begin
     logic       fixed_next;
@@ -376,9 +392,9 @@ module sbd_framer_canfd
       end_dynamic = state_in.flag
                  && ((state_in.st == F_DLC && field_last[0] && dlc == 4'd0)
                   || (state_in.st == F_DATA && field_last[0] && last_byte));
-      if (state_in.exp_stuff)
-        second_stuffed[b0] = state_in.exp_fixed;
-      else if (state_in.exp_fixed)
+      // No stuff bit follows a stuff bit. A dynamic stuff bit due at the end
+      // of the dynamic part gives way to the fixed one (sbd_destuff).
+      if (first_stuffed)
         second_stuffed[b0] = 1'b0;
       else
         second_stuffed[b0] = (state_in.dynamic && (b0 == 1) == state_in.last && state_in.run == 3'd4)
@@ -388,16 +404,18 @@ module sbd_framer_canfd
       // the first identifier bit of a frame that began before it.
       for (int b1 = 0; b1 < 2; b1++) begin
         if (first_ends[b0] || go_idle[0]) begin
-          second_ends[b0][b1]       = first_ends[b0] && b1 == 1;
-          second_to_data[b0][b1]    = 1'b0;
-          second_to_nominal[b0][b1] = 1'b0;
-          second_dphase[b0][b1]     = 1'b0;
+          second_ends[b0][b1]         = first_ends[b0] && b1 == 1;
+          second_to_data[b0][b1]      = 1'b0;
+          second_to_delimiter[b0][b1] = 1'b0;
+          second_to_ack[b0][b1]       = 1'b0;
+          second_dphase[b0][b1]       = 1'b0;
         end else begin
-          second_ends[b0][b1]       = !second_stuffed[b0] && second_eof_end && b1 == 1;
-          second_to_data[b0][b1]    = !second_stuffed[b0] && second_brs && b1 == 1;
-          second_to_nominal[b0][b1] = !second_stuffed[b0] && second_crc_end && state_in.brs;
-          second_dphase[b0][b1]     = second_to_nominal[b0][b1] ? 1'b0
-                                    : (second_to_data[b0][b1] || first_dphase[b0]);
+          second_ends[b0][b1]         = !second_stuffed[b0] && second_eof_end && b1 == 1;
+          second_to_data[b0][b1]      = !second_stuffed[b0] && second_brs && b1 == 1;
+          second_to_delimiter[b0][b1] = !second_stuffed[b0] && second_crc_end && state_in.brs;
+          second_to_ack[b0][b1]       = first_to_delimiter[b0];
+          second_dphase[b0][b1]       = second_to_delimiter[b0][b1] ? 1'b0
+                                      : (second_to_data[b0][b1] || first_dphase[b0]);
         end
       end
     end
@@ -410,16 +428,18 @@ module sbd_framer_canfd
 
     b0 = bit_value[0] ? 1 : 0;
     b1 = bit_value[1] ? 1 : 0;
-    ahead_stuffed[0]    = first_stuffed && !go_idle[0];
-    ahead_ends[0]       = first_ends[b0];
-    ahead_to_data[0]    = first_to_data[b0];
-    ahead_to_nominal[0] = first_to_nominal[b0];
-    ahead_dphase[0]     = first_dphase[b0];
-    ahead_stuffed[1]    = second_stuffed[b0] && !first_ends[b0] && !go_idle[0];
-    ahead_ends[1]       = second_ends[b0][b1];
-    ahead_to_data[1]    = second_to_data[b0][b1];
-    ahead_to_nominal[1] = second_to_nominal[b0][b1];
-    ahead_dphase[1]     = second_dphase[b0][b1];
+    ahead_stuffed[0]      = first_stuffed && !go_idle[0];
+    ahead_ends[0]         = first_ends[b0];
+    ahead_to_data[0]      = first_to_data[b0];
+    ahead_to_delimiter[0] = first_to_delimiter[b0];
+    ahead_to_ack[0]       = first_to_ack[b0];
+    ahead_dphase[0]       = first_dphase[b0];
+    ahead_stuffed[1]      = second_stuffed[b0] && !first_ends[b0] && !go_idle[0];
+    ahead_ends[1]         = second_ends[b0][b1];
+    ahead_to_data[1]      = second_to_data[b0][b1];
+    ahead_to_delimiter[1] = second_to_delimiter[b0][b1];
+    ahead_to_ack[1]       = second_to_ack[b0][b1];
+    ahead_dphase[1]       = second_dphase[b0][b1];
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_bit
@@ -485,6 +505,7 @@ module sbd_framer_canfd
   logic       v_emit     [2][2][2];
   logic       v_fe       [2][2][2];
   logic       v_ce       [2][2][2];
+  logic       v_wait     [2][2][2];
   logic       v_go_idle  [2][2];     // [k][first bit]
   dec_state_t v_base     [2][2];
   logic [3:0] v_left_in  [2][2];     // field end flags of the base
@@ -520,6 +541,7 @@ module sbd_framer_canfd
         logic       step_emit;
         logic       step_fe;
         logic       step_ce;
+        logic       step_wait;
         logic [2:0] step_left;
 
         sbd_canfd_bit u_bit (
@@ -536,7 +558,8 @@ module sbd_framer_canfd
           .shift17      (step_shift17),
           .emit         (step_emit),
           .format_error (step_fe),
-          .crc_error    (step_ce)
+          .crc_error    (step_ce),
+          .to_wait      (step_wait)
         );
 
         // The frame in progress takes the bit here. A bit after a frame
@@ -562,6 +585,7 @@ module sbd_framer_canfd
             v_emit[k][b0][b1]     = 1'b0;
             v_fe[k][b0][b1]       = 1'b0;
             v_ce[k][b0][b1]       = 1'b0;
+            v_wait[k][b0][b1]     = 1'b0;
           end else begin
             v_applied[k][b0][b1]  = stepped;
             v_left3[k][b0][b1]    = step_left[2];
@@ -572,6 +596,7 @@ module sbd_framer_canfd
             v_emit[k][b0][b1]     = step_emit;
             v_fe[k][b0][b1]       = step_fe;
             v_ce[k][b0][b1]       = step_ce;
+            v_wait[k][b0][b1]     = step_wait;
           end
         end
       end
@@ -586,6 +611,7 @@ module sbd_framer_canfd
         assign v_emit[0][b0][1]     = v_emit[0][b0][0];
         assign v_fe[0][b0][1]       = v_fe[0][b0][0];
         assign v_ce[0][b0][1]       = v_ce[0][b0][0];
+        assign v_wait[0][b0][1]     = v_wait[0][b0][0];
       end
     end
   end
@@ -608,6 +634,7 @@ module sbd_framer_canfd
       bit_emit[k] = v_emit[k][b0][s1];
       bit_fe[k]   = v_fe[k][b0][s1];
       bit_ce[k]   = v_ce[k][b0][s1];
+      bit_wait[k] = v_wait[k][b0][s1];
     end
   end
 
@@ -635,8 +662,10 @@ module sbd_framer_canfd
           third_begin[b0][q] = '0;
           if (second_to_data[b0][b1])
             third_from[b0][q] = next_data[q];
-          else if (second_to_nominal[b0][b1])
-            third_from[b0][q] = next_nominal[q];
+          else if (second_to_delimiter[b0][b1])
+            third_from[b0][q] = next_delimiter[q];
+          else if (second_to_ack[b0][b1])
+            third_from[b0][q] = next_ack[q];
           else if (second_dphase[b0][b1])
             third_from[b0][q] = next_d[q];
           else
@@ -672,9 +701,14 @@ module sbd_framer_canfd
   always_comb begin
     logic [7:0]  last_at;
     logic        last_to_data;
-    logic        last_to_nominal;
+    logic        last_to_delimiter;
+    logic        last_to_ack;
     logic        last_data;
+    logic        last_plain;
     logic        half_data;
+    logic        half_delimiter;
+    logic [15:0] half_count;
+    logic [15:0] bit_count;
     logic        moved;
     logic        error_first;
     logic        error_second;
@@ -688,21 +722,24 @@ module sbd_framer_canfd
     logic [2:0]  skew;
 
     if (strobe[1]) begin
-      last_at         = strobe_at[1];
-      last_to_data    = ahead_to_data[1];
-      last_to_nominal = ahead_to_nominal[1];
-      last_data       = ahead_dphase[1];
+      last_at           = strobe_at[1];
+      last_to_data      = ahead_to_data[1];
+      last_to_delimiter = ahead_to_delimiter[1];
+      last_to_ack       = ahead_to_ack[1];
+      last_data         = ahead_dphase[1];
     end else begin
-      last_at         = strobe_at[0];
-      last_to_data    = ahead_to_data[0];
-      last_to_nominal = ahead_to_nominal[0];
-      last_data       = ahead_dphase[0];
+      last_at           = strobe_at[0];
+      last_to_data      = ahead_to_data[0];
+      last_to_delimiter = ahead_to_delimiter[0];
+      last_to_ack       = ahead_to_ack[0];
+      last_data         = ahead_dphase[0];
     end
 
     // Stages after an error still find bits as if the frame went on. Only the
     // first error counts, and in the wait only the mode and wait count matter.
-    error_first  = strobe[0] && (bit_fe[0] || bit_ce[0]);
-    error_second = strobe[1] && (bit_fe[1] || bit_ce[1]);
+    // A frame that ends on a dominant last EOF bit enters the same wait.
+    error_first  = strobe[0] && bit_wait[0];
+    error_second = strobe[1] && bit_wait[1];
     error_any    = error_first || error_second;
     last_change = '0;
     for (int i = 0; i < 8; i++)
@@ -713,15 +750,38 @@ module sbd_framer_canfd
     // a change after the last bit sample restarts the phase
     moved = (change != 8'd0) && (((strobe_at[0] | strobe_at[1]) & from_change) == 8'd0);
 
-    // A frame start needs no term here, as the data bit time is never in use
-    // outside a frame or after its CRC field.
-    half_data = (strobe[1] || strobe[0]) ? last_data : start_state.dphase;
+    // A frame start needs no term here, as the data bit time and the
+    // delimiter phase are never in use outside a frame or after its CRC
+    // delimiter.
+    if (strobe[1] || strobe[0]) begin
+      half_data      = last_data;
+      half_delimiter = last_to_delimiter;
+    end else begin
+      half_data      = start_state.dphase;
+      half_delimiter = start_state.delimiter;
+    end
+    if (half_delimiter)
+      half_count = cfg.half_delimiter;
+    else if (half_data)
+      half_count = half_d;
+    else
+      half_count = half_n;
+
+    // The switch terms exclude each other, so the count is an AND-OR of
+    // prepared values.
+    last_plain = !last_to_data && !last_to_delimiter && !last_to_ack;
+    bit_count  = (last_to_data ? cfg.switch_data : 16'd0)
+               | (last_to_delimiter ? cfg.switch_delimiter : 16'd0)
+               | (last_to_ack ? cfg.switch_ack : 16'd0)
+               | ((last_plain && last_data) ? cfg.data_bit_time : 16'd0)
+               | ((last_plain && !last_data) ? cfg.bit_time : 16'd0);
 
     state_out         = next_state;
     state_out.prev[0] = again ? state_in.prev[0] : line[7];
     if (error_any) begin
-      state_out.mode   = M_WAIT;
-      state_out.dphase = 1'b0;
+      state_out.mode      = M_WAIT;
+      state_out.dphase    = 1'b0;
+      state_out.delimiter = 1'b0;
     end
     state_out.crc15   = crc15_now;
     state_out.crc17   = crc17_now;
@@ -740,17 +800,10 @@ module sbd_framer_canfd
 
     // phase
     if (moved) begin
-      state_out.cnt      = half_data ? half_d : half_n;
+      state_out.cnt      = half_count;
       state_out.can_skew = 3'd7 - index(last_change);
     end else if (last_at != 8'd0) begin
-      if (last_to_data)
-        state_out.cnt = switch_data;
-      else if (last_to_nominal)
-        state_out.cnt = switch_nominal;
-      else if (last_data)
-        state_out.cnt = cfg.data_bit_time;
-      else
-        state_out.cnt = cfg.bit_time;
+      state_out.cnt      = bit_count;
       state_out.can_skew = 3'd7 - index(last_at);
     end else begin
       state_out.cnt      = state_in.cnt - 16'd8;
@@ -958,6 +1011,7 @@ module sbd_framer_canfd
     next_state.count       = last_state.count;
     next_state.flag        = last_state.flag;
     next_state.dphase      = last_state.dphase;
+    next_state.delimiter   = last_state.delimiter;
     next_state.run         = last_state.run;
     next_state.last        = last_state.last;
     next_state.dynamic     = last_state.dynamic;

@@ -364,8 +364,9 @@ module sbd_lane
 
   // A second pass decodes the bit sample held in the decoder state, so it
   // reads only the line and change events of the held copy. The tables after
-  // a bit sample come from the head unselected, which keeps the pass select
-  // off 384 bits at the start of the decode loop. The line and change events
+  // a bit sample, and the CRC delimiter strobes that only a first pass reads,
+  // come from the head unselected, which keeps the pass select off 464 bits
+  // at the start of the decode loop. The line and change events
   // of the pass, the head's or the held copy's, are selected a cycle ahead
   // into registers of their own (pass_sel, below), so the pass select is off
   // the decode loop too.

@@ -42,7 +42,11 @@ package sbd_pkg;
     logic        spi_falling;
     logic [15:0] bit_time;
     logic [15:0] data_bit_time;
-    logic [19:0] char_time;      // UART: 10 T or 11 T; CAN FD: 11 Tn
+    logic [19:0] char_time;         // UART: 10 T or 11 T; CAN FD: 11 Tn
+    logic [15:0] switch_data;       // CAN FD: BRS sample to ESI sample
+    logic [15:0] switch_delimiter;  // last CRC bit sample to CRC delimiter sample
+    logic [15:0] switch_ack;        // CRC delimiter sample to ACK slot sample
+    logic [15:0] half_delimiter;    // CRC delimiter sample after a change
   } lane_cfg_t;
 
   // ---------------------------------------------------------------------------
@@ -83,6 +87,7 @@ package sbd_pkg;
     logic        cnt_on;
     logic [19:0] high_run;    // samples of high level, saturating
     logic        dphase;      // CAN: data bit time in use
+    logic        delimiter;   // CAN: CRC delimiter after a bit-rate switch due
     logic [14:0] crc15;
     logic [16:0] crc17;
     logic [20:0] crc21;
@@ -124,21 +129,24 @@ package sbd_pkg;
 
   // CAN FD line events of one entry, found from the entry and the
   // configuration alone. Change 0 needs the previous entry's last sample, so
-  // the tables leave it out, and first_n and first_d give the bit sample that
+  // the tables leave it out, and the first_* fields give the bit sample that
   // a change at time 0 would add.
   typedef struct packed {
     logic [7:0]      line;
     logic [7:1]      change;
     logic [7:0]      strobe_n;
     logic [7:0]      strobe_d;
+    logic [7:0]      strobe_delimiter;
     logic [7:0]      first_n;
     logic [7:0]      first_d;
+    logic [7:0]      first_delimiter;
     logic [7:0]      low_before;
     logic [3:0]      since;
     logic [7:0][7:0] next_n;
     logic [7:0][7:0] next_d;
     logic [7:0][7:0] next_data;
-    logic [7:0][7:0] next_nominal;
+    logic [7:0][7:0] next_delimiter;
+    logic [7:0][7:0] next_ack;
     logic [7:0][7:0] begin_at;
     logic [7:0][7:0] begin_strobe;
   } can_events_t;
