@@ -304,6 +304,12 @@ on write. All configuration registers reset to 0 on a ring reset.
      - MATCH
      - RW
      - [3:0] term enables, [4] record matched frames only
+   * - 0x0007
+     - SAMPLE_POINT
+     - RW
+     - [15:0] CAN FD nominal sample point, [31:16] CAN FD data sample point, in
+       samples from the start of a bit (1 to the bit time; 0 is taken as the
+       bit time)
    * - 0x0010 + 4t
      - VALUE_LO t
      - RW
@@ -349,8 +355,8 @@ rst_core_n through a synchronizer in clk_ring.
 
 A request that is refused returns status 0x02 and changes nothing.
 
-- A write of RUN, PROTO, CHANNELS, BIT_TIME, MATCH or a term register is
-  refused while STATUS.running is set.
+- A write of RUN, PROTO, CHANNELS, BIT_TIME, SAMPLE_POINT, MATCH or a term
+  register is refused while STATUS.running is set.
 - start is refused while running, and while core_in_reset is set.
 - A DESC_HI write is refused while core_in_reset is set, and while the
   previous descriptor write has not reached the table.
@@ -467,13 +473,23 @@ Lane channel 0 is the bus, with dominant low. Frames use the base format
   DLC[3:0], data (0 to 8, 12, 16, 20, 24, 32, 48 or 64 bytes), the stuff
   count, the CRC (CRC-17 up to 16 bytes, CRC-21 above), CRC delimiter, ACK
   slot, ACK delimiter and seven EOF bits.
-- With BRS set, bits from ESI to the last CRC bit last the data bit time. The
-  first of them is sampled ceil(Tn/2) + floor(Td/2) samples after the BRS
-  sample, and the CRC delimiter ceil(Td/2) + floor(Tn/2) samples after the
-  last CRC bit's sample, unless a change of the line comes first.
+- With BRS set, the data bit rate runs from the sample point of BRS to the
+  sample point of the CRC delimiter, with SPn and SPd from SAMPLE_POINT.
+  Bits from ESI to the last CRC bit last Td samples, BRS lasts
+  Lb = SPn + Td - SPd samples and the CRC delimiter Ld = SPd + Tn - SPn.
+  ESI is sampled SPn - floor(Tn/2) + Td - SPd + floor(Td/2) samples after
+  the BRS sample, the CRC delimiter ceil(Td/2) + floor(Ld/2) samples after
+  the last CRC bit's sample, and the ACK slot ceil(Ld/2) + floor(Tn/2)
+  samples after the delimiter's sample, unless a change of the line comes
+  first. A change within the delimiter restarts the phase at floor(Ld/2).
+  Each of the three distances is limited to 1 to 65,535 samples.
 - After five equal bits from SOF to the end of the data field (classical: to
   the end of the CRC), a stuff bit of the other level follows and is
-  removed. A sixth equal bit there is a stuff error.
+  removed. A sixth equal bit there is a stuff error. In an FD frame whose
+  data field (or DLC, without data) ends on five equal bits, the fixed stuff
+  bit before the stuff count takes the place of the dynamic stuff bit that
+  they call for. No dynamic stuff bit is sent there, and the stuff count does
+  not count one.
 - In an FD frame a fixed stuff bit, the complement of the bit before it,
   precedes the stuff count and follows every fourth bit of the stuff count
   and CRC together (six fixed stuff bits with CRC-17, seven with CRC-21).
@@ -487,9 +503,14 @@ Lane channel 0 is the bus, with dominant low. Frames use the base format
 - The record leaves after the last EOF bit, or at the bit where an error is
   found. id[10:0] holds the identifier, length the DLC, flag the FDF bit.
   A wrong CRC or stuff count sets crc_error. A stuff error, a wrong fixed
-  stuff bit, a dominant CRC delimiter, ACK delimiter or EOF bit, or IDE set
-  sets format_error. After an error the decoder waits for eleven recessive
-  nominal bit times (11 Tn samples of high level) before it looks for SOF.
+  stuff bit, a dominant CRC delimiter, ACK delimiter or one of the first six
+  EOF bits, or IDE set sets format_error. After an error the decoder waits
+  for eleven recessive nominal bit times (11 Tn samples of high level)
+  before it looks for SOF.
+- A dominant seventh EOF bit is no error. The frame ends there and its record
+  leaves without error flags, and the decoder then waits for 11 Tn samples
+  of high level as after an error, so the overload flag that follows gives
+  no record.
 - The ACK slot is not checked. After EOF, the first dominant level is SOF.
 
 7 Segment boundaries

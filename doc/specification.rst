@@ -224,9 +224,9 @@ parallel from the registered state and the entry: line changes, bit samples
 (a change restarts the phase at floor(T/2), a bit sample reloads T),
 clock edges and start or stop conditions. Only the few events that can fall
 in one entry then step the control state. Values that depend on the
-configuration alone (T/2, the CAN FD switch loads ceil(Tn/2) + floor(Td/2)
-and ceil(Td/2) + floor(Tn/2), character times) come from a copy of the
-configuration registered in the lane's clock. The high-level run is kept as
+configuration alone (T/2, character times, and the CAN FD bit-rate switch
+counts, which the configuration unit forms from BIT_TIME and SAMPLE_POINT)
+come from a copy of the configuration registered in the lane's clock. The high-level run is kept as
 the samples still missing to the idle time, and its comparisons with 0 to
 8 are held as flags beside it, so the loop starts from no arithmetic
 compare. In the CAN FD framer a field that ends in an entry (identifier,
