@@ -88,15 +88,16 @@ module sbd_framer_canfd
   logic [7:0] hold_strobe;
 
   always_comb begin
-    line             = events.line;
-    change           = {events.change, line[0] ^ state_in.prev[0]};
-    fall             = change & ~line;
-    strobe_n         = events.strobe_n | (change[0] ? events.first_n : 8'd0);
-    strobe_d         = events.strobe_d | (change[0] ? events.first_d : 8'd0);
-    strobe_delimiter = events.strobe_delimiter | (change[0] ? events.first_delimiter : 8'd0);
-    low_before       = events.low_before;
-    since            = events.since;
+    line       = events.line;
+    change     = {events.change, line[0] ^ state_in.prev[0]};
+    fall       = change & ~line;
+    strobe_n   = events.strobe_n | (change[0] ? events.first_n : 8'd0);
+    strobe_d   = events.strobe_d | (change[0] ? events.first_d : 8'd0);
+    low_before = events.low_before;
+    since      = events.since;
   end
+
+  assign strobe_delimiter = events.strobe_delimiter | (change[0] ? events.first_delimiter : 8'd0);
 
   // Next bit sample and next frame start after a bit sample at each time p.
   // Held samples form a leading run, so a sample inside it takes the first
