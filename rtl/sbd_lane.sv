@@ -132,9 +132,9 @@ module sbd_lane
   // ---------------------------------------------------------------------------
   // Positions count entries (16 bits, far beyond any distance in use); the
   // macro address is the low nine bits. A pinned head occupies head_size
-  // positions from head_start once its point is known. When the writer comes
-  // round to a head whose synchronization point is known it skips it, and
-  // the reader follows the same skip, so the rest of the buffer stays in use. A head that begins before a skip still ahead of the reader
+  // positions from head_start once its point and tail are read. When the
+  // writer comes round to such a head it skips it, and the reader follows
+  // the same skip, so the rest of the buffer stays in use. A head that begins before a skip still ahead of the reader
   // spans that skip (the old head's addresses), and its replay follows it.
   // Credit is returned only for addresses that lie free, in order, ahead of
   // the writer.
@@ -145,7 +145,7 @@ module sbd_lane
   logic [15:0] head_start;
   logic [15:0] head_size;
   logic        head_pinned;
-  logic        head_fixed;  // the synchronization point is known
+  logic        head_fixed;  // the synchronization point and tail are read
   logic        fix_pending; // head_size is formed in the next cycle
   logic [9:0]  fix_limit;
   logic        skip_valid;
@@ -186,6 +186,8 @@ module sbd_lane
   logic [18:0] e_issue;     // entries of the first pass issued
   logic [18:0] e_rep;       // entries of the replay issued
   logic [18:0] rep_end;
+  logic [18:0] tail_end;    // replay end once the tail is read
+  logic        tail_read;   // the first pass has read the tail
   logic        hunt_mode;   // first pass of a continued segment, before any replay
   logic        head_done;   // keep or replay is complete
   logic        ctx_sent;
@@ -564,20 +566,23 @@ module sbd_lane
   logic keep;
 
   assign all_read  = e_issue == cur_entries;
-  assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol);
+  assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol)
+                   && (tail_read || !all_read);
   assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
   assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
 
   // The final context is due at the end of the first pass once the head
-  // needs no replay or has its point, else at the end of the replay
+  // needs no replay or its tail is read, else at the end of the replay. A
+  // tail that runs past the segment end can hold a frame that is still open
+  // there, which only the replay's state carries.
   logic run_end;
   logic replay_end;
   logic send_due;
 
   assign run_end    = (ctrl == C_RUN) && all_read && drained;
   assign replay_end = (ctrl == C_REPLAY) && (e_rep == rep_end) && drained;
-  assign send_due   = !ctx_sent && ((run_end && (head_done || found)) || (replay_end && all_read));
+  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_read)) || (replay_end && all_read));
   assign ctx_send   = send_due && !ctx_out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -652,7 +657,7 @@ module sbd_lane
               ds          <= ctx_in_data;
               ds.straddle <= frame_open(ctx_in_data, cfg_q.protocol);
               e_rep       <= '0;
-              rep_end     <= (all_read && found) ? {1'b0, sync_entry} + 19'd1 : e_issue;
+              rep_end     <= (all_read && tail_read) ? tail_end : e_issue;
               ctrl        <= C_REPLAY;
             end
           end
@@ -760,13 +765,23 @@ module sbd_lane
     (decode && cfg_q.protocol == PROTOCOL_CANFD)
       |-> ds.can_last == can_field_last(ds.count, ds.st, ds.crc21sel));
 
+  // A frame that began in the last pass (can_begun) began after the point,
+  // as the CAN FD tail is at least one entry long
+  function automatic logic head_frame_open(input dec_state_t s, input logic [1:0] protocol,
+                                           input logic [20:0] point);
+    return frame_open(s, protocol) && !s.can_begun && (s.straddle || s.start_off < point);
+  endfunction
+
+  // Checked in simulation: a replay that ends with its tail leaves no frame
+  // open that began before the point.
+  a_tail_closed: assert property (@(posedge clk) disable iff (!rst_n)
+    (replay_end && all_read && tail_read) |-> !head_frame_open(ds, cfg_q.protocol, sync_off));
+
   // ---------------------------------------------------------------------------
   // Pointers and credit
   // ---------------------------------------------------------------------------
   logic              write_skip;
-  logic              in_head;
   logic [9:0]        head_limit;
-  logic [17:0]       sync_index;
   logic              release_head;
   logic signed [11:0] free_ahead;
 
@@ -778,11 +793,31 @@ module sbd_lane
   assign replay_pos = (head_frag && ({6'd0, e_rep[9:0]} >= frag_from)) ? frag_base + {6'd0, e_rep[9:0]}
                                                                      : head_start + {6'd0, e_rep[9:0]};
 
-  // A decoded entry of the first pass stays pinned while the point is not
-  // found, and up to the end of the word that holds the point.
-  assign sync_index = found ? sync_entry : tag.index;
-  assign head_limit = ({3'd0, sync_index[8:2]} + 10'd1) << 2;
-  assign in_head    = head_pinned && (!found_now || (tag.index < {8'd0, head_limit}));
+  // A decoded entry of the first pass stays pinned up to the end of the word
+  // that ends the tail
+  assign head_limit = ({3'd0, tag.index[8:2]} + 10'd1) << 2;
+
+  // Tail of the head. A CAN FD frame can still be open at the point, in its
+  // last EOF bits, and only the replay finishes it. Its record leaves within
+  // 4 Tn + 2 Td samples of the point (at most four nominal bits, or two data
+  // bits and the nominal bits after them, follow the 11 Tn of high level),
+  // so the replay runs on for that many samples, in whole entries, past the
+  // point's entry. Frames of the other protocols end at their point at the
+  // latest.
+  logic [18:0] tail_samples;
+  logic [15:0] tail_size;
+  logic [15:0] tail_left;
+  logic        tail_pop;
+
+  assign tail_samples = {1'b0, cfg_q.bit_time, 2'b00} + {2'b00, cfg_q.data_bit_time, 1'b0} + 19'd7;
+  assign tail_pop     = pop && !tag.replay && head_pinned && found_now && !head_fixed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tail_size <= '0;
+    else
+      tail_size <= (cfg_q.protocol == PROTOCOL_CANFD) ? tail_samples[18:3] : 16'd0;
+  end
 
   // The head is released when its keep or replay is complete
   assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_valid && keep)
@@ -846,6 +881,9 @@ module sbd_lane
       head_fixed    <= 1'b0;
       fix_pending   <= 1'b0;
       fix_limit     <= '0;
+      tail_left     <= '0;
+      tail_read     <= 1'b0;
+      tail_end      <= '0;
       skip_valid    <= 1'b0;
       skip_at       <= '0;
       skip_dist     <= '0;
@@ -861,6 +899,7 @@ module sbd_lane
       cons_pos      <= '0;
       head_fixed    <= 1'b0;
       fix_pending   <= 1'b0;
+      tail_read     <= 1'b0;
       skip_valid    <= 1'b0;
       head_frag     <= 1'b0;
       granted       <= 11'd512;
@@ -891,6 +930,8 @@ module sbd_lane
       if (seg_start) begin
         head_fixed  <= 1'b0;
         fix_pending <= 1'b0;
+        tail_left   <= tail_size;
+        tail_read   <= 1'b0;
         head_frag   <= q_continued[0] && skip_valid && (rp != skip_at);
         frag_at     <= skip_at;
         frag_dist   <= skip_dist;
@@ -903,9 +944,15 @@ module sbd_lane
         fix_pending <= 1'b0;
         head_size   <= {6'd0, fix_limit}
                      + ((head_frag && ({6'd0, fix_limit} > frag_from)) ? frag_dist : 16'd0);
-      end else if (pop && !tag.replay && in_head && found_now && !head_fixed) begin
-        fix_pending <= 1'b1;
-        fix_limit   <= head_limit;
+      end else if (tail_pop) begin
+        if (tail_left == 16'd0) begin
+          fix_pending <= 1'b1;
+          fix_limit   <= head_limit;
+          tail_read   <= 1'b1;
+          tail_end    <= {1'b0, tag.index} + 19'd1;
+        end else begin
+          tail_left <= tail_left - 16'd1;
+        end
       end
 
       credit_return <= give;
