@@ -80,7 +80,7 @@
       "+test=uart",
       "+test=spi",
       "+test=i2c",
-      "+test=canfd",
+      "+test=canfd+canfd_iso",
       "+test=handoff",
       "+test=backpressure",
       "+test=reset_core",

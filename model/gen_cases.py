@@ -12,7 +12,8 @@ from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,
                        cut_segments, to_port_words, channel_fill, descriptor, run_model,
                        uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
                        byte_bits, random_can_frame, Wave, to_bits, describe_record, spi_frame,
-                       can_frame_bits, i2c_transfer, unpack_record)
+                       can_frame_bits, can_bit_length, i2c_transfer, unpack_record,
+                       sync_point)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -25,7 +26,7 @@ MEM_WORDS = 32768
 # -----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, base, seed):
+    def __init__(self, name, base, seed, only_changes=False):
         self.name = name
         self.base = base
         self.rng = random.Random(seed)
@@ -35,6 +36,9 @@ class Case:
         self.expected = []
         self.table = {i: 0 for i in range(256)}
         self.notes = []
+        self.sample_point = 0
+        self.only_changes = only_changes
+        self.written = {}
 
     def place(self, words):
         if self.image and self.rng.random() < 0.5:
@@ -68,8 +72,17 @@ class Case:
         count = len(segments)
         assert count <= 256, "a run takes at most 256 descriptors"
         settings = cfg.registers()
+        # SAMPLE_POINT only where a run of the case sets it
+        if cfg.sample_point_register() or self.sample_point:
+            self.sample_point = cfg.sample_point_register()
+            settings.append((0x0007, self.sample_point))
         self.ring.append(settings[0])
-        settings = settings[1:] + [(0x0002, (first & 0xFF) | ((count & 0xFF) << 8))]
+        settings = settings[1:]
+        if self.only_changes:
+            # registers keep their values from run to run
+            settings = [(a, v) for a, v in settings if self.written.get(a) != v]
+            self.written.update(settings)
+        settings += [(0x0002, (first & 0xFF) | ((count & 0xFF) << 8))]
         for j, (samples, continued) in enumerate(segments):
             index = (first + j) % 256
             desc = descriptor(addresses[j], lengths[j], 1 if continued else 0,
@@ -223,8 +236,8 @@ def can_frames(rng, count, errors=True, max_bytes=64):
 
 
 def can_frame_ending_in_five(rng, fd=True):
-    """An FD frame whose data field ends on five equal bits, so a dynamic
-    stuff bit precedes the first fixed stuff bit."""
+    """An FD frame whose data field ends on five equal bits, so the first
+    fixed stuff bit takes the place of a dynamic stuff bit."""
     while True:
         length = rng.choice([1, 2, 3, 4, 8])
         data = [rng.randrange(256) for _ in range(length)]
@@ -288,16 +301,16 @@ def uart_threshold_wave(rng, cfg, count):
 
 def can_tail_error_frame(wave, cfg, frame, bad_tail):
     """A frame whose CRC delimiter (0), ACK delimiter (2) or an EOF bit (3 to 9)
-    is dominant, followed by an error flag."""
+    is dominant, followed by an error flag. A dominant last EOF bit (9) ends
+    the frame without an error."""
     Tn = cfg.bit_time
-    Td = cfg.data_bit_time
     line, rates, _ = can_frame_bits(frame["id"], frame.get("data", []), frame.get("fd", False),
                                     frame.get("brs", False))
     error_index = len(line) - 10 + bad_tail
     line[error_index] = 0
     start = len(wave)
     for n in range(error_index + 1):
-        T = Td if rates[n] == "d" else Tn
+        T = can_bit_length(cfg, rates[n])
         bit_start = len(wave)
         wave.put(line[n], T)
     error_sample = bit_start + Tn // 2
@@ -468,6 +481,8 @@ def can_edge_frame(rng, cfg, frame, delays=None, glitch_rate=0.0):
     for n in delays:
         steady.update(range(n - 2, n + 2))
 
+    nominal_point, data_point = cfg.sample_points()
+    delimiter = cfg.switch_lengths()[1]
     out = EdgeLine(rng, Tn)
     out.edge(0)
     marks = [out.bit(0)]
@@ -475,10 +490,13 @@ def can_edge_frame(rng, cfg, frame, delays=None, glitch_rate=0.0):
         marks.append(out.bit(line[n], delays.get(n)))
         if n + 1 == first_data:
             out.T = Td
-            out.due = marks[n] + (Tn + 1) // 2 + Td // 2
+            out.due = marks[n] + nominal_point - Tn // 2 + Td - data_point + Td // 2
         if n == crc_end and first_data is not None:
+            out.T = delimiter
+            out.due = marks[n] + (Td + 1) // 2 + delimiter // 2
+        if n == crc_end + 1 and first_data is not None:
             out.T = Tn
-            out.due = marks[n] + (Td + 1) // 2 + Tn // 2
+            out.due = marks[n] + (delimiter + 1) // 2 + Tn // 2
         if n < last - 1 and n not in steady and rng.random() < glitch_rate:
             out.glitch()
 
@@ -514,7 +532,7 @@ def can_edge_waves(rng, cfg, per_wave=5):
     edge), the CRC-15 end of a classical frame with a wrong CRC, and the
     last EOF sample of a frame that a CRC-21 frame follows at once."""
     Tn = cfg.bit_time
-    switch_back = (cfg.data_bit_time + 1) // 2 + Tn // 2
+    switch_back = (cfg.data_bit_time + 1) // 2 + cfg.switch_lengths()[1] // 2
     groups = []
     for position in range(8):
         groups += [("brs", position, delay) for delay in range(Tn)]
@@ -1024,6 +1042,147 @@ def canfd_case():
     return case
 
 
+def can_fixed_ending_frame(rng, fd_lengths, brs=None, esi=0):
+    """An FD frame whose dynamic part (data field, or DLC without data)
+    ends on five equal bits."""
+    while True:
+        length = rng.choice(fd_lengths)
+        f = {"id": rng.randrange(2048), "fd": True, "esi": esi,
+             "brs": rng.random() < 0.5 if brs is None else brs,
+             "data": [rng.randrange(256) for _ in range(length)]}
+        if length:
+            tail = rng.choice([0x00, 0x1F]) | (rng.randrange(8) << 5)
+            f["data"][-1] = tail
+        head = ([0] + to_bits(f["id"], 11) + [0, 0, 1, 0, 1 if f["brs"] else 0, esi]
+                + to_bits(FD_LENGTHS.index(length), 4))
+        plain = head + byte_bits(f["data"])
+        if len(can_stuff(plain)) > len(can_stuff(plain, trailing=False)):
+            return f
+
+
+def expect_as_sent(per_segment, frames, label):
+    """The model must give one flag-free record per frame, in order."""
+    records = [unpack_record(r) for segment in per_segment for r in segment]
+    assert len(records) == len(frames), "%s: %d records for %d frames" % (label, len(records), len(frames))
+    for n, (r, f) in enumerate(zip(records, frames)):
+        data = f.get("data", [])
+        dlc = FD_LENGTHS.index(len(data)) if f.get("fd") else len(data)
+        word = sum(b << (8 * i) for i, b in enumerate(data[:8]))
+        assert (r["id"], r["length"], r["flag"], r["data"], r["format_error"], r["crc_error"]) == \
+            (f["id"], dlc, 1 if f.get("fd") else 0, word, 0, 0), "%s: frame %d decoded as %s" % (label, n, r)
+
+
+def can_iso_wave(rng, cfg, frames, first_gap=None):
+    wave = Wave(1)
+    wave.put(1, 12 * cfg.bit_time)
+    for n, f in enumerate(frames):
+        can_put_frame(wave, cfg, f)
+        extra = first_gap if n == 0 and first_gap is not None else rng.randrange(1, 12)
+        wave.put(1, extra * cfg.bit_time)
+    return wave
+
+
+def can_head_frame(rng, cfg, trailing_ones, fd):
+    """A frame without BRS, DLC 0 to 2, with a recessive ACK slot, whose
+    last trailing_ones bits before the CRC delimiter are recessive and the
+    bit before them dominant."""
+    Tn = cfg.bit_time
+    while True:
+        length = rng.randrange(3)
+        f = {"id": rng.randrange(2048), "fd": fd, "brs": False, "ack": 1,
+             "data": [rng.randrange(256) for _ in range(length)]}
+        line, _, _ = can_frame_bits(f["id"], f["data"], fd, False, ack=1)
+        crc_end = len(line) - 11
+        ones = line[crc_end - trailing_ones + 1:crc_end + 1]
+        if ones == [1] * trailing_ones and line[crc_end - trailing_ones] == 0 \
+                and 24 + (len(line) + 1) * Tn <= 512:
+            return f
+
+
+def canfd_iso_case():
+    case = Case("canfd_iso", 0x5A00000, 141, only_changes=True)
+    rng = case.rng
+
+    # fixed stuff bit in place of a dynamic one, dominant last EOF bit
+    for nominal, data in ((5, 4), (24, 8), (11, 4)):
+        cfg = Config(CANFD, bit_time=nominal, data_bit_time=data, channels=(2, 9, 4, 15))
+        frames = []
+        if nominal == 5:
+            example = {"id": 0x123, "fd": True, "brs": False, "data": [0x60]}
+            line, _, _ = can_frame_bits(0x123, [0x60], True, False)
+            bus = ([0] + to_bits(0x123, 11) + [0, 0, 1, 0, 0, 0, 0, 0, 1, 0, 1] + to_bits(0x60, 8)
+                   + [1, 0, 0, 1, 1, 0])
+            assert line[:len(bus)] == bus, "fixed stuff example drawn wrongly"
+            frames.append(example)
+        for n in range(16 if nominal == 24 else 28):
+            kind = n % 4
+            if kind == 0:
+                f = can_fixed_ending_frame(rng, [0, 1, 2, 3, 4, 8, 12, 16, 20, 24], esi=1 if n % 8 == 4 else 0)
+            elif kind == 1:
+                f = random_can_frame(rng, True, 8)
+                f["brs"] = False
+                f["last_eof"] = 0
+            elif kind == 2:
+                f = can_fixed_ending_frame(rng, [0, 1, 2, 5, 8], brs=False)
+                f["last_eof"] = 0 if n % 8 == 6 else 1
+            else:
+                f = random_can_frame(rng, True, 16)
+            frames.append(f)
+        wave = can_iso_wave(rng, cfg, frames, first_gap=20 if nominal == 5 else None)
+        per_segment, _ = case.add_run(cfg, chain(wave, varied(wave, rng, 40)))
+        expect_as_sent(per_segment, frames, "canfd_iso Tn %d" % nominal)
+
+    # BRS and the CRC delimiter at the sample points
+    for nominal_point, data_point, esi in ((16, 4, 0), (10, 2, 1), (10, 3, 1)):
+        cfg = Config(CANFD, bit_time=20, data_bit_time=5, channels=(2, 9, 4, 15),
+                     sample_point=nominal_point, data_sample_point=data_point)
+        frames = []
+        for n in range(20):
+            frames.append({"id": rng.randrange(2048), "fd": True, "brs": True, "esi": esi,
+                           "data": [rng.randrange(256) for _ in range(n % 9)]})
+        rng.shuffle(frames)
+        wave = can_iso_wave(rng, cfg, frames)
+        per_segment, _ = case.add_run(cfg, chain(wave, varied(wave, rng, 60)))
+        expect_as_sent(per_segment, frames, "canfd_iso sample points %d/%d" % (nominal_point, data_point))
+
+    # a frame in the head of a continued segment, whose synchronization
+    # point lies 3 to 11 samples before its last EOF sample
+    for run in range(24):
+        nominal = 4 + run // 8
+        position = run % 8
+        choices = [2, 3, 4] if nominal == 4 else [2, 3]
+        trailing_ones = choices[position % len(choices)]
+        cfg = Config(CANFD, bit_time=nominal, data_bit_time=4, channels=(2, 9, 4, 15))
+        fd = trailing_ones == 2 and position // len(choices) % 2 == 0
+        f = can_head_frame(rng, cfg, trailing_ones, fd)
+        body = Wave(1)
+        can_put_frame(body, cfg, f, intermission=0)
+        lead = 16
+        while (lead + sync_point(cfg, body.samples)) % 8 != position:
+            lead += 1
+        wave = Wave(1)
+        wave.put(1, lead)
+        wave.samples.extend(body.samples)
+        wave.put(1, 512 - len(wave))
+        assert len(wave) == 512
+        sync = sync_point(cfg, wave.samples)
+        last_eof = lead + (len(can_frame_bits(f["id"], f["data"], f["fd"], False, ack=1)[0]) - 1) * nominal \
+            + nominal // 2
+        assert 3 <= last_eof - sync <= 11, "synchronization point %d samples before the last EOF sample" \
+            % (last_eof - sync)
+        idle = Wave(1)
+        idle.put(1, 64 * 32)
+        per_segment, _ = case.add_run(cfg, [(idle.samples, False), (wave.samples, True)], shuffle=False)
+        records = [unpack_record(r) for r in per_segment[1]]
+        assert not per_segment[0] and len(records) == 1 and records[0]["replayed"] == 1 \
+            and records[0]["offset"] == lead and not records[0]["format_error"] \
+            and not records[0]["crc_error"], "head frame run %d: %s" % (run, records)
+        case.notes.append("run %d: Tn %d, %s DLC %d, point at entry position %d, %d samples before the last EOF sample"
+                          % (len(case.runs) - 1, nominal, "FD" if f["fd"] else "classical", len(f["data"]),
+                             position, last_eof - sync))
+    return case
+
+
 def handoff_case():
     case = Case("handoff", 0x1F00000, 61)
     rng = case.rng
@@ -1203,7 +1362,7 @@ def main():
                 lambda: reset_case("reset_core", 0x4400000, 101, SPI, CANFD),
                 reset_host_case,
                 lambda: reset_case("reset_ring", 0x4C00000, 121, CANFD, SPI),
-                ring_case, port_error_case, short_frames_case]
+                ring_case, port_error_case, short_frames_case, canfd_iso_case]
     only = sys.argv[1:]
     for build in builders:
         case = build()

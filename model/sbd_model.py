@@ -20,10 +20,13 @@ GRAY3 = [0b000, 0b001, 0b011, 0b010, 0b110, 0b111, 0b101, 0b100]
 class Config:
     def __init__(self, protocol, bit_time=16, data_bit_time=None, channels=(0, 1, 2, 3),
                  parity=False, odd=False, spi_falling=False,
-                 enables=0, matched_only=False, terms=None):
+                 enables=0, matched_only=False, terms=None,
+                 sample_point=0, data_sample_point=0):
         self.protocol = protocol
         self.bit_time = bit_time
         self.data_bit_time = data_bit_time if data_bit_time is not None else bit_time
+        self.sample_point = sample_point
+        self.data_sample_point = data_sample_point
         self.channels = list(channels)
         self.parity = parity
         self.odd = odd
@@ -51,6 +54,20 @@ class Config:
             regs.append((0x0013 + 4 * t, (mask >> 32) & 0xFFFFFFFF))
             regs.append((0x0020 + t, (id_value & 0xFFFF) | ((id_mask & 0xFFFF) << 16)))
         return regs
+
+    def sample_point_register(self):
+        return (self.sample_point & 0xFFFF) | ((self.data_sample_point & 0xFFFF) << 16)
+
+    def sample_points(self):
+        """Nominal and data sample points in samples, 0 taken as the bit time."""
+        return (self.sample_point or self.bit_time,
+                self.data_sample_point or self.data_bit_time)
+
+    def switch_lengths(self):
+        """Bus lengths of BRS and of the CRC delimiter in a frame with BRS."""
+        nominal, data = self.sample_points()
+        return (nominal + self.data_bit_time - data,
+                data + self.bit_time - nominal)
 
 
 class Frame:
@@ -361,6 +378,8 @@ class CanDecoder:
     def __init__(self, cfg):
         self.Tn = cfg.bit_time
         self.Td = cfg.data_bit_time
+        self.SPn, self.SPd = cfg.sample_points()
+        self.Ld = cfg.switch_lengths()[1]
         self.reset()
 
     def reset(self):
@@ -468,6 +487,9 @@ class CanDecoder:
     def _end_dynamic(self):
         self.dynamic = False
         if self.fd:
+            # five equal bits at the end call for no dynamic stuff bit, the
+            # fixed stuff bit takes its place
+            self.expect_stuff = False
             self.phase = "sc"
             self.expect_fixed = True
             self.crc_length = 17 if self.nbytes <= 16 else 21
@@ -505,8 +527,11 @@ class CanDecoder:
         if phase == "brs":
             self.brs = b
             if b:
+                # BRS was sampled at the nominal rate; the data rate starts
+                # at its sample point
                 self.T = self.Td
-                self.next_sample = i + (self.Tn + 1) // 2 + self.Td // 2
+                self.next_sample = (i + self.SPn - self.Tn // 2 + self.Td - self.SPd
+                                    + self.Td // 2)
             self.phase = "esi"
             return None
         if phase == "esi":
@@ -567,8 +592,8 @@ class CanDecoder:
             value = self._take(b, self.crc_length)
             if value is not None:
                 if self.brs:
-                    self.T = self.Tn
-                    self.next_sample = i + (self.Td + 1) // 2 + self.Tn // 2
+                    self.T = self.Ld
+                    self.next_sample = i + (self.Td + 1) // 2 + self.Ld // 2
                 crc_input = self.stuffed_bits + self.sc_bits
                 expected = crc17(crc_input) if self.crc_length == 17 else crc21(crc_input)
                 if value != expected:
@@ -578,6 +603,9 @@ class CanDecoder:
         if phase == "crcdel":
             if b == 0:
                 return self._error(i, format_error=1)
+            if self.brs:
+                self.T = self.Tn
+                self.next_sample = i + (self.Ld + 1) // 2 + self.Tn // 2
             self.phase = "ack"
             return None
         if phase == "ack":
@@ -590,11 +618,13 @@ class CanDecoder:
             self.count = 0
             return None
         if phase == "eof":
-            if b == 0:
-                return self._error(i, format_error=1)
             self.count += 1
+            if b == 0 and self.count < 7:
+                return self._error(i, format_error=1)
             if self.count == 7:
-                self.state = "idle"
+                # a dominant last EOF bit ends the frame, and the decoder
+                # then waits as after an error
+                self.state = "idle" if b else "wait"
                 self.count = 0
                 return Frame(self.start, i, self.dlc, self.ident, self.data, self.fd, 0, 0)
             return None
@@ -895,30 +925,44 @@ def i2c_wave(rng, cfg, transfers, period=8, lead=40):
 
 # CAN FD ------------------------------------------------------------------------
 
-def can_stuff(bits):
+def can_stuff(bits, trailing=True):
+    """Dynamic stuffing. Without trailing, five equal bits at the end get
+    no stuff bit, as at the end of the dynamic part of an FD frame."""
     out = []
     last = None
     run = 0
-    for b in bits:
+    for n, b in enumerate(bits):
         out.append(b)
         run = run + 1 if b == last else 1
         last = b
-        if run == 5:
+        if run == 5 and (trailing or n + 1 < len(bits)):
             out.append(1 - b)
             last = 1 - b
             run = 1
     return out
 
 
+def can_bit_length(cfg, rate):
+    if rate == "d":
+        return cfg.data_bit_time
+    if rate == "brs":
+        return cfg.switch_lengths()[0]
+    if rate == "del":
+        return cfg.switch_lengths()[1]
+    return cfg.bit_time
+
+
 def can_frame_bits(ident, data, fd=False, brs=False, dlc=None, rtr=False,
-                   bad_crc=False, stuff_error_at=None, bad_fixed=None):
-    """Line bits with their rate ('n' nominal or 'd' data) and the index of
-    the bit at which the decoder must find an error (or None)."""
+                   bad_crc=False, stuff_error_at=None, bad_fixed=None, esi=0, ack=0):
+    """Line bits with their rate and the index of the bit at which the
+    decoder must find an error (or None). The rate is 'n' nominal or 'd'
+    data, and with BRS 'brs' for the BRS bit and 'del' for the CRC
+    delimiter, whose lengths follow from the sample points."""
     if dlc is None:
         dlc = FD_LENGTHS.index(len(data)) if fd else len(data)
     head = [0] + to_bits(ident, 11)
     if fd:
-        head += [0, 0, 1, 0, 1 if brs else 0, 0]
+        head += [0, 0, 1, 0, 1 if brs else 0, esi]
     else:
         head += [1 if rtr else 0, 0, 0]
     head += to_bits(dlc, 4)
@@ -926,7 +970,7 @@ def can_frame_bits(ident, data, fd=False, brs=False, dlc=None, rtr=False,
     plain = head + payload
     error_index = None
     if fd:
-        stuffed = can_stuff(plain)
+        stuffed = can_stuff(plain, trailing=False)
         if stuff_error_at is not None:
             stuffed, error_index = _break_stuffing(plain, stuff_error_at)
         dynamic = len(stuffed) - len(plain)
@@ -955,16 +999,22 @@ def can_frame_bits(ident, data, fd=False, brs=False, dlc=None, rtr=False,
         # the data rate runs from the bit after BRS (stuff bits included)
         # to the last CRC bit
         brs_position = _stuffed_position(plain, 16)
-        rates = ["d" if brs and n > brs_position else "n" for n in range(len(line))]
+        rates = ["n"] * len(line)
+        if brs:
+            rates = ["d" if n > brs_position else "n" for n in range(len(line))]
+            rates[brs_position] = "brs"
     else:
         crc = crc15(plain)
         if bad_crc:
             crc ^= 1 << 2
         line = can_stuff(plain + to_bits(crc, 15))
         rates = ["n"] * len(line)
-    tail_bits = [1, 0, 1] + [1] * 7
+    tail_bits = [1, ack, 1] + [1] * 7
+    tail_rates = ["n"] * len(tail_bits)
+    if fd and brs:
+        tail_rates[0] = "del"
     line += tail_bits
-    rates += ["n"] * len(tail_bits)
+    rates += tail_rates
     return line, rates, error_index
 
 
@@ -996,6 +1046,8 @@ def _break_stuffing(plain, from_bit):
         last = b
         if run == 5:
             if n >= from_bit:
+                if n + 1 == len(plain):
+                    raise ValueError("the last stuff position is the fixed stuff bit")
                 out.append(b)
                 return out, len(out) - 1
             out.append(1 - b)
@@ -1005,22 +1057,32 @@ def _break_stuffing(plain, from_bit):
 
 
 def can_put_frame(wave, cfg, frame, intermission=None):
+    """One frame. With last_eof 0 its seventh EOF bit is dominant and is
+    followed by six more dominant bits and eleven recessive ones."""
     Tn = cfg.bit_time
-    Td = cfg.data_bit_time
     line, rates, error_index = can_frame_bits(
         frame["id"], frame.get("data", []), frame.get("fd", False), frame.get("brs", False),
         frame.get("dlc"), frame.get("rtr", False), frame.get("bad_crc", False),
-        frame.get("stuff_error_at"), frame.get("bad_fixed"))
+        frame.get("stuff_error_at"), frame.get("bad_fixed"), frame.get("esi", 0),
+        frame.get("ack", 0))
+    dominant_end = frame.get("last_eof", 1) == 0 and error_index is None
+    if dominant_end:
+        line[-1] = 0
     start = len(wave)
     sample_points = []
     for n, (b, r) in enumerate(zip(line, rates)):
-        T = Td if r == "d" else Tn
+        T = can_bit_length(cfg, r)
         bit_start = len(wave)
         if error_index is not None and n > error_index:
             break
         wave.put(b, T)
-        sample_points.append(bit_start + T // 2)
-    if error_index is not None:
+        sample_points.append(bit_start + (Tn if r == "brs" else T) // 2)
+    if dominant_end:
+        wave.put(0, 6 * Tn)
+        wave.put(1, 11 * Tn)
+        last_eof = sample_points[-1]
+        wave.protect(last_eof - Tn, last_eof + Tn)
+    elif error_index is not None:
         # error flag and delimiter
         wave.put(0, 6 * Tn)
         wave.put(1, 20 * Tn)

@@ -226,6 +226,7 @@ module prattle_sbd_tb;
     localparam logic [15:0] CHANNELS = 16'h0004;
     localparam logic [15:0] BIT_TIME = 16'h0005;
     localparam logic [15:0] MATCH    = 16'h0006;
+    localparam logic [15:0] SAMPLE_POINT = 16'h0007;
 
     // Sends a packet of any length and returns what came out one cycle later.
     // Inputs change and outputs are read at the falling edge, away from the
@@ -634,6 +635,17 @@ module prattle_sbd_tb;
         end
     endtask
 
+    // Read latency 4, so that a lane's context can arrive soon after the
+    // next lane has found its synchronization point
+    task automatic test_canfd_iso();
+        for (int run = 0; run < run_count; run++) begin
+            u_memory.set_latency(4);
+            u_memory.ready_percent = 100;
+            ready_mode = 0;
+            run_full(run, 400000.0);
+        end
+    endtask
+
     task automatic test_handoff();
         for (int run = 0; run < run_count; run++) begin
             u_memory.set_latency(run == 4 ? 40 : 18);
@@ -842,6 +854,8 @@ module prattle_sbd_tb;
         u_memory.ready_percent = 100;
         ready_mode = 1;
         ready_percent = 30;
+        // equal to the bit times of run 0, so the decode is unchanged
+        ring_write(SAMPLE_POINT, 32'h0004_0008, DONE);
         load_run(0);
         start_run(0);
         #7000;
@@ -868,6 +882,7 @@ module prattle_sbd_tb;
         ring_expect(PROTO, 32'h0);
         ring_expect(MATCH, 32'h0);
         ring_expect(BIT_TIME, 32'h0);
+        ring_expect(SAMPLE_POINT, 32'h0);
         ring_expect(16'h0010, 32'h0);
 
         ready_mode = 0;
@@ -886,8 +901,8 @@ module prattle_sbd_tb;
         logic [7:0] status;
         logic [31:0] value;
         bit framed;
-        logic [15:0] rw_address [0:24];
-        logic [31:0] rw_mask    [0:24];
+        logic [15:0] rw_address [0:25];
+        logic [31:0] rw_mask    [0:25];
         int count;
 
         read_status(value);
@@ -901,6 +916,7 @@ module prattle_sbd_tb;
         rw_address[count] = CHANNELS; rw_mask[count++] = 32'h0000FFFF;
         rw_address[count] = BIT_TIME; rw_mask[count++] = 32'hFFFFFFFF;
         rw_address[count] = MATCH;    rw_mask[count++] = 32'h0000001F;
+        rw_address[count] = SAMPLE_POINT; rw_mask[count++] = 32'hFFFFFFFF;
         for (int t = 0; t < 4; t++) begin
             for (int k = 0; k < 4; k++) begin
                 rw_address[count] = 16'h0010 + 16'(4 * t + k);
@@ -922,7 +938,7 @@ module prattle_sbd_tb;
         ring_read(CTRL, UNKNOWN, value);
         ring_read(16'h1000, UNKNOWN, value);
         ring_read(16'h11FF, UNKNOWN, value);
-        ring_read(16'h0007, UNKNOWN, value);
+        ring_read(16'h0008, UNKNOWN, value);
         ring_read(16'h0030, UNKNOWN, value);
         ring_read(16'h2000, UNKNOWN, value);
         ring_write(16'h0FFF, 32'h1, UNKNOWN);
@@ -1111,6 +1127,7 @@ module prattle_sbd_tb;
                 "ring":         test_ring();
                 "port_error":   test_port_error();
                 "short_frames": test_protocol();
+                "canfd_iso":    test_canfd_iso();
                 default:        fail($sformatf("unknown test %s", test));
             endcase
         end
