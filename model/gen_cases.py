@@ -1150,10 +1150,16 @@ def canfd_iso_case():
     for run in range(24):
         nominal = 4 + run // 8
         position = run % 8
-        choices = [2, 3, 4] if nominal == 4 else [2, 3]
-        trailing_ones = choices[position % len(choices)]
+        if position == 0:
+            short_count = 0
+        # recessive bits before the delimiter, mixed over odd and even positions
+        if nominal == 4:
+            trailing_ones = 2 + position % 3
+        else:
+            trailing_ones = 2 + (0, 1, 1, 0, 0, 1, 1, 0)[position]
+        fd = trailing_ones == 2 and short_count % 2 == 0
+        short_count += trailing_ones == 2
         cfg = Config(CANFD, bit_time=nominal, data_bit_time=4, channels=(2, 9, 4, 15))
-        fd = trailing_ones == 2 and position // len(choices) % 2 == 0
         f = can_head_frame(rng, cfg, trailing_ones, fd)
         body = Wave(1)
         can_put_frame(body, cfg, f, intermission=0)

@@ -636,13 +636,19 @@ module prattle_sbd_tb;
     endtask
 
     // Read latency 4, so that a lane's context can arrive soon after the
-    // next lane has found its synchronization point
+    // next lane has found its synchronization point. STATUS.done comes
+    // after the run's last record is in the FIFO, so a short wait for the
+    // records is enough, and a missing one costs little bench time.
     task automatic test_canfd_iso();
         for (int run = 0; run < run_count; run++) begin
             u_memory.set_latency(4);
             u_memory.ready_percent = 100;
             ready_mode = 0;
-            run_full(run, 400000.0);
+            load_run(run);
+            start_run(run);
+            wait_done(400000.0);
+            wait_records(run, 5000.0);
+            compare_run(run, run_mark, rx_records.size(), 1, test);
         end
     endtask
 
