@@ -1104,10 +1104,9 @@ module prattle_sbd_tb;
                 tests.push_back(test_list.substr(from, i - 1));
                 from = i + 1;
             end
-        deadline_ns = test_list == "workload" ? 600000.0 : 1500000.0;
-
         foreach (tests[k]) begin
             test = tests[k];
+            deadline_ns = $realtime + (test == "workload" ? 600000.0 : 1500000.0);
             if (k > 0)
                 reset_all();
             load_case();
