@@ -80,14 +80,13 @@ module prattle_sbd
   );
 
   logic         rst_core_sync_n;
-  logic         status_running;
-  logic         status_done;
+  logic [1:0]   status_code;
   logic         status_port_error;
   logic         start_ack;
   logic         desc_ack;
   logic         start_toggle;
   logic         stop_toggle;
-  logic         desc_toggle;
+  logic         desc_request;
   logic [7:0]   desc_index;
   logic [63:0]  desc_data;
   logic [7:0]   cfg_run_first;
@@ -115,14 +114,13 @@ module prattle_sbd
     .read_data         (access_read_data),
     .access_status     (access_status),
     .core_reset_n      (rst_core_sync_n),
-    .status_running    (status_running),
-    .status_done       (status_done),
+    .status_code       (status_code),
     .status_port_error (status_port_error),
     .start_ack         (start_ack),
     .desc_ack          (desc_ack),
     .start_toggle      (start_toggle),
     .stop_toggle       (stop_toggle),
-    .desc_toggle       (desc_toggle),
+    .desc_request      (desc_request),
     .desc_index        (desc_index),
     .desc_data         (desc_data),
     .cfg_run_first     (cfg_run_first),
@@ -196,13 +194,12 @@ module prattle_sbd
     .ring_abort              (ring_abort),
     .start_toggle            (start_toggle),
     .stop_toggle             (stop_toggle),
-    .desc_toggle             (desc_toggle),
+    .desc_request            (desc_request),
     .desc_index              (desc_index),
     .desc_data               (desc_data),
     .cfg_run_first           (cfg_run_first),
     .cfg_run_count           (cfg_run_count),
-    .status_running          (status_running),
-    .status_done             (status_done),
+    .status_code             (status_code),
     .status_port_error       (status_port_error),
     .start_ack               (start_ack),
     .desc_ack                (desc_ack),

@@ -3,9 +3,10 @@
 // -----------------------------------------------------------------------------
 // Registers of interface section 4.2 in clk_ring. Configuration reaches
 // clk_core as static signals: it is written only while the engine is stopped
-// and start crosses through a synchronizer after the last write. start, stop
-// and descriptor writes are toggles that the scheduler synchronizes and
-// acknowledges. Refusal rules follow interface section 4.3.
+// and start crosses through a synchronizer after the last write. start and
+// stop are toggles that the scheduler synchronizes, and start is
+// acknowledged. A descriptor write is a four-phase request and acknowledge.
+// Refusal rules follow interface section 4.3.
 
 module sbd_config (
   input  logic         clk,
@@ -21,16 +22,15 @@ module sbd_config (
 
   // Core status, synchronized here
   input  logic         core_reset_n,      // the core's synchronized reset
-  input  logic         status_running,
-  input  logic         status_done,
+  input  logic [1:0]   status_code,
   input  logic         status_port_error,
   input  logic         start_ack,
   input  logic         desc_ack,
 
-  // Control toggles and descriptor staging
+  // Control toggles and descriptor request
   output logic         start_toggle,
   output logic         stop_toggle,
-  output logic         desc_toggle,
+  output logic         desc_request,
   output logic [7:0]   desc_index,
   output logic [63:0]  desc_data,
 
@@ -60,21 +60,28 @@ module sbd_config (
   // ---------------------------------------------------------------------------
   // Core status synchronizers
   // ---------------------------------------------------------------------------
-  logic core_up;
-  logic running_s;
-  logic done_s;
-  logic port_error_s;
-  logic start_ack_s;
-  logic desc_ack_s;
+  logic       core_up;
+  logic [1:0] status_code_s;
+  logic       port_error_s;
+  logic       start_ack_s;
+  logic       desc_ack_s;
 
   sbd_sync #(
     .WIDTH (6)
   ) u_status_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({core_reset_n, status_running, status_done, status_port_error, start_ack, desc_ack}),
-    .q     ({core_up, running_s, done_s, port_error_s, start_ack_s, desc_ack_s})
+    .d     ({core_reset_n, status_code, status_port_error, start_ack, desc_ack}),
+    .q     ({core_up, status_code_s, port_error_s, start_ack_s, desc_ack_s})
   );
+
+  // Run state code: 00 idle, 01 running, 11 done, 10 neither. Each change
+  // flips one bit, so a read never sees running and done together.
+  logic running_s;
+  logic done_s;
+
+  assign running_s = status_code_s == 2'b01;
+  assign done_s    = status_code_s == 2'b11;
 
   logic core_in_reset;
   logic start_pending;
@@ -83,7 +90,7 @@ module sbd_config (
 
   assign core_in_reset = !core_up;
   assign start_pending = start_toggle != start_ack_s;
-  assign desc_pending  = desc_toggle != desc_ack_s;
+  assign desc_pending  = desc_request || desc_ack_s;
   assign running       = (running_s || start_pending) && !core_in_reset;
 
   // ---------------------------------------------------------------------------
@@ -217,11 +224,8 @@ module sbd_config (
       match_q      <= '0;
       run_q        <= '0;
       desc_lo_q    <= '0;
-      desc_index   <= '0;
-      desc_data    <= '0;
       start_toggle <= 1'b0;
       stop_toggle  <= 1'b0;
-      desc_toggle  <= 1'b0;
     end else if (do_write) begin
       unique case (which)
         R_CTRL: begin
@@ -245,13 +249,37 @@ module sbd_config (
         end
         R_ID:       id_term[term] <= access_wdata;
         R_DESC_LO:  desc_lo_q     <= access_wdata;
-        R_DESC_HI: begin
-          desc_index  <= access_addr[8:1];
-          desc_data   <= {access_wdata, desc_lo_q};
-          desc_toggle <= !desc_toggle;
-        end
         default: ;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor request
+  // ---------------------------------------------------------------------------
+  logic desc_write;
+
+  assign desc_write = do_write && which == R_DESC_HI;
+
+  // The request falls when the acknowledge is seen. A DESC_HI is taken only
+  // when both are low, so set and clear never meet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_request <= 1'b0;
+    end else if (desc_write) begin
+      desc_request <= 1'b1;
+    end else if (desc_ack_s) begin
+      desc_request <= 1'b0;
+    end
+  end
+
+  // Index and data have no reset. They change only at a DESC_HI that is
+  // taken, so they are stable whenever the core can see the request, also
+  // across a ring reset that clears the request.
+  always_ff @(posedge clk) begin
+    if (desc_write) begin
+      desc_index <= access_addr[8:1];
+      desc_data  <= {access_wdata, desc_lo_q};
     end
   end
 

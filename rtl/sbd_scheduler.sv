@@ -20,13 +20,12 @@ module sbd_scheduler #(
   // Ring control and status
   input  logic             start_toggle,
   input  logic             stop_toggle,
-  input  logic             desc_toggle,
+  input  logic             desc_request,
   input  logic [7:0]       desc_index,
   input  logic [63:0]      desc_data,
   input  logic [7:0]       cfg_run_first,
   input  logic [8:0]       cfg_run_count,
-  output logic             status_running,
-  output logic             status_done,
+  output logic [1:0]       status_code,
   output logic             status_port_error,
   output logic             start_ack,
   output logic             desc_ack,
@@ -144,6 +143,7 @@ module sbd_scheduler #(
 
   // Three stages, one more than the ring reset synchronizer, so that toggles
   // cleared by a ring reset are seen only after ring_abort is already set.
+  // The descriptor request shares them.
   logic [2:0] control_stage2;
   logic [2:0] control_sync;
 
@@ -152,7 +152,7 @@ module sbd_scheduler #(
   ) u_control_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({start_toggle, stop_toggle, desc_toggle}),
+    .d     ({start_toggle, stop_toggle, desc_request}),
     .q     (control_stage2)
   );
 
@@ -166,33 +166,38 @@ module sbd_scheduler #(
 
   logic start_sync;
   logic stop_sync;
-  logic desc_sync;
+  logic desc_request_sync;
 
-  assign start_sync = control_sync[2];
-  assign stop_sync  = control_sync[1];
-  assign desc_sync  = control_sync[0];
+  assign start_sync        = control_sync[2];
+  assign stop_sync         = control_sync[1];
+  assign desc_request_sync = control_sync[0];
 
   // Start and stop are ignored until the synchronizers hold real samples
   logic [2:0] arm_count;
   logic       start_seen;
   logic       stop_seen;
+  logic [1:0] start_delay;
   logic       control_quiet;
   logic       start_event;
   logic       stop_event;
 
+  // The start acknowledge leaves two cycles after the status code has
+  // changed, so the ring never sees the acknowledge ahead of the run state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_count  <= 3'd5;
-      start_seen <= 1'b0;
-      stop_seen  <= 1'b0;
-      start_ack  <= 1'b0;
+      arm_count   <= 3'd5;
+      start_seen  <= 1'b0;
+      stop_seen   <= 1'b0;
+      start_delay <= '0;
+      start_ack   <= 1'b0;
     end else begin
       if (arm_count != 3'd0) begin
         arm_count <= arm_count - 3'd1;
       end
-      start_seen <= start_sync;
-      stop_seen  <= stop_sync;
-      start_ack  <= start_seen;
+      start_seen  <= start_sync;
+      stop_seen   <= stop_sync;
+      start_delay <= {start_delay[0], start_seen};
+      start_ack   <= start_delay[1];
     end
   end
 
@@ -266,9 +271,33 @@ module sbd_scheduler #(
     end
   end
 
-  assign status_running    = running;
-  assign status_done       = done;
   assign status_port_error = port_error;
+
+  // Status code for clk_ring: 00 idle, 01 running, 11 done. running and done
+  // overlap for one cycle at the end of a run, which the code shows as done,
+  // so every change flips one bit. A core reset clears bit 0 at once and bit
+  // 1 at the next edge, which passes through 10 (neither) and never shows
+  // running.
+  logic status_started;
+  logic status_finished;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_started <= 1'b0;
+    end else begin
+      status_started <= running | done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_finished <= 1'b0;
+    end else begin
+      status_finished <= done;
+    end
+  end
+
+  assign status_code = {status_finished, status_started};
 
   // ---------------------------------------------------------------------------
   // Descriptor table
@@ -278,7 +307,7 @@ module sbd_scheduler #(
   logic        table_write;
   logic [7:0]  table_addr;
   logic [63:0] table_read_data;
-  logic        desc_seen;
+  logic        desc_capture;
   logic        desc_hold_valid;
   logic [7:0]  desc_hold_index;
   logic [63:0] desc_hold_data;
@@ -295,32 +324,37 @@ module sbd_scheduler #(
   );
 
   // Ring descriptor writes wait while the scheduler reads
+  assign desc_capture   = desc_request_sync & !desc_ack & !desc_hold_valid & !table_write;
   assign desc_write_now = desc_hold_valid & !fetch_issue;
 
+  // Request and acknowledge handshake. The acknowledge rises at the edge
+  // where the macro takes the write. A core reset before then clears the
+  // acknowledge, so the same descriptor is written again after the release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_seen       <= 1'b0;
-      desc_ack        <= 1'b0;
       desc_hold_valid <= 1'b0;
-      desc_hold_index <= '0;
-      desc_hold_data  <= '0;
+      desc_ack        <= 1'b0;
     end else begin
-      // A ring reset clears the toggle, so the acknowledge follows it
-      if (ring_abort) begin
-        desc_seen <= desc_sync;
-      end else if (!desc_hold_valid && desc_sync != desc_seen) begin
-        desc_seen       <= desc_sync;
+      if (desc_capture) begin
         desc_hold_valid <= 1'b1;
-        desc_hold_index <= desc_index;
-        desc_hold_data  <= desc_data;
+      end else if (desc_write_now) begin
+        desc_hold_valid <= 1'b0;
       end
 
-      if (desc_write_now) begin
-        desc_hold_valid <= 1'b0;
-        desc_ack        <= desc_seen;
-      end else if (ring_abort && !desc_hold_valid) begin
-        desc_ack        <= desc_sync;
+      if (table_write) begin
+        desc_ack <= 1'b1;
+      end else if (!desc_request_sync) begin
+        desc_ack <= 1'b0;
       end
+    end
+  end
+
+  // Held index and data have no reset, so the macro's data pins never change
+  // with a core reset
+  always_ff @(posedge clk) begin
+    if (desc_capture) begin
+      desc_hold_index <= desc_index;
+      desc_hold_data  <= desc_data;
     end
   end
 
@@ -354,17 +388,22 @@ module sbd_scheduler #(
   assign fetch_issue = active & (fetch_index != segment_count) & !read_stage1 & !read_stage2 & !desc_valid
                      & !(head_valid_seg & next_valid_seg);
 
-  // Table port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Table port registers. The core reset reaches the enables synchronously
+  // and the address not at all, so the macro pins change only at clk_core
+  // edges and a reset cannot write a wrong entry. An access loaded before
+  // the reset completes at the next edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_enable <= 1'b0;
       table_write  <= 1'b0;
-      table_addr   <= '0;
     end else begin
       table_enable <= fetch_issue | desc_write_now;
       table_write  <= desc_write_now;
-      table_addr   <= fetch_issue ? (cfg_run_first + fetch_index[7:0]) : desc_hold_index;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    table_addr <= fetch_issue ? (cfg_run_first + fetch_index[7:0]) : desc_hold_index;
   end
 
   // Read data is registered with no logic in front
