@@ -163,15 +163,15 @@ reset pins' bounds are in the budget sheet (section 5).
      - Synchronizer
    * - clk_ring
      - clk_core
-     - start, stop and descriptor-write toggles
+     - start and stop toggles, descriptor-write request
      - u_sched.u_control_sync
    * - clk_ring
      - clk_core
      - descriptor index and data, configuration registers
-     - none, held stable (qualified by the descriptor toggle, written only while stopped)
+     - none, held stable (qualified by the descriptor request, written only while stopped)
    * - clk_core
      - clk_ring
-     - core_in_reset, running, done, port_error, start and descriptor acknowledges
+     - core_in_reset, run state code, port_error, start and descriptor acknowledges
      - u_cfg.u_status_sync
    * - clk_core
      - clk_host

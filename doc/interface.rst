@@ -341,8 +341,12 @@ set, frames that hit no term produce no record.
 STATUS.running is set by start and cleared when the run ends, by stop, or
 by a core or ring reset. STATUS.done is set when the last segment of a run
 has been decoded and all its records have been written to the results FIFO.
-done and port_error are cleared by start. STATUS.core_in_reset follows
-rst_core_n through a synchronizer in clk_ring.
+done and port_error are cleared by start, and done by a core reset.
+running and done are never read set together. A read before the end of a
+run shows running alone and a read after it done alone, with no read
+between that shows neither. A stop that meets the end of a run may leave
+done set or clear. STATUS.core_in_reset follows rst_core_n through a
+synchronizer in clk_ring.
 
 4.3 Refusal and ordering rules
 ------------------------------
@@ -353,7 +357,9 @@ A request that is refused returns status 0x02 and changes nothing.
   refused while STATUS.running is set.
 - start is refused while running, and while core_in_reset is set.
 - A DESC_HI write is refused while core_in_reset is set, and while the
-  previous descriptor write has not reached the table.
+  previous descriptor write has not reached the table and been acknowledged.
+  A DESC_HI answered 0x01 is written to the table even when a core reset
+  follows before it arrives, in which case it is written after the reset.
 - stop is always done; it has no effect while the engine is stopped.
 - Reads are never refused.
 
@@ -550,7 +556,9 @@ rises, and a transfer in the cycle after that is served.
      - Clears the configuration and the ring node, and aborts the run.
        ring_out_frame falls at once. No record decoded after the
        configuration starts to clear reaches the results stream. Records
-       already in the FIFO are kept.
+       already in the FIFO are kept, and so is the descriptor table. A
+       DESC_HI answered 0x01 just before the reset is written whole to its
+       own index or not at all.
 
 10 Modes
 ========

@@ -448,6 +448,27 @@ its reset. Records pass through a delay longer than the ring-reset
 synchronizer before the FIFO write, so no record decoded after the
 configuration starts to clear is written.
 
+A descriptor write crosses from clk_ring as a four-phase request and
+acknowledge. The ring raises the request with the index and data, which
+have no reset and change only at a DESC_HI that is taken. The scheduler
+writes the table when it sees the request with its acknowledge low, raises
+the acknowledge at the edge where the macro takes the write, and drops it
+once the request has fallen. A core reset before that edge leaves the
+request standing, so the descriptor is written again after the release. A
+ring reset drops the request but keeps the index and data, so the
+descriptor is written whole or not at all.
+
+running and done cross to clk_ring as one two-bit code (00 idle, 01
+running, 11 done) in which every change flips one bit. A core reset clears
+bit 0 at once and bit 1 at the next clk_core edge, and the ring reads 10 as
+neither. The start acknowledge follows the code by two cycles.
+
+The enable registers of the descriptor table take the core reset
+synchronously, and its address and data registers have no reset, so a
+reset never moves the macro's pins between clk_core edges. The lane
+buffers and the results FIFO are written from registers with an
+asynchronous core reset. Their contents are discarded by that reset.
+
 7 Modes and scan
 ================
 

@@ -42,8 +42,8 @@ to_ns    = "full_end_ns"
 # Clock-domain crossings (specification sections 2.5 and 6.3)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.desc_toggle", "u_cfg.start_toggle", "u_cfg.stop_toggle", "u_res.read_gray", "u_res.write_gray", "u_sched.core_hold_n", "u_sched.desc_ack", "u_sched.start_ack", "u_sched.status_done", "u_sched.status_port_error", "u_sched.status_running"]
-reason = "control toggles, their acknowledges, engine status and the results FIFO's Gray pointers, each through a two-stage synchronizer"
+from = ["u_cfg.desc_request", "u_cfg.start_toggle", "u_cfg.stop_toggle", "u_res.read_gray", "u_res.write_gray", "u_sched.core_hold_n", "u_sched.desc_ack", "u_sched.start_ack", "u_sched.status_finished", "u_sched.status_port_error", "u_sched.status_started"]
+reason = "control toggles, the descriptor request and the acknowledges, the run state code (one bit changes at a time), port error and the results FIFO's Gray pointers, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -60,7 +60,7 @@ reason = "a domain's synchronized reset enters the other running domains through
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.desc_index", "u_cfg.desc_data"]
-reason = "descriptor staging, held in clk_ring from the DESC_HI write until its acknowledge returns, and taken in clk_core when the synchronized desc_toggle changes"
+reason = "descriptor index and data, loaded only by a DESC_HI that is taken and not reset, so stable while the request is high; taken in clk_core when the synchronized desc_request is high and desc_ack low"
 
 [[crossing]]
 scheme = "static"
