@@ -461,7 +461,9 @@ descriptor is written whole or not at all.
 running and done cross to clk_ring as one two-bit code (00 idle, 01
 running, 11 done) in which every change flips one bit. A core reset clears
 bit 0 at once and bit 1 at the next clk_core edge, and the ring reads 10 as
-neither. The start acknowledge follows the code by two cycles.
+neither. The start acknowledge follows the code by two cycles. The ring
+shows a start in flight as running from the write until its acknowledge
+returns, and a core reset that clears the acknowledge does not set it.
 
 The enable registers of the descriptor table take the core reset
 synchronously, and its address and data registers have no reset, so a

@@ -89,7 +89,6 @@ module sbd_config (
   logic running;
 
   assign core_in_reset = !core_up;
-  assign start_pending = start_toggle != start_ack_s;
   assign desc_pending  = desc_request || desc_ack_s;
   assign running       = (running_s || start_pending) && !core_in_reset;
 
@@ -251,6 +250,26 @@ module sbd_config (
         R_DESC_LO:  desc_lo_q     <= access_wdata;
         default: ;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Start in flight
+  // ---------------------------------------------------------------------------
+  // Set by a start that is taken and cleared when its acknowledge is seen. A
+  // core reset clears the acknowledge, so comparing toggle and acknowledge
+  // alone would show running around that reset.
+  logic start_write;
+
+  assign start_write = do_write && which == R_CTRL && !access_wdata[1] && access_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (start_write) begin
+      start_pending <= 1'b1;
+    end else if (start_ack_s == start_toggle) begin
+      start_pending <= 1'b0;
     end
   end
 
