@@ -564,7 +564,9 @@ an idle bus and the head holds only idle levels (high on every UART or CAN
 line, CS high, SCL and SDA high), no replay is needed and no records come
 from the head.
 
-A head is at most 4,096 sample times. A lane whose head reaches that size
+A head is at most 4,096 sample times. For CAN FD it counts a tail of up to
+4 Tn + 2 Td samples after the point as well, in which a frame still open at
+the point ends. A lane whose head reaches that size
 stops until the previous state arrives, so throughput falls, but the
 records stay correct. The same holds for a segment with no synchronization
 point at all.

@@ -320,6 +320,15 @@ happens when segments finish out of order.
   addresses that lie free, in order, ahead of the writer. When a head fills
   the buffer, the lane waits for the context and replays at once, and then
   decodes the rest of the segment from the replayed state.
+- A CAN FD frame can still be open at its synchronization point, in its
+  last EOF bits, and its record leaves within 4 Tn + 2 Td samples of the
+  point. The head is therefore pinned together with a tail of
+  ceil((4 Tn + 2 Td)/8) entries after the point's entry (none for the other
+  protocols), and a replay that starts once the whole segment has been read
+  ends after that tail, whenever the context arrives. The record stage drops
+  replayed frames that start at or after the point, so no record is doubled.
+  If the tail runs past the segment's end, the lane sends the replay's final
+  state as its context, not the first pass's.
 
 5 Memories
 ==========
