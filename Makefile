@@ -13,7 +13,7 @@ BUDGET_SDC := func=sdc/prattle_sbd_func.sdc shift=sdc/prattle_sbd_shift.sdc
 LAYOUT_DIR ?= build/flow
 LAYOUT_RUN ?= route-20
 
-.PHONY: gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
+.PHONY: desc-pins gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
 
 # Reference model and generated test inputs
 cases:
@@ -159,8 +159,13 @@ scan-shift-selftest:
 	grep -q '^chain 5 .* FAIL' build/scan_shift_selftest/out.log
 	[ $$(grep -c '^chain [0-7] .* pass$$' build/scan_shift_selftest/out.log) -eq 7 ]
 
+# Descriptor table pins change only at clk_core edges, in the bench runs
+# with core resets at random phases (RTL)
+desc-pins:
+	scripts/desc_pins.sh
+
 # What CI runs on every landing
-ci: cases-check budgets-check lane-invariants bench ci-place check-floorplan check-floorplan-selftest early
+ci: cases-check budgets-check lane-invariants bench desc-pins ci-place check-floorplan check-floorplan-selftest early
 
 # Clock targets on the routed block with its extracted parasitics, in both
 # modes; LAYOUT_DIR is read only

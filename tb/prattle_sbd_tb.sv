@@ -229,14 +229,16 @@ module prattle_sbd_tb;
 
     // Sends a packet of any length and returns what came out one cycle later.
     // Inputs change and outputs are read at the falling edge, away from the
-    // rising edge that the block uses.
+    // rising edge that the block uses. A gap of one idle cycle leaves the
+    // frame after the last byte to the next packet's first look.
     task automatic ring_raw(input logic [7:0] bytes_in[], output logic [7:0] bytes_out[],
-                            output bit framed_ok);
+                            output bit framed_ok, input int gap = 2);
         int n;
         logic [8:0] seen [];
         n = bytes_in.size();
         seen = new[n + 2];
-        for (int k = 0; k < n + 2; k++) begin
+        seen[n + 1] = 9'h000;
+        for (int k = 0; k < n + gap; k++) begin
             @(negedge clk_ring);
             seen[k] = {ring_out_frame, ring_out_data};
             if (k < n) begin
@@ -256,12 +258,9 @@ module prattle_sbd_tb;
         end
     endtask
 
-    task automatic ring_access(input logic [7:0] node, input logic [7:0] command,
+    task automatic ring_packet(input logic [7:0] node, input logic [7:0] command,
                                input logic [15:0] address, input logic [31:0] data,
-                               output logic [7:0] status, output logic [31:0] read_data);
-        logic [7:0] packet[];
-        logic [7:0] answer[];
-        bit framed;
+                               output logic [7:0] packet[]);
         packet = new[9];
         packet[0] = node;
         packet[1] = command;
@@ -272,7 +271,17 @@ module prattle_sbd_tb;
         packet[6] = data[15:8];
         packet[7] = data[7:0];
         packet[8] = 8'h00;
-        ring_raw(packet, answer, framed);
+    endtask
+
+    task automatic ring_access(input logic [7:0] node, input logic [7:0] command,
+                               input logic [15:0] address, input logic [31:0] data,
+                               output logic [7:0] status, output logic [31:0] read_data,
+                               input int gap = 2);
+        logic [7:0] packet[];
+        logic [7:0] answer[];
+        bit framed;
+        ring_packet(node, command, address, data, packet);
+        ring_raw(packet, answer, framed, gap);
         if (!framed)
             fail($sformatf("ring: frame of packet to %02h address %04h not repeated one cycle later", node, address));
         for (int k = 0; k < 4; k++)
@@ -495,6 +504,69 @@ module prattle_sbd_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Single-segment runs
+    // -------------------------------------------------------------------------
+
+    bit          request_armed = 0;
+    bit          request_seen  = 0;
+    logic [27:0] request_first;
+
+    always @(posedge clk_core)
+        if (request_armed && !request_seen && mem_req_valid) begin
+            request_first = mem_req_addr;
+            request_seen  = 1;
+        end
+
+    function automatic logic [63:0] segment(input logic [27:0] address, input int words, input int stamp);
+        return {19'(stamp), 1'b0, 16'(words), address};
+    endfunction
+
+    // DESC_HI is retried while refused, since a write cut by a reset may
+    // still be on its way to the table.
+    task automatic write_descriptor(input int index, input logic [63:0] value);
+        logic [7:0] status;
+        logic [31:0] unused;
+        int tries;
+        ring_write(16'h1000 + 16'(2 * index), value[31:0], DONE);
+        status = REFUSED;
+        for (tries = 0; tries < 20 && status == REFUSED; tries++)
+            ring_access(NODE, 8'h01, 16'h1001 + 16'(2 * index), value[63:32], status, unused);
+        if (status != DONE)
+            fail($sformatf("DESC_HI %0d returned status %02h after %0d tries", index, status, tries));
+    endtask
+
+    // Configuration of a run without its descriptors and RUN
+    task automatic load_config(input int run);
+        int first;
+        first = run_field(run, 0);
+        for (int i = 0; i < run_field(run, 1); i++)
+            if (ring_list[first + i][47:32] < 16'h1000 && ring_list[first + i][47:32] != RUN)
+                ring_write(ring_list[first + i][47:32], ring_list[first + i][31:0], DONE);
+    endtask
+
+    // Runs one segment from descriptor index and returns its first request.
+    // A run that starts elsewhere than expected is stopped at once, to keep
+    // a cleared descriptor (65,536 words from address 0) from running on.
+    task automatic run_one(input int index, input logic [27:0] expected, output logic [27:0] first);
+        ready_mode = 0;
+        request_seen = 0;
+        request_armed = 1;
+        ring_write(RUN, 32'h100 | 32'(index), DONE);
+        ring_write(CTRL, 32'h1, DONE);
+        for (int k = 0; k < 500 && !request_seen; k++)
+            @(posedge clk_core);
+        request_armed = 0;
+        first = request_seen ? request_first : 28'hxxxxxxx;
+        if (!request_seen)
+            fail($sformatf("no memory request in a run of descriptor %0d", index));
+        if (request_seen && first == expected)
+            wait_done(50000.0);
+        else
+            ring_write(CTRL, 32'h2, DONE);
+        #2000;
+    endtask
+
+    // -------------------------------------------------------------------------
     // Reset pins
     // -------------------------------------------------------------------------
 
@@ -632,6 +704,68 @@ module prattle_sbd_tb;
             ready_percent = 80;
             run_full(run, 400000.0);
         end
+        if (test == "uart")
+            status_at_run_end();
+    endtask
+
+    // One-segment runs of 1 to 7 words, with STATUS read back to back (one
+    // idle ring cycle between packets) across the end of each run. Random
+    // request acceptance and 0 to 9 idle ring cycles before the first read
+    // move the end of the run over every byte of the reads.
+    task automatic status_at_run_end();
+        logic [7:0]  packet[];
+        logic [7:0]  answer[];
+        logic [31:0] value;
+        bit          framed;
+        bit          done_seen;
+        int          words;
+        int          after;
+        int          both;
+        int          again;
+
+        u_memory.drift_percent = 0;
+        ready_mode = 0;
+        load_config(0);
+        for (int k = 0; k < 7; k++)
+            write_descriptor(240 + k, segment(28'(runs_info[1]) + 28'(16 * k), 1 + k, k));
+        ring_packet(NODE, 8'h02, STATUS, 32'h0, packet);
+        both = 0;
+        again = 0;
+
+        for (int n = 0; n < 210; n++) begin
+            words = 1 + n % 7;
+            u_memory.ready_percent = 50 + $urandom % 50;
+            ring_write(RUN, 32'h100 + 32'(239 + words), DONE);
+            current_run = n;
+            ring_write(CTRL, 32'h1, DONE);
+            repeat ((n / 7) % 10) @(negedge clk_ring);
+
+            done_seen = 0;
+            after = 0;
+            for (int k = 0; k < 100 && after < 3; k++) begin
+                ring_raw(packet, answer, framed, 1);
+                if (!framed || answer[8] != DONE)
+                    fail($sformatf("ring: STATUS read returned status %02h", answer[8]));
+                value = {answer[4], answer[5], answer[6], answer[7]};
+                if (value[1:0] == 2'b11) begin
+                    both++;
+                    fail($sformatf("STATUS %08h: running and done both set at the end of a %0d-word run",
+                                   value, words));
+                end else if (done_seen && value[0]) begin
+                    again++;
+                    fail($sformatf("STATUS %08h: running again after done was read, %0d-word run",
+                                   value, words));
+                end
+                if (value[1])
+                    done_seen = 1;
+                if (done_seen)
+                    after++;
+            end
+            if (!done_seen)
+                fail($sformatf("STATUS.done not read in 100 reads after the start of a %0d-word run", words));
+        end
+        $display("CHECK STATUS at the end of 210 runs: %0d reads with running and done, %0d with running after done",
+                 both, again);
     endtask
 
     task automatic test_handoff();
@@ -720,6 +854,8 @@ module prattle_sbd_tb;
         read_status(value);
         if (value[3:0] != 4'b0010)
             fail($sformatf("STATUS %08h after the fresh run", value));
+
+        desc_write_core_reset();
     endtask
 
     // Short core resets while the host side holds records, one of them with
@@ -781,6 +917,92 @@ module prattle_sbd_tb;
         wait_done(400000.0);
         wait_records(0, 50000.0);
         compare_run(0, run_mark, rx_records.size(), 1, "started after core reset");
+    endtask
+
+    // DESC_LO 7 and DESC_HI 7 one idle cycle apart, with rst_core_n falling
+    // while byte 6, 7 or 8 of DESC_HI passes. Tries 0 to 39 hold the reset
+    // for 20 clk_core cycles, tries 40 to 79 for 6 to 30 ns, which can end
+    // before core_in_reset is set. The answer decides the descriptor that the
+    // next run must read. Odd tries write the old descriptor twice, so the
+    // race meets both an odd and an even count of earlier descriptor writes,
+    // which a write handshake by toggle can tell apart.
+    task automatic desc_write_core_reset();
+        logic [63:0] old_desc;
+        logic [63:0] new_desc;
+        logic [7:0]  packet_lo[];
+        logic [7:0]  packet_hi[];
+        logic [7:0]  answer[];
+        logic [7:0]  status;
+        logic [27:0] first;
+        bit          framed;
+        int          counts[3];
+        int          long_wrong;
+        int          byte_index;
+        real         position;
+        real         phase;
+        real         low_ns;
+
+        // few requests are accepted before a run from a wrong address is stopped
+        u_memory.set_latency(16);
+        u_memory.ready_percent = 5;
+        ready_mode = 0;
+        old_desc = segment(28'(runs_info[1]) + 28'h040, 4, 7);
+        new_desc = segment(28'(runs_info[1]) + 28'h080, 4, 8);
+        ring_packet(NODE, 8'h01, 16'h1000 + 16'd14, new_desc[31:0], packet_lo);
+        ring_packet(NODE, 8'h01, 16'h1001 + 16'd14, new_desc[63:32], packet_hi);
+        counts = '{0, 0, 0};
+        long_wrong = 0;
+
+        for (int n = 0; n < 80; n++) begin
+            repeat (1 + n % 2)
+                write_descriptor(7, old_desc);
+            position   = 3.0 * (n % 40) + ($urandom % 100) / 100.0;
+            byte_index = 6 + int'($floor(position / 40.0));
+            phase      = position - 40.0 * (byte_index - 6);
+            low_ns     = n < 40 ? 20.0 * core_period : 6.0 + ((7 * n) % 25);
+
+            fork
+                begin
+                    ring_raw(packet_lo, answer, framed, 1);
+                    if (!framed || answer[8] != DONE)
+                        fail($sformatf("DESC_LO 7 before a core reset returned status %02h", answer[8]));
+                    ring_raw(packet_hi, answer, framed);
+                    if (!framed)
+                        fail("ring: DESC_HI 7 not repeated one cycle later during a core reset");
+                    status = answer[8];
+                end
+                begin
+                    repeat (11 + byte_index) @(negedge clk_ring);
+                    #(phase);
+                    rst_core_n = 1'b0;
+                    reset_epoch++;
+                    #(low_ns);
+                    rst_core_n = 1'b1;
+                end
+            join
+            wait_core_released();
+
+            current_run = 7;
+            run_one(7, status == REFUSED ? old_desc[27:0] : new_desc[27:0], first);
+            if (status == DONE && first != new_desc[27:0]) begin
+                counts[2]++;
+                long_wrong += n < 40;
+                fail($sformatf("DESC_HI 7 answered 01 with rst_core_n low %0.1f ns from byte %0d + %0.2f ns, but the run read %07h, not the new %07h",
+                               low_ns, byte_index, phase, first, new_desc[27:0]));
+            end else if (status == REFUSED && first != old_desc[27:0]) begin
+                counts[2]++;
+                long_wrong += n < 40;
+                fail($sformatf("DESC_HI 7 answered 02 with rst_core_n low %0.1f ns from byte %0d + %0.2f ns, but the run read %07h, not the old %07h",
+                               low_ns, byte_index, phase, first, old_desc[27:0]));
+            end else if (status != DONE && status != REFUSED) begin
+                counts[2]++;
+                long_wrong += n < 40;
+                fail($sformatf("DESC_HI 7 during a core reset returned status %02h", status));
+            end else
+                counts[status == DONE ? 0 : 1]++;
+        end
+        $display("CHECK descriptor write over a core reset: %0d done, %0d refused, %0d wrong (%0d of 40 long resets, %0d of 40 short)",
+                 counts[0], counts[1], counts[2], long_wrong, counts[2] - long_wrong);
     endtask
 
     task automatic test_reset_host();
@@ -878,6 +1100,63 @@ module prattle_sbd_tb;
         ready_mode = 1;
         ready_percent = 90;
         run_full(1, 400000.0);
+
+        desc_write_ring_reset();
+    endtask
+
+    // Descriptor 0 holds a segment while DESC_HI 5 is written, and rst_ring_n
+    // falls 8 to 32 ns after the clk_ring edge that takes its byte 8. The
+    // next run from descriptor 0 must still read that segment.
+    task automatic desc_write_ring_reset();
+        logic [63:0] zero_desc;
+        logic [63:0] fifth_desc;
+        logic [7:0]  packet_hi[];
+        logic [7:0]  answer[];
+        logic [27:0] first;
+        bit          framed;
+        int          wrong;
+        real         delay;
+
+        // few requests are accepted before a run from a wrong address is stopped
+        u_memory.set_latency(16);
+        u_memory.ready_percent = 5;
+        ready_mode = 0;
+        zero_desc  = segment(28'(runs_info[1]) + 28'h080, 4, 9);
+        fifth_desc = segment(28'(runs_info[1]) + 28'h100, 4, 10);
+        ring_packet(NODE, 8'h01, 16'h1001 + 16'd10, fifth_desc[63:32], packet_hi);
+        wrong = 0;
+
+        for (int n = 0; n < 40; n++) begin
+            write_descriptor(0, zero_desc);
+            ring_write(16'h1000 + 16'd10, fifth_desc[31:0], DONE);
+            delay = 8.0 + 24.0 * n / 39.0;
+
+            // the status byte is cut by the reset and not judged
+            fork
+                ring_raw(packet_hi, answer, framed);
+                begin
+                    repeat (9) @(negedge clk_ring);
+                    @(posedge clk_ring);
+                    #(delay);
+                    rst_ring_n = 1'b0;
+                    reset_epoch++;
+                    repeat (4) @(posedge clk_ring);
+                    #(delay);
+                    rst_ring_n = 1'b1;
+                end
+            join
+            repeat (2) @(posedge clk_ring);
+
+            load_config(0);
+            current_run = 0;
+            run_one(0, zero_desc[27:0], first);
+            if (first != zero_desc[27:0]) begin
+                wrong++;
+                fail($sformatf("run of descriptor 0 read %07h, not %07h, after rst_ring_n fell %0.1f ns after DESC_HI 5 byte 8",
+                               first, zero_desc[27:0], delay));
+            end
+        end
+        $display("CHECK descriptor 0 over a ring reset after DESC_HI 5: %0d of 40 runs read another address", wrong);
     endtask
 
     task automatic test_ring();
@@ -1082,7 +1361,7 @@ module prattle_sbd_tb;
                 tests.push_back(test_list.substr(from, i - 1));
                 from = i + 1;
             end
-        deadline_ns = test_list == "workload" ? 600000.0 : 1500000.0;
+        deadline_ns = test_list == "workload" ? 600000.0 : 2500000.0;
 
         foreach (tests[k]) begin
             test = tests[k];
