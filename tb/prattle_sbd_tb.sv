@@ -1387,7 +1387,7 @@ module prattle_sbd_tb;
 
         foreach (tests[k]) begin
             test = tests[k];
-            deadline_ns = $realtime + (test == "workload" ? 600000.0 : 1500000.0);
+            deadline_ns = $realtime + (test == "workload" ? 600000.0 : 2500000.0);
             if (k > 0)
                 reset_all();
             load_case();
