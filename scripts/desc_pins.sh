@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 work=${DESC_PINS_DIR:-build/desc_pins}
-threads=${DESC_PINS_THREADS:-2}
+threads=${DESC_PINS_THREADS:-8}
 time_limit=${DESC_PINS_TIMEOUT:-1800}
 started=$SECONDS
 
