@@ -9,7 +9,15 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-23](doc/img/units_route23.png)
 
-**Status: not signed off.** The layout is route-23e (runs/route-23.rst):
+**Status: not signed off.** The RTL changed after route-23e for the CAN FD
+rules of ISO 11898-1 (fixed stuff bit at the end of the data field,
+SAMPLE_POINT and the bit-rate switch at the sample points, a dominant last
+EOF bit), a CAN FD frame still open at a continued segment's
+synchronization point, descriptor writes across core and ring resets, the
+descriptor table's pins over a core reset and STATUS at the end of a run
+(bench 12 of 12 runs pass at commit c827a40 and later). The layout of that RTL, route-24, is being built;
+until it is signed off, the figures below are those of the previous RTL.
+The last layout is route-23e (runs/route-23.rst):
 route-23, built by `make flow` at the pinned eight threads from commit
 a473045, with the SRAM clock round that `make flow` runs last since commit
 10b0e3c. route-23's whole sign-off with --record (runs/signoff-15.rst)
