@@ -373,10 +373,23 @@ module sbd_config (
     delimiter_to_ack = delimiter_length - (delimiter_length >>> 1) + (nominal_time >>> 1);
   end
 
-  assign cfg_switch_data      = clamp_count(brs_to_esi);
-  assign cfg_switch_delimiter = clamp_count(crc_to_delimiter);
-  assign cfg_switch_ack       = clamp_count(delimiter_to_ack);
-  assign cfg_half_delimiter   = delimiter_length[16:1];
+  // Registered, so that the counts cross into clk_core from flops. Each
+  // follows BIT_TIME and SAMPLE_POINT one clk_ring cycle later, long before
+  // a start can follow the write. The reset values are the counts of an
+  // all-zero configuration.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_switch_data      <= 16'd1;
+      cfg_switch_delimiter <= 16'd1;
+      cfg_switch_ack       <= 16'd1;
+      cfg_half_delimiter   <= 16'd0;
+    end else begin
+      cfg_switch_data      <= clamp_count(brs_to_esi);
+      cfg_switch_delimiter <= clamp_count(crc_to_delimiter);
+      cfg_switch_ack       <= clamp_count(delimiter_to_ack);
+      cfg_half_delimiter   <= delimiter_length[16:1];
+    end
+  end
 
   for (genvar t = 0; t < 4; t++) begin : g_term
     assign cfg_term_value[80*t +: 80] = {id_term[t][15:0], value_hi[t], value_lo[t]};

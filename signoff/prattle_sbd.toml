@@ -64,7 +64,7 @@ reason = "descriptor index and data, loaded only by a DESC_HI that is taken and 
 
 [[crossing]]
 scheme = "static"
-from = ["u_cfg.cfg_channels", "u_cfg.cfg_run_first", "u_cfg.cfg_run_count", "u_cfg.cfg_match_enable", "u_cfg.cfg_matched_only", "u_cfg.cfg_term_mask", "u_cfg.cfg_term_value", "u_cfg.cfg_spi_falling", "u_cfg.cfg_odd", "u_cfg.cfg_bit_time", "u_cfg.cfg_data_bit_time", "u_cfg.cfg_parity", "u_cfg.cfg_protocol", "u_cfg.sample_point_q"]
+from = ["u_cfg.cfg_channels", "u_cfg.cfg_run_first", "u_cfg.cfg_run_count", "u_cfg.cfg_match_enable", "u_cfg.cfg_matched_only", "u_cfg.cfg_term_mask", "u_cfg.cfg_term_value", "u_cfg.cfg_spi_falling", "u_cfg.cfg_odd", "u_cfg.cfg_bit_time", "u_cfg.cfg_data_bit_time", "u_cfg.cfg_parity", "u_cfg.cfg_protocol", "u_cfg.cfg_switch_data", "u_cfg.cfg_switch_delimiter", "u_cfg.cfg_switch_ack", "u_cfg.cfg_half_delimiter"]
 reason = "configuration is written only while the engine is stopped (writes are refused while running) and start crosses through a synchronizer after the last write"
 
 # Hand-off views (make handoff), rebuilt from the layout and equal to the
