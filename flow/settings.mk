@@ -106,8 +106,11 @@ export ECO_ENABLE       ?= 1
 export ECO_SIZE_PASSES  ?= 8
 # Rounds of the ECO stage, each judged on the previous round's extraction.
 # On route-07's layout the first round took the scaled-SPEF slack from
-# -3.60 to -1.58 ns (TNS -1,769 to -354 ns), the second to -1.48 ns.
-export ECO_ROUNDS       ?= 3
+# -3.60 to -1.58 ns (TNS -1,769 to -354 ns), the second to -1.48 ns. A
+# third round moved the worst slack by -0.013, +0.052 and -0.046 ns on
+# route-23, route-20 and route-23b, within the rounds' spread, for about 12
+# minutes, so two are run.
+export ECO_ROUNDS       ?= 2
 export ECO_SIZE_MINUTES ?= 15
 # The resizer's setup repair ahead of that sizing in each round: its move
 # sequence (empty for none) and passes
