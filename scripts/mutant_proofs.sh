@@ -15,6 +15,8 @@ for tool in yosys yosys-abc python3 patch timeout; do
 done
 [ -n "${PDK_ROOT:-}" ] || { echo "$(basename $0): PDK_ROOT not set"; exit 1; }
 SRAM_DIR=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
+SRAM_MACROS=${SRAM_MACROS:-$(sed -n 's/^export SRAM_MACROS *:= *//p' flow/settings.mk)}
+[ -n "$SRAM_MACROS" ] || { echo "mutant_proofs: SRAM_MACROS not found in flow/settings.mk"; exit 1; }
 sram_libs=""
 for macro in $SRAM_MACROS; do
   lib=$SRAM_DIR/lib/${macro}_typ_1p20V_25C.lib
@@ -167,8 +169,13 @@ while read -r name module reset timeout change; do
   run_one $name $module $reset $timeout ${change:-$name.patch} || status=1
 done <$list
 
-if [ $found -eq 0 ]; then
+# An empty list has nothing to prove, while a name that matches no entry is
+# an error.
+if [ $found -eq 0 ] && [ $# -gt 0 ]; then
   echo "mutant_proofs: no proof selected"
   exit 1
+fi
+if [ $found -eq 0 ]; then
+  echo "mutant_proofs: no proof listed in $list"
 fi
 exit $status
