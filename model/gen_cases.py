@@ -13,7 +13,7 @@ from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,
                        uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
                        byte_bits, random_can_frame, Wave, to_bits, describe_record, spi_frame,
                        can_frame_bits, can_bit_length, i2c_transfer, unpack_record,
-                       sync_point)
+                       sync_point, CanDecoder)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -572,6 +572,45 @@ def can_edge_waves(rng, cfg, per_wave=5):
     return waves
 
 
+def can_last_crc_sample(cfg, samples):
+    """Sample index at which the decoder takes the last CRC bit."""
+    decoder = CanDecoder(cfg)
+    for i, s in enumerate(samples):
+        phase = getattr(decoder, "phase", None)
+        decoder.step(i, s)
+        if phase == "crc" and decoder.phase == "crcdel":
+            return i
+    raise AssertionError("no CRC end found")
+
+
+def can_delimiter_glitch_waves(rng, cfg, per_wave=4):
+    """BRS frames whose CRC delimiter entry begins with an edge and holds
+    two more pulses, so that its bit sample is the last sample of the entry
+    (edges at positions 0, 2, 4 and 5, or 0, 1, 2, 4 and 5). The ACK slot
+    is driven dominant from the sample that the delimiter sample gives it,
+    so a delimiter sample one position early also takes a dominant ACK
+    delimiter."""
+    Tn = cfg.bit_time
+    assert cfg.switch_lengths()[1] // 2 == 2 and Tn >= 6
+    patterns = [[0, 0, 1, 1, 0, 1, 1, 1], [0, 1, 0, 1, 0, 1, 1, 1]]
+    waves = []
+    for _ in range(4):
+        wave = Wave(1)
+        wave.put(1, 4 * Tn)
+        for n in range(per_wave):
+            f = can_frame_with(rng, True, True, [0, 2, 8, 12, 20], crc_bit=1)
+            body = Wave(1)
+            can_put_frame(body, cfg, f)
+            crc_end = can_last_crc_sample(cfg, body.samples)
+            ack = 7 + (cfg.switch_lengths()[1] + 1) // 2 + Tn // 2
+            tail = patterns[n % 2] + [1] * (ack - 8) + [0] * Tn + [1] * (10 * Tn)
+            samples = body.samples[:crc_end + 1] + tail
+            place_aligned(wave, samples, rng.choice([1, Tn, 3 * Tn]), crc_end + 1, 0, 1)
+        wave.put(1, 3 * Tn)
+        waves.append(wave)
+    return waves
+
+
 # UART --------------------------------------------------------------------------
 
 def uart_edge_char(out, cfg, ch, gap):
@@ -1039,6 +1078,11 @@ def canfd_case():
     cfg = Config(CANFD, bit_time=4, data_bit_time=4, channels=(13, 1, 2, 3))
     waves = [can_edge_waves(rng, cfg) for _ in range(4)]
     case.add_run(cfg, lane_segments(waves, 1))
+
+    # pulses on the CRC delimiter, its sample at the end of the entry
+    cfg = Config(CANFD, bit_time=8, data_bit_time=4, channels=(6, 7, 8, 9))
+    waves = can_delimiter_glitch_waves(rng, cfg)
+    case.add_run(cfg, lane_segments([[wave] for wave in waves], 1))
     return case
 
 
