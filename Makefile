@@ -91,12 +91,14 @@ bench:
 mutant-proofs:
 	scripts/mutant_proofs.sh
 
-# A mutant without its input constraint must give a counterexample
+# A live mutant, and a proved one without part of its input constraint, must
+# each give a counterexample
 mutant-proofs-selftest:
 	mkdir -p build/mutant_proofs_selftest
 	! MUTANT_LIST=tests/cases/mutants/selftest.txt MUTANT_PROOFS_DIR=build/mutant_proofs_selftest \
 	    scripts/mutant_proofs.sh >build/mutant_proofs_selftest/out.log
-	grep -q 'not equivalent' build/mutant_proofs_selftest/out.log
+	test $$(grep -c 'not equivalent' build/mutant_proofs_selftest/out.log) -eq \
+	    $$(grep -cv '^#' tests/cases/mutants/selftest.txt)
 
 # Head pin invariants of the lane, which two argued mutants rest on
 lane-invariants:

@@ -48,7 +48,7 @@ port_lines() {
 }
 
 run_one() {
-  local name=$1 module=$2 reset=$3 timeout=$4 change=$5
+  local name=$1 module=$2 reset=$3 timeout=$4 change=$5 constraint=$6
   local dir=$out/$name
   rm -rf $dir
   mkdir -p $dir/gate
@@ -73,14 +73,24 @@ run_one() {
     write_rtlil $dir/miter.il
     tee -o $dir/miter.ports portlist miter" >/dev/null || { echo "$name: miter failed"; return 1; }
 
-  # Optional input constraint, a module <name>_assume with output holds
-  local assume=$cases/$name.assume.sv
-  if [ -f $assume ]; then
-    yosys -q -l $dir/assume.log -p "read_slang --top ${name}_assume --single-unit rtl/sbd_pkg.sv $assume
+  # Input constraint, a module <constraint>_assume with output holds. With no
+  # constraint named, one named after the proof is used where it exists.
+  local assume=""
+  if [ -z "$constraint" ]; then
+    [ -f $cases/$name.assume.sv ] && constraint=$name && assume=$cases/$name.assume.sv
+  elif [ "$constraint" != "-" ]; then
+    assume=$cases/$constraint.assume.sv
+    [ -f $assume ] || { echo "$name: $assume not found"; return 1; }
+  fi
+  if [ -n "$assume" ]; then
+    yosys -q -l $dir/assume.log -p "$sram_libs
+      read_slang --top ${constraint}_assume -j 1 --single-unit --ignore-timing --ignore-assertions --unroll-limit 100000 -Irtl -I$cases $files $assume
+      hierarchy -top ${constraint}_assume
       proc
       flatten
+      hierarchy -top ${constraint}_assume
       write_rtlil $dir/assume.il
-      tee -o $dir/assume.ports portlist ${name}_assume" >/dev/null || { echo "$name: assumption failed to read"; return 1; }
+      tee -o $dir/assume.ports portlist ${constraint}_assume" >/dev/null || { echo "$name: assumption failed to read"; return 1; }
   fi
 
   if [ "$reset" != "-" ] && ! grep -q " in_$reset\$" $dir/miter.ports; then
@@ -101,9 +111,9 @@ run_one() {
     if [ "$reset" != "-" ]; then
       echo "  initial assume (!in_$reset);"
     fi
-    if [ -f $assume ]; then
+    if [ -n "$assume" ]; then
       echo "  wire holds;"
-      echo "  ${name}_assume u_assume ("
+      echo "  ${constraint}_assume u_assume ("
       port_lines $dir/assume.ports | awk '$1 == "input" {printf "    .\\%s (\\in_%s ),\n", $3, $3}'
       echo "    .holds (holds)"
       echo "  );"
@@ -114,7 +124,7 @@ run_one() {
 
   # Model as sby builds it, every register starting from 0 in both copies
   local assume_il=""
-  [ -f $assume ] && assume_il="read_rtlil $dir/assume.il"
+  [ -n "$assume" ] && assume_il="read_rtlil $dir/assume.il"
   yosys -q -l $dir/model.log -p "read_rtlil $dir/miter.il
     $assume_il
     read_verilog -sv -formal $dir/proof_top.v
@@ -160,13 +170,13 @@ run_one() {
 # Each listed proof, or those named on the command line
 status=0
 found=0
-while read -r name module reset timeout change; do
+while read -r name module reset timeout change constraint; do
   case "$name" in ''|\#*) continue ;; esac
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
     continue
   fi
   found=$((found + 1))
-  run_one $name $module $reset $timeout ${change:-$name.patch} || status=1
+  run_one $name $module $reset $timeout ${change:-$name.patch} "$constraint" || status=1
 done <$list
 
 # An empty list has nothing to prove, while a name that matches no entry is
