@@ -585,10 +585,10 @@ def can_last_crc_sample(cfg, samples):
 
 def can_delimiter_glitch_waves(rng, cfg, per_wave=4):
     """BRS frames whose CRC delimiter entry begins with an edge and holds
-    two more pulses, so that its bit sample is the last sample of the entry
-    (edges at positions 0, 2, 4 and 5, or 0, 1, 2, 4 and 5). The ACK slot
-    is driven dominant from the sample that the delimiter sample gives it,
-    so a delimiter sample one position early also takes a dominant ACK
+    short pulses, so that its bit sample is the last sample of the entry
+    (edges at positions 0, 2, 4 and 5, or at 0 to 5). The ACK slot is
+    driven dominant from the sample that the delimiter sample gives it, so
+    a delimiter sample one position early also takes a dominant ACK
     delimiter."""
     Tn = cfg.bit_time
     assert cfg.switch_lengths()[1] // 2 == 2 and Tn >= 6

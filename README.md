@@ -86,9 +86,10 @@ Closed:
 - Pictures by `make pictures` (doc/img/units_route23.png,
   clock_route23.png, congestion_route23.png) and worst-path excerpts by
   `make worst-paths`.
-- Mutants: one survivor proved equivalent at its module's ports (`make
-  mutant-proofs`), two settled by proved lane invariants (`make
-  lane-invariants`, in CI), one covered by the sign-off's own proof.
+- Mutants: of the eight survivors on the RTL of c827a40, one is caught by
+  canfd run 5, one is proved equivalent at its module's ports under a
+  stated input constraint (`make mutant-proofs`), and two are settled by
+  proved lane invariants (`make lane-invariants`, in CI).
 - CI (`make ci`) passed at 0531a21 in 1,076 s from a fresh clone with an
   empty HOME, and at 2149fd5 in 1,524 s.
 
@@ -113,8 +114,9 @@ Open (each stands in signoff/pending unless said otherwise):
 - `make signoff` from an empty build/ takes about 6.2 hours at eight
   threads (route-23's flow 262.6 minutes, then the hand-off views, the own
   checks and the sign-off), over the 6-hour aim (not a pending row).
-- Four mutant survivors are argued with bench evidence, not proved
-  (tb/README_runs.txt; not a pending row). The a_hold_lead second-pass
+- Four mutant survivors are argued, not proved, and the proved one rests
+  on an argued idle-state term of its constraint (tb/README_runs.txt; not
+  a pending row). The a_hold_lead second-pass
   term is argued unreachable, with no case that reaches it.
 - The cell count is 2.8 times the plan's estimate of about 32,000 and
   within the size check's 96,000.
