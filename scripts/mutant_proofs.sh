@@ -179,13 +179,8 @@ while read -r name module reset timeout change constraint; do
   run_one $name $module $reset $timeout ${change:-$name.patch} "$constraint" || status=1
 done <$list
 
-# An empty list has nothing to prove, while a name that matches no entry is
-# an error.
-if [ $found -eq 0 ] && [ $# -gt 0 ]; then
+if [ $found -eq 0 ]; then
   echo "mutant_proofs: no proof selected"
   exit 1
-fi
-if [ $found -eq 0 ]; then
-  echo "mutant_proofs: no proof listed in $list"
 fi
 exit $status
