@@ -152,7 +152,10 @@ export ECO_LAST         ?= 1
 # clock line to the next size (flow/sram_lines.tcl), then the antenna stage.
 # route-23's last misses at sign-off were the SRAM read paths of lanes 2
 # and 3 (-0.157 ns), behind a 0.62 ns delay cell on lane 2's SRAM line.
-export ECO_SRAM         ?= 1
+# On route-23e the round gained 0.038 ns of setup and took clk_core's skew
+# from 0.62 to 0.89 ns against the 0.6 ns limit, so it is off unless the
+# SRAM read paths alone miss by about that much (make flow ECO_SRAM=1).
+export ECO_SRAM         ?= 0
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.

@@ -1,0 +1,62 @@
+.. ---------------------------------------------------------------------------
+.. route-24.rst : the RTL with the CAN FD and reset mends, to GDS
+.. ---------------------------------------------------------------------------
+
+=========================================================
+route-24: the RTL with the CAN FD and reset mends to GDS
+=========================================================
+
+Run. route-24 is ``make -f flow/flow.mk FLOW_DIR=build/r24 THREADS=12 gds``
+on the RTL of commit 61cc53d: the CAN FD rules of ISO 11898-1 (fixed stuff
+bit at the end of the data field, SAMPLE_POINT and the bit-rate switch at
+the sample points, a dominant last EOF bit), the CAN FD head's tail after
+the synchronization point, the four-phase descriptor handshake, the
+descriptor table's synchronous clear and the run-state code. The flow
+files are those of route-23. make was restarted once, after the clock
+stage, to take the two ECO rounds of commit a803939; the stamps kept every
+earlier stage. Figures are the flow's own reports, slow corner, func.
+
+A first start at commit c827a40 was stopped in placement: the bit-rate
+switch counts were formed combinationally from BIT_TIME and SAMPLE_POINT
+in clk_ring and crossed into each lane's configuration copy through their
+adders, so placement read -5.707 ns on g_lane[1].u_lane/cfg_q[27] against
+the crossing's 8 ns maximum delay. Commit 61cc53d registers the counts in
+clk_ring, and the crossing entry names the registered counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-23
+     - route-24
+   * - synthesis (cells, area)
+     - 88,161, 2,474,877 um2 (this machine, ci-place of 63a563c)
+     - 91,271, 2,529,054 um2
+   * - placement, after repair
+     - -2.598 ns
+     - -1.765 ns, TNS -606.0 ns
+   * - clock tree
+     - -0.499 ns, TNS -104.1 ns
+     - -1.912 ns, TNS -607.9 ns
+   * - global route, before setup repair
+     - -1.508 ns (route-23b)
+     - -3.441 ns, TNS -804.3 ns
+   * - global route, after setup repair
+     - -1.176 ns
+     - -2.160 ns, TNS -792.2 ns
+
+Paths. After the clock tree the worst path ran from lane 1's second-pass
+flag (g_lane[1].u_lane/second) through the CAN FD decode cone to the record
+stage's frame register (u_record.c[21]), with weak gates on long nets
+(sg13g2_nand3_1 into 0.09 pF, 1.2 ns of slew) and the record stage clocked
+from a pocket line 0.24 ns earlier than the launch. At global route the
+worst paths are the lanes' record handshakes into the results unit
+(u_record.count to u_res.low_hold and u_res.write_data), whose nets from
+the lanes to the results unit read 0.3 to 0.6 pF before repair.
+
+Utilization. The placed design reads 56.7% in the floorplan check (route-23's
+RTL 54.0%): the CAN FD changes added 143 flops a lane and 57,800 um2 of
+cells in all.
+
+Stage wall times at twelve threads, on a machine that also ran the bench,
+mutants and CI: synthesis 4.9 min, placement 62.2, clock tree 37.4.

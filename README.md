@@ -9,29 +9,21 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-23](doc/img/units_route23.png)
 
-**Status: not signed off.** The RTL changed after route-23e for the CAN FD
-rules of ISO 11898-1 (fixed stuff bit at the end of the data field,
-SAMPLE_POINT and the bit-rate switch at the sample points, a dominant last
-EOF bit), a CAN FD frame still open at a continued segment's
-synchronization point, descriptor writes across core and ring resets, the
-descriptor table's pins over a core reset and STATUS at the end of a run
-(bench 12 of 12 runs pass at commit c827a40 and later). The layout of that RTL, route-24, is being built;
-until it is signed off, the figures below are those of the previous RTL.
-The last layout is route-23e (runs/route-23.rst):
-route-23, built by `make flow` at the pinned eight threads from commit
-a473045, with the SRAM clock round that `make flow` runs last since commit
-10b0e3c. route-23's whole sign-off with --record (runs/signoff-15.rst)
-passed every check up to lvs but setup before it was killed for memory: -0.157 ns at the slow corner in
-func, all on the SRAM read paths of lanes 2 and 3. The SRAM clock round
-cut the delay cell behind them, and route-23e reads -0.119 ns in the
-flow (10 decode-loop endpoints, 0.35 ns in all). Its whole sign-off with --record
-(runs/signoff-15.rst) ends SIGNOFF OPEN with setup the only open check
-(-0.11886 ns, 10 of 29,097 endpoints, 0.348 ns in all): 29 checks pass,
-DRC and LVS clean, hold +0.0303 ns, 222.6 mW. The SRAM clock round trades against
-the clock targets: with the SRAM lines made 0.38 ns earlier, clk_core's
-skew at flop and SRAM pins reads 0.89 ns on route-23e against 0.62 ns on
-route-23 (limit 0.6 ns), and the insertion delay 2.73 ns on both (limit
-2.7 ns).
+**Status: not signed off.** The RTL changed after the last signed-off
+attempt (route-23e) for the CAN FD rules of ISO 11898-1 (the fixed stuff
+bit in place of a dynamic one at the end of the data field, the SAMPLE_POINT
+register and the bit-rate switch at the sample points, a dominant last EOF
+bit), a CAN FD frame still open at a continued segment's synchronization
+point, descriptor writes across core and ring resets, the descriptor
+table's pins over a core reset and STATUS at the end of a run. Every bench
+run passes on it (12 of 12, with mutants and coverage, at b5cdf5a), and
+each defect has a test that fails on the RTL of 63a563c (tb/README_runs.txt).
+Its layout, route-24 (runs/route-24.rst), is built by `make flow` at twelve
+threads from commit 61cc53d with two ECO rounds (a803939); it is not yet
+through its final stage, and has no sign-off yet. Layout figures below
+are route-23's and route-23e's, of the previous RTL, unless they name
+route-24. route-23e's whole sign-off (runs/signoff-15.rst) ended SIGNOFF
+OPEN with setup the only open check (-0.11886 ns).
 
 ## Targets
 
@@ -42,9 +34,9 @@ measurement and names the run. Layout figures are route-23's sign-off
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-15, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), short_frames included | signoff-15 |
-| Coverage, lines and branches | 90% | pass (3 of 3 items) | signoff-15 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors listed below | signoff-15 |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | make bench and CI at b5cdf5a |
+| Coverage, lines and branches | 90% | pass (3 of 3 items) | CI at b5cdf5a |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors listed below | CI at b5cdf5a |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | size check passes (route-23's synthesis) | signoff-15 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-14, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.60 ns on route-23 (a string of 57 rebuffer cells, now removed by the flow), -1.07 ns on route-22, with the fitted wire figures; -0.162 ns on route-20 with the platform's | route-22, route-23, place-08 |
@@ -56,7 +48,7 @@ measurement and names the run. Layout figures are route-23's sign-off
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | spread 0.00 ns; gating structure as specified | same |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.806 ns, hold +1.129 ns worst | make gate-report, route-20 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes | signoff-15 |
-| Utilization at placement | 52% (3 points) | 54.0% | CI at 0531a21 |
+| Utilization at placement | 52% (3 points) | 56.7%, missed (route-23's RTL: 54.0%) | CI at b5cdf5a |
 | DRC, LVS | clean | route-23e: DRC clean (3 of 3, density not checked), LVS 11 of 11; route-23's DRC not run (its sign-off was killed for memory) | signoff-15 |
 | Antennas | none | none | signoff-15 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-15 |
@@ -70,6 +62,22 @@ measurement and names the run. Layout figures are route-23's sign-off
 
 Closed:
 
+- The defects seen at the ports of the RTL of 63a563c, each with a test
+  that fails there and passes now (tb/README_runs.txt): the CAN FD fixed
+  stuff bit at the end of the data field, the bit-rate switch at the
+  sample points of the new SAMPLE_POINT register, a dominant last EOF bit
+  (test canfd_iso, runs 0 to 5), a CAN frame open at a continued
+  segment's synchronization point (canfd_iso, runs 6 to 29; the lane now
+  pins a tail after the point), a descriptor write lost to a core reset
+  (reset_core; a four-phase request and acknowledge), descriptor 0
+  overwritten after a ring reset (reset_ring; holding registers not
+  reset), the descriptor table's pins changed by a core reset between
+  clock edges (make desc-pins, in CI; synchronous clear) and STATUS
+  reading running and done together (uart; one run-state code crosses).
+- The interface and integration documents state the rules that were
+  missing or wrong (stop, port error, cut packets, the DESC_LO holding
+  register, I2C bit counting, status 0x03, the results stream's hold and
+  depth, resets, bit sampling, protocol details, the clock ranges).
 - The RTL with one record per SPI or I2C frame (test=short_frames: on the
   RTL of ba66d84, 266, 270 and 228 records were missing in its three
   runs) and the lane's head size formed a cycle after the point is found
@@ -98,11 +106,18 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`) passed at 0531a21 in 1,076 s from a fresh clone with an
-  empty HOME, and at 2149fd5 in 1,524 s.
+- CI (`make ci`, every check run with make -k) at b5cdf5a, from a fresh
+  clone with an empty HOME, in 2,266 s on a machine that also ran the
+  layout: every check passes but check-floorplan's utilization (below).
 
 Open (each stands in signoff/pending unless said otherwise):
 
+- route-24, the layout of the current RTL, and its whole sign-off are not
+  finished (not a pending row; runs/route-24.rst gives its stages so far).
+- Utilization at global placement, 56.7% against 52% within 3 points
+  (check_floorplan). The CAN FD changes added 57,800 um2 of cells, and the
+  die area is at its locked limit, so the outline cannot grow. No area
+  reduction has been tried.
 - Setup at the slow corner in func (prattle_sbd:slack): route-23 -0.157
   ns at sign-off, route-23e -0.119 ns in the flow, on lane decode-loop
   paths that the SRAM round's rerouting moved. A sizing round after the
