@@ -44,6 +44,9 @@ clk_ring, and the crossing entry names the registered counts.
    * - global route, after setup repair
      - -1.176 ns
      - -2.160 ns, TNS -792.2 ns
+   * - global route again, after hold repair
+     - not recorded
+     - -6.373 ns, TNS -1,594.6 ns
 
 Paths. After the clock tree the worst path ran from lane 1's second-pass
 flag (g_lane[1].u_lane/second) through the CAN FD decode cone to the record
@@ -52,11 +55,23 @@ stage's frame register (u_record.c[21]), with weak gates on long nets
 from a pocket line 0.24 ns earlier than the launch. At global route the
 worst paths are the lanes' record handshakes into the results unit
 (u_record.count to u_res.low_hold and u_res.write_data), whose nets from
-the lanes to the results unit read 0.3 to 0.6 pF before repair.
+the lanes to the results unit read 0.3 to 0.6 pF before repair. After
+hold repair and the second global route, one net inside the results unit,
+from u_res/_3030_ (sg13g2_nand3_1) to the low_hold capture, read 0.55 pF
+and 7.46 ns of slew, and set the worst slack at -6.373 ns; it is a load
+and slew miss that the final stage's load repair takes up.
 
 Utilization. The placed design reads 56.7% in the floorplan check (route-23's
 RTL 54.0%): the CAN FD changes added 143 flops a lane and 57,800 um2 of
 cells in all.
 
 Stage wall times at twelve threads, on a machine that also ran the bench,
-mutants and CI: synthesis 4.9 min, placement 62.2, clock tree 37.4.
+mutants and CI: synthesis 4.9 min, placement 62.2, clock tree 37.4, global route with
+repair 80.4.
+
+Restarts. A watcher meant to restart make at the end of the detailed
+route matched the line of the global route's end, and restarted make at
+the start of the detailed route while the first router ran on; two
+routers then ran side by side at twelve threads each for 20 minutes, until
+the second was stopped. The first router's database is the one that the
+final stage reads, and make was started again after it.
