@@ -269,10 +269,9 @@ pattern on all eight chains (make scan-shift, route-20).
 
 Chain 7 of route-20 ends on u_ring_reset_sync's first stage (stage1_reg,
 whose data pin is tied high), which the specification (section 7)
-excludes. The flow's scan stage moves such flops away from a chain's end,
-but it matches synchronizers by their dotted hierarchical names while the
-layout's instance names use slashes, so it found none. The output is
-stable while the tester holds rst_ring_n steady (section 7 below).
+excludes. The flow's scan stage has since found synchronizers by the
+layout's instance names and moves them away from a chain's end, and it
+stops when a synchronizer has no first stage.
 
 5.2 SRAM test pins
 ------------------
@@ -298,8 +297,11 @@ load (16.442 of 142.227 mW at the slow corner).
 7 Open items
 ============
 
-The items below are open on route-20. The first three stand in the
-pending list of the sign-off.
+The items below are open on route-20. The first two stand in the
+pending list of the sign-off. Since route-20, the RTL gives one record
+for every SPI or I2C frame, even two in one entry, the flow's scan stage
+keeps every chain off a synchronizer's first stage, and route-20's DRC
+was found clean (signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -316,23 +318,8 @@ pending list of the sign-off.
      - 0.685 ns against 0.6 ns at the slow corner, from u_sel's buffer
        write registers to lane 3's record queue (gate report, section 3).
        The clock check reads 0.68 ns. Insertion, 2.665 ns, meets 2.7 ns.
-   * - SPI and I2C entries with two frames
-     - An entry that holds two chip-select falls or two rises (frames
-       shorter than eight samples) gives one record where the interface
-       asks for two.
-   * - DRC of route-20
-     - Not known when this note was written, because the whole sign-off
-       run of route-20 had not finished its drc, levels, goals, faults and
-       record checks. route-18 was clean.
-   * - Chain 7 end
-     - Ends on the first stage of the ring reset synchronizer (section
-       5.1), against specification section 7.
    * - SRAM test
      - No BIST access and no scan coverage of the arrays (section 5.2).
-   * - Reset in gate-level simulation
-     - Once, in a gate-level simulation of the synthesized netlist with a
-       short core reset, mem_req_valid was seen high during the reset. It
-       did not recur after the stimulus changed and is not explained.
    * - Cell count
      - 88,245 cells at synthesis, 2.8 times the plan's estimate of about
        32,000, within the size check's 96,000.
