@@ -1083,6 +1083,10 @@ def canfd_case():
     cfg = Config(CANFD, bit_time=8, data_bit_time=4, channels=(6, 7, 8, 9))
     waves = can_delimiter_glitch_waves(rng, cfg)
     case.add_run(cfg, lane_segments([[wave] for wave in waves], 1))
+
+    # a point inside the wait after an error found on a recessive bit
+    for nominal in (8, 6):
+        error_window_run(case, nominal)
     return case
 
 
@@ -1141,6 +1145,123 @@ def can_head_frame(rng, cfg, trailing_ones, fd):
         if ones == [1] * trailing_ones and line[crc_end - trailing_ones] == 0 \
                 and 24 + (len(line) + 1) * Tn <= 512:
             return f
+
+
+def can_recessive_error_frame(rng, data_phase):
+    """An FD frame of 12 or 16 bytes with a stuff error on a sixth recessive
+    bit after the eighth data byte, so that every field of its record is
+    complete. With data_phase the frame has BRS."""
+    while True:
+        length = rng.choice([12, 16])
+        data = [rng.randrange(256) for _ in range(length)]
+        at = rng.randrange(8, length)
+        data[at - 1] &= 0xFE
+        data[at] |= 0xF8
+        f = {"id": rng.randrange(2048), "fd": True, "brs": data_phase, "data": data,
+             "stuff_error_at": 22 + 8 * at}
+        try:
+            line, rates, error_index = can_frame_bits(f["id"], f["data"], True, f["brs"],
+                                                      stuff_error_at=f["stuff_error_at"])
+        except ValueError:
+            continue
+        run = line[error_index - 6:error_index + 1]
+        rate = "d" if data_phase else "n"
+        if run == [0, 1, 1, 1, 1, 1, 1] and rates[error_index - 5:error_index + 1] == [rate] * 6:
+            return f, line[:error_index + 1], rates[:error_index + 1]
+
+
+def can_error_window_run(rng, cfg, count):
+    """Continued segments that each hold a frame cut by a stuff error on a
+    recessive bit, with no error flag after it, so the segment's point comes
+    before the 11 Tn wait ends, and a frame whose SOF lies between the two.
+    The point meets each entry position and the SOF the whole window."""
+    Tn = cfg.bit_time
+    wave = Wave(1)
+    wave.put(1, 12 * Tn)
+    boundaries = [0]
+    expected = []
+    for k in range(count):
+        error_frame, line, rates = can_recessive_error_frame(rng, k % 2 == 1)
+
+        # error sample and last low sample, from the frame alone
+        body = Wave(1)
+        for b, r in zip(line, rates):
+            body.put(b, can_bit_length(cfg, r))
+        decoder = CanDecoder(cfg)
+        lead = 12 * Tn
+        decoded = [decoder.step(i, s) for i, s in enumerate([1] * lead + body.samples + [1] * 12 * Tn)]
+        errors = [(i, f) for i, f in enumerate(decoded) if f is not None]
+        assert len(errors) == 1 and errors[0][1].format_error and errors[0][1].start == lead
+        error_offset = errors[0][0] - lead
+        last_low = max(i for i, s in enumerate(body.samples) if not s & 1)
+        point_offset = last_low + 11 * Tn
+        window = error_offset + 11 * Tn - point_offset
+
+        # cut inside the frame, or just before it so that it lies in the head
+        straddle = k % 4 != 3
+        cut = (point_offset - k) % 8
+        if not straddle:
+            cut -= 8
+        elif cut == 0:
+            cut = 8
+        assert cut <= last_low
+        wave.put(1, (-(len(wave) + cut)) % 32)
+        start = len(wave)
+        boundaries.append(start + cut)
+        wave.samples.extend(body.samples)
+        point = start + point_offset
+        assert point % 8 == k % 8
+
+        delay = [1, window, 2, window - 1, window // 2, 1 + window // 4, window - window // 4,
+                 rng.randrange(1, window + 1)][(3 * k + k // 8) % 8]
+        wave.put(1, point + delay - len(wave))
+        frame = random_can_frame(rng, True, 16)
+        frame_start = can_put_frame(wave, cfg, frame)
+        assert frame_start == point + delay
+        wave.put(1, rng.randrange(0, 4) * Tn)
+        expected.append({"straddle": straddle, "error_offset": start - boundaries[-1],
+                         "error_id": error_frame["id"], "frame_offset": point + delay - boundaries[-1],
+                         "frame_id": frame["id"], "delay": delay, "window": window,
+                         "point_sample": point})
+    wave.put(1, 12 * Tn)
+    wave.pad_to_word()
+    boundaries.append(len(wave))
+    segments = [(wave.samples[low:high], n > 0)
+                for n, (low, high) in enumerate(zip(boundaries, boundaries[1:]))]
+
+    # the window frames lie inside the wait of an uninterrupted decode
+    decoder = CanDecoder(cfg)
+    starts = set()
+    for i, s in enumerate(wave.samples):
+        f = decoder.step(i, s)
+        if f is not None:
+            starts.add(f.start)
+    for n, e in enumerate(expected):
+        assert boundaries[n + 1] + e["frame_offset"] not in starts, "window frame %d outside the wait" % n
+        assert sync_point(cfg, segments[n + 1][0]) == e["point_sample"] - boundaries[n + 1]
+    return segments, expected
+
+
+def error_window_run(case, nominal):
+    """One run of can_error_window_run, checking that the model gives every
+    window frame a final record."""
+    cfg = Config(CANFD, bit_time=nominal, data_bit_time=4, channels=(2, 9, 4, 15))
+    segments, expected = can_error_window_run(case.rng, cfg, 16)
+    per_segment, _ = case.add_run(cfg, segments, shuffle=False)
+    assert not per_segment[0], "error window run: records in the first segment"
+    for n, e in enumerate(expected):
+        records = [unpack_record(r) for r in per_segment[n + 1]]
+        assert len(records) == 2, "error window segment %d: %s" % (n + 1, records)
+        error, frame = records
+        assert (error["replayed"], error["straddle"], error["format_error"], error["offset"], error["id"]) == \
+            (1, 1 if e["straddle"] else 0, 1, 0 if e["straddle"] else e["error_offset"], e["error_id"]), \
+            "error window segment %d: %s" % (n + 1, error)
+        assert (frame["replayed"], frame["straddle"], frame["format_error"], frame["crc_error"],
+                frame["offset"], frame["id"]) == (0, 0, 0, 0, e["frame_offset"], e["frame_id"]), \
+            "error window segment %d: %s" % (n + 1, frame)
+    case.notes.append("run %d: Tn %d, SOF %s samples after the point, windows of %d to %d samples"
+                      % (len(case.runs) - 1, nominal, ",".join(str(e["delay"]) for e in expected),
+                         min(e["window"] for e in expected), max(e["window"] for e in expected)))
 
 
 def canfd_iso_case():

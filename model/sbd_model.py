@@ -715,6 +715,12 @@ def run_model(cfg, table, first, count, memory):
         records = []
         for n, s in enumerate(samples):
             frame = decoder.step(position + n, s)
+
+            # The first pass starts at the point from an idle bus, so a wait
+            # after an error found on a recessive bit ends there.
+            if n == sync and getattr(decoder, "state", None) == "wait":
+                decoder.state = "idle"
+
             if frame is None:
                 continue
             straddle = 1 if frame.start < position else 0
