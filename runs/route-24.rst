@@ -47,6 +47,15 @@ clk_ring, and the crossing entry names the registered counts.
    * - global route again, after hold repair
      - not recorded
      - -6.373 ns, TNS -1,594.6 ns
+   * - detailed route
+     - 0 violations
+     - 0 violations (7,885 after the second iteration, 130 after the third)
+   * - first extraction (finish stage)
+     - -1.205 ns, TNS -117.9 ns
+     - -7.086 ns, TNS -1,001.9 ns, 1,795 endpoints
+   * - ECO round 1, resizer's sizing, swaps and cloning
+     - not recorded
+     - -5.817 ns
 
 Paths. After the clock tree the worst path ran from lane 1's second-pass
 flag (g_lane[1].u_lane/second) through the CAN FD decode cone to the record
@@ -66,8 +75,24 @@ RTL 54.0%): the CAN FD changes added 143 flops a lane and 57,800 um2 of
 cells in all.
 
 Stage wall times at twelve threads, on a machine that also ran the bench,
-mutants and CI: synthesis 4.9 min, placement 62.2, clock tree 37.4, global route with
-repair 80.4.
+mutants and CI: synthesis 4.9 min, placement 62.2, clock tree 37.4, global
+route with repair 80.4, detailed route 58.3 (20 minutes of it beside a
+second router, below), finish stage 4. The first ECO round's detailed
+route began with 19,510 violations on 5,106 rerouted nets. At the end of
+the session the final stage was in its first ECO round; it has no GDS
+and no sign-off yet.
+
+Cause and next steps. The first extraction's worst paths are nets from
+weak gates in the results unit that run 0.5 to 0.7 pF (sg13g2_nand3_1 into
+0.64 pF, 8.6 ns of slew; sg13g2_a22oi_1 into 0.54 pF), between the lanes'
+record outputs and the results unit's write_data and low_hold registers.
+The ECO rounds size these gates, and the closing round's load repair and
+the repeat round's repeaters take the rest, as on route-23. The lanes'
+record handshake into the results unit crosses the die combinationally
+(u_record.count to rec_ready to the record select); a register stage on
+each lane's record output ahead of the results unit's select would take
+these paths off the die-wide wire, and is the RTL change to judge next at
+placement, together with the area needed for the 52% utilization target.
 
 Restarts. A watcher meant to restart make at the end of the detailed
 route matched the line of the global route's end, and restarted make at

@@ -950,10 +950,10 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 3,142,078
    * - route-24 (RTL of 61cc53d, twelve threads)
-     - global route (detailed route and final stage running)
-     - -2.160 after setup repair, -6.373 after hold repair
-     - -792.2, -1,594.6
+     - first ECO round (session ended)
+     - -7.086 at the first extraction (global route: -2.160 after setup repair)
+     - -1,001.9
      -
      - 0
-     -
-     - 2,529,054 (91,271 cells, synthesis)
+     - 0 after detailed route
+     - 3,221,795 (finish stage)

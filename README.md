@@ -18,9 +18,13 @@ point, descriptor writes across core and ring resets, the descriptor
 table's pins over a core reset and STATUS at the end of a run. Every bench
 run passes on it (12 of 12, with mutants and coverage, at b5cdf5a), and
 each defect has a test that fails on the RTL of 63a563c (tb/README_runs.txt).
-Its layout, route-24 (runs/route-24.rst), is built by `make flow` at twelve
-threads from commit 61cc53d with two ECO rounds (a803939); it is not yet
-through its final stage, and has no sign-off yet. Layout figures below
+Its layout, route-24 (runs/route-24.rst), was built by `make flow` at
+twelve threads from commit 61cc53d, with two ECO rounds (a803939) and the
+SRAM clock round off (fd5145d), through detailed routing with no
+violation. Its first extraction reads -7.086 ns at the slow corner, on
+long nets from weak gates between the lanes and the results unit, and the
+session ended in the final stage's first ECO round: route-24 has no GDS
+and no sign-off. Layout figures below
 are route-23's and route-23e's, of the previous RTL, unless they name
 route-24. route-23e's whole sign-off (runs/signoff-15.rst) ended SIGNOFF
 OPEN with setup the only open check (-0.11886 ns).
@@ -74,6 +78,11 @@ Closed:
   reset), the descriptor table's pins changed by a core reset between
   clock edges (make desc-pins, in CI; synchronous clear) and STATUS
   reading running and done together (uart; one run-state code crosses).
+- The reference model ends a wait after an error at a continued
+  segment's synchronization point, as interface section 7 states; canfd
+  runs 6 and 7 put SOFs in that window (12 of 12 bench runs pass at
+  6a10dba by hand; not yet through the sign-off's bench, coverage and
+  mutants).
 - The interface and integration documents state the rules that were
   missing or wrong (stop, port error, cut packets, the DESC_LO holding
   register, I2C bit counting, status 0x03, the results stream's hold and
@@ -114,6 +123,9 @@ Open (each stands in signoff/pending unless said otherwise):
 
 - route-24, the layout of the current RTL, and its whole sign-off are not
   finished (not a pending row; runs/route-24.rst gives its stages so far).
+  The hand-off documents (integration notes, hand-off note, gate and power
+  reports, trunk plan) and views/ still give route-20's and route-23e's
+  figures, of the previous RTL.
 - Utilization at global placement, 56.7% against 52% within 3 points
   (check_floorplan). The CAN FD changes added 57,800 um2 of cells, and the
   die area is at its locked limit, so the outline cannot grow. No area
@@ -137,6 +149,8 @@ Open (each stands in signoff/pending unless said otherwise):
 - `make signoff` from an empty build/ takes about 6.2 hours at eight
   threads (route-23's flow 262.6 minutes, then the hand-off views, the own
   checks and the sign-off), over the 6-hour aim (not a pending row).
+  route-24's stages ran longer still (placement 62 minutes, global route
+  80, ECO rounds of about 25) on a layout at 56.7% utilization.
 - Four mutant survivors are argued, not proved, and the proved one rests
   on an argued idle-state term of its constraint (tb/README_runs.txt; not
   a pending row). The a_hold_lead second-pass
@@ -158,7 +172,7 @@ the flow installation's platform files for it.
     make cases            # regenerate tests/cases from the reference model
     make four-state       # Icarus on the routed netlist: no control output unknown after reset
     make gate-reset       # reset tests on the routed netlist: port outputs low in reset
-    make flow             # synthesis to GDS in build/flow at the pinned THREADS = 8 (about 4 hours)
+    make flow             # synthesis to GDS in build/flow at the pinned THREADS = 8 (route-23: 4.4 hours)
     make flow REPAIR_SETUP_GROUTE=0   # without setup repair on the global routes (route-23b)
     make flow RC_EARLY=nominal   # the platform's wire figures up to global route (route-20)
     make calibrate-rc CAL_LAYOUT=build/flow   # fit of the estimates to a routed layout's extraction
