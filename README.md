@@ -22,9 +22,9 @@ Its layout, route-24 (runs/route-24.rst), was built by `make flow` at
 twelve threads from commit 61cc53d, with two ECO rounds (a803939) and the
 SRAM clock round off (fd5145d), through detailed routing with no
 violation. Its first extraction reads -7.086 ns at the slow corner, on
-long nets from weak gates between the lanes and the results unit, and the
-session ended in the final stage's first ECO round: route-24 has no GDS
-and no sign-off. Layout figures below
+long nets from weak gates between the lanes and the results unit, and
+-2.014 ns (491 endpoints) after the first ECO round; the session ended in
+the second ECO round, so route-24 has no GDS and no sign-off. Layout figures below
 are route-23's and route-23e's, of the previous RTL, unless they name
 route-24. route-23e's whole sign-off (runs/signoff-15.rst) ended SIGNOFF
 OPEN with setup the only open check (-0.11886 ns).
