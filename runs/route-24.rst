@@ -59,6 +59,9 @@ clk_ring, and the crossing entry names the registered counts.
    * - ECO round 1, extracted after its detailed route
      - -0.419 ns
      - -2.014 ns, TNS -101.8 ns, 491 endpoints, hold -0.009 ns
+   * - ECO round 2
+     - -0.203 ns
+     - -1.797 ns, TNS -72.1 ns, 421 endpoints, hold +0.031 ns
 
 Paths. After the clock tree the worst path ran from lane 1's second-pass
 flag (g_lane[1].u_lane/second) through the CAN FD decode cone to the record
@@ -84,8 +87,9 @@ second router, below), finish stage 4. The first ECO round's detailed
 route began with 19,510 violations on 5,106 rerouted nets and took about
 25 minutes. After the first ECO round the worst paths end at the results
 unit's write_data (-2.01 ns) and at lane 3's record stage (-0.94 ns). At
-the end of the session the final stage was in its second ECO round; it
-has no GDS and no sign-off yet.
+the end of the session the final stage had finished its second ECO round
+(-1.797 ns) and gone on to its antenna and closing rounds; it has no GDS
+and no sign-off yet.
 
 Cause and next steps. The first extraction's worst paths are nets from
 weak gates in the results unit that run 0.5 to 0.7 pF (sg13g2_nand3_1 into

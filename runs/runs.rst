@@ -950,10 +950,10 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 3,142,078
    * - route-24 (RTL of 61cc53d, twelve threads)
-     - second ECO round (session ended)
-     - -2.014 after the first ECO round (first extraction -7.086)
-     - -101.8
-     - -0.009
+     - rounds after the second ECO round (session ended)
+     - -1.797 after the second ECO round (first -2.014, first extraction -7.086)
+     - -72.1
+     - +0.031
      - 0
      - 0 after detailed route
      - 3,221,795 (finish stage)

@@ -16,15 +16,15 @@ register and the bit-rate switch at the sample points, a dominant last EOF
 bit), a CAN FD frame still open at a continued segment's synchronization
 point, descriptor writes across core and ring resets, the descriptor
 table's pins over a core reset and STATUS at the end of a run. Every bench
-run passes on it (12 of 12, with mutants and coverage, at b5cdf5a), and
+run passes on it (12 of 12, with mutants and coverage, at b2c330d), and
 each defect has a test that fails on the RTL of 63a563c (tb/README_runs.txt).
 Its layout, route-24 (runs/route-24.rst), was built by `make flow` at
 twelve threads from commit 61cc53d, with two ECO rounds (a803939) and the
 SRAM clock round off (fd5145d), through detailed routing with no
 violation. Its first extraction reads -7.086 ns at the slow corner, on
 long nets from weak gates between the lanes and the results unit, and
--2.014 ns (491 endpoints) after the first ECO round; the session ended in
-the second ECO round, so route-24 has no GDS and no sign-off. Layout figures below
+-1.797 ns (421 endpoints) after the second ECO round; the session ended
+in the rounds after it, so route-24 has no GDS and no sign-off. Layout figures below
 are route-23's and route-23e's, of the previous RTL, unless they name
 route-24. route-23e's whole sign-off (runs/signoff-15.rst) ended SIGNOFF
 OPEN with setup the only open check (-0.11886 ns).
@@ -38,9 +38,9 @@ measurement and names the run. Layout figures are route-23's sign-off
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-15, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | make bench and CI at b5cdf5a |
-| Coverage, lines and branches | 90% | pass (3 of 3 items) | CI at b5cdf5a |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors listed below | CI at b5cdf5a |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | CI at b2c330d |
+| Coverage, lines and branches | 90% | pass (3 of 3 items) | CI at b2c330d |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors listed below | CI at b2c330d |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | size check passes (route-23's synthesis) | signoff-15 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-14, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.60 ns on route-23 (a string of 57 rebuffer cells, now removed by the flow), -1.07 ns on route-22, with the fitted wire figures; -0.162 ns on route-20 with the platform's | route-22, route-23, place-08 |
@@ -52,7 +52,7 @@ measurement and names the run. Layout figures are route-23's sign-off
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | spread 0.00 ns; gating structure as specified | same |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.806 ns, hold +1.129 ns worst | make gate-report, route-20 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes | signoff-15 |
-| Utilization at placement | 52% (3 points) | 56.7%, missed (route-23's RTL: 54.0%) | CI at b5cdf5a |
+| Utilization at placement | 52% (3 points) | 56.7%, missed (route-23's RTL: 54.0%) | CI at b2c330d |
 | DRC, LVS | clean | route-23e: DRC clean (3 of 3, density not checked), LVS 11 of 11; route-23's DRC not run (its sign-off was killed for memory) | signoff-15 |
 | Antennas | none | none | signoff-15 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-15 |
@@ -80,9 +80,8 @@ Closed:
   reading running and done together (uart; one run-state code crosses).
 - The reference model ends a wait after an error at a continued
   segment's synchronization point, as interface section 7 states; canfd
-  runs 6 and 7 put SOFs in that window (12 of 12 bench runs pass at
-  6a10dba by hand; not yet through the sign-off's bench, coverage and
-  mutants).
+  runs 6 and 7 put SOFs in that window (bench, coverage and mutants pass
+  in CI at b2c330d).
 - The interface and integration documents state the rules that were
   missing or wrong (stop, port error, cut packets, the DESC_LO holding
   register, I2C bit counting, status 0x03, the results stream's hold and
@@ -115,9 +114,11 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) at b5cdf5a, from a fresh
-  clone with an empty HOME, in 2,266 s on a machine that also ran the
+- CI (`make ci`, every check run with make -k) at b2c330d, from a fresh
+  clone with an empty HOME, in 2,518 s on a machine that also ran the
   layout: every check passes but check-floorplan's utilization (below).
+  The sign-off's bench, coverage and mutants pass there with canfd runs 6
+  and 7 (seven survivors, as listed in tb/README_runs.txt).
 
 Open (each stands in signoff/pending unless said otherwise):
 
