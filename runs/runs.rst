@@ -949,6 +949,14 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 0
      - 3,142,078
+   * - area-01 (RTL of 61cc53d, utilization attempts)
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 1,922,010 standard cells, 54.2% (route-24: 2,008,588, 56.7%)
    * - route-24 (RTL of 61cc53d, twelve threads)
      - rounds after the second ECO round (session ended)
      - -1.797 after the second ECO round (first -2.014, first extraction -7.086)
