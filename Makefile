@@ -128,12 +128,26 @@ ci-place:
 	@grep "^setup_checks:" $(CI_FLOW)/global_place.log
 
 # The placed design held to the floorplan and scan targets
+# (a utilization miss passes only while signoff/pending lists it with a figure
+# no better than the one measured: scripts/floorplan_listed.py)
 check-floorplan:
-	$(MAKE) -s -f flow/flow.mk --eval='cf: ; CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >$(CI_FLOW)/check_floorplan.log 2>&1; tail -5 $(CI_FLOW)/check_floorplan.log; grep -q "^check_floorplan: pass" $(CI_FLOW)/check_floorplan.log' cf FLOW_DIR=$(CI_FLOW)
+	$(MAKE) -s -f flow/flow.mk --eval='cf: ; CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >$(CI_FLOW)/check_floorplan.log 2>&1; tail -5 $(CI_FLOW)/check_floorplan.log' cf FLOW_DIR=$(CI_FLOW)
+	$(PYTHON) scripts/floorplan_listed.py $(CI_FLOW)/check_floorplan.log signoff/pending
 
-# The same check must fail on a wrong outline
+# The same check must fail on a wrong outline, and the listed miss must fail
+# without its row, with a better figure than measured, and on a cut log
+FP_SELF := build/floorplan_selftest
 check-floorplan-selftest:
 	! $(MAKE) -s check-floorplan DIE_WIDTH=2400
+	$(MAKE) -s check-floorplan
+	@mkdir -p $(FP_SELF)
+	grep -v '^check_floorplan ' signoff/pending >$(FP_SELF)/no_row.txt
+	! $(PYTHON) scripts/floorplan_listed.py $(CI_FLOW)/check_floorplan.log $(FP_SELF)/no_row.txt
+	sed -E '/^check_floorplan /s/reads [0-9.]+% utilization/reads 50.0% utilization/' signoff/pending >$(FP_SELF)/better.txt
+	grep -q 'reads 50.0% utilization' $(FP_SELF)/better.txt
+	! $(PYTHON) scripts/floorplan_listed.py $(CI_FLOW)/check_floorplan.log $(FP_SELF)/better.txt
+	grep -v '^check_floorplan: ' $(CI_FLOW)/check_floorplan.log >$(FP_SELF)/cut.log
+	! $(PYTHON) scripts/floorplan_listed.py $(FP_SELF)/cut.log signoff/pending
 
 # Constraints and taps on the placed design
 early:

@@ -33,9 +33,6 @@ switch -- $::env(LANE_PLACEMENT) {
 # keeps join no region and made the placement diverge (GPL-0307), so it
 # only weighs the nets here.
 set gpl_untouched {}
-if {$timing_driven ne "" && [llength $::lane_region_names] == 0} {
-    lappend timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE)
-}
 if {$timing_driven ne "" && [llength $::lane_region_names] > 0} {
     lappend timing_driven -keep_resize_below_overflow 0
     foreach net [[ord::get_db_block] getNets] {
@@ -63,20 +60,17 @@ foreach blockage $place_blockages { odb::dbBlockage_destroy $blockage }
 foreach net $gpl_untouched { $net setDoNotTouch 0 }
 
 source $flow_scripts/scan.tcl
-
-# ------------------------------------------------------------------------------
-# Repair and legalization
-# ------------------------------------------------------------------------------
-# Port buffers and the design repair (fanout, slew, capacitance) on the
-# spread placement. The checkpoint holds them, so that the floorplan check
-# counts the repair buffers as the specification's utilization does.
-estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
 write_db $::env(FLOW_DIR)/global_place.odb
 if {[info exists stop_after_global]} {
     return
 }
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
 # Setup repair at placement (PLACE_REPAIR_SETUP), bounded in passes. On
 # route-12's placed database it took the slow-corner worst slack from
 # -2.37 to -0.96 ns in 18 minutes at 6 threads. Chained rebuffer cells

@@ -64,12 +64,6 @@ export PLACE_DENSITY    := 0.60
 export LANE_PLACEMENT   ?= none
 export LANE_REGIONS     ?= 0: 10 490 996 960 10 60 716 250; 3: 996 490 1982 960 790 60 1496 250; 1: 10 960 996 1548 716 1548 790 1788; 2: 996 960 1982 1548 1496 1548 1982 1788
 export GPL_TIMING_DRIVEN ?= 1
-# Overflow below which timing-driven placement keeps its resizer's buffers;
-# at 0 they are virtual and repair_design buffers the spread placement
-# (runs/area-01.rst: 25,147 buffers and 56.7% utilization kept from the
-# first timing-driven iteration at 63% overflow, against 17,166 and 54.1%
-# from repair_design on the spread placement)
-export GPL_KEEP_RESIZE  ?= 0
 # Partial blockages held during global placement only, in microns and
 # percent: 'x0 y0 x1 y1 max_density' entries separated by ';'
 export PLACE_BLOCKAGES  ?=

@@ -82,12 +82,55 @@ the final spread placement builds 17,166 to 17,710 for the same fanout,
 slew and capacitance misses. With GPL_KEEP_RESIZE = 0 the placer still
 weighs nets by slack from a virtual repair (worst slack -1.015 and -0.972
 ns at its two iterations; route-24: -1.015 and -0.665 ns with its kept
-buffers), and repair_design buffers the spread placement. The floorplan
-check now reads the checkpoint after the port buffers and repair_design,
-so that it counts the repair buffers as section 8.1 does; before, the
-checkpoint came ahead of them and counted only the placer's kept buffers.
+buffers), and repair_design buffers the spread placement. At 6911dd4 the
+global placement checkpoint was written after the port buffers and
+repair_design, so that the floorplan check counted those repair buffers as
+section 8.1 does; without the change the checkpoint comes ahead of them,
+and the placer's kept buffers are nearly all of them.
 Legalization moved the placement's HPWL by 3%.
 
-Result. The flow takes attempt 3 (flow/settings.mk GPL_KEEP_RESIZE, flow/place.tcl);
-the first two stay as experiments outside the flow and CI. route-24 was
-placed before this change; the next layout run places with it.
+Attempt 3 at placement. route-25 (``make -f flow/flow.mk FLOW_DIR=build/r25
+THREADS=8 gds`` at commit 6911dd4, the RTL of 61cc53d) placed with it and
+was stopped in its clock stage, once its placement had been read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, slow corner, func
+     - route-24 (placer's buffers kept)
+     - route-25 (attempt 3)
+   * - before setup repair
+     - -3.304 ns, TNS -649.6 ns, 1,482 endpoints
+     - -13.764 ns, TNS -10,440.2 ns, 14,049 endpoints
+   * - after setup repair (place_timing.txt)
+     - -1.765 ns, TNS -606.0 ns
+     - -2.863 ns, TNS -9,815.3 ns, 7,418 endpoints
+
+route-25's worst paths run through repair_design's buffer trees on the
+spread placement: the core reset synchronizer's mux2_1 into 0.25 pF, then
+eight levels of sg13g2_buf_1 and buf_2 with up to 1.7 ns of slew, give
+-1.50 ns of recovery at the lanes' registers; the configuration crossing
+(cfg_bit_time through a buf_2 into 0.52 pF) reads -2.86 ns against its
+maximum delay; lane 2's wp[15] -2.86 ns through two buf_1 fanout stages.
+The buffers that the placer keeps in route-24 come from its repair and
+from its timing-driven rebuffering (13,518 removed and 27,798 inserted in
+route-24's first iteration), and the placer then moves them with the cells;
+they are worth 1.1 ns of worst slack and most of the TNS at placement.
+
+A variant keeping the placer's changes only from its second timing-driven
+iteration (GPL_KEEP_RESIZE = 0.3, at 19% overflow; build/r26p, stopped
+in its setup repair) started setup repair at -3.282 ns (TNS -955.3 ns,
+2,245 endpoints), near route-24, but kept that iteration's rebuffering
+(16,375 removed, 33,336 inserted) and read 60.1% (2,129,735 um2).
+
+Result. The flow keeps the placer's buffers (commit 6911dd4's flow change
+is taken back), and utilization stays a listed miss at 56.7%: the figure
+that the target needs costs 1.1 ns of placement slack, and setup at the
+slow corner is the block's open check. The best figure that leaves
+placement timing alone is 56.0% (attempt 2, not in the flow). CI reports
+the listed miss each run and fails if the utilization rises above the
+listed figure or the row is taken out (scripts/floorplan_listed.py). The
+attempt-3 flow runs at commit 6911dd4 (make ci-place check-floorplan);
+the experiments stay in scripts/experiments/ outside the flow and CI.
+Reaching the target with the placer's buffers needs about 60,000 um2 less
+logic or flops, which is RTL work not tried here.

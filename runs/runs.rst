@@ -957,6 +957,14 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      -
      - 1,922,010 standard cells, 54.2% (route-24: 2,008,588, 56.7%)
+   * - route-25 (6911dd4: placer's resizing virtual; stopped in the clock stage)
+     - placement
+     - -2.863
+     - -9,815.3
+     -
+     -
+     -
+     - 54.2% at global placement
    * - route-24 (RTL of 61cc53d, twelve threads)
      - rounds after the second ECO round (session ended)
      - -1.797 after the second ECO round (first -2.014, first extraction -7.086)

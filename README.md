@@ -52,7 +52,7 @@ measurement and names the run. Layout figures are route-23's sign-off
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | spread 0.00 ns; gating structure as specified | same |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.806 ns, hold +1.129 ns worst | make gate-report, route-20 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes | signoff-15 |
-| Utilization at placement | 52% (3 points) | 54.2% with the repair buffers counted (route-24's placement, before the change of runs/area-01.rst: 56.7%) | make ci-place check-floorplan, area-01 |
+| Utilization at placement | 52% (3 points) | 56.7%, missed, a listed miss in CI; 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI, area-01, route-25 |
 | DRC, LVS | clean | route-23e: DRC clean (3 of 3, density not checked), LVS 11 of 11; route-23's DRC not run (its sign-off was killed for memory) | signoff-15 |
 | Antennas | none | none | signoff-15 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-15 |
@@ -107,11 +107,6 @@ Closed:
   sheet (doc/budgets.rst), gate report (doc/gate_report.rst), power
   report (doc/power_report.rst), integration notes (doc/integration.rst)
   and trunk plan (doc/trunk_plan.rst), written on route-20.
-- Utilization at placement, 54.2% against 52% within 3 points
-  (runs/area-01.rst): the placer's resizing is virtual and repair_design
-  buffers the spread placement, with 17,710 buffers where the placer had
-  kept 25,147 (56.7%). Area-recovery mapping (56.8%) and shared tie cells
-  (56.0%) were tried and not taken. route-24 was placed before this change.
 - Pictures by `make pictures` (doc/img/units_route23.png,
   clock_route23.png, congestion_route23.png) and worst-path excerpts by
   `make worst-paths`.
@@ -132,6 +127,15 @@ Open (each stands in signoff/pending unless said otherwise):
   The hand-off documents (integration notes, hand-off note, gate and power
   reports, trunk plan) and views/ still give route-20's and route-23e's
   figures, of the previous RTL.
+- Utilization at global placement, 56.7% against 52% within 3 points
+  (check_floorplan; runs/area-01.rst). Three attempts: area-recovery
+  mapping 56.8%, shared tie cells 56.0%, and the placer's buffers rebuilt
+  by repair_design on the spread placement 54.2% (commit 6911dd4), which
+  read -2.863 ns at placement against route-24's -1.765 ns (route-25,
+  stopped after placement) and was taken back. The die area is at its
+  locked limit. CI's check-floorplan passes while signoff/pending lists
+  this miss at a figure no better than the one measured
+  (scripts/floorplan_listed.py), and fails otherwise.
 - Setup at the slow corner in func (prattle_sbd:slack): route-23 -0.157
   ns at sign-off, route-23e -0.119 ns in the flow, on lane decode-loop
   paths that the SRAM round's rerouting moved. A sizing round after the
