@@ -62,6 +62,21 @@ clk_ring, and the crossing entry names the registered counts.
    * - ECO round 2
      - -0.203 ns
      - -1.797 ns, TNS -72.1 ns, 421 endpoints, hold +0.031 ns
+   * - closing round (load repair), extracted
+     - not recorded
+     - -1.707 ns, TNS -47.1 ns, 290 endpoints
+   * - repeat round (repeaters on long nets)
+     - not recorded
+     - -0.553 ns, TNS -46.1 ns, 276 endpoints
+   * - clock round (clock slew and spread)
+     - not recorded
+     - -0.825 ns, TNS -52.3 ns, 311 endpoints
+   * - last round
+     - not recorded
+     - -0.780 ns, TNS -44.6 ns, 278 endpoints, hold +0.024 ns
+   * - final database, after the last antenna round
+     - -0.203 ns (route-23), -0.119 ns (route-23e)
+     - -0.794 ns, TNS -44.7 ns, 279 endpoints
 
 Paths. After the clock tree the worst path ran from lane 1's second-pass
 flag (g_lane[1].u_lane/second) through the CAN FD decode cone to the record
@@ -88,8 +103,8 @@ route began with 19,510 violations on 5,106 rerouted nets and took about
 25 minutes. After the first ECO round the worst paths end at the results
 unit's write_data (-2.01 ns) and at lane 3's record stage (-0.94 ns). At
 the end of the session the final stage had finished its second ECO round
-(-1.797 ns) and gone on to its antenna and closing rounds; it has no GDS
-and no sign-off yet.
+(-1.797 ns) and gone on to its antenna and closing rounds (see Final
+stage below).
 
 Cause and next steps. The first extraction's worst paths are nets from
 weak gates in the results unit that run 0.5 to 0.7 pF (sg13g2_nand3_1 into
@@ -102,6 +117,19 @@ record handshake into the results unit crosses the die combinationally
 each lane's record output ahead of the results unit's select would take
 these paths off the die-wide wire, and is the RTL change to judge next at
 placement, together with the area needed for the 52% utilization target.
+
+Final stage. The session that ran the routes ended in the rounds after the
+second ECO round, and make took the unfinished final.odb away, so the final
+stage ran again from the routed database in the next session (make at
+twelve threads, 14:46 to 18:55 on a machine that also ran CI twice and
+three placements): its two ECO rounds gave the same figures to the
+picosecond (-2.014 and -1.797 ns). The repeat round's repeaters on the long
+nets between the lanes and the results unit took the worst slack from
+-1.707 to -0.553 ns; the clock round then gave back 0.27 ns (-0.825 ns) and
+the last round and its antenna repair left -0.794 ns. The worst paths of
+the final database: lane 3's u_record.count[0] to u_res/low_hold[39]
+(-0.79 ns), then lane 2's decode loop, pass_events[515] to ds[192] (-0.49
+ns). Hold after the last round: +0.024 ns. The GDS stream took 22 s.
 
 Restarts. A watcher meant to restart make at the end of the detailed
 route matched the line of the global route's end, and restarted make at

@@ -966,10 +966,10 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      - 54.2% at global placement
    * - route-24 (RTL of 61cc53d, twelve threads)
-     - rounds after the second ECO round (session ended)
-     - -1.797 after the second ECO round (first -2.014, first extraction -7.086)
-     - -72.1
-     - +0.031
+     - GDS
+     - -0.794 in the flow (second ECO round -1.797, repeat round -0.553, first extraction -7.086)
+     - -44.7
+     - +0.024
      - 0
      - 0 after detailed route
      - 3,221,795 (finish stage)

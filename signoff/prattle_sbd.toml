@@ -42,8 +42,8 @@ to_ns    = "full_end_ns"
 # Clock-domain crossings (specification sections 2.5 and 6.3)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.desc_request", "u_cfg.start_toggle", "u_cfg.stop_toggle", "u_res.read_gray", "u_res.write_gray", "u_sched.core_hold_n", "u_sched.desc_ack", "u_sched.start_ack", "u_sched.status_code", "u_sched.status_port_error"]
-reason = "control toggles, the descriptor request and the acknowledges, the run state code (one bit changes at a time), port error and the results FIFO's Gray pointers, each through a two-stage synchronizer"
+from = ["u_cfg.desc_request", "u_cfg.start_toggle", "u_cfg.stop_toggle", "u_res.read_gray", "u_res.write_gray", "u_sched.core_hold_n", "u_sched.desc_ack", "u_sched.start_ack", "u_sched.status_finished", "u_sched.status_started", "u_sched.status_port_error"]
+reason = "control toggles, the descriptor request and the acknowledges, the two flops of the run-state code (one bit changes at a time), port error and the results FIFO's Gray pointers, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
