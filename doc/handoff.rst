@@ -11,7 +11,7 @@ views derived from it: an abstract LEF, Liberty timing views for each mode
 and corner, and the mode constraints in sdc/. ``make handoff
 LAYOUT=<layout folder>`` writes them all into build/handoff from a routed
 layout folder (build/flow by default) and reads each one back with a check
-of the project's own. The views of route-20 are committed in views/, and
+of the project's own. The views of route-24 are committed in views/, and
 the sign-off compares them with the rebuilt ones. The sizes and digests of
 the large files stand in the hand-off manifest, which the same command
 writes.
@@ -167,7 +167,7 @@ before it writes the view (runs/handoff-01.rst).
 
 Each part of the hand-off is read back by a check of the project's own,
 and each check has a self-test that must fail on a wrong input. The checks
-and their results on route-20 are listed below.
+and their results on route-24 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +200,11 @@ the view in a chip netlist. The metal check accepts, inside a pin's notch,
 metal that touches the pin, which is the pin's own wire. The database copy
 is checked by its digest only.
 
-4.1 Results on route-20
+4.1 Results on route-24
 -----------------------
 
-Every check passes on route-20, and every self-test fails as it must. The
+Every check passes on route-24 (make handoff at 50787d3), and every
+self-test fails as it must. The
 view comparisons are listed below. The comparison covers every arc that a
 view holds except the clock tree paths.
 
@@ -225,42 +226,45 @@ view holds except the clock tree paths.
      - 1,051
      - 1,048
      - 208
-     - 0.06%
+     - 0.07%
    * - func fast
      - 1,051
      - 1,048
      - 208
-     - 0.08%
+     - 0.09%
    * - shift slow
-     - 1,073
+     - 1,074
      - 1,064
      - 224
      - 0.05%
    * - shift typ
-     - 1,073
+     - 1,074
      - 1,064
      - 224
-     - 0.06%
+     - 0.07%
    * - shift fast
-     - 1,073
+     - 1,074
      - 1,064
      - 224
-     - 0.08%
+     - 0.09%
 
-The largest difference is at res_data[7] in every view (typical: 0.7432 ns
-in the view, 0.7437 ns flat). The flat figures come from the same timer
+The largest differences are clock to output at res_data: res_data[56] at
+the slow corner (1.1285 ns in the view, 1.1290 ns flat), res_data[37] at
+the typical (0.7332 and 0.7337 ns) and res_data[4] at the fast (0.5068 and
+0.5072 ns). The flat figures come from the same timer
 and reckon a margin as write_timing_model does (data arrival less the
 clock's insertion delay plus the check's own margin), so the comparison
 finds faults of the session, the view's tables and their load model, but
 not a fault that the timer shares with itself. Each view is also read with
 the abstract by OpenROAD with no warning (scripts/read_views.tcl), and a
-second run of the typical func view gave an identical file.
+second make handoff-views in another checkout gave identical views and LEF.
 
 4.2 Figures for integration
 ---------------------------
 
 The ring inputs carry long wires to their buffers inside the block. The
-typical views give ring_in_data[0] and ring_in_data[2] to [7] a pin
-capacitance of 128 to 184 fF (up to 204 fF at the maximum RC), where the
-652 signal pins average 10 fF. The clock pins present 47 fF (clk_core),
-63 fF (clk_host) and 51 fF (clk_ring) in the typical views.
+typical views give ring_in_data[0] and ring_in_data[1] a pin capacitance
+of 206 and 109 fF and ring_in_data[2] to [7] 57 to 82 fF (229 fF for
+ring_in_data[0] in the slow view), where the pins average 11 fF. The clock
+pins present 48 fF (clk_core), 58 fF (clk_host) and 49 fF (clk_ring) in
+the typical views.

@@ -8,13 +8,13 @@ Prattle-SBD integration notes
 
 Prattle-SBD is delivered as one hardened block, prattle_sbd, of 2,697 x
 1,798 um with a 300 um square notch at its north-east corner for the
-chip's PLL. It holds seven SRAM macros and about 88,000 standard cells,
+chip's PLL. It holds seven SRAM macros and about 91,000 standard cells,
 runs on three mutually asynchronous clocks (clk_core, clk_host,
 clk_ring) and has two modes, functional and scan shift. Its pins, their
 timing and its reset behaviour are specified in the interface document.
 This note gives what the chip needs to place, connect, clock and test the
-block. Every layout figure below comes from run route-20 (the layout of
-record, runs/route-20.rst) unless it names another run. The block is not
+block. Every layout figure below comes from run route-24 (the layout of
+record, runs/route-24.rst) unless it names another run. The block is not
 signed off (section 7).
 
 1 Outline and macros
@@ -75,8 +75,8 @@ whole block outside the keep-out. The straps alternate VDD and VSS every
 within 60 um.
 
 Static IR drop inside the block, with the supply fed along the whole
-length of every TopMetal1 strap, is 0.14% of VDD and 0.11% of VSS
-(signoff-13, route-20). The drop of the chip's grid down to the straps
+length of every TopMetal1 strap, is 0.13% of VDD and 0.10% of VSS
+(signoff-16, route-24). The drop of the chip's grid down to the straps
 adds to this, and the two together must stay within the 3% that the
 specification allows per rail.
 
@@ -100,14 +100,14 @@ The arrivals at the registers after each clock pin are listed below
      - Register arrivals, slow (ns)
      - Register arrivals, fast (ns)
    * - clk_core
-     - 1.980 to 2.665
-     - 0.886 to 1.254
+     - 2.271 to 3.195
+     - 1.042 to 1.456
    * - clk_host
-     - 0.622 to 0.746
-     - 0.273 to 0.341
+     - 0.612 to 0.750
+     - 0.269 to 0.345
    * - clk_ring
-     - 1.168 to 1.734
-     - 0.505 to 0.857
+     - 1.448 to 1.845
+     - 0.689 to 0.950
 
 The registers on port paths lie within 0.119 ns of clk_core's mean
 arrival, against the 0.5 ns that the sign-off allows (signoff-13). In
@@ -204,7 +204,7 @@ reset pins' bounds are in the budget sheet (section 5).
 
 The block has eight scan chains of sg13g2_sdfrbpq scan flops, each within
 one clock domain, with no lockup latches. Every flop of the block is on a
-chain. The chains of route-20 (scan_chains.txt, written by the flow's
+chain. The chains of route-24 (scan_chains.txt, written by the flow's
 scan stage) are listed below.
 
 .. list-table::
@@ -219,32 +219,32 @@ scan stage) are listed below.
    * - 0
      - scan_in[0], scan_out[0]
      - clk_core
-     - 2,143
+     - 2,266
      - u_port, u_sel, lanes 0 to 3
    * - 1
      - scan_in[1], scan_out[1]
      - clk_core
-     - 2,143
+     - 2,266
      - u_port, u_sel, lanes 0 to 3
    * - 2
      - scan_in[2], scan_out[2]
      - clk_core
-     - 2,143
-     - u_port, u_sel, lanes 0 to 3
+     - 2,267
+     - u_port, u_sched, u_sel, lanes 0 to 3
    * - 3
      - scan_in[3], scan_out[3]
      - clk_core
-     - 2,143
+     - 2,266
      - u_port, u_sched, u_sel, lanes 0 to 3
    * - 4
      - scan_in[4], scan_out[4]
      - clk_core
-     - 2,143
+     - 2,266
      - u_sched, lanes 0 to 3
    * - 5
      - scan_in[5], scan_out[5]
      - clk_core
-     - 2,144
+     - 2,267
      - u_sched, u_res, lanes 0 to 3
    * - 6
      - scan_in[6], scan_out[6]
@@ -254,7 +254,7 @@ scan stage) are listed below.
    * - 7
      - scan_in[7], scan_out[7]
      - clk_ring
-     - 930
+     - 1,027
      - u_cfg, u_ring, u_ring_reset_sync
 
 The clk_core chains cross the regional gates, so shift relies on scan_en
@@ -265,13 +265,12 @@ pins instead of the synchronizers, so the tester holds the reset pins
 high while it shifts. In functional mode the chip must hold scan_en,
 test_mode and every scan_in at 0. Each scan_out passes an AND gate with scan_en, so it stays low in
 functional mode. The shift simulation of the routed netlist returns its
-pattern on all eight chains (make scan-shift, route-20).
+pattern on all eight chains (make scan-shift, route-24).
 
-Chain 7 of route-20 ends on u_ring_reset_sync's first stage (stage1_reg,
-whose data pin is tied high), which the specification (section 7)
-excludes. The flow's scan stage has since found synchronizers by the
-layout's instance names and moves them away from a chain's end, and it
-stops when a synchronizer has no first stage.
+No chain ends on a synchronizer's first stage, which the specification
+(section 7) excludes: the flow's scan stage finds the synchronizers by
+their instance names and keeps their first stages off the chain ends
+(chain 7 of route-24 ends on u_ring_reset_sync's second stage).
 
 5.2 SRAM test pins
 ------------------
@@ -287,21 +286,19 @@ masks to all ones.
 6 Reports
 =========
 
-The hand-off reports are generated from route-20 and committed beside this
+The hand-off reports are generated from route-24 and committed beside this
 note: the regional gate report (gate_report.rst, make gate-report), the
 idle-to-full power report (power_report.rst, make power-report) and the
-clock trunk plan (trunk_plan.rst). The gate clock pins arrive at 0.564 to
-0.567 ns at the slow corner, and idle standard-cell power is 11.6% of full
-load (16.442 of 142.227 mW at the slow corner).
+clock trunk plan (trunk_plan.rst). The gate clock pins arrive at 0.582 ns
+at the latest at the slow corner, with a spread of 0.002 ns, and idle
+standard-cell power is 10.8% of full load (16.499 of 153.447 mW at
+the slow corner).
 
 7 Open items
 ============
 
-The items below are open on route-20. The first two stand in the
-pending list of the sign-off. Since route-20, the RTL gives one record
-for every SPI or I2C frame, even two in one entry, the flow's scan stage
-keeps every chain off a synchronizer's first stage, and route-20's DRC
-was found clean (signoff-14).
+The items below are open on route-24. The first three stand in the
+pending list of the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +307,22 @@ was found clean (signoff-14).
    * - Item
      - Figure and state
    * - Setup, slow corner, func
-     - Misses by 0.350 ns on 27 of 28,769 endpoints, 2.21 ns in all
-       (signoff-13). The worst path runs from lane 0's point entry to its
-       head size. Typical (+2.40 ns), fast (+3.04 ns) and shift
-       (+10.45 ns) meet, and hold meets (+0.0333 ns).
-   * - clk_core skew
-     - 0.685 ns against 0.6 ns at the slow corner, from u_sel's buffer
-       write registers to lane 3's record queue (gate report, section 3).
-       The clock check reads 0.68 ns. Insertion, 2.665 ns, meets 2.7 ns.
+     - Misses by 0.794 ns on 279 of 30,441 endpoints, 44.74 ns in all
+       (signoff-16). The worst path runs from lane 3's record count to
+       the results unit's low_hold register, across the die; then lane
+       2's decode loop. Typical (+2.11 ns), fast (+2.94 ns) and shift
+       (+11.03 ns) meet, and hold meets (+0.0243 ns).
+   * - clk_core insertion and skew
+     - 3.20 ns of insertion against 2.7 ns and 0.92 ns of skew against
+       0.6 ns at the slow corner, rising edge, in both modes (make
+       check-clocks); lane 2's latest pins arrive at 3.195 ns and lane 1's
+       earliest at 2.271 ns (gate report, section 3). The chip's tree
+       must allow for these arrivals (section 3).
+   * - Utilization
+     - 56.7% at placement against 52% within 3 points; the die area is at
+       its limit.
    * - SRAM test
      - No BIST access and no scan coverage of the arrays (section 5.2).
    * - Cell count
-     - 88,245 cells at synthesis, 2.8 times the plan's estimate of about
+     - 91,271 cells at synthesis, 2.9 times the plan's estimate of about
        32,000, within the size check's 96,000.

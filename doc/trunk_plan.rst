@@ -8,11 +8,11 @@ Prattle-SBD clock trunk
 
 clk_core enters on the north edge, 30 um west of the keep-out, and is
 carried to tap T (TAP_X, TAP_Y in the flow settings) by a trunk of placed
-inverters. The layout is that of run route-20, on the 2,697 x 1,798 um
+inverters. The layout is that of run route-24, on the 2,697 x 1,798 um
 outline with T at (1,348, 899) um. Its cell positions, routed layers and
 arrivals are read from the routed database by scripts/gate_report.sh
 (make gate-report) and included below as generated tables. The pockets
-and the counts of the clock stage come from route-20's clock stage log.
+and the counts of the clock stage come from route-24's clock stage log.
 At T the trunk drives the clock pins of the six regional gates and the head of the ungated branch, and nothing
 else. Each gate drives one root buffer beside it, and below each root a
 tree is built by the tree builder for that branch alone. The sinks that
@@ -107,8 +107,8 @@ clock pins 0.21 ns later than extracted.
 =======
 
 The gates stand in one row at the height of T and the root buffers beside
-them, so the gate clock pins see one trunk delay. On route-20 they arrive
-within 0.003 ns of each other (regional gate report). Delay cells that
+them, so the gate clock pins see one trunk delay. On route-24 they arrive
+within 0.002 ns of each other (regional gate report). Delay cells that
 balance an early branch stand between its gate and its root (section 6).
 
 .. include:: trunk_tap.inc
@@ -161,8 +161,8 @@ tree drives every cluster of that tree, up to 32 loads on route-05.
 Every clock net with more than 8 loads is therefore split after the trees
 are built. Its loads are halved along the longer side of their box until
 each group holds 8 or less, and each group gets a buffer of the driver's
-type at its centre. On route-20 this took 18 buffers, and one slow net
-was split.
+type at its centre. On route-24 this took 20 buffers, and three slow nets
+were split.
 
 5 Pockets behind the macro rows
 ===============================
@@ -186,7 +186,7 @@ row. For every branch with sinks in a pocket, those sinks get a net of
 their own, fed by a pocket line that starts beside the branch root, runs
 along the height of T to 40 um past the end of the row nearer to T, and
 turns there to the median height of the pocket's sinks. The pockets of
-route-20 are listed below.
+route-24 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -198,29 +198,29 @@ route-20 are listed below.
      - Pocket nets and sinks
    * - Lane 0 and lane 3 buffers (south row)
      - south
-     - 1,536, 123
-     - clk_core_free_pocket_0_south 531, clk_lane_0_pocket_0_south 451,
-       clk_lane_3_pocket_0_south 313, clk_sel_pocket_0_south 457
+     - 1,536, 131
+     - clk_core_free_pocket_0_south 534, clk_lane_0_pocket_0_south 500,
+       clk_lane_3_pocket_0_south 434, clk_sel_pocket_0_south 464
    * - Lane 1 and lane 2 buffers (north row)
      - north
-     - 1,536, 1,729
-     - clk_lane_1_pocket_1_north 33, clk_lane_2_pocket_1_north 12
+     - 1,536, 1,714
+     - clk_lane_1_pocket_1_north 24, clk_lane_2_pocket_1_north 15
    * - u_res/u_fifo_lo
      - south
-     - 1,942, 524
-     - clk_core_free_pocket_4_south 252, clk_lane_0_pocket_4_south 334,
-       clk_lane_1_pocket_4_south 331, clk_lane_2_pocket_4_south 325,
-       clk_lane_3_pocket_4_south 308, clk_res_pocket_4_south 65
+     - 1,942, 531
+     - clk_core_free_pocket_4_south 314, clk_lane_0_pocket_4_south 422,
+       clk_lane_1_pocket_4_south 347, clk_lane_2_pocket_4_south 347,
+       clk_lane_3_pocket_4_south 382, clk_res_pocket_4_south 65
    * - u_res/u_fifo_lo
      - north
      - 1,942, 1,102
-     - clk_core_free_pocket_4_north 12, clk_lane_0_pocket_4_north 4,
-       clk_lane_1_pocket_4_north 87, clk_lane_2_pocket_4_north 233,
-       clk_lane_3_pocket_4_north 11, clk_res_pocket_4_north 155
+     - clk_core_free_pocket_4_north 12, clk_lane_0_pocket_4_north 26,
+       clk_lane_1_pocket_4_north 131, clk_lane_2_pocket_4_north 223,
+       clk_lane_3_pocket_4_north 21, clk_res_pocket_4_north 155
    * - u_res/u_fifo_hi
      - north
      - 1,942, 1,612
-     - clk_lane_2_pocket_3_north 577
+     - clk_lane_2_pocket_3_north 625
 
 The number in a pocket net's name is that of its row in the stage's list.
 The descriptor table has no pocket, since no sink lies beyond it, and the
@@ -233,7 +233,7 @@ After the trees are built, every clock net is checked again for a load
 across a row from its driver, which legalization can cause by pushing a
 buffer off a macro to its far side. Such loads get a detour line from the
 driver round the usable end of the row, 40 um clear of the halo, to their
-median point. No detour line was needed on route-20, and the stage reports
+median point. No detour line was needed on route-24, and the stage reports
 the number of clock nets left across a row at its end.
 
 6 Balance
@@ -275,10 +275,10 @@ legalization, the delay cells above any sink that ends more than 0.01 ns
 past the balanced latest arrival are stepped down one size, or taken out.
 All clock cells are then fixed, so that the legalization after hold repair
 cannot move them. The first two steps, with a 0.22 ns window, are applied
-to the two branches of clk_ring. On route-20 the stage put 28 delay cells
-ahead of clk_core roots and pocket lines, 3 ahead of clk_ring_near and
-679 in front of leaf buffers and sinks, and then stepped down or took out
-25 of them.
+to the two branches of clk_ring. On route-24 the stage put 38 delay cells
+ahead of clk_core roots and pocket lines, 2 ahead of clk_ring_near and
+1,435 in front of leaf buffers and sinks, and then stepped down or took out
+293 of them.
 
 7 SRAM clocks
 =============
@@ -317,8 +317,8 @@ nearer the pin than to their median point form clk_ring_near, whose root
 stands at the pin, and the rest form clk_ring_far. A line of 8
 sg13g2_inv_16 runs from the pin at (0, 947.9) um to the far flops' median
 point, where clk_ring_far_root drives the far tree. The near branch is
-delayed to the far one as in section 6. On route-20 the near branch holds
-3 flops and the far branch 927.
+delayed to the far one as in section 6. On route-24 the near branch holds
+3 flops and the far branch 1,024.
 
 clk_host enters on the east edge beside its flops and the read ports of the
 results FIFO, and its tree is built from the pin.
@@ -326,7 +326,7 @@ results FIFO, and its tree is built from the pin.
 9 Measured arrivals
 ===================
 
-The figures below are those of route-20, read from its routed database
+The figures below are those of route-24, read from its routed database
 with the flow's extraction, scaled to the sign-off's RC corners, one
 corner per timing session, with propagated clocks and the 5% derates
 (regional gate report). Earliest is the earliest early arrival and latest
@@ -335,7 +335,7 @@ reads it.
 
 .. include:: trunk_regions.inc
 
-The table below compares the clock stage's own estimate of route-20
+The table below compares the clock stage's own estimate of route-24
 (placement parasitics, its branch report) with the extracted layout at the
 slow corner.
 
@@ -347,42 +347,38 @@ slow corner.
      - Clock stage
      - Extracted
    * - Gate clock pins (ns)
-     - 0.501 to 0.515
-     - 0.510 to 0.567
+     - 0.679 to 0.693
+     - 0.525 to 0.582
    * - clk_core flops and SRAM pins (ns)
-     - 1.986 to 2.411
-     - 1.980 to 2.665
+     - 2.485 to 2.728
+     - 2.271 to 3.195
    * - clk_core skew (ns)
-     - 0.425
-     - 0.685
+     - 0.243
+     - 0.924
    * - Descriptor table clock pin (ns)
-     - 2.408 to 2.411
-     - 2.355 to 2.603
+     - 2.724 to 2.728
+     - 2.593 to 2.866
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew in every domain,
-1.2 ns at the gate clock pins and 0.2 ns of spread. route-20 meets every
-limit except clk_core's skew. The gate clock pins arrive at 0.567 ns at
-the latest with a spread of 0.003 ns, and clk_core's latest pin at 2.665
-ns.
+1.2 ns at the gate clock pins and 0.2 ns of spread. route-24 meets the
+gate limits (0.582 ns at the latest, 0.002 ns of spread), clk_host and
+clk_ring, and misses clk_core's insertion (3.195 ns) and skew (0.924 ns).
 
 10 Open points
 ==============
 
-clk_core's skew on route-20 is 0.685 ns at the slow corner against
-0.6 ns. The project's clock check reads 0.68 ns rising and 0.65 ns
-falling, from u_sel's buffer write registers (1.98 ns) to lane 3's record
-queue (2.66 ns). The trees were balanced at the clock stage to within
-0.24 ns at their flops, but the late end moved out by 0.44 ns between the
-clock stage's estimate and the extracted layout, while the early end
-stayed where it was. The latest pins are record-stage registers in the
-pockets behind the results FIFOs, whose feed lines the global router sends
-round the signal congestion west of those macros.
-
-The descriptor table's SRAM line (clk_core_free_sram) arrives at 2.603 ns,
-the latest pin of the ungated region and 0.23 ns after its latest flop,
-although the SRAM lines are meant to sit at the early end of the window.
-The lane and results FIFO SRAM pins (1.99 to 2.33 ns) sit in the middle of
-it.
+clk_core's insertion on route-24 is 3.20 ns and its skew 0.92 ns at the
+slow corner against 2.7 and 0.6 ns (make check-clocks, both modes; falling
+edge 3.10 and 0.87 ns). The clock stage balanced every branch and pocket to
+2.49 to 2.73 ns on its own estimate, with 1,435 delay cells at the leaves
+against route-20's 679, while the extracted layout puts the pins at 2.27
+to 3.20 ns: the late end moved out by 0.47 ns and the early end in by 0.21
+ns. Every region's latest pins lie at 2.68 to 3.20 ns (lane 2 latest,
+lane 1 earliest; gate report, section 3), and the lane SRAM pins of lanes
+0, 2 and 3 and the descriptor table's arrive at 2.71 to 3.09 ns. Where the
+0.47 ns between the stage's estimate and the extracted tree comes from
+(the wire estimate of the longer leaf nets, the delay cells' load, or the
+final stage's clock round) is not established.
 
 The figures come from the flow's own extraction. The sign-off's clock
-check, on its own extraction, passes (signoff-13).
+check, on its own extraction, passes (signoff-16).

@@ -7,60 +7,53 @@ consecutive segments at once, matches every frame against four value-and-mask
 terms, and delivers 128-bit records on a 64-bit stream in the host clock
 domain. It is configured over the chip's register ring.
 
-![Placement by unit, route-23](doc/img/units_route23.png)
+![Placement by unit, route-24](doc/img/units_route24.png)
 
-**Status: not signed off.** The RTL changed after the last signed-off
-attempt (route-23e) for the CAN FD rules of ISO 11898-1 (the fixed stuff
-bit in place of a dynamic one at the end of the data field, the SAMPLE_POINT
-register and the bit-rate switch at the sample points, a dominant last EOF
-bit), a CAN FD frame still open at a continued segment's synchronization
-point, descriptor writes across core and ring resets, the descriptor
-table's pins over a core reset and STATUS at the end of a run. Every bench
-run passes on it (12 of 12, with mutants and coverage, at b2c330d), and
-each defect has a test that fails on the RTL of 63a563c (tb/README_runs.txt).
-Its layout, route-24 (runs/route-24.rst), was built by `make flow` at
-twelve threads from commit 61cc53d, with two ECO rounds (a803939) and the
-SRAM clock round off (fd5145d), through detailed routing with no
-violation. Its first extraction reads -7.086 ns at the slow corner, on
-long nets from weak gates between the lanes and the results unit, and
--1.797 ns (421 endpoints) after the second ECO round; the session ended
-in the rounds after it, so route-24 has no GDS and no sign-off. Layout figures below
-are route-23's and route-23e's, of the previous RTL, unless they name
-route-24. route-23e's whole sign-off (runs/signoff-15.rst) ended SIGNOFF
-OPEN with setup the only open check (-0.11886 ns).
+**Status: not signed off.** route-24 (runs/route-24.rst) is the layout of
+the current RTL and flow: `make -f flow/flow.mk FLOW_DIR=build/r24
+THREADS=12 gds`, RTL of 61cc53d, flow files equal to this commit's. Its
+whole sign-off (signoff-16, runs/signoff-16.rst, at 50787d3) had passed
+every check but slack, with drc still running, when this README was
+written; the verdict is not in yet.
+Setup at the slow corner in func misses by 0.794 ns (279 of 30,441
+endpoints), on lane 3's record count into the results unit and lane 2's
+decode loop; every other corner and mode meets setup, and hold meets.
+The project's clock check fails clk_core's insertion (3.20 ns against 2.7)
+and skew (0.92 ns against 0.6), and utilization at placement is 56.7%
+against 52% within 3 points. The hand-off views, documents and reports
+are route-24's. Figures below are route-24's unless they name another run.
 
 ## Targets
 
 The table compares each target of the specification with the latest
-measurement and names the run. Layout figures are route-23's sign-off
-(signoff-15) unless they name route-23e.
+measurement and names the run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-15, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | CI at b2c330d |
-| Coverage, lines and branches | 90% | pass (3 of 3 items) | CI at b2c330d |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors listed below | CI at b2c330d |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | size check passes (route-23's synthesis) | signoff-15 |
-| Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-14, goals |
-| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -2.60 ns on route-23 (a string of 57 rebuffer cells, now removed by the flow), -1.07 ns on route-22, with the fitted wire figures; -0.162 ns on route-20 with the platform's | route-22, route-23, place-08 |
-| Global route against extraction | within 0.15 ns | -1.176 ns at global route after repair, -1.205 ns at the first extraction (route-20: -3.27 and -3.09 ns) | route-23 |
-| Setup, func and shift, every corner, extracted | met | -0.15669 ns at the slow corner in func (39 endpoints, SRAM read paths); met at the typical and fast corners and in shift; route-23e: -0.119 ns in the flow | signoff-15, route-23e |
-| Hold, func and shift, every corner | met | met, +0.0303 ns worst (shift, fast corner) | signoff-15 |
-| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.73 ns rising, 2.62 ns falling, in both modes; clk_host 0.74, clk_ring 1.66 | make check-clocks, route-23 |
-| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.62 ns rising, 0.57 ns falling, in both modes (route-20: 0.68); route-23e: 0.89 ns, its SRAM pins at 1.84 ns; clk_host 0.12, clk_ring 0.33 | make check-clocks, route-23 and route-23e |
-| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | spread 0.00 ns; gating structure as specified | same |
-| Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.806 ns, hold +1.129 ns worst | make gate-report, route-20 |
-| Clock slew, typical corner | 150 ps or less | clocks check passes | signoff-15 |
-| Utilization at placement | 52% (3 points) | 56.7%, missed, a listed miss in CI; 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI, area-01, route-25 |
-| DRC, LVS | clean | route-23e: DRC clean (3 of 3, density not checked), LVS 11 of 11; route-23's DRC not run (its sign-off was killed for memory) | signoff-15 |
-| Antennas | none | none | signoff-15 |
-| Slew, capacitance, fanout | none over | none over, both modes, every corner | signoff-15 |
-| Idle standard-cell power | 15% of full load or less | 11.1% (16.3 of 146.1 mW, slow corner) | make idle-power, route-23 and route-23e |
-| Static IR drop per rail | 3% or less | ir check passes | signoff-15 |
-| Scan shift through every chain | every chain returns its pattern | 8 of 8 | make scan-shift, route-23 |
-| Four-state, control outputs after reset | none unknown | none in 400 cycles | make four-state, route-23 |
-| Port outputs in reset, routed netlist | low | 4 of 4 runs | make gate-reset, route-23 |
+| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-16, test=workload |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | signoff-16; CI at e48c74f |
+| Coverage, lines and branches | 90% | pass (3 of 3 items) | signoff-16 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); seven survivors, listed in tb/README_runs.txt | signoff-16 |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,271 cells, size check passes | signoff-16 |
+| Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -1.765 ns (TNS -606 ns) with the fitted wire figures; -0.162 ns on route-20 with the platform's | route-24, place-08 |
+| Global route against extraction | within 0.15 ns | -2.160 ns at global route after repair, -6.373 ns after hold repair and the second global route, -7.086 ns at the first extraction (route-23: -1.176 and -1.205 ns) | route-24 |
+| Setup, func and shift, every corner, extracted | met | -0.79446 ns at the slow corner in func (279 endpoints, 44.74 ns in all); typical +2.110 ns, fast +2.936 ns, shift +11.026 ns at the slow corner (doc/img/worst_paths_route24.txt) | signoff-16 |
+| Hold, func and shift, every corner | met | met, +0.0243 ns worst (shift, fast corner) | signoff-16 |
+| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.20 ns rising, 3.10 ns falling, in both modes; SRAM pins up to 3.09 ns; clk_host 0.75, clk_ring 1.85 | make check-clocks, route-24 |
+| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.92 ns rising, 0.87 ns falling, in both modes; clk_host 0.14, clk_ring 0.40 | make check-clocks, route-24 |
+| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.582 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-24 |
+| Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.428 ns, hold +1.257 ns worst | make gate-report, route-24 |
+| Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
+| Utilization at placement | 52% (3 points) | 56.7%, missed, a listed miss in CI; 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at e48c74f, area-01, route-25 |
+| DRC, LVS | clean | LVS 11 of 11; DRC running when this was written (route-23e: clean) | signoff-16 |
+| Antennas | none | none | signoff-16 |
+| Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-16 |
+| Idle standard-cell power | 15% of full load or less | 10.7% (16.660 of 155.709 mW, slow corner) | make idle-power, route-24 |
+| Static IR drop per rail | 3% or less | 0.13% VDD, 0.10% VSS, with the supply along every TopMetal1 strap | signoff-16 |
+| Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,035 bits each) | make scan-shift, route-24 |
+| Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-24 |
+| Port outputs in reset, routed netlist | low | 4 of 4 runs | make gate-reset, route-24 |
 
 ## What is closed and what is open
 
@@ -69,8 +62,8 @@ Closed:
 - The defects seen at the ports of the RTL of 63a563c, each with a test
   that fails there and passes now (tb/README_runs.txt): the CAN FD fixed
   stuff bit at the end of the data field, the bit-rate switch at the
-  sample points of the new SAMPLE_POINT register, a dominant last EOF bit
-  (test canfd_iso, runs 0 to 5), a CAN frame open at a continued
+  sample points of the new SAMPLE_POINT register, a dominant last EOF
+  bit (test canfd_iso, runs 0 to 5), a CAN frame open at a continued
   segment's synchronization point (canfd_iso, runs 6 to 29; the lane now
   pins a tail after the point), a descriptor write lost to a core reset
   (reset_core; a four-phase request and acknowledge), descriptor 0
@@ -78,55 +71,48 @@ Closed:
   reset), the descriptor table's pins changed by a core reset between
   clock edges (make desc-pins, in CI; synchronous clear) and STATUS
   reading running and done together (uart; one run-state code crosses).
+  Their layout, route-24, has its whole sign-off (signoff-16).
+- The hand-off of route-24: views/ (abstract LEF and six Liberty views,
+  rebuilt and equal in the sign-off's rebuilt check), `make handoff` with
+  every check passing (views within 0.09% of flat timing), the manifest
+  (doc/handoff_manifest.rst), the gate report, pin map, power report,
+  integration notes, hand-off note and trunk plan with route-24's
+  figures, and pictures (doc/img/*_route24.png).
+- The run-state crossing is listed by its two flops (status_started,
+  status_finished); the first sign-off of route-24 failed crossings on
+  the old name (runs/signoff-16.rst).
 - The reference model ends a wait after an error at a continued
   segment's synchronization point, as interface section 7 states; canfd
-  runs 6 and 7 put SOFs in that window (bench, coverage and mutants pass
-  in CI at b2c330d).
+  runs 6 and 7 put SOFs in that window.
 - The interface and integration documents state the rules that were
   missing or wrong (stop, port error, cut packets, the DESC_LO holding
   register, I2C bit counting, status 0x03, the results stream's hold and
   depth, resets, bit sampling, protocol details, the clock ranges).
-- The RTL with one record per SPI or I2C frame (test=short_frames: on the
-  RTL of ba66d84, 266, 270 and 228 records were missing in its three
-  runs) and the lane's head size formed a cycle after the point is found
-  (route-20's three worst paths). The bench has reset assertions on
-  mem_req_valid and res_valid; the mem_req_valid seen once in a core
-  reset was the bench's own check reading the output before the reset
-  had cleared it (doc/design_review.rst, C2).
 - Correlation: wire RC fitted to route-20's extraction
-  (runs/calibrate-01.rst; signal wire delay read x0.546 and clock x2.217
-  of extracted with the platform's figures, x0.996 and x1.024 fitted) and
-  setup repair on the global routes. Global route is within 0.03 ns of
-  the first extraction on route-23.
-- Every sign-off check of route-23e but setup (signoff-15, 29 passed,
-  DRC clean), with the hand-off views rebuilt and equal to the committed
-  ones; runs/signoff.csv is that run's record.
-- The hand-off (doc/handoff.rst, `make handoff`): abstract LEF with the
-  L-shaped outline and its GDS check, Liberty views per corner and mode
-  within 0.08% of flat timing, layout copies and manifest; the budget
-  sheet (doc/budgets.rst), gate report (doc/gate_report.rst), power
-  report (doc/power_report.rst), integration notes (doc/integration.rst)
-  and trunk plan (doc/trunk_plan.rst), written on route-20.
-- Pictures by `make pictures` (doc/img/units_route23.png,
-  clock_route23.png, congestion_route23.png) and worst-path excerpts by
-  `make worst-paths`.
+  (runs/calibrate-01.rst) and setup repair on the global routes.
 - Mutants: of the eight survivors on the RTL of c827a40, one is caught by
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) at b2c330d, from a fresh
-  clone with an empty HOME, in 2,518 s on a machine that also ran the
-  layout: every check passes but check-floorplan's utilization (below).
-  The sign-off's bench, coverage and mutants pass there with canfd runs 6
-  and 7 (seven survivors, as listed in tb/README_runs.txt).
+- CI (`make ci`, every check run with make -k) passes at e48c74f from a
+  fresh clone with an empty HOME (34 minutes), with check-floorplan's
+  utilization reported as the listed miss.
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- route-24, the layout of the current RTL, and its whole sign-off are not
-  finished (not a pending row; runs/route-24.rst gives its stages so far).
-  The hand-off documents (integration notes, hand-off note, gate and power
-  reports, trunk plan) and views/ still give route-20's and route-23e's
-  figures, of the previous RTL.
+- Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
+  sign-off on route-24. The worst path is the lanes' record handshake,
+  which crosses the die combinationally into the results unit's select
+  (lane 3's u_record.count[0] to u_res/low_hold[39]); then lane 2's
+  decode loop (-0.49 ns in the flow). The final stage's repeat round took
+  the flow's reading from -1.707 to -0.553 ns, and the clock and last
+  rounds left -0.794 ns. A register stage on each lane's record output
+  ahead of the results unit's select is the next RTL change to judge.
+- clk_core insertion (3.20 ns) and skew (0.92 ns), rising edge, both
+  modes, and SRAM clock pins up to 3.09 ns (check_clocks): every region's
+  latest pins lie at 2.68 to 3.20 ns, against route-23's 2.73 ns and 0.62
+  ns on the previous RTL. The cause of the added insertion is not
+  established.
 - Utilization at global placement, 56.7% against 52% within 3 points
   (check_floorplan; runs/area-01.rst). Three attempts: area-recovery
   mapping 56.8%, shared tie cells 56.0%, and the placer's buffers rebuilt
@@ -136,32 +122,20 @@ Open (each stands in signoff/pending unless said otherwise):
   locked limit. CI's check-floorplan passes while signoff/pending lists
   this miss at a figure no better than the one measured
   (scripts/floorplan_listed.py), and fails otherwise.
-- Setup at the slow corner in func (prattle_sbd:slack): route-23 -0.157
-  ns at sign-off, route-23e -0.119 ns in the flow, on lane decode-loop
-  paths that the SRAM round's rerouting moved. A sizing round after the
-  SRAM round, tried on a copy (route-23f), read -0.199 ns.
-- clk_core insertion (2.73 ns) and skew (0.62 ns on route-23, 0.89 ns on
-  route-23e, whose SRAM round moved the SRAM pins to 1.84 ns), rising
-  edge, both modes (check_clocks). The SRAM read paths need the SRAM clock
-  early and the skew target counts the SRAM pins, so route-23e gained
-  0.038 ns of setup for 0.27 ns of skew. The latest sinks hang off lane 0's pocket line south of the lower
-  results FIFO, whose 325 um feed segment the global router routes as
-  about 1.5 mm (299 fF). A non-default rule or a pre-route for that line
-  was not tried.
-- The placed target (-0.4 ns) is met only with the platform's wire
-  figures (route-20); with the fitted ones placement reads about 1 ns
-  worse, and route-23's placement read -2.60 ns through a string of
-  rebuffer cells that the flow now removes (not a pending row).
-- `make signoff` from an empty build/ takes about 6.2 hours at eight
-  threads (route-23's flow 262.6 minutes, then the hand-off views, the own
-  checks and the sign-off), over the 6-hour aim (not a pending row).
-  route-24's stages ran longer still (placement 62 minutes, global route
-  80, ECO rounds of about 25) on a layout at 56.7% utilization.
+- The placed target (-0.4 ns) and global route against extraction (0.15
+  ns) are missed on route-24 (-1.765 ns placed; -2.160 ns at global route
+  against -7.086 ns at the first extraction, whose worst nets are weak
+  gates into 0.5 to 0.7 pF that the final stage sizes) (not pending rows).
+- `make signoff` from an empty build/ takes longer than the 6-hour aim:
+  route-24's flow took about 8.2 hours at twelve threads on a shared
+  machine (placement 62 minutes, global route 80, detailed route 58,
+  final stage 4.2 hours), and its sign-off about 85 minutes (not a
+  pending row).
 - Four mutant survivors are argued, not proved, and the proved one rests
   on an argued idle-state term of its constraint (tb/README_runs.txt; not
-  a pending row). The a_hold_lead second-pass
-  term is argued unreachable, with no case that reaches it.
-- The cell count is 2.8 times the plan's estimate of about 32,000 and
+  a pending row). The a_hold_lead second-pass term is argued unreachable,
+  with no case that reaches it.
+- The cell count is 2.9 times the plan's estimate of about 32,000 and
   within the size check's 96,000.
 - Release 1.0 is not made: the sign-off is not PASS.
 
@@ -188,11 +162,11 @@ the flow installation's platform files for it.
     make signoff          # every stage to GDS, the own checks, the hand-off, the whole sign-off with --record
     make scan-shift idle-power check-clocks   # the own checks on build/flow
     make budgets budgets-check   # constraints budget sheet from the SDC files
-    make gate-report pin-map power-report RUN=route-20   # hand-off reports from build/flow
+    make gate-report pin-map power-report RUN=route-24   # hand-off reports from build/flow
     make check-clocks-selftest   # the clock check on a miswired copy of the database and a late shift clock
-    make pictures LAYOUT_DIR=build/flow LAYOUT_RUN=route-20   # doc/img: units, clk_core tree, congestion
+    make pictures LAYOUT_DIR=build/flow LAYOUT_RUN=route-24   # doc/img: units, clk_core tree, congestion
     make worst-paths SIGNOFF_RUN=build/signoff/prattle_sbd   # worst path per mode, corner and check
-    make handoff LAYOUT=build/flow RUN=route-20   # hand-off views and their checks in build/handoff (doc/handoff.rst)
+    make handoff LAYOUT=build/flow RUN=route-24   # hand-off views and their checks in build/handoff (doc/handoff.rst)
     make handoff-selftest # each hand-off check must fail on a wrong input
 
 The test command that CI calls is `make ci`. build/ may be a link to a
