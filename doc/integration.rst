@@ -109,9 +109,10 @@ The arrivals at the registers after each clock pin are listed below
      - 1.448 to 1.845
      - 0.689 to 0.950
 
-The registers on port paths lie within 0.119 ns of clk_core's mean
-arrival, against the 0.5 ns that the sign-off allows (signoff-13). In
-shift every pin has 20 ns either way at 25 MHz.
+The registers on port paths lie within the 0.5 ns of clk_core's mean
+arrival that the sign-off allows: its clocks check passes on route-24
+(signoff-16; route-20 read 0.119 ns). In shift every pin has 20 ns either
+way at 25 MHz.
 
 4 Clocks and resets
 ===================
