@@ -31,7 +31,7 @@ measurement and names the run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-16, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | signoff-16; CI at e48c74f |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), canfd_iso and the reset races included | signoff-16; CI at c09e597 |
 | Coverage, lines and branches | 90% | pass (3 of 3 items) | signoff-16 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); seven survivors, listed in tb/README_runs.txt | signoff-16 |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,271 cells, size check passes | signoff-16 |
@@ -94,9 +94,10 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) passes at e48c74f from a
-  fresh clone with an empty HOME (34 minutes), with check-floorplan's
-  utilization reported as the listed miss.
+- CI (`make ci`, every check run with make -k) passes at e48c74f (34
+  minutes) and at c09e597 (44 minutes, beside the sign-off) from a fresh
+  clone with an empty HOME, with check-floorplan's utilization reported as
+  the listed miss.
 
 Open (each stands in signoff/pending unless said otherwise):
 
