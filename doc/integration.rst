@@ -110,8 +110,7 @@ The arrivals at the registers after each clock pin are listed below
      - 0.689 to 0.950
 
 The registers on port paths lie within the 0.5 ns of clk_core's mean
-arrival that the sign-off allows: its clocks check passes on route-24
-(signoff-16; route-20 read 0.119 ns). In shift every pin has 20 ns either
+arrival that the sign-off allows: 0.176 ns on route-24 (signoff-16). In shift every pin has 20 ns either
 way at 25 MHz.
 
 4 Clocks and resets

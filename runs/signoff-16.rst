@@ -33,8 +33,12 @@ of 7; 139 of 48,440 compare points rest on 20,000 random cycles) pass;
 slack is open: setup at the slow corner in func misses by 0.79446 ns,
 lane 3's u_record.count[0] to u_res/low_hold[39], 279 of 30,441 endpoints,
 44.74 ns in all (typical +2.110, fast +2.936, shift +11.026 ns; hold
-+0.0243 ns worst, shift, fast corner). drc was still running when this
-record was written.
++0.0243 ns worst, shift, fast corner). clocks reads clk_core's port
+registers within 0.17558 ns of the mean arrival (2.666 ns) against 0.5
+ns. drc passes 3 of 3 (no violation; density not checked) in 8,925 s,
+beside CI; goals 2 of 2; frozen, levels, faults and record not
+applicable (record wrote runs/signoff.csv). Verdict: SIGNOFF OPEN, slack
+alone open, 29 passed; the run took about 2 hours 29 minutes (19:23 to 21:52).
 
 The project's own checks on route-24 (post-sign-off checkout at e48c74f
 and 50787d3, build/flow pointing at route-24): four-state pass (400

@@ -12,9 +12,9 @@ domain. It is configured over the chip's register ring.
 **Status: not signed off.** route-24 (runs/route-24.rst) is the layout of
 the current RTL and flow: `make -f flow/flow.mk FLOW_DIR=build/r24
 THREADS=12 gds`, RTL of 61cc53d, flow files equal to this commit's. Its
-whole sign-off (signoff-16, runs/signoff-16.rst, at 50787d3) had passed
-every check but slack, with drc still running, when this README was
-written; the verdict is not in yet.
+whole sign-off (signoff-16, runs/signoff-16.rst, at 50787d3) ends SIGNOFF
+OPEN: 29 checks pass (DRC and LVS clean), slack is the only open check,
+and runs/signoff.csv is its record.
 Setup at the slow corner in func misses by 0.794 ns (279 of 30,441
 endpoints), on lane 3's record count into the results unit and lane 2's
 decode loop; every other corner and mode meets setup, and hold meets.
@@ -46,7 +46,7 @@ measurement and names the run.
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.428 ns, hold +1.257 ns worst | make gate-report, route-24 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
 | Utilization at placement | 52% (3 points) | 56.7%, missed, a listed miss in CI; 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at e48c74f, area-01, route-25 |
-| DRC, LVS | clean | LVS 11 of 11; DRC running when this was written (route-23e: clean) | signoff-16 |
+| DRC, LVS | clean | DRC clean (3 of 3, density not checked, 8,925 s), LVS 11 of 11 | signoff-16 |
 | Antennas | none | none | signoff-16 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-16 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.660 of 155.709 mW, slow corner) | make idle-power, route-24 |
@@ -71,7 +71,8 @@ Closed:
   reset), the descriptor table's pins changed by a core reset between
   clock edges (make desc-pins, in CI; synchronous clear) and STATUS
   reading running and done together (uart; one run-state code crosses).
-  Their layout, route-24, has its whole sign-off (signoff-16).
+  Their layout, route-24, has its whole sign-off (signoff-16, SIGNOFF
+  OPEN with slack alone open).
 - The hand-off of route-24: views/ (abstract LEF and six Liberty views,
   rebuilt and equal in the sign-off's rebuilt check), `make handoff` with
   every check passing (views within 0.09% of flat timing), the manifest
@@ -130,8 +131,8 @@ Open (each stands in signoff/pending unless said otherwise):
 - `make signoff` from an empty build/ takes longer than the 6-hour aim:
   route-24's flow took about 8.2 hours at twelve threads on a shared
   machine (placement 62 minutes, global route 80, detailed route 58,
-  final stage 4.2 hours), and its sign-off about 85 minutes (not a
-  pending row).
+  final stage 4.2 hours), and its sign-off about 2.5 hours beside CI,
+  most of it in drc (not a pending row).
 - Four mutant survivors are argued, not proved, and the proved one rests
   on an argued idle-state term of its constraint (tb/README_runs.txt; not
   a pending row). The a_hold_lead second-pass term is argued unreachable,
