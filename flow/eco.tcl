@@ -119,12 +119,21 @@ if {$eco_clock_round && [info exists ::env(ECO_SRAM)] && $::env(ECO_SRAM)} {
     # block with RSZ-0074, and with no SPEF read the command crashed (signal 11).
     # On route-12's final database, sizing, swaps and cloning took the slow
     # corner's worst slack from -0.939 to -0.650 ns in 81 s (runs/route-16.rst).
-    if {$::env(ECO_REPAIR_SEQUENCE) ne ""} {
+    # The shortcut round (ECO_SHORTCUT) only moves failing paths off
+    # wandering buffer chains; sizing waits for the next round, which reads
+    # the new extraction.
+    set eco_shortcut_round [expr {[info exists ::env(ECO_SHORTCUT)] && $::env(ECO_SHORTCUT)}]
+    if {$eco_shortcut_round} {
+        source $flow_scripts/shortcut.tcl
+    }
+    if {!$eco_shortcut_round && $::env(ECO_REPAIR_SEQUENCE) ne ""} {
         repair_timing -setup -setup_margin 0.02 -max_passes $::env(ECO_REPAIR_PASSES) \
             -sequence $::env(ECO_REPAIR_SEQUENCE)
         puts "eco: after repair_timing, worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
     }
-    source $flow_scripts/size_eco.tcl
+    if {!$eco_shortcut_round} {
+        source $flow_scripts/size_eco.tcl
+    }
 
     # Hold repair also covers scan shift: scan_en is left free, which opens the
     # scan data inputs and the gated scan outputs, and the scan outputs get the

@@ -156,6 +156,19 @@ export ECO_LAST         ?= 1
 # from 0.62 to 0.89 ns against the 0.6 ns limit, so it is off unless the
 # SRAM read paths alone miss by about that much (make flow ECO_SRAM=1).
 export ECO_SRAM         ?= 0
+# A shortcut round last (flow/shortcut.tcl): each failing setup path's load
+# pin at the end of a buffer chain that wanders more than ECO_SHORTCUT_UM
+# out of its way is moved to the chain's net that gives the shortest way,
+# and driven there by a new buffer beside that net's driver, at most
+# ECO_SHORTCUT_LOADS pins a net; then a sizing round on the new extraction
+# (size_eco.tcl alone, since the resizer's pin swaps leave swapped pins
+# without parasitics and read 0.4 ns too well), then the antenna stage.
+# On route-24's final database the worst path (-0.794 ns) ran through five
+# such chains, 10,200 um of wire between gates 2,900 um apart; the round
+# took the worst slack to -0.488 ns, lane 2's decode loop.
+export ECO_SHORTCUT       ?= 1
+export ECO_SHORTCUT_UM    ?= 300
+export ECO_SHORTCUT_LOADS ?= 4
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
