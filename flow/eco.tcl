@@ -119,19 +119,28 @@ if {$eco_clock_round && [info exists ::env(ECO_SRAM)] && $::env(ECO_SRAM)} {
     # block with RSZ-0074, and with no SPEF read the command crashed (signal 11).
     # On route-12's final database, sizing, swaps and cloning took the slow
     # corner's worst slack from -0.939 to -0.650 ns in 81 s (runs/route-16.rst).
-    # The shortcut round (ECO_SHORTCUT) only moves failing paths off
+    # The shortcut round (ECO_ROUND=shortcut) only moves failing paths off
     # wandering buffer chains; sizing waits for the next round, which reads
     # the new extraction.
-    set eco_shortcut_round [expr {[info exists ::env(ECO_SHORTCUT)] && $::env(ECO_SHORTCUT)}]
+    # The skew round (ECO_ROUND=skew) only puts delay cells ahead of the clock pins
+    # of failing endpoint registers (flow/skew.tcl).
+    # Both are named by ECO_ROUND, since flow/settings.mk exports the
+    # switches ECO_SHORTCUT and ECO_SKEW to every round.
+    set eco_shortcut_round [expr {$stage eq "eco_shortcut"}]
+    set eco_skew_round [expr {$stage eq "eco_skew"}]
     if {$eco_shortcut_round} {
         source $flow_scripts/shortcut.tcl
     }
-    if {!$eco_shortcut_round && $::env(ECO_REPAIR_SEQUENCE) ne ""} {
+    if {$eco_skew_round} {
+        source $flow_scripts/skew.tcl
+    }
+    set eco_sizing [expr {!$eco_shortcut_round && !$eco_skew_round}]
+    if {$eco_sizing && $::env(ECO_REPAIR_SEQUENCE) ne ""} {
         repair_timing -setup -setup_margin 0.02 -max_passes $::env(ECO_REPAIR_PASSES) \
             -sequence $::env(ECO_REPAIR_SEQUENCE)
         puts "eco: after repair_timing, worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
     }
-    if {!$eco_shortcut_round} {
+    if {$eco_sizing} {
         source $flow_scripts/size_eco.tcl
     }
 

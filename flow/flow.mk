@@ -109,7 +109,7 @@ $(F)/final.odb: $(F)/.final.sha
 	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_sram.log 2>&1 || { tail -30 $(F)/antenna_sram.log; exit 1; }; \
 	fi
 	if [ "$(ECO_SHORTCUT)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=shortcut ECO_SHORTCUT=1 $(OPENROAD) flow/eco.tcl >$(F)/eco_shortcut.log 2>&1 || { tail -30 $(F)/eco_shortcut.log; exit 1; }; \
+	    RC_MODE=corners ECO_ROUND=shortcut $(OPENROAD) flow/eco.tcl >$(F)/eco_shortcut.log 2>&1 || { tail -30 $(F)/eco_shortcut.log; exit 1; }; \
 	    RC_MODE=corners ECO_ROUND=size ECO_REPAIR_SEQUENCE= ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_size.log 2>&1 || { tail -30 $(F)/eco_size.log; exit 1; }; \
 	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_shortcut.log 2>&1 || { tail -30 $(F)/antenna_shortcut.log; exit 1; }; \
 	fi
