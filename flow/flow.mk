@@ -82,7 +82,7 @@ $(F)/route.odb: $(F)/.route.sha
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 
 $(F)/.final.sha: $(F)/route.odb FORCE
-	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO) $(ECO_CLOSE) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_LAST) $(ECO_SRAM) $(ECO_SHORTCUT) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS))
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/skew.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO) $(ECO_CLOSE) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_LAST) $(ECO_SRAM) $(ECO_SHORTCUT) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS) $(ECO_SKEW) $(ECO_SKEW_GAIN_NS) $(ECO_SKEW_OUT_MARGIN_NS))
 $(F)/final.odb: $(F)/.final.sha
 	@echo "$(notdir $@) start $$(date -u +%s)" >>$(F)/stage_times.txt
 	RC_MODE=corners $(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
@@ -112,6 +112,10 @@ $(F)/final.odb: $(F)/.final.sha
 	    RC_MODE=corners ECO_ROUND=shortcut $(OPENROAD) flow/eco.tcl >$(F)/eco_shortcut.log 2>&1 || { tail -30 $(F)/eco_shortcut.log; exit 1; }; \
 	    RC_MODE=corners ECO_ROUND=size ECO_REPAIR_SEQUENCE= ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_size.log 2>&1 || { tail -30 $(F)/eco_size.log; exit 1; }; \
 	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_shortcut.log 2>&1 || { tail -30 $(F)/antenna_shortcut.log; exit 1; }; \
+	fi
+	if [ "$(ECO_SKEW)" = 1 ]; then \
+	    RC_MODE=corners ECO_ROUND=skew $(OPENROAD) flow/eco.tcl >$(F)/eco_skew.log 2>&1 || { tail -30 $(F)/eco_skew.log; exit 1; }; \
+	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_skew.log 2>&1 || { tail -30 $(F)/antenna_skew.log; exit 1; }; \
 	fi
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 

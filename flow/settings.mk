@@ -169,6 +169,18 @@ export ECO_SRAM         ?= 0
 export ECO_SHORTCUT       ?= 1
 export ECO_SHORTCUT_UM    ?= 300
 export ECO_SHORTCUT_LOADS ?= 4
+# A skew round after them (flow/skew.tcl): a delay cell ahead of the clock
+# pin of each failing endpoint register where that raises the least of its
+# setup slack, the setup slack of the paths that it launches (less
+# ECO_SKEW_OUT_MARGIN_NS) and its hold slack (less 0.03 ns), by
+# ECO_SKEW_GAIN_NS or more, and no clock pin later than the latest clk_core
+# register arrival before the round; then the antenna stage. On route-24s it
+# put 193 cells ahead of lane registers (73 sg13g2_buf_2 and 120 delay cells)
+# and took the worst slack from -0.495 to -0.428 ns, TNS from -40.1 to -13.7
+# ns, hold +0.027 ns.
+export ECO_SKEW               ?= 1
+export ECO_SKEW_GAIN_NS       ?= 0.02
+export ECO_SKEW_OUT_MARGIN_NS ?= 0.05
 
 # Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
 # On route-05's layout one round took 15 minutes and left 6 of 230 nets.
