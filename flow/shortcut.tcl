@@ -38,6 +38,16 @@ proc shortcut_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::shortcut_dbu}] \
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $::shortcut_dbu}]]
 }
+# Where a pin stands: its cell's centre, or the pin itself on a macro
+proc shortcut_at {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::shortcut_dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::shortcut_dbu}]]
+    }
+    return [shortcut_center $inst]
+}
 proc shortcut_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -91,17 +101,17 @@ foreach iterms $shortcut_paths {
             set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             if {![dict exists $shortcut_seen $load_name]} {
                 dict set shortcut_seen $load_name 1
-                set load_at [shortcut_center $inst]
+                set load_at [shortcut_at $iterm]
                 # Way to the load from each net of the chain: along the chain
                 # to the net's driver, then straight
                 set sources [concat [list $driver] $buffers]
                 set along 0.0
-                set previous [shortcut_center [$driver getInst]]
+                set previous [shortcut_at $driver]
                 set best_way 1e12
                 set best_source ""
                 set ways {}
                 foreach source $sources {
-                    set at [shortcut_center [$source getInst]]
+                    set at [shortcut_at $source]
                     set along [expr {$along + [shortcut_distance $previous $at]}]
                     set previous $at
                     set way [expr {$along + [shortcut_distance $at $load_at]}]
@@ -114,7 +124,7 @@ foreach iterms $shortcut_paths {
                 set current_way [lindex $ways end]
                 set current_source [lindex $sources end]
                 if {$best_source ne $current_source && $current_way - $best_way > $shortcut_min_um} {
-                    lappend shortcut_moves [list $iterm $sta_pin [$best_source getNet] [$best_source getInst] $current_way $best_way]
+                    lappend shortcut_moves [list $iterm $sta_pin [$best_source getNet] $best_source $current_way $best_way]
                 }
             }
         }
@@ -131,7 +141,7 @@ set shortcut_saved 0.0
 set shortcut_buffers [dict create]
 set shortcut_groups [dict create]
 foreach move $shortcut_moves {
-    lassign $move iterm sta_pin net source_inst current_way best_way
+    lassign $move iterm sta_pin net source current_way best_way
     set old_net [$iterm getNet]
     if {$old_net eq "NULL" || $net eq "NULL" || [$old_net getName] eq [$net getName]} continue
     if {[$net getSigType] eq "CLOCK" || [$old_net getSigType] eq "CLOCK"} continue
@@ -146,7 +156,10 @@ foreach move $shortcut_moves {
     $iterm disconnect
     $iterm connect $net
     if {![dict exists $shortcut_groups $key]} {
-        dict set shortcut_groups $key at [shortcut_center $source_inst]
+        # Beside the driver: at its pin where it is a macro, whose centre
+        # can lie hundreds of um from the pin (route-24s: new buffers at an
+        # SRAM's centre left five of its outputs at up to 141 fF against 64)
+        dict set shortcut_groups $key at [shortcut_at $source]
         dict set shortcut_groups $key pins {}
     }
     set group_pins [dict get $shortcut_groups $key pins]

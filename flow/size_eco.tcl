@@ -163,8 +163,11 @@ foreach name [lsort -unique $eco_drv_pins] {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
+    # One entry a driver pin: a macro can drive several nets over their
+    # limits (route-24s: five SRAM outputs of one macro, of which only the
+    # last got its buffer while the entries were kept by instance)
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set eco_drv_drivers [get_full_name [get_cells -of_objects $driver]] [list [get_cells -of_objects $driver] $net]
+        dict set eco_drv_drivers [get_full_name $driver] [list [get_cells -of_objects $driver] $net]
     }
 }
 if {$eco_drv_missing > 0} {
@@ -173,7 +176,7 @@ if {$eco_drv_missing > 0} {
 set eco_drv_sized 0
 set eco_drv_buffered 0
 set eco_drv_index 0
-dict for {inst_name item} $eco_drv_drivers {
+dict for {driver_name item} $eco_drv_drivers {
     lassign $item inst net
     set db_inst [sta::sta_to_db_inst $inst]
     if {[[$db_inst getMaster] isBlock]} {
