@@ -137,3 +137,137 @@ the start of the detailed route while the first router ran on; two
 routers then ran side by side at twelve threads each for 20 minutes, until
 the second was stopped. The first router's database is the one that the
 final stage reads, and make was started again after it.
+
+Shortcut, sizing and skew rounds (route-24s)
+--------------------------------------------
+
+route-24s is route-24 with the rounds that commits 9fd4252 and 0a87efa add
+at the end of the final stage, run on a copy of route-24's folder by the
+commands that flow/flow.mk runs: the shortcut round (flow/shortcut.tcl),
+the size round (ECO_REPAIR_SEQUENCE empty, ECO_DRV_MARGIN 1.05) and the
+antenna stage at twelve threads, then the skew round (flow/skew.tcl) and
+the antenna stage at eight threads, beside a sign-off, and the GDS stream.
+make at twelve threads may route the last two steps differently. Its final
+stamp was rewritten for the new flow files (the earlier stages' stamps are
+route-24's).
+
+Cause. Read from route-24's final database with its extraction, the worst
+path (-0.794 ns, lane 3's u_record.count[0] to u_res/low_hold[39]) ran
+through five chains of buffers between its gates: 10,200 um of wire along
+the buffers against 2,900 um between the gates that they join. One chain
+took 2,319 um between two gates 383 um apart (u_res/_1975_ to _1977_, by
+way of x = 1,411 um while both gates stand at x = 2,385 um), and the
+repeat round had put a repeater halfway along another. Sizing leaves such
+a detour as it is. The lanes' decode-loop paths had no such chains (at
+most 270 um out of their way).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - WNS (ns)
+     - TNS (ns)
+     - Failing
+     - Minutes
+   * - route-24 final
+     -
+     - -0.794
+     - -44.74
+     - 279
+     -
+   * - shortcut, first try (loads moved onto the chain's nets, no buffer;
+       200 um)
+     - 68 load pins, 74 buffers removed
+     - -3.192
+     - -490.4
+     - 429
+     - 27
+   * - shortcut (a buf_8 beside the chain's driver; 300 um; 4 pins a net)
+     - 32 load pins, 29 new buffers, 57 removed, 26,676 um of way saved
+     - -0.488
+     - -42.69
+     - 272
+     - 28
+   * - size (size_eco.tcl alone, on the shortcut's extraction)
+     - 79 cells upsized, 6 buffers
+     - -0.504
+     - -40.69
+     - 248
+     - 22
+   * - antenna stage
+     - round 1 leaves 0
+     - -0.495
+     - -40.12
+     - 245
+     - 14
+   * - skew (a delay cell ahead of failing endpoint registers' clock pins)
+     - 193 cells (73 sg13g2_buf_2, 74 sg13g2_dlygate4sd1_1, 27 sd2, 19
+       sd3), hold repair
+     - -0.428
+     - -13.73
+     - 95
+     - 45
+   * - antenna stage
+     - no violation
+     - -0.428
+     - -13.73
+     - 95
+     - 4
+
+The first try moved the load pins straight onto the chain's nets, which
+left gates of the smallest drives on the straight wires: lane 3's
+sg13g2_or2_2 into 0.33 pF and u_res/_1975_ (sg13g2_a22oi_1) into 0.17 pF
+with a 1.69 ns slew, and the worst path fell to -3.192 ns. It was stopped
+before its sizing round; the committed round drives each moved group from
+a new sg13g2_buf_8 beside the net's driver. The results unit's path then
+meets, and the worst paths are lane 2's decode loop (pass_events[515] to
+ds[192], -0.49 ns) and lane 1's (second to ds[193]); the sizing round
+found no upsizing that helps them (2,394 trials undone). The GDS stream
+took 23 s.
+
+Skew. The failing lane registers at the end of the decode loops include
+many whose own launched paths have room: lane 1's pass_events registers
+were clocked at 2.59 to 2.63 ns, missed by up to 0.31 ns from ds[203]
+(clocked at 2.72 ns), and launched paths with 0.2 to 1.25 ns to spare. The
+skew round (flow/skew.tcl, commit 0a87efa) tries four cells ahead of each
+failing register's clock pin and keeps the one that raises the least of
+the register's setup slack, its launched paths' setup slack (less 0.05 ns)
+and its hold slack (less 0.03 ns), never past the latest clk_core register
+arrival before the round (3.192 ns), so the tree's insertion delay and
+skew do not grow. It put 193 cells ahead of lane registers (most of lane
+1's failing pass_events registers met in the round's own reading, behind
+sg13g2_dlygate4sd3_1 cells), and hold repair took the
+round's hold misses (hold +0.027 ns after it). The decode loops' own
+registers (ds, second, have_address) fail in both directions: lane 2's
+ds[197] missed by 0.460 ns and launched paths that missed by 0.054 ns, so a
+later clock there only shares the miss between the two (-0.272 and -0.261
+ns in the round's own reading). The worst path after the round is lane
+2's decode loop, pass_events[515] to ds[192] (-0.43 ns).
+
+Pin swaps. A sizing trial on route-24's final database with the resizer
+(repair_timing -sequence sizeup) read -0.794 ns through 449 iterations and
+-0.395 ns after 28 pin swaps in its last step; the SPEF then no longer
+matched the swapped pins (STA-1651 on each), whose nets were timed without
+their wires. route-24's last round read the same way (-0.394 ns in
+size_eco.tcl after the resizer's swaps, -0.780 ns at its extraction). So
+the size round runs size_eco.tcl alone. The trial ended with an error in
+its extraction, since its script was edited while it ran, and has no
+extracted figure.
+
+route-24s's sign-off (signoff-17) reads -0.4282 ns, 95 endpoints, and
+fails electrical on five outputs of lane 2's SRAM (up to 141.3 fF against
+64 fF): the shortcut round had put the new buffers of the SRAM's nets at
+the macro's centre, and the size round repaired one output a macro.
+
+route-24v. The rounds with those two mends (commit 31fee9e) ran again on
+a copy of route-24's folder at eight threads, beside signoff-17, by the
+commands that flow/flow.mk runs. The shortcut round, now measuring a
+macro's way from its pin, moved 13 load pins (the results unit's select
+paths and one lane 3 pin; none from the SRAMs) with 10 new buffers and 19
+buffers removed: -0.488 ns, TNS -43.23 ns, 273 endpoints. The size round
+found no pin over its slew or load limit and read -0.474 ns (TNS -41.42
+ns, 247 endpoints); the antenna stage left no violation and -0.474 ns.
+The skew round put 191 delay cells and read -0.429 ns, TNS -14.22 ns, 100
+endpoints. Its antenna stage and GDS stream were still running when this
+record was written, and route-24v has no sign-off yet.

@@ -973,3 +973,19 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0 after detailed route
      - 3,221,795 (finish stage)
+   * - route-24s (route-24 with the shortcut, size and skew rounds of 9fd4252 and 0a87efa)
+     - GDS
+     - -0.428 in the flow (shortcut round -0.488, size and antenna -0.495, skew round -0.428; first try of the shortcut -3.192)
+     - -13.7
+     - +0.027 (skew round)
+     - 0
+     - 0 after the antenna stage
+     - 3,249,527 (design area after the antenna stage)
+   * - route-24v (route-24 with the mended rounds of 31fee9e, eight threads)
+     - skew round (its antenna stage and stream running at this record)
+     - -0.429 in the flow (shortcut -0.488, size and antenna -0.474)
+     - -14.2
+     -
+     - 0
+     -
+     -

@@ -10,18 +10,25 @@ domain. It is configured over the chip's register ring.
 ![Placement by unit, route-24](doc/img/units_route24.png)
 
 **Status: not signed off.** route-24 (runs/route-24.rst) is the layout of
-the current RTL and flow: `make -f flow/flow.mk FLOW_DIR=build/r24
-THREADS=12 gds`, RTL of 61cc53d, flow files equal to this commit's. Its
-whole sign-off (signoff-16, runs/signoff-16.rst, at 50787d3) ends SIGNOFF
-OPEN: 29 checks pass (DRC and LVS clean), slack is the only open check,
-and runs/signoff.csv is its record.
-Setup at the slow corner in func misses by 0.794 ns (279 of 30,441
-endpoints), on lane 3's record count into the results unit and lane 2's
-decode loop; every other corner and mode meets setup, and hold meets.
-The project's clock check fails clk_core's insertion (3.20 ns against 2.7)
+record: `make -f flow/flow.mk FLOW_DIR=build/r24 THREADS=12 gds` with the
+RTL of 61cc53d and the flow files of 7509f77. Its whole sign-off
+(signoff-16, runs/signoff-16.rst, at 50787d3) ends SIGNOFF OPEN: 29 checks
+pass (DRC and LVS clean), slack is the only open check, and
+runs/signoff.csv is its record. Setup at the slow corner in func misses
+by 0.794 ns (279 of 30,441 endpoints); every other corner and mode meets
+setup, and hold meets. The final stage has three new rounds since
+(shortcut, size and skew; runs/route-24.rst): on a copy of route-24 they
+took the miss to 0.428 ns at sign-off (route-24s, signoff-17, 95
+endpoints, lane 1's and lane 2's decode loops; DRC and LVS clean), but
+signoff-17 ends SIGNOFF FAIL on electrical: five SRAM outputs that the
+new rounds overloaded. The flow mends that at 31fee9e; route-24v, the
+mended rounds on a copy of route-24, reads -0.429 ns in the flow and has
+no sign-off yet. The
+project's clock check fails clk_core's insertion (3.20 ns against 2.7)
 and skew (0.92 ns against 0.6), and utilization at placement is 56.7%
 against 52% within 3 points. The hand-off views, documents and reports
-are route-24's. Figures below are route-24's unless they name another run.
+are route-24's. Figures below are route-24's unless they name another
+run.
 
 ## Targets
 
@@ -38,7 +45,7 @@ measurement and names the run.
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -1.765 ns (TNS -606 ns) with the fitted wire figures; -0.162 ns on route-20 with the platform's | route-24, place-08 |
 | Global route against extraction | within 0.15 ns | -2.160 ns at global route after repair, -6.373 ns after hold repair and the second global route, -7.086 ns at the first extraction (route-23: -1.176 and -1.205 ns) | route-24 |
-| Setup, func and shift, every corner, extracted | met | -0.79446 ns at the slow corner in func (279 endpoints, 44.74 ns in all); typical +2.110 ns, fast +2.936 ns, shift +11.026 ns at the slow corner (doc/img/worst_paths_route24.txt) | signoff-16 |
+| Setup, func and shift, every corner, extracted | met | -0.79446 ns at the slow corner in func (279 endpoints, 44.74 ns in all); typical +2.110 ns, fast +2.936 ns, shift +11.026 ns at the slow corner (doc/img/worst_paths_route24.txt); route-24s: -0.4282 ns (95 endpoints, 13.73 ns in all) | signoff-16; signoff-17 |
 | Hold, func and shift, every corner | met | met, +0.0243 ns worst (shift, fast corner) | signoff-16 |
 | Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.20 ns rising, 3.10 ns falling, in both modes; SRAM pins up to 3.09 ns; clk_host 0.75, clk_ring 1.85 | make check-clocks, route-24 |
 | Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.92 ns rising, 0.87 ns falling, in both modes; clk_host 0.14, clk_ring 0.40 | make check-clocks, route-24 |
@@ -73,6 +80,15 @@ Closed:
   reading running and done together (uart; one run-state code crosses).
   Their layout, route-24, has its whole sign-off (signoff-16, SIGNOFF
   OPEN with slack alone open).
+- The results unit's select path, route-24's worst at sign-off (-0.794
+  ns), meets on route-24s: the final stage's new shortcut round moves
+  failing paths off buffer chains that wander (on that path 10,200 um of
+  wire between gates 2,900 um apart), and its skew round puts delay cells
+  ahead of failing lane registers whose launched paths have room (193
+  cells; TNS from -40.1 to -13.7 ns in the flow). runs/route-24.rst
+  records the rounds, a first try of the shortcut that fell to -3.192 ns
+  on weak drivers, and why the size round leaves out the resizer's pin
+  swaps.
 - The hand-off of route-24: views/ (abstract LEF and six Liberty views,
   rebuilt and equal in the sign-off's rebuilt check), `make handoff` with
   every check passing (views within 0.09% of flat timing), the manifest
@@ -103,13 +119,27 @@ Closed:
 Open (each stands in signoff/pending unless said otherwise):
 
 - Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
-  sign-off on route-24. The worst path is the lanes' record handshake,
-  which crosses the die combinationally into the results unit's select
-  (lane 3's u_record.count[0] to u_res/low_hold[39]); then lane 2's
-  decode loop (-0.49 ns in the flow). The final stage's repeat round took
-  the flow's reading from -1.707 to -0.553 ns, and the clock and last
-  rounds left -0.794 ns. A register stage on each lane's record output
-  ahead of the results unit's select is the next RTL change to judge.
+  sign-off on route-24, -0.428 ns on route-24s (95 endpoints, 13.73 ns in
+  all), whose shortcut round took the results unit's select path off its
+  wandering buffer chains and whose skew round gave failing lane registers
+  later clocks where their launched paths had room.
+  The worst paths are lane 2's and lane 1's decode loops
+  (pass_events[515] to ds[192], second to ds[193]), which fail in both
+  directions: the failing ds registers' own launched paths miss too, so a
+  later clock only shares the miss, and the sizing rounds find no upsizing
+  that helps. A decode loop with fewer logic levels (an RTL change) is the
+  next step; the register stage on the lanes' record outputs is no longer
+  needed for timing, since the shortcut round took the record handshake's
+  path off its wandering buffer chains.
+- route-24s failed sign-off's electrical check on five SRAM outputs of
+  lane 2 (B_DOUT[1] at 141.3 fF against 64 fF at the slow corner): the
+  shortcut round put the new buffers of an SRAM's nets at the macro's
+  centre, and the size round repaired only one output a macro. Both are
+  mended in the flow at 31fee9e; the rounds ran again on a copy of
+  route-24 with the mended flow (route-24v, runs/route-24.rst: no pin
+  over its limit in the flow's reading, -0.429 ns) and have not been
+  signed off (not a pending row, since route-24 is the layout of
+  record).
 - clk_core insertion (3.20 ns) and skew (0.92 ns), rising edge, both
   modes, and SRAM clock pins up to 3.09 ns (check_clocks): every region's
   latest pins lie at 2.68 to 3.20 ns, against route-23's 2.73 ns and 0.62
