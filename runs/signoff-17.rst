@@ -34,7 +34,7 @@ B_DOUT[0] at 87.67 fF at the slow corner. slack is open: setup at the
 slow corner in func misses by 0.4282 ns, lane 1's second to ds[193], 95
 of 30,441 endpoints, 13.73 ns in all.
 Typical +2.215 ns, fast +2.935 ns and shift +11.026 ns (slow corner)
-meet; hold meets, +0.0271 ns worst (shift, fast corner). clocks reads
+meet (worst path of each report in doc/img/worst_paths_route24s.txt); hold meets, +0.0271 ns worst (shift, fast corner). clocks reads
 clk_core's port registers within 0.338 ns of the mean arrival against
 0.5 ns (route-24: 0.176 ns). ir: 0.1265% of drop. drc passes 3 of 3 (no
 violation; density not checked) in 7,993 s; goals 2 of 2; frozen,
