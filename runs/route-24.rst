@@ -269,5 +269,6 @@ buffers removed: -0.488 ns, TNS -43.23 ns, 273 endpoints. The size round
 found no pin over its slew or load limit and read -0.474 ns (TNS -41.42
 ns, 247 endpoints); the antenna stage left no violation and -0.474 ns.
 The skew round put 191 delay cells and read -0.429 ns, TNS -14.22 ns, 100
-endpoints. Its antenna stage and GDS stream were still running when this
-record was written, and route-24v has no sign-off yet.
+endpoints; its antenna stage found no violation (-0.429 ns), and the GDS
+stream took 36 s. Its final stamp was rewritten for the flow files of
+31fee9e. route-24v has no sign-off yet.

@@ -982,10 +982,10 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0 after the antenna stage
      - 3,249,527 (design area after the antenna stage)
    * - route-24v (route-24 with the mended rounds of 31fee9e, eight threads)
-     - skew round (its antenna stage and stream running at this record)
-     - -0.429 in the flow (shortcut -0.488, size and antenna -0.474)
+     - GDS
+     - -0.429 in the flow (shortcut -0.488, size and antenna -0.474, skew round -0.429)
      - -14.2
      -
      - 0
-     -
+     - 0 after the antenna stage
      -

@@ -22,8 +22,8 @@ took the miss to 0.428 ns at sign-off (route-24s, signoff-17, 95
 endpoints, lane 1's and lane 2's decode loops; DRC and LVS clean), but
 signoff-17 ends SIGNOFF FAIL on electrical: five SRAM outputs that the
 new rounds overloaded. The flow mends that at 31fee9e; route-24v, the
-mended rounds on a copy of route-24, reads -0.429 ns in the flow and has
-no sign-off yet. The
+mended rounds on a copy of route-24, reads -0.429 ns in the flow, has
+its GDS and no sign-off yet. The
 project's clock check fails clk_core's insertion (3.20 ns against 2.7)
 and skew (0.92 ns against 0.6), and utilization at placement is 56.7%
 against 52% within 3 points. The hand-off views, documents and reports
