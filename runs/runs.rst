@@ -985,7 +985,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - GDS
      - -0.429 in the flow (shortcut -0.488, size and antenna -0.474, skew round -0.429)
      - -14.2
-     -
+     - +0.028 (skew round)
      - 0
      - 0 after the antenna stage
      -
