@@ -112,9 +112,9 @@ Closed:
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
 - CI (`make ci`, every check run with make -k) passes at e48c74f (34
-  minutes) and at c09e597 (44 minutes, beside the sign-off) from a fresh
-  clone with an empty HOME, with check-floorplan's utilization reported as
-  the listed miss.
+  minutes), at c09e597 (44 minutes, beside the sign-off) and at d6320cc
+  (39 minutes) from a fresh clone with an empty HOME, with
+  check-floorplan's utilization reported as the listed miss.
 
 Open (each stands in signoff/pending unless said otherwise):
 
