@@ -10,6 +10,7 @@ module sbd_framer_canfd
   input  can_events_t events,
   input  logic [7:0]  hold,
   input  logic        hold_lead,   // hold[0] of a first pass, from a register
+  input  logic        wait_end,    // first pass of the replayed entry at the point
   input  logic [20:0] offset,
   output dec_state_t  state_out,
   output logic        emit,
@@ -212,7 +213,7 @@ module sbd_framer_canfd
     start_state.crc15 = crc15_now;
     start_state.crc17 = crc17_now;
     start_state.crc21 = crc21_now;
-    if (hold_lead)
+    if (hold_lead || (wait_end && state_in.mode == M_WAIT))
       start_state.mode = M_IDLE;
     start_frame = start_state.mode == M_FRAME;
     wait_over   = !state_in.can_long[8];

@@ -130,16 +130,19 @@ module sbd_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Sample buffer and pointers (entries; bit 9 is the wrap bit)
+  // Sample buffer and pointers (entries)
   // ---------------------------------------------------------------------------
-  // Positions count entries (16 bits, far beyond any distance in use); the
-  // macro address is the low nine bits. A pinned head occupies head_size
-  // positions from head_start once its point and tail are read. When the
-  // writer comes round to such a head it skips it, and the reader follows
-  // the same skip, so the rest of the buffer stays in use. A head that begins before a skip still ahead of the reader
-  // spans that skip (the old head's addresses), and its replay follows it.
-  // Credit is returned only for addresses that lie free, in order, ahead of
-  // the writer.
+  // Positions count entries modulo 2^16 and the macro address is the low
+  // nine bits. Every distance in use is below 2^15, so positions are
+  // compared only for equality or through 16-bit differences. The skips
+  // that a long wait beside a pinned head adds up to may wrap them.
+  // A pinned head occupies head_size positions from head_start once its
+  // point and tail are read. When the writer comes round to such a head it
+  // skips it, and the reader follows the same skip, so the rest of the
+  // buffer stays in use. A head that begins before a skip still ahead of
+  // the reader spans that skip (the old head's addresses), and its replay
+  // follows it. Credit is returned only for addresses that lie free, in
+  // order, ahead of the writer.
   logic [15:0] wp;          // next position the selector writes
   logic [15:0] rp;          // next position of the first pass to read
   logic [9:0]  avail;       // entries written and not yet read
@@ -193,8 +196,8 @@ module sbd_lane
   logic        hunt_mode;   // first pass of a continued segment, before any replay
   logic        head_done;   // keep or replay is complete
   logic        ctx_sent;
-  logic        park;        // a first-pass record of the tail waits for the replay
-  logic        withhold;    // the record capture holds such a record
+  logic        redo;        // a first-pass record of the tail was dropped for the replay
+  logic        withhold;    // the record capture drops such a record
 
   // ---------------------------------------------------------------------------
   // Read pipeline and entry FIFO
@@ -235,8 +238,7 @@ module sbd_lane
   assign buffer_full = head_pinned && (avail == 10'd0)
                      && (head_fixed ? (head_size > 16'd508)
                                     : ((wp - head_start) >= 16'd512));
-  assign run_issue   = (ctrl == C_RUN) && room && (avail != 10'd0) && (e_issue != cur_entries)
-                     && !park && !withhold;
+  assign run_issue   = (ctrl == C_RUN) && room && (avail != 10'd0) && (e_issue != cur_entries);
   assign rep_issue   = (ctrl == C_REPLAY) && room && (e_rep != rep_end);
   assign issue       = run_issue || rep_issue;
   assign issue_addr  = rep_issue ? replay_pos[8:0] : read_pos[8:0];
@@ -452,6 +454,7 @@ module sbd_lane
 
   // Framers
   logic       hold_lead;
+  logic       wait_end;
   dec_state_t uart_next, spi_next, i2c_next, can_next;
   logic       uart_emit, spi_emit, i2c_emit, can_emit;
   logic [7:0] spi_taken, i2c_taken;
@@ -498,6 +501,7 @@ module sbd_lane
     .events    (pass_events),
     .hold      (pass_hold),
     .hold_lead (hold_lead),
+    .wait_end  (wait_end),
     .offset    (offset),
     .state_out (can_next),
     .emit      (can_emit),
@@ -573,7 +577,7 @@ module sbd_lane
 
   assign all_read  = e_issue == cur_entries;
   assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol)
-                   && (tail_read || !all_read) && !park;
+                   && (tail_read || !all_read) && !redo && !withhold;
   assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
   assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
@@ -588,7 +592,7 @@ module sbd_lane
 
   assign run_end    = (ctrl == C_RUN) && all_read && drained;
   assign replay_end = (ctrl == C_REPLAY) && (e_rep == rep_end) && drained;
-  assign send_due   = !ctx_sent && ((run_end && (head_done || (tail_read && !park && !withhold)))
+  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_read))
                                  || (replay_end && all_read));
   assign ctx_send   = send_due && !ctx_out_valid;
 
@@ -641,7 +645,7 @@ module sbd_lane
               ctrl <= C_DONE;
             else
               ctrl <= C_WAITCTX;
-          end else if (drained && (buffer_full || park)) begin
+          end else if (drained && buffer_full) begin
             ctrl <= C_WAITCTX;
           end
         end
@@ -657,7 +661,7 @@ module sbd_lane
                 ctrl <= C_RUN;
             end else begin
               e_rep       <= '0;
-              rep_end     <= (all_read && tail_read && !park) ? tail_end : e_issue;
+              rep_end     <= (all_read && tail_read) ? tail_end : e_issue;
               ctrl        <= C_REPLAY;
             end
           end
@@ -812,11 +816,43 @@ module sbd_lane
   a_hold_lead: assert property (@(posedge clk) disable iff (!rst_n)
     decode |-> hold_lead == (pass_hold[0] && !second));
 
+  // A replay ends a CAN FD wait after an error at the point, as the first
+  // pass does, so the state it hands on agrees with the first pass after
+  // the point. The flag marks the first pass over the replayed entry that
+  // holds the point, registered a cycle ahead as hold_lead is. The samples
+  // of that entry before the point are high, so no frame starts early.
+  logic point_here;
+  logic point_here_d;
+
+  assign point_here_d = head_load ? (fifo_tag[fifo_rd].replay && found
+                                     && fifo_tag[fifo_rd].index == sync_entry)
+                                  : point_here;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_here <= 1'b0;
+      wait_end   <= 1'b0;
+    end else begin
+      point_here <= point_here_d;
+      wait_end   <= point_here_d && !second_d;
+    end
+  end
+
+  // Checked in simulation: at every pass, wait_end is the pass's term.
+  a_wait_end: assert property (@(posedge clk) disable iff (!rst_n)
+    decode |-> wait_end == (point_here && !second));
+
   // Checked in simulation: in a CAN FD run the decoder state's field end
   // flags agree with its field and count at every pass.
   a_can_last: assert property (@(posedge clk) disable iff (!rst_n)
     (decode && cfg_q.protocol == PROTOCOL_CANFD)
       |-> ds.can_last == can_field_last(ds.count, ds.st, ds.crc21sel));
+
+  // CAN FD data bit time within twice the nominal one (interface 4.2)
+  logic within_bound;
+
+  assign within_bound = cfg_q.protocol != PROTOCOL_CANFD
+                     || {1'b0, cfg_q.data_bit_time} <= {cfg_q.bit_time, 1'b0};
 
   // A frame that began in the last pass (can_begun) began after the point,
   // as the CAN FD tail is at least one entry long
@@ -826,9 +862,10 @@ module sbd_lane
   endfunction
 
   // Checked in simulation: a replay that ends with its tail leaves no frame
-  // open that began before the point.
+  // open that began before the point. Beyond the BIT_TIME bound five data
+  // bits can outlast 11 Tn, and such a frame is left open.
   a_tail_closed: assert property (@(posedge clk) disable iff (!rst_n)
-    (replay_end && all_read && tail_read) |-> !head_frame_open(ds, cfg_q.protocol, sync_off));
+    (within_bound && replay_end && all_read && tail_read) |-> !head_frame_open(ds, cfg_q.protocol, sync_off));
 
   // ---------------------------------------------------------------------------
   // Pointers and credit
@@ -840,8 +877,13 @@ module sbd_lane
 
   // Once the point is known every entry of the head has been written, so the
   // writer meets the head's first address only when it comes round to it.
-  assign write_skip = head_pinned && head_fixed && (wp[8:0] == head_start[8:0]) && (wp != head_start);
+  assign write_skip = head_pinned && head_fixed && (wp[8:0] == head_start[8:0]);
   assign write_pos  = write_skip ? wp + head_size : wp;
+
+  // Checked in simulation: no write lands in a pinned head whose point is known
+  a_head_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    (buf_wr_valid && head_pinned && head_fixed)
+      |-> ({1'b0, 9'(write_pos[8:0] - head_start[8:0])} >= head_size[9:0]) && (head_size[15:10] == 6'd0));
   assign read_pos   = (skip_valid && rp == skip_at) ? rp + skip_dist : rp;
   assign replay_pos = (head_frag && ({6'd0, e_rep[9:0]} >= frag_from)) ? frag_base + {6'd0, e_rep[9:0]}
                                                                      : head_start + {6'd0, e_rep[9:0]};
@@ -885,11 +927,13 @@ module sbd_lane
     end
   end
 
-  // Withheld record of the tail. A first-pass record with an error whose
+  // Dropped record of the tail. A first-pass record with an error whose
   // frame starts in the window may belong to a frame still open at the
-  // point. The lane then stops, takes the previous state, replays the head
-  // and what the first pass has read, and the replay records the window's
-  // frames as they really are.
+  // point, so it is dropped and the head is replayed from the previous
+  // state in any case. That replay records the window's frames as they
+  // really are. The first pass goes on meanwhile, since after the error it
+  // waits for 11 Tn of high level, as the true state does after the open
+  // frame's dominant EOF bit and the flag that follows it.
   logic in_window;
 
   always_comb begin
@@ -901,22 +945,21 @@ module sbd_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      park <= 1'b0;
+      redo <= 1'b0;
     else if (run_clear || seg_start || release_head)
-      park <= 1'b0;
+      redo <= 1'b0;
     else if (withhold)
-      park <= 1'b1;
+      redo <= 1'b1;
   end
 
-  // Checked in simulation: no first-pass frame ends while a withheld record
-  // waits, since the first pass waits 11 Tn after the error before a start
-  // of frame, longer than the entries still in flight.
-  a_park_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-    ((park || withhold) && frame_valid) |-> pass_tag.replay);
+  // Checked in simulation: after a dropped record no other first-pass frame
+  // starts in the window, since the first pass waits 11 Tn after the error.
+  a_redo_single: assert property (@(posedge clk) disable iff (!rst_n)
+    (within_bound && (redo || withhold) && frame_valid && !pass_tag.replay) |-> !in_window);
 
-  // Checked in simulation: a withheld record finds its head still pinned
-  a_park_pinned: assert property (@(posedge clk) disable iff (!rst_n)
-    park |-> (head_pinned && !head_fixed));
+  // Checked in simulation: a dropped record finds its head still pinned
+  a_redo_pinned: assert property (@(posedge clk) disable iff (!rst_n)
+    (redo || withhold) |-> (head_pinned && !head_done));
 
   // The head is released when its keep or replay is complete
   assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_valid && keep)
@@ -933,6 +976,9 @@ module sbd_lane
 
   always_comb begin
     logic [8:0]         to_head;
+    logic [15:0]        span;
+    logic [15:0]        span_open;
+    logic [15:0]        span_skip;
     logic signed [16:0] window;
     logic signed [16:0] window_open;
     logic signed [16:0] window_skip;
@@ -944,9 +990,12 @@ module sbd_lane
     logic signed [11:0] margin_head;
 
     to_head      = head_start[8:0] - wp[8:0];
-    window       = $signed({1'b0, cons_pos}) + 17'sd512 - $signed({1'b0, wp});
-    window_open  = $signed({1'b0, head_start}) + 17'sd512 - $signed({1'b0, wp});
-    window_skip  = $signed({1'b0, cons_pos}) - $signed({1'b0, head_size}) + 17'sd512 - $signed({1'b0, wp});
+    span         = cons_pos + 16'd512 - wp;
+    span_open    = head_start + 16'd512 - wp;
+    span_skip    = cons_pos - head_size + 16'd512 - wp;
+    window       = {span[15], span};
+    window_open  = {span_open[15], span_open};
+    window_skip  = {span_skip[15], span_skip};
     skip_ahead   = head_pinned && head_fixed && ($signed({8'd0, to_head}) < window);
     second_ahead = skip_ahead && skip_valid && ($signed({8'd0, to_head}) < window_skip);
     margin       = 12'(window) - $signed({1'b0, granted});
@@ -1039,8 +1088,7 @@ module sbd_lane
         fix_pending <= 1'b0;
         head_frag   <= 1'b0;
       end else if (fix_pending) begin
-        // a withheld record keeps the whole head pinned for its replay
-        head_fixed  <= !(withhold || park);
+        head_fixed  <= 1'b1;
         fix_pending <= 1'b0;
         head_size   <= {6'd0, fix_limit}
                      + ((head_frag && ({6'd0, fix_limit} > frag_from)) ? frag_dist : 16'd0);
@@ -1096,7 +1144,7 @@ module sbd_lane
     .replay       (pass_tag.replay),
     .in_window    (in_window),
     .head_open    (!head_done && head_pinned && !head_fixed && !fix_pending),
-    .park         (park),
+    .redo         (redo),
     .withhold     (withhold),
     .continued    (cur_continued),
     .point_found  (eff_found),

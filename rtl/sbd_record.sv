@@ -24,7 +24,7 @@ module sbd_record
   input  logic          replay,
   input  logic          in_window,
   input  logic          head_open,
-  input  logic          park,
+  input  logic          redo,
   output logic          withhold,
   input  logic          continued,
   input  logic          point_found,
@@ -53,7 +53,7 @@ module sbd_record
   logic        c_replay;
   logic        c_window;
   logic        c_open;
-  logic        c_park;
+  logic        c_redo;
   logic        c_continued;
   logic        c_found;
   logic [20:0] c_point;
@@ -64,7 +64,7 @@ module sbd_record
   frame_t      f;
   logic        f_replay;
   logic        f_window;
-  logic        f_park;
+  logic        f_redo;
   logic        f_drop;
   logic        f_continued;
   logic        f_found;
@@ -76,7 +76,7 @@ module sbd_record
   logic       queue_full;
 
   // A first-pass frame with an error that starts in the tail's window of a
-  // head still waiting for its keep-or-replay decision is withheld. The lane
+  // head still waiting for its keep-or-replay decision is dropped. The lane
   // replays the head, and that replay records the window's frames.
   assign withhold = c_valid && !c_replay && c_open && c_window && (c.fe || c.ce);
 
@@ -97,7 +97,7 @@ module sbd_record
       c_replay    <= 1'b0;
       c_window    <= 1'b0;
       c_open      <= 1'b0;
-      c_park      <= 1'b0;
+      c_redo      <= 1'b0;
       c_continued <= 1'b0;
       c_found     <= 1'b0;
       c_point     <= '0;
@@ -112,7 +112,7 @@ module sbd_record
       c_replay    <= replay;
       c_window    <= in_window;
       c_open      <= head_open;
-      c_park      <= park;
+      c_redo      <= redo;
       c_continued <= continued;
       c_found     <= point_found;
       c_point     <= point_off;
@@ -126,7 +126,7 @@ module sbd_record
       f           <= '0;
       f_replay    <= 1'b0;
       f_window    <= 1'b0;
-      f_park      <= 1'b0;
+      f_redo      <= 1'b0;
       f_drop      <= 1'b0;
       f_continued <= 1'b0;
       f_found     <= 1'b0;
@@ -139,7 +139,7 @@ module sbd_record
       f           <= c;
       f_replay    <= c_replay;
       f_window    <= c_window;
-      f_park      <= c_park;
+      f_redo      <= c_redo;
       f_drop      <= withhold;
       f_continued <= c_continued;
       f_found     <= c_found;
@@ -190,7 +190,7 @@ module sbd_record
   end
 
   assign keep = (!matched_only || (hit != 4'd0)) && !f_drop
-              && (!f_replay || head_frame || (f_park && f_window));
+              && (!f_replay || head_frame || (f_redo && f_window));
 
   // ---------------------------------------------------------------------------
   // Record register
