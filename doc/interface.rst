@@ -309,8 +309,8 @@ on write. All configuration registers reset to 0 on a ring reset.
      - RW
      - [15:0] nominal bit time, [31:16] CAN FD data bit time, in samples (4 or more).
        The data bit time is at most twice the nominal one. Beyond that, five
-       equal data bits can outlast 11 nominal bits, and the records of
-       continued segments are free
+       equal data bits can outlast 11 nominal bits. The records of continued
+       segments are then free, and the run still ends normally
    * - 0x0006
      - MATCH
      - RW
@@ -557,8 +557,9 @@ A lane that starts a continued segment does not know the bus state, so it
 hunts for a synchronization point: the end of 11 Tn samples of high level
 (CAN FD), the end of one character time of high level (UART), a start or
 stop condition (I2C), or a change of CS (SPI). A synchronization point
-also ends, for the first pass, a wait after an error. Frames after that
-point are final and their records leave at once. The samples before it are the head.
+also ends a wait after an error, for the first pass and for the replay
+of the head. Frames after that point are final and their records leave at
+once. The samples before it are the head.
 When the previous segment's final decoder state arrives, the lane decodes
 the head again from that state, which completes the frame that straddles the
 boundary and every frame in the head. Those records have replayed set, and
@@ -576,13 +577,13 @@ segment with no synchronization point at all.
 A CAN FD frame still open at the point ends within 4 Tn + 2 Td + 7 samples
 of it (the window), and a dominant EOF bit there reads as a start of frame
 to the first pass. When the first pass finds an error in a frame that starts
-in the window, before the head is kept or replayed, its record is withheld.
-The lane then stops, waits for the previous state, and decodes the head and
-everything read after it again. That pass records the window's frames as
-they are, without replayed set, and decoding goes on from its state. A
-frame that starts in the window and ends without an error is recorded by
-the first pass, since only a bus that breaks the protocol sends a whole
-frame from inside another frame's EOF.
+in the window, before the head is kept or replayed, its record is dropped
+and the lane reads on. When the previous state arrives, the head and its
+tail are decoded again in any case, and that pass records the window's
+frames as they are, without replayed set. A frame that starts in the window
+and ends without an error is recorded by the first pass, since only a bus
+that breaks the protocol sends a whole frame from inside another frame's
+EOF.
 
 8 Throughput
 ============

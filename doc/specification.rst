@@ -326,6 +326,11 @@ happens when segments finish out of order.
   addresses that lie free, in order, ahead of the writer. When a head fills
   the buffer, the lane waits for the context and replays at once, and then
   decodes the rest of the segment from the replayed state.
+- Buffer positions are 16-bit counts of entries. Each skip adds the head's
+  size, so a long wait beside a pinned head can wrap them. Every distance
+  in use is below 2^15 entries, so positions are compared only for
+  equality or through 16-bit differences, and the writer meets the head at
+  every lap.
 - A CAN FD frame can still be open at its synchronization point, in its
   last EOF bits, and its record leaves within 4 Tn + 2 Td + 7 samples of
   the point (the window). The head is therefore pinned together with a tail
@@ -335,19 +340,23 @@ happens when segments finish out of order.
   stage drops replayed frames that start at or after the point, so no
   record is doubled. If the tail runs past the segment's end, the lane
   sends the replay's final state as its context, not the first pass's.
+  The replay therefore ends a wait after an error at the point's entry, as
+  the first pass does.
 - A dominant EOF bit of a frame still open at the point reads as a start of
   frame to the first pass, which finds an error in the flag after it within
   seven nominal bits. The tail covers the window, those seven bits and five
   entries of pipeline, so such a record reaches the record stage's capture
   register while the whole head is still pinned. A first-pass record with
-  an error whose frame starts in the window is withheld (the lane's park
-  flag) while the head waits for its decision. The lane stops reading,
-  cancels the head's fixing, and at the context replays the head and every
-  entry that the first pass read. That replay records the window's frames
-  without replayed set, and the first pass goes on from its state. The lane
-  holds its configuration copy from the segment's start to its end, so a
-  ring reset that clears the configuration ahead of run_clear changes no
-  decoder state within the segment.
+  an error whose frame starts in the window is dropped there, and the
+  lane's redo flag forces a replay of the head and tail at the context.
+  That replay records the window's frames without replayed set. The first
+  pass reads on meanwhile. After its error it waits for 11 Tn of high
+  level, as the true state does after the open frame's dominant EOF bit,
+  and the overload or error flag that a receiver sends after that bit ends
+  both waits on the same low sample.
+- The lane holds its configuration copy from the segment's start to its
+  end, so a ring reset that clears the configuration ahead of run_clear
+  changes no decoder state within the segment.
 
 5 Memories
 ==========
