@@ -376,12 +376,52 @@ module prattle_sbd_tb;
             fail($sformatf("run %0d: STATUS.port_error set with a controller that keeps the rule", current_run));
     endtask
 
+    // Segments whose records are left free and not compared
+    logic [255:0] free_segments = '0;
+
+    // With BIT_TIME beyond its bound the records of continued segments are
+    // free. Their continued bits come from the run's DESC_HI writes.
+    task automatic set_free_segments(input int run);
+        int first;
+        int index;
+        logic [31:0] options;
+        logic [47:0] write;
+        free_segments = '0;
+        options = run_field(run, 7);
+        if (!options[8])
+            return;
+        first = 0;
+        for (int i = 0; i < run_field(run, 1); i++) begin
+            write = ring_list[run_field(run, 0) + i];
+            if (write[47:32] == RUN)
+                first = int'(write[7:0]);
+        end
+        for (int j = 1; j < run_field(run, 4); j++) begin
+            index = (first + j) % 256;
+            for (int i = 0; i < run_field(run, 1); i++) begin
+                write = ring_list[run_field(run, 0) + i];
+                if (write[47:32] == 16'h1001 + 16'(2 * index))
+                    free_segments[j] = write[12];
+            end
+        end
+    endtask
+
     // waits for the run's records, then a little longer for extras
     task automatic wait_records(input int run, input real limit_ns);
         real give_up;
+        int  seen;
+        int  due;
         give_up = $realtime + limit_ns;
-        while (rx_records.size() - run_mark < run_field(run, 3) && $realtime < give_up)
+        seen = run_mark;
+        due = 0;
+        forever begin
+            for (; seen < rx_records.size(); seen++)
+                if (!free_segments[rx_records[seen][112:105]])
+                    due++;
+            if (due >= run_field(run, 3) || $realtime >= give_up)
+                break;
             @(posedge clk_host);
+        end
         repeat (200) @(posedge clk_host);
     endtask
 
@@ -425,8 +465,10 @@ module prattle_sbd_tb;
         int count;
         int missing;
         int matched;
+        int free;
         first = run_field(run, 2);
         count = run_field(run, 3);
+        free = 0;
         for (int i = 0; i < count; i++) begin
             logic [127:0] e;
             e = exp_list[first + i];
@@ -438,6 +480,10 @@ module prattle_sbd_tb;
             int key;
             int found;
             r = rx_records[n];
+            if (free_segments[r[112:105]]) begin
+                free++;
+                continue;
+            end
             key = {r[112:105], r[116]};
             found = -1;
             foreach (queue[key][k])
@@ -492,8 +538,10 @@ module prattle_sbd_tb;
                         end
                 end
         end
+        if (free != 0)
+            $display("NOTE %s run %0d: %0d records of continued segments not compared", label, run, free);
         $display("CHECK %s run %0d: %0d expected, %0d received, %0d matched, %0d missing, %0d extra",
-                 label, run, count, upto - from, matched, missing, extra.size());
+                 label, run, count, upto - from - free, matched, missing, extra.size());
     endtask
 
     task automatic run_full(input int run, input real limit_ns);
@@ -769,21 +817,49 @@ module prattle_sbd_tb;
                  both, again);
     endtask
 
-    // Read latency 4, so that a lane's context can arrive soon after the
-    // next lane has found its synchronization point. STATUS.done comes
-    // after the run's last record is in the FIFO, so a short wait for the
-    // records is enough, and a missing one costs little bench time.
+    // Read latency 4 unless the run sets its own, so that a lane's context
+    // can arrive soon after the next lane has found its synchronization
+    // point. STATUS.done comes after the run's last record is in the FIFO,
+    // so a short wait for the records is enough, and a missing one costs
+    // little bench time.
     task automatic test_canfd_iso();
         for (int run = 0; run < run_count; run++) begin
-            u_memory.set_latency(4);
+            logic [31:0]     options;
+            longint unsigned words_before;
+            options = run_field(run, 7);
+            u_memory.set_latency(options[7:0] != 8'd0 ? int'(options[7:0]) : 4);
             u_memory.ready_percent = 100;
             ready_mode = 0;
+            set_free_segments(run);
             load_run(run);
+            words_before = u_memory.returned_count;
             start_run(run);
-            wait_done(400000.0);
+            fork
+                if (options[9])
+                    port_rate(run, words_before);
+                wait_done(400000.0);
+            join
             wait_records(run, 5000.0);
             compare_run(run, run_mark, rx_records.size(), 1, test);
         end
+        free_segments = '0;
+    endtask
+
+    // Samples per lane per clk_core cycle from the first to the last port
+    // word of the run, against the throughput of interface section 8
+    task automatic port_rate(input int run, input longint unsigned base);
+        longint unsigned words;
+        longint unsigned first_cycle;
+        real             rate;
+        words = longint'(run_field(run, 6));
+        wait (u_memory.returned_count > base);
+        first_cycle = u_memory.cycle;
+        wait (u_memory.returned_count >= base + words);
+        rate = real'(words) * 32.0 / 4.0 / real'(u_memory.cycle - first_cycle + 1);
+        $display("CHECK %s run %0d: %0d port words in %0d cycles, %0.3f samples per lane per clock",
+                 test, run, words, u_memory.cycle - first_cycle + 1, rate);
+        if (rate < 7.8)
+            fail($sformatf("%s run %0d: %0.3f samples per lane per clock, below 7.8", test, run, rate));
     endtask
 
     task automatic test_handoff();
