@@ -1546,8 +1546,9 @@ def overload_rate_run(case, count=4, last_eof=0):
     before a frame left open at the point, as in overload_segment, whose
     dominant seventh EOF bit starts an overload flag. Acknowledged frames
     of DLC 0 to 2 follow. The first pass takes the flag for a frame with a
-    stuff error, but the head is still no larger than the tail, so the
-    lane must go on at full rate (interface section 8)."""
+    stuff error. The segments, heads and records meet the terms of
+    interface section 8, so the lanes must still take 7.8 samples per
+    clock. With last_eof 1 the same run has no flag."""
     rng = case.rng
     cfg = Config(CANFD, bit_time=4, data_bit_time=4, channels=(2, 9, 4, 15),
                  sample_point=3, data_sample_point=3)
