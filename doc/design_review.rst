@@ -245,9 +245,51 @@ that covers it now.
        point could fall inside a data field
      - minor
      - A first-pass record with an error whose frame starts within
-       4 Tn + 2 Td + 7 samples of the point is withheld, and the lane
-       replays the head and all it read before going on; the tail is
-       11 Tn + 2 Td + 47 samples. BIT_TIME bounds the data bit time to
-       twice the nominal one (interface sections 4.2 and 7)
+       4 Tn + 2 Td + 7 samples of the point is dropped, and the head and
+       its tail of 11 Tn + 2 Td + 47 samples are replayed in any case.
+       BIT_TIME bounds the data bit time to twice the nominal one
+       (interface sections 4.2 and 7)
      - test=canfd+canfd_iso (canfd_iso runs 30 to 32, and the ACKed
        frame of each run, whose flag record must come)
+   * - C8
+     - Buffer positions of 16 bits advance by a head's size at every lap
+       of the writer round a pinned head. After 128 laps the position
+       wrapped onto the head, the skip's full-position test failed and the
+       writer overwrote the head (canfd_iso run 33 on the RTL of bce72b5:
+       a head of 504 entries, two records missing and three extra)
+     - serious
+     - Positions are compared only for equality of the address and through
+       16-bit differences, so a wrap changes nothing; a_head_kept checks
+       that no write lands in a pinned head
+     - test=canfd+canfd_iso (canfd_iso run 33)
+   * - C9
+     - A withheld first-pass record of the window stopped the lane until
+       the previous segment's state arrived, so the lanes ran one after
+       another (2.05 samples per lane per cycle in canfd_iso run 34 on the
+       RTL of bce72b5)
+     - minor
+     - The record is dropped and the lane reads on; the head is replayed
+       in any case and the replay records the window's frames
+     - test=canfd+canfd_iso (canfd_iso run 34, at least 7.8 samples per
+       lane per cycle from the first to the last port word)
+   * - C10
+     - A frame that starts after the point while the first pass's wait
+       after an error is ended there was lost when the tail ran past the
+       segment's end: the replay's state, sent in place of the first
+       pass's, was still waiting (canfd_iso runs 37 and 38 on the RTL of
+       bce72b5, eight of sixteen records missing in each)
+     - minor
+     - The replay also ends a CAN FD wait after an error at the point's
+       entry (wait_end), so its final state agrees with the first pass
+     - test=canfd+canfd_iso (canfd_iso runs 37 and 38)
+   * - C11
+     - Beyond the BIT_TIME bound a point can fall inside a data field, and
+       a_tail_closed stopped the simulation (canfd_iso runs 35 and 36 on
+       the RTL of bce72b5)
+     - minor
+     - a_tail_closed and a_redo_single judge only data bit times within
+       twice the nominal one, where interface section 4.2 defines the
+       records. Beyond it the check does not run, which leaves such runs
+       unchecked by it
+     - test=canfd+canfd_iso (canfd_iso runs 35 and 36, records of
+       continued segments not compared)
