@@ -88,6 +88,7 @@ registers (lane 3, -2.48 ns), with about 1 ns of wire behind a buf_8 and
 rounds address. The configuration crossing into the held copy reads -0.26
 ns against its 8 ns maximum delay. The final stage's rounds
 (scripts/final_rounds.sh build/r28 12, each round checkpointed in
-build/r28/rounds) had finished ECO round 2 and were in the antenna stage
-at the time of this record; the closing, repeat, clock, last, shortcut,
-size and skew rounds and the whole sign-off follow.
+build/r28/rounds) finished ECO round 2 and were stopped in the antenna
+stage, since the lane's RTL changed again (wrapping buffer positions, the
+dropped window record and the replay's end of an error wait at the point,
+route-29). route-28 has no sign-off; its later rounds were not run.

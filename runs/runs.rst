@@ -997,7 +997,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
      -
      -
      - 2,560,578 synthesized (93,388 cells); 58.2% at global placement
-   * - route-28 (RTL of 594f36c, clock stage of 5257312, twelve threads; final stage running)
+   * - route-28 (RTL of 594f36c, clock stage of 5257312, twelve threads; stopped in the final stage's antenna step for route-29)
      - detailed route, first extraction
      - -0.622 placed, -0.768 clock stage, -2.484 at global route after repair and the second route, -3.607 at the first extraction, -0.952 after ECO round 1, -0.490 after ECO round 2
      - -13.3 (ECO round 2)
