@@ -1005,3 +1005,12 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0 after detailed route
      - 2,548,007 synthesized (91,201 cells); 57.2% at global placement
+
+   * - route-29 (RTL of 936ca6a, the lane mends; flow of 5257312, twelve threads; running)
+     - placement
+     - -0.767 placed
+     - -61.4 (placement)
+     -
+     -
+     -
+     - 2,551,543 synthesized (91,486 cells)

@@ -1,0 +1,43 @@
+.. ---------------------------------------------------------------------------
+.. route-29.rst : the lane mends of fb1fe1f, to GDS
+.. ---------------------------------------------------------------------------
+
+==============================================================
+route-29: the lane mends of fb1fe1f
+==============================================================
+
+Run. route-29 is ``make -f flow/flow.mk FLOW_DIR=build/r29 THREADS=12
+route`` on the RTL of 936ca6a (equal to that of fb1fe1f) with the flow of
+5257312, unchanged since route-28, followed by ``scripts/final_rounds.sh
+build/r29 12``. Against route-28's RTL the lane compares buffer positions
+through 16-bit differences only, drops a CAN FD first-pass record of the
+window instead of stopping the lane, and ends a CAN FD wait after an error
+at the point's entry during a replay (wait_end into the CAN FD framer's
+start state). route-28 was stopped in its final stage for this run.
+Figures are the flow's own reports, slow corner, func.
+
+Before the run, the lane alone was synthesized and timed gain-based at the
+slow corner after a quick placement and repair. The mended lane read -1.229
+ns into ds on a path of the I2C framer that the mends do not touch, and
+the same RTL with the position change or the wait_end term left out read
+-0.229 and -0.105 ns (route-28's lane -0.137 ns). The spread is the mapping's, so the run went ahead with
+the whole set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-28 (594f36c)
+     - route-29 (936ca6a)
+   * - synthesis, cells and area
+     - 91,201, 2,548,007 um2
+     - 91,486, 2,551,543 um2
+   * - placement, design area and global placement density
+     - 3,043,766 um2, 66.9%
+     - 3,041,482 um2, 67.1%
+   * - placement, after repair
+     - -0.622 ns, TNS -122.2 ns, 630 endpoints
+     - -0.767 ns, TNS -61.4 ns, 211 endpoints (lane 3's ds to pass_events)
+
+The clock stage, global and detailed route, the final stage's rounds and
+the whole sign-off follow.
