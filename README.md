@@ -9,15 +9,19 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-24](doc/img/units_route24.png)
 
-**Status: not signed off.** The RTL changed at 594f36c: the lanes hold
-their configuration copy through a segment and withhold a CAN FD
-first-pass error record that starts in the tail's window until the head is
-replayed (design review C6 and C7), and the CAN FD decode loop is shorter.
-The clock stage changed at 5257312. route-28 (runs/route-28.rst) is the
-layout of this RTL and flow, `make -f flow/flow.mk FLOW_DIR=build/r28
-THREADS=12 route` at 5257312 followed by `scripts/final_rounds.sh build/r28
-12`. Its figures so far (slow corner, func) against route-24's at the same
-points:
+**Status: not signed off.** The RTL changed again at fb1fe1f: the lanes
+compare buffer positions through 16-bit differences only, so a long wait
+beside a pinned head no longer wraps the writer onto it; a CAN FD
+first-pass error record that starts in the tail's window is dropped and the
+lane reads on, with the head replayed in any case; and a replay ends a CAN
+FD wait after an error at the point, as the first pass does (design review
+C8 to C11). route-29 (runs/route-29.rst) is the layout of this RTL with the
+flow of 5257312, `make -f flow/flow.mk FLOW_DIR=build/r29 THREADS=12 route`
+followed by `scripts/final_rounds.sh build/r29 12`. It was placed at -0.767
+ns (TNS -61.4 ns; route-28 -0.622 ns, TNS -122.2 ns) and is in its clock
+stage at this commit. route-28, the layout of the RTL of 594f36c, was
+stopped in its final stage for it. Its figures (slow corner, func) against
+route-24's at the same points:
 
 | Point | route-24 | route-28 |
 |---|---|---|
@@ -30,9 +34,9 @@ points:
 | ECO round 2, extracted | -1.797 ns, TNS -72 ns, hold +0.031 ns | -0.490 ns, TNS -13 ns, hold +0.011 ns |
 | clk_core insertion and skew, extracted after detailed route | 3.05 ns, 0.99 ns | 2.91 ns, 0.81 ns |
 
-The final stage's rounds had finished ECO round 2 and were in the antenna stage when this was written (route-24's last figure in the flow, after every round: -0.794 ns). route-28 has
-no sign-off yet; the rounds, the hand-off views and the whole sign-off at
-both corners in both modes are the next steps.
+route-28 has no sign-off. route-29's clock stage, routing, final stage,
+hand-off views and whole sign-off at both corners in both modes are the
+next steps.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: `make -f flow/flow.mk FLOW_DIR=build/r24
@@ -50,9 +54,9 @@ measurement and names the run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-16, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), with canfd_iso runs 30 to 32 and reset_ring run 2 | make bench at 594f36c; CI at 112ef81 |
-| Coverage, lines and branches | 90% | pass (3 of 3 items) | make bench at 594f36c |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items); seven survivors, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | make bench at 594f36c |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), with canfd_iso runs 30 to 38 and reset_ring run 2; 36.0 s of CPU in all, against the sign-off's 40 s | make bench at e0b2736 (signoff --only lock,design,bench,coverage,mutants) |
+| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9% | make bench at e0b2736 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20; seven survivors, the same as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | make bench at e0b2736 |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,201 cells (route-28); route-24 91,271, size check passes | route-28; signoff-16 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.622 ns (TNS -122 ns) on route-28; route-24 -1.765 ns (TNS -606 ns) | route-28, route-24 |
@@ -78,6 +82,16 @@ measurement and names the run.
 
 Closed:
 
+- The defects seen at the ports of the RTL of bce72b5, each with a test
+  that fails there and passes now (canfd_iso runs 33 to 38,
+  tb/README_runs.txt; design review C8 to C11): buffer positions wrapped
+  onto a head pinned through 128 laps of the writer and the writer
+  overwrote it (run 33); a withheld CAN FD window record stopped the lane
+  for a whole segment, 2.05 samples per lane per cycle (run 34, now 7.98);
+  a frame after the point inside a first-pass error wait was lost when
+  the tail ran past the segment's end, since the replay's state went on
+  waiting (runs 37 and 38); and a_tail_closed fired beyond the BIT_TIME
+  bound (runs 35 and 36, whose records are free and not compared).
 - The defects seen at the ports of the RTL of 060488e, each with a test
   that fails there and passes now: a ring reset while lanes end head
   replays stopped the simulation on a_tail_closed, since the configuration
@@ -146,9 +160,10 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- The current RTL has no routed layout and no sign-off yet: route-28 is
-  in progress (through its clock stage), and its final stage, hand-off views and whole
-  sign-off at both corners in both modes remain. Every sign-off figure
+- The current RTL has no routed layout and no sign-off yet: route-29 is
+  in progress (placed, in its clock stage at this commit), and its routing,
+  final stage, hand-off views and whole sign-off at both corners in both
+  modes remain. Every sign-off figure
   below is route-24's, on the RTL before the mends (not a pending row of
   its own; the slack, check_clocks and check_floorplan rows carry it).
 - Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
@@ -206,7 +221,20 @@ Open (each stands in signoff/pending unless said otherwise):
   with no case that reaches it.
 - The cell count is 2.9 times the plan's estimate of about 32,000 and
   within the size check's 96,000.
-- Weaknesses of the mends: reset_ring run 2 shows the ring-reset defect
+- Weaknesses of the mends of fb1fe1f: after a dropped window record the
+  first pass goes on from its own wait, which agrees with the true state
+  once the flag that a receiver sends after the open frame's dominant EOF
+  bit has ended both waits on the same low sample; a bus that breaks the
+  protocol with a lone dominant EOF bit can make the first pass miss a
+  frame that starts within 11 Tn of its error. a_tail_closed and
+  a_redo_single do not run beyond the BIT_TIME bound, so runs 35 and 36
+  pass because the check is off there, not because it holds. Runs 35 and
+  36 hold inputs from a sweep on the RTL of bce72b5 (10 of 330 groups
+  failed), and run 33's late state depends on lane timing, so a large
+  timing change needs new sweeps. The lane synthesized alone reads -1.229
+  ns into ds through an I2C framer path the mends do not touch, against
+  -0.137 ns before them (runs/route-29.rst).
+- Weaknesses of the earlier mends: reset_ring run 2 shows the ring-reset defect
   only through the lane's assertion (the records matched before the
   mend as well), and its reset times were found by a sweep on the RTL of
   060488e, so a large timing change needs a new sweep. The first pass
