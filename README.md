@@ -99,7 +99,7 @@ Closed:
   resets; the configuration copy is now held through a segment), and a CAN
   FD frame still open at the synchronization point and ended by a
   dominant seventh EOF bit gave a false first-pass format error (canfd_iso
-  runs 30 to 32; such a record is withheld and the head replayed, and
+  runs 30 to 32; such a record is dropped and the head replayed, and
   BIT_TIME bounds the data bit time to twice the nominal one). They are
   C6 and C7 in doc/design_review.rst.
 - The CAN FD decode loop, the setup miss of every layout since route-24,
@@ -238,7 +238,7 @@ Open (each stands in signoff/pending unless said otherwise):
   only through the lane's assertion (the records matched before the
   mend as well), and its reset times were found by a sweep on the RTL of
   060488e, so a large timing change needs a new sweep. The first pass
-  withholds only records with an error: a whole valid frame sent from
+  drops only records with an error: a whole valid frame sent from
   inside another frame's EOF, which only a bus that breaks the protocol
   sends, is still recorded by the first pass. sbd_config accepts a data
   bit time above twice the nominal one, for which interface section 4.2
