@@ -13,6 +13,7 @@ module framer_lane_entry_assume
   input  can_events_t events,
   input  logic [7:0]  hold,
   input  logic        hold_lead,
+  input  logic        wait_end,
   output logic        holds
 );
 
@@ -54,7 +55,15 @@ module framer_lane_entry_assume
 
   assign idle_high = !IDLE_HIGH || state_in.mode != 2'd0 || (!state_in.again && (state_in.prev[0] || hold[0]));
 
+  // The point's wait end comes on a replay's first pass, which holds
+  // nothing, and the point ends a high run that covers the entry's first
+  // sample and the one before it
+  logic point_pass;
+
+  assign point_pass = !wait_end || (!state_in.again && hold == 8'd0
+                                    && state_in.prev[0] && events.line[0]);
+
   assign holds = events_match && leading && held_high
-              && (hold_lead == (hold[0] && !state_in.again)) && idle_high;
+              && (hold_lead == (hold[0] && !state_in.again)) && idle_high && point_pass;
 
 endmodule
