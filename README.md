@@ -153,9 +153,9 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) passes at 112ef81 (40
-  minutes, beside route-28's clock stage), as it did at e48c74f, c09e597
-  and d6320cc, from a fresh clone with an empty HOME, with
+- CI (`make ci`, every check run with make -k) passes at d179d59 (41
+  minutes, beside route-29's clock stage; utilization 57.1% at CI's
+  placement), as it did at 112ef81, e48c74f, c09e597 and d6320cc, from a fresh clone with an empty HOME, with
   check-floorplan's utilization reported as the listed miss.
 
 Open (each stands in signoff/pending unless said otherwise):
