@@ -38,6 +38,15 @@ the whole set.
    * - placement, after repair
      - -0.622 ns, TNS -122.2 ns, 630 endpoints
      - -0.767 ns, TNS -61.4 ns, 211 endpoints (lane 3's ds to pass_events)
+   * - clock stage, after repair
+     - -0.768 ns, TNS -123.2 ns, 694 endpoints
+     - -0.846 ns, TNS -72.1 ns, 158 endpoints (lane 3's ds to pass_events)
+   * - clk_core branches after the clock stage's balance (early to late)
+     - 2.25 to 2.69 ns
+     - 2.27 to 2.58 ns
+   * - clk_core branches after the stage's repair (early to late)
+     - 2.25 to 2.76 ns
+     - 2.34 to 2.87 ns (latest lane 0's pocket line 0 south, then the free domain's SRAM line at 2.73 ns)
 
-The clock stage, global and detailed route, the final stage's rounds and
-the whole sign-off follow.
+Global and detailed route, the final stage's rounds and the whole
+sign-off follow.
