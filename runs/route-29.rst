@@ -47,6 +47,19 @@ the whole set.
    * - clk_core branches after the stage's repair (early to late)
      - 2.25 to 2.76 ns
      - 2.34 to 2.87 ns (latest lane 0's pocket line 0 south, then the free domain's SRAM line at 2.73 ns)
+   * - global route overflow
+     - 0
+     - 0 (44.97% of all resources)
+   * - global route, at the start of setup repair
+     - -2.826 ns, TNS -540.3 ns
+     - -2.326 ns, TNS -425.9 ns, 2,278 endpoints (lane 3's resync need_met)
+   * - global route, after setup repair
+     - -2.566 ns, TNS -420.4 ns
+     - -1.423 ns, TNS -265.7 ns, 1,248 endpoints
+   * - global route again, after hold repair
+     - -2.484 ns, TNS -927.8 ns, 2,331 endpoints
+     - -1.828 ns, TNS -597.0 ns, 1,265 endpoints (lane 3's ds to the record capture)
 
-Global and detailed route, the final stage's rounds and the whole
+The global route stage took 90 minutes, most of it in setup repair on a
+single thread. Detailed route, the final stage's rounds and the whole
 sign-off follow.
