@@ -17,9 +17,12 @@ lane reads on, with the head replayed in any case; and a replay ends a CAN
 FD wait after an error at the point, as the first pass does (design review
 C8 to C11). route-29 (runs/route-29.rst) is the layout of this RTL with the
 flow of 5257312, `make -f flow/flow.mk FLOW_DIR=build/r29 THREADS=12 route`
-followed by `scripts/final_rounds.sh build/r29 12`. It was placed at -0.767
-ns (TNS -61.4 ns; route-28 -0.622 ns, TNS -122.2 ns) and is in its clock
-stage at this commit. route-28, the layout of the RTL of 594f36c, was
+followed by `scripts/final_rounds.sh build/r29 12`. It reads -0.767 ns placed
+(TNS -61.4 ns; route-28 -0.622 ns, TNS -122.2 ns), -0.846 ns after the
+clock stage (route-28 -0.768 ns), with clk_core branches at 2.34 to 2.87
+ns on global routes (route-28 2.25 to 2.76 ns), and -1.828 ns (TNS -597
+ns) at global route after repair and the second route, with no overflow
+(route-28 -2.484 ns, TNS -928 ns). It is in detailed route at this commit. route-28, the layout of the RTL of 594f36c, was
 stopped in its final stage for it. Its figures (slow corner, func) against
 route-24's at the same points:
 
