@@ -59,7 +59,10 @@ the whole set.
    * - global route again, after hold repair
      - -2.484 ns, TNS -927.8 ns, 2,331 endpoints
      - -1.828 ns, TNS -597.0 ns, 1,265 endpoints (lane 3's ds to the record capture)
+   * - detailed route
+     - 0 violations (7,429 after the second iteration, 118 after the third), 48 minutes
+     - 0 violations (7,199 after the second iteration, 96 after the third), 50 minutes
 
-The global route stage took 90 minutes, most of it in setup repair on a
-single thread. Detailed route, the final stage's rounds and the whole
-sign-off follow.
+The global route stage took 110 minutes, most of it in setup repair on a
+single thread. The final stage's rounds (scripts/final_rounds.sh build/r29
+12) started after detailed route; they and the whole sign-off follow.
