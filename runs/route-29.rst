@@ -62,7 +62,12 @@ the whole set.
    * - detailed route
      - 0 violations (7,429 after the second iteration, 118 after the third), 48 minutes
      - 0 violations (7,199 after the second iteration, 96 after the third), 50 minutes
+   * - first extraction (finish stage)
+     - -3.607 ns, TNS -281.5 ns, 1,114 endpoints
+     - -2.664 ns, TNS -308.1 ns, 621 endpoints (lane 0's record count into the results unit's low_hold)
 
 The global route stage took 110 minutes, most of it in setup repair on a
 single thread. The final stage's rounds (scripts/final_rounds.sh build/r29
-12) started after detailed route; they and the whole sign-off follow.
+12) started after detailed route and had finished the finish stage at the
+time of this record; ECO round 1 was running. The later rounds and the
+whole sign-off follow.

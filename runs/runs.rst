@@ -1007,9 +1007,9 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 2,548,007 synthesized (91,201 cells); 57.2% at global placement
 
    * - route-29 (RTL of 936ca6a, the lane mends; flow of 5257312, twelve threads; running)
-     - detailed route
-     - -0.767 placed, -0.846 clock stage, -1.828 at global route after repair and the second route
-     - -597.0 (global route)
+     - detailed route, first extraction
+     - -0.767 placed, -0.846 clock stage, -1.828 at global route after repair and the second route, -2.664 at the first extraction
+     - -308.1 (first extraction)
      -
      - 0
      - 0 after detailed route

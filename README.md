@@ -22,7 +22,10 @@ followed by `scripts/final_rounds.sh build/r29 12`. It reads -0.767 ns placed
 clock stage (route-28 -0.768 ns), with clk_core branches at 2.34 to 2.87
 ns on global routes (route-28 2.25 to 2.76 ns), and -1.828 ns (TNS -597
 ns) at global route after repair and the second route, with no overflow
-(route-28 -2.484 ns, TNS -928 ns). Detailed route ended with 0 violations, and the final stage's rounds are running at this commit. route-28, the layout of the RTL of 594f36c, was
+(route-28 -2.484 ns, TNS -928 ns). Detailed route ended with 0 violations, and the first extraction reads
+-2.664 ns (TNS -308 ns; route-28 -3.607 ns, TNS -281 ns), on lane 0's
+record count into the results unit's low_hold. The final stage's rounds
+(ECO round 1 onwards) are running at this commit. route-28, the layout of the RTL of 594f36c, was
 stopped in its final stage for it. Its figures (slow corner, func) against
 route-24's at the same points:
 
