@@ -65,9 +65,12 @@ the whole set.
    * - first extraction (finish stage)
      - -3.607 ns, TNS -281.5 ns, 1,114 endpoints
      - -2.664 ns, TNS -308.1 ns, 621 endpoints (lane 0's record count into the results unit's low_hold)
+   * - ECO round 1, extracted after its detailed route
+     - -0.952 ns, TNS -25.2 ns, 213 endpoints, hold -0.119 ns
+     - -0.643 ns, TNS -46.9 ns, 250 endpoints, hold +0.004 ns (lane 3's decode loop, ds to ds)
 
 The global route stage took 110 minutes, most of it in setup repair on a
 single thread. The final stage's rounds (scripts/final_rounds.sh build/r29
-12) started after detailed route and had finished the finish stage at the
-time of this record; ECO round 1 was running. The later rounds and the
+12) started after detailed route and had finished the finish stage and ECO
+round 1 (26 minutes) at the time of this record; ECO round 2 was running. The later rounds and the
 whole sign-off follow.

@@ -1008,9 +1008,9 @@ each run that decided something in a file of its own (runs/NAME.rst).
 
    * - route-29 (RTL of 936ca6a, the lane mends; flow of 5257312, twelve threads; running)
      - detailed route, first extraction
-     - -0.767 placed, -0.846 clock stage, -1.828 at global route after repair and the second route, -2.664 at the first extraction
-     - -308.1 (first extraction)
-     -
+     - -0.767 placed, -0.846 clock stage, -1.828 at global route after repair and the second route, -2.664 at the first extraction, -0.643 after ECO round 1
+     - -46.9 (ECO round 1)
+     - +0.004 (ECO round 1)
      - 0
      - 0 after detailed route
      - 2,551,543 synthesized (91,486 cells)

@@ -24,8 +24,10 @@ ns on global routes (route-28 2.25 to 2.76 ns), and -1.828 ns (TNS -597
 ns) at global route after repair and the second route, with no overflow
 (route-28 -2.484 ns, TNS -928 ns). Detailed route ended with 0 violations, and the first extraction reads
 -2.664 ns (TNS -308 ns; route-28 -3.607 ns, TNS -281 ns), on lane 0's
-record count into the results unit's low_hold. The final stage's rounds
-(ECO round 1 onwards) are running at this commit. route-28, the layout of the RTL of 594f36c, was
+record count into the results unit's low_hold. ECO round 1 reads -0.643 ns
+(TNS -46.9 ns, hold +0.004 ns, extracted; route-28 -0.952 ns, TNS -25.2
+ns), on lane 3's decode loop. The later rounds are running at this
+commit. route-28, the layout of the RTL of 594f36c, was
 stopped in its final stage for it. Its figures (slow corner, func) against
 route-24's at the same points:
 
