@@ -82,41 +82,11 @@ $(F)/route.odb: $(F)/.route.sha
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 
 $(F)/.final.sha: $(F)/route.odb FORCE
-	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/skew.tcl flow/antenna.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS) $(ECO_ENABLE) $(ECO_ROUNDS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ANTENNA_ECO) $(ECO_CLOSE) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_LAST) $(ECO_SRAM) $(ECO_SHORTCUT) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS) $(ECO_SKEW) $(ECO_SKEW_GAIN_NS) $(ECO_SKEW_OUT_MARGIN_NS))
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/skew.tcl flow/antenna.tcl flow/timing_report.tcl scripts/final_rounds.sh $(SDC_FUNC),$(ROUTE_VARS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_SRAM) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS) $(ECO_SKEW_GAIN_NS) $(ECO_SKEW_OUT_MARGIN_NS) $(FINAL_ROUNDS))
 $(F)/final.odb: $(F)/.final.sha
 	@echo "$(notdir $@) start $$(date -u +%s)" >>$(F)/stage_times.txt
-	RC_MODE=corners $(OPENROAD) flow/finish.tcl >$(F)/finish.log 2>&1 || (tail -30 $(F)/finish.log; false)
-	if [ "$(ECO_ENABLE)" = 1 ]; then for r in $$(seq 1 $(ECO_ROUNDS)); do RC_MODE=corners ECO_ROUND=$$r $(OPENROAD) flow/eco.tcl >$(F)/eco_$$r.log 2>&1 || { tail -30 $(F)/eco_$$r.log; exit 1; }; done; fi
-	if [ "$(ANTENNA_ECO)" = 1 ]; then RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna.log 2>&1 || (tail -30 $(F)/antenna.log; false); fi
-	if [ "$(ECO_CLOSE)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=close ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_close.log 2>&1 || { tail -30 $(F)/eco_close.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_close.log 2>&1 || { tail -30 $(F)/antenna_close.log; exit 1; }; \
-	fi
-	if [ "$(ECO_REPEAT_NS)" != 0 ]; then \
-	    RC_MODE=corners ECO_ROUND=repeat ECO_REPEAT=1 $(OPENROAD) flow/eco.tcl >$(F)/eco_repeat.log 2>&1 || { tail -30 $(F)/eco_repeat.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_repeat.log 2>&1 || { tail -30 $(F)/antenna_repeat.log; exit 1; }; \
-	fi
-	if [ "$(ECO_CLOCK_SLEW_NS)" != 0 ]; then \
-	    RC_MODE=corners ECO_ROUND=clock ECO_CLOCK=1 $(OPENROAD) flow/eco.tcl >$(F)/eco_clock.log 2>&1 || { tail -30 $(F)/eco_clock.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_clock.log 2>&1 || { tail -30 $(F)/antenna_clock.log; exit 1; }; \
-	fi
-	if [ "$(ECO_LAST)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=last ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_last.log 2>&1 || { tail -30 $(F)/eco_last.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_last.log 2>&1 || { tail -30 $(F)/antenna_last.log; exit 1; }; \
-	fi
-	if [ "$(ECO_SRAM)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=sram ECO_CLOCK=1 ECO_SRAM=1 $(OPENROAD) flow/eco.tcl >$(F)/eco_sram.log 2>&1 || { tail -30 $(F)/eco_sram.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_sram.log 2>&1 || { tail -30 $(F)/antenna_sram.log; exit 1; }; \
-	fi
-	if [ "$(ECO_SHORTCUT)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=shortcut $(OPENROAD) flow/eco.tcl >$(F)/eco_shortcut.log 2>&1 || { tail -30 $(F)/eco_shortcut.log; exit 1; }; \
-	    RC_MODE=corners ECO_ROUND=size ECO_REPAIR_SEQUENCE= ECO_DRV_MARGIN=$(ECO_CLOSE_DRV_MARGIN) $(OPENROAD) flow/eco.tcl >$(F)/eco_size.log 2>&1 || { tail -30 $(F)/eco_size.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_shortcut.log 2>&1 || { tail -30 $(F)/antenna_shortcut.log; exit 1; }; \
-	fi
-	if [ "$(ECO_SKEW)" = 1 ]; then \
-	    RC_MODE=corners ECO_ROUND=skew $(OPENROAD) flow/eco.tcl >$(F)/eco_skew.log 2>&1 || { tail -30 $(F)/eco_skew.log; exit 1; }; \
-	    RC_MODE=corners $(OPENROAD) flow/antenna.tcl >$(F)/antenna_skew.log 2>&1 || { tail -30 $(F)/antenna_skew.log; exit 1; }; \
-	fi
+	rm -rf $(F)/rounds
+	FINAL_FROM_MAKE=1 scripts/final_rounds.sh $(F) $(THREADS)
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 
 $(F)/final.gds: $(F)/final.odb flow/stream.py

@@ -85,7 +85,11 @@ export PLACE_REPAIR_FINAL_PASSES ?= 300
 # the global routes are the first estimate worth repairing against.
 export REPAIR_SETUP        ?= 1
 export REPAIR_SETUP_PASSES ?= 3000
-export REPAIR_SETUP_GROUTE ?= 1
+# Off since route-30: on route-29 it took about 60 of the stage's 110 minutes
+# on one thread, and its gain did not last to the extraction (route-29
+# -2.326 to -1.423 ns on the global routes, then -2.664 ns extracted, which
+# the first ECO round took to -0.643 ns).
+export REPAIR_SETUP_GROUTE ?= 0
 export REPAIR_SETUP_GROUTE_PASSES ?= 500
 
 # Global-route capacity reductions per layer. Metal2 is crowded by cell
@@ -98,94 +102,69 @@ export GRT_ADJUST ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 # route had not ended 40 minutes later.
 export ANTENNA_ITERATIONS ?= 0
 
-# ECO on the routed database (flow/eco.tcl, after finish.tcl). Its sizing
-# against the extracted parasitics (flow/size_eco.tcl) is bounded in passes
-# and minutes; on route-07's layout the gain per pass fell below 0.01 ns of
-# worst slack after the fifth pass.
-export ECO_ENABLE       ?= 1
+# ------------------------------------------------------------------------------
+# Final stage on the routed database (scripts/final_rounds.sh)
+# ------------------------------------------------------------------------------
+# Rounds in order. Each ECO round (flow/eco.tcl) is judged on the previous
+# round's extraction and ends in an incremental detailed route; an antenna
+# round (flow/antenna.tcl) puts diodes against the routed wires and writes
+# the final views.
+#   finish        fillers, checks and the first extraction
+#   eco_N         resizer setup repair (ECO_REPAIR_SEQUENCE), sizing against
+#                 the extraction (flow/size_eco.tcl), hold repair
+#   eco_close     the same with the slow corner's capacitance read 5% high
+#                 (ECO_CLOSE_DRV_MARGIN)
+#   eco_repeat    a buffer halfway along each wire of a failing setup path
+#                 slower than ECO_REPEAT_NS (flow/repeat.tcl), then sizing
+#                 with the closing margin
+#   eco_clock     a buffer halfway along each clock wire whose slow-corner
+#                 slew exceeds ECO_CLOCK_SLEW_NS (flow/clock_slew.tcl)
+#   eco_last      as eco_close, after an antenna round
+#   eco_shortcut  failing loads at the end of wandering buffer chains moved
+#                 to a new buffer beside the chain's driver (flow/shortcut.tcl)
+#   eco_size      sizing alone on the shortcut's extraction
+#   eco_skew      a delay cell ahead of the clock pin of failing endpoint
+#                 registers with room on their launched paths (flow/skew.tcl)
+# route-24's full set (two ECO rounds, closing, repeat, clock, last, shortcut,
+# size and skew rounds with six antenna rounds) took about six hours, and
+# route-29's first ECO round alone 26 minutes, so the flow and the whole
+# sign-off no longer fit in a working day. The antenna rounds between ECO
+# rounds are dropped and one antenna round comes last. On route-24 the
+# repeat round gave the largest gain after the first ECO round (-1.707 to
+# -0.553 ns), and on route-29 the first ECO round took the extraction from
+# -2.664 to -0.643 ns.
+export FINAL_ROUNDS ?= finish eco_1 eco_repeat antenna
+
+# Sizing against the extracted parasitics is bounded in passes and minutes;
+# on route-07's layout the gain per pass fell below 0.01 ns of worst slack
+# after the fifth pass.
 export ECO_SIZE_PASSES  ?= 8
-# Rounds of the ECO stage, each judged on the previous round's extraction.
-# On route-07's layout the first round took the scaled-SPEF slack from
-# -3.60 to -1.58 ns (TNS -1,769 to -354 ns), the second to -1.48 ns. A
-# third round moved the worst slack by -0.013, +0.052 and -0.046 ns on
-# route-23, route-20 and route-23b, within the rounds' spread, for about 12
-# minutes, so two are run.
-export ECO_ROUNDS       ?= 2
 export ECO_SIZE_MINUTES ?= 15
-# The resizer's setup repair ahead of that sizing in each round: its move
-# sequence (empty for none) and passes
+# The resizer's setup repair ahead of that sizing: its move sequence (empty
+# for none) and passes
 export ECO_REPAIR_SEQUENCE ?= sizeup,swap,clone
 export ECO_REPAIR_PASSES   ?= 2000
-
-# A closing ECO round after the antenna stage, whose slew and load pass reads
-# the slow corner's capacitance 5% high (ECO_DRV_MARGIN), then the antenna
-# stage again for the nets it routed anew. On route-10 the sign-off's own
-# extraction put one buffer at 307.8 fF against 300 fF that the flow's read
-# under the limit, and the antenna stage had left one net at a ratio of 223.
-export ECO_CLOSE        ?= 1
+# On route-10 the sign-off's own extraction put one buffer at 307.8 fF
+# against 300 fF that the flow read under the limit.
 export ECO_CLOSE_DRV_MARGIN ?= 1.05
-
-# A last ECO round that puts a buffer halfway along each wire of a failing
-# setup path whose wire delay exceeds ECO_REPEAT_NS (0 for none), then the
-# antenna stage again (flow/repeat.tcl). On route-18 the worst paths after
-# the closing round each crossed one wire of about 1.3 ns.
+# On route-18 the worst paths after the closing round each crossed one wire
+# of about 1.3 ns.
 export ECO_REPEAT_NS    ?= 0.4
-
-# A clock round last: a buffer halfway along the wire to each clock pin
-# whose slow-corner slew exceeds ECO_CLOCK_SLEW_NS (0 for none), the antenna
-# stage again (flow/clock_slew.tcl). On route-18 one register 490 um from
-# its leaf net's other loads saw 0.229 ns, 176 ps at the typical corner
-# against the specification's 150 ps.
+# On route-18 one register 490 um from its leaf net's other loads saw 0.229
+# ns of clock slew at the slow corner, 176 ps at the typical corner against
+# the specification's 150 ps.
 export ECO_CLOCK_SLEW_NS ?= 0.15
-# In the same round, a delay cell at the head of each clk_core subtree whose
-# earliest sink is more than this ahead of the latest (flow/clock_balance.tcl;
-# 0 for none). Off: on route-24 its 24 cells, all on the regional gates'
-# nets, slowed lane 2's gate from 0.22 to 0.40 ns and took the latest
-# clk_core pin from 3.05 to 3.20 ns.
+# Off: on route-24 its 24 cells, all on the regional gates' nets, slowed
+# lane 2's gate from 0.22 to 0.40 ns and took the latest clk_core pin from
+# 3.05 to 3.20 ns.
 export ECO_CLOCK_SPREAD_NS ?= 0
-# A last full ECO round (sizing and load repair with the closing round's
-# margin, hold repair), then the antenna stage once more. The antenna stage
-# after the clock round of route-20 put a diode on the net of an SRAM
-# output (u_res/u_fifo_hi B_DOUT[8]) that took it to 66.2 fF against the
-# pin's 64 fF, and no load repair followed it.
-export ECO_LAST         ?= 1
-# A last clock round that cuts the largest delay cell ahead of each SRAM
-# clock line to the next size (flow/sram_lines.tcl), then the antenna stage.
-# route-23's last misses at sign-off were the SRAM read paths of lanes 2
-# and 3 (-0.157 ns), behind a 0.62 ns delay cell on lane 2's SRAM line.
-# On route-23e the round gained 0.038 ns of setup and took clk_core's skew
-# from 0.62 to 0.89 ns against the 0.6 ns limit, so it is off unless the
-# SRAM read paths alone miss by about that much (make flow ECO_SRAM=1).
+# The SRAM line round (flow/sram_lines.tcl) is off: on route-23e it gained
+# 0.038 ns of setup and took clk_core's skew from 0.62 to 0.89 ns.
 export ECO_SRAM         ?= 0
-# A shortcut round last (flow/shortcut.tcl): each failing setup path's load
-# pin at the end of a buffer chain that wanders more than ECO_SHORTCUT_UM
-# out of its way is moved to the chain's net that gives the shortest way,
-# and driven there by a new buffer beside that net's driver, at most
-# ECO_SHORTCUT_LOADS pins a net; then a sizing round on the new extraction
-# (size_eco.tcl alone, since the resizer's pin swaps leave swapped pins
-# without parasitics and read 0.4 ns too well), then the antenna stage.
-# On route-24's final database the worst path (-0.794 ns) ran through five
-# such chains, 10,200 um of wire between gates 2,900 um apart; the round
-# took the worst slack to -0.488 ns, lane 2's decode loop.
-export ECO_SHORTCUT       ?= 1
 export ECO_SHORTCUT_UM    ?= 300
 export ECO_SHORTCUT_LOADS ?= 4
-# A skew round after them (flow/skew.tcl): a delay cell ahead of the clock
-# pin of each failing endpoint register where that raises the least of its
-# setup slack, the setup slack of the paths that it launches (less
-# ECO_SKEW_OUT_MARGIN_NS) and its hold slack (less 0.03 ns), by
-# ECO_SKEW_GAIN_NS or more, and no clock pin later than the latest clk_core
-# register arrival before the round; then the antenna stage. On route-24s it
-# put 193 cells ahead of lane registers (73 sg13g2_buf_2 and 120 delay cells)
-# and took the worst slack from -0.495 to -0.428 ns, TNS from -40.1 to -13.7
-# ns, hold +0.027 ns.
-export ECO_SKEW               ?= 1
 export ECO_SKEW_GAIN_NS       ?= 0.02
 export ECO_SKEW_OUT_MARGIN_NS ?= 0.05
-
-# Antenna diodes on the routed database (flow/antenna.tcl, after the ECO).
-# On route-05's layout one round took 15 minutes and left 6 of 230 nets.
-export ANTENNA_ECO      ?= 1
 
 # Clock: tap T of the clk_core trunk, where the six regional gates stand
 export TAP_X            ?= 1348
