@@ -1006,7 +1006,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0 after detailed route
      - 2,548,007 synthesized (91,201 cells); 57.2% at global placement
 
-   * - route-29 (RTL of 936ca6a, the lane mends; flow of 5257312, twelve threads; running)
+   * - route-29 (RTL of 936ca6a, the lane mends; flow of 5257312, twelve threads; its build folder lost after ECO round 1, repeated by route-30)
      - detailed route, first extraction
      - -0.767 placed, -0.846 clock stage, -1.828 at global route after repair and the second route, -2.664 at the first extraction, -0.643 after ECO round 1
      - -46.9 (ECO round 1)
@@ -1014,3 +1014,12 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0 after detailed route
      - 2,551,543 synthesized (91,486 cells)
+
+   * - route-30 (RTL of 936ca6a as route-29; flow of 34a18d7, no setup repair on the global routes, final stage finish, eco_1, eco_repeat, antenna; twelve threads; running)
+     - clock stage
+     - -0.767 placed, -0.846 clock stage (both as route-29)
+     - -72.1 (clock stage)
+     -
+     -
+     -
+     - 2,551,543 synthesized (91,486 cells); 3,229,111 design area after the clock stage

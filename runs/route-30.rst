@@ -1,0 +1,29 @@
+.. ---------------------------------------------------------------------------
+.. route-30.rst : route-29's RTL with the shorter final stage
+.. ---------------------------------------------------------------------------
+
+==========================================================
+route-30: route-29's RTL with the shorter final stage
+==========================================================
+
+Run. route-30 is ``make -f flow/flow.mk FLOW_DIR=build/r30 THREADS=12
+route`` on the RTL of 936ca6a (equal to that of fb1fe1f and of route-29)
+with the flow of 34a18d7, followed by the final stage and the GDS stream.
+route-29's build folder was lost after its first ECO round, before its
+final stage ended, so none of its databases remain.
+
+The flow of 34a18d7 differs from route-29's in two places, both after the
+clock stage. Setup repair on the global routes is off: on route-29 it took
+about 60 of the stage's 110 minutes on one thread, and the first extraction
+read -2.664 ns after it. The final stage is the list of rounds in
+FINAL_ROUNDS (finish, eco_1, eco_repeat, antenna), with one antenna round
+last in place of one after every ECO round. route-24's full set of rounds
+took about six hours, so the flow and the whole sign-off (about 2.5 hours,
+most of it in DRC) no longer fitted in a working day.
+
+Synthesis, floorplan and placement repeat route-29 exactly at twelve
+threads: 91,486 cells, design area 3,041,482 um2 (64% of the core after
+placement), -0.767 ns (TNS -61.443 ns, 211 endpoints) placed, and -0.846
+ns (TNS -72.072 ns, 158 endpoints) after the clock stage, whose balance
+rounds ended with clk_core's latest branch at 2.510 ns. Stage wall times:
+synthesis 3.4 minutes, placement 47, clock stage 48.

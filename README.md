@@ -15,36 +15,15 @@ beside a pinned head no longer wraps the writer onto it; a CAN FD
 first-pass error record that starts in the tail's window is dropped and the
 lane reads on, with the head replayed in any case; and a replay ends a CAN
 FD wait after an error at the point, as the first pass does (design review
-C8 to C11). route-29 (runs/route-29.rst) is the layout of this RTL with the
-flow of 5257312, `make -f flow/flow.mk FLOW_DIR=build/r29 THREADS=12 route`
-followed by `scripts/final_rounds.sh build/r29 12`. It reads -0.767 ns placed
-(TNS -61.4 ns; route-28 -0.622 ns, TNS -122.2 ns), -0.846 ns after the
-clock stage (route-28 -0.768 ns), with clk_core branches at 2.34 to 2.87
-ns on global routes (route-28 2.25 to 2.76 ns), and -1.828 ns (TNS -597
-ns) at global route after repair and the second route, with no overflow
-(route-28 -2.484 ns, TNS -928 ns). Detailed route ended with 0 violations, and the first extraction reads
--2.664 ns (TNS -308 ns; route-28 -3.607 ns, TNS -281 ns), on lane 0's
-record count into the results unit's low_hold. ECO round 1 reads -0.643 ns
-(TNS -46.9 ns, hold +0.004 ns, extracted; route-28 -0.952 ns, TNS -25.2
-ns), on lane 3's decode loop. The later rounds are running at this
-commit. route-28, the layout of the RTL of 594f36c, was
-stopped in its final stage for it. Its figures (slow corner, func) against
-route-24's at the same points:
-
-| Point | route-24 | route-28 |
-|---|---|---|
-| placement, after repair | -1.765 ns, TNS -606 ns | -0.622 ns, TNS -122 ns |
-| clock stage | -1.912 ns, TNS -608 ns | -0.768 ns, TNS -123 ns |
-| global route, after repair and the second route | -6.373 ns, TNS -1,595 ns | -2.484 ns, TNS -928 ns |
-| detailed route | 0 violations | 0 violations |
-| first extraction, before the final stage's rounds | -7.086 ns, TNS -1,002 ns | -3.607 ns, TNS -281 ns |
-| ECO round 1, extracted | -2.014 ns, TNS -102 ns, hold -0.009 ns | -0.952 ns, TNS -25 ns, hold -0.119 ns |
-| ECO round 2, extracted | -1.797 ns, TNS -72 ns, hold +0.031 ns | -0.490 ns, TNS -13 ns, hold +0.011 ns |
-| clk_core insertion and skew, extracted after detailed route | 3.05 ns, 0.99 ns | 2.91 ns, 0.81 ns |
-
-route-28 has no sign-off. route-29's clock stage, routing, final stage,
-hand-off views and whole sign-off at both corners in both modes are the
-next steps.
+C8 to C11). route-30 (runs/route-30.rst) is the layout of this RTL with the
+flow of 34a18d7, `make -f flow/flow.mk FLOW_DIR=build/r30 THREADS=12 gds`.
+Its synthesis, placement and clock stage repeat those of route-29, whose
+build folder was lost after its first ECO round: -0.767 ns placed (TNS
+-61.4 ns) and -0.846 ns after the clock stage (TNS -72.1 ns). The flow of
+34a18d7 leaves out setup repair on the global routes and runs a shorter
+final stage (FINAL_ROUNDS: finish, eco_1, eco_repeat, antenna), so that the
+flow and the whole sign-off fit in a working day. Global routing is
+running at this commit.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: `make -f flow/flow.mk FLOW_DIR=build/r24
@@ -168,12 +147,12 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- The current RTL has no routed layout and no sign-off yet: route-29 is
-  in progress (placed, in its clock stage at this commit), and its routing,
-  final stage, hand-off views and whole sign-off at both corners in both
-  modes remain. Every sign-off figure
-  below is route-24's, on the RTL before the mends (not a pending row of
-  its own; the slack, check_clocks and check_floorplan rows carry it).
+- The current RTL has no finished layout and no sign-off yet: route-30
+  is in global routing at this commit, and its detailed route, final
+  stage, hand-off views and whole sign-off at both corners in both modes
+  remain. Every sign-off figure below is route-24's, on the RTL before
+  the mends (not a pending row of its own; the slack, check_clocks and
+  check_floorplan rows carry it).
 - Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
   sign-off on route-24, -0.428 ns on route-24s (95 endpoints, 13.73 ns in
   all), whose shortcut round took the results unit's select path off its
@@ -271,7 +250,8 @@ the flow installation's platform files for it.
     make gate-reset       # reset tests on the routed netlist: port outputs low in reset
     make flow             # synthesis to GDS in build/flow at the pinned THREADS = 8 (route-23: 4.4 hours)
     scripts/final_rounds.sh build/flow 8   # the final stage alone, round by round, resumable after a stop
-    make flow REPAIR_SETUP_GROUTE=0   # without setup repair on the global routes (route-23b)
+    make flow REPAIR_SETUP_GROUTE=1   # with setup repair on the global routes (route-29 and earlier)
+    make flow FINAL_ROUNDS='finish eco_1 eco_2 antenna eco_close antenna_close eco_repeat antenna_repeat eco_clock antenna_clock eco_last antenna_last eco_shortcut eco_size antenna_shortcut eco_skew antenna_skew'   # route-29's full final stage (flow of 5257312)
     make flow RC_EARLY=nominal   # the platform's wire figures up to global route (route-20)
     make calibrate-rc CAL_LAYOUT=build/flow   # fit of the estimates to a routed layout's extraction
     make mutant-proofs lane-invariants   # formal settlements of surviving mutants
