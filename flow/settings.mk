@@ -129,11 +129,11 @@ export ANTENNA_ITERATIONS ?= 0
 # size and skew rounds with six antenna rounds) took about six hours, and
 # route-29's first ECO round alone 26 minutes, so the flow and the whole
 # sign-off no longer fit in a working day. The antenna rounds between ECO
-# rounds are dropped and one antenna round comes last. On route-24 the
-# repeat round gave the largest gain after the first ECO round (-1.707 to
-# -0.553 ns), and on route-29 the first ECO round took the extraction from
-# -2.664 to -0.643 ns.
-export FINAL_ROUNDS ?= finish eco_1 eco_repeat antenna
+# rounds are dropped and one antenna round comes last. On route-29 the
+# first ECO round took the extraction from -2.664 to -0.643 ns, on route-28
+# the second from -0.952 to -0.490 ns, and on route-24 the repeat round
+# gave the largest gain after them (-1.707 to -0.553 ns).
+export FINAL_ROUNDS ?= finish eco_1 eco_2 eco_repeat antenna
 
 # Sizing against the extracted parasitics is bounded in passes and minutes;
 # on route-07's layout the gain per pass fell below 0.01 ns of worst slack
