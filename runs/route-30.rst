@@ -8,7 +8,7 @@ route-30: route-29's RTL with the shorter final stage
 
 Run. route-30 is ``make -f flow/flow.mk FLOW_DIR=build/r30 THREADS=12
 route`` on the RTL of 936ca6a (equal to that of fb1fe1f and of route-29)
-with the flow of 34a18d7, followed by the final stage and the GDS stream.
+with the flow of 34a18d7 (final stage of 9380f10), followed by the final stage and the GDS stream.
 route-29's build folder was lost after its first ECO round, before its
 final stage ended, so none of its databases remain.
 
@@ -16,7 +16,8 @@ The flow of 34a18d7 differs from route-29's in two places, both after the
 clock stage. Setup repair on the global routes is off: on route-29 it took
 about 60 of the stage's 110 minutes on one thread, and the first extraction
 read -2.664 ns after it. The final stage is the list of rounds in
-FINAL_ROUNDS (finish, eco_1, eco_repeat, antenna), with one antenna round
+FINAL_ROUNDS (finish, eco_1, eco_2, eco_repeat, antenna; the second ECO
+round was added at 9380f10, before the final stage started), with one antenna round
 last in place of one after every ECO round. route-24's full set of rounds
 took about six hours, so the flow and the whole sign-off (about 2.5 hours,
 most of it in DRC) no longer fitted in a working day.
@@ -27,3 +28,13 @@ placement), -0.767 ns (TNS -61.443 ns, 211 endpoints) placed, and -0.846
 ns (TNS -72.072 ns, 158 endpoints) after the clock stage, whose balance
 rounds ended with clk_core's latest branch at 2.510 ns. Stage wall times:
 synthesis 3.4 minutes, placement 47, clock stage 48.
+
+Global route. The stage took 16 minutes (route-29: 110). The first global
+route read -4.953 ns (TNS -2,266 ns, 2,427 endpoints) before any repair;
+after load and slew repair, hold repair (27 buffers) and the second global
+route it reads -1.942 ns (TNS -635.7 ns, 1,676 endpoints), against
+route-29's -1.828 ns (TNS -597.0 ns) after 60 minutes of setup repair as
+well. No overflow, 44.83% of all resources (Metal2 69.5%, Metal3 67.5%).
+The worst path is the core reset synchronizer's output into lane 2's
+record slot (recovery), through four sg13g2_buf_1 of the placer's in a
+row at 0.43 to 0.62 ns of slew, a load that the final stage's sizing takes.

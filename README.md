@@ -21,9 +21,11 @@ Its synthesis, placement and clock stage repeat those of route-29, whose
 build folder was lost after its first ECO round: -0.767 ns placed (TNS
 -61.4 ns) and -0.846 ns after the clock stage (TNS -72.1 ns). The flow of
 34a18d7 leaves out setup repair on the global routes and runs a shorter
-final stage (FINAL_ROUNDS: finish, eco_1, eco_repeat, antenna), so that the
-flow and the whole sign-off fit in a working day. Global routing is
-running at this commit.
+final stage (FINAL_ROUNDS: finish, eco_1, eco_2, eco_repeat, antenna), so
+that the flow and the whole sign-off fit in a working day. Its global
+route stage took 16 minutes (route-29: 110) and reads -1.942 ns (TNS -636
+ns, no overflow; route-29 -1.828 ns with setup repair). Detailed routing
+is running at this commit.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: `make -f flow/flow.mk FLOW_DIR=build/r24
@@ -148,7 +150,7 @@ Closed:
 Open (each stands in signoff/pending unless said otherwise):
 
 - The current RTL has no finished layout and no sign-off yet: route-30
-  is in global routing at this commit, and its detailed route, final
+  is in detailed routing at this commit, and its final
   stage, hand-off views and whole sign-off at both corners in both modes
   remain. Every sign-off figure below is route-24's, on the RTL before
   the mends (not a pending row of its own; the slack, check_clocks and
