@@ -198,6 +198,9 @@ module sbd_lane
   logic        ctx_sent;
   logic        redo;        // a first-pass record of the tail was dropped for the replay
   logic        withhold;    // the record capture drops such a record
+  logic        held_open;   // the head stays open and first-pass records are dropped
+  logic        hold_head;   // a dropped record that holds the head open
+  logic        tail_done;   // the tail is read and closes the head
 
   // ---------------------------------------------------------------------------
   // Read pipeline and entry FIFO
@@ -577,7 +580,7 @@ module sbd_lane
 
   assign all_read  = e_issue == cur_entries;
   assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol)
-                   && (tail_read || !all_read) && !redo && !withhold;
+                   && (tail_done || !all_read) && !redo && !withhold;
   assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
   assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
@@ -592,7 +595,7 @@ module sbd_lane
 
   assign run_end    = (ctrl == C_RUN) && all_read && drained;
   assign replay_end = (ctrl == C_REPLAY) && (e_rep == rep_end) && drained;
-  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_read))
+  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_done))
                                  || (replay_end && all_read));
   assign ctx_send   = send_due && !ctx_out_valid;
 
@@ -661,7 +664,7 @@ module sbd_lane
                 ctrl <= C_RUN;
             end else begin
               e_rep       <= '0;
-              rep_end     <= (all_read && tail_read) ? tail_end : e_issue;
+              rep_end     <= (all_read && tail_done) ? tail_end : e_issue;
               ctrl        <= C_REPLAY;
             end
           end
@@ -931,10 +934,24 @@ module sbd_lane
   // frame starts in the window may belong to a frame still open at the
   // point, so it is dropped and the head is replayed from the previous
   // state in any case. That replay records the window's frames as they
-  // really are. The first pass goes on meanwhile, since after the error it
-  // waits for 11 Tn of high level, as the true state does after the open
-  // frame's dominant EOF bit and the flag that follows it.
+  // really are.
+  //
+  // The first pass reads on with final records only when the dropped frame
+  // is six dominant bits from its start of frame, a stuff error on the first
+  // stuff bit (flag_shape, read from the decoder state that the error left).
+  // That is how an error or overload flag after a dominant EOF bit reads.
+  // The error falls on a low sample, so the first pass waits from the same
+  // last low sample as the true state, whether or not a frame was open. After
+  // any other dropped record the two waits can end apart, so the head stays
+  // open (held_open): the tail does not close it, the first pass drops its
+  // records, and the replay at the previous state decodes up to where the
+  // first pass stands and records every frame there.
   logic in_window;
+  logic flag_shape;
+
+  assign flag_shape = ds.mode == 2'd1 && ds.st == 5'd1 && ds.count == 5'd4 && ds.field[3:0] == 4'd0;
+  assign hold_head  = withhold && !flag_shape;
+  assign tail_done  = tail_read && !held_open && !hold_head;
 
   always_comb begin
     logic [21:0] window_end;
@@ -944,12 +961,18 @@ module sbd_lane
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      redo <= 1'b0;
-    else if (run_clear || seg_start || release_head)
-      redo <= 1'b0;
-    else if (withhold)
-      redo <= 1'b1;
+    if (!rst_n) begin
+      redo      <= 1'b0;
+      held_open <= 1'b0;
+    end else if (run_clear || seg_start || release_head) begin
+      redo      <= 1'b0;
+      held_open <= 1'b0;
+    end else begin
+      if (withhold)
+        redo <= 1'b1;
+      if (hold_head)
+        held_open <= 1'b1;
+    end
   end
 
   // Checked in simulation: after a dropped record no other first-pass frame
@@ -960,6 +983,19 @@ module sbd_lane
   // Checked in simulation: a dropped record finds its head still pinned
   a_redo_pinned: assert property (@(posedge clk) disable iff (!rst_n)
     (redo || withhold) |-> (head_pinned && !head_done));
+
+  // Checked in simulation: a dropped record finds its head not yet closed,
+  // so a head held open still holds every entry from its start
+  a_redo_open: assert property (@(posedge clk) disable iff (!rst_n)
+    withhold |-> !head_fixed);
+
+  // Checked in simulation: a head held open stays open and pinned until it
+  // is replayed, and the first pass sends no context meanwhile
+  a_held_open: assert property (@(posedge clk) disable iff (!rst_n)
+    held_open |-> (redo && head_pinned && !head_done && !head_fixed && !fix_pending && !tail_read));
+
+  a_held_context: assert property (@(posedge clk) disable iff (!rst_n)
+    (ctx_send && (held_open || hold_head)) |-> (ctrl == C_REPLAY));
 
   // The head is released when its keep or replay is complete
   assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_valid && keep)
@@ -1087,6 +1123,9 @@ module sbd_lane
         head_fixed  <= 1'b0;
         fix_pending <= 1'b0;
         head_frag   <= 1'b0;
+      end else if (hold_head || held_open) begin
+        fix_pending <= 1'b0;
+        tail_read   <= 1'b0;
       end else if (fix_pending) begin
         head_fixed  <= 1'b1;
         fix_pending <= 1'b0;
@@ -1145,6 +1184,7 @@ module sbd_lane
     .in_window    (in_window),
     .head_open    (!head_done && head_pinned && !head_fixed && !fix_pending),
     .redo         (redo),
+    .held_open    (held_open),
     .withhold     (withhold),
     .continued    (cur_continued),
     .point_found  (eff_found),

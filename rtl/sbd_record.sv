@@ -25,6 +25,7 @@ module sbd_record
   input  logic          in_window,
   input  logic          head_open,
   input  logic          redo,
+  input  logic          held_open,
   output logic          withhold,
   input  logic          continued,
   input  logic          point_found,
@@ -54,6 +55,7 @@ module sbd_record
   logic        c_window;
   logic        c_open;
   logic        c_redo;
+  logic        c_held;
   logic        c_continued;
   logic        c_found;
   logic [20:0] c_point;
@@ -65,6 +67,7 @@ module sbd_record
   logic        f_replay;
   logic        f_window;
   logic        f_redo;
+  logic        f_held;
   logic        f_drop;
   logic        f_continued;
   logic        f_found;
@@ -77,8 +80,13 @@ module sbd_record
 
   // A first-pass frame with an error that starts in the tail's window of a
   // head still waiting for its keep-or-replay decision is dropped. The lane
-  // replays the head, and that replay records the window's frames.
+  // replays the head, and that replay records the window's frames. While
+  // the lane holds the head open, every first-pass frame is dropped, and the
+  // replay records every frame it decodes.
+  logic drop;
+
   assign withhold = c_valid && !c_replay && c_open && c_window && (c.fe || c.ce);
+  assign drop     = withhold || (!c_replay && c_held);
 
   logic       r_valid;
   logic       r_keep;
@@ -98,6 +106,7 @@ module sbd_record
       c_window    <= 1'b0;
       c_open      <= 1'b0;
       c_redo      <= 1'b0;
+      c_held      <= 1'b0;
       c_continued <= 1'b0;
       c_found     <= 1'b0;
       c_point     <= '0;
@@ -113,6 +122,7 @@ module sbd_record
       c_window    <= in_window;
       c_open      <= head_open;
       c_redo      <= redo;
+      c_held      <= held_open;
       c_continued <= continued;
       c_found     <= point_found;
       c_point     <= point_off;
@@ -127,6 +137,7 @@ module sbd_record
       f_replay    <= 1'b0;
       f_window    <= 1'b0;
       f_redo      <= 1'b0;
+      f_held      <= 1'b0;
       f_drop      <= 1'b0;
       f_continued <= 1'b0;
       f_found     <= 1'b0;
@@ -140,7 +151,8 @@ module sbd_record
       f_replay    <= c_replay;
       f_window    <= c_window;
       f_redo      <= c_redo;
-      f_drop      <= withhold;
+      f_held      <= c_held;
+      f_drop      <= drop;
       f_continued <= c_continued;
       f_found     <= c_found;
       f_point     <= c_point;
@@ -190,7 +202,15 @@ module sbd_record
   end
 
   assign keep = (!matched_only || (hit != 4'd0)) && !f_drop
-              && (!f_replay || head_frame || (f_redo && f_window));
+              && (!f_replay || head_frame || (f_redo && f_window) || f_held);
+
+  // Checked in simulation: no first-pass frame is queued while the head is
+  // held open, and a replay that records past the window follows a drop
+  a_held_first: assert property (@(posedge clk) disable iff (!rst_n)
+    (f_valid && f_held && !f_replay) |-> !keep);
+
+  a_held_redo: assert property (@(posedge clk) disable iff (!rst_n)
+    (f_valid && f_held) |-> f_redo);
 
   // ---------------------------------------------------------------------------
   // Record register
