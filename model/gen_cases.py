@@ -13,7 +13,7 @@ from sbd_model import (UART, SPI, I2C, CANFD, Config, FD_LENGTHS, USED_CHANNELS,
                        uart_wave, spi_wave, i2c_wave, can_wave, can_put_frame, can_stuff,
                        byte_bits, random_can_frame, Wave, to_bits, describe_record, spi_frame,
                        can_frame_bits, can_bit_length, i2c_transfer, unpack_record,
-                       sync_point, CanDecoder)
+                       sync_point, CanDecoder, crc15)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -1375,6 +1375,16 @@ def canfd_iso_case():
 
     # a point that ends a wait after an error, the tail past the segment end
     error_wait_runs(case)
+
+    # a dropped window record among the first-pass records of later frames
+    window_order_run(case, "ide", ((7, 0x38B),), 30)
+    window_order_run(case, "stuff", ((7, 0x15F), (1, 0x2A0), (16, 0x15F)), 1)
+
+    # A frame 11 Tn plus 0 to 7 samples after a dominant seventh EOF bit
+    # with no flag after it, so that its SOF meets every entry position,
+    # and 11 Tn plus just under 5 Tn and 5 Tn.
+    for nominal in (4, 5, 6):
+        lone_eof_run(case, nominal, list(range(8)) + [5 * nominal - 1, 5 * nominal])
     return case
 
 
@@ -1721,6 +1731,197 @@ def fast_data_run(case, nominal, data, nominal_point, data_point, seeds):
     case.add_run(cfg, segments, shuffle=False, options=FREE_CONTINUED)
     case.notes.append("run %d: Tn %d, Td %d, groups of six segments from seeds %s"
                       % (len(case.runs) - 1, nominal, data, ",".join(str(s) for s in seeds)))
+
+
+def can_extended_frame_bits(ident, extension, data):
+    """Line bits of an acknowledged extended-format frame, whose recessive
+    IDE bit the base-format decoder takes as a format error."""
+    plain = ([0] + to_bits(ident, 11) + [1, 1] + to_bits(extension, 18) + [0, 0, 0]
+             + to_bits(len(data), 4) + byte_bits(data))
+    return can_stuff(plain + to_bits(crc15(plain), 15)) + [1, 0, 1] + [1] * 7
+
+
+def can_first_stuff_error_bits(ident):
+    """Line bits of a classical frame without data up to its first stuff
+    bit, which repeats the five bits before it."""
+    plain = [0] + to_bits(ident, 11) + [0] * 7
+    line = can_stuff(plain + to_bits(crc15(plain), 15))
+    run = 0
+    last = None
+    for n, b in enumerate(line):
+        run = run + 1 if b == last else 1
+        last = b
+        if run == 5:
+            return line[:n + 1] + [b]
+    raise ValueError("no stuff bit")
+
+
+# start, ID, FDF, DLC and remote request of the frames after the window
+WINDOW_LATER = ((1226, 0x10D, False, 4, True), (1846, 0x1F6, True, 2, False),
+                (2676, 0x385, False, 3, False), (3448, 0x2C8, True, 5, False),
+                (4357, 0x686, False, 0, False))
+
+
+def window_order_segments(rng, cfg, error, delay, ident):
+    """Segment 0 of 400 words holds dense acknowledged frames without BRS,
+    the last of which (FD, ID 0x73F, DLC 3) starts at sample 12,436 and ends
+    at sample 312 of segment 1, continued, of 150 words. Segment 1's point
+    is then sample 339. A frame with ID ident starts delay samples after
+    the point and ends on an error, at a recessive IDE bit (an
+    extended-format frame) or at a stuff error on its first stuff bit, which
+    an error flag follows. Acknowledged frames follow at the samples of
+    WINDOW_LATER."""
+    Tn = cfg.bit_time
+    boundary = 400 * 32
+    last_start = boundary - 364
+    wave = Wave(1)
+    wave.put(1, 12 * Tn)
+    for _ in range(2000):
+        room = last_start - len(wave)
+        if room < 52 * Tn:
+            break
+        f = {"id": rng.randrange(2048), "fd": rng.random() < 0.5, "brs": False,
+             "data": [rng.randrange(256) for _ in range(rng.randrange(9))]}
+        body = Wave(1)
+        body.put(1, rng.randrange(2 * Tn))
+        can_put_frame(body, cfg, f)
+        if len(body) <= room:
+            wave.samples.extend(body.samples)
+    wave.put(1, last_start - len(wave))
+
+    # the frame across the boundary, its ACK slot the last low bit before the point
+    while True:
+        last = {"id": 0x73F, "fd": True, "brs": False, "data": [rng.randrange(256) for _ in range(3)]}
+        line, _, _ = can_frame_bits(last["id"], last["data"], True, False)
+        if len(line) == 85:
+            break
+    can_put_frame(wave, cfg, last)
+    point = boundary + 339
+    wave.put(1, point + delay - len(wave))
+
+    if error == "ide":
+        frame = {"id": ident, "extension": rng.randrange(1 << 18),
+                 "data": [rng.randrange(256) for _ in range(rng.randrange(3))]}
+        for b in can_extended_frame_bits(frame["id"], frame["extension"], frame["data"]):
+            wave.put(b, Tn)
+        wave.put(1, 3 * Tn)
+        error_bit = 13
+    else:
+        # IDs whose last five bits call for the first stuff bit, so that
+        # the identifier is complete and no other field has begun
+        frame = {"id": ident}
+        line = can_first_stuff_error_bits(ident)
+        assert len(line) == 13, "window frame: stuff error at bit %d" % (len(line) - 1)
+        for b in line:
+            wave.put(b, Tn)
+        wave.put(0, 6 * Tn)
+        wave.put(1, 20 * Tn)
+        error_bit = len(line) - 1
+
+    later = []
+    for start, ident, fd, dlc, remote in WINDOW_LATER:
+        f = {"id": ident, "fd": fd, "brs": False, "dlc": dlc, "rtr": remote,
+             "data": [] if remote else [rng.randrange(256) for _ in range(dlc)]}
+        assert len(wave) <= boundary + start, "window order: frame at %d placed late" % start
+        wave.put(1, boundary + start - len(wave))
+        can_put_frame(wave, cfg, f)
+        later.append(f)
+    wave.put(1, boundary + 150 * 32 - len(wave))
+    assert len(wave) == boundary + 150 * 32, "window order: segment 1 overfilled"
+    segments = [(wave.samples[:boundary], False), (wave.samples[boundary:], True)]
+    assert sync_point(cfg, segments[1][0]) == 339, "window order: point %s" % sync_point(cfg, segments[1][0])
+    error_sample = 339 + delay + error_bit * Tn + Tn // 2
+    return segments, last, frame, later, error_sample
+
+
+def window_order_run(case, error, pairs, latency):
+    """Pairs of window_order_segments at Tn = Td = 8, one for each delay
+    and ID in pairs, at the given read latency. The model must give
+    segment 1's records in the order of their frames, the straddling one
+    replayed and the others final, the window frame's among them."""
+    cfg = Config(CANFD, bit_time=8, data_bit_time=8, channels=(2, 9, 4, 15))
+    segments = []
+    placed = []
+    for delay, ident in pairs:
+        pair = window_order_segments(case.rng, cfg, error, delay, ident)
+        segments += pair[0]
+        placed.append((delay,) + pair[1:])
+    per_segment, _ = case.add_run(cfg, segments, shuffle=False, options=latency)
+    for k, (delay, last, frame, later, error_sample) in enumerate(placed):
+        first = [unpack_record(r) for r in per_segment[2 * k]]
+        records = [unpack_record(r) for r in per_segment[2 * k + 1]]
+        assert first and not any(r["format_error"] or r["crc_error"] or r["replayed"] for r in first), \
+            "window order segment %d: %s" % (2 * k, first)
+        assert len(records) == 2 + len(later), "window order segment %d: %s" % (2 * k + 1, records)
+        straddle, window = records[:2]
+        assert (straddle["replayed"], straddle["straddle"], straddle["format_error"], straddle["id"],
+                straddle["length"], straddle["flag"]) == (1, 1, 0, last["id"], 3, 1), \
+            "window order segment %d: %s" % (2 * k + 1, straddle)
+        assert (window["replayed"], window["format_error"], window["crc_error"], window["offset"],
+                window["id"]) == (0, 1, 0, 339 + delay, frame["id"]), \
+            "window order segment %d: %s" % (2 * k + 1, window)
+        for r, (start, ident, fd, dlc, remote), f in zip(records[2:], WINDOW_LATER, later):
+            word = sum(b << (8 * i) for i, b in enumerate(f["data"]))
+            assert (r["replayed"], r["format_error"], r["crc_error"], r["offset"], r["id"], r["flag"],
+                    r["length"], r["data"]) == (0, 0, 0, start, ident, 1 if fd else 0, dlc, word), \
+                "window order segment %d: %s" % (2 * k + 1, r)
+    case.notes.append("run %d: Tn 8, %s, frames %s samples after the point, error found at %s"
+                      % (len(case.runs) - 1, "IDE recessive" if error == "ide" else "first stuff bit",
+                         ",".join(str(p[0]) for p in placed), ",".join(str(p[4]) for p in placed)))
+
+
+def lone_eof_segment(cfg, gap):
+    """Continued segment of 48 words. At sample 20 a classical frame (ID
+    0x32C, DLC 1, data 0x0B) whose ACK slot and last three CRC bits are
+    recessive, so that the point falls before its seventh EOF bit, which is
+    dominant with no flag after it. After gap samples of high level an
+    acknowledged classical frame (ID 0x0F4, DLC 0) starts."""
+    Tn = cfg.bit_time
+    line, _, _ = can_frame_bits(0x32C, [0x0B], ack=1)
+    line[-1] = 0
+    crc_end = len(line) - 11
+    assert line[crc_end - 3:crc_end + 1] == [0, 1, 1, 1], "lone EOF frame: CRC ends %s" % line[crc_end - 3:]
+    wave = Wave(1)
+    wave.put(1, 20)
+    for b in line:
+        wave.put(b, Tn)
+    eof = len(wave) - Tn
+    wave.put(1, gap)
+    second = can_put_frame(wave, cfg, {"id": 0x0F4, "data": []})
+    wave.put(1, 48 * 32 - len(wave))
+    assert len(wave) == 48 * 32, "lone EOF segment overfilled"
+    point = sync_point(cfg, wave.samples)
+    assert point == eof - Tn - 1, "lone EOF segment: point %s" % point
+    return wave.samples, point, eof, second
+
+
+def lone_eof_run(case, nominal, extras):
+    """Pairs of an idle segment of 64 words and a lone_eof_segment, with
+    11 Tn plus each of extras samples of high level between the dominant
+    EOF bit and the next frame. The model must give the first frame's
+    record replayed and the second frame's final, both without error."""
+    cfg = Config(CANFD, bit_time=nominal, data_bit_time=nominal, channels=(2, 9, 4, 15))
+    segments = []
+    placed = []
+    for extra in extras:
+        samples, point, eof, second = lone_eof_segment(cfg, 11 * nominal + extra)
+        idle = Wave(1)
+        idle.put(1, 64 * 32)
+        segments += [(idle.samples, False), (samples, True)]
+        placed.append((extra, point, eof, second))
+    if nominal == 4 and placed[0][0] == 0:
+        assert placed[0][1:] == (223, 228, 276), "lone EOF example drawn wrongly: %s" % (placed[0],)
+    per_segment, _ = case.add_run(cfg, segments, shuffle=False)
+    for k, (extra, point, eof, second) in enumerate(placed):
+        records = [unpack_record(r) for r in per_segment[2 * k + 1]]
+        assert not per_segment[2 * k] and len(records) == 2, "lone EOF segment %d: %s" % (2 * k + 1, records)
+        assert [(r["replayed"], r["straddle"], r["format_error"], r["crc_error"], r["offset"], r["id"],
+                 r["length"], r["data"]) for r in records] == \
+            [(1, 0, 0, 0, 20, 0x32C, 1, 0x0B), (0, 0, 0, 0, second, 0x0F4, 0, 0)], \
+            "lone EOF segment %d: %s" % (2 * k + 1, records)
+    case.notes.append("run %d: Tn %d, %d pairs, 11 Tn plus %s samples of high level after the EOF bit"
+                      % (len(case.runs) - 1, nominal, len(placed),
+                         ",".join(str(p[0]) for p in placed)))
 
 
 def handoff_case():
