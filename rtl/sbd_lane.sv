@@ -940,8 +940,10 @@ module sbd_lane
   // is six dominant bits from its start of frame, a stuff error on the first
   // stuff bit (flag_shape, read from the decoder state that the error left).
   // That is how an error or overload flag after a dominant EOF bit reads.
-  // The error falls on a low sample, so the first pass waits from the same
-  // last low sample as the true state, whether or not a frame was open. After
+  // A bit sampled after the error in the same pass still steps the field,
+  // so the identifier then shows five bits, the last one free. The error
+  // falls on a low sample, so the first pass waits from the same last low
+  // sample as the true state, whether or not a frame was open. After
   // any other dropped record the two waits can end apart, so the head stays
   // open (held_open): the tail does not close it, the first pass drops its
   // records, and the replay at the previous state decodes up to where the
@@ -949,7 +951,9 @@ module sbd_lane
   logic in_window;
   logic flag_shape;
 
-  assign flag_shape = ds.mode == 2'd1 && ds.st == 5'd1 && ds.count == 5'd4 && ds.field[3:0] == 4'd0;
+  assign flag_shape = ds.mode == 2'd1 && ds.st == 5'd1
+                    && ((ds.count == 5'd4 && ds.field[3:0] == 4'd0)
+                     || (ds.count == 5'd5 && ds.field[4:1] == 4'd0));
   assign hold_head  = withhold && !flag_shape;
   assign tail_done  = tail_read && !held_open && !hold_head;
 
