@@ -346,14 +346,29 @@ happens when segments finish out of order.
   frame to the first pass, which finds an error in the flag after it within
   seven nominal bits. The tail covers the window, those seven bits and five
   entries of pipeline, so such a record reaches the record stage's capture
-  register while the whole head is still pinned. A first-pass record with
-  an error whose frame starts in the window is dropped there, and the
-  lane's redo flag forces a replay of the head and tail at the context.
-  That replay records the window's frames without replayed set. The first
-  pass reads on meanwhile. After its error it waits for 11 Tn of high
-  level, as the true state does after the open frame's dominant EOF bit,
-  and the overload or error flag that a receiver sends after that bit ends
-  both waits on the same low sample.
+  register while the whole head is still pinned and open. A first-pass
+  record with an error whose frame starts in the window is dropped there,
+  and the lane's redo flag forces a replay at the context. That replay
+  records the window's frames without replayed set.
+- Whether the first pass reads on with final records is taken from the
+  decoder state that the dropped record's error leaves. A stuff error with
+  the identifier at its fourth bit and every bit from the start of frame
+  dominant is how an overload or error flag after the open frame's dominant
+  EOF bit reads. That error falls on a low sample, so the first pass waits
+  for 11 Tn of high level from the same last low sample as the true state,
+  whether the true state was in the open frame or idle, and the two agree
+  from there. The tail then closes the head and the replay ends with it.
+  Only whether the dropped frame has a record is left to the replay, so a
+  record that it gives there leaves after the first pass's later records.
+- After any other dropped record the true state can end its wait up to six
+  bits before the first pass does (a lone dominant EOF bit with high level
+  after it), and the first pass would miss a frame that starts in between.
+  The lane therefore sets held_open. The tail no longer closes the head,
+  the first pass drops its records, and the writer stops at the head's
+  first entry, so the lane waits for the context once the segment is read
+  or the buffer is full. The replay then runs to the first pass's position
+  and records every frame it decodes, and the lane sends the replay's state
+  or goes on decoding from it.
 - The lane holds its configuration copy from the segment's start to its
   end, so a ring reset that clears the configuration ahead of run_clear
   changes no decoder state within the segment.
