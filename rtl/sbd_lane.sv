@@ -201,6 +201,7 @@ module sbd_lane
   logic        held_open;   // the head stays open and first-pass records are dropped
   logic        hold_head;   // a dropped record that holds the head open
   logic        tail_done;   // the tail is read and closes the head
+  logic        tail_sent;   // the same, known without the decoder state
 
   // ---------------------------------------------------------------------------
   // Read pipeline and entry FIFO
@@ -580,7 +581,7 @@ module sbd_lane
 
   assign all_read  = e_issue == cur_entries;
   assign keep      = found && head_idle && !frame_open(ctx_in_data, cfg_q.protocol)
-                   && (tail_done || !all_read) && !redo && !withhold;
+                   && (tail_read || !all_read) && !redo && !withhold;
   assign seg_start = (ctrl == C_IDLE) && (q_count != 2'd0);
   assign q_pop     = seg_start;
   assign ctx_take  = (ctrl == C_WAITCTX) && ctx_in_valid;
@@ -595,7 +596,7 @@ module sbd_lane
 
   assign run_end    = (ctrl == C_RUN) && all_read && drained;
   assign replay_end = (ctrl == C_REPLAY) && (e_rep == rep_end) && drained;
-  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_done))
+  assign send_due   = !ctx_sent && ((run_end && (head_done || tail_sent))
                                  || (replay_end && all_read));
   assign ctx_send   = send_due && !ctx_out_valid;
 
@@ -643,7 +644,7 @@ module sbd_lane
           end
         end
         C_RUN: begin
-          if (run_end && !(send_due && ctx_out_valid)) begin
+          if (run_end && !withhold && !(send_due && ctx_out_valid)) begin
             if (head_done)
               ctrl <= C_DONE;
             else
@@ -902,8 +903,8 @@ module sbd_lane
   // A dominant EOF bit in that window reads as a start of frame to the first
   // pass, which finds an error in the flag after it within seven bits. The
   // tail covers the window, those seven bits and five entries for the record
-  // to reach the capture register, so such a record is withheld while the
-  // head is still pinned. Frames of the other protocols end at their point
+  // to reach the capture register, so such a record is dropped while the
+  // head is still open. Frames of the other protocols end at their point
   // at the latest.
   logic [18:0] window_samples;
   logic [21:0] tail_samples;
@@ -956,6 +957,12 @@ module sbd_lane
                      || (ds.count == 5'd5 && ds.field[4:1] == 4'd0));
   assign hold_head  = withhold && !flag_shape;
   assign tail_done  = tail_read && !held_open && !hold_head;
+
+  // A first pass that ends while a record is being dropped waits a cycle
+  // for held_open before it sends its context, so that the send enable, like
+  // the keep decision, is formed without the decoder state. A drop sets
+  // redo, which rules out a keep in any case.
+  assign tail_sent  = tail_read && !held_open && !withhold;
 
   always_comb begin
     logic [21:0] window_end;
