@@ -293,3 +293,28 @@ that covers it now.
        unchecked by it
      - test=canfd+canfd_iso (canfd_iso runs 35 and 36, records of
        continued segments not compared)
+   * - C12
+     - A CAN FD record of the window dropped for an error that is not a
+       flag's (an extended-format frame right after the point) came from
+       the replay after the first-pass records of the segment's later
+       frames, against the order of interface section 3 (canfd_iso runs 39
+       and 40 on the RTL of 936ca6a)
+     - minor
+     - Only a drop that reads as a flag (six dominant bits from the start
+       of frame) lets the first pass read on with final records. After any
+       other the head stays open (held_open), the first pass drops its
+       later records, and the replay decodes to the first pass's position
+       and records every frame in order. A window record of a flag on an
+       idle bus still leaves after later records (interface section 7)
+     - test=canfd+canfd_iso (canfd_iso runs 39 and 40; run 34 for the
+       rate past a flag, at least 7.8 samples per lane per cycle)
+   * - C13
+     - After a lone dominant seventh EOF bit of a frame open at the point,
+       the first pass took the bit for a start of frame, waited 11 Tn from
+       its stuff error six bits later, and a frame that started up to 5 Tn
+       after the true wait's end was recorded by neither pass (canfd_iso
+       runs 41 to 43 on the RTL of 936ca6a)
+     - minor
+     - The same fix as C12. That stuff error falls on a recessive bit, so
+       the drop holds the head open and the replay records the frame
+     - test=canfd+canfd_iso (canfd_iso runs 41 to 43)

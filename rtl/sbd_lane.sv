@@ -995,10 +995,10 @@ module sbd_lane
   a_redo_pinned: assert property (@(posedge clk) disable iff (!rst_n)
     (redo || withhold) |-> (head_pinned && !head_done));
 
-  // Checked in simulation: a dropped record finds its head not yet closed,
-  // so a head held open still holds every entry from its start
+  // Checked in simulation: a record dropped for the held head finds the head
+  // not yet closed, so the held head still holds every entry from its start
   a_redo_open: assert property (@(posedge clk) disable iff (!rst_n)
-    withhold |-> !head_fixed);
+    hold_head |-> !head_fixed);
 
   // Checked in simulation: a head held open stays open and pinned until it
   // is replayed, and the first pass sends no context meanwhile
