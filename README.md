@@ -9,13 +9,20 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-24](doc/img/units_route24.png)
 
-**Status: not signed off.** The RTL changed again at fb1fe1f: the lanes
+**Status: not signed off.** The RTL changed last at 00d0729 (merged from
+1680ee1): after a dropped CAN FD window record that does not read as an
+error or overload flag, the lane keeps the head open and the replay
+records every frame up to where the first pass stands, so the window
+frame's record keeps its place and a frame after a lone dominant seventh
+EOF bit is recorded (canfd_iso runs 39 to 43, design review C12 and C13).
+This RTL has no layout yet. Before it, at fb1fe1f, the lanes
 compare buffer positions through 16-bit differences only, so a long wait
 beside a pinned head no longer wraps the writer onto it; a CAN FD
 first-pass error record that starts in the tail's window is dropped and the
 lane reads on, with the head replayed in any case; and a replay ends a CAN
 FD wait after an error at the point, as the first pass does (design review
-C8 to C11). route-30 (runs/route-30.rst) is the layout of this RTL with the
+C8 to C11). route-30 (runs/route-30.rst) is the layout of the RTL of
+fb1fe1f (936ca6a) with the
 flow of 34a18d7, `make -f flow/flow.mk FLOW_DIR=build/r30 THREADS=12 gds`.
 Its synthesis, placement and clock stage repeat those of route-29, whose
 build folder was lost after its first ECO round: -0.767 ns placed (TNS
@@ -43,9 +50,9 @@ measurement and names the run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-16, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), with canfd_iso runs 30 to 38 and reset_ring run 2; 36.0 s of CPU in all, against the sign-off's 40 s | make bench at e0b2736 (signoff --only lock,design,bench,coverage,mutants) |
-| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9% | make bench at e0b2736 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20; seven survivors, the same as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | make bench at e0b2736 |
+| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), with canfd_iso runs 30 to 43 and reset_ring run 2; 28.2 s of CPU in all (23.0 to 28.2 s over three runs, by machine load), against the sign-off's 40 s | signoff --only lock,design,bench,coverage,mutants at 1680ee1 |
+| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9% | the same run at 1680ee1 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20; the same survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run at 1680ee1 |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,201 cells (route-28); route-24 91,271, size check passes | route-28; signoff-16 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.622 ns (TNS -122 ns) on route-28; route-24 -1.765 ns (TNS -606 ns) | route-28, route-24 |
@@ -71,6 +78,15 @@ measurement and names the run.
 
 Closed:
 
+- The defects seen at the ports of the RTL of 936ca6a, each with a test
+  that fails there and passes now (canfd_iso runs 39 to 43,
+  tb/README_runs.txt; design review C12 and C13): the record of a
+  dropped window frame left after the first-pass records of later frames
+  of its segment (runs 39 and 40, 5 and 15 records out of order), and a
+  frame within about 6 Tn after the 11 Tn wait that follows a lone
+  dominant seventh EOF bit of a frame open at the point was lost (runs 41
+  to 43, Tn 4 to 6, 10 of 20 records missing each). The bench now fails
+  a run on a record out of order within its segment and replayed bit.
 - The defects seen at the ports of the RTL of bce72b5, each with a test
   that fails there and passes now (canfd_iso runs 33 to 38,
   tb/README_runs.txt; design review C8 to C11): buffer positions wrapped
@@ -149,10 +165,10 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- The current RTL has no finished layout and no sign-off yet: route-30
-  is in detailed routing at this commit, and its final
-  stage, hand-off views and whole sign-off at both corners in both modes
-  remain. Every sign-off figure below is route-24's, on the RTL before
+- The RTL of 00d0729 has no layout. route-30, of the RTL of 936ca6a
+  before the mends of runs 39 to 43, is in its final stage at this
+  commit, and its hand-off views and whole sign-off at both corners in
+  both modes remain; a layout of the current RTL is a new run. Every sign-off figure below is route-24's, on the RTL before
   the mends (not a pending row of its own; the slack, check_clocks and
   check_floorplan rows carry it).
 - Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
@@ -210,12 +226,19 @@ Open (each stands in signoff/pending unless said otherwise):
   with no case that reaches it.
 - The cell count is 2.9 times the plan's estimate of about 32,000 and
   within the size check's 96,000.
-- Weaknesses of the mends of fb1fe1f: after a dropped window record the
-  first pass goes on from its own wait, which agrees with the true state
-  once the flag that a receiver sends after the open frame's dominant EOF
-  bit has ended both waits on the same low sample; a bus that breaks the
-  protocol with a lone dominant EOF bit can make the first pass miss a
-  frame that starts within 11 Tn of its error. a_tail_closed and
+- Weakness of the mend of 1680ee1: a flag on an idle bus inside the
+  window, with no frame open at the point, reads as flag-shaped, so the
+  first pass reads on and the replay's record of it leaves after the
+  later first-pass records of the segment (interface section 7 states
+  this exception to the order of section 3). No run covers such a flag
+  with later frames in its segment; runs 30 to 32 have the flag with no
+  frame after it. A segment with any other dropped window record keeps
+  its head open until the previous state arrives, so its rate falls
+  (run 34, whose drops are all flag-shaped, keeps 7.984 samples per lane
+  per cycle). The lane alone synthesized with yosys's default mapping,
+  unsized and without wires, reads 20,020 cells against 19,954 (3 flops
+  more) and no longer ds to ds path.
+- Weaknesses of the mends of fb1fe1f: a_tail_closed and
   a_redo_single do not run beyond the BIT_TIME bound, so runs 35 and 36
   pass because the check is off there, not because it holds. Runs 35 and
   36 hold inputs from a sweep on the RTL of bce72b5 (10 of 330 groups
