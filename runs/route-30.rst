@@ -38,3 +38,17 @@ well. No overflow, 44.83% of all resources (Metal2 69.5%, Metal3 67.5%).
 The worst path is the core reset synchronizer's output into lane 2's
 record slot (recovery), through four sg13g2_buf_1 of the placer's in a
 row at 0.43 to 0.62 ns of slew, a load that the final stage's sizing takes.
+
+Detailed route took 40 minutes (route-29: 50) and ended with 0 violations
+(53,046 after the first iteration, 7,695 after the second). The finish
+stage's extraction reads -2.508 ns (TNS -188.8 ns, 488 endpoints; route-29
+-2.664 ns, TNS -308.1 ns), on the results unit's rec_ready[3] into lane
+3's rec_data and lane 0's record count into u_res/low_hold, the long
+record nets that the ECO rounds size. Every clock pin's slew reads at most
+0.099 ns at the slow corner on that extraction (the clock round's
+threshold is 0.15 ns), so no clock round was added.
+
+ECO round 1 (17 minutes) reads -0.703 ns (TNS -27.3 ns, 136 endpoints,
+hold +0.030 ns, 116 hold buffers), on lane 3's decode state into its
+record capture (ds[69] to u_record.c[1]); route-29's round read -0.643 ns
+(TNS -46.9 ns, 250 endpoints).
