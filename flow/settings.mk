@@ -133,7 +133,9 @@ export ANTENNA_ITERATIONS ?= 0
 # first ECO round took the extraction from -2.664 to -0.643 ns, on route-28
 # the second from -0.952 to -0.490 ns, and on route-24 the repeat round
 # gave the largest gain after them (-1.707 to -0.553 ns).
-export FINAL_ROUNDS ?= finish eco_1 eco_2 eco_repeat antenna
+# A second antenna round takes the nets that the first leaves: on route-30
+# the first left 4 nets at cumulative ratios up to 212 against 200.
+export FINAL_ROUNDS ?= finish eco_1 eco_2 eco_repeat antenna antenna_2
 
 # Sizing against the extracted parasitics is bounded in passes and minutes;
 # on route-07's layout the gain per pass fell below 0.01 ns of worst slack
