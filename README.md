@@ -64,7 +64,7 @@ measurement and names the run.
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.582 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-24 |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.428 ns, hold +1.257 ns worst | make gate-report, route-24 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
-| Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 54e763e (its first run), area-01, route-25 |
+| Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked, 8,925 s), LVS 11 of 11 | signoff-16 |
 | Antennas | none | none | signoff-16 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-16 |
