@@ -52,3 +52,60 @@ ECO round 1 (17 minutes) reads -0.703 ns (TNS -27.3 ns, 136 endpoints,
 hold +0.030 ns, 116 hold buffers), on lane 3's decode state into its
 record capture (ds[69] to u_record.c[1]); route-29's round read -0.643 ns
 (TNS -46.9 ns, 250 endpoints).
+
+The later rounds, each extracted after its incremental detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Minutes
+     - WNS (ns)
+     - TNS (ns)
+     - Failing
+     - Worst path
+   * - finish
+     - 3
+     - -2.508
+     - -188.8
+     - 488
+     - u_res/rec_ready[3] to lane 3's rec_data[127]
+   * - eco_1
+     - 17
+     - -0.703
+     - -27.3
+     - 136
+     - lane 3, ds[69] to u_record.c[1]
+   * - eco_2
+     - 15
+     - -0.593
+     - -18.7
+     - 113
+     - lane 3, CRC bit_in to u_record.c[0]
+   * - eco_repeat
+     - 14
+     - -0.667
+     - -20.3
+     - 96
+     - lane 3, ds[69] to u_record.c[1]
+   * - antenna
+     - 17
+     - -0.649
+     - -21.5
+     - 97
+     - as eco_repeat
+
+Hold reads +0.030 ns after every ECO round. The repeat round found no wire
+over 0.4 ns on a failing path, so it ran as a sizing round with the 5%
+load margin. Each round's repair reads better on its own estimate than
+after the reroute of the nets it touched (eco_2: -0.368 ns after
+repair_timing, -0.593 ns extracted; eco_repeat: -0.462 and -0.667 ns), so
+the rounds converge on the lanes' record capture, the decode state into
+u_record.c, where a lane's decode cone meets its record stage.
+
+The antenna round ended with 4 nets at cumulative ratios of up to 212
+against 200 (23 after its first pass), where route-24's six antenna
+rounds, one after each ECO round, had left none. A second antenna round
+(antenna_2, FINAL_ROUNDS of cbeb1ae) was run by scripts/final_rounds.sh
+on the same folder, which skipped the finished rounds, and a sign-off
+started on the database with the 4 nets was stopped after 20 minutes.
