@@ -304,8 +304,8 @@ that covers it now.
        of frame) lets the first pass read on with final records. After any
        other the head stays open (held_open), the first pass drops its
        later records, and the replay decodes to the first pass's position
-       and records every frame in order. A window record of a flag on an
-       idle bus still leaves after later records (interface section 7)
+       and records every frame in order. A drop that reads as a flag but
+       has a record is C14, and the rate lost to a held head is C15
      - test=canfd+canfd_iso (canfd_iso runs 39 and 40; run 34 for the
        rate past a flag, at least 7.8 samples per lane per cycle)
    * - C13
@@ -318,3 +318,29 @@ that covers it now.
      - The same fix as C12. That stuff error falls on a recessive bit, so
        the drop holds the head open and the replay records the frame
      - test=canfd+canfd_iso (canfd_iso runs 41 to 43)
+   * - C14
+     - A CAN FD window frame that starts with six dominant bits and has a
+       record in the true state (a stuff error at its first stuff bit, or
+       an error flag on an idle bus) gets that record from the replay when
+       the previous state arrives, after the first-pass records of the
+       segment's later frames (canfd_window run 0: offset 667 leaves after
+       offsets 1419 to 4084)
+     - minor
+     - Open. Whether the window frame has a record depends on the previous
+       state, which arrives when the predecessor ends its segment. Holding
+       the later records until then needs room for 409 records (52 kbit)
+       a lane in a segment of 1,024 words at interface section 8's record
+       rate, and more in longer ones, against the lane's 16 kbit sample
+       buffer. Holding the first pass instead costs the rate (C15)
+     - test=canfd_window run 0, a listed miss
+   * - C15
+     - After a dropped window record that does not read as a flag (an
+       extended-format frame right after the point), the lane holds the
+       head open and reads at most a buffer of 4,096 samples before it
+       waits for the previous state, so the lanes read one after another:
+       1.968 samples per lane per cycle where interface section 8 gives
+       7.8 (canfd_window run 1)
+     - minor
+     - Open, for the reason given under C14. Reading on with final records
+       keeps the rate but puts the replay's window record after them
+     - test=canfd_window run 1, a listed miss

@@ -207,8 +207,7 @@ The record format is given below.
      - First eight data bytes, byte i in bits 8i+7:8i, zero beyond the length
 
 Records of one segment leave in the order of their frames among those with
-the same replayed bit, with the one exception that section 7 gives for a
-CAN FD frame that starts with six dominant bits. The records of a segment's first pass, from its
+the same replayed bit. The records of a segment's first pass, from its
 synchronization point on, can leave before the records of its replayed
 head, which then follow in their own order. Records of different segments
 may interleave in any order. The sample offset of a
@@ -580,22 +579,8 @@ of it (the window), and a dominant EOF bit there reads as a start of frame
 to the first pass. When the first pass finds an error in a frame that starts
 in the window, before the head is kept or replayed, its record is dropped.
 When the previous state arrives, the head is decoded again in any case, and
-that pass records the window's frames as they are, without replayed set.
-
-What follows the drop depends on the error. If the dropped frame's start of
-frame and the five bits after it are dominant (a stuff error on its first
-stuff bit), the lane reads on and the first pass's later records are final.
-This is how an error or overload flag after a dominant EOF bit reads, and
-the first pass then waits for high level from the same low sample as the
-true state. When the replay gives that frame a record, the record can leave
-after the records of later frames of the segment. After any other dropped
-record the first pass's later records of the segment are dropped as well,
-and the lane keeps every sample from the head's start as part of the head
-until the previous state arrives. The replay then decodes as far as the
-first pass has read and records every frame in order, and decoding goes on
-from its state. Such a head meets the size limit above like a segment with
-no synchronization point, so throughput falls, but the records stay
-correct.
+that pass records the window's frames as they are, without replayed set, in
+their place among the segment's records.
 
 A frame that starts in the window and ends without an error is recorded by
 the first pass, since only a bus that breaks the protocol sends a whole

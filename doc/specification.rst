@@ -360,6 +360,8 @@ happens when segments finish out of order.
   from there. The tail then closes the head and the replay ends with it.
   Only whether the dropped frame has a record is left to the replay, so a
   record that it gives there leaves after the first pass's later records.
+  That breaks the order of interface section 3 and is an open defect
+  (design review C14).
 - After any other dropped record the true state can end its wait up to six
   bits before the first pass does (a lone dominant EOF bit with high level
   after it), and the first pass would miss a frame that starts in between.
@@ -368,7 +370,9 @@ happens when segments finish out of order.
   first entry, so the lane waits for the context once the segment is read
   or the buffer is full. The replay then runs to the first pass's position
   and records every frame it decodes, and the lane sends the replay's state
-  or goes on decoding from it.
+  or goes on decoding from it. The lane then reads at most a buffer from
+  the head's start before it waits, so its rate falls below the figure of
+  interface section 8 (an open defect, design review C15).
 - The lane holds its configuration copy from the segment's start to its
   end, so a ring reset that clears the configuration ahead of run_clear
   changes no decoder state within the segment.

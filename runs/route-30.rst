@@ -109,3 +109,8 @@ rounds, one after each ECO round, had left none. A second antenna round
 (antenna_2, FINAL_ROUNDS of cbeb1ae) was run by scripts/final_rounds.sh
 on the same folder, which skipped the finished rounds, and a sign-off
 started on the database with the 4 nets was stopped after 20 minutes.
+The second round's log ended with ``antenna: round 1 leaves 0`` and the
+GDS was written. Its timing report, the hand-off views and the whole
+sign-off started on it were lost with the build folder when the machine
+was replaced, so route-30 has no recorded figure after the antenna round
+and no sign-off. route-31 lays out the RTL of 00d0729 with the same flow.

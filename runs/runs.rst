@@ -1015,11 +1015,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0 after detailed route
      - 2,551,543 synthesized (91,486 cells)
 
-   * - route-30 (RTL of 936ca6a as route-29; flow of 34a18d7 with the final stage of 9380f10, no setup repair on the global routes, final stage finish, eco_1, eco_2, eco_repeat, antenna; twelve threads; running)
-     - final stage, ECO round 1
-     - -0.767 placed, -0.846 clock stage (both as route-29), -1.942 at global route after hold repair and the second route, -2.508 at the first extraction, -0.703 after ECO round 1
-     - -27.3 (ECO round 1)
-     - +0.030 (ECO round 1)
+   * - route-30 (RTL of 936ca6a as route-29; flow of cbeb1ae, no setup repair on the global routes, final stage finish, eco_1, eco_2, eco_repeat, antenna, antenna_2; twelve threads; build folder lost with the machine before its sign-off)
+     - GDS (final stage ended; no hand-off views, no sign-off)
+     - -0.767 placed, -0.846 clock stage (both as route-29), -1.942 at global route after hold repair and the second route, -2.508 at the first extraction, -0.703 after ECO round 1, -0.593 after round 2, -0.667 after the repeat round, -0.649 after the antenna round
+     - -21.5 (antenna round)
+     - +0.030 (antenna round)
      - 0
-     -
+     - 0 after detailed route; 4 antenna nets after the antenna round, none after antenna_2
      - 2,551,543 synthesized (91,486 cells); 3,229,111 design area after the clock stage

@@ -9,38 +9,27 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-24](doc/img/units_route24.png)
 
-**Status: not signed off.** The RTL changed last at 00d0729 (merged from
-1680ee1): after a dropped CAN FD window record that does not read as an
-error or overload flag, the lane keeps the head open and the replay
-records every frame up to where the first pass stands, so the window
-frame's record keeps its place and a frame after a lone dominant seventh
-EOF bit is recorded (canfd_iso runs 39 to 43, design review C12 and C13).
-This RTL has no layout yet. Before it, at fb1fe1f, the lanes
-compare buffer positions through 16-bit differences only, so a long wait
-beside a pinned head no longer wraps the writer onto it; a CAN FD
-first-pass error record that starts in the tail's window is dropped and the
-lane reads on, with the head replayed in any case; and a replay ends a CAN
-FD wait after an error at the point, as the first pass does (design review
-C8 to C11). route-30 (runs/route-30.rst) is the layout of the RTL of
-fb1fe1f (936ca6a) with the
-flow of 34a18d7, `make -f flow/flow.mk FLOW_DIR=build/r30 THREADS=12 gds`.
-Its synthesis, placement and clock stage repeat those of route-29, whose
-build folder was lost after its first ECO round: -0.767 ns placed (TNS
--61.4 ns) and -0.846 ns after the clock stage (TNS -72.1 ns). The flow of
-34a18d7 leaves out setup repair on the global routes and runs a shorter
-final stage (FINAL_ROUNDS: finish, eco_1, eco_2, eco_repeat, antenna), so
-that the flow and the whole sign-off fit in a working day. Its global
-route stage took 16 minutes (route-29: 110) and reads -1.942 ns (TNS -636
-ns, no overflow; route-29 -1.828 ns with setup repair). Detailed routing
-is running at this commit.
+**Status: not signed off.** The RTL last changed at 00d0729. It carries
+the lane mends of fb1fe1f (buffer positions compared through 16-bit
+differences, so the writer no longer wraps onto a pinned head; a CAN FD
+window record with an error dropped and the head replayed in any case; a
+replay that ends a wait after an error at the point) and of 00d0729 (the
+head held open after a dropped window record that does not read as a flag,
+so a frame after a lone dominant seventh EOF bit is recorded). Two lane
+defects remain open in this RTL (design review C14 and C15, listed below).
+
+route-31 (runs/route-31.rst) is the layout of the RTL of 00d0729 with the
+flow of cbeb1ae, `make -f flow/flow.mk FLOW_DIR=build/r31 THREADS=12 gds`.
+It is running at this commit, and its hand-off views and whole sign-off
+follow it. route-30, of the RTL of 936ca6a, ended its final stage, but its
+build folder was lost with the machine before its sign-off.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
-of 61cc53d before these mends: `make -f flow/flow.mk FLOW_DIR=build/r24
-THREADS=12 gds`, whose whole sign-off (signoff-16, runs/signoff-16.rst)
-ends SIGNOFF OPEN with slack alone open (-0.794 ns at the slow corner in
-func) and runs/signoff.csv as its record. The hand-off views, documents,
-reports and pictures are route-24's and do not describe the current RTL.
-Figures below are route-24's unless they name another run.
+of 61cc53d before these mends: its whole sign-off (signoff-16,
+runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
+the slow corner in func), and runs/signoff.csv is its record. The hand-off
+views, documents, reports and pictures are route-24's and do not describe
+the current RTL. Figures below are route-24's unless they name another run.
 
 ## Targets
 
@@ -80,13 +69,15 @@ Closed:
 
 - The defects seen at the ports of the RTL of 936ca6a, each with a test
   that fails there and passes now (canfd_iso runs 39 to 43,
-  tb/README_runs.txt; design review C12 and C13): the record of a
-  dropped window frame left after the first-pass records of later frames
-  of its segment (runs 39 and 40, 5 and 15 records out of order), and a
-  frame within about 6 Tn after the 11 Tn wait that follows a lone
-  dominant seventh EOF bit of a frame open at the point was lost (runs 41
-  to 43, Tn 4 to 6, 10 of 20 records missing each). The bench now fails
-  a run on a record out of order within its segment and replayed bit.
+  tb/README_runs.txt; design review C12 and C13): the record of a window
+  frame dropped for an error that does not read as a flag left after the
+  first-pass records of later frames of its segment (runs 39 and 40, 5 and
+  15 records out of order), and a frame within about 6 Tn after the 11 Tn
+  wait that follows a lone dominant seventh EOF bit of a frame open at the
+  point was lost (runs 41 to 43, Tn 4 to 6, 10 of 20 records missing
+  each). The bench fails a run on a record out of order within its segment
+  and replayed bit. A drop that reads as a flag still leaves its record out
+  of order (C14, open).
 - The defects seen at the ports of the RTL of bce72b5, each with a test
   that fails there and passes now (canfd_iso runs 33 to 38,
   tb/README_runs.txt; design review C8 to C11): buffer positions wrapped
@@ -165,99 +156,83 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- The RTL of 00d0729 has no layout. route-30, of the RTL of 936ca6a
-  before the mends of runs 39 to 43, is in its final stage at this
-  commit, and its hand-off views and whole sign-off at both corners in
-  both modes remain; a layout of the current RTL is a new run. Every sign-off figure below is route-24's, on the RTL before
-  the mends (not a pending row of its own; the slack, check_clocks and
-  check_floorplan rows carry it).
+- The RTL of 00d0729 has no finished layout: route-31 is running at this
+  commit. Every sign-off figure in the table is route-24's, on the RTL
+  before the mends.
+- A CAN FD window record can leave out of order (design review C14, test
+  canfd_window run 0, a listed miss). A window frame that starts with six
+  dominant bits and has a record in the true state (a stuff error at its
+  first stuff bit, or an error flag on an idle bus) gets that record from
+  the replay when the previous state arrives, after the first-pass records
+  of the segment's later frames. In the run, segment 1's record at offset
+  667 leaves after those at 1419, 2171, 2928, 3409 and 4084, against the
+  order of interface section 3.
+- A held head slows the lanes (design review C15, test canfd_window run 1,
+  a listed miss). After any other dropped window record (in the run, an
+  extended-format frame right after each continued segment's point), the
+  lane holds the head open, reads at most a buffer of 4,096 samples and
+  waits for the previous state, so the lanes read one after another: 1.968
+  samples per lane per cycle against interface section 8's 7.8.
+- Both defects have one cause. Whether the window frame has a record
+  depends on the previous state, which arrives when the predecessor ends
+  its segment, and the records of later frames can wait for it only if the
+  lane stops (the rate falls) or holds them. Holding them needs room for
+  409 records (52 kbit) a lane in a segment of 1,024 words at interface
+  section 8's record rate, against the lane's 16 kbit sample buffer, and
+  the seven SRAMs of the plan have none to spare. No mend has been made;
+  the RTL of 00d0729 keeps the order after drops that do not read as a
+  flag and the rate after those that do.
 - Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
-  sign-off on route-24, -0.428 ns on route-24s (95 endpoints, 13.73 ns in
-  all), whose shortcut round took the results unit's select path off its
-  wandering buffer chains and whose skew round gave failing lane registers
-  later clocks where their launched paths had room.
-  The worst paths are lane 2's and lane 1's decode loops
-  (pass_events[515] to ds[192], second to ds[193]), which fail in both
-  directions: the failing ds registers' own launched paths miss too, so a
-  later clock only shares the miss, and the sizing rounds find no upsizing
-  that helps. The decode loop with fewer logic levels is in the RTL of
-  594f36c, and route-28 will show its routed figure.
-- route-24s failed sign-off's electrical check on five SRAM outputs of
-  lane 2 (B_DOUT[1] at 141.3 fF against 64 fF at the slow corner): the
-  shortcut round put the new buffers of an SRAM's nets at the macro's
-  centre, and the size round repaired only one output a macro. Both are
-  mended in the flow at 31fee9e; the rounds ran again on a copy of
-  route-24 with the mended flow (route-24v, runs/route-24.rst: no pin
-  over its limit in the flow's reading, -0.429 ns) and have not been
-  signed off (not a pending row, since route-24 is the layout of
-  record).
+  sign-off on route-24 and -0.428 ns on route-24s (95 endpoints, 13.73 ns
+  in all), on the lanes' CAN FD decode loops, which fail in both
+  directions, so a later clock only shares the miss. The decode loop with
+  fewer logic levels is in the RTL since 594f36c; route-30 read -0.649 ns
+  (TNS -21.5 ns) in the flow after its antenna round, on lane 3's record
+  capture.
 - clk_core insertion (3.20 ns) and skew (0.92 ns), rising edge, both
-  modes, and SRAM clock pins up to 3.09 ns (check_clocks): every region's
-  latest pins lie at 2.68 to 3.20 ns, against route-23's 2.73 ns and 0.62
-  ns on the previous RTL. Read on route-24's databases stage by stage,
-  the clock stage ended at 2.73 ns on placement estimates, routing added
-  0.32 ns (six pocket lines shared one Metal4 column beside
-  u_res/u_fifo_lo, and lane 0's leg was routed 1,438 um for 333 um), and
-  the ECO clock round's spread cells on the regional gates' nets 0.15 ns.
-  The clock stage now staggers those lines and balances on incremental
-  global routes, and the spread cells are off; route-28's clock stage reads
-  2.25 to 2.76 ns (after the stage's repair; 2.25 to 2.69 ns after its balance) on global routes, and 2.91 ns with 0.81 ns of skew extracted after detailed route (route-24 at that point: 3.05 and 0.99 ns), still above the limits; the descriptor table's SRAM line, the latest at the clock stage, reads 2.72 ns.
-- Utilization at global placement, 56.7% against 52% within 3 points
-  (check_floorplan; runs/area-01.rst). Three attempts: area-recovery
-  mapping 56.8%, shared tie cells 56.0%, and the placer's buffers rebuilt
-  by repair_design on the spread placement 54.2% (commit 6911dd4), which
-  read -2.863 ns at placement against route-24's -1.765 ns (route-25,
-  stopped after placement) and was taken back. The die area is at its
-  locked limit. CI's check-floorplan passes while signoff/pending lists
-  this miss at a figure no better than the one measured
-  (scripts/floorplan_listed.py), and fails otherwise.
+  modes, and SRAM clock pins up to 3.09 ns on route-24 (check_clocks).
+  Read on route-24's databases stage by stage, the clock stage ended at
+  2.73 ns on placement estimates, routing added 0.32 ns (six pocket lines
+  in one Metal4 column beside u_res/u_fifo_lo, and lane 0's leg routed
+  1,438 um for 333 um) and the ECO clock round's spread cells 0.15 ns. The
+  clock stage now staggers those lines and balances on incremental global
+  routes, and the spread cells are off: route-28's clock stage reads 2.25
+  to 2.76 ns on global routes and 2.91 ns with 0.81 ns of skew extracted
+  after detailed route (route-24 there: 3.05 and 0.99 ns).
+- Utilization at global placement, 57.6% on the RTL of 00d0729 against
+  52% within 3 points (check_floorplan; runs/area-01.rst). Three attempts:
+  area-recovery mapping 56.8%, shared tie cells 56.0%, and the placer's
+  buffers rebuilt by repair_design on the spread placement 54.2% (commit
+  6911dd4), which read -2.863 ns at placement against route-24's -1.765 ns
+  (route-25) and was taken back. The die area is at its locked limit. CI's
+  check-floorplan passes while signoff/pending lists this miss at a figure
+  no better than the one measured (scripts/floorplan_listed.py).
 - The placed target (-0.4 ns) and global route against extraction (0.15
-  ns) are missed on route-24 (-1.765 ns placed; -2.160 ns at global route
-  against -7.086 ns at the first extraction, whose worst nets are weak
-  gates into 0.5 to 0.7 pF that the final stage sizes) (not pending rows).
+  ns) are missed (route-24: -1.765 ns placed; route-30: -0.767 ns placed,
+  -1.942 ns at global route against -2.508 ns at the first extraction)
+  (not pending rows).
+- route-24s failed sign-off's electrical check on five SRAM outputs of
+  lane 2; the flow mends both causes since 31fee9e (not a pending row,
+  since route-24 is the layout of record).
 - `make signoff` from an empty build/ takes longer than the 6-hour aim:
-  route-24's flow took about 8.2 hours at twelve threads on a shared
-  machine (placement 62 minutes, global route 80, detailed route 58,
-  final stage 4.2 hours), and its sign-off about 2.5 hours beside CI,
-  most of it in drc (not a pending row).
+  route-30's flow took about 4.2 hours at twelve threads and a whole
+  sign-off about 2.5 hours, most of it in drc (not a pending row).
 - Four mutant survivors are argued, not proved, and the proved one rests
   on an argued idle-state term of its constraint (tb/README_runs.txt; not
   a pending row). The a_hold_lead second-pass term is argued unreachable,
   with no case that reaches it.
 - The cell count is 2.9 times the plan's estimate of about 32,000 and
   within the size check's 96,000.
-- Weakness of the mend of 1680ee1: a flag on an idle bus inside the
-  window, with no frame open at the point, reads as flag-shaped, so the
-  first pass reads on and the replay's record of it leaves after the
-  later first-pass records of the segment (interface section 7 states
-  this exception to the order of section 3). No run covers such a flag
-  with later frames in its segment; runs 30 to 32 have the flag with no
-  frame after it. A segment with any other dropped window record keeps
-  its head open until the previous state arrives, so its rate falls
-  (run 34, whose drops are all flag-shaped, keeps 7.984 samples per lane
-  per cycle). The lane alone synthesized with yosys's default mapping,
-  unsized and without wires, reads 20,020 cells against 19,954 (3 flops
-  more) and no longer ds to ds path.
-- Weaknesses of the mends of fb1fe1f: a_tail_closed and
-  a_redo_single do not run beyond the BIT_TIME bound, so runs 35 and 36
-  pass because the check is off there, not because it holds. Runs 35 and
-  36 hold inputs from a sweep on the RTL of bce72b5 (10 of 330 groups
-  failed), and run 33's late state depends on lane timing, so a large
-  timing change needs new sweeps. The lane synthesized alone reads -1.229
-  ns into ds through an I2C framer path the mends do not touch, against
-  -0.137 ns before them (runs/route-29.rst).
-- Weaknesses of the earlier mends: reset_ring run 2 shows the ring-reset defect
-  only through the lane's assertion (the records matched before the
-  mend as well), and its reset times were found by a sweep on the RTL of
-  060488e, so a large timing change needs a new sweep. The first pass
-  drops only records with an error: a whole valid frame sent from
-  inside another frame's EOF, which only a bus that breaks the protocol
-  sends, is still recorded by the first pass. sbd_config accepts a data
+- Weaknesses of the lane mends: a_tail_closed and a_redo_single do not
+  run beyond the BIT_TIME bound, so canfd_iso runs 35 and 36 pass because
+  the check is off there. Runs 33, 35 and 36 hold inputs from sweeps on
+  the RTL of bce72b5, and reset_ring run 2's reset times from a sweep on
+  the RTL of 060488e, so a large timing change needs new sweeps. reset_ring
+  run 2 shows its defect only through the lane's assertion. The first pass
+  records a whole valid frame sent from inside another frame's EOF, which
+  only a bus that breaks the protocol sends. sbd_config accepts a data
   bit time above twice the nominal one, for which interface section 4.2
-  leaves the records of continued segments free. The flow's own
-  timing-driven global placement of route-27 and route-28 left two lane 2
-  flops overlapping the keep-out before legalization (none after it, and
-  none in CI's placement).
+  leaves the records of continued segments free.
 - Release 1.0 is not made: the sign-off is not PASS.
 
 ## Tools
