@@ -79,7 +79,6 @@
       "+test=workload",
       "+test=uart",
       "+test=spi",
-      "+test=i2c",
       "+test=canfd+canfd_iso",
       "+test=handoff",
       "+test=backpressure",
@@ -87,7 +86,8 @@
       "+test=reset_host",
       "+test=reset_ring",
       "+test=ring+port_error",
-      "+test=short_frames"
+      "+test=i2c+short_frames",
+      "+test=canfd_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1924,6 +1924,201 @@ def lone_eof_run(case, nominal, extras):
                          ",".join(str(p[0]) for p in placed)))
 
 
+def canfd_window_case():
+    case = Case("canfd_window", 0x6400000, 151)
+
+    # a flag-shaped window drop among later first-pass records
+    window_flag_run(case)
+
+    # full rate past window records dropped at a recessive IDE bit
+    window_rate_run(case)
+    return case
+
+
+def can_put_acked(wave, cfg, frame, ack_end):
+    """An acknowledged classical frame whose ACK slot stays dominant up to
+    sample ack_end, as a receiver on another phase drives it."""
+    Tn = cfg.bit_time
+    line, _, _ = can_frame_bits(frame["id"], frame["data"])
+    start = len(wave)
+    for b in line[:-9]:
+        wave.put(b, Tn)
+    assert Tn // 2 < ack_end - len(wave) <= 2 * Tn, "ACK slot of %d samples" % (ack_end - len(wave))
+    wave.put(0, ack_end - len(wave))
+    wave.put(1, 8 * Tn)
+    return start
+
+
+# start, ID, FDF and DLC of the frames after the window. The FD frames
+# have ESI recessive, because 0x368 and 0x5B8 need its missing stuff bit to
+# end before the next start.
+WINDOW_FLAG_LATER = ((1419, 0x7FB, True, 4), (2171, 0x0A0, False, 6), (2928, 0x368, True, 0),
+                     (3409, 0x5B8, True, 3), (4084, 0x363, False, 1))
+
+
+def window_flag_run(case):
+    """Tn = Td = 8, read latency 30. Segment 0 of 400 words holds dense
+    acknowledged frames without BRS, the last of which (classical, ID 0x7C8,
+    DLC 0) starts at sample 12,681 and ends at sample 254 of segment 1, of
+    150 words and continued. There a classical frame (ID 0x052, DLC 0) runs
+    from sample 262 to 625, and the point is sample 652. At sample 667 the
+    line is low for six bit times, a stuff error at the first stuff bit as
+    an error flag on an idle bus reads, and acknowledged frames follow at
+    the samples of WINDOW_FLAG_LATER. The model must give the window
+    frame's record in frame order among the records with replayed clear."""
+    rng = case.rng
+    cfg = Config(CANFD, bit_time=8, data_bit_time=8, channels=(2, 9, 4, 15))
+    Tn = cfg.bit_time
+    boundary = 400 * 32
+    straddle_start = 12681
+    wave = Wave(1)
+    wave.put(1, 12 * Tn)
+    for _ in range(2000):
+        room = straddle_start - len(wave)
+        if room < 52 * Tn:
+            break
+        f = {"id": rng.randrange(2048), "fd": rng.random() < 0.5, "brs": False,
+             "data": [rng.randrange(256) for _ in range(rng.randrange(9))]}
+        body = Wave(1)
+        body.put(1, rng.randrange(2 * Tn))
+        can_put_frame(body, cfg, f)
+        if len(body) <= room:
+            wave.samples.extend(body.samples)
+    wave.put(1, straddle_start - len(wave))
+
+    # The receivers' ACK edges lie one sample off the bit grid, which puts
+    # the last EOF samples at 254 and 625 and the point at 652.
+    straddle = {"id": 0x7C8, "data": []}
+    can_put_acked(wave, cfg, straddle, boundary + 194)
+    wave.put(1, boundary + 262 - len(wave))
+    can_put_acked(wave, cfg, {"id": 0x052, "data": []}, boundary + 565)
+
+    point = 652
+    window = boundary + 667
+    wave.put(1, window - len(wave))
+    wave.put(0, 6 * Tn)
+
+    later = []
+    for n, (start, ident, fd, dlc) in enumerate(WINDOW_FLAG_LATER):
+        wave.put(1, boundary + start - len(wave))
+        end = boundary + (WINDOW_FLAG_LATER[n + 1][0] if n + 1 < len(WINDOW_FLAG_LATER) else 150 * 32)
+        for _ in range(200):
+            f = {"id": ident, "fd": fd, "brs": False, "esi": 1 if fd else 0, "dlc": dlc,
+                 "data": [rng.randrange(256) for _ in range(FD_LENGTHS[dlc] if fd else dlc)]}
+            body = Wave(1)
+            can_put_frame(body, cfg, f, intermission=0)
+            if len(wave) + len(body) <= end:
+                break
+        assert len(wave) + len(body) <= end, "window flag: frame at %d runs into the next" % start
+        wave.samples.extend(body.samples)
+        later.append(f)
+    wave.put(1, boundary + 150 * 32 - len(wave))
+    assert len(wave) == boundary + 150 * 32, "window flag: segment 1 overfilled"
+    segments = [(wave.samples[:boundary], False), (wave.samples[boundary:], True)]
+    assert sync_point(cfg, segments[1][0]) == point, "window flag: point %s" % sync_point(cfg, segments[1][0])
+    assert 667 - point <= 4 * Tn + 2 * cfg.data_bit_time + 7, "window flag: frame outside the window"
+
+    per_segment, _ = case.add_run(cfg, segments, shuffle=False, options=30)
+    first = [unpack_record(r) for r in per_segment[0]]
+    records = [unpack_record(r) for r in per_segment[1]]
+    assert first and not any(r["format_error"] or r["crc_error"] or r["replayed"] for r in first), \
+        "window flag segment 0: %s" % first
+    replayed = [(r["straddle"], r["offset"], r["id"], r["format_error"]) for r in records if r["replayed"]]
+    assert replayed == [(1, 0, 0x7C8, 0), (0, 262, 0x052, 0)], "window flag replayed records: %s" % replayed
+    final = [r for r in records if not r["replayed"]]
+    assert [r["offset"] for r in final] == [667] + [s[0] for s in WINDOW_FLAG_LATER], \
+        "window flag: final records in the order %s" % [r["offset"] for r in final]
+    assert (final[0]["format_error"], final[0]["crc_error"], final[0]["id"], final[0]["length"]) == (1, 0, 0, 0), \
+        "window flag: window record %s" % final[0]
+    for r, (start, ident, fd, dlc), f in zip(final[1:], WINDOW_FLAG_LATER, later):
+        word = sum(b << (8 * i) for i, b in enumerate(f["data"][:8]))
+        assert (r["format_error"], r["crc_error"], r["id"], r["flag"], r["length"], r["data"]) == \
+            (0, 0, ident, 1 if fd else 0, dlc, word), "window flag: record at %d %s" % (start, r)
+    case.notes.append("run %d: Tn 8, point 652, six dominant bits from 667, frames at %s"
+                      % (len(case.runs) - 1, ",".join(str(s[0]) for s in WINDOW_FLAG_LATER)))
+
+
+def window_rate_run(case, count=8):
+    """Tn = Td = 4, sample points 3/3, read latency 60, segments of 1,024
+    words, all but the first continued, with acknowledged FD frames of DLC 0
+    to 2 back to back, half with BRS. An acknowledged FD frame without BRS
+    starts 40 to 79 samples before each continued segment, so that the
+    point ends its intermission, and an extended-format frame follows at
+    once, whose recessive IDE bit gives format_error. Eleven bits of high
+    level follow it before the traffic goes on. The segments, heads and
+    records meet the terms of interface section 8, so the lanes must take
+    7.8 samples per clock."""
+    rng = case.rng
+    cfg = Config(CANFD, bit_time=4, data_bit_time=4, channels=(2, 9, 4, 15),
+                 sample_point=3, data_sample_point=3)
+    Tn = cfg.bit_time
+    size = 1024 * 32
+    tail = 11 * Tn + 2 * cfg.data_bit_time + 47
+    wave = Wave(1)
+    wave.put(1, 12 * Tn)
+    placed = []
+    for j in range(count):
+        boundary = (j + 1) * size
+        last = j == count - 1
+        n = 0
+        while True:
+            f = {"id": rng.randrange(2048), "fd": True, "brs": n % 2 == 0,
+                 "data": [rng.randrange(256) for _ in range(rng.randrange(3))]}
+            body = Wave(1)
+            can_put_frame(body, cfg, f)
+            if len(wave) + len(body) > boundary - (0 if last else 40):
+                break
+            wave.samples.extend(body.samples)
+            n += 1
+        if last:
+            wave.put(1, boundary - len(wave))
+            break
+
+        # the frame across the boundary and the one after its intermission
+        room = boundary - len(wave)
+        lead = room if room < 80 else rng.randrange(40, 80)
+        wave.put(1, boundary - lead - len(wave))
+        head = {"id": rng.randrange(2048), "fd": True, "brs": False,
+                "data": [rng.randrange(256) for _ in range(rng.randrange(3))]}
+        line, _, _ = can_frame_bits(head["id"], head["data"], True, False)
+        can_put_frame(wave, cfg, head, intermission=3)
+
+        # ACK delimiter, seven EOF bits and three of intermission
+        point = (len(line) - 8 + 11) * Tn - lead - 1
+        extended = {"id": rng.randrange(2048), "extension": rng.randrange(1 << 18),
+                    "data": [rng.randrange(256) for _ in range(rng.randrange(3))]}
+        for b in can_extended_frame_bits(extended["id"], extended["extension"], extended["data"]):
+            wave.put(b, Tn)
+        wave.put(1, 11 * Tn)
+        placed.append((lead, head, point, extended))
+
+    assert len(wave) == count * size, "window rate: %d samples" % len(wave)
+    segments = [(wave.samples[j * size:(j + 1) * size], j > 0) for j in range(count)]
+    for j, (lead, head, point, extended) in enumerate(placed, 1):
+        assert sync_point(cfg, segments[j][0]) == point, \
+            "window rate segment %d: point %s, not %d" % (j, sync_point(cfg, segments[j][0]), point)
+
+    per_segment, info = case.add_run(cfg, segments, shuffle=False, options=RATE_CHECK | 60)
+    heads = []
+    for j, (lead, head, point, extended) in enumerate(placed, 1):
+        records = [unpack_record(r) for r in per_segment[j]]
+        assert (records[0]["replayed"], records[0]["straddle"], records[0]["id"], records[0]["format_error"]) \
+            == (1, 1, head["id"], 0), "window rate segment %d: %s" % (j, records[0])
+        assert (records[1]["replayed"], records[1]["offset"], records[1]["id"], records[1]["format_error"]) \
+            == (0, point + 1, extended["id"], 1), "window rate segment %d: %s" % (j, records[1])
+        assert not any(r["replayed"] or r["format_error"] or r["crc_error"] for r in records[2:]), \
+            "window rate segment %d: %s" % (j, records[2:])
+        assert len(segments[j][0]) // len(records) >= 80, "window rate segment %d: too many records" % j
+        heads.append(8 * -(-(info[j]["head"] + tail) // 8))
+    assert len(segments[0][0]) // len(per_segment[0]) >= 80, "window rate segment 0: too many records"
+    assert sum(heads) / len(heads) <= 512, "window rate: heads average %d samples" % (sum(heads) / len(heads))
+    records = sum(len(s) for s in per_segment)
+    case.notes.append("run %d: Tn 4, %d segments of 1,024 words, heads with the tail %s samples (average %d), "
+                      "%d records, one per %d samples and lane"
+                      % (len(case.runs) - 1, count, ",".join(str(h) for h in heads), sum(heads) / len(heads),
+                         records, count * size // records))
+
+
 def handoff_case():
     case = Case("handoff", 0x1F00000, 61)
     rng = case.rng
@@ -2126,7 +2321,8 @@ def main():
                 lambda: reset_case("reset_core", 0x4400000, 101, SPI, CANFD),
                 reset_host_case,
                 reset_ring_case,
-                ring_case, port_error_case, short_frames_case, canfd_iso_case]
+                ring_case, port_error_case, short_frames_case, canfd_iso_case,
+                canfd_window_case]
     only = sys.argv[1:]
     for build in builders:
         case = build()

@@ -1546,6 +1546,7 @@ module prattle_sbd_tb;
                 "port_error":   test_port_error();
                 "short_frames": test_protocol();
                 "canfd_iso":    test_canfd_iso();
+                "canfd_window": test_canfd_iso();
                 default:        fail($sformatf("unknown test %s", test));
             endcase
         end
