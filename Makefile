@@ -13,7 +13,7 @@ BUDGET_SDC := func=sdc/prattle_sbd_func.sdc shift=sdc/prattle_sbd_shift.sdc
 LAYOUT_DIR ?= build/flow
 LAYOUT_RUN ?= route-20
 
-.PHONY: desc-pins gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
+.PHONY: desc-pins gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench bench-selftest ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
 
 # Reference model and generated test inputs
 cases:
@@ -85,7 +85,17 @@ power-report-selftest:
 
 # Testbench and design checks on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	mkdir -p build
+	$(PYTHON) scripts/passing_bench.py design.json signoff/pending build/design_passing.json
+	signoff run $(CONFIG) -D bench_set=passing -D design_file=build/design_passing.json \
+	    --only coverage,mutants --out build/signoff/bench_passing
+
+# A run listed as a miss that the bench does not hold must fail
+bench-selftest:
+	mkdir -p build/bench_selftest
+	sed 's/run\/test=canfd_window/run\/test=no_such_run/' signoff/pending >build/bench_selftest/pending
+	! $(PYTHON) scripts/passing_bench.py design.json build/bench_selftest/pending build/bench_selftest/design.json
 
 # Equivalence proofs of mutants that no bench run can catch
 mutant-proofs:
@@ -181,7 +191,7 @@ desc-pins:
 	scripts/desc_pins.sh
 
 # What CI runs on every landing
-ci: cases-check budgets-check lane-invariants bench desc-pins ci-place check-floorplan check-floorplan-selftest early
+ci: cases-check budgets-check lane-invariants bench bench-selftest desc-pins ci-place check-floorplan check-floorplan-selftest early
 
 # Clock targets on the routed block with its extracted parasitics, in both
 # modes; LAYOUT_DIR is read only

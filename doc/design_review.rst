@@ -338,7 +338,7 @@ that covers it now.
        extended-format frame right after the point), the lane holds the
        head open and reads at most a buffer of 4,096 samples before it
        waits for the previous state, so the lanes read one after another:
-       1.968 samples per lane per cycle where interface section 8 gives
+       1.967 samples per lane per cycle where interface section 8 gives
        7.8 (canfd_window run 1)
      - minor
      - Open, for the reason given under C14. Reading on with final records

@@ -1,9 +1,18 @@
 # ------------------------------------------------------------------------------
 # prattle_sbd.toml : sign-off configuration of the prattle_sbd block
 # ------------------------------------------------------------------------------
-include = "signoff/prattle_sbd.limits.toml"
-design  = "design.json"
+include  = "signoff/prattle_sbd.limits.toml"
+name     = "prattle_sbd-$bench_set"
+design   = "$design_file"
 patience = 4
+
+# Bench set
+# The full set holds every bench run, listed misses too. Coverage and mutants
+# need every run to pass, so make bench also measures them over the passing
+# set (scripts/passing_bench.py), as variant prattle_sbd-passing.
+[vars]
+bench_set   = "full"
+design_file = "design.json"
 
 [files]
 synth = "build/flow/synth.v"

@@ -38,10 +38,12 @@ measurement and names the run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | signoff-16, test=workload |
-| Bench runs on the RTL | all pass | 12 of 12 runs (17 checks), with canfd_iso runs 30 to 43 and reset_ring run 2; 28.2 s of CPU in all (23.0 to 28.2 s over three runs, by machine load), against the sign-off's 40 s | signoff --only lock,design,bench,coverage,mutants at 1680ee1 |
-| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9% | the same run at 1680ee1 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20; the same survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run at 1680ee1 |
+| lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | make bench at 5f25701, test=workload |
+| Samples per lane per cycle past a held head (interface section 8's conditions, an extended-format frame after each point) | 7.8 or more | 1.967, missed: the lane holds the head open and waits for the previous state (C15) | canfd_window run 1, make bench at 5f25701 |
+| Record order within a segment (interface section 3) | every run | missed after a window drop that reads as a flag: offset 667 leaves after 1419 to 4084 (C14) | canfd_window run 0, make bench at 5f25701 |
+| Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails, a listed miss | make bench at 5f25701 |
+| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9%, over the 11 passing runs (the full bench's coverage is not measured while canfd_window fails) | make bench at 5f25701, variant prattle_sbd-passing |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20 over the 11 passing runs; the same survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,201 cells (route-28); route-24 91,271, size check passes | route-28; signoff-16 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.622 ns (TNS -122 ns) on route-28; route-24 -1.765 ns (TNS -606 ns) | route-28, route-24 |
@@ -171,7 +173,7 @@ Open (each stands in signoff/pending unless said otherwise):
   a listed miss). After any other dropped window record (in the run, an
   extended-format frame right after each continued segment's point), the
   lane holds the head open, reads at most a buffer of 4,096 samples and
-  waits for the previous state, so the lanes read one after another: 1.968
+  waits for the previous state, so the lanes read one after another: 1.967
   samples per lane per cycle against interface section 8's 7.8.
 - Both defects have one cause. Whether the window frame has a record
   depends on the previous state, which arrives when the predecessor ends
