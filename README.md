@@ -19,10 +19,13 @@ so a frame after a lone dominant seventh EOF bit is recorded). Two lane
 defects remain open in this RTL (design review C14 and C15, listed below).
 
 route-31 (runs/route-31.rst) is the layout of the RTL of 00d0729 with the
-flow of cbeb1ae, `make -f flow/flow.mk FLOW_DIR=build/r31 THREADS=12 gds`.
-It is running at this commit, and its hand-off views and whole sign-off
-follow it. route-30, of the RTL of 936ca6a, ended its final stage, but its
-build folder was lost with the machine before its sign-off.
+flow of cbeb1ae, `make -f flow/flow.mk FLOW_DIR=build/r31 THREADS=12 gds`
+(3.4 hours). It routed with no violation and no antenna net left, and reads
+-0.609 ns (TNS -8.0 ns, 94 endpoints, hold +0.031 ns) in the flow after its
+final stage. Its hand-off views are in views/, and its whole sign-off
+(signoff-18) is running at this commit. route-30, of the RTL of 936ca6a,
+ended its final stage, but its build folder was lost with the machine
+before its sign-off.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
@@ -44,14 +47,14 @@ measurement and names the run.
 | Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails, a listed miss | make bench at 5f25701 |
 | Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9%, over the 11 passing runs (the full bench's coverage is not measured while canfd_window fails) | make bench at 5f25701, variant prattle_sbd-passing |
 | Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20 over the 11 passing runs; the same survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,201 cells (route-28); route-24 91,271, size check passes | route-28; signoff-16 |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,928 cells, 2,554,598 um2 | route-31 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
-| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -0.622 ns (TNS -122 ns) on route-28; route-24 -1.765 ns (TNS -606 ns) | route-28, route-24 |
-| Global route against extraction | within 0.15 ns | -2.160 ns at global route after repair, -6.373 ns after hold repair and the second global route, -7.086 ns at the first extraction (route-23: -1.176 and -1.205 ns) | route-24 |
+| clk_core setup WNS, placed, slow corner | -0.4 ns or better | -1.895 ns (TNS -414 ns), missed, on lane 3's I2C framer path (route-30 -0.767 ns, route-28 -0.622 ns) | route-31 |
+| Global route against extraction | within 0.15 ns | -3.630 ns at global route after hold repair and the second route, -5.217 ns at the first extraction, missed (route-30: -1.942 and -2.508 ns) | route-31 |
 | Setup, func and shift, every corner, extracted | met | -0.79446 ns at the slow corner in func (279 endpoints, 44.74 ns in all); typical +2.110 ns, fast +2.936 ns, shift +11.026 ns at the slow corner (doc/img/worst_paths_route24.txt); route-24s: -0.4282 ns (95 endpoints, 13.73 ns in all) | signoff-16; signoff-17 |
 | Hold, func and shift, every corner | met | met, +0.0243 ns worst (shift, fast corner) | signoff-16 |
-| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 3.20 ns rising, 3.10 ns falling, in both modes; SRAM pins up to 3.09 ns; clk_host 0.75, clk_ring 1.85 | make check-clocks, route-24 |
-| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.92 ns rising, 0.87 ns falling, in both modes; clk_host 0.14, clk_ring 0.40 | make check-clocks, route-24 |
+| Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.95 ns rising, 2.94 ns falling, in both modes, missed; SRAM pins up to 2.72 ns; clk_host 0.76, clk_ring 1.84 (route-24: clk_core 3.20 ns) | make check-clocks, route-31 |
+| Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.76 ns rising, 0.75 ns falling, in both modes, missed; clk_host 0.12, clk_ring 0.41 (route-24: clk_core 0.92 ns) | make check-clocks, route-31 |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.582 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-24 |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.428 ns, hold +1.257 ns worst | make gate-report, route-24 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
@@ -61,8 +64,8 @@ measurement and names the run.
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-16 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.660 of 155.709 mW, slow corner) | make idle-power, route-24 |
 | Static IR drop per rail | 3% or less | 0.13% VDD, 0.10% VSS, with the supply along every TopMetal1 strap | signoff-16 |
-| Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,035 bits each) | make scan-shift, route-24 |
-| Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-24 |
+| Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,073 bits each) | make scan-shift, route-31 |
+| Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-31 |
 | Port outputs in reset, routed netlist | low | 4 of 4 runs | make gate-reset, route-24 |
 
 ## What is closed and what is open
@@ -151,16 +154,16 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) passes at d179d59 (41
-  minutes, beside route-29's clock stage; utilization 57.1% at CI's
-  placement), as it did at 112ef81, e48c74f, c09e597 and d6320cc, from a fresh clone with an empty HOME, with
-  check-floorplan's utilization reported as the listed miss.
+- CI (`make ci`, every check run with make -k) passes at 2d44af1, from a
+  fresh clone with an empty HOME (beside route-31's final stage), with
+  check-floorplan's utilization and the canfd_window bench run reported as
+  listed misses, and coverage and mutants measured over the passing runs.
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- The RTL of 00d0729 has no finished layout: route-31 is running at this
-  commit. Every sign-off figure in the table is route-24's, on the RTL
-  before the mends.
+- route-31, the layout of the RTL of 00d0729, has no finished sign-off at
+  this commit (signoff-18 is running). Sign-off figures in the table that
+  name signoff-16 are route-24's, on the RTL before the mends.
 - A CAN FD window record can leave out of order (design review C14, test
   canfd_window run 0, a listed miss). A window frame that starts with six
   dominant bits and has a record in the true state (a stuff error at its
@@ -188,19 +191,20 @@ Open (each stands in signoff/pending unless said otherwise):
   sign-off on route-24 and -0.428 ns on route-24s (95 endpoints, 13.73 ns
   in all), on the lanes' CAN FD decode loops, which fail in both
   directions, so a later clock only shares the miss. The decode loop with
-  fewer logic levels is in the RTL since 594f36c; route-30 read -0.649 ns
-  (TNS -21.5 ns) in the flow after its antenna round, on lane 3's record
-  capture.
-- clk_core insertion (3.20 ns) and skew (0.92 ns), rising edge, both
-  modes, and SRAM clock pins up to 3.09 ns on route-24 (check_clocks).
-  Read on route-24's databases stage by stage, the clock stage ended at
-  2.73 ns on placement estimates, routing added 0.32 ns (six pocket lines
-  in one Metal4 column beside u_res/u_fifo_lo, and lane 0's leg routed
-  1,438 um for 333 um) and the ECO clock round's spread cells 0.15 ns. The
-  clock stage now staggers those lines and balances on incremental global
-  routes, and the spread cells are off: route-28's clock stage reads 2.25
-  to 2.76 ns on global routes and 2.91 ns with 0.81 ns of skew extracted
-  after detailed route (route-24 there: 3.05 and 0.99 ns).
+  fewer logic levels is in the RTL since 594f36c. route-31 reads -0.609 ns
+  (TNS -8.0 ns) in the flow after its final stage, on lane 3's record
+  capture (ds[64] to u_record.c_valid), as route-30 did (-0.649 ns).
+- clk_core insertion (2.95 ns) and skew (0.76 ns), rising edge, both
+  modes, and SRAM clock pins up to 2.72 ns on route-31 (check_clocks;
+  route-24 3.20 and 0.92 ns). The clock enters beside the north-east
+  keep-out, and the latest pins are the south pockets' lines (lane 0's
+  pocket line 0 south, 3.04 ns on estimates after route-31's clock stage).
+  Read on route-24's databases stage by stage, routing added 0.32 ns (six
+  pocket lines in one Metal4 column, lane 0's leg routed 1,438 um for 333
+  um) and the ECO clock round's spread cells 0.15 ns; the clock stage now
+  staggers those lines and balances on incremental global routes, and the
+  spread cells are off. A non-default rule or a pre-route for the late feed
+  lines has not been tried.
 - Utilization at global placement, 57.6% on the RTL of 00d0729 against
   52% within 3 points (check_floorplan; runs/area-01.rst). Three attempts:
   area-recovery mapping 56.8%, shared tie cells 56.0%, and the placer's
