@@ -30,9 +30,9 @@ before its sign-off.
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
 runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
-the slow corner in func), and runs/signoff.csv is its record. The hand-off
-views, documents, reports and pictures are route-24's and do not describe
-the current RTL. Figures below are route-24's unless they name another run.
+the slow corner in func), and runs/signoff.csv is its record. The gate
+report, pin map, power report, hand-off manifest and pictures are still
+route-24's. Figures below name their run.
 
 ## Targets
 
@@ -132,8 +132,8 @@ Closed:
   records the rounds, a first try of the shortcut that fell to -3.192 ns
   on weak drivers, and why the size round leaves out the resizer's pin
   swaps.
-- The hand-off of route-24: views/ (abstract LEF and six Liberty views,
-  rebuilt and equal in the sign-off's rebuilt check), `make handoff` with
+- The hand-off of route-24 (views/ now holds route-31's): abstract LEF and six Liberty views,
+  rebuilt and equal in the sign-off's rebuilt check, `make handoff` with
   every check passing (views within 0.09% of flat timing), the manifest
   (doc/handoff_manifest.rst), the gate report, pin map, power report,
   integration notes, hand-off note and trunk plan with route-24's
