@@ -46,6 +46,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_corner_spefs $::env(FLOW_DIR)/final.spef
+puts "antenna: worst hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+report_check_types -max_slew -max_capacitance -violators
 source $flow_scripts/timing_report.tcl
 file rename -force $reports/place_timing.txt $reports/${stage}_timing.txt
 file rename -force $reports/place_paths.txt $reports/${stage}_paths.txt

@@ -135,7 +135,12 @@ export ANTENNA_ITERATIONS ?= 0
 # gave the largest gain after them (-1.707 to -0.553 ns).
 # A second antenna round takes the nets that the first leaves: on route-30
 # the first left 4 nets at cumulative ratios up to 212 against 200.
-export FINAL_ROUNDS ?= finish eco_1 eco_2 eco_repeat antenna antenna_2
+# The antenna rounds reroute without a hold or slew repair. On route-31 they
+# left two lane 3 SRAM data pins at -0.195 ns of hold (slow corner) and one
+# at 0.615 ns of slew against 0.595 ns, after the repeat round had read +0.031
+# ns of hold, so a last ECO round follows them, and an antenna round after it
+# that only routes if that round leaves an antenna net.
+export FINAL_ROUNDS ?= finish eco_1 eco_2 eco_repeat antenna antenna_2 eco_last antenna_last
 
 # Sizing against the extracted parasitics is bounded in passes and minutes;
 # on route-07's layout the gain per pass fell below 0.01 ns of worst slack
