@@ -9,7 +9,7 @@ route-31: the RTL of 00d0729 to GDS
 Run. route-31 is ``make -f flow/flow.mk FLOW_DIR=build/r31 THREADS=12
 gds`` on the RTL of 00d0729 with the flow of cbeb1ae (no setup repair on
 the global routes; final stage finish, eco_1, eco_2, eco_repeat, antenna,
-antenna_2), the same flow as route-30. Against route-30's RTL the lane
+antenna_2), the same flow as route-30, and the two last rounds of 659ac3d. Against route-30's RTL the lane
 holds the head open after a dropped window record that does not read as a
 flag (three flops a lane). The run took 3.4 hours from synthesis to GDS.
 Figures are the flow's own reports, slow corner, func, unless a line says
@@ -76,6 +76,16 @@ The table gives the figures stage by stage beside route-30's.
      - no figure recorded
      - -0.609 ns, TNS -8.0 ns, 94 endpoints, no net left
      - 8
+   * - last ECO round (flow of 659ac3d)
+     - not run
+     - -0.589 ns, TNS -5.7 ns, 72 endpoints, hold +0.031 ns; 37 new or
+       resized cells, 401 nets routed again
+     - 14
+   * - last antenna round
+     - not run
+     - no antenna net, so no route; hold +0.031 ns, no slew or load over
+       its limit
+     - 3
 
 Placement and the clock stage read more than a nanosecond worse than
 route-30's. The worst path there is lane 3's I2C framer (ds to
@@ -91,12 +101,29 @@ u_record.c_valid, -0.61 ns), as on route-30.
 ECO round 1 left a hold miss of -0.388 ns after its reroute (201 hold
 buffers placed before the route); ECO round 2 repaired it to +0.031 ns.
 
-Clocks. ``make check-clocks`` on the routed layout (extracted, 5% derate)
-reads clk_core insertion 2.19 to 2.95 ns and skew 0.76 ns on the rising
-edge (2.94 and 0.75 ns falling), the same in func and shift, and SRAM clock
-pins at 2.56 to 2.72 ns (the descriptor table 2.72 ns, the results FIFOs
-2.71 ns). route-24 read 3.20 and 0.92 ns. clk_host reads 0.76 and 0.12 ns,
-clk_ring 1.84 and 0.41 ns, and the gate clock pins spread by 0.00 ns.
+Last rounds. The first sign-off of the layout after its second antenna
+round (signoff-18) failed electrical on one lane 3 SRAM data pin (slew
+0.615 ns against 0.595 ns) and missed hold on two (A_DIN[13] and A_DIN[19],
+-0.195 ns at the slow corner, whose SRAM hold time is 0.90 ns). The flow's
+own timing of that database read the same, while its repeat round had read
++0.031 ns of hold: the antenna rounds reroute with no hold or slew check.
+The flow of 659ac3d adds a last ECO round and an antenna round after them.
+They ran on a copy of the folder (build/r31e) with ``scripts/final_rounds.sh
+build/r31e 12``, which resumed after the second antenna round, and the GDS
+was streamed again with flow/stream.py. A later ``make`` in that folder
+started over from the floorplan, since each stage's stamp holds the folder's
+path, and was stopped before placement ended; the final database and GDS
+are those of the last antenna round. A fresh ``make -f flow/flow.mk
+FLOW_DIR=build/r31 THREADS=12 gds`` at 659ac3d runs every round in one go;
+it has not been run.
 
-Not run in this record: the whole sign-off (signoff-18) and the other own
-checks, which runs/signoff-18.rst and the README give.
+Clocks. ``make check-clocks`` after the second antenna round (extracted, 5%
+derate) reads clk_core insertion 2.19 to 2.95 ns and skew 0.76 ns on the
+rising edge (2.94 and 0.75 ns falling), the same in func and shift, and
+SRAM clock pins at 2.56 to 2.72 ns (the descriptor table 2.72 ns, the
+results FIFOs 2.71 ns). route-24 read 3.20 and 0.92 ns. clk_host reads 0.76
+and 0.12 ns, clk_ring 1.84 and 0.41 ns, and the gate clock pins spread by
+0.00 ns. The last rounds touch no clock net.
+
+The whole sign-off of the final database is signoff-19
+(runs/signoff-19.rst, where it finished).

@@ -1024,11 +1024,11 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0 after detailed route; 4 antenna nets after the antenna round, none after antenna_2
      - 2,551,543 synthesized (91,486 cells); 3,229,111 design area after the clock stage
 
-   * - route-31 (RTL of 00d0729; flow of cbeb1ae as route-30; twelve threads)
-     - GDS; whole sign-off signoff-18 running at this commit
-     - -1.895 placed, -2.054 clock stage, -3.630 at global route after hold repair and the second route, -5.217 at the first extraction, -0.864 after ECO round 1, -0.631 after round 2, -0.580 after the repeat round, -0.609 after both antenna rounds
-     - -8.0 (second antenna round)
-     - +0.031 (from ECO round 2 on)
+   * - route-31 (RTL of 00d0729; flow of cbeb1ae as route-30, then the last ECO and antenna rounds of 659ac3d; twelve threads)
+     - GDS; signoff-18 stopped (electrical and SRAM pin hold after the antenna rounds), signoff-19 on the last rounds' database
+     - -1.895 placed, -2.054 clock stage, -3.630 at global route after hold repair and the second route, -5.217 at the first extraction, -0.864 after ECO round 1, -0.631 after round 2, -0.580 after the repeat round, -0.609 after both antenna rounds, -0.589 after the last ECO round
+     - -5.7 (last ECO round)
+     - +0.031 in the flow after the last rounds (-0.195 at signoff-18, before them)
      - 0
      - 0 after detailed route; 3 antenna nets after the antenna round, none after antenna_2
      - 2,554,598 synthesized (91,928 cells); 3,279,881 design area at the end (69%)

@@ -12,7 +12,7 @@ build/flow pointed at route-31's layout after its antenna rounds, after
 ``make handoff-views`` had rebuilt the hand-off views from that layout. It
 ran as variant prattle_sbd-full, the whole bench with canfd_window.
 
-The run was stopped while drc ran, because electrical
+The run was stopped after 52 minutes, while drc ran, because electrical
 had failed and a scripted ECO round could mend it and the hold misses
 below. Every other check had reported by then. The checks below are listed
 in the order reported.

@@ -18,14 +18,17 @@ head held open after a dropped window record that does not read as a flag,
 so a frame after a lone dominant seventh EOF bit is recorded). Two lane
 defects remain open in this RTL (design review C14 and C15, listed below).
 
-route-31 (runs/route-31.rst) is the layout of the RTL of 00d0729 with the
-flow of cbeb1ae, `make -f flow/flow.mk FLOW_DIR=build/r31 THREADS=12 gds`
-(3.4 hours). It routed with no violation and no antenna net left, and reads
--0.609 ns (TNS -8.0 ns, 94 endpoints, hold +0.031 ns) in the flow after its
-final stage. Its hand-off views are in views/, and its whole sign-off
-(signoff-18) is running at this commit. route-30, of the RTL of 936ca6a,
-ended its final stage, but its build folder was lost with the machine
-before its sign-off.
+route-31 (runs/route-31.rst) is the layout of the RTL of 00d0729, made
+with the flow of cbeb1ae (`make -f flow/flow.mk FLOW_DIR=build/r31
+THREADS=12 gds`, 3.4 hours) and finished with the last ECO and antenna
+rounds that the flow of 659ac3d adds. It routed with no violation and no
+antenna net left, and reads -0.589 ns (TNS -5.7 ns, 72 endpoints, hold
++0.031 ns) in the flow. Its hand-off views are in views/. Its first
+sign-off (signoff-18, before the last rounds) was stopped on an SRAM pin's
+slew and two SRAM pins' hold, which the last rounds mend, and its whole
+sign-off (signoff-19) is running at this commit. route-30, of the RTL of
+936ca6a, ended its final stage, but its build folder was lost with the
+machine before its sign-off.
 
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
@@ -162,7 +165,7 @@ Closed:
 Open (each stands in signoff/pending unless said otherwise):
 
 - route-31, the layout of the RTL of 00d0729, has no finished sign-off at
-  this commit (signoff-18 is running). Sign-off figures in the table that
+  this commit (signoff-19 is running; signoff-18 was stopped, see above). Sign-off figures in the table that
   name signoff-16 are route-24's, on the RTL before the mends.
 - A CAN FD window record can leave out of order (design review C14, test
   canfd_window run 0, a listed miss). A window frame that starts with six
@@ -191,9 +194,10 @@ Open (each stands in signoff/pending unless said otherwise):
   sign-off on route-24 and -0.428 ns on route-24s (95 endpoints, 13.73 ns
   in all), on the lanes' CAN FD decode loops, which fail in both
   directions, so a later clock only shares the miss. The decode loop with
-  fewer logic levels is in the RTL since 594f36c. route-31 reads -0.609 ns
-  (TNS -8.0 ns) in the flow after its final stage, on lane 3's record
-  capture (ds[64] to u_record.c_valid), as route-30 did (-0.649 ns).
+  fewer logic levels is in the RTL since 594f36c. route-31 reads -0.589 ns
+  (TNS -5.7 ns) in the flow after its final stage and -0.609 ns at
+  signoff-18 before its last rounds, on lane 3's record capture (ds[64] to
+  u_record.c_valid), as route-30 did (-0.649 ns in the flow).
 - clk_core insertion (2.95 ns) and skew (0.76 ns), rising edge, both
   modes, and SRAM clock pins up to 2.72 ns on route-31 (check_clocks;
   route-24 3.20 and 0.92 ns). The clock enters beside the north-east
