@@ -7,7 +7,7 @@ consecutive segments at once, matches every frame against four value-and-mask
 terms, and delivers 128-bit records on a 64-bit stream in the host clock
 domain. It is configured over the chip's register ring.
 
-![Placement by unit, route-24](doc/img/units_route24.png)
+![Placement by unit, route-31](doc/img/units_route31.png)
 
 **Status: not signed off.** The RTL last changed at 00d0729. It carries
 the lane mends of fb1fe1f (buffer positions compared through 16-bit
@@ -34,8 +34,8 @@ route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
 runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
 the slow corner in func), and runs/signoff.csv is its record. The gate
-report, pin map, power report, hand-off manifest and pictures are still
-route-24's. Figures below name their run.
+report, pin map, power report and hand-off manifest are still route-24's;
+the pictures (doc/img/*_route31.png) are route-31's final database. Figures below name their run.
 
 ## Targets
 
