@@ -33,8 +33,9 @@ machine before its sign-off.
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
 runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
-the slow corner in func), and runs/signoff.csv is its record. The gate
-report, pin map, power report and hand-off manifest are still route-24's;
+the slow corner in func), and runs/signoff.csv is its record. The power
+report and hand-off manifest are still route-24's; the gate report, trunk
+and layout tables of doc/ are route-31's, and
 the pictures (doc/img/*_route31.png) are route-31's final database. Figures below name their run.
 
 ## Targets
@@ -58,8 +59,8 @@ measurement and names the run.
 | Hold, func and shift, every corner | met | met, +0.0243 ns worst (shift, fast corner) | signoff-16 |
 | Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.95 ns rising, 2.94 ns falling, in both modes, missed; SRAM pins up to 2.72 ns; clk_host 0.76, clk_ring 1.84 (route-24: clk_core 3.20 ns) | make check-clocks, route-31 |
 | Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.76 ns rising, 0.75 ns falling, in both modes, missed; clk_host 0.12, clk_ring 0.41 (route-24: clk_core 0.92 ns) | make check-clocks, route-31 |
-| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.582 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-24 |
-| Gate enables, clock-gating setup and hold on propagated clocks | met | setup +3.428 ns, hold +1.257 ns worst | make gate-report, route-24 |
+| Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.612 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-31 |
+| Gate enables, clock-gating setup and hold on propagated clocks | met | setup +2.571 ns, hold +1.238 ns worst | make gate-report, route-31 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
 | Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked, 8,925 s), LVS 11 of 11 | signoff-16 |
