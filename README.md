@@ -70,7 +70,7 @@ measurement and names the run.
 | Static IR drop per rail | 3% or less | 0.13% VDD, 0.10% VSS, with the supply along every TopMetal1 strap | signoff-16 |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,073 bits each) | make scan-shift, route-31 |
 | Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-31 |
-| Port outputs in reset, routed netlist | low | every run passes (GATE_RESET PASS) | make gate-reset, route-31 |
+| Port outputs in reset, routed netlist | low | 4 of 4 runs | make gate-reset, route-31 |
 
 ## What is closed and what is open
 
