@@ -25,8 +25,11 @@ rounds that the flow of 659ac3d adds. It routed with no violation and no
 antenna net left, and reads -0.589 ns (TNS -5.7 ns, 72 endpoints, hold
 +0.031 ns) in the flow. Its hand-off views are in views/. Its first
 sign-off (signoff-18, before the last rounds) was stopped on an SRAM pin's
-slew and two SRAM pins' hold, which the last rounds mend, and its whole
-sign-off (signoff-19) is running at this commit. route-30, of the RTL of
+slew and two SRAM pins' hold, which the last rounds mend. Its whole
+sign-off (signoff-19, runs/signoff-19.rst) is running at this commit:
+every check but drc has reported, and slack is open on setup alone
+(-0.589 ns at the slow corner in func), with the bench, coverage, mutants
+and gate-level items open only on the listed canfd_window miss. route-30, of the RTL of
 936ca6a, ended its final stage, but its build folder was lost with the
 machine before its sign-off.
 
@@ -55,19 +58,19 @@ measurement and names the run.
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -1.895 ns (TNS -414 ns), missed, on lane 3's I2C framer path (route-30 -0.767 ns, route-28 -0.622 ns) | route-31 |
 | Global route against extraction | within 0.15 ns | -3.630 ns at global route after hold repair and the second route, -5.217 ns at the first extraction, missed (route-30: -1.942 and -2.508 ns) | route-31 |
-| Setup, func and shift, every corner, extracted | met | -0.79446 ns at the slow corner in func (279 endpoints, 44.74 ns in all); typical +2.110 ns, fast +2.936 ns, shift +11.026 ns at the slow corner (doc/img/worst_paths_route24.txt); route-24s: -0.4282 ns (95 endpoints, 13.73 ns in all) | signoff-16; signoff-17 |
-| Hold, func and shift, every corner | met | met, +0.0243 ns worst (shift, fast corner) | signoff-16 |
+| Setup, func and shift, every corner, extracted | met | -0.58925 ns at the slow corner in func, missed (72 endpoints, 5.688 ns in all; lane 3's record capture); typical +2.519 ns, fast +3.113 ns, shift +9.723 ns at the slow corner (route-24 at signoff-16: -0.79446 ns) | signoff-19 |
+| Hold, func and shift, every corner | met | met, +0.0315 ns worst (fast corner) | signoff-19 |
 | Clock insertion delay, flop and SRAM pins | 2.7 ns or less | clk_core 2.95 ns rising, 2.94 ns falling, in both modes, missed; SRAM pins up to 2.72 ns; clk_host 0.76, clk_ring 1.84 (route-24: clk_core 3.20 ns) | make check-clocks, route-31 |
 | Clock skew, flop and SRAM pins | 0.6 ns or less | clk_core 0.76 ns rising, 0.75 ns falling, in both modes, missed; clk_host 0.12, clk_ring 0.41 (route-24: clk_core 0.92 ns) | make check-clocks, route-31 |
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.612 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-31 |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +2.571 ns, hold +1.238 ns worst | make gate-report, route-31 |
-| Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-16 |
+| Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-19 |
 | Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
-| DRC, LVS | clean | DRC clean (3 of 3, density not checked, 8,925 s), LVS 11 of 11 | signoff-16 |
-| Antennas | none | none | signoff-16 |
-| Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-16 |
+| DRC, LVS | clean | LVS 11 of 11 (signoff-19); DRC running in signoff-19 at this commit (route-24: clean, signoff-16) | signoff-19, signoff-16 |
+| Antennas | none | none | signoff-19 |
+| Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-19 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.660 of 155.709 mW, slow corner) | make idle-power, route-24 |
-| Static IR drop per rail | 3% or less | 0.13% VDD, 0.10% VSS, with the supply along every TopMetal1 strap | signoff-16 |
+| Static IR drop per rail | 3% or less | 0.11% VDD, 0.10% VSS | signoff-19 |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,073 bits each) | make scan-shift, route-31 |
 | Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-31 |
 | Port outputs in reset, routed netlist | low | 4 of 4 runs | make gate-reset, route-31 |
