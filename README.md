@@ -36,9 +36,9 @@ machine before its sign-off.
 route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
 runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
-the slow corner in func), and runs/signoff.csv is its record. The power
-report and hand-off manifest are still route-24's; the gate report, trunk
-and layout tables of doc/ are route-31's, and
+the slow corner in func), and runs/signoff.csv is its record. The hand-off
+manifest is still route-24's; the gate report, power report, trunk and
+layout tables of doc/ are route-31's, and
 the pictures (doc/img/*_route31.png) are route-31's final database. Figures below name their run.
 
 ## Targets
@@ -69,7 +69,7 @@ measurement and names the run.
 | DRC, LVS | clean | LVS 11 of 11 (signoff-19); DRC running in signoff-19 at this commit (route-24: clean, signoff-16) | signoff-19, signoff-16 |
 | Antennas | none | none | signoff-19 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-19 |
-| Idle standard-cell power | 15% of full load or less | 10.7% (16.660 of 155.709 mW, slow corner) | make idle-power, route-24 |
+| Idle standard-cell power | 15% of full load or less | 10.7% (16.986 of 159.073 mW, slow corner) | make idle-power, route-31 |
 | Static IR drop per rail | 3% or less | 0.11% VDD, 0.10% VSS | signoff-19 |
 | Scan shift through every chain | every chain returns its pattern | 8 of 8 (3,073 bits each) | make scan-shift, route-31 |
 | Four-state, control outputs after reset | none unknown | none in 400 cycles (and the run without reset fails, as it must) | make four-state, route-31 |
