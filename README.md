@@ -37,8 +37,8 @@ route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
 of 61cc53d before these mends: its whole sign-off (signoff-16,
 runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
 the slow corner in func), and runs/signoff.csv is its record. The hand-off
-manifest is still route-24's; the gate report, power report, trunk and
-layout tables of doc/ are route-31's, and
+manifest, gate report, power report, trunk and layout tables of doc/ are
+route-31's, and
 the pictures (doc/img/*_route31.png) are route-31's final database. Figures below name their run.
 
 ## Targets
@@ -139,12 +139,12 @@ Closed:
   records the rounds, a first try of the shortcut that fell to -3.192 ns
   on weak drivers, and why the size round leaves out the resizer's pin
   swaps.
-- The hand-off of route-24 (views/ now holds route-31's): abstract LEF and six Liberty views,
-  rebuilt and equal in the sign-off's rebuilt check, `make handoff` with
+- The hand-off of route-31: views/ (abstract LEF and six Liberty views,
+  rebuilt and equal in signoff-19's rebuilt check), `make handoff` with
   every check passing (views within 0.09% of flat timing), the manifest
-  (doc/handoff_manifest.rst), the gate report, pin map, power report,
-  integration notes, hand-off note and trunk plan with route-24's
-  figures, and pictures (doc/img/*_route24.png).
+  (doc/handoff_manifest.rst), the gate report, power report, trunk and
+  layout tables, and pictures (doc/img/*_route31.png). The integration
+  notes and hand-off note keep route-24's figures.
 - The run-state crossing is listed by its two flops (status_started,
   status_finished); the first sign-off of route-24 failed crossings on
   the old name (runs/signoff-16.rst).
