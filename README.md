@@ -144,7 +144,7 @@ Closed:
   every check passing (views within 0.09% of flat timing), the manifest
   (doc/handoff_manifest.rst), the gate report, power report, trunk and
   layout tables, and pictures (doc/img/*_route31.png). The integration
-  notes and hand-off note keep route-24's figures.
+  notes, hand-off note and trunk plan still quote route-24's figures.
 - The run-state crossing is listed by its two flops (status_started,
   status_finished); the first sign-off of route-24 failed crossings on
   the old name (runs/signoff-16.rst).
