@@ -38,7 +38,17 @@ listed in the order reported.
        lane 3's ds[64] to u_record.c_valid, 72 of 30,897 endpoints, 5.688
        ns in all; hold meets at every corner in both modes
    * - drc
-     - running at this commit
+     - pass, 3 of 3 items in 5,068 s (no violation; density not checked,
+       the SRAMs black boxes)
+   * - goals
+     - pass, 2 of 2
+   * - frozen, levels, faults, record
+     - not applicable; record wrote runs/signoff.csv (18 figures)
+
+Verdict: SIGNOFF OPEN prattle_sbd-full (not signed off): 25 passed; open:
+bench, coverage, mutants, gatesim and slack, each under its pending row. The
+run took 85 minutes, most of it in drc. runs/signoff.csv holds its figures
+under prattle_sbd-full, beside signoff-16's under prattle_sbd.
 
 Against signoff-18, the last rounds took the SRAM data pins' hold misses
 (-0.195 ns) and the slew over its limit away, and setup from -0.609 to

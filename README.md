@@ -18,28 +18,24 @@ head held open after a dropped window record that does not read as a flag,
 so a frame after a lone dominant seventh EOF bit is recorded). Two lane
 defects remain open in this RTL (design review C14 and C15, listed below).
 
-route-31 (runs/route-31.rst) is the layout of the RTL of 00d0729, made
-with the flow of cbeb1ae (`make -f flow/flow.mk FLOW_DIR=build/r31
-THREADS=12 gds`, 3.4 hours) and finished with the last ECO and antenna
-rounds that the flow of 659ac3d adds. It routed with no violation and no
-antenna net left, and reads -0.589 ns (TNS -5.7 ns, 72 endpoints, hold
-+0.031 ns) in the flow. Its hand-off views are in views/. Its first
-sign-off (signoff-18, before the last rounds) was stopped on an SRAM pin's
-slew and two SRAM pins' hold, which the last rounds mend. Its whole
-sign-off (signoff-19, runs/signoff-19.rst) is running at this commit:
-every check but drc has reported, and slack is open on setup alone
-(-0.589 ns at the slow corner in func), with the bench, coverage, mutants
-and gate-level items open only on the listed canfd_window miss. route-30, of the RTL of
-936ca6a, ended its final stage, but its build folder was lost with the
-machine before its sign-off.
+route-31 (runs/route-31.rst) is the layout of record, of the RTL of
+00d0729, made with the flow of cbeb1ae (`make -f flow/flow.mk
+FLOW_DIR=build/r31 THREADS=12 gds`, 3.4 hours) and finished with the last
+ECO and antenna rounds that the flow of 659ac3d adds. Its whole sign-off,
+signoff-19 (runs/signoff-19.rst), ends SIGNOFF OPEN: 25 checks pass, DRC
+and LVS among them, slack is open on setup alone (-0.589 ns at the slow
+corner in func, 72 endpoints), and bench, coverage, mutants and gatesim
+are open only on the listed canfd_window miss. runs/signoff.csv holds its
+figures. The hand-off views, manifest, gate and power reports, trunk and
+layout tables and pictures are route-31's. Its first sign-off, signoff-18,
+was stopped on an SRAM pin's slew and two SRAM pins' hold that the antenna
+rounds had left, which the last rounds mend.
 
-route-24 (runs/route-24.rst) stays the last signed-off layout, of the RTL
-of 61cc53d before these mends: its whole sign-off (signoff-16,
-runs/signoff-16.rst) ends SIGNOFF OPEN with slack alone open (-0.794 ns at
-the slow corner in func), and runs/signoff.csv is its record. The hand-off
-manifest, gate report, power report, trunk and layout tables of doc/ are
-route-31's, and
-the pictures (doc/img/*_route31.png) are route-31's final database. Figures below name their run.
+route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
+lane mends, was the previous layout of record (-0.794 ns at sign-off).
+route-30, of the RTL of 936ca6a, ended its final stage, but its build
+folder was lost with the machine before its sign-off. Figures below name
+their run.
 
 ## Targets
 
@@ -66,7 +62,7 @@ measurement and names the run.
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +2.571 ns, hold +1.238 ns worst | make gate-report, route-31 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-19 |
 | Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
-| DRC, LVS | clean | LVS 11 of 11 (signoff-19); DRC running in signoff-19 at this commit (route-24: clean, signoff-16) | signoff-19, signoff-16 |
+| DRC, LVS | clean | DRC clean (3 of 3, density not checked, 5,068 s), LVS 11 of 11 | signoff-19 |
 | Antennas | none | none | signoff-19 |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-19 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.986 of 159.073 mW, slow corner) | make idle-power, route-31 |
@@ -113,9 +109,9 @@ Closed:
 - The CAN FD decode loop, the setup miss of every layout since route-24,
   is shorter: in the block's synthesis the worst path into ds of the four
   lanes read 7.64 to 8.29 ns before and 6.89 to 7.21 ns after (timed
-  gain-based at the slow corner, no wires), and route-28's placement reads
-  -0.622 ns against route-24's -1.765 ns. Its routed figure is not yet
-  measured.
+  gain-based at the slow corner, no wires). At signoff-19 the worst path
+  is lane 3's record capture (-0.589 ns) against route-24's decode loop
+  (-0.794 ns).
 - The defects seen at the ports of the RTL of 63a563c, each with a test
   that fails there and passes now (tb/README_runs.txt): the CAN FD fixed
   stuff bit at the end of the data field, the bit-rate switch at the
@@ -168,9 +164,6 @@ Closed:
 
 Open (each stands in signoff/pending unless said otherwise):
 
-- route-31, the layout of the RTL of 00d0729, has no finished sign-off at
-  this commit (signoff-19 is running; signoff-18 was stopped, see above). Sign-off figures in the table that
-  name signoff-16 are route-24's, on the RTL before the mends.
 - A CAN FD window record can leave out of order (design review C14, test
   canfd_window run 0, a listed miss). A window frame that starts with six
   dominant bits and has a record in the true state (a stuff error at its
@@ -194,14 +187,12 @@ Open (each stands in signoff/pending unless said otherwise):
   the seven SRAMs of the plan have none to spare. No mend has been made;
   the RTL of 00d0729 keeps the order after drops that do not read as a
   flag and the rate after those that do.
-- Setup at the slow corner in func (prattle_sbd:slack): -0.794 ns at
-  sign-off on route-24 and -0.428 ns on route-24s (95 endpoints, 13.73 ns
-  in all), on the lanes' CAN FD decode loops, which fail in both
-  directions, so a later clock only shares the miss. The decode loop with
-  fewer logic levels is in the RTL since 594f36c. route-31 reads -0.589 ns
-  (TNS -5.7 ns) in the flow after its final stage and -0.609 ns at
-  signoff-18 before its last rounds, on lane 3's record capture (ds[64] to
-  u_record.c_valid), as route-30 did (-0.649 ns in the flow).
+- Setup at the slow corner in func (prattle_sbd:slack): -0.58925 ns at
+  signoff-19 on route-31 (72 of 30,897 endpoints, 5.688 ns in all), on
+  lane 3's record capture (ds[64] to u_record.c_valid), where a lane's
+  decode cone meets its record stage. Every other corner and mode meets
+  setup, and hold meets everywhere. route-24 missed by 0.794 ns at
+  signoff-16 and route-24s by 0.428 ns, on the lanes' decode loops.
 - clk_core insertion (2.95 ns) and skew (0.76 ns), rising edge, both
   modes, and SRAM clock pins up to 2.72 ns on route-31 (check_clocks;
   route-24 3.20 and 0.92 ns). The clock enters beside the north-east
@@ -225,12 +216,11 @@ Open (each stands in signoff/pending unless said otherwise):
   ns) are missed (route-24: -1.765 ns placed; route-30: -0.767 ns placed,
   -1.942 ns at global route against -2.508 ns at the first extraction)
   (not pending rows).
-- route-24s failed sign-off's electrical check on five SRAM outputs of
-  lane 2; the flow mends both causes since 31fee9e (not a pending row,
-  since route-24 is the layout of record).
-- `make signoff` from an empty build/ takes longer than the 6-hour aim:
-  route-30's flow took about 4.2 hours at twelve threads and a whole
-  sign-off about 2.5 hours, most of it in drc (not a pending row).
+- `make signoff` from an empty build/ is about 5.5 hours by the parts that
+  ran: route-31's flow took 3.4 hours at twelve threads plus 17 minutes
+  for the last rounds, its own checks about an hour beside the sign-off,
+  and signoff-19 85 minutes, most of it in drc. One `make signoff` in one
+  go has not been run (not a pending row).
 - Four mutant survivors are argued, not proved, and the proved one rests
   on an argued idle-state term of its constraint (tb/README_runs.txt; not
   a pending row). The a_hold_lead second-pass term is argued unreachable,
@@ -274,11 +264,11 @@ the flow installation's platform files for it.
     make signoff          # every stage to GDS, the own checks, the hand-off, the whole sign-off with --record
     make scan-shift idle-power check-clocks   # the own checks on build/flow
     make budgets budgets-check   # constraints budget sheet from the SDC files
-    make gate-report pin-map power-report RUN=route-24   # hand-off reports from build/flow
+    make gate-report pin-map power-report RUN=route-31   # hand-off reports from build/flow
     make check-clocks-selftest   # the clock check on a miswired copy of the database and a late shift clock
-    make pictures LAYOUT_DIR=build/flow LAYOUT_RUN=route-24   # doc/img: units, clk_core tree, congestion
+    make pictures LAYOUT_DIR=build/flow LAYOUT_RUN=route-31   # doc/img: units, clk_core tree, congestion
     make worst-paths SIGNOFF_RUN=build/signoff/prattle_sbd   # worst path per mode, corner and check
-    make handoff LAYOUT=build/flow RUN=route-24   # hand-off views and their checks in build/handoff (doc/handoff.rst)
+    make handoff LAYOUT=build/flow RUN=route-31   # hand-off views and their checks in build/handoff (doc/handoff.rst)
     make handoff-selftest # each hand-off check must fail on a wrong input
 
 The test command that CI calls is `make ci`. build/ may be a link to a
