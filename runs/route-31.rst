@@ -126,4 +126,5 @@ and 0.12 ns, clk_ring 1.84 and 0.41 ns, and the gate clock pins spread by
 0.00 ns. The last rounds touch no clock net.
 
 The whole sign-off of the final database is signoff-19
-(runs/signoff-19.rst, where it finished).
+(runs/signoff-19.rst): SIGNOFF OPEN, with setup (-0.589 ns) the only open
+check besides the listed canfd_window items.

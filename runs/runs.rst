@@ -1025,7 +1025,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 2,551,543 synthesized (91,486 cells); 3,229,111 design area after the clock stage
 
    * - route-31 (RTL of 00d0729; flow of cbeb1ae as route-30, then the last ECO and antenna rounds of 659ac3d; twelve threads)
-     - GDS; signoff-18 stopped (electrical and SRAM pin hold after the antenna rounds), signoff-19 on the last rounds' database
+     - sign-off: signoff-19 SIGNOFF OPEN on the last rounds' database (slack and the listed bench items open); signoff-18 stopped (electrical and SRAM pin hold after the antenna rounds)
      - -1.895 placed, -2.054 clock stage, -3.630 at global route after hold repair and the second route, -5.217 at the first extraction, -0.864 after ECO round 1, -0.631 after round 2, -0.580 after the repeat round, -0.609 after both antenna rounds, -0.589 after the last ECO round
      - -5.7 (last ECO round)
      - +0.031 in the flow after the last rounds (-0.195 at signoff-18, before them)

@@ -36,8 +36,8 @@ lane mends, was the previous layout of record (-0.794 ns at sign-off).
 route-30, of the RTL of 936ca6a, ended its final stage, but its build
 folder was lost with the machine before its sign-off. Figures below name
 their run: route-31 and signoff-19 (run at 59e0de9, whose RTL, constraints
-and flow equal this commit's but for the final stage's two last rounds,
-which ran by hand on route-31's folder), make bench at 5f25701, and CI at
+and flow equal this commit's; the final stage's two last rounds ran by
+hand on a copy of route-31's folder), make bench at 5f25701, and CI at
 2d44af1.
 
 ## Targets
