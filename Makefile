@@ -13,7 +13,7 @@ BUDGET_SDC := func=sdc/prattle_sbd_func.sdc shift=sdc/prattle_sbd_shift.sdc
 LAYOUT_DIR ?= build/flow
 LAYOUT_RUN ?= route-20
 
-.PHONY: desc-pins gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench bench-selftest ci signoff flow ci-place check-floorplan check-floorplan-selftest early model
+.PHONY: desc-pins gate-reset gate-reset-selftest mutant-proofs mutant-proofs-selftest lane-invariants lane-invariants-selftest calibrate-rc pictures worst-paths pin-map power-report power-report-selftest gate-report gate-report-selftest budgets budgets-check budgets-selftest idle-power idle-power-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest four-state cases cases-check bench bench-selftest ci signoff flow ci-place check-floorplan check-floorplan-selftest early model antenna-gds antenna-gds-selftest
 
 # Reference model and generated test inputs
 cases:
@@ -191,7 +191,7 @@ desc-pins:
 	scripts/desc_pins.sh
 
 # What CI runs on every landing
-ci: cases-check budgets-check lane-invariants bench bench-selftest desc-pins ci-place check-floorplan check-floorplan-selftest early
+ci: cases-check budgets-check lane-invariants bench bench-selftest desc-pins ci-place check-floorplan check-floorplan-selftest early antenna-gds-selftest
 
 # Clock targets on the routed block with its extracted parasitics, in both
 # modes; LAYOUT_DIR is read only
@@ -253,10 +253,34 @@ idle-power-selftest:
 # The sign-off runs even when an own check fails; the target fails if any did.
 signoff: flow
 	status=0; \
-	$(MAKE) -k four-state scan-shift check-clocks idle-power gate-reset handoff || status=1; \
+	$(MAKE) -k four-state scan-shift check-clocks idle-power gate-reset handoff antenna-gds || status=1; \
 	$(MAKE) check-floorplan CHECK_DB=build/flow/place.odb CI_FLOW=build/flow || status=1; \
 	signoff run $(CONFIG) --record --out build/signoff/prattle_sbd || status=1; \
 	exit $$status
+
+# Antenna ratios on the GDS with the SRAMs' own metal and gates, each
+# diffusion counted only from the layers at which it joins its net
+# (scripts/antenna_gds.py); LAYOUT_DIR is read only. The selftest runs the
+# three cells of tests/cases/antenna_case.gds: a gate with no diffusion on its
+# net and one whose diode joins only through Metal5 must fail, one with a
+# diode on Metal1 must pass.
+ANTENNA_DIR     ?= build/antenna_gds
+ANTENNA_THREADS ?= 4
+antenna-gds:
+	$(PYTHON) scripts/antenna_gds.py --gds $(LAYOUT_DIR)/final.gds --top prattle_sbd \
+	    --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+
+antenna-gds-selftest:
+	rm -rf build/antenna_gds_selftest
+	! $(PYTHON) scripts/antenna_gds.py --gds tests/cases/antenna_case.gds --top plain \
+	    --out build/antenna_gds_selftest --threads 2
+	grep -q '^  fails: Ant.b_Metal4 ratio' build/antenna_gds_selftest/plain_summary.txt
+	! $(PYTHON) scripts/antenna_gds.py --gds tests/cases/antenna_case.gds --top high \
+	    --out build/antenna_gds_selftest --threads 2
+	grep -q '^  fails: Ant.b_Metal4 ratio' build/antenna_gds_selftest/high_summary.txt
+	$(PYTHON) scripts/antenna_gds.py --gds tests/cases/antenna_case.gds --top diode \
+	    --out build/antenna_gds_selftest --threads 2
+	@echo "antenna-gds-selftest: both bad cells failed and the good one passed"
 
 # Wire RC of the flow's estimates against the extraction of a routed
 # layout: placement estimates with the platform's figures and with the

@@ -36,6 +36,11 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "antenna: round $round leaves $antenna_left"
 }
 
+# Every SRAM input and every cell input on an SRAM output still has its
+# diode (flow/sram_diodes.tcl)
+source $flow_scripts/sram_diodes.tcl
+sram_diodes_report $stage
+
 # Final views
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def

@@ -170,6 +170,11 @@ if {$eco_clock_round && [info exists ::env(ECO_SRAM)] && $::env(ECO_SRAM)} {
     puts "eco: $eco_pads delay cells at hold endpoints left by repair"
 }
 
+# The repair's buffers and delay cells ahead of SRAM pins make new nets, and
+# each gets its antenna diode (flow/sram_diodes.tcl)
+source $flow_scripts/sram_diodes.tcl
+sram_diodes_ensure $stage
+
 # New and resized cells are legalized around the others, which stay put
 set eco_moved [dict create]
 foreach inst [$eco_block getInsts] {
@@ -189,6 +194,7 @@ foreach inst [$eco_block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+sram_diodes_report $stage
 
 # Wires of the nets whose pins changed or moved are taken off and routed again
 set eco_changed 0

@@ -68,7 +68,7 @@ $(F)/cts.odb: $(F)/.cts.sha
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 
 $(F)/.groute.sha: $(F)/cts.odb FORCE
-	$(call stamp,$(F)/cts.odb flow/setup.tcl flow/route.tcl flow/unchain.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
+	$(call stamp,$(F)/cts.odb flow/setup.tcl flow/route.tcl flow/sram_diodes.tcl flow/unchain.tcl flow/timing_report.tcl $(SDC_FUNC),$(ROUTE_VARS))
 $(F)/groute.odb: $(F)/.groute.sha
 	@echo "$(notdir $@) start $$(date -u +%s)" >>$(F)/stage_times.txt
 	RC_MODE=$(RC_EARLY) $(OPENROAD) flow/route.tcl >$(F)/route.log 2>&1 || (tail -30 $(F)/route.log; false)
@@ -82,7 +82,7 @@ $(F)/route.odb: $(F)/.route.sha
 	@echo "$(notdir $@) end $$(date -u +%s)" >>$(F)/stage_times.txt
 
 $(F)/.final.sha: $(F)/route.odb FORCE
-	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/skew.tcl flow/antenna.tcl flow/timing_report.tcl scripts/final_rounds.sh $(SDC_FUNC),$(ROUTE_VARS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_SRAM) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS) $(ECO_SKEW_GAIN_NS) $(ECO_SKEW_OUT_MARGIN_NS) $(FINAL_ROUNDS))
+	$(call stamp,$(F)/route.odb flow/setup.tcl flow/finish.tcl flow/eco.tcl flow/size_eco.tcl flow/repeat.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/sram_lines.tcl flow/shortcut.tcl flow/skew.tcl flow/antenna.tcl flow/sram_diodes.tcl flow/timing_report.tcl scripts/final_rounds.sh $(SDC_FUNC),$(ROUTE_VARS) $(ECO_SIZE_PASSES) $(ECO_SIZE_MINUTES) $(ECO_CLOSE_DRV_MARGIN) $(ECO_REPAIR_SEQUENCE) $(ECO_REPAIR_PASSES) $(ECO_REPEAT_NS) $(ECO_CLOCK_SLEW_NS) $(ECO_CLOCK_SPREAD_NS) $(ECO_SRAM) $(ECO_SHORTCUT_UM) $(ECO_SHORTCUT_LOADS) $(ECO_SKEW_GAIN_NS) $(ECO_SKEW_OUT_MARGIN_NS) $(FINAL_ROUNDS))
 $(F)/final.odb: $(F)/.final.sha
 	@echo "$(notdir $@) start $$(date -u +%s)" >>$(F)/stage_times.txt
 	rm -rf $(F)/rounds

@@ -43,7 +43,13 @@ source $flow_scripts/unchain.tcl
 # memory port is 0.0 ns against 0.5 ns in func
 set_input_delay {*}$core_outside -min 0.0 $memory_inputs
 repair_timing -hold -hold_margin 0.03
+
+# An antenna diode beside each SRAM input and each cell input that an SRAM
+# output drives (flow/sram_diodes.tcl), placed with the repair's cells
+source $flow_scripts/sram_diodes.tcl
+sram_diodes_ensure route
 detailed_placement
+sram_diodes_report route
 
 # Global route again in full after repair. The incremental route kept the
 # new nets of a hold buffer inside their own box and sent them over a FIFO
