@@ -66,7 +66,8 @@ measurement and names the run.
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-19 |
 | Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked, 5,068 s), LVS 11 of 11 | signoff-19 |
-| Antennas | none | none | signoff-19 |
+| Antennas, check_antennas on the database | none | none | signoff-19 |
+| Antennas on the GDS, the SRAMs' own metal and gates counted, each diffusion only from the layers where it joins | none over 200 (up to 220 may stand in this measurement) | route-31: two SRAM inputs over, 227 and 222 on Metal4, missed; the flow now puts a diode beside every SRAM input and every gate an SRAM drives, and no layout with them has been measured | route-31's GDS (build folder gone, not rerun) |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-19 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.986 of 159.073 mW, slow corner) | make idle-power, route-31 |
 | Static IR drop per rail | 3% or less | 0.11% VDD, 0.10% VSS | signoff-19 |
@@ -240,6 +241,20 @@ Open (each stands in signoff/pending unless said otherwise):
   only a bus that breaks the protocol sends. sbd_config accepts a data
   bit time above twice the nominal one, for which interface section 4.2
   leaves the records of continued segments free.
+- Antennas on the GDS (antenna_gds, a 'tool:' row): the sign-off's
+  antenna check runs check_antennas, which sees of an SRAM only its LEF
+  abstract, and the kit's antenna deck counts a driver that joins a net
+  only through a higher metal, so both passed two SRAM inputs of route-31
+  whose ratio on the GDS, with the SRAMs' own metal and gates, is 227 and
+  222 on Metal4 against 200 (u_res/u_fifo_hi/u_mem/B_ADDR[7],
+  g_lane[3].u_lane/u_buf/u_mem/A_DIN[3]). `make antenna-gds`
+  (scripts/antenna_gds.py, called by `make signoff`) stands in: a run-time
+  copy of the kit's deck that counts each diffusion only from the layers
+  where it joins; `make antenna-gds-selftest` (in CI) fails it on two bad
+  cells and passes it on a good one (tests/cases/antenna_case.py). The
+  flow puts an antenna diode beside every SRAM input and every gate that an
+  SRAM output drives (flow/sram_diodes.tcl), at global route and after each
+  ECO round's repair. No layout with those diodes has been measured yet.
 - Release 1.0 is not made: the sign-off is not PASS.
 
 ## Tools
@@ -254,6 +269,7 @@ the flow installation's platform files for it.
     make ci               # what CI runs (see above)
     make cases            # regenerate tests/cases from the reference model
     make four-state       # Icarus on the routed netlist: no control output unknown after reset
+    make antenna-gds      # antenna ratios on build/flow/final.gds with the SRAMs' own metal (over half an hour)
     make gate-reset       # reset tests on the routed netlist: port outputs low in reset
     make flow             # synthesis to GDS in build/flow at the pinned THREADS = 8 (route-23: 4.4 hours)
     scripts/final_rounds.sh build/flow 8   # the final stage alone, round by round, resumable after a stop
