@@ -1,0 +1,75 @@
+.. ---------------------------------------------------------------------------
+.. route-32.rst : antenna diodes beside the SRAMs' pins, to GDS
+.. ---------------------------------------------------------------------------
+
+==========================================================
+route-32: SRAM pin diodes, the RTL of 00d0729 to GDS
+==========================================================
+
+Run. route-32 is ``make -f flow/flow.mk THREADS=12 cts`` at 725e671 and
+then ``make -f flow/flow.mk THREADS=12 gds`` at 2af2fe4 in the same folder
+(build/flow), on the RTL of 00d0729 as route-31. The stages up to the
+clock tree are route-31's flow and reproduce its figures exactly. From
+global route on, flow/sram_diodes.tcl puts an sg13g2_antennanp within
+40 um of every SRAM input pin and every cell input that an SRAM output
+drives: after the hold repair at global route, and again after each ECO
+round's repair, whose buffers and moves leave some pins without one. The
+final stage is the flow's: finish, eco_1, eco_2, eco_repeat, antenna,
+antenna_2, eco_last, antenna_last. Figures are the flow's own reports,
+slow corner, func, unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-31
+     - route-32
+     - Minutes
+   * - synthesis, placement, clock stage
+     - 91,928 cells; -1.895 ns placed; -2.054 ns after the tree
+     - the same figures
+     - 6, 48, 73
+   * - global route, after hold repair and the second route
+     - -3.630 ns, TNS -1,224.8 ns, 2,210 endpoints
+     - -4.275 ns, TNS -1,370.5 ns, 2,360 endpoints; 2,391 pins, 2,379
+       diodes added, 4 pins of the descriptor table (A_DIN[60] and its
+       neighbours) with their diode 42 to 44 um away after legalization;
+       no overflow, 48.17% of the resources
+     - 34
+   * - detailed route
+     - 0 violations, 31 minutes
+     - 0 violations
+     - 59
+   * - first extraction (finish)
+     - -5.217 ns
+     - -4.306 ns, TNS -450.0 ns, 1,169 endpoints
+     - 4
+   * - ECO round 1
+     - -0.864 ns, hold -0.388 ns
+     - -0.911 ns, TNS -59.2 ns, 345 endpoints, hold +0.026 ns; 4 diodes
+       added; 28 pins left without a diode within 40 um after
+       legalization moved their new or resized loads (up to 272 um)
+     - 38
+   * - ECO round 2
+     - -0.631 ns
+     - -0.793 ns, TNS -23.0 ns, 229 endpoints, hold +0.029 ns; 29 diodes
+       added, 9 pins left
+     - 25
+   * - repeat round
+     - -0.580 ns
+     - -0.679 ns, TNS -9.6 ns, 88 endpoints, hold +0.032 ns; 13 diodes
+       added, 4 pins left
+     - 27
+
+ECO rounds route again each net whose pins changed, and with the diodes
+each round's detailed route took about twice route-31's time.
+
+GDS antennas after ECO round 1. The GDS streamed from ECO round 1's
+database (build/eco1_probe, ahead of the antenna rounds) was measured by
+``scripts/antenna_gds.py`` (3 threads, 56 minutes): 1,718 items over 220
+on 418 gate shapes, 608 from 200 to 220. Two shapes lie inside an SRAM,
+lane 0's A_DIN[19] (248 on Metal3): its diode stands about 20 um away and the
+router joined it through Metal4, while the pin's Metal3 runs 225 um to the
+east. check_antennas found 255 nets before the antenna round on the same
+database, that net among them, so the antenna rounds repair it and most
+of the rest; the final GDS is the measurement that counts.
