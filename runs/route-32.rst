@@ -61,8 +61,35 @@ slow corner, func, unless a line says otherwise.
        added, 4 pins left
      - 27
 
-ECO rounds route again each net whose pins changed, and with the diodes
+   * - antenna round (two repair rounds)
+     - -0.609 ns, 3 nets left
+     - -0.751 ns, TNS -10.5 ns, 97 endpoints; check_antennas 255 nets
+       before, 23 after the first repair, 1 after the second; hold
+       -0.179 ns after the reroute
+     - 40
+   * - second antenna round
+     - no net left
+     - no net left after its repair; hold -0.179 ns
+     - 21
+   * - last ECO round
+     - -0.589 ns, TNS -5.7 ns, 72 endpoints, hold +0.031 ns
+     - -0.753 ns, TNS -8.4 ns, 62 endpoints, hold +0.031 ns; 40 new or
+       resized cells, 4 diodes added
+     - 26
+   * - last antenna round
+     - no antenna net
+     - one net repaired, none left; -0.753 ns, TNS -8.4 ns, 62
+       endpoints, hold +0.031 ns; GDS streamed at 03:37 UTC
+     - 20
+
+The final stage took 3.4 hours against route-31's 1.8, and the whole run
+7.0 hours from synthesis to GDS. ECO rounds route again each net whose pins changed, and with the diodes
 each round's detailed route took about twice route-31's time.
+
+GDS antennas after ECO round 1. Setup reads 0.16 ns worse than route-31 at the end (-0.753 against -0.589
+ns in the flow); the worst paths were not read for this record. Each ECO
+round adds one diode to each of the descriptor table's four pins whose
+diode legalization puts 42 to 44 um away, so those pins end with several.
 
 GDS antennas after ECO round 1. The GDS streamed from ECO round 1's
 database (build/eco1_probe, ahead of the antenna rounds) was measured by

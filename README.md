@@ -31,6 +31,14 @@ layout tables and pictures are route-31's. Its first sign-off, signoff-18,
 was stopped on an SRAM pin's slew and two SRAM pins' hold that the antenna
 rounds had left, which the last rounds mend.
 
+route-32 (runs/route-32.rst) is the same RTL laid out with the flow of
+2af2fe4, which puts an antenna diode beside every SRAM input and every gate
+that an SRAM output drives: route-31's GDS has two SRAM inputs over the
+antenna limit when the SRAMs' own metal and gates are counted (see Open).
+It reached GDS (-0.753 ns in the flow, hold +0.031 ns, no antenna net for
+check_antennas); its GDS antenna measurement, hand-off views and sign-off
+had not ended at this commit, so route-31 stays the layout of record.
+
 route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
 lane mends, was the previous layout of record (-0.794 ns at sign-off).
 route-30, of the RTL of 936ca6a, ended its final stage, but its build
