@@ -100,3 +100,13 @@ router joined it through Metal4, while the pin's Metal3 runs 225 um to the
 east. check_antennas found 255 nets before the antenna round on the same
 database, that net among them, so the antenna rounds repair it and most
 of the rest; the final GDS is the measurement that counts.
+
+GDS antennas after the second antenna round. The GDS streamed from the
+second antenna round's database (build/ant2_probe, before the last ECO
+and antenna rounds) was measured the same way (4 threads, 62 minutes):
+0 items over 220, the check passes; 8 gate shapes of 4 cell inputs, none
+inside an SRAM, stand from 200.3 to 203.0 (Metal4 and the cumulative
+layers above). The final GDS differs from it by the last ECO round (40
+new or resized cells) and the last antenna round (one net); its own
+measurement (``make antenna-gds``, 8 threads) had not ended at this
+commit.

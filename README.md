@@ -75,7 +75,7 @@ measurement and names the run.
 | Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked, 5,068 s), LVS 11 of 11 | signoff-19 |
 | Antennas, check_antennas on the database | none | none | signoff-19 |
-| Antennas on the GDS, the SRAMs' own metal and gates counted, each diffusion only from the layers where it joins | none over 200 (up to 220 may stand in this measurement) | route-31: two SRAM inputs over, 227 and 222 on Metal4, missed; the flow now puts a diode beside every SRAM input and every gate an SRAM drives, and no layout with them has been measured | route-31's GDS (build folder gone, not rerun) |
+| Antennas on the GDS, the SRAMs' own metal and gates counted, each diffusion only from the layers where it joins | none over 200 (up to 220 may stand in this measurement) | route-31: two SRAM inputs over, 227 and 222 on Metal4, missed. route-32 (diodes beside every SRAM input and every gate an SRAM drives), second antenna round's database: none over 220, 4 cell inputs from 200.3 to 203.0, none in an SRAM; its final GDS not yet measured | route-31's GDS (build folder gone, not rerun); make antenna-gds on route-32's second antenna round |
 | Slew, capacitance, fanout | none over | none over, both modes, every corner (electrical 19 of 19) | signoff-19 |
 | Idle standard-cell power | 15% of full load or less | 10.7% (16.986 of 159.073 mW, slow corner) | make idle-power, route-31 |
 | Static IR drop per rail | 3% or less | 0.11% VDD, 0.10% VSS | signoff-19 |
@@ -262,7 +262,10 @@ Open (each stands in signoff/pending unless said otherwise):
   cells and passes it on a good one (tests/cases/antenna_case.py). The
   flow puts an antenna diode beside every SRAM input and every gate that an
   SRAM output drives (flow/sram_diodes.tcl), at global route and after each
-  ECO round's repair. No layout with those diodes has been measured yet.
+  ECO round's repair. On route-32, the GDS of the second antenna round
+  passes (no item over 220; 4 cell inputs from 200.3 to 203.0, none in an
+  SRAM; runs/route-32.rst); the final GDS, after the last ECO and antenna
+  rounds, has not been measured, and route-32 has no sign-off yet.
 - Release 1.0 is not made: the sign-off is not PASS.
 
 ## Tools
