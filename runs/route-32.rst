@@ -110,3 +110,18 @@ layers above). The final GDS differs from it by the last ECO round (40
 new or resized cells) and the last antenna round (one net); its own
 measurement (``make antenna-gds``, 8 threads) had not ended at this
 commit.
+
+Sign-off, in part. ``signoff run signoff/prattle_sbd.toml --only`` every
+check but drc, bench, coverage, mutants and gatesim, with ``--out
+build/signoff/prattle_sbd_nodrc``, at 2af2fe4's flow after ``make -f
+flow/handoff.mk handoff-views`` (views not committed), started at 03:41
+UTC. By 03:57 lock, rebuilt (7 of 7), design, size, placement, structure,
+grid, antenna, equiv, macros (11 of 11), crossings (7 of 7), parasitics,
+electrical (19 of 19) and corners (12 of 12) had passed; slack was open
+on two items: setup -0.75332 ns at the slow corner in func (lane 3's
+ds[64] to u_record.c_valid, 62 of 30,897 endpoints, 8.44 ns in all) and
+hold -0.040308 ns at the fast corner in shift (scan_in[0] to
+u_port/port_data[4] SCD, one endpoint), a hold miss that route-31 does
+not have. The other checks (clocks, exceptions, sdc, routing, ir, lvs,
+rtl, power, constrained) had not reported at this commit, and drc has
+not been run on route-32.

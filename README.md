@@ -38,6 +38,10 @@ antenna limit when the SRAMs' own metal and gates are counted (see Open).
 It reached GDS (-0.753 ns in the flow, hold +0.031 ns, no antenna net for
 check_antennas); its GDS antenna measurement, hand-off views and sign-off
 had not ended at this commit, so route-31 stays the layout of record.
+The part of its sign-off that had reported (runs/route-32.rst) passes
+electrical, antenna, crossings, equiv and the rest, and misses setup by
+0.753 ns (slow corner, func) and hold by 0.040 ns at one scan input in
+shift (fast corner), which route-31 does not.
 
 route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
 lane mends, was the previous layout of record (-0.794 ns at sign-off).
