@@ -125,3 +125,9 @@ u_port/port_data[4] SCD, one endpoint), a hold miss that route-31 does
 not have. The other checks (clocks, exceptions, sdc, routing, ir, lvs,
 rtl, power, constrained) had not reported at this commit, and drc has
 not been run on route-32.
+
+Clocks. ``make check-clocks`` on the final database (extracted, 5% derate)
+reads clk_core insertion 2.13 to 2.95 ns and skew 0.82 ns on the rising
+edge in func (2.94 and 0.79 ns falling), against route-31's 2.95 and 0.76
+ns; clk_host 0.75 and 0.13 ns. Both clk_core figures miss their targets,
+as on route-31.
