@@ -122,9 +122,10 @@ on two items: setup -0.75332 ns at the slow corner in func (lane 3's
 ds[64] to u_record.c_valid, 62 of 30,897 endpoints, 8.44 ns in all) and
 hold -0.040308 ns at the fast corner in shift (scan_in[0] to
 u_port/port_data[4] SCD, one endpoint), a hold miss that route-31 does
-not have. The other checks (clocks, exceptions, sdc, routing, ir, lvs,
-rtl, power, constrained) had not reported at this commit, and drc has
-not been run on route-32.
+not have. By 04:11 power, clocks (22 of 22), constrained, exceptions and
+sdc had passed too; routing, ir, lvs and rtl had not reported at this
+commit, and drc has not been run on route-32. ``make scan-shift`` passes
+on its netlist.
 
 Clocks. ``make check-clocks`` on the final database (extracted, 5% derate)
 reads clk_core insertion 2.13 to 2.95 ns and skew 0.82 ns on the rising
