@@ -123,8 +123,8 @@ ds[64] to u_record.c_valid, 62 of 30,897 endpoints, 8.44 ns in all) and
 hold -0.040308 ns at the fast corner in shift (scan_in[0] to
 u_port/port_data[4] SCD, one endpoint), a hold miss that route-31 does
 not have. By 04:11 power, clocks (22 of 22), constrained, exceptions and
-sdc had passed too; routing, ir, lvs and rtl had not reported at this
-commit, and drc has not been run on route-32. ``make scan-shift`` passes
+sdc had passed too, and by 04:21 routing, ir and lvs (11 of 11); rtl had
+not reported at this commit, and drc has not been run on route-32. ``make scan-shift`` passes
 on its netlist.
 
 Clocks. ``make check-clocks`` on the final database (extracted, 5% derate)
