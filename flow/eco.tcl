@@ -145,14 +145,21 @@ if {$eco_clock_round && [info exists ::env(ECO_SRAM)] && $::env(ECO_SRAM)} {
     }
 
     # Hold repair also covers scan shift: scan_en is left free, which opens the
-    # scan data inputs and the gated scan outputs, and the scan outputs get the
-    # shift mode's minimum output delay of 0.0 ns against their chain's clock.
-    # Route-06's sign-off missed hold at scan_out[7] in shift by 0.07 ns.
+    # scan data inputs and the gated scan outputs. The scan ports get the shift
+    # mode's minimum delays of 0.0 ns against their chain's clock. The func SDC
+    # holds scan_in at 0, so without its own delay the first flop of a chain
+    # is never repaired (route-32's sign-off missed hold at scan_in[0] to
+    # u_port/port_data[4] in shift by 0.040 ns).
     unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+    set_input_delay  {*}$host_outside -min 0.0 [get_ports {scan_in[6]}]
+    set_input_delay  {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
     set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
     set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[6]}]
     set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
     repair_timing -hold -hold_margin 0.03
+    set_case_analysis 0 [get_ports {scan_in[*]}]
     set_case_analysis 0 [get_ports scan_en]
 
     # Hold endpoints that repair leaves get a delay cell ahead of the pin, where
