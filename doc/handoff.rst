@@ -11,8 +11,9 @@ views derived from it: an abstract LEF, Liberty timing views for each mode
 and corner, and the mode constraints in sdc/. ``make handoff
 LAYOUT=<layout folder>`` writes them all into build/handoff from a routed
 layout folder (build/flow by default) and reads each one back with a check
-of the project's own. The views of route-24 are committed in views/, and
-the sign-off compares them with the rebuilt ones. The sizes and digests of
+of the project's own. The layout of record is run route-31 (runs/route-31.rst),
+of the RTL of 00d0729; its views are committed in views/, and the
+sign-off compares them with the rebuilt ones (signoff-19). The sizes and digests of
 the large files stand in the hand-off manifest, which the same command
 writes.
 
@@ -167,7 +168,7 @@ before it writes the view (runs/handoff-01.rst).
 
 Each part of the hand-off is read back by a check of the project's own,
 and each check has a self-test that must fail on a wrong input. The checks
-and their results on route-24 are listed below.
+and their results on route-31 are given in section 4.1.
 
 .. list-table::
    :header-rows: 1
@@ -200,71 +201,29 @@ the view in a chip netlist. The metal check accepts, inside a pin's notch,
 metal that touches the pin, which is the pin's own wire. The database copy
 is checked by its digest only.
 
-4.1 Results on route-24
+4.1 Results on route-31
 -----------------------
 
-Every check passes on route-24 (make handoff at 50787d3), and every
-self-test fails as it must. The
-view comparisons are listed below. The comparison covers every arc that a
-view holds except the clock tree paths.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 16 18 20
-
-   * - View
-     - Setup
-     - Hold
-     - Clock to output
-     - Largest difference
-   * - func slow
-     - 1,051
-     - 1,048
-     - 208
-     - 0.05%
-   * - func typ
-     - 1,051
-     - 1,048
-     - 208
-     - 0.07%
-   * - func fast
-     - 1,051
-     - 1,048
-     - 208
-     - 0.09%
-   * - shift slow
-     - 1,074
-     - 1,064
-     - 224
-     - 0.05%
-   * - shift typ
-     - 1,074
-     - 1,064
-     - 224
-     - 0.07%
-   * - shift fast
-     - 1,074
-     - 1,064
-     - 224
-     - 0.09%
-
-The largest differences are clock to output at res_data: res_data[56] at
-the slow corner (1.1285 ns in the view, 1.1290 ns flat), res_data[37] at
-the typical (0.7332 and 0.7337 ns) and res_data[4] at the fast (0.5068 and
-0.5072 ns). The flat figures come from the same timer
-and reckon a margin as write_timing_model does (data arrival less the
-clock's insertion delay plus the check's own margin), so the comparison
-finds faults of the session, the view's tables and their load model, but
-not a fault that the timer shares with itself. Each view is also read with
-the abstract by OpenROAD with no warning (scripts/read_views.tcl), and a
-second make handoff-views in another checkout gave identical views and LEF.
+Every check passes on route-31 (make handoff at 59e0de9, whose manifest
+is doc/handoff_manifest.rst), and every self-test fails as it must. Every
+view lies within 0.09% of the flat block's timing over every arc that it
+holds except the clock tree paths; the per-view counts of compared arcs
+and the pins of the largest differences were not recorded for that run.
+The func views hold 527 setup, 524 hold and 104 clock-to-output arcs, and
+the shift views 538, 532 and 112 (counted in views/). The flat figures
+come from the same timer and reckon a margin as write_timing_model does
+(data arrival less the clock's insertion delay plus the check's own
+margin), so the comparison finds faults of the session, the view's tables
+and their load model, but not a fault that the timer shares with itself.
+Each view is also read with the abstract by OpenROAD with no warning
+(scripts/read_views.tcl).
 
 4.2 Figures for integration
 ---------------------------
 
-The ring inputs carry long wires to their buffers inside the block. The
-typical views give ring_in_data[0] and ring_in_data[1] a pin capacitance
-of 206 and 109 fF and ring_in_data[2] to [7] 57 to 82 fF (229 fF for
-ring_in_data[0] in the slow view), where the pins average 11 fF. The clock
-pins present 48 fF (clk_core), 58 fF (clk_host) and 49 fF (clk_ring) in
+Some ring inputs carry long wires to their buffers inside the block. The
+typical views give ring_in_data[6] and ring_in_data[7] a pin capacitance
+of 195 and 125 fF and ring_in_data[0] to [5] 15 to 54 fF (216 fF for
+ring_in_data[6] in the slow view), where the pins average 11 fF. The clock
+pins present 48 fF (clk_core), 64 fF (clk_host) and 51 fF (clk_ring) in
 the typical views.

@@ -8,14 +8,14 @@ Prattle-SBD integration notes
 
 Prattle-SBD is delivered as one hardened block, prattle_sbd, of 2,697 x
 1,798 um with a 300 um square notch at its north-east corner for the
-chip's PLL. It holds seven SRAM macros and about 91,000 standard cells,
+chip's PLL. It holds seven SRAM macros and about 92,000 standard cells,
 runs on three mutually asynchronous clocks (clk_core, clk_host,
 clk_ring) and has two modes, functional and scan shift. Its pins, their
 timing and its reset behaviour are specified in the interface document.
 This note gives what the chip needs to place, connect, clock and test the
-block. Every layout figure below comes from run route-24 (the layout of
-record, runs/route-24.rst) unless it names another run. The block is not
-signed off (section 7).
+block. The layout of record is run route-31 (runs/route-31.rst), of the
+RTL of 00d0729, with its sign-off signoff-19 (runs/signoff-19.rst); every
+layout figure below is route-31's. The block is not signed off (section 7).
 
 1 Outline and macros
 ====================
@@ -75,8 +75,8 @@ whole block outside the keep-out. The straps alternate VDD and VSS every
 within 60 um.
 
 Static IR drop inside the block, with the supply fed along the whole
-length of every TopMetal1 strap, is 0.13% of VDD and 0.10% of VSS
-(signoff-16, route-24). The drop of the chip's grid down to the straps
+length of every TopMetal1 strap, is 0.11% of VDD and 0.10% of VSS
+(signoff-19). The drop of the chip's grid down to the straps
 adds to this, and the two together must stay within the 3% that the
 specification allows per rail.
 
@@ -100,18 +100,18 @@ The arrivals at the registers after each clock pin are listed below
      - Register arrivals, slow (ns)
      - Register arrivals, fast (ns)
    * - clk_core
-     - 2.271 to 3.195
-     - 1.042 to 1.456
+     - 2.185 to 2.946
+     - 0.992 to 1.420
    * - clk_host
-     - 0.612 to 0.750
-     - 0.269 to 0.345
+     - 0.633 to 0.758
+     - 0.272 to 0.347
    * - clk_ring
-     - 1.448 to 1.845
-     - 0.689 to 0.950
+     - 1.426 to 1.839
+     - 0.605 to 0.903
 
 The registers on port paths lie within the 0.5 ns of clk_core's mean
-arrival that the sign-off allows: 0.176 ns on route-24 (signoff-16). In shift every pin has 20 ns either
-way at 25 MHz.
+arrival that the sign-off allows (its clocks check passes at signoff-19).
+In shift every pin has 20 ns either way at 25 MHz.
 
 4 Clocks and resets
 ===================
@@ -204,58 +204,34 @@ reset pins' bounds are in the budget sheet (section 5).
 
 The block has eight scan chains of sg13g2_sdfrbpq scan flops, each within
 one clock domain, with no lockup latches. Every flop of the block is on a
-chain. The chains of route-24 (scan_chains.txt, written by the flow's
-scan stage) are listed below.
+chain. The flow's scan stage (flow/scan.tcl) splits each domain's flops
+into equal vertical stripes of the die, one for each of the domain's
+chains, and walks each stripe in rows 20 um high; it writes the chains of
+a layout to scan_chains.txt in its build folder. The chains are listed
+below, with the flop counts of route-31's domains (gate report, section 3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 14 14 44
+   :widths: 12 26 16 46
 
-   * - Chain
+   * - Chains
      - Ports
      - Clock
-     - Length
-     - Units
-   * - 0
-     - scan_in[0], scan_out[0]
+     - Flops
+   * - 0 to 5
+     - scan_in[0:5], scan_out[0:5]
      - clk_core
-     - 2,266
-     - u_port, u_sel, lanes 0 to 3
-   * - 1
-     - scan_in[1], scan_out[1]
-     - clk_core
-     - 2,266
-     - u_port, u_sel, lanes 0 to 3
-   * - 2
-     - scan_in[2], scan_out[2]
-     - clk_core
-     - 2,267
-     - u_port, u_sched, u_sel, lanes 0 to 3
-   * - 3
-     - scan_in[3], scan_out[3]
-     - clk_core
-     - 2,266
-     - u_port, u_sched, u_sel, lanes 0 to 3
-   * - 4
-     - scan_in[4], scan_out[4]
-     - clk_core
-     - 2,266
-     - u_sched, lanes 0 to 3
-   * - 5
-     - scan_in[5], scan_out[5]
-     - clk_core
-     - 2,267
-     - u_sched, u_res, lanes 0 to 3
+     - 13,826 in six stripes, west to east, about 2,300 each
    * - 6
      - scan_in[6], scan_out[6]
      - clk_host
-     - 397
-     - u_res
+     - the clk_host flops, in u_res
    * - 7
      - scan_in[7], scan_out[7]
      - clk_ring
-     - 1,027
-     - u_cfg, u_ring, u_ring_reset_sync
+     - the clk_ring flops, in u_cfg, u_ring and u_ring_reset_sync
+
+The clk_host and clk_ring chains hold 1,424 flops together.
 
 The clk_core chains cross the regional gates, so shift relies on scan_en
 opening every gate through its test enable. In shift the chip must hold
@@ -265,12 +241,11 @@ pins instead of the synchronizers, so the tester holds the reset pins
 high while it shifts. In functional mode the chip must hold scan_en,
 test_mode and every scan_in at 0. Each scan_out passes an AND gate with scan_en, so it stays low in
 functional mode. The shift simulation of the routed netlist returns its
-pattern on all eight chains (make scan-shift, route-24).
+pattern on all eight chains (make scan-shift, route-31).
 
 No chain ends on a synchronizer's first stage, which the specification
 (section 7) excludes: the flow's scan stage finds the synchronizers by
-their instance names and keeps their first stages off the chain ends
-(chain 7 of route-24 ends on u_ring_reset_sync's second stage).
+their instance names and keeps their first stages off the chain ends.
 
 5.2 SRAM test pins
 ------------------
@@ -286,18 +261,18 @@ masks to all ones.
 6 Reports
 =========
 
-The hand-off reports are generated from route-24 and committed beside this
+The hand-off reports are generated from route-31 and committed beside this
 note: the regional gate report (gate_report.rst, make gate-report), the
 idle-to-full power report (power_report.rst, make power-report) and the
-clock trunk plan (trunk_plan.rst). The gate clock pins arrive at 0.582 ns
+clock trunk plan (trunk_plan.rst). The gate clock pins arrive at 0.612 ns
 at the latest at the slow corner, with a spread of 0.002 ns, and idle
-standard-cell power is 10.8% of full load (16.499 of 153.447 mW at
-the slow corner).
+standard-cell power is 10.7% of full load (16.816 of 156.790 mW at the
+slow corner, power report section 1).
 
 7 Open items
 ============
 
-The items below are open on route-24. The first three stand in the
+The items below are open on route-31. The first four stand in the
 pending list of the sign-off.
 
 .. list-table::
@@ -307,22 +282,29 @@ pending list of the sign-off.
    * - Item
      - Figure and state
    * - Setup, slow corner, func
-     - Misses by 0.794 ns on 279 of 30,441 endpoints, 44.74 ns in all
-       (signoff-16). The worst path runs from lane 3's record count to
-       the results unit's low_hold register, across the die; then lane
-       2's decode loop. Typical (+2.11 ns), fast (+2.94 ns) and shift
-       (+11.03 ns) meet, and hold meets (+0.0243 ns).
+     - Misses by 0.589 ns on 72 of 30,897 endpoints, 5.688 ns in all
+       (signoff-19). The worst path is lane 3's record capture, from the
+       decode state ds[64] to u_record.c_valid, where the lane's decode
+       cone meets its record stage. Typical (+2.519 ns), fast (+3.113 ns)
+       and shift (+9.723 ns at the slow corner) meet, and hold meets
+       (+0.0315 ns at the fast corner).
    * - clk_core insertion and skew
-     - 3.20 ns of insertion against 2.7 ns and 0.92 ns of skew against
+     - 2.95 ns of insertion against 2.7 ns and 0.76 ns of skew against
        0.6 ns at the slow corner, rising edge, in both modes (make
-       check-clocks); lane 2's latest pins arrive at 3.195 ns and lane 1's
-       earliest at 2.271 ns (gate report, section 3). The chip's tree
-       must allow for these arrivals (section 3).
+       check-clocks; falling edge 2.94 and 0.75 ns); the ungated branch's
+       latest pins arrive at 2.946 ns and its earliest at 2.185 ns (gate
+       report, section 3). The chip's tree must allow for these arrivals
+       (section 3).
    * - Utilization
-     - 56.7% at placement against 52% within 3 points; the die area is at
+     - 57.6% at placement against 52% within 3 points; the die area is at
        its limit.
+   * - Antennas on the GDS
+     - Counting the SRAMs' own metal and gates, two SRAM inputs are over
+       the limit of 200 on Metal4: u_res/u_fifo_hi/u_mem/B_ADDR[7] (227)
+       and g_lane[3].u_lane/u_buf/u_mem/A_DIN[3] (222). The sign-off's
+       antenna check on the database passes.
    * - SRAM test
      - No BIST access and no scan coverage of the arrays (section 5.2).
    * - Cell count
-     - 91,271 cells at synthesis, 2.9 times the plan's estimate of about
+     - 91,928 cells at synthesis, 2.9 times the plan's estimate of about
        32,000, within the size check's 96,000.

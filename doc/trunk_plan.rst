@@ -8,11 +8,14 @@ Prattle-SBD clock trunk
 
 clk_core enters on the north edge, 30 um west of the keep-out, and is
 carried to tap T (TAP_X, TAP_Y in the flow settings) by a trunk of placed
-inverters. The layout is that of run route-24, on the 2,697 x 1,798 um
-outline with T at (1,348, 899) um. Its cell positions, routed layers and
-arrivals are read from the routed database by scripts/gate_report.sh
-(make gate-report) and included below as generated tables. The pockets
-and the counts of the clock stage come from route-24's clock stage log.
+inverters. The layout of record is run route-31 (runs/route-31.rst), of
+the RTL of 00d0729, on the 2,697 x 1,798 um outline with T at (1,348,
+899) um. Its cell positions, routed layers and arrivals are read from the
+routed database by scripts/gate_report.sh (make gate-report) and included
+below as generated tables. The clock stage writes its pockets and the
+number of cells that each step adds to its log (cts.log in the layout's
+build folder); route-31's log is no longer at hand, so this plan gives
+no such counts.
 At T the trunk drives the clock pins of the six regional gates and the head of the ungated branch, and nothing
 else. Each gate drives one root buffer beside it, and below each root a
 tree is built by the tree builder for that branch alone. The sinks that
@@ -89,10 +92,9 @@ output.
 
 .. include:: trunk_stages.inc
 
-The pin reaches the first inverter over 28 um of Metal2 and Metal3. Each
-of the five stage nets then runs as a staircase of about 175 um on Metal4
-and 200 um on Metal5, 1,861 um in all, and the tap net has 131 um of
-wire. No trunk cell stands on a macro or its halo. Metal5 carries no
+The first inverter stands 21 um inside the pin. Each of the five stage
+nets then runs as a staircase of about 170 um on Metal4 and 200 um on
+Metal5, 1,862 um in all, and the tap net has 133 um of wire. No trunk cell stands on a macro or its halo. Metal5 carries no
 supply straps over the standard-cell rows, only the short landings of the
 supply via stacks, so the long segments are free to use it.
 
@@ -107,7 +109,7 @@ clock pins 0.21 ns later than extracted.
 =======
 
 The gates stand in one row at the height of T and the root buffers beside
-them, so the gate clock pins see one trunk delay. On route-24 they arrive
+them, so the gate clock pins see one trunk delay. On route-31 they arrive
 within 0.002 ns of each other (regional gate report). Delay cells that
 balance an early branch stand between its gate and its root (section 6).
 
@@ -161,8 +163,7 @@ tree drives every cluster of that tree, up to 32 loads on route-05.
 Every clock net with more than 8 loads is therefore split after the trees
 are built. Its loads are halved along the longer side of their box until
 each group holds 8 or less, and each group gets a buffer of the driver's
-type at its centre. On route-24 this took 20 buffers, and three slow nets
-were split.
+type at its centre.
 
 5 Pockets behind the macro rows
 ===============================
@@ -185,47 +186,30 @@ the gap between two macros of a row goes with the nearer side of that
 row. For every branch with sinks in a pocket, those sinks get a net of
 their own, fed by a pocket line that starts beside the branch root, runs
 along the height of T to 40 um past the end of the row nearer to T, and
-turns there to the median height of the pocket's sinks. The pockets of
-route-24 are listed below.
+turns there to the median height of the pocket's sinks. On the block's
+outline, with T at the core centre, the rows and the sides that hold
+pockets are listed below. Which branches have sinks in a pocket, and how
+many, depends on the placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 18 42
+   :widths: 50 50
 
    * - Row
-     - Side
-     - Entered at (um)
-     - Pocket nets and sinks
+     - Pocket sides
    * - Lane 0 and lane 3 buffers (south row)
      - south
-     - 1,536, 131
-     - clk_core_free_pocket_0_south 534, clk_lane_0_pocket_0_south 500,
-       clk_lane_3_pocket_0_south 434, clk_sel_pocket_0_south 464
    * - Lane 1 and lane 2 buffers (north row)
      - north
-     - 1,536, 1,714
-     - clk_lane_1_pocket_1_north 24, clk_lane_2_pocket_1_north 15
    * - u_res/u_fifo_lo
-     - south
-     - 1,942, 531
-     - clk_core_free_pocket_4_south 314, clk_lane_0_pocket_4_south 422,
-       clk_lane_1_pocket_4_south 347, clk_lane_2_pocket_4_south 347,
-       clk_lane_3_pocket_4_south 382, clk_res_pocket_4_south 65
-   * - u_res/u_fifo_lo
-     - north
-     - 1,942, 1,102
-     - clk_core_free_pocket_4_north 12, clk_lane_0_pocket_4_north 26,
-       clk_lane_1_pocket_4_north 131, clk_lane_2_pocket_4_north 223,
-       clk_lane_3_pocket_4_north 21, clk_res_pocket_4_north 155
+     - south and north
    * - u_res/u_fifo_hi
      - north
-     - 1,942, 1,612
-     - clk_lane_2_pocket_3_north 625
 
 The number in a pocket net's name is that of its row in the stage's list.
 The descriptor table has no pocket, since no sink lies beyond it, and the
 north row's pocket holds only the registers in the gap between its
-macros. Each pocket line has 3 to 5 cells. All of clk_res lies behind
+macros. All of clk_res lies behind
 u_res/u_fifo_lo, so its root drives only its SRAM line, and the branch is
 left out of the balance.
 
@@ -233,8 +217,8 @@ After the trees are built, every clock net is checked again for a load
 across a row from its driver, which legalization can cause by pushing a
 buffer off a macro to its far side. Such loads get a detour line from the
 driver round the usable end of the row, 40 um clear of the halo, to their
-median point. No detour line was needed on route-24, and the stage reports
-the number of clock nets left across a row at its end.
+median point. The stage reports the number of clock nets left across a
+row at its end.
 
 6 Balance
 =========
@@ -275,10 +259,7 @@ legalization, the delay cells above any sink that ends more than 0.01 ns
 past the balanced latest arrival are stepped down one size, or taken out.
 All clock cells are then fixed, so that the legalization after hold repair
 cannot move them. The first two steps, with a 0.22 ns window, are applied
-to the two branches of clk_ring. On route-24 the stage put 38 delay cells
-ahead of clk_core roots and pocket lines, 2 ahead of clk_ring_near and
-1,435 in front of leaf buffers and sinks, and then stepped down or took out
-293 of them.
+to the two branches of clk_ring.
 
 7 SRAM clocks
 =============
@@ -292,33 +273,32 @@ SRAM inputs. The lines are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 40 60
 
    * - Line
      - Clock pins
-     - Cells
    * - clk_core_free_sram
      - u_sched/u_desc/u_mem A_CLK
-     - 6
    * - clk_lane_k_sram
      - g_lane[k].u_lane/u_buf/u_mem A_CLK, B_CLK
-     - 18 for the four lanes
    * - clk_res_sram
      - u_res/u_fifo_hi and u_fifo_lo A_CLK
-     - 4
+
+On route-31 the SRAM clock pins arrive at 2.36 to 2.72 ns at the slow
+corner, the descriptor table's latest at 2.718 ns (regional gate report,
+section 3).
 
 8 clk_ring and clk_host
 =======================
 
-The clk_ring pin is on the west edge, and all but 3 of its 930 flops lie
+The clk_ring pin is on the west edge, and all but a few of its flops lie
 in the south-east, so a tree grown over all of them from the pin reached
 3.1 ns on an earlier outline. The stage splits the flops by distance. Those
 nearer the pin than to their median point form clk_ring_near, whose root
 stands at the pin, and the rest form clk_ring_far. A line of 8
 sg13g2_inv_16 runs from the pin at (0, 947.9) um to the far flops' median
 point, where clk_ring_far_root drives the far tree. The near branch is
-delayed to the far one as in section 6. On route-24 the near branch holds
-3 flops and the far branch 1,024.
+delayed to the far one as in section 6.
 
 clk_host enters on the east edge beside its flops and the read ports of the
 results FIFO, and its tree is built from the pin.
@@ -326,7 +306,7 @@ results FIFO, and its tree is built from the pin.
 9 Measured arrivals
 ===================
 
-The figures below are those of route-24, read from its routed database
+The figures below are those of route-31, read from its routed database
 with the flow's extraction, scaled to the sign-off's RC corners, one
 corner per timing session, with propagated clocks and the 5% derates
 (regional gate report). Earliest is the earliest early arrival and latest
@@ -335,50 +315,26 @@ reads it.
 
 .. include:: trunk_regions.inc
 
-The table below compares the clock stage's own estimate of route-24
-(placement parasitics, its branch report) with the extracted layout at the
-slow corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Clock stage
-     - Extracted
-   * - Gate clock pins (ns)
-     - 0.679 to 0.693
-     - 0.525 to 0.582
-   * - clk_core flops and SRAM pins (ns)
-     - 2.485 to 2.728
-     - 2.271 to 3.195
-   * - clk_core skew (ns)
-     - 0.243
-     - 0.924
-   * - Descriptor table clock pin (ns)
-     - 2.724 to 2.728
-     - 2.593 to 2.866
-
 The limits are 2.7 ns of insertion and 0.6 ns of skew in every domain,
-1.2 ns at the gate clock pins and 0.2 ns of spread. route-24 meets the
-gate limits (0.582 ns at the latest, 0.002 ns of spread), clk_host and
-clk_ring, and misses clk_core's insertion (3.195 ns) and skew (0.924 ns).
+1.2 ns at the gate clock pins and 0.2 ns of spread. route-31 meets the
+gate limits (0.612 ns at the latest, 0.002 ns of spread), clk_host (0.758
+ns, 0.124 ns) and clk_ring (1.839 ns, 0.412 ns), and misses clk_core's
+insertion (2.946 ns) and skew (0.761 ns).
 
 10 Open points
 ==============
 
-clk_core's insertion on route-24 is 3.20 ns and its skew 0.92 ns at the
+clk_core's insertion on route-31 is 2.95 ns and its skew 0.76 ns at the
 slow corner against 2.7 and 0.6 ns (make check-clocks, both modes; falling
-edge 3.10 and 0.87 ns). The clock stage balanced every branch and pocket to
-2.49 to 2.73 ns on its own estimate, with 1,435 delay cells at the leaves
-against route-20's 679, while the extracted layout puts the pins at 2.27
-to 3.20 ns: the late end moved out by 0.47 ns and the early end in by 0.21
-ns. Every region's latest pins lie at 2.68 to 3.20 ns (lane 2 latest,
-lane 1 earliest; gate report, section 3), and the lane SRAM pins of lanes
-0, 2 and 3 and the descriptor table's arrive at 2.71 to 3.09 ns. Where the
-0.47 ns between the stage's estimate and the extracted tree comes from
-(the wire estimate of the longer leaf nets, the delay cells' load, or the
-final stage's clock round) is not established.
+edge 2.94 and 0.75 ns). The earliest pins are the ungated branch's (2.185
+ns) and lane 1's (2.224 ns), and the latest the ungated branch's (2.946
+ns) and lanes 0 and 1 (2.912 and 2.923 ns; gate report, section 3). No
+region alone meets both limits: the lanes' skews are 0.57 to 0.70 ns. The
+clock stage's estimates put the latest pins on the south pockets' lines,
+and the stage that staggers the pocket lines and balances on incremental
+global routes took the extracted insertion from route-24's 3.20 ns to
+2.95 ns. A non-default rule or a pre-route for the late feed lines has not
+been tried.
 
 The figures come from the flow's own extraction. The sign-off's clock
-check, on its own extraction, passes (signoff-16).
+check, on its own extraction, passes (signoff-19).

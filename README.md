@@ -156,7 +156,8 @@ Closed:
   every check passing (views within 0.09% of flat timing), the manifest
   (doc/handoff_manifest.rst), the gate report, power report, trunk and
   layout tables, and pictures (doc/img/*_route31.png). The integration
-  notes, hand-off note and trunk plan still quote route-24's figures.
+  notes (doc/integration.rst), hand-off note (doc/handoff.rst) and trunk
+  plan (doc/trunk_plan.rst) name route-31 and give its figures.
 - The run-state crossing is listed by its two flops (status_started,
   status_finished); the first sign-off of route-24 failed crossings on
   the old name (runs/signoff-16.rst).
