@@ -301,11 +301,13 @@ that covers it now.
        and 40 on the RTL of 936ca6a)
      - minor
      - Only a drop that reads as a flag (six dominant bits from the start
-       of frame) lets the first pass read on with final records. After any
-       other the head stays open (held_open), the first pass drops its
-       later records, and the replay decodes to the first pass's position
-       and records every frame in order. A drop that reads as a flag but
-       has a record is C14, and the rate lost to a held head is C15
+       of frame) lets the first pass read on with final records. Any other
+       window record with an error is held in the record stage until the
+       lane has compared the first pass with a decoder in which a frame
+       was open at the point (C15); where they can differ, the head stays
+       open (held_open), the first pass drops its later records, and the
+       replay decodes to the first pass's position and records every frame
+       in order. A drop that reads as a flag but has a record is C14
      - test=canfd+canfd_iso (canfd_iso runs 39 and 40; run 34 for the
        rate past a flag, at least 7.8 samples per lane per cycle)
    * - C13
@@ -316,7 +318,9 @@ that covers it now.
        runs 41 to 43 on the RTL of 936ca6a)
      - minor
      - The same fix as C12. That stuff error falls on a recessive bit, so
-       the drop holds the head open and the replay records the frame
+       the record is held; the frame after the true wait starts while the
+       first pass still waits, so the lane drops the held record, holds
+       the head open and the replay records the frame
      - test=canfd+canfd_iso (canfd_iso runs 41 to 43)
    * - C14
      - A CAN FD window frame that starts with six dominant bits and has a
@@ -335,12 +339,34 @@ that covers it now.
      - test=canfd_window run 0, a listed miss
    * - C15
      - After a dropped window record that does not read as a flag (an
-       extended-format frame right after the point), the lane holds the
-       head open and reads at most a buffer of 4,096 samples before it
-       waits for the previous state, so the lanes read one after another:
+       extended-format frame right after the point), the lane held the
+       head open and read at most a buffer of 4,096 samples before it
+       waited for the previous state, so the lanes read one after another:
        1.967 samples per lane per cycle where interface section 8 gives
-       7.8 (canfd_window run 1)
+       7.8 (canfd_window run 1 on the RTL of 00d0729)
      - minor
-     - Open, for the reason given under C14. Reading on with final records
-       keeps the rate but puts the replay's window record after them
-     - test=canfd_window run 1, a listed miss
+     - Fixed. Such a record is held in the record stage (park) while the
+       first pass reads on. At the first dominant level after the error,
+       or when the first pass's wait ends, the lane compares the first
+       pass with a decoder in which a frame was open at the point (the high
+       run before that level against the CAN idle time, with eight samples
+       of margin). Where they decode alike from then on, the held record
+       leaves as final in its place; where they can differ, or the first
+       pass ends with the record still held, the record is dropped and the
+       head held open as before. Assertions a_park_entry and a_park_wait
+       hold the two waits' relation in simulation
+     - test=canfd_window run 1 (7.988 samples per lane per cycle, 915 of
+       915 records); canfd_iso runs 39 to 43 for the held head
+   * - C16
+     - The held record of C15 leaves as final when the two decoders agree
+       on what follows, without the previous state. On a bus that breaks
+       the protocol with a dominant EOF bit of a frame open at the point
+       that no flag follows, and then no frame start until the first
+       pass's wait ends, the record of the first pass's false frame leaves,
+       which the replay at the previous state would not give (found by
+       reasoning about the fix of C15)
+     - minor
+     - Open. The same kind of bus already gets a first-pass record for a
+       whole frame sent from inside another frame's EOF (interface section
+       7). No bench run sends this input
+     - none; no run sends it

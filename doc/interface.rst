@@ -582,6 +582,23 @@ When the previous state arrives, the head is decoded again in any case, and
 that pass records the window's frames as they are, without replayed set, in
 their place among the segment's records.
 
+An error that does not read as a flag (six dominant bits from the start of
+frame) cannot follow a frame open at the point on a bus that keeps the
+protocol, so its record is held in the lane, not dropped, while the first
+pass reads on in its wait after the error. A decoder in which a frame was
+open at the point would end that frame at the window frame's first
+dominant bit and wait from the last dominant sample after it. At the first
+dominant level after the error, or when the first pass's wait ends, the
+lane compares the two decoders: if both still wait, both start a frame
+there, or the first pass's wait has ended, they decode alike from then on,
+and the held record leaves as final, in its place. If only the other
+decoder could start a frame there, or the first pass ends its segment with
+the record still held, the record is dropped, the head is held open, the
+first pass drops its later records, and the replay at the previous state
+records every frame up to where the first pass stands. On a bus that
+breaks the protocol by a dominant EOF bit that no flag follows, a held
+record can leave that the previous state would not give.
+
 A frame that starts in the window and ends without an error is recorded by
 the first pass, since only a bus that breaks the protocol sends a whole
 frame from inside another frame's EOF.

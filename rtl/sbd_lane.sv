@@ -199,7 +199,11 @@ module sbd_lane
   logic        redo;        // a first-pass record of the tail was dropped for the replay
   logic        withhold;    // the record capture drops such a record
   logic        held_open;   // the head stays open and first-pass records are dropped
-  logic        hold_head;   // a dropped record that holds the head open
+  logic        park_start;  // a window record waits until the two waits meet
+  logic        parked;
+  logic        park_dropped;
+  logic        park_force;
+  logic        park_hold;   // the tail stays open while a record is parked
   logic        tail_done;   // the tail is read and closes the head
   logic        tail_sent;   // the same, known without the decoder state
 
@@ -644,12 +648,12 @@ module sbd_lane
           end
         end
         C_RUN: begin
-          if (run_end && !withhold && !(send_due && ctx_out_valid)) begin
+          if (run_end && !withhold && !parked && !(send_due && ctx_out_valid)) begin
             if (head_done)
               ctrl <= C_DONE;
             else
               ctrl <= C_WAITCTX;
-          end else if (drained && buffer_full) begin
+          end else if (drained && buffer_full && !parked) begin
             ctrl <= C_WAITCTX;
           end
         end
@@ -937,32 +941,42 @@ module sbd_lane
   // state in any case. That replay records the window's frames as they
   // really are.
   //
-  // The first pass reads on with final records only when the dropped frame
-  // is six dominant bits from its start of frame, a stuff error on the first
-  // stuff bit (flag_shape, read from the decoder state that the error left).
-  // That is how an error or overload flag after a dominant EOF bit reads.
-  // A bit sampled after the error in the same pass still steps the field,
-  // so the identifier then shows five bits, the last one free. The error
-  // falls on a low sample, so the first pass waits from the same last low
-  // sample as the true state, whether or not a frame was open. After
-  // any other dropped record the two waits can end apart, so the head stays
-  // open (held_open): the tail does not close it, the first pass drops its
-  // records, and the replay at the previous state decodes up to where the
-  // first pass stands and records every frame there.
+  // After a dropped record the first pass reads on only where its later
+  // decoding cannot depend on the previous state. A window frame that is six
+  // dominant bits from its start of frame has a stuff error on its first
+  // stuff bit (flag_shape, read from the decoder state that the error left),
+  // which is how an error or overload flag after a dominant EOF bit reads.
+  // The error falls on a low sample, so the first pass waits from the same
+  // last low sample as a decoder in which a frame was open at the point.
+  // Such a record is dropped, and the replay decides it.
+  //
+  // Any other window record with an error is parked in the record stage
+  // while the first pass waits. A decoder in which a frame was open at the
+  // point ends that frame at the window frame's first low bit and waits from
+  // the last low sample after it, so its wait can end before the first
+  // pass's. The first low sample after the error's entry tells the two
+  // apart. When both still wait there, or both start a frame there, or the
+  // first pass has left its wait before it, the two decoders agree from then
+  // on, the parked record leaves as final and the first pass reads on. When
+  // only the other decoder could start a frame there, the head stays open
+  // (held_open): the tail does not close it, the parked record and the first
+  // pass's later records are dropped, and the replay at the previous state
+  // decodes up to where the first pass stands and records every frame there.
   logic in_window;
   logic flag_shape;
 
   assign flag_shape = ds.mode == 2'd1 && ds.st == 5'd1
                     && ((ds.count == 5'd4 && ds.field[3:0] == 4'd0)
                      || (ds.count == 5'd5 && ds.field[4:1] == 4'd0));
-  assign hold_head  = withhold && !flag_shape;
-  assign tail_done  = tail_read && !held_open && !hold_head;
+  assign park_start = withhold && !flag_shape && !redo && !held_open;
+  assign park_hold  = park_start || parked;
+  assign tail_done  = tail_read && !held_open && !park_hold;
 
-  // A first pass that ends while a record is being dropped waits a cycle
-  // for held_open before it sends its context, so that the send enable, like
-  // the keep decision, is formed without the decoder state. A drop sets
+  // A first pass that ends while a record is being dropped or parked waits
+  // for the decision before it sends its context, so that the send enable,
+  // like the keep decision, is formed without the decoder state. A drop sets
   // redo, which rules out a keep in any case.
-  assign tail_sent  = tail_read && !held_open && !withhold;
+  assign tail_sent  = tail_read && !held_open && !withhold && !parked;
 
   always_comb begin
     logic [21:0] window_end;
@@ -971,20 +985,131 @@ module sbd_lane
                && ({1'b0, can_frame.start_off} < window_end);
   end
 
+  // High run of the first pass's samples up to the last decoded entry
+  logic [19:0] high_run;
+  logic        first_pass;
+
+  assign first_pass = decode && !second;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      redo      <= 1'b0;
-      held_open <= 1'b0;
-    end else if (run_clear || seg_start || release_head) begin
-      redo      <= 1'b0;
-      held_open <= 1'b0;
-    end else begin
-      if (withhold)
-        redo <= 1'b1;
-      if (hold_head)
-        held_open <= 1'b1;
+    if (!rst_n)
+      high_run <= '0;
+    else if (first_pass) begin
+      if (pass_events.line == 8'hFF)
+        high_run <= (high_run > 20'hFFFF7) ? 20'hFFFFF : high_run + 20'd8;
+      else
+        high_run <= {16'd0, pass_events.since};
     end
   end
+
+  // Entry under watch: its line, the high run before it, and whether the
+  // first pass was waiting when it began. It is judged once every pass over
+  // it is decoded.
+  logic [17:0] emit_index;
+  logic [17:0] park_index;
+  logic        watch_valid;
+  logic [7:0]  watch_line;
+  logic [19:0] watch_run;
+  logic        watch_wait;
+  logic [17:0] watch_index;
+  logic        decoded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_index  <= '0;
+      watch_valid <= 1'b0;
+      watch_line  <= '0;
+      watch_run   <= '0;
+      watch_wait  <= 1'b0;
+      watch_index <= '0;
+      decoded     <= 1'b0;
+    end else begin
+      decoded <= decode;
+      if (frame_valid)
+        emit_index <= pass_tag.index;
+      if (run_clear || seg_start)
+        watch_valid <= 1'b0;
+      else if (first_pass) begin
+        watch_valid <= 1'b1;
+        watch_line  <= pass_events.line;
+        watch_run   <= high_run;
+        watch_wait  <= ds.mode == 2'd1;
+        watch_index <= pass_tag.index;
+      end
+    end
+  end
+
+  // The other decoder could start a frame at the entry's first low sample.
+  // The margin of eight samples takes a start there whenever it is near,
+  // so a doubtful case holds the head open and is decoded again.
+  logic       watch_judged;
+  logic       watch_low;
+  logic [2:0] watch_first;
+  logic       other_start;
+  logic       park_agree;
+  logic       park_differ;
+
+  always_comb begin
+    watch_low   = watch_line != 8'hFF;
+    watch_first = 3'd0;
+    for (int i = 7; i >= 0; i--)
+      if (!watch_line[i])
+        watch_first = 3'(i);
+    other_start  = watch_low
+                 && ({1'b0, watch_run} + {18'd0, watch_first} + 21'd8 >= {1'b0, cfg_q.char_time});
+    watch_judged = watch_valid && decoded && !ds.again && (watch_index > park_index);
+    if (!watch_wait)
+      park_agree = 1'b1;
+    else if (watch_low)
+      park_agree = other_start ? (ds.mode == 2'd2) : (ds.mode == 2'd1);
+    else
+      park_agree = ds.mode != 2'd1;
+    park_differ = watch_wait && watch_low && !park_agree;
+  end
+
+  // A parked record still undecided when the first pass stops is decoded
+  // again with the head
+  assign park_force = parked && (ctrl == C_RUN) && drained && (all_read || buffer_full);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      redo         <= 1'b0;
+      held_open    <= 1'b0;
+      parked       <= 1'b0;
+      park_dropped <= 1'b0;
+      park_index   <= '0;
+    end else if (run_clear || seg_start || release_head) begin
+      redo         <= 1'b0;
+      held_open    <= 1'b0;
+      parked       <= 1'b0;
+      park_dropped <= 1'b0;
+    end else begin
+      if (withhold && !park_start && !parked)
+        redo <= 1'b1;
+      if (park_start && !parked) begin
+        parked     <= 1'b1;
+        park_index <= emit_index;
+      end
+      if (parked && ((watch_judged && park_differ) || park_force)) begin
+        parked       <= 1'b0;
+        park_dropped <= 1'b1;
+        redo         <= 1'b1;
+        held_open    <= 1'b1;
+      end else if (parked && watch_judged && park_agree) begin
+        parked <= 1'b0;
+      end
+    end
+  end
+
+  // Checked in simulation: the other decoder is still waiting when the
+  // record is parked, so the error's own entry needs no judgement
+  a_park_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    (park_start && !parked) |-> ({1'b0, high_run} + 21'd8 < {1'b0, cfg_q.char_time}));
+
+  // Checked in simulation: a parked record is decided before the first pass
+  // leaves its wait for a frame
+  a_park_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    !(parked && frame_valid && !pass_tag.replay));
 
   // Checked in simulation: after a dropped record no other first-pass frame
   // starts in the window, since the first pass waits 11 Tn after the error.
@@ -995,10 +1120,10 @@ module sbd_lane
   a_redo_pinned: assert property (@(posedge clk) disable iff (!rst_n)
     (redo || withhold) |-> (head_pinned && !head_done));
 
-  // Checked in simulation: a record dropped for the held head finds the head
-  // not yet closed, so the held head still holds every entry from its start
+  // Checked in simulation: a parked record finds the head not yet closed, so
+  // a head held open after it still holds every entry from its start
   a_redo_open: assert property (@(posedge clk) disable iff (!rst_n)
-    hold_head |-> !head_fixed);
+    park_hold |-> !head_fixed);
 
   // Checked in simulation: a head held open stays open and pinned until it
   // is replayed, and the first pass sends no context meanwhile
@@ -1006,7 +1131,7 @@ module sbd_lane
     held_open |-> (redo && head_pinned && !head_done && !head_fixed && !fix_pending && !tail_read));
 
   a_held_context: assert property (@(posedge clk) disable iff (!rst_n)
-    (ctx_send && (held_open || hold_head)) |-> (ctrl == C_REPLAY));
+    (ctx_send && (held_open || park_hold)) |-> (ctrl == C_REPLAY));
 
   // The head is released when its keep or replay is complete
   assign release_head = head_pinned && (((ctrl == C_WAITCTX) && ctx_in_valid && keep)
@@ -1134,7 +1259,7 @@ module sbd_lane
         head_fixed  <= 1'b0;
         fix_pending <= 1'b0;
         head_frag   <= 1'b0;
-      end else if (hold_head || held_open) begin
+      end else if (park_hold || held_open) begin
         fix_pending <= 1'b0;
         tail_read   <= 1'b0;
       end else if (fix_pending) begin
@@ -1197,6 +1322,9 @@ module sbd_lane
     .redo         (redo),
     .held_open    (held_open),
     .withhold     (withhold),
+    .park         (park_start),
+    .parked       (parked),
+    .park_dropped (park_dropped),
     .continued    (cur_continued),
     .point_found  (eff_found),
     .point_off    (eff_off),

@@ -27,6 +27,9 @@ module sbd_record
   input  logic          redo,
   input  logic          held_open,
   output logic          withhold,
+  input  logic          park,
+  input  logic          parked,
+  input  logic          park_dropped,
   input  logic          continued,
   input  logic          point_found,
   input  logic [20:0]   point_off,
@@ -69,6 +72,7 @@ module sbd_record
   logic        f_redo;
   logic        f_held;
   logic        f_drop;
+  logic        f_park;
   logic        f_continued;
   logic        f_found;
   logic [20:0] f_point;
@@ -79,21 +83,27 @@ module sbd_record
   logic       queue_full;
 
   // A first-pass frame with an error that starts in the tail's window of a
-  // head still waiting for its keep-or-replay decision is dropped. The lane
-  // replays the head, and that replay records the window's frames. While
-  // the lane holds the head open, every first-pass frame is dropped, and the
-  // replay records every frame it decodes.
+  // head still waiting for its keep-or-replay decision is dropped, or parked
+  // in the record register until the lane decides it (park). A dropped
+  // frame is recorded by the replay. While the lane holds the head open,
+  // every first-pass frame is dropped, and the replay records every frame
+  // it decodes.
   logic drop;
 
   assign withhold = c_valid && !c_replay && c_open && c_window && (c.fe || c.ce);
-  assign drop     = withhold || (!c_replay && c_held);
+  assign drop     = (withhold && !park) || (!c_replay && c_held);
 
   logic       r_valid;
   logic       r_keep;
+  logic       r_park;
   logic       r_ready;
+  logic       r_wait;
+  logic       r_gone;
 
   assign queue_full  = count == 2'(Depth);
-  assign r_ready     = !r_valid || !r_keep || !queue_full;
+  assign r_wait      = r_park && parked;
+  assign r_gone      = r_park && park_dropped;
+  assign r_ready     = !r_valid || !r_keep || r_gone || (!queue_full && !r_wait);
   assign f_move      = f_valid && r_ready;
   assign f_ready     = !f_valid || r_ready;
   assign frame_ready = !c_valid || f_ready;
@@ -139,6 +149,7 @@ module sbd_record
       f_redo      <= 1'b0;
       f_held      <= 1'b0;
       f_drop      <= 1'b0;
+      f_park      <= 1'b0;
       f_continued <= 1'b0;
       f_found     <= 1'b0;
       f_point     <= '0;
@@ -153,6 +164,7 @@ module sbd_record
       f_redo      <= c_redo;
       f_held      <= c_held;
       f_drop      <= drop;
+      f_park      <= park;
       f_continued <= c_continued;
       f_found     <= c_found;
       f_point     <= c_point;
@@ -223,6 +235,7 @@ module sbd_record
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_keep  <= 1'b0;
+      r_park  <= 1'b0;
       r_data  <= '0;
     end else if (clear) begin
       r_valid <= 1'b0;
@@ -230,6 +243,7 @@ module sbd_record
       r_valid <= f_move;
       if (f_move) begin
         r_keep <= keep;
+        r_park <= f_park;
         r_data <= record;
       end
     end
@@ -242,7 +256,7 @@ module sbd_record
   logic         push;
   logic         pop;
 
-  assign push      = r_valid && r_keep && !queue_full;
+  assign push      = r_valid && r_keep && !r_gone && !r_wait && !queue_full;
   assign pop       = rec_valid && rec_ready;
   assign rec_valid = count != 2'd0;
   assign rec_data  = slot[0];
