@@ -9,14 +9,19 @@ domain. It is configured over the chip's register ring.
 
 ![Placement by unit, route-31](doc/img/units_route31.png)
 
-**Status: not signed off.** The RTL last changed at 00d0729. It carries
+**Status: not signed off.** The RTL last changed at 8ed45ce. It carries
 the lane mends of fb1fe1f (buffer positions compared through 16-bit
 differences, so the writer no longer wraps onto a pinned head; a CAN FD
 window record with an error dropped and the head replayed in any case; a
-replay that ends a wait after an error at the point) and of 00d0729 (the
-head held open after a dropped window record that does not read as a flag,
-so a frame after a lone dominant seventh EOF bit is recorded). Two lane
-defects remain open in this RTL (design review C14 and C15, listed below).
+replay that ends a wait after an error at the point), of 00d0729 (the head
+held open after a dropped window record that does not read as a flag, so
+a frame after a lone dominant seventh EOF bit is recorded) and of 8ed45ce
+(such a record held in the record stage while the first pass reads on,
+and the head held open only where the two decoders can differ, so the
+lanes keep their rate; design review C15). One lane defect remains open in
+this RTL (C14, listed below), and one weakness is listed (C16). No layout
+of the RTL of 8ed45ce has finished: the layout of record below is of the
+RTL of 00d0729.
 
 route-31 (runs/route-31.rst) is the layout of record, of the RTL of
 00d0729, made with the flow of cbeb1ae (`make -f flow/flow.mk
@@ -36,12 +41,18 @@ route-32 (runs/route-32.rst) is the same RTL laid out with the flow of
 that an SRAM output drives: route-31's GDS has two SRAM inputs over the
 antenna limit when the SRAMs' own metal and gates are counted (see Open).
 It reached GDS (-0.753 ns in the flow, hold +0.031 ns, no antenna net for
-check_antennas); its GDS antenna measurement, hand-off views and sign-off
-had not ended at this commit, so route-31 stays the layout of record.
+check_antennas); its build folder was lost with the machine before its
+final GDS was measured or its sign-off ended, so route-31 stays the layout
+of record.
 The part of its sign-off that had reported (runs/route-32.rst) passes
 electrical, antenna, crossings, equiv and the rest, and misses setup by
 0.753 ns (slow corner, func) and hold by 0.040 ns at one scan input in
 shift (fast corner), which route-31 does not.
+
+route-33 lays out the RTL of 8ed45ce with the flow of 2b96a0f (the SRAM
+pin diodes of route-32 and the hold repair of the scan inputs in shift):
+`make -f flow/flow.mk THREADS=10 gds` in a folder of its own. It had not
+finished at this commit.
 
 route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
 lane mends, was the previous layout of record (-0.794 ns at sign-off).
@@ -60,12 +71,12 @@ measurement and names the run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | make bench at 5f25701, test=workload |
-| Samples per lane per cycle past a held head (interface section 8's conditions, an extended-format frame after each point) | 7.8 or more | 1.967, missed: the lane holds the head open and waits for the previous state (C15) | canfd_window run 1, make bench at 5f25701 |
-| Record order within a segment (interface section 3) | every run | missed after a window drop that reads as a flag: offset 667 leaves after 1419 to 4084 (C14) | canfd_window run 0, make bench at 5f25701 |
-| Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails, a listed miss | make bench at 5f25701 |
-| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.9%, over the 11 passing runs (the full bench's coverage is not measured while canfd_window fails) | make bench at 5f25701, variant prattle_sbd-passing |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 16 of 20 over the 11 passing runs; the same survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run |
-| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,928 cells, 2,554,598 um2 | route-31 |
+| Samples per lane per cycle past a window record that does not read as a flag (interface section 8's conditions, an extended-format frame after each point) | 7.8 or more | 7.988 (1.967 on the RTL of 00d0729, C15) | canfd_window run 1, make bench at 8ed45ce |
+| Record order within a segment (interface section 3) | every run | missed after a window drop that reads as a flag: offset 667 leaves after 1419 to 4084 (C14) | canfd_window run 0, make bench at 8ed45ce |
+| Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails on run 0 alone, a listed miss | make bench at 8ed45ce |
+| Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.8%, over the 11 passing runs (the full bench's coverage is not measured while canfd_window fails) | make bench at 8ed45ce, variant prattle_sbd-passing |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 15 of 20 over the 11 passing runs; the same eight survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run |
+| Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,928 cells, 2,554,598 um2 (the RTL of 8ed45ce: 94,872 cells, 2,595,996 um2, route-33's synthesis) | route-31 |
 | Die area | 4,850,000 um2 or less | 4,849,200 um2 (2,697 x 1,798 um) | signoff-16, goals |
 | clk_core setup WNS, placed, slow corner | -0.4 ns or better | -1.895 ns (TNS -414 ns), missed, on lane 3's I2C framer path (route-30 -0.767 ns, route-28 -0.622 ns) | route-31 |
 | Global route against extraction | within 0.15 ns | -3.630 ns at global route after hold repair and the second route, -5.217 ns at the first extraction, missed (route-30: -1.942 and -2.508 ns) | route-31 |
@@ -91,6 +102,11 @@ measurement and names the run.
 
 Closed:
 
+- The rate past a window record whose error does not read as a flag
+  (design review C15, canfd_window run 1): the RTL of 00d0729 held the
+  head open and read 1.967 samples per lane per cycle; the RTL of 8ed45ce
+  holds the record in the record stage while the first pass reads on and
+  reads 7.988, with every record in order (make bench at 8ed45ce).
 - The defects seen at the ports of the RTL of 936ca6a, each with a test
   that fails there and passes now (canfd_iso runs 39 to 43,
   tb/README_runs.txt; design review C12 and C13): the record of a window
@@ -189,21 +205,23 @@ Open (each stands in signoff/pending unless said otherwise):
   of the segment's later frames. In the run, segment 1's record at offset
   667 leaves after those at 1419, 2171, 2928, 3409 and 4084, against the
   order of interface section 3.
-- A held head slows the lanes (design review C15, test canfd_window run 1,
-  a listed miss). After any other dropped window record (in the run, an
-  extended-format frame right after each continued segment's point), the
-  lane holds the head open, reads at most a buffer of 4,096 samples and
-  waits for the previous state, so the lanes read one after another: 1.967
-  samples per lane per cycle against interface section 8's 7.8.
-- Both defects have one cause. Whether the window frame has a record
-  depends on the previous state, which arrives when the predecessor ends
+- The cause: whether such a window frame has a record depends on the
+  previous state, since its six dominant bits read as an error or
+  overload flag after a frame open at the point and as a frame with a
+  stuff error on an idle bus. That state arrives when the predecessor ends
   its segment, and the records of later frames can wait for it only if the
-  lane stops (the rate falls) or holds them. Holding them needs room for
-  409 records (52 kbit) a lane in a segment of 1,024 words at interface
-  section 8's record rate, against the lane's 16 kbit sample buffer, and
-  the seven SRAMs of the plan have none to spare. No mend has been made;
-  the RTL of 00d0729 keeps the order after drops that do not read as a
-  flag and the rate after those that do.
+  lane stops (interface section 8's rate falls, as canfd_window run 1 read
+  on the RTL of 00d0729, 1.967 samples per lane per cycle) or holds them.
+  Holding them needs room for 409 records (52 kbit) a lane in a segment of
+  1,024 words at interface section 8's record rate, against the lane's 16
+  kbit sample buffer, and the seven SRAMs of the plan have none to spare.
+- A window record held in the record stage (design review C16, by
+  reasoning, no run) leaves as final when the first pass and a decoder
+  with a frame open at the point decode alike after it. On a bus that
+  breaks the protocol with a dominant EOF bit of a frame open at the point
+  that no flag follows, and no frame start until the first pass's wait
+  ends, that record is one the replay at the previous state would not
+  give (not a pending row).
 - Setup at the slow corner in func (prattle_sbd:slack): -0.58925 ns at
   signoff-19 on route-31 (72 of 30,897 endpoints, 5.688 ns in all), on
   lane 3's record capture (ds[64] to u_record.c_valid), where a lane's
