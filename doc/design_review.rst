@@ -364,9 +364,12 @@ that covers it now.
        that no flag follows, and then no frame start until the first
        pass's wait ends, the record of the first pass's false frame leaves,
        which the replay at the previous state would not give (found by
-       reasoning about the fix of C15)
+       reasoning about the fix of C15; canfd_window run 2 gives two extra
+       records with format_error at the dominant EOF bit)
      - minor
-     - Open. The same kind of bus already gets a first-pass record for a
-       whole frame sent from inside another frame's EOF (interface section
-       7). No bench run sends this input
-     - none; no run sends it
+     - Open. Whether such a frame has a record depends on the previous
+       state, as in C14; holding the head open for every such record
+       costs the rate (C15). The same kind of bus already gets a
+       first-pass record for a whole frame sent from inside another
+       frame's EOF (interface section 7)
+     - test=canfd_window run 2, a listed miss

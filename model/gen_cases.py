@@ -1932,6 +1932,11 @@ def canfd_window_case():
 
     # full rate past window records dropped at a recessive IDE bit
     window_rate_run(case)
+
+    # a dominant seventh EOF bit with no flag after it, and the next frame
+    # only after the first pass's wait after its stuff error has ended
+    # (design review C16)
+    lone_eof_run(case, 4, [7 * 4, 12 * 4])
     return case
 
 

@@ -18,8 +18,8 @@ held open after a dropped window record that does not read as a flag, so
 a frame after a lone dominant seventh EOF bit is recorded) and of 8ed45ce
 (such a record held in the record stage while the first pass reads on,
 and the head held open only where the two decoders can differ, so the
-lanes keep their rate; design review C15). One lane defect remains open in
-this RTL (C14, listed below), and one weakness is listed (C16). No layout
+lanes keep their rate; design review C15). Two lane defects remain open in
+this RTL (C14 and C16, listed below). No layout
 of the RTL of 8ed45ce has finished: the layout of record below is of the
 RTL of 00d0729.
 
@@ -73,7 +73,7 @@ measurement and names the run.
 | lane_samples_per_clock, sustained workload | 7.8 or more | 8.0 | make bench at 5f25701, test=workload |
 | Samples per lane per cycle past a window record that does not read as a flag (interface section 8's conditions, an extended-format frame after each point) | 7.8 or more | 7.988 (1.967 on the RTL of 00d0729, C15) | canfd_window run 1, make bench at 8ed45ce |
 | Record order within a segment (interface section 3) | every run | missed after a window drop that reads as a flag: offset 667 leaves after 1419 to 4084 (C14) | canfd_window run 0, make bench at 8ed45ce |
-| Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails on run 0 alone, a listed miss | make bench at 8ed45ce |
+| Bench runs on the RTL | all pass | 11 of 12 runs pass (16 of 17 items); canfd_window fails on runs 0 (order, C14) and 2 (two extra records, C16), a listed miss | make bench at 8ed45ce; canfd_window run 2 with the bench binary of that run |
 | Coverage, lines and branches | 90% | pass (3 of 3 items), lines 99.3%, branches 98.8%, over the 11 passing runs (the full bench's coverage is not measured while canfd_window fails) | make bench at 8ed45ce, variant prattle_sbd-passing |
 | Mutants caught | 26 of 30, 14 of 20 control | pass (2 of 2 items), 27 of 30 and 15 of 20 over the 11 passing runs; the same eight survivors as on 594f36c, listed in tb/README_runs.txt (mutant 94 proved equivalent at legal bit times) | the same run |
 | Synthesized cells | 1.5 x 64,000 (planned about 32,000) | 91,928 cells, 2,554,598 um2 (the RTL of 8ed45ce: 94,872 cells, 2,595,996 um2, route-33's synthesis) | route-31 |
@@ -215,13 +215,14 @@ Open (each stands in signoff/pending unless said otherwise):
   Holding them needs room for 409 records (52 kbit) a lane in a segment of
   1,024 words at interface section 8's record rate, against the lane's 16
   kbit sample buffer, and the seven SRAMs of the plan have none to spare.
-- A window record held in the record stage (design review C16, by
-  reasoning, no run) leaves as final when the first pass and a decoder
-  with a frame open at the point decode alike after it. On a bus that
-  breaks the protocol with a dominant EOF bit of a frame open at the point
-  that no flag follows, and no frame start until the first pass's wait
-  ends, that record is one the replay at the previous state would not
-  give (not a pending row).
+- A window record held in the record stage leaves as final when the first
+  pass and a decoder with a frame open at the point decode alike after it
+  (design review C16, test canfd_window run 2, a listed miss). On a bus
+  that breaks the protocol with a dominant EOF bit of a frame open at the
+  point that no flag follows, and no frame start until the first pass's
+  wait ends, that record is one the replay at the previous state would not
+  give: run 2 receives two extra records with format_error. Holding the
+  head open for every such record instead costs the rate (C15).
 - Setup at the slow corner in func (prattle_sbd:slack): -0.58925 ns at
   signoff-19 on route-31 (72 of 30,897 endpoints, 5.688 ns in all), on
   lane 3's record capture (ds[64] to u_record.c_valid), where a lane's
