@@ -87,7 +87,7 @@ measurement and names the run.
 | Regional gate clock pins | 1.2 ns or less, within 0.2 ns | latest 0.612 ns, spread 0.002 ns at the slow corner; gating structure as specified | make gate-report, make check-clocks, route-31 |
 | Gate enables, clock-gating setup and hold on propagated clocks | met | setup +2.571 ns, hold +1.238 ns worst | make gate-report, route-31 |
 | Clock slew, typical corner | 150 ps or less | clocks check passes (22 of 22) | signoff-19 |
-| Utilization at placement | 52% (3 points) | 57.6% on the RTL of 00d0729, missed, a listed miss in CI (route-24's RTL 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | CI at 2596e17, area-01, route-25 |
+| Utilization at placement | 52% (3 points) | 58.8% on the RTL of 8ed45ce, missed, a listed miss in CI (the RTL of 00d0729 57.6%, route-24's 56.7%); 54.2% with the placer's buffers rebuilt, at 1.1 ns of placement slack (commit 6911dd4, not in the flow) | make ci-place check-floorplan at fb1f529, area-01, route-25 |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked, 5,068 s), LVS 11 of 11 | signoff-19 |
 | Antennas, check_antennas on the database | none | none | signoff-19 |
 | Antennas on the GDS, the SRAMs' own metal and gates counted, each diffusion only from the layers where it joins | none over 200 (up to 220 may stand in this measurement) | route-31: two SRAM inputs over, 227 and 222 on Metal4, missed. route-32 (diodes beside every SRAM input and every gate an SRAM drives), second antenna round's database: none over 220, 4 cell inputs from 200.3 to 203.0, none in an SRAM; its final GDS not yet measured | route-31's GDS (build folder gone, not rerun); make antenna-gds on route-32's second antenna round |
@@ -240,7 +240,8 @@ Open (each stands in signoff/pending unless said otherwise):
   staggers those lines and balances on incremental global routes, and the
   spread cells are off. A non-default rule or a pre-route for the late feed
   lines has not been tried.
-- Utilization at global placement, 57.6% on the RTL of 00d0729 against
+- Utilization at global placement, 58.8% on the RTL of 8ed45ce (57.6% on
+  that of 00d0729) against
   52% within 3 points (check_floorplan; runs/area-01.rst). Three attempts:
   area-recovery mapping 56.8%, shared tie cells 56.0%, and the placer's
   buffers rebuilt by repair_design on the spread placement 54.2% (commit
