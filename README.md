@@ -58,10 +58,10 @@ route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
 lane mends, was the previous layout of record (-0.794 ns at sign-off).
 route-30, of the RTL of 936ca6a, ended its final stage, but its build
 folder was lost with the machine before its sign-off. Figures below name
-their run: route-31 and signoff-19 (run at 59e0de9, whose RTL, constraints
-and flow equal this commit's; the final stage's two last rounds ran by
-hand on a copy of route-31's folder), make bench at 5f25701, and CI at
-2d44af1.
+their run: route-31 and signoff-19 (run at 59e0de9 on the RTL of 00d0729;
+the final stage's two last rounds ran by hand on a copy of route-31's
+folder; the RTL changed at 8ed45ce and the flow at 2af2fe4 and 2b96a0f
+since), make bench at 8ed45ce, and CI at 2b9458f.
 
 ## Targets
 
@@ -190,8 +190,9 @@ Closed:
   canfd run 5, one is proved equivalent at its module's ports under a
   stated input constraint (`make mutant-proofs`), and two are settled by
   proved lane invariants (`make lane-invariants`, in CI).
-- CI (`make ci`, every check run with make -k) passes at 2d44af1, from a
-  fresh clone with an empty HOME (beside route-31's final stage), with
+- CI (`.ci/run`, `make ci` with every check run by make -k) passes at
+  2b9458f, from a fresh clone with an empty HOME (beside route-33's clock
+  stage), with
   check-floorplan's utilization and the canfd_window bench run reported as
   listed misses, and coverage and mutants measured over the passing runs.
 
