@@ -1032,3 +1032,21 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - 0
      - 0 after detailed route; 3 antenna nets after the antenna round, none after antenna_2
      - 2,554,598 synthesized (91,928 cells); 3,279,881 design area at the end (69%)
+
+   * - route-32 (RTL of 00d0729; flow of 2af2fe4, SRAM pin diodes; twelve threads)
+     - GDS; partial sign-off (setup and, in shift at the fast corner, hold at scan_in[0] open; drc not run); build folder lost with the machine
+     - -1.895 placed, -2.054 clock stage (both as route-31), -4.275 at global route after hold repair and the second route, -4.306 at the first extraction, -0.911 after ECO round 1, -0.793 after round 2, -0.679 after the repeat round, -0.751 after the antenna rounds, -0.753 after the last ECO round
+     - -8.4 (last ECO round)
+     - +0.031 in the flow; -0.040 in shift at the fast corner in the partial sign-off
+     - 0
+     - 0 after detailed route; no antenna net after antenna_2
+     - as route-31 up to the clock stage
+
+   * - route-33 (RTL of 8ed45ce; flow of 2b96a0f; ten threads)
+     - under way (runs/route-33.rst)
+     - -1.978 placed
+     - -1,006.5 (placed)
+     -
+     -
+     -
+     - 2,595,996 synthesized (94,872 cells); 3,091,538 design area after placement (65%)

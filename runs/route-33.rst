@@ -1,0 +1,39 @@
+.. ---------------------------------------------------------------------------
+.. route-33.rst : the held window record of 8ed45ce, laid out
+.. ---------------------------------------------------------------------------
+
+==========================================================
+route-33: the RTL of 8ed45ce with the flow of 2b96a0f
+==========================================================
+
+Run. route-33 is ``make -f flow/flow.mk THREADS=10 gds`` in a checkout of
+its own, on the RTL of 8ed45ce (the window record held in the record
+stage) with the flow of 2b96a0f: route-32's flow with the SRAM pin diodes
+and the hold repair of the scan inputs in shift in every ECO round. The
+run started at 06:34 UTC on 2027-01-01. Figures are the flow's own
+reports, slow corner, func, unless a line says otherwise; the minutes are
+those of stage_times.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-31 (00d0729)
+     - route-33 (8ed45ce)
+     - Minutes
+   * - synthesis, cells and area
+     - 91,928, 2,554,598 um2
+     - 94,872, 2,595,996 um2; 3,053 flops a lane
+     - 6
+   * - placement, after repair
+     - -1.895 ns, TNS -413.7 ns, 1,061 endpoints
+     - -1.978 ns, TNS -1,006.5 ns, 1,705 endpoints (lane 1's decode
+       cone, pass_events to u_record.c[2], 33 cells); design area
+       3,091,538 um2, 65%
+     - 59
+
+The worst placed path runs from lane 1's pass_events register through the
+CAN FD decode cone to the record stage's capture register c, as the worst
+paths of route-31 run through lane 3's decode state to c_valid. CI's own
+global placement of this RTL reads 58.8% utilization (route-31's RTL
+57.6%).
