@@ -31,6 +31,13 @@ those of stage_times.txt.
        cone, pass_events to u_record.c[2], 33 cells); design area
        3,091,538 um2, 65%
      - 59
+   * - clock stage, after repair
+     - -2.054 ns, TNS -374.7 ns, 1,146 endpoints
+     - -1.980 ns, 1,269 endpoints (the same decode cone into lane 1's
+       u_record.c[2]); design area 3,292,789 um2, 69%; the stage's own
+       estimate puts clk_core's sinks at 2.436 to 2.796 ns (clk_sel's
+       south pocket latest) and the gate clock pins at 0.679 to 0.693 ns
+     - 102
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst

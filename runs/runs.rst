@@ -1044,7 +1044,7 @@ each run that decided something in a file of its own (runs/NAME.rst).
 
    * - route-33 (RTL of 8ed45ce; flow of 2b96a0f; ten threads)
      - under way (runs/route-33.rst)
-     - -1.978 placed
+     - -1.978 placed, -1.980 clock stage
      - -1,006.5 (placed)
      -
      -
