@@ -38,6 +38,20 @@ those of stage_times.txt.
        estimate puts clk_core's sinks at 2.436 to 2.796 ns (clk_sel's
        south pocket latest) and the gate clock pins at 0.679 to 0.693 ns
      - 102
+   * - global route, before repair
+     - -6.506 ns
+     - -7.877 ns, TNS -1,963.0 ns, 2,749 endpoints (the results unit's
+       select path, rec_ready[2] to low_hold[53], through a nand3_1 into
+       0.49 pF)
+     -
+   * - global route, after hold repair and the second route
+     - -3.630 ns, TNS -1,224.8 ns, 2,210 endpoints
+     - -2.671 ns, TNS -1,420.9 ns, 2,154 endpoints (lane 1's decode cone
+       into u_record.c[11], whose last mux2_1 is driven over 0.56 pF);
+       2,391 SRAM pins, 2,379 diodes added, 9 of lane 2's B_ADDR and
+       B_BIST_ADDR pins with their diode 41 to 43 um away; no overflow,
+       47.54% of the resources
+     - 31
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst
