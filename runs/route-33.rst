@@ -52,6 +52,10 @@ those of stage_times.txt.
        B_BIST_ADDR pins with their diode 41 to 43 um away; no overflow,
        47.54% of the resources
      - 31
+   * - detailed route
+     - 0 violations, 31 minutes
+     - 0 violations
+     - 67
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst

@@ -1048,5 +1048,5 @@ each run that decided something in a file of its own (runs/NAME.rst).
      - -1,420.9 (global route)
      -
      - 0
-     -
+     - 0 after detailed route
      - 2,595,996 synthesized (94,872 cells); 3,091,538 design area after placement (65%)
