@@ -56,6 +56,14 @@ those of stage_times.txt.
      - 0 violations, 31 minutes
      - 0 violations
      - 67
+   * - first extraction (finish)
+     - -5.217 ns, TNS -467.6 ns, 1,286 endpoints
+     - -2.803 ns, TNS -507.1 ns, 1,097 endpoints (lane 1's record count
+       into the results unit's write_data[29], across the die); the
+       configuration crossings' 8 ns maximum delay missed by up to 1.95
+       ns (u_cfg/cfg_bit_time[2] to lane 0's cfg_q[82]); design area
+       3,314,867 um2, 70%
+     - 7
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst
