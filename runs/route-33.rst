@@ -64,9 +64,26 @@ those of stage_times.txt.
        ns (u_cfg/cfg_bit_time[2] to lane 0's cfg_q[82]); design area
        3,314,867 um2, 70%
      - 7
+   * - ECO round 1
+     - -0.864 ns, TNS -45.7 ns, 387 endpoints, hold -0.388 ns
+     - -1.073 ns, TNS -187.5 ns, 540 endpoints, hold +0.027 ns
+       (repair_timing -1.329 ns, then the size round -1.613 ns before the
+       reroute; 1,415 new or resized cells, 198 hold buffers, 4,424 nets
+       routed again); the worst endpoints are lane 3's emit_index, whose
+       enable is frame_valid at the end of the decode cone; the
+       configuration crossings meet their maximum delay (+0.33 ns)
+     - 52
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst
 paths of route-31 run through lane 3's decode state to c_valid. CI's own
 global placement of this RTL reads 58.8% utilization (route-31's RTL
 57.6%).
+
+After ECO round 1 the worst endpoints are a register that the RTL of
+8ed45ce adds: emit_index, the index of the last first-pass frame, loaded
+when frame_valid rises at the end of the CAN FD decode cone (lane 3's
+pass_hold[3] to emit_index[5], [6] and [10], -1.07 ns). Its value is read
+only when a window record is held, a cycle later, so the index could
+travel with the frame into the record stage instead; that change is not
+made, since any change to the RTL needs a new layout.

@@ -49,10 +49,16 @@ electrical, antenna, crossings, equiv and the rest, and misses setup by
 0.753 ns (slow corner, func) and hold by 0.040 ns at one scan input in
 shift (fast corner), which route-31 does not.
 
-route-33 lays out the RTL of 8ed45ce with the flow of 2b96a0f (the SRAM
-pin diodes of route-32 and the hold repair of the scan inputs in shift):
-`make -f flow/flow.mk THREADS=10 gds` in a folder of its own. It had not
-finished at this commit.
+route-33 (runs/route-33.rst) lays out the RTL of 8ed45ce with the flow of
+2b96a0f (the SRAM pin diodes of route-32 and the hold repair of the scan
+inputs in shift): `make -f flow/flow.mk THREADS=10 gds` in a folder of its
+own, started at 06:34 UTC on 2027-01-01. It had not finished at this
+commit: it had passed detailed route (no violation) and the final stage's
+first ECO round (-1.073 ns, hold +0.027 ns in the flow), and its later
+rounds, GDS, antenna measurement, hand-off and sign-off had not run. So no
+layout of the final RTL is finished, and route-31, of the RTL of 00d0729,
+remains the last finished layout and the layout of record, its figures
+listed as they were.
 
 route-24 (runs/route-24.rst, signoff-16), of the RTL of 61cc53d before the
 lane mends, was the previous layout of record (-0.794 ns at sign-off).
