@@ -73,6 +73,12 @@ those of stage_times.txt.
        enable is frame_valid at the end of the decode cone; the
        configuration crossings meet their maximum delay (+0.33 ns)
      - 52
+   * - ECO round 2
+     - -0.631 ns, TNS -17.0 ns, 225 endpoints, hold +0.031 ns
+     - -0.743 ns, TNS -112.6 ns, 416 endpoints, hold +0.030 ns (246 new
+       or resized cells, 1,395 nets routed again); worst lane 3's ds[67]
+       to emit_index[4], [6] and [10]
+     - 31
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst
