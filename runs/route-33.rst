@@ -79,6 +79,13 @@ those of stage_times.txt.
        or resized cells, 1,395 nets routed again); worst lane 3's ds[67]
        to emit_index[4], [6] and [10]
      - 31
+   * - repeat round
+     - -0.580 ns, TNS -8.4 ns, 97 endpoints
+     - -0.821 ns, TNS -105.8 ns, 318 endpoints, hold +0.030 ns (repair
+       -0.512 ns before the size round and the reroute; 270 new or
+       resized cells, 1,283 nets routed again); worst lane 1's
+       pass_events[452] to emit_index[10], [6] and [16]
+     - 36
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst
@@ -86,7 +93,7 @@ paths of route-31 run through lane 3's decode state to c_valid. CI's own
 global placement of this RTL reads 58.8% utilization (route-31's RTL
 57.6%).
 
-After ECO round 1 the worst endpoints are a register that the RTL of
+After each ECO round the worst endpoints are a register that the RTL of
 8ed45ce adds: emit_index, the index of the last first-pass frame, loaded
 when frame_valid rises at the end of the CAN FD decode cone (lane 3's
 pass_hold[3] to emit_index[5], [6] and [10], -1.07 ns). Its value is read

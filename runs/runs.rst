@@ -1044,9 +1044,9 @@ each run that decided something in a file of its own (runs/NAME.rst).
 
    * - route-33 (RTL of 8ed45ce; flow of 2b96a0f; ten threads)
      - under way (runs/route-33.rst)
-     - -1.978 placed, -1.980 clock stage, -2.671 at global route after hold repair and the second route, -2.803 at the first extraction, -1.073 after ECO round 1, -0.743 after round 2
-     - -112.6 (ECO round 2)
-     - +0.030 (ECO round 2)
+     - -1.978 placed, -1.980 clock stage, -2.671 at global route after hold repair and the second route, -2.803 at the first extraction, -1.073 after ECO round 1, -0.743 after round 2, -0.821 after the repeat round
+     - -105.8 (repeat round)
+     - +0.030 (repeat round)
      - 0
      - 0 after detailed route
      - 2,595,996 synthesized (94,872 cells); 3,091,538 design area after placement (65%)
