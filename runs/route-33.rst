@@ -96,7 +96,15 @@ global placement of this RTL reads 58.8% utilization (route-31's RTL
 After each ECO round the worst endpoints are a register that the RTL of
 8ed45ce adds: emit_index, the index of the last first-pass frame, loaded
 when frame_valid rises at the end of the CAN FD decode cone (lane 3's
-pass_hold[3] to emit_index[5], [6] and [10], -1.07 ns). Its value is read
+pass_hold[3] to emit_index[5], [6] and [10], -1.07 ns after round 1;
+lane 1's pass_events[452] to emit_index[10], -0.82 ns after the repeat
+round). Its value is read
 only when a window record is held, a cycle later, so the index could
 travel with the frame into the record stage instead; that change is not
 made, since any change to the RTL needs a new layout.
+
+In the repeat round, repair_timing reached -0.512 ns; the legalization of
+its cells read -0.700 ns before the size round, and after the size round
+and the reroute the round ended at -0.821 ns, worse than ECO round 2
+(-0.743 ns). The rounds' logs were read; why legalization and the reroute
+take back what the repair gains on these endpoints was not established.
