@@ -86,6 +86,12 @@ those of stage_times.txt.
        resized cells, 1,283 nets routed again); worst lane 1's
        pass_events[452] to emit_index[10], [6] and [16]
      - 36
+   * - antenna round (two repair rounds)
+     - -0.609 ns, 3 nets left
+     - check_antennas 280 nets before, 30 after the first repair; the
+       second repair's detailed route was running at 13:57 UTC, when this
+       record was last written
+     -
 
 The worst placed path runs from lane 1's pass_events register through the
 CAN FD decode cone to the record stage's capture register c, as the worst

@@ -54,7 +54,8 @@ route-33 (runs/route-33.rst) lays out the RTL of 8ed45ce with the flow of
 inputs in shift): `make -f flow/flow.mk THREADS=10 gds` in a folder of its
 own, started at 06:34 UTC on 2027-01-01. It had not finished at this
 commit: it had passed detailed route (no violation) and the final stage's
-repeat round (-0.821 ns, hold +0.030 ns in the flow), and its later
+repeat round (-0.821 ns, hold +0.030 ns in the flow) and was in its first
+antenna round (280 antenna nets, 30 after the first repair); its later
 rounds, GDS, antenna measurement, hand-off and sign-off had not run. So no
 layout of the final RTL is finished, and route-31, of the RTL of 00d0729,
 remains the last finished layout and the layout of record, its figures
